@@ -1,0 +1,489 @@
+Ginan-PRD interface
+===================
+
+Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
+This page specifies what is seen at the ports and in the registers.
+The arithmetic behind the reports is in the specification (section "Arithmetic").
+
+Top-level ports
+---------------
+
+All core ports are sampled or driven on the rising edge of ``clk``, the ring ports on the rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 138.24 MHz (7.2338 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``ant<a>_valid``
+     - in
+     - 1
+     - ``clk``
+     - Subcarrier of antenna a (0 to 3) present this cycle
+   * - ``ant<a>_start``
+     - in
+     - 1
+     - ``clk``
+     - First subcarrier of a repetition, qualified by ``ant<a>_valid``
+   * - ``ant<a>_data``
+     - in
+     - 20
+     - ``clk``
+     - I in [19:10], Q in [9:0], two's complement
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - Report present
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - Report taken in any cycle where ``rpt_valid`` and ``rpt_ready`` are both high
+   * - ``rpt_data``
+     - out
+     - 48
+     - ``clk``
+     - Report word, see "Reports"
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - Ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low, released through its own synchronizer
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - Ring byte from the previous node
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ``ring_clk``
+     - High on every byte of a frame
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - Ring byte to the next node
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ``ring_clk``
+     - High on every byte of a frame
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - Test mode, 0 in functional mode; bypasses the reset synchronizers and opens every clock gate's test enable
+   * - ``scan_in``
+     - in
+     - 20
+     - 
+     - Scan chain inputs: [4k+3:4k] partition k, [18:16] top core chains, [19] ring chain
+   * - ``scan_out``
+     - out
+     - 20
+     - 
+     - Scan chain outputs, same assignment
+
+The antenna streams have no back-pressure.
+A subcarrier is taken whenever ``ant<a>_valid`` is high, at most one per cycle per antenna.
+Every antenna must assert ``ant<a>_start`` with the first subcarrier of each repetition, and the four streams are expected in lockstep.
+Subcarriers are numbered 0 to 138 in order of arrival after the start.
+
+Port timing in functional mode is counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+     - Driver and load
+   * - ``ant*``
+     - 3.3 ns
+     - 
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``rpt_ready``, ``rpt_valid``, ``rpt_data``
+     - 2.9 ns
+     - 2.9 ns
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - 25 ns
+     - 25 ns
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``scan_*`` (shift mode, 25 MHz)
+     - 10 ns
+     - 10 ns
+     - ``sg13g2_buf_4``, 20 fF
+
+Reports
+-------
+
+Each report is one 48-bit word.
+A detection report is sent when a survivor or first-repetition peak is accepted.
+An end report is sent once at the end of each occasion, after every detection report of that occasion.
+
+.. list-table:: Detection report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [47:46]
+     - kind
+     - ``2'b01``
+   * - [45:42]
+     - repetition
+     - Repetition (1 to 12) at which the preamble was accepted
+   * - [41:38]
+     - slot
+     - Root slot (0 to 15)
+   * - [37:30]
+     - bin
+     - Bin of the survivor (0 to 255), in the transform's natural order
+   * - [29:0]
+     - statistic
+     - Accumulated statistic at acceptance
+
+.. list-table:: End report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [47:46]
+     - kind
+     - ``2'b10``
+   * - [45:42]
+     - repetitions
+     - Repetitions processed in this occasion (0 to 12)
+   * - [41]
+     - timeout
+     - The occasion ended on the repetition timeout
+   * - [40]
+     - input_error
+     - Some antenna had an input error during the occasion
+   * - [39]
+     - dropped
+     - Some detection report of this occasion was dropped on a full queue
+   * - [38]
+     - 
+     - 0
+   * - [37:30]
+     - detections
+     - Detection reports queued in this occasion, saturating at 255
+   * - [29:16]
+     - 
+     - 0
+   * - [15:0]
+     - occasion
+     - Occasion number, 1 for the first accepted arm after a core reset, wrapping
+
+The report queue holds 16 words.
+One entry is kept for the end report, so a detection report that finds 15 or more entries occupied is dropped, counted in ``DROPPED`` and flagged in ``STATUS`` and in the end report.
+The end report is never dropped: the occasion stays running until it is queued.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes.
+``ring_in_frame`` is high on each of the eight bytes, which follow on consecutive ``ring_clk`` cycles.
+Every byte that enters a node leaves it exactly 12 ``ring_clk`` cycles later, with its frame bit.
+A node changes only bytes 3 to 7 of a frame addressed to it.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Field
+     - Description
+   * - 0
+     - node
+     - Node address. Ginan-PRD answers to ``8'h47``.
+   * - 1
+     - command
+     - ``8'h01`` read, ``8'h02`` write
+   * - 2
+     - address
+     - Register address
+   * - 3 to 6
+     - data
+     - Register word, most significant byte first. A read replaces it with the register's value.
+   * - 7
+     - status
+     - Sent as ``8'h00``. The addressed node replaces it with the outcome.
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - Value
+     - Meaning
+   * - ``8'h01``
+     - Done
+   * - ``8'h02``
+     - Busy: the core is in reset, or the access did not complete within the frame. Nothing was written, and read data are 0.
+   * - ``8'h03``
+     - Error: unknown command or unmapped address. Nothing was written, and read data are 0.
+
+A frame whose strobe falls before its eighth byte is forwarded unchanged and not served.
+Bytes after the eighth, while the strobe stays high, are forwarded unchanged.
+A write that completes with status Done has written the whole word at once.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the core domain.
+Bits that the table does not name read as 0 and ignore writes.
+Configuration registers are copied when an arm is accepted, so writes during an occasion apply to the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``8'h00``
+     - ``ID``
+     - RO
+     - ``32'h4750_0100``
+     - Block identity and version
+   * - ``8'h01``
+     - ``CONTROL``
+     - WO
+     - 0
+     - [0] ARM: writing 1 arms an occasion. Reads 0.
+   * - ``8'h02``
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] RUNNING (RO), [1] ARM_REFUSED, [2] INPUT_ERROR, [3] REPORT_DROPPED, [4] TIMEOUT. Bits 1 to 4 are sticky and cleared by writing 1.
+   * - ``8'h03``
+     - ``DROPPED``
+     - RO, write clears
+     - 0
+     - [15:0] detection reports dropped on a full queue, saturating
+   * - ``8'h04``
+     - ``ROOTS``
+     - RW
+     - 16
+     - [4:0] roots per repetition, 1 to 16
+   * - ``8'h05``
+     - ``REPETITIONS``
+     - RW
+     - 12
+     - [3:0] repetitions per occasion, 1 to 12
+   * - ``8'h06``
+     - ``WINDOWS``
+     - RW
+     - 4
+     - [4:0] cyclic-shift windows per root, 1 to 16
+   * - ``8'h07``
+     - ``NCS``
+     - RW
+     - 34
+     - [7:0] cyclic shift spacing in samples of the 139-sample root, 1 to 139
+   * - ``8'h08``
+     - ``SYMBOL_CYCLES``
+     - RW
+     - 4608
+     - [12:0] cycles of ``clk`` per repetition
+   * - ``8'h09``
+     - ``NOISE_CLIP``
+     - RW
+     - 64
+     - [7:0] noise clip level in sixteenths of the mean bin power; 0 turns clipping off
+   * - ``8'h0A``
+     - ``ENTRY_FACTOR``
+     - RW
+     - ``16'h0030``
+     - [15:0] entry factor, unsigned with 4 fractional bits
+   * - ``8'h10`` + i
+     - ``ROOT_i`` (i = 0 to 15)
+     - RW
+     - u = i + 1, v = u\ :sup:`-1` mod 139
+     - [7:0] root index u, [15:8] its inverse v modulo 139
+   * - ``8'h20`` + k - 1
+     - ``ACCEPT_k`` (k = 1 to 12)
+     - RW
+     - see below
+     - [15:0] accept factor of repetition k, 4 fractional bits
+   * - ``8'h30`` + k - 1
+     - ``DROP_k`` (k = 1 to 12)
+     - RW
+     - see below
+     - [15:0] drop factor of repetition k, 4 fractional bits
+   * - ``8'h40``
+     - ``ROOT_INTERVAL``
+     - RO
+     - 0
+     - [15:0] longest interval in cycles between the first bins of consecutive roots of one repetition, over the last occasion
+   * - ``8'h41``
+     - ``REPETITION_ROOTS``
+     - RO
+     - 0
+     - [4:0] fewest roots received in any repetition of the last occasion
+
+Reset values of the factors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - ``ACCEPT_k``
+     - 0x200
+     - 0x0C0
+     - 0x080
+     - 0x060
+     - 0x050
+     - 0x048
+     - 0x040
+     - 0x03C
+     - 0x038
+     - 0x034
+     - 0x030
+     - 0x030
+   * - ``DROP_k``
+     - 0x018
+     - 0x018
+     - 0x01A
+     - 0x01C
+     - 0x01E
+     - 0x020
+     - 0x022
+     - 0x024
+     - 0x026
+     - 0x028
+     - 0x02A
+     - 0x030
+
+``ROOT_INTERVAL`` and ``REPETITION_ROOTS`` are cleared when an arm is accepted and measured on the bin stream of antenna 0 at the combine.
+
+Arming
+------
+
+Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in which case the arm is refused, ``STATUS.ARM_REFUSED`` is set and nothing else changes:
+
+- an occasion is running,
+- ``ROOTS``, ``REPETITIONS``, ``WINDOWS`` or ``NCS`` is outside its range,
+- ``WINDOWS`` x ``NCS`` > 139,
+- ``ROOTS`` x ``WINDOWS`` x 2 > 256 (2 is the number of peaks kept per window),
+- ``ROOTS`` x 256 + 256 > ``SYMBOL_CYCLES``.
+
+An accepted arm copies the configuration, clears the partitions' capture state and sets ``STATUS.RUNNING``.
+Only a repetition whose ``ant<a>_start`` arrives after the arm is used.
+
+Repetitions and errors
+----------------------
+
+Each antenna writes a repetition into one half of its subcarrier buffer and changes halves at every start.
+A repetition of an antenna is complete when exactly 139 subcarriers arrive after its start.
+A subcarrier beyond the 139th is discarded, and a start before the 139th leaves that repetition incomplete.
+Both are input errors, which set ``STATUS.INPUT_ERROR`` and the end report's flag.
+
+The occasion processes a repetition when all four antennas have completed it, or 64 cycles after the first antenna completed it, whichever comes first.
+An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
+Repetitions are processed in order of completion, one root every 256 cycles.
+
+If no repetition starts processing within 2 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
+An antenna that loses a start writes its next repetition into the wrong half and stays out of step until the next arm; its data are then flagged as input errors and are not used (see the specification, "Known limitations").
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` low alone
+     - Any occasion is aborted without an end report, the report queue is emptied, ``rpt_valid`` is low, every register returns to its reset value, and antenna and report inputs are ignored.
+     - Frames keep moving with their 12-cycle delay. Frames addressed to Ginan-PRD are answered with status Busy.
+   * - ``ring_rst_n`` low alone
+     - A running occasion and the report stream continue. A register access in progress either completes whole or does not take place.
+     - ``ring_out_frame`` and ``ring_out_data`` are 0, bytes in transit and a half-received frame are dropped, and ``ring_in_*`` are ignored.
+
+The core leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises, and the ring node on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+From that edge on, transfers are taken normally, so a frame or a subcarrier in the first cycle after the release is served.
+In test mode both synchronizers are bypassed.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Subcarrier buffer (single port)
+     - A subcarrier write and a prefetch read in the same cycle
+     - The write goes first, and the read is taken in a later cycle. The prefetch queue hides the delay, so no subcarrier is lost and no root waits.
+   * - Delay-line RAMs (single port)
+     - The transform's read and write of a delay line
+     - They take alternate cycles, two samples per word, so they never meet.
+   * - Bin reorder RAM (two port)
+     - A write of root r + 1 and a read of root r
+     - The write goes to the address read one cycle earlier, so the two ports never address one word in the same cycle.
+   * - Survivor lists (single port)
+     - Reading the current list and writing the next
+     - In each repetition one list is only read and the other only written. They change roles between repetitions.
+   * - Report queue
+     - A detection report when 15 or more entries are occupied
+     - Dropped and counted, see "Reports".
+   * - Report queue
+     - A push and a pop in the same cycle
+     - Both take place.
+   * - ``CONTROL.ARM``
+     - An arm while an occasion runs
+     - Refused and flagged. The running occasion is not affected.
+   * - Configuration registers
+     - A write during an occasion
+     - Stored at once and used from the next arm.
+   * - ``STATUS``, ``DROPPED``
+     - A clearing write and a hardware set or count in the same cycle
+     - The set or count wins.
+   * - Registers
+     - An access while the core is in reset
+     - Status Busy, no effect.
+   * - Registers
+     - An access while the ring is in reset
+     - Not served, since the frame is dropped.

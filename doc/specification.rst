@@ -1,0 +1,361 @@
+Ginan-PRD specification
+=======================
+
+Ginan-PRD is a PRACH preamble detector for the uplink ASIC of a regenerative satellite payload, one per chip.
+Four identical partitions (``ginan_antenna``, instances ``u_antenna0`` to ``u_antenna3``) each correlate the subcarriers of one antenna with up to sixteen Zadoff-Chu roots, one root every 256 cycles, and stream 256 bin powers per root to the top (``ginan_prd``).
+The top sums the four antennas, runs a sequential test over up to twelve repetitions on a list of survivors, and reports accepted preambles.
+The same RTL builds for IHP SG13G2, which is laid out and signed off at 138.24 MHz, and for sky130, which is only synthesized as the reference at the predecessor's 92.16 MHz.
+Ports, registers, reports and reset behaviour are in the interface description.
+
+Data flow
+---------
+
+For each repetition and each root slot, every partition
+
+1. reads the 139 subcarriers of the repetition from its subcarrier buffer,
+2. tapers them, multiplies them by the conjugate root and rounds to 16-bit I/Q,
+3. pads them to 256 points with zeros and runs a streaming inverse transform,
+4. squares the output into bin powers, sums the noise floor of the root, and reorders the bins through a two-port RAM into natural order.
+
+One root later the partition sends a head beat (noise sum and the power of bin 255) and then the 256 bins in natural order.
+The top adds the four antennas, tests each survivor of the current list against its bin and writes kept survivors into the other list.
+In the first repetition a peak finder supplies the candidates instead.
+
+The throughput is one root of 256 bins per 256 cycles on all four antennas in lockstep.
+Sixteen roots take 4,096 of the 4,608 cycles of a repetition at 138.24 MHz.
+The predecessor ran eleven roots in 3,072 cycles at 92.16 MHz, which is the configuration ``ROOTS`` = 11, ``SYMBOL_CYCLES`` = 3072.
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic.
+``>>>`` is an arithmetic (floor) shift of a signed value, ``>>`` a shift of an unsigned one.
+The reference model (``model/ginan_model.py``) implements these steps literally, and the RTL must match it bit for bit.
+
+Taper
+~~~~~
+
+Subcarrier k (0 to 138) of an antenna is (xI, xQ), 10-bit signed.
+A Hann taper suppresses the sidelobes that zero padding of an untapered 139-point sequence would leave (bins 3 and 253 at 4.5 times the mean bin power for a strong preamble).
+
+- W[k] = round(1023 x sin\ :sup:`2`\ (pi (k + 1) / 140)), unsigned 10 bits, W[k] = W[138 - k]
+- xwI = (xI x W[k] + 256) >>> 9, and xwQ alike, 11-bit signed
+
+Root
+~~~~
+
+The frequency-domain root of index u is, up to a constant phase, exp(j 2 pi q(k) / 139) with q(k) = 70 k (v k + 1) mod 139 and v = u\ :sup:`-1` mod 139.
+The plan's form, a conjugated Zadoff-Chu sequence of index v whose recursion starts at s = 70 (u - 1), differs from this one only by that constant phase, which the power removes.
+The partition builds q by a quadratic recursion, all modulo 139:
+
+- q(0) = 0, d(0) = 70 (v + 1) mod 139, which is (v + 1) / 2 for odd v and (v + 140) / 2 for even v
+- q(k + 1) = q(k) + d(k), d(k + 1) = d(k) + v
+
+The phase is mapped onto a circle of 1024 points, m(k) = (q(k) x 7544 + 512) >> 10, which is at most 1017.
+A quarter-wave table gives QS[i] = round(2047 x sin(2 pi i / 1024)) for i = 0 to 256, and from it
+
+- SIN(m) = QS[m] for m <= 256, QS[512 - m] for m <= 512, -QS[m - 512] for m <= 768, -QS[1024 - m] otherwise
+- COS(m) = SIN((m + 256) mod 1024)
+
+The multiplier is C + jS with C = COS(m) and S = -SIN(m), that is 2047 exp(-j 2 pi m / 1024).
+
+Rotation
+~~~~~~~~
+
+- rI = (xwI x C - xwQ x S + 64) >>> 7
+- rQ = (xwI x S + xwQ x C + 64) >>> 7
+
+Both fit 16 bits signed, since |xw| <= 1023 sqrt(2) and |C + jS| <= 2047.
+The energy of the root's input is E = sum over k of (rI\ :sup:`2` + rQ\ :sup:`2`), unsigned 40 bits.
+
+An antenna whose repetition is incomplete at the start of a root feeds zeros for all 256 points of that root, so its E, powers and noise are 0.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The input z[n], n = 0 to 255, is (rI, rQ) of subcarrier n for n < 139 and 0 otherwise.
+The transform is a 256-point radix-2\ :sup:`2` decimation in frequency, in four stage pairs p = 0 to 3 on blocks of L = 256 / 4\ :sup:`p` points.
+For each block:
+
+1. BF2I: for n < L/2, (a, b) = (z[n], z[n + L/2]) becomes (a + b, a - b).
+2. The last quarter, n from 3L/4 to L - 1, is multiplied by +j, that is (re, im) becomes (-im, re).
+3. BF2II: in each half, for n < L/4, (a, b) = (z[n], z[n + L/4]) becomes (a + b, a - b).
+4. For p < 3, twiddles: for n < L/4, the point n + L/4 is multiplied by TW(2n x 4\ :sup:`p`), the point n + L/2 by TW(n x 4\ :sup:`p`), and the point n + 3L/4 by TW(3n x 4\ :sup:`p`).
+
+The butterflies of pairs 0 to 2 are scaled: each output is (a + b + 1) >>> 1 or (a - b + 1) >>> 1, per component.
+The butterflies of pair 3 are not scaled.
+The twiddle table is TW(t) = (round(16384 cos(2 pi t / 256)), round(16384 sin(2 pi t / 256))), built from a quarter-wave table of 65 entries in the same way as the root.
+A product (ar + j ai)(wr + j wi) gives re = (ar wr - ai wi + 8192) >>> 14 and im = (ar wi + ai wr + 8192) >>> 14.
+Every value stays within 16 bits signed: each rotated sample is below 23,150 in magnitude, the taper sums to about 71,000 / 1023, and the total scaling of 1/64 keeps every partial sum below 25,200.
+The output y[i], in time order i = 0 to 255, is bin bitrev8(i).
+Up to rounding, bin b is (1/64) x sum over n of z[n] exp(+j 2 pi n b / 256), so a preamble delayed by t samples peaks at bin 256 t / 139.
+
+Power and noise
+~~~~~~~~~~~~~~~
+
+- P[b] = min((yI\ :sup:`2` + yQ\ :sup:`2` + 64) >> 7, 2\ :sup:`24` - 1), 24 bits
+- The mean bin power is E / 2\ :sup:`19`, and the clip level is CL = ((E >> 15) x ``NOISE_CLIP``) >> 4.
+- The root's noise is NR = (sum of P[b] over the bins with P[b] <= CL) >> 8, or over all bins when ``NOISE_CLIP`` is 0.
+- The noise table keeps NS[slot] = NR in the first repetition and NS[slot] + NR after it, 28 bits.
+
+Leaving out the bins above the clip level keeps a strong user from raising the floor of a weak one on the same root.
+Without it the floor would be the received energy, the same for every root (Parseval), and a user 20 dB below another on the same root would sit at 1.4 times the floor.
+
+Combine and thresholds
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each root the top forms
+
+- P_sum[b] = sum over the four antennas of P[b], 26 bits,
+- N = sum over the antennas of NS[slot], 30 bits,
+- for repetition k (1 for the first processed repetition of the occasion): T_entry = (``ENTRY_FACTOR`` x N) >> 4, T_accept = (``ACCEPT_k`` x N) >> 4, T_drop = (``DROP_k`` x N) >> 4.
+
+Because N is a running sum over k repetitions, like the statistic, the factors need no division by k.
+
+The neighbourhood of bin b is M[b] = max(P_sum[b - 1], P_sum[b], P_sum[b + 1]), with the bin numbers taken modulo 256 within the root.
+
+Windows
+~~~~~~~
+
+Bin b lies at a delay of 139 b / 256 samples, so in units of 1/256 sample at T(b) = 139 b.
+Window 0 covers 0 <= T(b) < 256 ``NCS``.
+Window w from 1 to ``WINDOWS`` - 1 covers 35,584 - 256 w ``NCS`` <= T(b) < 35,584 - 256 (w - 1) ``NCS``.
+This follows the cyclic shifts of the preamble format, x_u((n + w ``NCS``) mod 139), whose peaks fall at negative delays.
+Bins in no window are not searched.
+
+For example, with ``NCS`` = 13 and ten windows, window 0 is bins 0 to 23, window 9 bins 41 to 64 and window 8 bins 65 to 88.
+
+First repetition
+~~~~~~~~~~~~~~~~
+
+A bin b is a candidate when it lies in a window, P_sum[b] > P_sum[b - 1], P_sum[b] >= P_sum[b + 1] and P_sum[b] >= T_entry.
+Each window keeps the two candidates with the largest P_sum, the lower bin winning a tie.
+The kept candidates of a window enter the decision in bin order once the window ends, each with statistic S = P_sum[b].
+
+Later repetitions
+~~~~~~~~~~~~~~~~~
+
+A survivor (slot, b, S) of the current list gets S = S + M[b].
+
+Decision
+~~~~~~~~
+
+- S >= T_accept: accepted, a detection report is queued.
+- Otherwise, on the last repetition (k = ``REPETITIONS``): dropped. The drop factor is not used there, so every survivor is decided whatever the factors.
+- Otherwise S < T_drop: dropped.
+- Otherwise kept: (slot, b, S) is written to the next list.
+
+Decisions, and so reports, follow the order of slot, then bin.
+The statistic fits 30 bits, since twelve repetitions of 26-bit powers stay below 2\ :sup:`30`.
+
+Partition
+---------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Description
+   * - antenna
+     - ``ant_valid``, ``ant_start``, ``ant_data[19:0]``
+     - The antenna stream, registered at the top's port and again at the partition's
+   * - control
+     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_index[7:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_noise_clip[7:0]``
+     - From the scheduler
+   * - status
+     - ``sts_repetition_ready``, ``sts_input_error``
+     - One-cycle pulses
+   * - head beat
+     - ``head_valid``, ``noise_sum[27:0]``, ``wrap_power[23:0]``
+     - NS[slot] and P[255] of the root whose bins follow
+   * - bins
+     - ``bin_valid``, ``bin_first``, ``bin_power[23:0]``
+     - P[0] to P[255] in order, ``bin_first`` with P[0]
+   * - clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``rst_n`` is the top's synchronized core reset
+
+Every port but the clock, the reset and the test pins is registered inside the partition, and the top registers it again on its side.
+
+Timing at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_index``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart.
+- ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
+- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags).
+- For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
+- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a repetition is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th.
+
+The head beat of one root can fall in the same cycle as the last bin of the previous root, which is why it has its own valid.
+
+Subcarrier buffer
+~~~~~~~~~~~~~~~~~
+
+One single-port 256x64 RAM holds two halves of 128 words, two subcarriers a word (bits [19:0] the even subcarrier, [39:20] the odd one).
+Each start after the arm switches the write half, the first start writing half 0.
+Writes take the port first.
+Reads, one word per two subcarriers of the root, are prefetched into a queue, so a burst of one subcarrier per cycle never stalls a root.
+``ctl_buffer_select`` names the half that the root reads, and the complete flag of that half is sampled at the root start.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The transform is a single-path delay feedback pipeline.
+The 128- and 64-point delay lines of pair 0 sit in single-port 64x64 RAMs that hold two 32-bit samples a word and take a read and a write on alternate cycles.
+Shorter delay lines are flops, and the three twiddle multipliers are pipelined.
+
+Bin reorder
+~~~~~~~~~~~
+
+The two-port 256x32 RAM is written in the transform's order and read in natural order one root later.
+The address map alternates every root: one root is written at address bitrev8(i) in output cycle i and read at address i, the next the other way round.
+Each write then goes to the address read one cycle earlier, and the two ports never address one word in the same cycle, which an assertion in the RTL checks.
+The noise sum is formed on the write side, and P[255] is held from the transform's last output, so the head beat can precede bin 0.
+
+Top
+---
+
+Bin path
+~~~~~~~~
+
+A bin must reach the survivor list within 8 cycles of leaving the partition's port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - Top input register
+   * - 2, 3
+     - Adder tree of the four antennas
+   * - 4
+     - Neighbourhood (the next bin's sum arrives)
+   * - 5
+     - Statistic add
+   * - 6
+     - Threshold compare and decision
+   * - 7
+     - List write registers beside the macro
+   * - 8
+     - SRAM write
+
+The head beat runs the same pipeline one cycle ahead of bin 0, so the threshold products are ready by cycle 6.
+An RTL assertion checks that each survivor's list write comes 8 cycles after its bin left the partition.
+First-repetition peaks wait for the end of their window and are not held to this budget.
+
+List head
+~~~~~~~~~
+
+The list head compares the head entry's slot and bin with the stream, selects the prefetched next entry and steps the pointer in one cycle, so survivors on adjacent bins are served on consecutive cycles.
+A prefetch queue of four entries hides the read latency of two cycles plus the register stage beside each list macro.
+An RTL assertion checks that a matched head is replaced by the next entry in the following cycle.
+
+Occasion scheduler
+~~~~~~~~~~~~~~~~~~
+
+The scheduler follows the rules in the interface description ("Arming", "Repetitions and errors").
+It sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` equal to the repetition count modulo 2 (half 0 for the first repetition).
+It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
+The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
+
+Report queue
+~~~~~~~~~~~~
+
+Sixteen 48-bit entries in flops.
+Its clock gate opens on a push or a pop, not on the occasion, so reports left at the end of an occasion drain while the rest of the block is idle.
+
+Ring node
+~~~~~~~~~
+
+The node delays every byte by 12 ``ring_clk`` cycles.
+For a frame addressed to it, it raises a request to the core with command, address and data, holds them until the core's acknowledge, and writes the read data and the status into bytes 3 to 7 as they leave.
+Request and acknowledge each cross through a two-stage synchronizer (four-phase handshake).
+The core side takes a request only on a rising edge seen after its own reset, so a request that was raised before a core reset is never applied.
+The ring side raises no request while the synchronized core-ready flag is low, and answers Busy instead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 7.2338 ns (138.24 MHz)
+     - 40 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - 40 ns
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks.
+Timing is signed off at ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` with 5% on-chip variation.
+The kit's SRAM views for the fast corner are characterized at -55 C, and they are used with the cells' -40 C library.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, both clocks at 25 MHz).
+Each reset is asserted asynchronously and released through a ``prd_sync`` synchronizer of its own clock.
+In test mode the synchronizers are bypassed, so shifting never resets a chain.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``prd_clock_gate`` (``sg13g2_slgcp_1`` on IHP, ``sky130_fd_sc_hd__sdlclkp_1`` on sky130), whose test enable is driven by ``test_mode``.
+Each partition has one gate at its clock root, opened by ``ctl_clock_enable``, and a second one for the subcarrier buffer's write side, opened by ``ctl_capture_enable``.
+The top gates the combine and sequential test, the peak finder and the report queue.
+With no occasion in progress only the scheduler, the register file, the ring node and the port registers are clocked.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Instance (per copy)
+     - IHP macro
+     - Count
+     - sky130 (1RW+1R 256x32)
+   * - Subcarrier buffer
+     - ``u_subcarrier_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 2 each
+   * - Delay line 128
+     - ``u_delay128_ram``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - 2 each
+   * - Delay line 64
+     - ``u_delay64_ram``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - 2 each
+   * - Bin reorder
+     - ``u_reorder_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - 1 each
+   * - Survivor lists
+     - ``u_list0_ram``, ``u_list1_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 2
+     - 2 each
+
+Each macro sits behind a wrapper with the same ports on both kits (``rtl/ihp/``, ``rtl/sky130/``).
+Read data are registered in the wrapper at the first rising edge after they are valid, so a read takes two cycles on both kits, although sky130 returns data after the falling edge.
+On IHP the BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit masks are all ones.
+
+Known limitations
+-----------------
+
+- An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
+- Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).

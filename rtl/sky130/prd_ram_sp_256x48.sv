@@ -1,0 +1,53 @@
+// Two 1RW+1R 32x256 macros, the second holding bits 47:32 in its low half.
+// The macros drive read data after the falling edge; the wrapper registers them on the next rising edge.
+module prd_ram_sp_256x48 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data
+);
+
+  logic [63:0] macro_dout;
+  logic        read_pending;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro_low (
+    .clk0  (clk),
+    .csb0  (~enable),
+    .web0  (~write_enable),
+    .wmask0(4'hf),
+    .addr0 (address),
+    .din0  (write_data[31:0]),
+    .dout0 (macro_dout[31:0]),
+    .clk1  (clk),
+    .csb1  (1'b1),
+    .addr1 (8'h00),
+    .dout1 ()
+  );
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro_high (
+    .clk0  (clk),
+    .csb0  (~enable),
+    .web0  (~write_enable),
+    .wmask0(4'h3),
+    .addr0 (address),
+    .din0  ({16'h0000, write_data[47:32]}),
+    .dout0 (macro_dout[63:32]),
+    .clk1  (clk),
+    .csb1  (1'b1),
+    .addr1 (8'h00),
+    .dout1 ()
+  );
+
+  always_ff @(posedge clk) begin
+    read_pending <= enable & ~write_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_dout[47:0];
+    end
+  end
+
+endmodule
