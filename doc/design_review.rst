@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets.
+A second pass over the plan produced cases S1 to S6.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The reorder RAM written bit-reversed and read in natural order, in one 256-word bank, rewrites words before they are read (120 bins lost per root) and addresses 16 palindromic words on both ports in one cycle.
+     - high
+     - The address map alternates every root, and each write goes to the address read one cycle earlier.
+     - RTL assertion on same-address access; every bin compared with the model in ``workload``
+   * - R2
+     - A survivor at bin 0 needs P[255], which leaves the partition 255 cycles after P[0], so the 8-cycle bin path is missed or the list order breaks.
+     - high
+     - A head beat carries P[255] and the noise sum one cycle before bin 0, and the top keeps P[0] for bin 255.
+     - ``collisions`` (survivors at bins 0, 1, 254, 255 of consecutive roots); RTL assertion on the 8-cycle bin path
+   * - R3
+     - With ``REPETITIONS`` = 1, first-repetition peaks go into a list that is never read, and nothing is reported.
+     - high
+     - First-repetition candidates pass through the decision stage with repetition 1's thresholds.
+     - ``single_repetition``
+   * - R4
+     - With ``rpt_ready`` low over the end of an occasion, the queue's gate closes with the occasion, and reports repeat or leak into the next occasion.
+     - high
+     - The queue's gate opens on a push or a pop, and the occasion ends only once its end report is queued.
+     - ``backpressure``
+   * - R5
+     - A subcarrier buffer behind the partition's root gate closes with half a repetition captured, so the next occasion starts on stale data or flags an error on a clean stream.
+     - medium
+     - The write side has its own gate from arming, arming clears the capture state, and only repetitions started after the arm are used.
+     - ``two_occasions``
+   * - R6
+     - The frequency-domain root without the offset of the n(n+1) form peaks at the wrong bin (192 for u = 2).
+     - high
+     - The recursion is specified so that the root matches the transform of the time-domain root up to a constant phase.
+     - Model self-check over all 138 indices; bin-0 peak in the model tests
+   * - R7
+     - The noise floor sent at the end of a root arrives 250 cycles after the root's first comparison, and averaging over k repetitions needs a divider.
+     - medium
+     - The noise is summed on the write side and sent in the head beat, and the running sums keep 1/k inside the factors.
+     - Every decision compared with the model in all runs
+   * - R8
+     - The outline did not close: the east column came out 0.16 mm wide and the top at 75%, and neither partition macro row fitted.
+     - high
+     - The die is solved with the column width as the unknown, with scan area counted, list macros at the column's ends and two north rows where needed.
+     - Floorplan script and the floorplan check in CI; placement record in runs/
+   * - R9
+     - The outline sized before scan swap starts placement near 59%, and SRAM input hold adds delay cells.
+     - medium
+     - The outline counts every flop at its scan equivalent and leaves room for hold cells.
+     - Utilization measured on the placed, scan-swapped database
+   * - R10
+     - The kit's SRAM views exist at -55 C only, while the fast corner is -40 C.
+     - low
+     - The fast corner pairs the cells' -40 C library with the SRAMs' -55 C views, as the specification states.
+     - Sign-off timing at the fast corner
+   * - S1
+     - One antenna loses a subcarrier in repetition 5 of 12. Its ready never comes, the scheduler waits for all four, the occasion never ends, and the next arm is refused.
+     - high
+     - A repetition is processed once all four antennas complete it or 64 cycles after the first does. An incomplete antenna feeds zeros to that repetition. A repetition timeout ends the occasion with a flag if the stream stops.
+     - ``errors``; model test of the lost subcarrier
+   * - S2
+     - Zero padding an untapered 139-point root leaves sidelobes at bins 3 and 253 at 4.5 times the mean, which enter as extra peaks and are accepted as a second preamble.
+     - high
+     - A Hann taper is applied to the subcarriers before the rotation.
+     - Model test that one strong preamble gives exactly one report; ``single_repetition``
+   * - S3
+     - The noise sum over all bins equals the received energy, so a user 20 dB weaker than another on the same root sits at only 1.4 times the floor.
+     - high
+     - Bins above a clip level, a multiple of the mean bin power known from the input energy, are left out of the noise sum.
+     - Model test with two users at cyclic shifts 0 and 34; ``workload``
+   * - S4
+     - With ``NCS`` = 13 and ten windows, sixteen roots give 320 first-repetition entries for a 256-entry list, which wraps and breaks the list order.
+     - medium
+     - An arm is refused when ``ROOTS`` x ``WINDOWS`` x 2 exceeds 256, and the entry count has nine bits.
+     - ``registers`` (refused arm); ``list_full`` (exactly 256 entries)
+   * - S5
+     - Equal window parts of 256 bins do not follow the cyclic shifts, so two users of one shift can crowd out a user of the next.
+     - medium
+     - ``NCS`` is a register, and the windows follow the cyclic shifts on the delay axis.
+     - ``collisions``; model test with ``NCS`` = 13
+   * - S6
+     - With ``REPETITIONS`` shortened and the factors left for twelve, a survivor between the thresholds on the last repetition is neither accepted nor dropped.
+     - medium
+     - On the last repetition the drop factor is ignored, and every survivor below the accept threshold is dropped.
+     - ``two_occasions`` (four repetitions with default factors); model test
