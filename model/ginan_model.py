@@ -1,0 +1,761 @@
+"""Bit-exact reference model of Ginan-PRD."""
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+SUBCARRIERS = 139
+BINS = 256
+ANTENNAS = 4
+MAX_ROOTS = 16
+MAX_REPETITIONS = 12
+PEAKS_PER_WINDOW = 2
+QUEUE_ENTRIES = 16
+SAMPLE_MAX = 511
+SAMPLE_MIN = -512
+
+POWER_MAX = (1 << 24) - 1
+NOISE_SUM_BITS = 28
+STATISTIC_BITS = 30
+
+
+def round_half_away(x):
+    # 1023 sin^2(pi / 4) for W[34] is exactly 511.5, which floating point
+    # leaves a few ulp short, so we snap values within 1e-9 of a half onto it.
+    nearest_half = math.floor(x) + 0.5
+    if abs(x - nearest_half) < 1e-9:
+        x = nearest_half
+    if x >= 0:
+        return math.floor(x + 0.5)
+    return -math.floor(-x + 0.5)
+
+
+def bitrev8(i):
+    return int(f"{i:08b}"[::-1], 2)
+
+
+BIT_REVERSED = np.array([bitrev8(i) for i in range(BINS)])
+
+
+# Tables
+
+def _taper_table():
+    half = [round_half_away(1023 * math.sin(math.pi * (k + 1) / 140) ** 2) for k in range(70)]
+    return half + half[68::-1]
+
+
+TAPER = _taper_table()
+QUARTER_SINE = [round_half_away(2047 * math.sin(2 * math.pi * i / 1024)) for i in range(257)]
+TWIDDLE_QUARTER = [round_half_away(16384 * math.sin(2 * math.pi * i / 256)) for i in range(65)]
+
+
+def sine_1024(m):
+    if m <= 256:
+        return QUARTER_SINE[m]
+    if m <= 512:
+        return QUARTER_SINE[512 - m]
+    if m <= 768:
+        return -QUARTER_SINE[m - 512]
+    return -QUARTER_SINE[1024 - m]
+
+
+def cosine_1024(m):
+    return sine_1024((m + 256) % 1024)
+
+
+def sine_256(t):
+    if t <= 64:
+        return TWIDDLE_QUARTER[t]
+    if t <= 128:
+        return TWIDDLE_QUARTER[128 - t]
+    if t <= 192:
+        return -TWIDDLE_QUARTER[t - 128]
+    return -TWIDDLE_QUARTER[256 - t]
+
+
+def twiddle(t):
+    t %= 256
+    return sine_256((t + 64) % 256), sine_256(t)
+
+
+# Root
+
+def root_phases(inverse):
+    phase = 0
+    step = (70 * (inverse + 1)) % SUBCARRIERS
+    points = []
+    for _ in range(SUBCARRIERS):
+        points.append((phase * 7544 + 512) >> 10)
+        phase = (phase + step) % SUBCARRIERS
+        step = (step + inverse) % SUBCARRIERS
+    return points
+
+
+def root_multiplier(inverse):
+    points = root_phases(inverse)
+    cosine = np.array([cosine_1024(m) for m in points], dtype=np.int64)
+    sine = np.array([-sine_1024(m) for m in points], dtype=np.int64)
+    return cosine, sine
+
+
+def modular_inverse(u):
+    return pow(u, -1, SUBCARRIERS)
+
+
+# Taper and rotation
+
+def _check_range(values, bits, what):
+    limit = 1 << (bits - 1)
+    if np.any(values >= limit) or np.any(values < -limit):
+        raise OverflowError(f"{what} leaves {bits} bits signed")
+
+
+def taper(real, imag):
+    weight = np.array(TAPER, dtype=np.int64)
+    return (real * weight + 256) >> 9, (imag * weight + 256) >> 9
+
+
+def rotate(real, imag, cosine, sine):
+    rotated_real = (real * cosine - imag * sine + 64) >> 7
+    rotated_imag = (real * sine + imag * cosine + 64) >> 7
+    _check_range(rotated_real, 16, "rotation")
+    _check_range(rotated_imag, 16, "rotation")
+    return rotated_real, rotated_imag
+
+
+# Inverse transform
+
+def _butterfly(a, b, scaled):
+    if scaled:
+        return (a + b + 1) >> 1, (a - b + 1) >> 1
+    return a + b, a - b
+
+
+def inverse_transform(real, imag):
+    """Radix-2^2 transform over the last axis, output in time order."""
+    real = np.array(real, dtype=np.int64)
+    imag = np.array(imag, dtype=np.int64)
+    batch = real.shape[:-1]
+
+    for pair in range(4):
+        length = BINS >> (2 * pair)
+        quarter = length // 4
+        scaled = pair < 3
+        shape = batch + (4 ** pair, 2, 2, quarter)
+        real = real.reshape(shape)
+        imag = imag.reshape(shape)
+
+        # first butterfly across halves
+        sum_real, diff_real = _butterfly(real[..., 0, :, :], real[..., 1, :, :], scaled)
+        sum_imag, diff_imag = _butterfly(imag[..., 0, :, :], imag[..., 1, :, :], scaled)
+        real = np.stack([sum_real, diff_real], axis=-3)
+        imag = np.stack([sum_imag, diff_imag], axis=-3)
+
+        # last quarter times +j
+        last_real = real[..., 1, 1, :].copy()
+        real[..., 1, 1, :] = -imag[..., 1, 1, :]
+        imag[..., 1, 1, :] = last_real
+
+        # second butterfly within each half
+        sum_real, diff_real = _butterfly(real[..., 0, :], real[..., 1, :], scaled)
+        sum_imag, diff_imag = _butterfly(imag[..., 0, :], imag[..., 1, :], scaled)
+        real = np.stack([sum_real, diff_real], axis=-2)
+        imag = np.stack([sum_imag, diff_imag], axis=-2)
+        _check_range(real, 16, "transform")
+        _check_range(imag, 16, "transform")
+
+        # twiddles
+        if pair < 3:
+            n = np.arange(quarter)
+            stride = 4 ** pair
+            for half, sub, multiple in ((0, 1, 2), (1, 0, 1), (1, 1, 3)):
+                factors = [twiddle(multiple * i * stride) for i in n]
+                factor_real = np.array([f[0] for f in factors], dtype=np.int64)
+                factor_imag = np.array([f[1] for f in factors], dtype=np.int64)
+                a_real = real[..., half, sub, :]
+                a_imag = imag[..., half, sub, :]
+                product_real = (a_real * factor_real - a_imag * factor_imag + 8192) >> 14
+                product_imag = (a_real * factor_imag + a_imag * factor_real + 8192) >> 14
+                real[..., half, sub, :] = product_real
+                imag[..., half, sub, :] = product_imag
+            _check_range(real, 16, "twiddle product")
+            _check_range(imag, 16, "twiddle product")
+
+    return real.reshape(batch + (BINS,)), imag.reshape(batch + (BINS,))
+
+
+# Power and noise
+
+def bin_power(real, imag):
+    return np.minimum((real * real + imag * imag + 64) >> 7, POWER_MAX)
+
+
+def root_noise(powers, energy, noise_clip):
+    """Noise of one root from its natural-order powers and input energy."""
+    if noise_clip == 0:
+        return int(powers.sum()) >> 8
+    clip = ((int(energy) >> 15) * noise_clip) >> 4
+    return int(powers[powers <= clip].sum()) >> 8
+
+
+def correlate(samples, inverses, noise_clip):
+    """Bin powers, energy and noise of one antenna's repetition for each root.
+
+    samples is a (139, 2) array of (I, Q), or None for an incomplete
+    repetition. Returns powers (roots, 256) in natural order, energies and
+    noises (roots,).
+    """
+    roots = len(inverses)
+    if samples is None:
+        return (np.zeros((roots, BINS), dtype=np.int64),
+                [0] * roots, [0] * roots)
+
+    samples = np.asarray(samples, dtype=np.int64)
+    tapered_real, tapered_imag = taper(samples[:, 0], samples[:, 1])
+    multipliers = [root_multiplier(v) for v in inverses]
+    cosine = np.stack([c for c, _ in multipliers])
+    sine = np.stack([s for _, s in multipliers])
+    rotated_real, rotated_imag = rotate(tapered_real, tapered_imag, cosine, sine)
+    energies = [int(e) for e in (rotated_real ** 2 + rotated_imag ** 2).sum(axis=-1)]
+
+    padding = np.zeros((roots, BINS - SUBCARRIERS), dtype=np.int64)
+    output_real, output_imag = inverse_transform(
+        np.concatenate([rotated_real, padding], axis=-1),
+        np.concatenate([rotated_imag, padding], axis=-1))
+    time_order = bin_power(output_real, output_imag)
+    powers = np.empty_like(time_order)
+    powers[:, BIT_REVERSED] = time_order
+    noises = [root_noise(powers[r], energies[r], noise_clip) for r in range(roots)]
+    return powers, energies, noises
+
+
+def antenna_root(samples, inverse, noise_clip, noise_sum_before, first_repetition):
+    """Head beat and bins of one antenna, root and repetition.
+
+    Returns (noise_sum, wrap_power, powers) as the partition sends them:
+    the updated noise table entry, P[255], and P[0..255] in natural order.
+    """
+    powers, _, noises = correlate(samples, [inverse], noise_clip)
+    noise_sum = noises[0] if first_repetition else noise_sum_before + noises[0]
+    if noise_sum >= 1 << NOISE_SUM_BITS:
+        raise OverflowError("noise sum leaves 28 bits")
+    return noise_sum, int(powers[0, BINS - 1]), [int(p) for p in powers[0]]
+
+
+# Windows and thresholds
+
+def window_of(b, ncs, windows):
+    position = SUBCARRIERS * b
+    if position < 256 * ncs:
+        return 0
+    for w in range(1, windows):
+        if 35584 - 256 * w * ncs <= position < 35584 - 256 * (w - 1) * ncs:
+            return w
+    return None
+
+
+def neighbourhood(power_sum, b):
+    return max(power_sum[(b - 1) % BINS], power_sum[b], power_sum[(b + 1) % BINS])
+
+
+def first_repetition_peaks(power_sum, entry_threshold, ncs, windows):
+    """Entries of one root in bin order, as (bin, statistic)."""
+    kept = {}
+    for b in range(BINS):
+        w = window_of(b, ncs, windows)
+        if w is None:
+            continue
+        value = power_sum[b]
+        if value <= power_sum[(b - 1) % BINS] or value < power_sum[(b + 1) % BINS]:
+            continue
+        if value < entry_threshold:
+            continue
+        kept.setdefault(w, []).append((value, b))
+    entries = []
+    for candidates in kept.values():
+        candidates.sort(key=lambda c: (-c[0], c[1]))
+        entries.extend((b, value) for value, b in candidates[:PEAKS_PER_WINDOW])
+    return sorted(entries)
+
+
+ACCEPT = "accept"
+KEEP = "keep"
+DROP = "drop"
+
+
+def decide(statistic, accept_threshold, drop_threshold, last):
+    if statistic >= accept_threshold:
+        return ACCEPT
+    if last:
+        return DROP
+    if statistic < drop_threshold:
+        return DROP
+    return KEEP
+
+
+# Reports
+
+DETECTION_KIND = 0b01
+END_KIND = 0b10
+
+
+def detection_report(repetition, slot, b, statistic):
+    return (DETECTION_KIND << 46) | (repetition << 42) | (slot << 38) | (b << 30) | statistic
+
+
+def end_report(repetitions, timeout, input_error, dropped, detections, occasion):
+    return ((END_KIND << 46) | (repetitions << 42) | (int(timeout) << 41)
+            | (int(input_error) << 40) | (int(dropped) << 39)
+            | (min(detections, 255) << 30) | (occasion & 0xFFFF))
+
+
+def decode_report(word):
+    kind = word >> 46
+    if kind == DETECTION_KIND:
+        return {"kind": "detection", "repetition": (word >> 42) & 0xF,
+                "slot": (word >> 38) & 0xF, "bin": (word >> 30) & 0xFF,
+                "statistic": word & ((1 << 30) - 1)}
+    return {"kind": "end", "repetitions": (word >> 42) & 0xF,
+            "timeout": (word >> 41) & 1, "input_error": (word >> 40) & 1,
+            "dropped": (word >> 39) & 1, "detections": (word >> 30) & 0xFF,
+            "occasion": word & 0xFFFF}
+
+
+# Registers
+
+ID_VALUE = 0x47500100
+DEFAULT_ACCEPT = [0x200, 0x0C0, 0x080, 0x060, 0x050, 0x048,
+                  0x040, 0x03C, 0x038, 0x034, 0x030, 0x030]
+DEFAULT_DROP = [0x018, 0x018, 0x01A, 0x01C, 0x01E, 0x020,
+                0x022, 0x024, 0x026, 0x028, 0x02A, 0x030]
+
+ADDRESS_ID = 0x00
+ADDRESS_CONTROL = 0x01
+ADDRESS_STATUS = 0x02
+ADDRESS_DROPPED = 0x03
+ADDRESS_ROOTS = 0x04
+ADDRESS_REPETITIONS = 0x05
+ADDRESS_WINDOWS = 0x06
+ADDRESS_NCS = 0x07
+ADDRESS_SYMBOL_CYCLES = 0x08
+ADDRESS_NOISE_CLIP = 0x09
+ADDRESS_ENTRY_FACTOR = 0x0A
+ADDRESS_ROOT = 0x10
+ADDRESS_ACCEPT = 0x20
+ADDRESS_DROP = 0x30
+ADDRESS_ROOT_INTERVAL = 0x40
+ADDRESS_REPETITION_ROOTS = 0x41
+
+STATUS_RUNNING = 1 << 0
+STATUS_ARM_REFUSED = 1 << 1
+STATUS_INPUT_ERROR = 1 << 2
+STATUS_REPORT_DROPPED = 1 << 3
+STATUS_TIMEOUT = 1 << 4
+
+# writable fields: address -> (mask, reset value)
+CONFIGURATION_FIELDS = {
+    ADDRESS_ROOTS: (0x1F, 16),
+    ADDRESS_REPETITIONS: (0xF, 12),
+    ADDRESS_WINDOWS: (0x1F, 4),
+    ADDRESS_NCS: (0xFF, 34),
+    ADDRESS_SYMBOL_CYCLES: (0x1FFF, 4608),
+    ADDRESS_NOISE_CLIP: (0xFF, 64),
+    ADDRESS_ENTRY_FACTOR: (0xFFFF, 0x0030),
+}
+for _i in range(MAX_ROOTS):
+    CONFIGURATION_FIELDS[ADDRESS_ROOT + _i] = (0xFFFF, (_i + 1) | (modular_inverse(_i + 1) << 8))
+for _k in range(MAX_REPETITIONS):
+    CONFIGURATION_FIELDS[ADDRESS_ACCEPT + _k] = (0xFFFF, DEFAULT_ACCEPT[_k])
+    CONFIGURATION_FIELDS[ADDRESS_DROP + _k] = (0xFFFF, DEFAULT_DROP[_k])
+
+READABLE_ADDRESSES = sorted(
+    [ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_DROPPED,
+     ADDRESS_ROOT_INTERVAL, ADDRESS_REPETITION_ROOTS] + list(CONFIGURATION_FIELDS))
+
+
+def reset_registers():
+    return {address: value for address, (_, value) in CONFIGURATION_FIELDS.items()}
+
+
+@dataclass
+class Configuration:
+    """Configuration copied at the arm."""
+    roots: int = 16
+    repetitions: int = 12
+    windows: int = 4
+    ncs: int = 34
+    symbol_cycles: int = 4608
+    noise_clip: int = 64
+    entry_factor: int = 0x30
+    root_indices: list = field(default_factory=lambda: list(range(1, MAX_ROOTS + 1)))
+    root_inverses: list = field(default_factory=lambda: [modular_inverse(u) for u in range(1, MAX_ROOTS + 1)])
+    accept: list = field(default_factory=lambda: list(DEFAULT_ACCEPT))
+    drop: list = field(default_factory=lambda: list(DEFAULT_DROP))
+
+    @classmethod
+    def from_registers(cls, registers):
+        return cls(
+            roots=registers[ADDRESS_ROOTS],
+            repetitions=registers[ADDRESS_REPETITIONS],
+            windows=registers[ADDRESS_WINDOWS],
+            ncs=registers[ADDRESS_NCS],
+            symbol_cycles=registers[ADDRESS_SYMBOL_CYCLES],
+            noise_clip=registers[ADDRESS_NOISE_CLIP],
+            entry_factor=registers[ADDRESS_ENTRY_FACTOR],
+            root_indices=[registers[ADDRESS_ROOT + i] & 0xFF for i in range(MAX_ROOTS)],
+            root_inverses=[registers[ADDRESS_ROOT + i] >> 8 for i in range(MAX_ROOTS)],
+            accept=[registers[ADDRESS_ACCEPT + k] for k in range(MAX_REPETITIONS)],
+            drop=[registers[ADDRESS_DROP + k] for k in range(MAX_REPETITIONS)])
+
+    def register_writes(self):
+        """Writes that turn the reset values into this configuration."""
+        target = {
+            ADDRESS_ROOTS: self.roots,
+            ADDRESS_REPETITIONS: self.repetitions,
+            ADDRESS_WINDOWS: self.windows,
+            ADDRESS_NCS: self.ncs,
+            ADDRESS_SYMBOL_CYCLES: self.symbol_cycles,
+            ADDRESS_NOISE_CLIP: self.noise_clip,
+            ADDRESS_ENTRY_FACTOR: self.entry_factor,
+        }
+        for i in range(MAX_ROOTS):
+            target[ADDRESS_ROOT + i] = self.root_indices[i] | (self.root_inverses[i] << 8)
+        for k in range(MAX_REPETITIONS):
+            target[ADDRESS_ACCEPT + k] = self.accept[k]
+            target[ADDRESS_DROP + k] = self.drop[k]
+        defaults = reset_registers()
+        return [(a, v) for a, v in sorted(target.items()) if defaults[a] != v]
+
+    def arm_refusal(self):
+        """Reason an arm with this configuration is refused, or None."""
+        if not 1 <= self.roots <= MAX_ROOTS:
+            return "ROOTS out of range"
+        if not 1 <= self.repetitions <= MAX_REPETITIONS:
+            return "REPETITIONS out of range"
+        if not 1 <= self.windows <= 16:
+            return "WINDOWS out of range"
+        if not 1 <= self.ncs <= SUBCARRIERS:
+            return "NCS out of range"
+        if self.windows * self.ncs > SUBCARRIERS:
+            return "windows exceed the root"
+        if self.roots * self.windows * PEAKS_PER_WINDOW > BINS:
+            return "list too small"
+        if self.roots * 256 + 256 > self.symbol_cycles:
+            return "roots exceed the symbol"
+        return None
+
+
+# Antenna streams
+
+@dataclass
+class Burst:
+    """What one antenna sends for one repetition of the stream."""
+    start: bool
+    samples: np.ndarray  # (count, 2) of (I, Q)
+
+
+class Capture:
+    """Capture state of one antenna's subcarrier buffer since the arm."""
+
+    def __init__(self):
+        self.count = None
+        self.samples = []
+        self.out_of_step = False
+
+    def take(self, burst):
+        """Returns (complete samples or None, input error)."""
+        error = False
+        if burst.start:
+            if self.count is not None and self.count < SUBCARRIERS:
+                error = True
+            self.count = 0
+            self.samples = []
+        elif len(burst.samples) and self.count is not None:
+            # A lost start keeps writing the old repetition and leaves the
+            # antenna in the other half until the next arm.
+            self.out_of_step = True
+        for sample in burst.samples:
+            if self.count is None:
+                continue
+            if self.count < SUBCARRIERS:
+                self.samples.append(sample)
+                self.count += 1
+            else:
+                error = True
+        complete = burst.start and self.count == SUBCARRIERS and not self.out_of_step
+        if self.out_of_step:
+            error = error or len(burst.samples) > 0
+        return (np.array(self.samples, dtype=np.int64) if complete else None), error
+
+
+# Detector
+
+@dataclass
+class RepetitionTrace:
+    repetition: int
+    entering: int
+    decisions: dict
+    list_after: list
+
+
+class GinanPrd:
+    """Occasion-level model of the block as seen at its ports and registers."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.registers = reset_registers()
+        self.status = 0
+        self.dropped_count = 0
+        self.root_interval = 0
+        self.repetition_roots = 0
+        self.occasion_number = 0
+        self.armed = None
+        self.trace = []
+        self.stream_log = []
+
+    # register access
+
+    def write(self, address, value):
+        if address in CONFIGURATION_FIELDS:
+            mask, _ = CONFIGURATION_FIELDS[address]
+            self.registers[address] = value & mask
+        elif address == ADDRESS_CONTROL:
+            if value & 1:
+                self.arm()
+        elif address == ADDRESS_STATUS:
+            self.status &= ~(value & 0x1E)
+        elif address == ADDRESS_DROPPED:
+            self.dropped_count = 0
+        elif address in (ADDRESS_ID, ADDRESS_ROOT_INTERVAL, ADDRESS_REPETITION_ROOTS):
+            pass
+        else:
+            return "error"
+        return "done"
+
+    def read(self, address):
+        if address in CONFIGURATION_FIELDS:
+            return "done", self.registers[address]
+        values = {
+            ADDRESS_ID: ID_VALUE,
+            ADDRESS_CONTROL: 0,
+            ADDRESS_STATUS: self.status | (STATUS_RUNNING if self.armed else 0),
+            ADDRESS_DROPPED: self.dropped_count,
+            ADDRESS_ROOT_INTERVAL: self.root_interval,
+            ADDRESS_REPETITION_ROOTS: self.repetition_roots,
+        }
+        if address in values:
+            return "done", values[address]
+        return "error", 0
+
+    def arm(self):
+        configuration = Configuration.from_registers(self.registers)
+        if self.armed is not None or configuration.arm_refusal():
+            self.status |= STATUS_ARM_REFUSED
+            return False
+        self.armed = configuration
+        self.occasion_number = (self.occasion_number + 1) & 0xFFFF
+        self.root_interval = 0
+        self.repetition_roots = 0
+        return True
+
+    # occasion
+
+    def run(self, stream, consumer_ready=True):
+        """Feeds stream repetitions to the armed occasion.
+
+        stream is a list of repetitions, each a list of four Burst, all sent
+        after the arm. The occasion takes repetitions until it has processed
+        REPETITIONS of them and ignores the rest; if the stream ends first,
+        it ends on the timeout. With consumer_ready False nobody takes
+        reports, and the queue keeps what fits. Returns the reports in queue
+        order. Without an arm the stream is ignored.
+        """
+        configuration = self.armed
+        if configuration is None:
+            return []
+
+        slots = range(configuration.roots)
+        inverses = [configuration.root_inverses[s] for s in slots]
+        captures = [Capture() for _ in range(ANTENNAS)]
+        noise_table = np.zeros((ANTENNAS, configuration.roots), dtype=np.int64)
+        survivors = []
+        reports = []
+        detections = 0
+        dropped = False
+        input_error = False
+        processed = 0
+        skipped = False
+        self.trace = []
+        self.stream_log = []
+
+        for repetition in stream:
+            if processed == configuration.repetitions:
+                break
+
+            # capture
+            complete = []
+            for antenna, burst in enumerate(repetition):
+                samples, error = captures[antenna].take(burst)
+                input_error = input_error or error
+                complete.append(samples)
+            if all(samples is None for samples in complete):
+                if processed:
+                    skipped = True
+                continue
+            if skipped:
+                raise ValueError("a repetition with no complete antenna inside an "
+                                 "occasion depends on timing the model leaves out")
+            processed += 1
+            k = processed
+            last = k == configuration.repetitions
+
+            # partitions
+            powers = np.zeros((ANTENNAS, configuration.roots, BINS), dtype=np.int64)
+            for antenna in range(ANTENNAS):
+                antenna_powers, _, noises = correlate(complete[antenna], inverses,
+                                                      configuration.noise_clip)
+                powers[antenna] = antenna_powers
+                if k == 1:
+                    noise_table[antenna] = noises
+                else:
+                    noise_table[antenna] += noises
+            if np.any(noise_table >= 1 << NOISE_SUM_BITS):
+                raise OverflowError("noise sum leaves 28 bits")
+            self.stream_log.append({"powers": powers, "noise_sums": noise_table.copy()})
+
+            # combine and decide
+            accept_factor = configuration.accept[k - 1]
+            drop_factor = configuration.drop[k - 1]
+            next_list = []
+            decisions = {ACCEPT: 0, KEEP: 0, DROP: 0}
+            entering = 0
+            for slot in slots:
+                power_sum = [int(p) for p in powers[:, slot, :].sum(axis=0)]
+                noise = int(noise_table[:, slot].sum())
+                accept_threshold = (accept_factor * noise) >> 4
+                drop_threshold = (drop_factor * noise) >> 4
+                if k == 1:
+                    entry_threshold = (configuration.entry_factor * noise) >> 4
+                    entries = first_repetition_peaks(power_sum, entry_threshold,
+                                                     configuration.ncs, configuration.windows)
+                else:
+                    entries = [(b, s + neighbourhood(power_sum, b))
+                               for (survivor_slot, b, s) in survivors if survivor_slot == slot]
+                entering += len(entries)
+                for b, statistic in entries:
+                    if statistic >= 1 << STATISTIC_BITS:
+                        raise OverflowError("statistic leaves 30 bits")
+                    outcome = decide(statistic, accept_threshold, drop_threshold, last)
+                    decisions[outcome] += 1
+                    if outcome == ACCEPT:
+                        if consumer_ready or len(reports) < QUEUE_ENTRIES - 1:
+                            reports.append(detection_report(k, slot, b, statistic))
+                            detections += 1
+                        else:
+                            dropped = True
+                            self.dropped_count = min(self.dropped_count + 1, 0xFFFF)
+                    elif outcome == KEEP:
+                        next_list.append((slot, b, statistic))
+            survivors = next_list
+            self.trace.append(RepetitionTrace(k, entering, decisions, list(survivors)))
+
+        timeout = processed < configuration.repetitions
+        reports.append(end_report(processed, timeout, input_error, dropped,
+                                  detections, self.occasion_number))
+        if input_error:
+            self.status |= STATUS_INPUT_ERROR
+        if dropped:
+            self.status |= STATUS_REPORT_DROPPED
+        if timeout:
+            self.status |= STATUS_TIMEOUT
+        self.root_interval = 256 if processed and configuration.roots > 1 else 0
+        self.repetition_roots = configuration.roots if processed else 0
+        self.armed = None
+        return reports
+
+
+def partition_stream(stream, configuration, antenna):
+    """What one partition sends for each processed repetition and root slot.
+
+    Returns a list over repetitions of lists over slots of
+    (noise_sum, wrap_power, powers), the head beat and the 256 bins.
+    """
+    model = GinanPrd()
+    for address, value in configuration.register_writes():
+        model.write(address, value)
+    if not model.arm():
+        raise ValueError("configuration refused at the arm")
+    model.run(stream)
+    beats = []
+    for log in model.stream_log:
+        powers = log["powers"][antenna]
+        noise_sums = log["noise_sums"][antenna]
+        beats.append([(int(noise_sums[slot]), int(powers[slot, BINS - 1]),
+                       [int(p) for p in powers[slot]])
+                      for slot in range(configuration.roots)])
+    return beats
+
+
+# Stimulus
+
+def zadoff_chu(u):
+    n = np.arange(SUBCARRIERS)
+    return np.exp(-1j * np.pi * u * n * (n + 1) / SUBCARRIERS)
+
+
+def preamble_spectrum(u, shift, delay):
+    """Unit-amplitude subcarriers of x_u((n + shift) mod 139) delayed by delay samples."""
+    sequence = np.roll(zadoff_chu(u), -shift)
+    spectrum = np.fft.fft(sequence) / np.sqrt(SUBCARRIERS)
+    k = np.arange(SUBCARRIERS)
+    return spectrum * np.exp(-2j * np.pi * k * delay / SUBCARRIERS)
+
+
+def delay_of_bin(b, shift=0):
+    """Delay that puts a preamble of the given cyclic shift on bin b."""
+    return (SUBCARRIERS * b / BINS + shift) % SUBCARRIERS
+
+
+@dataclass
+class User:
+    root: int
+    shift: int
+    delay: float
+    snr_db: float
+    repetitions: tuple = None  # stream repetitions it is sent in, all if None
+
+
+def quantize(values):
+    scaled = np.floor(np.stack([values.real, values.imag], axis=-1) + 0.5)
+    return np.clip(scaled, SAMPLE_MIN, SAMPLE_MAX).astype(np.int64)
+
+
+def make_stream(users, repetitions, noise_sigma, seed, amplitude_spread=0.3):
+    """Stream of complete repetitions with users, per-antenna channels and noise.
+
+    Each user gets a fixed random phase and amplitude per antenna. noise_sigma
+    is the noise standard deviation per component in LSB, and a user's SNR is
+    per subcarrier against the complex noise power 2 sigma^2.
+    """
+    generator = np.random.default_rng(seed)
+    channels = []
+    for user in users:
+        phase = generator.uniform(0, 2 * np.pi, ANTENNAS)
+        gain = 1 + generator.uniform(-amplitude_spread, amplitude_spread, ANTENNAS)
+        amplitude = np.sqrt(10 ** (user.snr_db / 10) * 2 * noise_sigma ** 2)
+        spectrum = preamble_spectrum(user.root, user.shift, user.delay)
+        channels.append(amplitude * gain[:, None] * np.exp(1j * phase)[:, None] * spectrum)
+
+    stream = []
+    for r in range(repetitions):
+        received = noise_sigma * (generator.standard_normal((ANTENNAS, SUBCARRIERS))
+                                  + 1j * generator.standard_normal((ANTENNAS, SUBCARRIERS)))
+        for user, channel in zip(users, channels):
+            if user.repetitions is None or r in user.repetitions:
+                received = received + channel
+        samples = quantize(received)
+        stream.append([Burst(True, samples[a]) for a in range(ANTENNAS)])
+    return stream

@@ -1,0 +1,230 @@
+import numpy as np
+import pytest
+
+import ginan_model as g
+
+
+def run_occasion(users, configuration=None, repetitions=None, sigma=24, seed=1,
+                 consumer_ready=True, stream=None):
+    configuration = configuration or g.Configuration()
+    model = g.GinanPrd()
+    for address, value in configuration.register_writes():
+        model.write(address, value)
+    assert model.arm()
+    if stream is None:
+        stream = g.make_stream(users, repetitions or configuration.repetitions, sigma, seed)
+    reports = [g.decode_report(word) for word in model.run(stream, consumer_ready)]
+    assert reports[-1]["kind"] == "end"
+    return model, reports[:-1], reports[-1]
+
+
+def near(b, target, tolerance=1):
+    return min((b - target) % 256, (target - b) % 256) <= tolerance
+
+
+# Root and transform
+
+def test_root_phase_is_constant_over_subcarriers():
+    for u in range(1, 139):
+        cosine, sine = g.root_multiplier(g.modular_inverse(u))
+        product = np.fft.fft(g.zadoff_chu(u)) * (cosine + 1j * sine)
+        deviation = np.angle(product / product[0], deg=True)
+        assert np.abs(deviation).max() < 360 / 1024, u
+
+
+def test_undelayed_preamble_peaks_at_bin_zero():
+    for u in range(1, 139):
+        samples = g.quantize(300 * g.preamble_spectrum(u, 0, 0.0))
+        powers, _, _ = g.correlate(samples, [g.modular_inverse(u)], 64)
+        assert np.argmax(powers[0]) == 0, u
+
+
+def test_transform_matches_inverse_fft():
+    generator = np.random.default_rng(7)
+    real = generator.integers(-23000, 23000, (64, 256))
+    imag = generator.integers(-23000, 23000, (64, 256))
+    real[:, 139:] = 0
+    imag[:, 139:] = 0
+    out_real, out_imag = g.inverse_transform(real, imag)
+    natural = np.empty((64, 256), dtype=complex)
+    natural[:, g.BIT_REVERSED] = out_real + 1j * out_imag
+    reference = 256 * np.fft.ifft(real + 1j * imag, axis=-1) / 64
+    error = natural - reference
+
+    # The scaled butterflies round halves up, which adds a bias of up to about
+    # 6 LSB on the bins near 0 on top of the rounding noise.
+    assert np.abs(error.real).max() <= 12
+    assert np.abs(error.imag).max() <= 12
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) <= 2.5
+
+
+def test_taper_and_quarter_tables():
+    assert g.TAPER == g.TAPER[::-1]
+    assert g.TAPER[34] == 512
+    assert g.TAPER[69] == 1023
+    assert g.QUARTER_SINE[256] == 2047
+    assert g.TWIDDLE_QUARTER[64] == 16384
+    assert [g.twiddle(t) for t in (0, 64, 128, 192)] == [(16384, 0), (0, 16384), (-16384, 0), (0, -16384)]
+
+
+# Windows
+
+def test_window_example():
+    bins = {w: [b for b in range(256) if g.window_of(b, 13, 10) == w] for w in (0, 8, 9)}
+    assert bins[0] == list(range(0, 24))
+    assert bins[9] == list(range(41, 65))
+    assert bins[8] == list(range(65, 89))
+
+
+def test_delay_lands_on_its_bin():
+    for b, shift in ((40, 0), (232, 34), (255, 13), (70, 104)):
+        samples = g.quantize(300 * g.preamble_spectrum(3, shift, g.delay_of_bin(b, shift)))
+        powers, _, _ = g.correlate(samples, [g.modular_inverse(3)], 64)
+        assert np.argmax(powers[0]) == b
+
+
+# Detection
+
+@pytest.mark.parametrize("noise_clip", [32, 64])
+def test_strong_preamble_gives_one_report(noise_clip):
+    configuration = g.Configuration(roots=4, noise_clip=noise_clip)
+    for window in range(4):
+        for delay in (1.7, 12.3, 25.9):
+            shift = 34 * window
+            user = g.User(4, shift, delay, 30.0)
+            _, detections, end = run_occasion([user], configuration, sigma=8, seed=11 + window)
+            assert len(detections) == 1, (window, delay)
+            assert detections[0]["slot"] == 3
+            assert detections[0]["repetition"] == 1
+            assert near(detections[0]["bin"], round(256 * (delay - shift) / 139) % 256)
+            assert end["detections"] == 1
+
+
+# At the reset value NOISE_CLIP = 64 the clip keeps the strong user's first
+# neighbours in the floor, and the weak user is lost, so we run at 32.
+def test_weak_user_beside_strong_one_needs_the_clip():
+    users = [g.User(6, 0, 5.3, 20.0), g.User(6, 34, 20.7, 0.0)]
+    _, detections, _ = run_occasion(users, g.Configuration(noise_clip=32), sigma=8, seed=21)
+    assert len(detections) == 2
+    assert near(detections[0]["bin"], 10)
+    assert near(detections[1]["bin"], 232)
+
+    _, detections, _ = run_occasion(users, g.Configuration(noise_clip=0), sigma=8, seed=21)
+    assert [d["bin"] for d in detections if near(d["bin"], 232)] == []
+
+
+def test_close_users_in_narrow_windows():
+    configuration = g.Configuration(roots=1, ncs=13, windows=10)
+    users = [g.User(1, 117, g.delay_of_bin(54, 117), -3.0),
+             g.User(1, 117, g.delay_of_bin(60, 117), -3.0),
+             g.User(1, 104, g.delay_of_bin(70, 104), -9.0)]
+    _, detections, _ = run_occasion(users, configuration, seed=31)
+    bins = sorted(d["bin"] for d in detections)
+    assert len(bins) == 3
+    for target, b in zip((54, 60, 70), bins):
+        assert near(b, target)
+
+
+def test_last_repetition_decides_every_survivor():
+    users = [g.User(u, 34 * (u % 4), 7.5 + u, -15.0) for u in range(1, 17)]
+    stream = g.make_stream(users, 12, 24, 41)
+    longer, _, _ = run_occasion(users, stream=stream)
+    assert len(longer.trace[3].list_after) > 0
+
+    short, _, end = run_occasion(users, g.Configuration(repetitions=4), stream=stream[:4])
+    last = short.trace[3]
+    assert last.entering > 0
+    assert last.decisions[g.KEEP] == 0
+    assert last.list_after == []
+    assert end["repetitions"] == 4
+    assert end["timeout"] == 0
+
+
+def test_lost_subcarrier_costs_one_antenna_one_repetition():
+    users = [g.User(2, 0, 4.0, -6.0), g.User(9, 34, 11.0, -10.0)]
+    stream = g.make_stream(users, 12, 24, 51)
+    burst = stream[4][2]
+    stream[4][2] = g.Burst(True, np.delete(burst.samples, 70, axis=0))
+    model, detections, end = run_occasion(users, stream=stream)
+    assert end["repetitions"] == 12
+    assert end["input_error"] == 1
+    assert end["timeout"] == 0
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_INPUT_ERROR)
+
+    log = model.stream_log
+    assert not log[4]["powers"][2].any()
+    assert (log[4]["noise_sums"][2] == log[3]["noise_sums"][2]).all()
+    assert log[5]["powers"][2].any()
+    assert len(detections) == 2
+
+
+# Occasion rules
+
+def test_queue_without_consumer_keeps_fifteen_detections():
+    accept = list(g.DEFAULT_ACCEPT)
+    accept[0] = 0x10
+    configuration = g.Configuration(repetitions=1, entry_factor=0x10, accept=accept)
+    stream = g.make_stream([], 1, 24, 61)
+    _, everything, end = run_occasion([], configuration, stream=stream)
+    assert len(everything) > 40
+    assert end["dropped"] == 0
+
+    model, detections, end = run_occasion([], configuration, stream=stream, consumer_ready=False)
+    assert detections == everything[:15]
+    assert end["dropped"] == 1
+    assert end["detections"] == 15
+    assert model.read(g.ADDRESS_DROPPED) == ("done", len(everything) - 15)
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_REPORT_DROPPED)
+
+
+def test_stream_ending_early_times_out():
+    _, detections, end = run_occasion([], g.Configuration(repetitions=5), repetitions=3)
+    assert end["repetitions"] == 3
+    assert end["timeout"] == 1
+
+
+@pytest.mark.parametrize("address, value", [
+    (g.ADDRESS_ROOTS, 0), (g.ADDRESS_ROOTS, 17), (g.ADDRESS_REPETITIONS, 13),
+    (g.ADDRESS_WINDOWS, 0), (g.ADDRESS_NCS, 0), (g.ADDRESS_NCS, 140),
+    (g.ADDRESS_WINDOWS, 5), (g.ADDRESS_SYMBOL_CYCLES, 4351)])
+def test_arm_refusals(address, value):
+    model = g.GinanPrd()
+    model.write(address, value)
+    assert not model.arm()
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)
+    model.write(g.ADDRESS_STATUS, g.STATUS_ARM_REFUSED)
+    assert model.read(g.ADDRESS_STATUS) == ("done", 0)
+
+
+def test_arm_limits_accepted():
+    model = g.GinanPrd()
+    model.write(g.ADDRESS_SYMBOL_CYCLES, 4352)
+    model.write(g.ADDRESS_WINDOWS, 8)
+    model.write(g.ADDRESS_NCS, 17)
+    assert model.arm()
+    assert not model.arm()
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_RUNNING | g.STATUS_ARM_REFUSED)
+
+
+def test_register_reset_values():
+    model = g.GinanPrd()
+    assert model.read(0x00) == ("done", 0x47500100)
+    assert model.read(0x07) == ("done", 34)
+    assert model.read(0x11) == ("done", 2 | (70 << 8))
+    assert model.read(0x2B) == ("done", 0x30)
+    assert model.read(0x0B) == ("error", 0)
+    assert model.write(0x42, 1) == "error"
+
+
+def test_partition_stream_follows_the_noise_table():
+    configuration = g.Configuration(roots=3, repetitions=3)
+    stream = g.make_stream([g.User(2, 0, 4.0, 0.0)], 3, 24, 71)
+    beats = g.partition_stream(stream, configuration, 1)
+    assert len(beats) == 3
+    noise_sum = 0
+    for k, repetition in enumerate(beats):
+        noise_sum, wrap_power, powers = g.antenna_root(
+            stream[k][1].samples, configuration.root_inverses[1], configuration.noise_clip,
+            noise_sum, k == 0)
+        assert repetition[1] == (noise_sum, wrap_power, powers)
+        assert wrap_power == powers[255]
