@@ -247,7 +247,7 @@ A node changes only bytes 3 to 7 of a frame addressed to it.
    * - ``8'h02``
      - Busy: the core is in reset, or the access did not complete within the frame. Nothing was written, and read data are 0.
    * - ``8'h03``
-     - Error: unknown command or unmapped address. Nothing was written, and read data are 0.
+     - Error: unknown command or unmapped address. Nothing was written, and read data are 0. A write to a read-only register is Done and has no effect.
 
 A frame whose strobe falls before its eighth byte is forwarded unchanged and not served.
 Bytes after the eighth, while the strobe stays high, are forwarded unchanged.
@@ -316,8 +316,8 @@ Configuration registers are copied when an arm is accepted, so writes during an 
    * - ``8'h09``
      - ``NOISE_CLIP``
      - RW
-     - 64
-     - [7:0] noise clip level in sixteenths of the mean bin power; 0 turns clipping off
+     - 32
+     - [7:0] noise clip level in multiples of the mean bin power; 0 turns clipping off
    * - ``8'h0A``
      - ``ENTRY_FACTOR``
      - RW
@@ -371,15 +371,15 @@ Reset values of the factors:
      - 0x200
      - 0x0C0
      - 0x080
+     - 0x068
      - 0x060
+     - 0x058
      - 0x050
+     - 0x04C
      - 0x048
+     - 0x044
      - 0x040
-     - 0x03C
-     - 0x038
-     - 0x034
-     - 0x030
-     - 0x030
+     - 0x040
    * - ``DROP_k``
      - 0x018
      - 0x018
@@ -414,16 +414,20 @@ Repetitions and errors
 ----------------------
 
 Each antenna writes a repetition into one half of its subcarrier buffer and changes halves at every start.
-A repetition of an antenna is complete when exactly 139 subcarriers arrive after its start.
+A repetition of an antenna is complete when 139 subcarriers have arrived after its start.
 A subcarrier beyond the 139th is discarded, and a start before the 139th leaves that repetition incomplete.
 Both are input errors, which set ``STATUS.INPUT_ERROR`` and the end report's flag.
+Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
-The occasion processes a repetition when all four antennas have completed it, or 64 cycles after the first antenna completed it, whichever comes first.
+The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the previous one opens the next repetition in the other half.
+A repetition is processed when all four antennas have completed it, or 64 cycles after the first antenna completed it, whichever comes first.
 An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
-Repetitions are processed in order of completion, one root every 256 cycles.
+A repetition that no antenna completes is skipped and not counted.
+Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
 
-If no repetition starts processing within 2 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
-An antenna that loses a start writes its next repetition into the wrong half and stays out of step until the next arm; its data are then flagged as input errors and are not used (see the specification, "Known limitations").
+If no repetition starts processing within 3 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
+Its survivors are then discarded without a decision.
+An antenna that loses a start writes its following repetitions into the opposite half from the other antennas until the next arm (see the specification, "Known limitations").
 
 Resets
 ------

@@ -30,6 +30,7 @@ Arithmetic
 
 Every step below is exact integer arithmetic.
 ``>>>`` is an arithmetic (floor) shift of a signed value, ``>>`` a shift of an unsigned one.
+round() in the table formulas rounds half away from zero, computed exactly, so W[34] = W[104] = 512.
 The reference model (``model/ginan_model.py``) implements these steps literally, and the RTL must match it bit for bit.
 
 Taper
@@ -94,7 +95,7 @@ Power and noise
 ~~~~~~~~~~~~~~~
 
 - P[b] = min((yI\ :sup:`2` + yQ\ :sup:`2` + 64) >> 7, 2\ :sup:`24` - 1), 24 bits
-- The mean bin power is E / 2\ :sup:`19`, and the clip level is CL = ((E >> 15) x ``NOISE_CLIP``) >> 4.
+- The mean bin power is E / 2\ :sup:`19`, and the clip level is CL = ((E >> 15) x ``NOISE_CLIP``) >> 4, which is ``NOISE_CLIP`` times the mean.
 - The root's noise is NR = (sum of P[b] over the bins with P[b] <= CL) >> 8, or over all bins when ``NOISE_CLIP`` is 0.
 - The noise table keeps NS[slot] = NR in the first repetition and NS[slot] + NR after it, 28 bits.
 
@@ -117,13 +118,16 @@ The neighbourhood of bin b is M[b] = max(P_sum[b - 1], P_sum[b], P_sum[b + 1]), 
 Windows
 ~~~~~~~
 
-Bin b lies at a delay of 139 b / 256 samples, so in units of 1/256 sample at T(b) = 139 b.
+Bin b lies at a delay of 139 b / 256 samples.
+A window takes the bins nearest to its delays, so each bin is placed by the delay half a bin above its own, in units of 1/256 sample T(b) = 139 b + 69.
 Window 0 covers 0 <= T(b) < 256 ``NCS``.
 Window w from 1 to ``WINDOWS`` - 1 covers 35,584 - 256 w ``NCS`` <= T(b) < 35,584 - 256 (w - 1) ``NCS``.
 This follows the cyclic shifts of the preamble format, x_u((n + w ``NCS``) mod 139), whose peaks fall at negative delays.
 Bins in no window are not searched.
 
-For example, with ``NCS`` = 13 and ten windows, window 0 is bins 0 to 23, window 9 bins 41 to 64 and window 8 bins 65 to 88.
+For example, with ``NCS`` = 13 and ten windows, window 0 is bins 0 to 23, window 9 bins 41 to 63 and window 8 bins 64 to 87.
+At the default ``NCS`` of 34, a user of window 3 with no delay peaks at bin 68, which lies at 36.9 samples, just below the window's first delay of 37 samples.
+The half-bin offset keeps such a peak in its own window.
 
 First repetition
 ~~~~~~~~~~~~~~~~
@@ -259,7 +263,8 @@ Occasion scheduler
 ~~~~~~~~~~~~~~~~~~
 
 The scheduler follows the rules in the interface description ("Arming", "Repetitions and errors").
-It sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` equal to the repetition count modulo 2 (half 0 for the first repetition).
+It counts repetitions by the starts seen at the top's antenna input registers, as the interface description says, and sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` set to the half of the repetition being processed.
+A skipped repetition therefore leaves the halves of later ones right.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
 
@@ -359,3 +364,37 @@ Known limitations
 
 - An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
+
+Partition port budgets
+----------------------
+
+Every partition port except the clock, the reset and the test pins is registered on both sides of the boundary, and the top's register for each port sits beside the partition's port group.
+A crossing therefore has one whole cycle of 7.2338 ns, less the setup uncertainty of 0.22 ns, and we split it into an outside and an inside share.
+The outside share is written into the partition's constraints as the input and output delay of its ports, counted from the partition's mean clock arrival.
+
+.. list-table:: Outside share of a partition input, at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Clock to output of the top's register (``sg13g2_dfrbpq_1`` driving about 200 um of wire)
+     - 0.42 ns
+   * - Buffer at the partition's port (``sg13g2_buf_4`` into 20 fF)
+     - 0.26 ns
+   * - Difference between the clock arrival at the top's register and the partition's mean arrival
+     - 1.00 ns
+   * - Margin for the top's placement and repair
+     - 0.82 ns
+   * - Outside share
+     - 2.50 ns
+
+The inside share is 7.2338 - 0.22 - 2.5 = 4.51 ns.
+It holds only the partition's input buffer, the wire to its port register and that register's setup time of about 0.2 ns, so the partition has ample room on its side.
+Outputs are split in the same way, with 2.5 ns left for the top, and the partition's register and output buffer take well under 1 ns of the inside share.
+The partition's ``rst_n`` is the top's synchronized core reset and gets the same 2.5 ns, so its release meets recovery and removal at every partition flop.
+Hold is checked with a minimum delay of 0 ns at every port, as if the path outside took no time at all.
+
+In shift mode the clock period is 40 ns.
+The scan ports are joined to the top's scan pins without registers, so their outside share is the top's 10 ns plus 5 ns for the buffered route of up to 3 mm between the top's south edge and the partition's port group, 15 ns each way.
+The tester drives ``rst_n`` on the shift clock, and it gets the same 15 ns.
+The other ports keep their functional 2.5 ns.
