@@ -245,13 +245,13 @@ A node changes only bytes 3 to 7 of a frame addressed to it.
    * - ``8'h01``
      - Done
    * - ``8'h02``
-     - Busy: the core is in reset, or the access did not complete within the frame. Nothing was written, and read data are 0.
+     - Busy: the core is in reset, or the access did not complete within the frame. Nothing was written, and a read returns 0 in bytes 3 to 6.
    * - ``8'h03``
-     - Error: unknown command or unmapped address. Nothing was written, and read data are 0. A write to a read-only register is Done and has no effect.
+     - Error: unknown command or unmapped address. Nothing was written, and a read returns 0 in bytes 3 to 6. A write to a read-only register is Done and has no effect.
 
 A frame whose strobe falls before its eighth byte is forwarded unchanged and not served.
 Bytes after the eighth, while the strobe stays high, are forwarded unchanged.
-A write that completes with status Done has written the whole word at once.
+A write that completes with status Done has written the whole word at once. A write frame leaves with its data bytes unchanged.
 
 Registers
 ---------

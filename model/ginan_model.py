@@ -11,6 +11,7 @@ ANTENNAS = 4
 MAX_ROOTS = 16
 MAX_REPETITIONS = 12
 PEAKS_PER_WINDOW = 2
+TIMEOUT_REPETITIONS = 3
 QUEUE_ENTRIES = 16
 SAMPLE_MAX = 511
 SAMPLE_MIN = -512
@@ -246,7 +247,7 @@ def antenna_root(samples, inverse, noise_clip, noise_sum_before, first_repetitio
 # Windows and thresholds
 
 def window_of(b, ncs, windows):
-    position = SUBCARRIERS * b
+    position = SUBCARRIERS * b + 69
     if position < 256 * ncs:
         return 0
     for w in range(1, windows):
@@ -325,8 +326,8 @@ def decode_report(word):
 # Registers
 
 ID_VALUE = 0x47500100
-DEFAULT_ACCEPT = [0x200, 0x0C0, 0x080, 0x060, 0x050, 0x048,
-                  0x040, 0x03C, 0x038, 0x034, 0x030, 0x030]
+DEFAULT_ACCEPT = [0x200, 0x0C0, 0x080, 0x068, 0x060, 0x058,
+                  0x050, 0x04C, 0x048, 0x044, 0x040, 0x040]
 DEFAULT_DROP = [0x018, 0x018, 0x01A, 0x01C, 0x01E, 0x020,
                 0x022, 0x024, 0x026, 0x028, 0x02A, 0x030]
 
@@ -353,6 +354,9 @@ STATUS_INPUT_ERROR = 1 << 2
 STATUS_REPORT_DROPPED = 1 << 3
 STATUS_TIMEOUT = 1 << 4
 
+COMMAND_READ = 0x01
+COMMAND_WRITE = 0x02
+
 # writable fields: address -> (mask, reset value)
 CONFIGURATION_FIELDS = {
     ADDRESS_ROOTS: (0x1F, 16),
@@ -360,7 +364,7 @@ CONFIGURATION_FIELDS = {
     ADDRESS_WINDOWS: (0x1F, 4),
     ADDRESS_NCS: (0xFF, 34),
     ADDRESS_SYMBOL_CYCLES: (0x1FFF, 4608),
-    ADDRESS_NOISE_CLIP: (0xFF, 64),
+    ADDRESS_NOISE_CLIP: (0xFF, 32),
     ADDRESS_ENTRY_FACTOR: (0xFFFF, 0x0030),
 }
 for _i in range(MAX_ROOTS):
@@ -386,7 +390,7 @@ class Configuration:
     windows: int = 4
     ncs: int = 34
     symbol_cycles: int = 4608
-    noise_clip: int = 64
+    noise_clip: int = 32
     entry_factor: int = 0x30
     root_indices: list = field(default_factory=lambda: list(range(1, MAX_ROOTS + 1)))
     root_inverses: list = field(default_factory=lambda: [modular_inverse(u) for u in range(1, MAX_ROOTS + 1)])
@@ -494,6 +498,7 @@ class Capture:
 @dataclass
 class RepetitionTrace:
     repetition: int
+    stream_index: int
     entering: int
     decisions: dict
     list_after: list
@@ -517,6 +522,15 @@ class GinanPrd:
         self.stream_log = []
 
     # register access
+
+    def access(self, command, address, data=0):
+        """Status and data bytes of a ring frame that the core serves."""
+        if command == COMMAND_READ:
+            return self.read(address)
+        if command == COMMAND_WRITE:
+            status = self.write(address, data)
+            return status, data if status == "done" else 0
+        return "error", 0
 
     def write(self, address, value):
         if address in CONFIGURATION_FIELDS:
@@ -566,12 +580,17 @@ class GinanPrd:
     def run(self, stream, consumer_ready=True):
         """Feeds stream repetitions to the armed occasion.
 
-        stream is a list of repetitions, each a list of four Burst, all sent
-        after the arm. The occasion takes repetitions until it has processed
-        REPETITIONS of them and ignores the rest; if the stream ends first,
-        it ends on the timeout. With consumer_ready False nobody takes
-        reports, and the queue keeps what fits. Returns the reports in queue
-        order. Without an arm the stream is ignored.
+        stream is a list of repetitions, each a list of four Burst, sent one
+        every SYMBOL_CYCLES from within one SYMBOL_CYCLES after the arm. A
+        repetition in which some antenna starts opens a repetition of the
+        occasion, and one that no antenna completes is skipped. The occasion
+        ends when it has processed REPETITIONS of them, or on the timeout when
+        the stream ends first or a processing start would come four or more
+        repetitions after the previous one. One exactly three repetitions
+        after falls in the symbol of the timeout and raises ValueError. With
+        consumer_ready False nobody takes reports, and the queue keeps what
+        fits. Returns the reports in queue order. Without an arm the stream
+        is ignored.
         """
         configuration = self.armed
         if configuration is None:
@@ -587,12 +606,20 @@ class GinanPrd:
         dropped = False
         input_error = False
         processed = 0
-        skipped = False
+        timeout = False
         self.trace = []
         self.stream_log = []
 
-        for repetition in stream:
+        # The arm comes at most one symbol before the stream's first
+        # repetition, so its timeout falls as that of a processing start one
+        # repetition earlier.
+        last_processing = -1
+
+        for index, repetition in enumerate(stream):
             if processed == configuration.repetitions:
+                break
+            if index - last_processing > TIMEOUT_REPETITIONS:
+                timeout = True
                 break
 
             # capture
@@ -602,12 +629,14 @@ class GinanPrd:
                 input_error = input_error or error
                 complete.append(samples)
             if all(samples is None for samples in complete):
-                if processed:
-                    skipped = True
                 continue
-            if skipped:
-                raise ValueError("a repetition with no complete antenna inside an "
-                                 "occasion depends on timing the model leaves out")
+
+            # A repetition that completes exactly three symbols after the
+            # previous processing start meets the timeout in the same
+            # symbol, and the outcome hangs on cycles the model leaves out.
+            if index - last_processing == TIMEOUT_REPETITIONS:
+                raise ValueError(f"stream repetition {index} completes at the timeout")
+            last_processing = index
             processed += 1
             k = processed
             last = k == configuration.repetitions
@@ -660,9 +689,10 @@ class GinanPrd:
                     elif outcome == KEEP:
                         next_list.append((slot, b, statistic))
             survivors = next_list
-            self.trace.append(RepetitionTrace(k, entering, decisions, list(survivors)))
+            self.trace.append(RepetitionTrace(k, index, entering, decisions, list(survivors)))
 
-        timeout = processed < configuration.repetitions
+        # a stream that ends early runs into the timeout
+        timeout = timeout or processed < configuration.repetitions
         reports.append(end_report(processed, timeout, input_error, dropped,
                                   detections, self.occasion_number))
         if input_error:

@@ -72,8 +72,16 @@ def test_taper_and_quarter_tables():
 def test_window_example():
     bins = {w: [b for b in range(256) if g.window_of(b, 13, 10) == w] for w in (0, 8, 9)}
     assert bins[0] == list(range(0, 24))
-    assert bins[9] == list(range(41, 65))
-    assert bins[8] == list(range(65, 89))
+    assert bins[9] == list(range(41, 64))
+    assert bins[8] == list(range(64, 88))
+
+
+def test_undelayed_user_of_last_window_is_reported():
+    assert g.window_of(68, 34, 4) == 3
+    configuration = g.Configuration(roots=4, repetitions=4)
+    _, detections, end = run_occasion([g.User(2, 102, 0.0, 6.0)], configuration, seed=13)
+    assert [(d["slot"], d["bin"]) for d in detections] == [(1, 68)]
+    assert end["detections"] == 1
 
 
 def test_delay_lands_on_its_bin():
@@ -100,11 +108,9 @@ def test_strong_preamble_gives_one_report(noise_clip):
             assert end["detections"] == 1
 
 
-# At the reset value NOISE_CLIP = 64 the clip keeps the strong user's first
-# neighbours in the floor, and the weak user is lost, so we run at 32.
 def test_weak_user_beside_strong_one_needs_the_clip():
     users = [g.User(6, 0, 5.3, 20.0), g.User(6, 34, 20.7, 0.0)]
-    _, detections, _ = run_occasion(users, g.Configuration(noise_clip=32), sigma=8, seed=21)
+    _, detections, _ = run_occasion(users, sigma=8, seed=21)
     assert len(detections) == 2
     assert near(detections[0]["bin"], 10)
     assert near(detections[1]["bin"], 232)
@@ -177,10 +183,55 @@ def test_queue_without_consumer_keeps_fifteen_detections():
     assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_REPORT_DROPPED)
 
 
+def test_repetition_no_antenna_completes_is_skipped():
+    users = [g.User(2, 0, 4.0, -12.0), g.User(9, 34, 11.0, -14.0), g.User(13, 102, 30.0, -15.0)]
+    stream = g.make_stream(users, 13, 24, 55)
+    clean, clean_detections, _ = run_occasion(users, stream=stream[:7] + stream[8:])
+    assert max(d["repetition"] for d in clean_detections) > 8
+
+    stream[7] = [g.Burst(True, burst.samples[:100]) for burst in stream[7]]
+    model, detections, end = run_occasion(users, stream=stream)
+    assert detections == clean_detections
+    assert end["repetitions"] == 12
+    assert end["input_error"] == 1
+    assert end["timeout"] == 0
+    assert [t.stream_index for t in model.trace] == [0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12]
+    for k in range(12):
+        assert (model.stream_log[k]["noise_sums"] == clean.stream_log[k]["noise_sums"]).all()
+
+
+def silent_repetitions(count):
+    return [[g.Burst(False, np.zeros((0, 2), dtype=np.int64))] * 4] * count
+
+
 def test_stream_ending_early_times_out():
-    _, detections, end = run_occasion([], g.Configuration(repetitions=5), repetitions=3)
-    assert end["repetitions"] == 3
+    users = [g.User(u, 34 * (u % 4), 7.5 + u, -10.0 if u % 4 == 0 else -15.0) for u in range(1, 17)]
+    stream = g.make_stream(users, 12, 24, 45)
+    _, complete, _ = run_occasion(users, stream=stream)
+    assert any(d["repetition"] > 5 for d in complete)
+
+    model, detections, end = run_occasion(users, stream=stream[:5])
+    assert len(model.trace[4].list_after) > 0
+    assert detections == [d for d in complete if d["repetition"] <= 5]
+    assert end["detections"] == len(detections)
+    assert end["repetitions"] == 5
     assert end["timeout"] == 1
+    assert end["input_error"] == 0
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_TIMEOUT)
+
+
+@pytest.mark.parametrize("before, between, outcome", [
+    (1, 1, (8, 0)), (0, 3, (4, 1)), (3, 0, (0, 1)), (0, 2, None), (2, 0, None)])
+def test_timeout_counts_from_the_last_processing_start(before, between, outcome):
+    configuration = g.Configuration(roots=2, repetitions=8)
+    stream = g.make_stream([], 8, 24, 45)
+    stream = silent_repetitions(before) + stream[:4] + silent_repetitions(between) + stream[4:]
+    if outcome is None:
+        with pytest.raises(ValueError):
+            run_occasion([], configuration, stream=stream)
+        return
+    _, _, end = run_occasion([], configuration, stream=stream)
+    assert (end["repetitions"], end["timeout"]) == outcome
 
 
 @pytest.mark.parametrize("address, value", [
@@ -211,9 +262,27 @@ def test_register_reset_values():
     assert model.read(0x00) == ("done", 0x47500100)
     assert model.read(0x07) == ("done", 34)
     assert model.read(0x11) == ("done", 2 | (70 << 8))
-    assert model.read(0x2B) == ("done", 0x30)
+    assert model.read(0x09) == ("done", 32)
+    assert model.read(0x23) == ("done", 0x68)
+    assert model.read(0x2B) == ("done", 0x40)
     assert model.read(0x0B) == ("error", 0)
     assert model.write(0x42, 1) == "error"
+
+
+def test_register_access_outcomes():
+    model = g.GinanPrd()
+    for address in (g.ADDRESS_ID, g.ADDRESS_ROOT_INTERVAL, g.ADDRESS_REPETITION_ROOTS):
+        before = model.read(address)
+        assert model.access(g.COMMAND_WRITE, address, 0xFFFFFFFF) == ("done", 0xFFFFFFFF)
+        assert model.read(address) == before
+    for address in (0x0B, 0x2C, 0x3C, 0x42, 0xFF):
+        assert model.access(g.COMMAND_WRITE, address, 1) == ("error", 0)
+        assert model.access(g.COMMAND_READ, address) == ("error", 0)
+    for command in (0x00, 0x03, 0xFF):
+        assert model.access(command, g.ADDRESS_ROOTS, 5) == ("error", 0)
+    assert model.read(g.ADDRESS_ROOTS) == ("done", 16)
+    assert model.access(g.COMMAND_WRITE, g.ADDRESS_ROOTS, 5) == ("done", 5)
+    assert model.access(g.COMMAND_READ, g.ADDRESS_ROOTS) == ("done", 5)
 
 
 def test_partition_stream_follows_the_noise_table():

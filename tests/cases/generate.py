@@ -12,9 +12,6 @@ sys.path.insert(0, str(CASES_DIR.parents[1] / "model"))
 
 import ginan_model as g  # noqa: E402
 
-# The cases run the clip at 32 times the mean bin power. At the reset value
-# of 64 a user 20 dB below another on its root is lost.
-NOISE_CLIP = 32
 TERMINATOR = "FF00000000"
 
 
@@ -132,31 +129,27 @@ def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
     return case, model, found
 
 
-def configuration(**settings):
-    settings.setdefault("noise_clip", NOISE_CLIP)
-    return g.Configuration(**settings)
-
-
 # Cases
 
 def workload():
+    # Every user sits on root slot 5. A user on any other root adds its whole
+    # energy to the floor of slot 5, and the partner 20 dB below the strong
+    # user is then lost.
+    strong_delay = g.delay_of_bin(9.5)
     users = [
-        in_window(5, 0, 5.3, 12.0),
-        in_window(5, 1, 20.7, -8.0),
-        in_window(5, 2, 9.4, -8.0),
-        in_window(5, 3, 27.9, -8.0),
-        in_window(1, 2, 17.3, -1.0),
-        in_window(9, 3, 8.6, -1.0),
-        in_window(0, 1, 2.9, -15.0),
-        in_window(3, 3, 30.2, -15.0),
-        in_window(7, 0, 0.0, -15.0),
-        in_window(11, 2, 11.1, -15.0),
-        in_window(15, 1, 33.4, -15.0),
+        in_window(5, 0, strong_delay, 20.0),
+        in_window(5, 1, 20.7, 0.0),
+        in_window(5, 0, 24.4, 4.0),
+        in_window(5, 1, 5.0, 2.0),
+        in_window(5, 2, 9.4, 1.0),
+        in_window(5, 2, 27.0, 0.0),
+        in_window(5, 3, 0.0, -1.0),
+        in_window(5, 3, 27.9, -1.5),
     ]
-    case, model, found = single_occasion("workload", configuration(), users, 12, seed=1,
-                                     with_registers=True)
-    assert found[0] == 1 and found[1] > 0, found
-    assert min(r for r in found if r) <= 2 and max(found) >= 6, found
+    case, model, found = single_occasion("workload", g.Configuration(), users, 12, seed=1,
+                                         sigma=8, with_registers=True)
+    assert found[0] == 1 and found[1] > 1 and all(found), found
+    assert len(set(found)) >= 5 and max(found) >= 9, found
     return case
 
 
@@ -170,7 +163,8 @@ def idle():
 
 
 def short_occasion(name, users, seed):
-    case, _, found = single_occasion(name, configuration(roots=4, repetitions=3), users, 3, seed)
+    settings = g.Configuration(roots=4, repetitions=3)
+    case, _, found = single_occasion(name, settings, users, 3, seed)
     assert all(found), found
     return case
 
@@ -191,27 +185,20 @@ def collisions():
     ncs, windows = 13, 10
     drop = list(g.DEFAULT_DROP)
     drop[0:3] = [0, 0, 0]
-    settings = configuration(roots=12, repetitions=4, ncs=ncs, windows=windows,
-                             entry_factor=0x10, drop=drop)
-    users = [
-        at_bin(0, 0, -6.0, ncs, windows),
-        at_bin(1, 255, -6.0, ncs, windows),
-        at_bin(2, 0, -6.0, ncs, windows),
-        at_bin(3, 1, -6.0, ncs, windows),
-        at_bin(4, 254, -6.0, ncs, windows),
-        at_bin(5, 255, -6.0, ncs, windows),
-        at_bin(6, 0, -6.0, ncs, windows),
-        at_bin(9, 254, -6.0, ncs, windows),
-        at_bin(8, 54, 0.0, ncs, windows),
-        at_bin(8, 60, 0.0, ncs, windows),
-        at_bin(8, 70, -3.0, ncs, windows),
-    ]
+    settings = g.Configuration(roots=12, repetitions=4, ncs=ncs, windows=windows,
+                               entry_factor=0x10, drop=drop)
+    edges = [(0, 0), (1, 255), (2, 0), (3, 1), (4, 254), (5, 255), (6, 0), (9, 254)]
+    users = [at_bin(slot, b, -5.0, ncs, windows) for slot, b in edges]
+    users += [at_bin(8, 54, 0.0, ncs, windows), at_bin(8, 60, 0.0, ncs, windows),
+              at_bin(8, 70, -3.0, ncs, windows)]
     case, model, found = single_occasion("collisions", settings, users, 4, seed=427)
     survivors = {(slot, b) for slot, b, _ in model.trace[0].list_after}
     edge_bins = {b for _, b in survivors if b in (0, 1, 254, 255)}
     assert edge_bins == {0, 1, 254, 255}, edge_bins
     assert any((slot, 255) in survivors and (slot + 1, 0) in survivors for slot in range(11))
     assert any((slot, b + 2) in survivors for slot, b in survivors)
+    reported = {g.decode_report(word)["bin"] for word in case.expected[:-1]}
+    assert {0, 1, 254, 255} <= reported, reported
     assert all(found[8:]), found
     case.summary += f", {len(survivors)} survivors after repetition 1"
     return case
@@ -220,8 +207,8 @@ def collisions():
 def list_full():
     drop = list(g.DEFAULT_DROP)
     drop[0:2] = [0, 0]
-    settings = configuration(roots=16, repetitions=3, ncs=17, windows=8,
-                             entry_factor=0, drop=drop)
+    settings = g.Configuration(roots=16, repetitions=3, ncs=17, windows=8,
+                               entry_factor=0, drop=drop)
     users = [in_window(2, 0, 9.0, -7.0), in_window(6, 5, 4.5, -7.0),
              in_window(12, 7, 12.0, -7.0), in_window(15, 3, 1.0, -7.0)]
     case, model, found = single_occasion("list_full", settings, users, 3, seed=501)
@@ -239,7 +226,7 @@ def backpressure():
              in_window(7, 0, 22.9, 3.0), in_window(7, 2, 9.9, 3.0)]
     accept = list(g.DEFAULT_ACCEPT)
     accept[0:4] = [0xA0, 0x80, 0x60, 0x50]
-    settings = configuration(roots=8, repetitions=4, accept=accept)
+    settings = g.Configuration(roots=8, repetitions=4, accept=accept)
     case, _, found = single_occasion("backpressure", settings, users, 4, seed=604,
                                      with_registers=True)
     assert count_detections(case.expected) == 10, found
@@ -249,7 +236,7 @@ def backpressure():
 
 def single_repetition():
     users = [at_bin(3, 40, 6.0)]
-    case, _, found = single_occasion("single_repetition", configuration(repetitions=1),
+    case, _, found = single_occasion("single_repetition", g.Configuration(repetitions=1),
                                      users, 1, seed=701)
     assert found == [1] and count_detections(case.expected) == 1
     return case
@@ -265,7 +252,7 @@ def two_occasions():
     stream = g.make_stream(users, 8, 16, seed=801)
 
     model = g.GinanPrd()
-    first_writes = configuration(repetitions=4).register_writes()
+    first_writes = g.Configuration(repetitions=4).register_writes()
     for address, value in first_writes:
         model.write(address, value)
     assert model.arm()
@@ -288,27 +275,29 @@ def two_occasions():
 
 def predecessor():
     users = [in_window(0, 1, 14.4, 0.0), in_window(3, 0, 7.1, -6.0),
-             in_window(5, 3, 24.6, -9.0), in_window(8, 2, 2.8, -12.0),
+             in_window(5, 3, 24.6, -9.0), in_window(8, 2, 2.8, -11.0),
              in_window(10, 0, 31.9, -3.0)]
-    settings = configuration(roots=11, symbol_cycles=3072)
+    settings = g.Configuration(roots=11, symbol_cycles=3072)
     case, _, found = single_occasion("predecessor", settings, users, 12, seed=901,
                                      with_registers=True)
-    assert sum(1 for r in found if r) >= 4, found
+    assert all(found) and max(found) >= 9, found
     return case
 
 
 def errors():
-    def lose_subcarrier(stream):
-        burst = stream[4][2]
-        stream[4][2] = g.Burst(True, np.delete(burst.samples, 70, axis=0))
+    def lose_subcarriers(stream):
+        stream[4][2] = g.Burst(True, np.delete(stream[4][2].samples, 70, axis=0))
+        stream[7] = [g.Burst(True, burst.samples[:100]) for burst in stream[7]]
 
     users = [in_window(1, 0, 10.2, -3.0), in_window(6, 2, 28.7, -9.0),
              in_window(11, 1, 5.9, -6.0), in_window(14, 3, 17.0, -12.0)]
-    case, model, found = single_occasion("errors", configuration(), users, 12, seed=1001,
-                                         edit=lose_subcarrier, with_registers=True)
+    case, model, found = single_occasion("errors", g.Configuration(), users, 13, seed=1001,
+                                         edit=lose_subcarriers, with_registers=True)
     end = g.decode_report(case.expected[-1])
     assert end["repetitions"] == 12 and end["input_error"] == 1 and end["timeout"] == 0
     assert not model.stream_log[4]["powers"][2].any()
+    assert [t.stream_index for t in model.trace][6:8] == [6, 8]
+    assert max(found) > 8, found
     return case
 
 
