@@ -1,0 +1,91 @@
+# Ginan-PRD: every target writes below build/ only. Stages rerun when the content of an input changes, not its date.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+THREADS ?= 4
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+BUILD := build
+STAMP := $(PYTHON) scripts/stamp.py
+export PYTHONPYCACHEPREFIX := $(abspath $(BUILD))/pycache
+
+# Sources
+RTL_PKG := rtl/common/ginan_pkg.sv
+RTL_COMMON := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv)))
+RTL_UNITS := $(sort $(wildcard rtl/*.sv))
+RTL_IHP := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv)) $(RTL_UNITS)
+RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv)) $(RTL_UNITS)
+
+SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Netlists or placed layouts that the early sign-off reads; flow/flow.mk may name later ones
+EARLY_ANTENNA ?= $(BUILD)/synth/ginan_antenna/synth.v
+EARLY_PRD ?= $(BUILD)/synth/ginan_prd/synth.v
+FLOW_TARGETS ?= flow-place flow-abstract flow-check
+
+# Simulation models of the kit's cells and SRAMs for the testbench
+IHP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(sort $(wildcard tb/models/*.v)) \
+                $(foreach macro,1P_256x64 1P_64x64 2P_256x32 1P_256x48,$(IHP_SRAM_MODELS)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+                $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_DEFINES := FUNCTIONAL
+
+.PHONY: all model-test cases bench synth-antenna synth-prd synth-sky130 check-mapping equivalence-antenna \
+        signoff-lock early-antenna early-prd flow FORCE
+
+all: synth-antenna synth-prd synth-sky130 check-mapping
+
+FORCE:
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/
+
+# Test cases
+# The generator runs in a copy of the checkout, so that the committed cases are compared and never rewritten.
+cases:
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases/tree
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(BUILD)/cases/tree
+	cd $(BUILD)/cases/tree && $(PYTHON) tests/cases/generate.py
+	git diff --no-index --stat --exit-code tests/cases $(BUILD)/cases/tree/tests/cases
+
+# Testbench, every run of the design description
+bench:
+	$(PYTHON) scripts/run_bench.py --design designs/ginan_prd.json --build $(BUILD)/bench --threads $(THREADS) \
+	    $(addprefix --model ,$(BENCH_MODELS)) $(addprefix --define ,$(BENCH_DEFINES))
+
+# Synthesis
+synth-antenna: $(BUILD)/synth/ginan_antenna/synth.v
+
+synth-prd: $(BUILD)/synth/ginan_prd/synth.v
+
+synth-sky130: $(BUILD)/synth/sky130/synth.v
+
+check-mapping: $(BUILD)/synth/sky130/synth.v
+	$(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $<
+
+# Equivalence of the partition's netlist with its RTL
+equivalence-antenna: $(BUILD)/equivalence/ginan_antenna/equivalent
+
+# Sign-off
+signoff-lock:
+	signoff lock
+
+early-antenna: $(EARLY_ANTENNA)
+	signoff run signoff/ginan_antenna.toml --early $<
+
+early-prd: $(EARLY_PRD)
+	signoff run signoff/ginan_prd.toml --early $<
+
+# Layout, from flow/flow.mk
+flow: $(FLOW_TARGETS)
+	@test -n "$(FLOW_TARGETS)" || { echo "flow/flow.mk names no FLOW_TARGETS"; exit 1; }
