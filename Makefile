@@ -89,3 +89,8 @@ early-prd: $(EARLY_PRD)
 # Layout, from flow/flow.mk
 flow: $(FLOW_TARGETS)
 	@test -n "$(FLOW_TARGETS)" || { echo "flow/flow.mk names no FLOW_TARGETS"; exit 1; }
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/ci.py --threads $(THREADS)

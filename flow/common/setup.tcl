@@ -30,6 +30,7 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb
   write_def $::env(RESULTS_DIR)/$stage.def
+  write_verilog $::env(RESULTS_DIR)/$stage.v
 }
 
 proc load_constraints {} {
