@@ -63,3 +63,8 @@ $(BUILD)/equivalence/ginan_antenna/equivalent: $(BUILD)/equivalence/ginan_antenn
 	    tools/eqcheck/ginan_antenna.yaml > $$work/job.yaml; \
 	cd $$work && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
+
+# The partition's placed netlist, with scan stitched and repairs in, against its RTL
+.PHONY: equivalence-placed
+equivalence-placed: build/flow/ginan_antenna/2_place.odb
+	$(MAKE) --no-print-directory equivalence-antenna EQCHECK_NETLIST=build/flow/ginan_antenna/2_place.v
