@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
@@ -33,3 +33,25 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held constant in every mode"
+
+# Partition port budgets, derived in the specification (Partition port budgets)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20

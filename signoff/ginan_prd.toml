@@ -34,7 +34,7 @@ gds = "build/flow/ginan_antenna/final.gds"
 lib = { slow = "build/flow/ginan_antenna/ginan_antenna_slow.lib", typical = "build/flow/ginan_antenna/ginan_antenna_typ.lib", fast = "build/flow/ginan_antenna/ginan_antenna_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
@@ -55,3 +55,59 @@ reason = "ring reset, asserted asynchronously and released by its own synchroniz
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held constant in every mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_request_sync", "u_ring_node.u_acknowledge_sync", "u_ring_node.u_ready_sync"]
+reason = "four-phase register handshake between the ring and the core, and the core-ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.core_write_data", "u_ring_node.core_answer_data", "u_ring_node.core_answer_error"]
+reason = "access fields and answers held stable while the handshake's request or acknowledge is high"
+
+# Ports in the modes that the specification leaves open
+[[timing.port]]
+name = "ant*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
