@@ -4,7 +4,7 @@ package ginan_pkg;
   localparam int PEAKS_PER_WINDOW = 2;
 
   // cycles from ctl_root_start to bin 0 at the partition's bin ports
-  localparam int PARTITION_LATENCY = 600;
+  localparam int PARTITION_LATENCY = 547;
 
   localparam int SUBCARRIERS = 139;
   localparam int BINS = 256;
