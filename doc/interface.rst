@@ -404,7 +404,7 @@ Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in whic
 - an occasion is running,
 - ``ROOTS``, ``REPETITIONS``, ``WINDOWS`` or ``NCS`` is outside its range,
 - ``WINDOWS`` x ``NCS`` > 139,
-- ``ROOTS`` x ``WINDOWS`` x 2 > 256 (2 is the number of peaks kept per window),
+- ``ROOTS`` x ``WINDOWS`` x ``PEAKS_PER_WINDOW`` > 256 (the peaks kept per window, 1 in this build, so the rule binds only in builds that keep more),
 - ``ROOTS`` x 256 + 256 > ``SYMBOL_CYCLES``.
 
 An accepted arm copies the configuration, clears the partitions' capture state and sets ``STATUS.RUNNING``.

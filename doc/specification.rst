@@ -133,7 +133,8 @@ First repetition
 ~~~~~~~~~~~~~~~~
 
 A bin b is a candidate when it lies in a window, P_sum[b] > P_sum[b - 1], P_sum[b] >= P_sum[b + 1] and P_sum[b] >= T_entry.
-Each window keeps the two candidates with the largest P_sum, the lower bin winning a tie.
+Each window keeps the ``PEAKS_PER_WINDOW`` candidates with the largest P_sum, the lower bin winning a tie.
+``PEAKS_PER_WINDOW`` is a parameter of the RTL (1 to 4) and is 1 in this build, the value whose top level came nearest its planned size (see the run records).
 The kept candidates of a window enter the decision in bin order once the window ends, each with statistic S = P_sum[b].
 
 Later repetitions

@@ -1,7 +1,7 @@
 package ginan_pkg;
 
   // sizing parameter: peaks kept per cyclic-shift window in the first repetition
-  localparam int PEAKS_PER_WINDOW = 2;
+  localparam int PEAKS_PER_WINDOW = 1;
 
   // cycles from ctl_root_start to bin 0 at the partition's bin ports
   localparam int PARTITION_LATENCY = 547;
