@@ -20,7 +20,7 @@ The top was synthesized with the partition as a hardened block, and the sky130 r
      - 546,906
      - 20,000
    * - ``ginan_prd`` (``PEAKS_PER_WINDOW`` = 2)
-     - 21,483
+     - 21,479
      - 20,162
      - 4,679
      - 378,475
