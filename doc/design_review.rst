@@ -84,12 +84,12 @@ Bench runs are named by their ``+test`` argument.
      - With ``NCS`` = 13 and ten windows, sixteen roots give 320 first-repetition entries for a 256-entry list, which wraps and breaks the list order.
      - medium
      - An arm is refused when ``ROOTS`` x ``WINDOWS`` x ``PEAKS_PER_WINDOW`` exceeds 256, and the entry count has nine bits. With one peak per window, as built, sixteen roots of sixteen windows fill the list exactly.
-     - ``list_full`` (exactly 256 entries); the refusal rule is covered only in builds that keep more peaks
+     - ``list_full`` (exactly 256 entries); model test of the refusal rule with two peaks per window
    * - S5
      - Equal window parts of 256 bins do not follow the cyclic shifts, so two users of one shift can crowd out a user of the next.
      - medium
      - ``NCS`` is a register, and the windows follow the cyclic shifts on the delay axis.
-     - ``collisions``; model test with ``NCS`` = 13
+     - Model test with ``NCS`` = 13 and ten windows
    * - S6
      - With ``REPETITIONS`` shortened and the factors left for twelve, a survivor between the thresholds on the last repetition is neither accepted nor dropped.
      - medium

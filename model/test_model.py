@@ -120,15 +120,18 @@ def test_weak_user_beside_strong_one_needs_the_clip():
 
 
 def test_close_users_in_narrow_windows():
+    # Window 9 keeps only the stronger of its two users, and the weaker user
+    # of window 8 must still be reported.
     configuration = g.Configuration(roots=1, ncs=13, windows=10)
     users = [g.User(1, 117, g.delay_of_bin(54, 117), -3.0),
-             g.User(1, 117, g.delay_of_bin(60, 117), -3.0),
+             g.User(1, 117, g.delay_of_bin(60, 117), -6.0),
              g.User(1, 104, g.delay_of_bin(70, 104), -9.0)]
-    _, detections, _ = run_occasion(users, configuration, seed=31)
+    _, detections, end = run_occasion(users, configuration, seed=31)
     bins = sorted(d["bin"] for d in detections)
-    assert len(bins) == 3
-    for target, b in zip((54, 60, 70), bins):
-        assert near(b, target)
+    assert len(bins) == 2
+    assert near(bins[0], 54)
+    assert near(bins[1], 70)
+    assert end["detections"] == 2
 
 
 def test_last_repetition_decides_every_survivor():
@@ -250,10 +253,25 @@ def test_arm_refusals(address, value):
 def test_arm_limits_accepted():
     model = g.GinanPrd()
     model.write(g.ADDRESS_SYMBOL_CYCLES, 4352)
-    model.write(g.ADDRESS_WINDOWS, 8)
-    model.write(g.ADDRESS_NCS, 17)
+    model.write(g.ADDRESS_WINDOWS, 16)
+    model.write(g.ADDRESS_NCS, 8)
     assert model.arm()
     assert not model.arm()
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_RUNNING | g.STATUS_ARM_REFUSED)
+
+
+def test_list_size_refusal_with_two_peaks(monkeypatch):
+    # One peak per window never fills more than the list, so we check the rule
+    # as a build with two peaks would apply it.
+    monkeypatch.setattr(g, "PEAKS_PER_WINDOW", 2)
+    model = g.GinanPrd()
+    model.write(g.ADDRESS_WINDOWS, 16)
+    model.write(g.ADDRESS_NCS, 8)
+    assert not model.arm()
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)
+
+    model.write(g.ADDRESS_ROOTS, 8)
+    assert model.arm()
     assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_RUNNING | g.STATUS_ARM_REFUSED)
 
 

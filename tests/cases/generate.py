@@ -132,24 +132,27 @@ def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
 # Cases
 
 def workload():
-    # Every user sits on root slot 5. A user on any other root adds its whole
-    # energy to the floor of slot 5, and the partner 20 dB below the strong
-    # user is then lost.
+    # Every user sits on root slot 5, one in each window. A user on any other
+    # root adds its whole energy to the floor of slot 5, and the partner 20 dB
+    # below the strong user is then lost.
+    ncs = 17
     strong_delay = g.delay_of_bin(9.5)
     users = [
-        in_window(5, 0, strong_delay, 20.0),
-        in_window(5, 1, 20.7, 0.0),
-        in_window(5, 0, 24.4, 4.0),
-        in_window(5, 1, 5.0, 2.0),
-        in_window(5, 2, 9.4, 1.0),
-        in_window(5, 2, 27.0, 0.0),
-        in_window(5, 3, 0.0, -1.0),
-        in_window(5, 3, 27.9, -1.5),
+        in_window(5, 0, strong_delay, 20.0, ncs),
+        in_window(5, 1, 3.7, 0.0, ncs),
+        in_window(5, 7, 4.4, 4.0, ncs),
+        in_window(5, 2, 5.0, 2.0, ncs),
+        in_window(5, 4, 9.4, 1.0, ncs),
+        in_window(5, 3, 10.0, 0.0, ncs),
+        in_window(5, 6, 0.0, -1.0, ncs),
+        in_window(5, 5, 10.9, -1.5, ncs),
     ]
-    case, model, found = single_occasion("workload", g.Configuration(), users, 12, seed=1,
+    settings = g.Configuration(ncs=ncs, windows=8)
+    case, model, found = single_occasion("workload", settings, users, 12, seed=1,
                                          sigma=8, with_registers=True)
     assert found[0] == 1 and found[1] > 1 and all(found), found
     assert len(set(found)) >= 5 and max(found) >= 9, found
+    assert user_bin(users[6]) == 68 and g.window_of(68, ncs, 8) == 6
     return case
 
 
@@ -182,38 +185,42 @@ def ring_reset():
 
 
 def collisions():
-    ncs, windows = 13, 10
+    # Windows of three samples are five or six bins wide, so survivors of
+    # neighbouring windows can sit two bins apart although each window keeps
+    # one peak.
+    ncs, windows = 3, 16
     drop = list(g.DEFAULT_DROP)
     drop[0:3] = [0, 0, 0]
-    settings = g.Configuration(roots=12, repetitions=4, ncs=ncs, windows=windows,
-                               entry_factor=0x10, drop=drop)
+    settings = g.Configuration(roots=16, repetitions=4, ncs=ncs, windows=windows,
+                               entry_factor=0, drop=drop)
     edges = [(0, 0), (1, 255), (2, 0), (3, 1), (4, 254), (5, 255), (6, 0), (9, 254)]
     users = [at_bin(slot, b, -5.0, ncs, windows) for slot, b in edges]
-    users += [at_bin(8, 54, 0.0, ncs, windows), at_bin(8, 60, 0.0, ncs, windows),
-              at_bin(8, 70, -3.0, ncs, windows)]
-    case, model, found = single_occasion("collisions", settings, users, 4, seed=427)
+    case, model, found = single_occasion("collisions", settings, users, 4, seed=406)
     survivors = {(slot, b) for slot, b, _ in model.trace[0].list_after}
     edge_bins = {b for _, b in survivors if b in (0, 1, 254, 255)}
     assert edge_bins == {0, 1, 254, 255}, edge_bins
-    assert any((slot, 255) in survivors and (slot + 1, 0) in survivors for slot in range(11))
-    assert any((slot, b + 2) in survivors for slot, b in survivors)
+    assert any((slot, 255) in survivors and (slot + 1, 0) in survivors for slot in range(15))
+    pairs = [(slot, b) for slot, b in survivors if (slot, b + 2) in survivors]
+    assert len(pairs) >= 2, pairs
     reported = {g.decode_report(word)["bin"] for word in case.expected[:-1]}
     assert {0, 1, 254, 255} <= reported, reported
-    assert all(found[8:]), found
-    case.summary += f", {len(survivors)} survivors after repetition 1"
+    case.summary += (f", {len(survivors)} survivors after repetition 1, "
+                     f"{len(pairs)} pairs two bins apart")
     return case
 
 
 def list_full():
+    ncs = 8
     drop = list(g.DEFAULT_DROP)
     drop[0:2] = [0, 0]
-    settings = g.Configuration(roots=16, repetitions=3, ncs=17, windows=8,
+    settings = g.Configuration(roots=16, repetitions=3, ncs=ncs, windows=16,
                                entry_factor=0, drop=drop)
-    users = [in_window(2, 0, 9.0, -7.0), in_window(6, 5, 4.5, -7.0),
-             in_window(12, 7, 12.0, -7.0), in_window(15, 3, 1.0, -7.0)]
-    case, model, found = single_occasion("list_full", settings, users, 3, seed=501)
+    users = [in_window(2, 0, 4.0, -7.0, ncs), in_window(6, 11, 4.5, -7.0, ncs),
+             in_window(12, 15, 6.0, -7.0, ncs), in_window(15, 6, 1.0, -7.0, ncs)]
+    case, model, found = single_occasion("list_full", settings, users, 3, seed=505)
     assert model.trace[0].entering == 256
     assert len(model.trace[0].list_after) == 256
+    assert all(found), found
     case.summary += f", list after repetition 1 holds {len(model.trace[0].list_after)}"
     return case
 
