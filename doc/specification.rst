@@ -189,7 +189,7 @@ Every port but the clock, the reset and the test pins is registered inside the p
 Timing at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_index``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart.
+- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_index``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
 - ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags).
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
