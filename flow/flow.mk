@@ -125,12 +125,18 @@ $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/pic
 	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
 	test -s $@
 
+# The README's picture of the top
+$(FLOW_PICTURES)/ginan_prd_small.png: $(TOP_BUILD)/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=240 MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
+	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
+	test -s $@
+
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)
 flow-floorplan: $(PARTITION_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.odb
 flow-place: $(PARTITION_BUILD)/2_place.odb $(TOP_BUILD)/2_place.odb
 flow-abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
-flow-pictures: $(FLOW_PICTURES)/ginan_antenna_place.png $(FLOW_PICTURES)/ginan_prd_place.png
+flow-pictures: $(FLOW_PICTURES)/ginan_antenna_place.png $(FLOW_PICTURES)/ginan_prd_place.png $(FLOW_PICTURES)/ginan_prd_small.png
 
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
 flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def

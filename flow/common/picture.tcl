@@ -13,4 +13,8 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal2} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options $::env(PICTURE)
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)
