@@ -191,7 +191,7 @@ Timing at the partition ports
 
 - ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_index``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
-- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags).
+- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens both clock gates for its own cycle and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
 - ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a repetition is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th.
 

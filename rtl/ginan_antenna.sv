@@ -86,9 +86,13 @@ module ginan_antenna (
   logic root_clk;
   logic capture_clk;
 
+  // The arm also opens the root side for its own cycle and clears its positions and first flags.
+  // The root clock is stopped through reset, and a two-state simulator that starts with the reset
+  // already low never applies it there, so the first root of an occasion would otherwise replay
+  // the reorder RAM. It also ends a root that the clock enable cut short.
   prd_clock_gate u_root_gate (
     .clk        (clk),
-    .enable     (clock_enable_q),
+    .enable     (clock_enable_q || arm_q),
     .test_enable(test_mode),
     .gated_clk  (root_clk)
   );
@@ -161,6 +165,7 @@ module ginan_antenna (
   prd_rotation u_rotation (
     .clk          (root_clk),
     .rst_n        (rst_n),
+    .clear        (arm_q),
     .stream_first (stream_first),
     .stream_data  (stream_data),
     .cosine       (root_cosine),
@@ -180,6 +185,7 @@ module ginan_antenna (
   prd_ifft u_ifft (
     .clk      (root_clk),
     .rst_n    (rst_n),
+    .clear    (arm_q),
     .in_first (rotated_first),
     .in_real  (rotated_real),
     .in_imag  (rotated_imag),
@@ -199,6 +205,7 @@ module ginan_antenna (
   prd_power_noise u_power_noise (
     .clk             (root_clk),
     .rst_n           (rst_n),
+    .clear           (arm_q),
     .energy_valid    (energy_valid),
     .energy          (energy),
     .noise_clip      (root_noise_clip),
@@ -248,5 +255,8 @@ module ginan_antenna (
 
   assert property (@(posedge clk) disable iff (!rst_n) bin_first |-> $past(head_valid))
     else $error("first bin without a head beat in the cycle before");
+
+  assert property (@(posedge clk) disable iff (!rst_n) (bin_valid && !bin_first) |-> $past(bin_valid))
+    else $error("bin stream without a first bin");
 
 endmodule

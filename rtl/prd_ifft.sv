@@ -5,6 +5,7 @@
 module prd_ifft (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
   input  logic               in_first,
   input  logic signed [15:0] in_real,
   input  logic signed [15:0] in_imag,
@@ -31,6 +32,7 @@ module prd_ifft (
   prd_ifft_butterfly #(.DELAY(128), .SCALED(1'b1), .ROTATED(1'b0)) u_bf2i_0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .clear        (clear),
     .in_first     (first[0]),
     .in_real      (stage_real[0]),
     .in_imag      (stage_imag[0]),
@@ -47,6 +49,7 @@ module prd_ifft (
   prd_ifft_butterfly #(.DELAY(64), .SCALED(1'b1), .ROTATED(1'b1)) u_bf2ii_0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .clear        (clear),
     .in_first     (first[1]),
     .in_real      (stage_real[1]),
     .in_imag      (stage_imag[1]),
@@ -72,6 +75,7 @@ module prd_ifft (
   prd_ifft_twiddle #(.PAIR(0)) u_twiddle_0 (
     .clk      (clk),
     .rst_n    (rst_n),
+    .clear    (clear),
     .in_early (early[2]),
     .in_first (first[2]),
     .in_real  (stage_real[2]),
@@ -91,6 +95,7 @@ module prd_ifft (
     prd_ifft_butterfly #(.DELAY(FIRST_DELAY), .SCALED(SCALED), .ROTATED(1'b0)) u_bf2i (
       .clk          (clk),
       .rst_n        (rst_n),
+      .clear        (clear),
       .in_first     (first[STAGE]),
       .in_real      (stage_real[STAGE]),
       .in_imag      (stage_imag[STAGE]),
@@ -113,6 +118,7 @@ module prd_ifft (
     prd_ifft_butterfly #(.DELAY(SECOND_DELAY), .SCALED(SCALED), .ROTATED(1'b1)) u_bf2ii (
       .clk          (clk),
       .rst_n        (rst_n),
+      .clear        (clear),
       .in_first     (first[STAGE + 1]),
       .in_real      (stage_real[STAGE + 1]),
       .in_imag      (stage_imag[STAGE + 1]),
@@ -136,6 +142,7 @@ module prd_ifft (
       prd_ifft_twiddle #(.PAIR(pair)) u_twiddle (
         .clk      (clk),
         .rst_n    (rst_n),
+        .clear    (clear),
         .in_early (early[STAGE + 2]),
         .in_first (first[STAGE + 2]),
         .in_real  (stage_real[STAGE + 2]),

@@ -11,6 +11,7 @@ module prd_ifft_butterfly #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
   input  logic               in_first,
   input  logic signed [15:0] in_real,
   input  logic signed [15:0] in_imag,
@@ -49,6 +50,10 @@ module prd_ifft_butterfly #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      position <= 9'd256;
+      out_early <= 1'b0;
+      out_first <= 1'b0;
+    end else if (clear) begin
       position <= 9'd256;
       out_early <= 1'b0;
       out_first <= 1'b0;

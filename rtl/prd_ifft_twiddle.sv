@@ -10,6 +10,7 @@ module prd_ifft_twiddle #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
   input  logic               in_early,
   input  logic               in_first,
   input  logic signed [15:0] in_real,
@@ -42,7 +43,7 @@ module prd_ifft_twiddle #(
       first_delay <= '0;
     end else begin
       position <= position_now + 8'd1;
-      first_delay <= {first_delay[1:0], in_first};
+      first_delay <= clear ? 3'd0 : {first_delay[1:0], in_first};
     end
   end
 

@@ -7,6 +7,7 @@
 module prd_power_noise (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
 
   input  logic               energy_valid,
   input  logic [39:0]        energy,
@@ -112,6 +113,8 @@ module prd_power_noise (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_delay <= '0;
+    end else if (clear) begin
+      first_delay <= '0;
     end else begin
       first_delay <= {first_delay[1:0], in_first};
     end
@@ -151,7 +154,7 @@ module prd_power_noise (
 
   assign write_first = first_delay[2];
   assign write_position_now = write_first ? 9'd0 : write_position;
-  assign write_active = !write_position_now[8];
+  assign write_active = !write_position_now[8] && !clear;
   assign write_last = write_active && (write_position_now == 9'd255);
 
   // One root writes at bitrev8(i) and is read at i, the next writes at i and is read at
@@ -163,6 +166,9 @@ module prd_power_noise (
     if (!rst_n) begin
       write_position <= 9'd256;
       write_map <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (clear) begin
+      write_position <= 9'd256;
       head_valid <= 1'b0;
     end else begin
       if (write_active) begin
@@ -212,7 +218,7 @@ module prd_power_noise (
   logic [1:0] first_read_delay;
 
   assign read_position_now = write_last ? 9'd0 : read_position;
-  assign read_active = !read_position_now[8];
+  assign read_active = !read_position_now[8] && !clear;
   assign read_map_now = write_last ? write_map_now : read_map;
   assign read_address = read_map_now ? bit_reverse(read_position_now[7:0]) : read_position_now[7:0];
 
@@ -220,6 +226,10 @@ module prd_power_noise (
     if (!rst_n) begin
       read_position <= 9'd256;
       read_map <= 1'b0;
+      read_delay <= '0;
+      first_read_delay <= '0;
+    end else if (clear) begin
+      read_position <= 9'd256;
       read_delay <= '0;
       first_read_delay <= '0;
     end else begin

@@ -5,6 +5,7 @@
 module prd_rotation (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
   input  logic               stream_first,
   input  logic [19:0]        stream_data,
   input  logic signed [11:0] cosine,
@@ -32,6 +33,10 @@ module prd_rotation (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      position <= 8'd255;
+      first_delay <= '0;
+      rotated_first <= 1'b0;
+    end else if (clear) begin
       position <= 8'd255;
       first_delay <= '0;
       rotated_first <= 1'b0;

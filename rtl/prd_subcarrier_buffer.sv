@@ -151,6 +151,15 @@ module prd_subcarrier_buffer (
       queue_read_pointer <= '0;
       queue_level <= '0;
       stream_first <= 1'b0;
+    end else if (arm) begin
+      reading <= 1'b0;
+      issued_1 <= 1'b0;
+      issued_2 <= 1'b0;
+      root_cycle <= STREAM_END;
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_level <= '0;
+      stream_first <= 1'b0;
     end else begin
       issued_1 <= read_go;
       issued_2 <= issued_1;
