@@ -1,0 +1,1835 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of ginan_prd, fed by the reference model's case files
+module ginan_prd_tb;
+
+  // Ring frame and register map
+  localparam logic [7:0] NODE_ADDRESS = 8'h47;
+  localparam logic [7:0] COMMAND_READ = 8'h01;
+  localparam logic [7:0] COMMAND_WRITE = 8'h02;
+  localparam logic [7:0] STATUS_DONE = 8'h01;
+  localparam logic [7:0] STATUS_BUSY = 8'h02;
+  localparam logic [7:0] STATUS_ERROR = 8'h03;
+  localparam int RING_DELAY = 12;
+
+  localparam logic [7:0] REGISTER_ID = 8'h00;
+  localparam logic [7:0] REGISTER_CONTROL = 8'h01;
+  localparam logic [7:0] REGISTER_STATUS = 8'h02;
+  localparam logic [7:0] REGISTER_DROPPED = 8'h03;
+  localparam logic [7:0] REGISTER_ROOTS = 8'h04;
+  localparam logic [7:0] REGISTER_REPETITIONS = 8'h05;
+  localparam logic [7:0] REGISTER_WINDOWS = 8'h06;
+  localparam logic [7:0] REGISTER_NCS = 8'h07;
+  localparam logic [7:0] REGISTER_SYMBOL_CYCLES = 8'h08;
+  localparam logic [7:0] REGISTER_NOISE_CLIP = 8'h09;
+  localparam logic [7:0] REGISTER_ENTRY_FACTOR = 8'h0A;
+  localparam logic [7:0] REGISTER_ROOT = 8'h10;
+  localparam logic [7:0] REGISTER_ROOT_INTERVAL = 8'h40;
+  localparam logic [7:0] REGISTER_REPETITION_ROOTS = 8'h41;
+
+  localparam logic [31:0] ID_VALUE = 32'h4750_0100;
+  localparam logic [31:0] STICKY_BITS = 32'h0000_001E;
+  localparam logic [15:0] ACCEPT_RESET [12] = '{16'h200, 16'h0C0, 16'h080, 16'h068, 16'h060, 16'h058,
+                                                16'h050, 16'h04C, 16'h048, 16'h044, 16'h040, 16'h040};
+  localparam logic [15:0] DROP_RESET [12] = '{16'h018, 16'h018, 16'h01A, 16'h01C, 16'h01E, 16'h020,
+                                              16'h022, 16'h024, 16'h026, 16'h028, 16'h02A, 16'h030};
+
+  // Bench sizes
+  localparam int HISTORY = 4096;
+  localparam int STREAM_WORDS = 65536;
+  localparam int STREAM_REPETITIONS = 64;
+  localparam int REPORT_LINES = 4096;
+  localparam int REGISTER_LINES = 1024;
+  localparam int BURST_FRAMES = 512;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam int BURST = 0;
+  localparam int SPREAD = 1;
+  localparam int RANDOM_GAPS = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_MOSTLY = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_PULSE = 4;
+
+  // Design under test
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic [3:0]  ant_valid = '0;
+  logic [3:0]  ant_start = '0;
+  logic [19:0] ant_data [4] = '{default: '0};
+  logic        rpt_valid;
+  logic [47:0] rpt_data;
+  logic        rpt_ready = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  ginan_prd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ant0_valid    (ant_valid[0]),
+    .ant0_start    (ant_start[0]),
+    .ant0_data     (ant_data[0]),
+    .ant1_valid    (ant_valid[1]),
+    .ant1_start    (ant_start[1]),
+    .ant1_data     (ant_data[1]),
+    .ant2_valid    (ant_valid[2]),
+    .ant2_start    (ant_start[2]),
+    .ant2_data     (ant_data[2]),
+    .ant3_valid    (ant_valid[3]),
+    .ant3_start    (ant_start[3]),
+    .ant3_data     (ant_data[3]),
+    .rpt_valid     (rpt_valid),
+    .rpt_data      (rpt_data),
+    .rpt_ready     (rpt_ready),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string  test_name = "workload";
+  string  phase = "power-on reset";
+  int     errors = 0;
+  bit     checks_completed = 1'b0;
+  longint watchdog_cycles = 400000;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%s", message);
+  endtask
+
+  // Clocks
+  real clk_period_ns = 7.2338;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 7.2338;
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #25.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  longint core_cycle = 0;
+
+  always @(posedge clk) begin
+    core_cycle++;
+  end
+
+  task automatic start_watchdog();
+    fork
+      begin
+        #(clk_period_ns * watchdog_cycles);
+        $display("BENCH FAIL watchdog: run %s made no verdict within %0d cycles, step: %s", test_name, watchdog_cycles, phase);
+        $error("watchdog expired");
+        $finish;
+      end
+    join_none
+  endtask
+
+  // Register map from the interface description
+
+  function automatic bit is_mapped(input logic [7:0] address);
+    return address <= 8'h0A
+        || (address >= 8'h10 && address <= 8'h1F)
+        || (address >= 8'h20 && address <= 8'h2B)
+        || (address >= 8'h30 && address <= 8'h3B)
+        || address == REGISTER_ROOT_INTERVAL
+        || address == REGISTER_REPETITION_ROOTS;
+  endfunction
+
+  function automatic logic [31:0] writable_mask(input logic [7:0] address);
+    case (address)
+      REGISTER_ROOTS:         return 32'h0000_001F;
+      REGISTER_REPETITIONS:   return 32'h0000_000F;
+      REGISTER_WINDOWS:       return 32'h0000_001F;
+      REGISTER_NCS:           return 32'h0000_00FF;
+      REGISTER_SYMBOL_CYCLES: return 32'h0000_1FFF;
+      REGISTER_NOISE_CLIP:    return 32'h0000_00FF;
+      REGISTER_ENTRY_FACTOR:  return 32'h0000_FFFF;
+      default: begin
+        if ((address >= 8'h10 && address <= 8'h1F) || (address >= 8'h20 && address <= 8'h2B) || (address >= 8'h30 && address <= 8'h3B)) begin
+          return 32'h0000_FFFF;
+        end
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  function automatic int inverse_mod_139(input int u);
+    for (int v = 1; v < 139; v++) begin
+      if ((u * v) % 139 == 1) begin
+        return v;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [7:0] address);
+    int slot;
+    case (address)
+      REGISTER_ID:            return ID_VALUE;
+      REGISTER_ROOTS:         return 32'd16;
+      REGISTER_REPETITIONS:   return 32'd12;
+      REGISTER_WINDOWS:       return 32'd4;
+      REGISTER_NCS:           return 32'd34;
+      REGISTER_SYMBOL_CYCLES: return 32'd4608;
+      REGISTER_NOISE_CLIP:    return 32'd32;
+      REGISTER_ENTRY_FACTOR:  return 32'h0030;
+      default: begin
+        slot = int'(address[3:0]);
+        if (address >= 8'h10 && address <= 8'h1F) begin
+          return {16'h0, 8'(inverse_mod_139(slot + 1)), 8'(slot + 1)};
+        end
+        if (address >= 8'h20 && address <= 8'h2B) begin
+          return {16'h0, ACCEPT_RESET[slot]};
+        end
+        if (address >= 8'h30 && address <= 8'h3B) begin
+          return {16'h0, DROP_RESET[slot]};
+        end
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  // values the bench expects in the RW registers
+  logic [31:0] shadow [256];
+  bit          arm_refused_expected = 1'b0;
+
+  task automatic shadow_reset();
+    for (int address = 0; address < 256; address++) begin
+      shadow[address] = reset_value(8'(address));
+    end
+    arm_refused_expected = 1'b0;
+  endtask
+
+  function automatic logic [47:0] end_report_word(input int repetitions, input bit timeout, input bit input_error,
+                                                   input bit dropped, input int detections, input int occasion);
+    return {2'b10, 4'(repetitions), timeout, input_error, dropped, 1'b0, 8'(detections), 14'h0, 16'(occasion)};
+  endfunction
+
+  // Report port
+
+  int          ready_mode = READY_LOW;
+  logic [47:0] expected_reports [$];
+  int          report_index = 0;
+  longint      last_report_cycle = 0;
+  bit          reports_forbidden = 1'b0;
+  bit          report_held = 1'b0;
+  logic [47:0] held_word = '0;
+  bit          ready_was_dropped = 1'b0;
+  int          ready_run_left = 0;
+  bit          ready_run_value = 1'b0;
+  longint      ready_pulse_cycle = 0;
+  longint      arrival_cycle [REPORT_LINES];
+  bit          core_reset_at_posedge = 1'b0;
+  bit          power_on_done = 1'b0;
+
+  always @(posedge clk) begin
+    core_reset_at_posedge = !rst_n;
+  end
+
+  task automatic take_report(input logic [47:0] word);
+    logic [47:0] wanted;
+    last_report_cycle = core_cycle;
+    if (report_index < REPORT_LINES) begin
+      arrival_cycle[report_index] = core_cycle;
+    end
+    if (expected_reports.size() == 0) begin
+      fail($sformatf("report %0d: none expected, got %012h at cycle %0d", report_index, word, core_cycle));
+    end else begin
+      wanted = expected_reports.pop_front();
+      if (word !== wanted) begin
+        fail($sformatf("report %0d: expected %012h, got %012h at cycle %0d", report_index, wanted, word, core_cycle));
+      end
+    end
+    report_index++;
+  endtask
+
+  // Inputs change on the falling edge, so the design samples them half a cycle later. In random
+  // mode rpt_ready holds each level for 1 to 24 cycles, so that reports pile up and then leave
+  // while new ones arrive.
+  always @(negedge clk) begin
+    logic ready_next;
+    if (!rst_n) begin
+      if (power_on_done && core_reset_at_posedge && rpt_valid !== 1'b0) begin
+        fail($sformatf("rpt_valid is %b during the core reset at cycle %0d", rpt_valid, core_cycle));
+      end
+    end else if (power_on_done) begin
+      if (report_held && (rpt_valid !== 1'b1 || rpt_data !== held_word)) begin
+        fail($sformatf("report %012h changed to valid %b, %012h while rpt_ready was low, cycle %0d", held_word, rpt_valid, rpt_data, core_cycle));
+      end
+      if (reports_forbidden && rpt_valid !== 1'b0) begin
+        fail($sformatf("rpt_valid is %b with no occasion armed, cycle %0d", rpt_valid, core_cycle));
+      end
+    end
+
+    case (ready_mode)
+      READY_ALWAYS: ready_next = 1'b1;
+      READY_MOSTLY: ready_next = ready_was_dropped || $urandom_range(15, 0) != 0;
+      READY_PULSE:  ready_next = core_cycle == ready_pulse_cycle;
+      READY_RANDOM: begin
+        if (ready_run_left == 0) begin
+          ready_run_value = 1'($urandom_range(1, 0));
+          ready_run_left = int'($urandom_range(24, 1));
+        end
+        ready_run_left--;
+        ready_next = ready_run_value;
+      end
+      default:      ready_next = 1'b0;
+    endcase
+    ready_was_dropped = !ready_next;
+    rpt_ready = ready_next;
+
+    if (power_on_done && rst_n && rpt_valid === 1'b1 && ready_next) begin
+      take_report(rpt_data);
+    end
+    report_held = power_on_done && rst_n && rpt_valid === 1'b1 && !ready_next;
+    held_word = rpt_data;
+  end
+
+  task automatic expect_reports(input logic [47:0] words [$]);
+    expected_reports = words;
+    report_index = 0;
+  endtask
+
+  task automatic wait_for_reports(input longint cycles);
+    longint limit;
+    limit = core_cycle + cycles;
+    while (expected_reports.size() > 0 && core_cycle < limit) begin
+      @(negedge clk);
+    end
+    if (expected_reports.size() > 0) begin
+      fail($sformatf("%0d reports missing after %0d cycles, the next expected is report %0d, %012h",
+                     expected_reports.size(), cycles, report_index, expected_reports[0]));
+    end
+  endtask
+
+  // Ring monitor
+
+  logic       in_frame_history [HISTORY];
+  logic [7:0] in_data_history [HISTORY];
+  int         in_position_history [HISTORY];
+  longint     in_start_history [HISTORY];
+  logic       out_frame_history [HISTORY];
+  logic [7:0] out_data_history [HISTORY];
+  longint     ring_edge = 0;
+  longint     ring_out_edge = 0;
+  longint     ring_served_from = NEVER;
+  int         ring_release_edges = 0;
+  bit         ring_checks_on = 1'b0;
+  bit         ring_reset_seen = 1'b0;
+
+  always @(posedge ring_clk) begin
+    int slot;
+    int previous;
+    ring_edge++;
+    slot = int'(ring_edge % HISTORY);
+    previous = int'((ring_edge - 1) % HISTORY);
+    if (!ring_rst_n) begin
+      ring_served_from = NEVER;
+      ring_release_edges = 0;
+      ring_reset_seen = 1'b1;
+    end else if (ring_reset_seen && ring_served_from == NEVER) begin
+      ring_release_edges++;
+      if (ring_release_edges == 3) begin
+        ring_served_from = ring_edge;
+        ring_checks_on = 1'b1;
+      end
+    end
+    in_frame_history[slot] = ring_in_frame;
+    in_data_history[slot] = ring_in_data;
+    if (ring_in_frame && ring_edge >= ring_served_from) begin
+      if (ring_edge - 1 >= ring_served_from && in_frame_history[previous]) begin
+        in_position_history[slot] = in_position_history[previous] + 1;
+        in_start_history[slot] = in_start_history[previous];
+      end else begin
+        in_position_history[slot] = 0;
+        in_start_history[slot] = ring_edge;
+      end
+    end else begin
+      in_position_history[slot] = -1;
+      in_start_history[slot] = 0;
+    end
+  end
+
+  function automatic bit served_byte(input longint edge_number);
+    int     slot;
+    int     position;
+    longint start;
+    slot = int'(edge_number % HISTORY);
+    position = in_position_history[slot];
+    start = in_start_history[slot];
+    if (!in_frame_history[slot] || position < 3 || position > 7 || in_data_history[int'(start % HISTORY)] != NODE_ADDRESS) begin
+      return 1'b0;
+    end
+    for (longint edge_index = start; edge_index < start + 8; edge_index++) begin
+      if (!in_frame_history[int'(edge_index % HISTORY)] || in_position_history[int'(edge_index % HISTORY)] != int'(edge_index - start)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A byte sampled on edge e must be on the output after edge e + 11, so the next node takes it on edge e + 12.
+  always @(negedge ring_clk) begin
+    int     slot;
+    longint source;
+    slot = int'(ring_edge % HISTORY);
+    out_frame_history[slot] = ring_out_frame;
+    out_data_history[slot] = ring_out_data;
+    ring_out_edge = ring_edge;
+    source = ring_edge - (RING_DELAY - 1);
+    if (ring_checks_on) begin
+      if (!ring_rst_n || ring_served_from == NEVER || source < ring_served_from) begin
+        if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00) begin
+          fail($sformatf("ring output is frame %b, data %h during or just after a ring reset, ring edge %0d", ring_out_frame, ring_out_data, ring_edge));
+        end
+      end else if (ring_out_frame !== in_frame_history[int'(source % HISTORY)]) begin
+        fail($sformatf("ring frame bit %b leaves at edge %0d, %0d edges after it came in as %b",
+                       ring_out_frame, ring_edge, RING_DELAY, in_frame_history[int'(source % HISTORY)]));
+      end else if (!served_byte(source) && ring_out_data !== in_data_history[int'(source % HISTORY)]) begin
+        fail($sformatf("ring byte %h entered on edge %0d but %h left %0d edges later",
+                       in_data_history[int'(source % HISTORY)], source, ring_out_data, RING_DELAY));
+      end
+    end
+  end
+
+  // Ring driver
+
+  task automatic ring_drive_frame(input logic [7:0] node, input logic [7:0] command, input logic [7:0] address,
+                                  input logic [31:0] data, input int length, output longint first_edge);
+    logic [7:0] bytes [16];
+    bytes[0] = node;
+    bytes[1] = command;
+    bytes[2] = address;
+    bytes[3] = data[31:24];
+    bytes[4] = data[23:16];
+    bytes[5] = data[15:8];
+    bytes[6] = data[7:0];
+    bytes[7] = 8'h00;
+    for (int index = 8; index < 16; index++) begin
+      bytes[index] = 8'($urandom);
+    end
+    first_edge = 0;
+    for (int index = 0; index < length; index++) begin
+      @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = bytes[index];
+      if (index == 0) begin
+        first_edge = ring_edge + 1;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic ring_collect(input longint first_edge, output logic [7:0] status, output logic [31:0] data);
+    longint last;
+    last = first_edge + 7 + (RING_DELAY - 1);
+    while (ring_out_edge < last) begin
+      @(negedge ring_clk);
+    end
+    status = out_data_history[int'(last % HISTORY)];
+    for (int index = 3; index < 7; index++) begin
+      data = {data[23:0], out_data_history[int'((first_edge + index + RING_DELAY - 1) % HISTORY)]};
+    end
+  endtask
+
+  task automatic ring_access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                             output logic [7:0] status, output logic [31:0] read_data);
+    longint first_edge;
+    ring_drive_frame(NODE_ADDRESS, command, address, data, 8, first_edge);
+    ring_collect(first_edge, status, read_data);
+  endtask
+
+  task automatic apply_to_shadow(input logic [7:0] address, input logic [31:0] value);
+    if (writable_mask(address) != 0) begin
+      shadow[address] = value & writable_mask(address);
+    end
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    ring_access(COMMAND_READ, address, 32'h0, status, value);
+    if (status !== STATUS_DONE) begin
+      fail($sformatf("read of register %h answered status %h, data %h", address, status, value));
+    end
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    logic [7:0]  status;
+    logic [31:0] passed;
+    ring_access(COMMAND_WRITE, address, value, status, passed);
+    if (status !== STATUS_DONE || passed !== value) begin
+      fail($sformatf("write of %h to register %h answered status %h with data bytes %h", value, address, status, passed));
+    end
+    apply_to_shadow(address, value);
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== wanted) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, wanted));
+    end
+  endtask
+
+  // Frames sent back to back, one idle ring cycle apart
+  logic [7:0]  burst_command [BURST_FRAMES];
+  logic [7:0]  burst_address [BURST_FRAMES];
+  logic [31:0] burst_data [BURST_FRAMES];
+  longint      burst_first_edge [BURST_FRAMES];
+  logic [7:0]  burst_status [BURST_FRAMES];
+  logic [31:0] burst_read [BURST_FRAMES];
+  int          burst_count = 0;
+
+  task automatic burst_add(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    burst_command[burst_count] = command;
+    burst_address[burst_count] = address;
+    burst_data[burst_count] = data;
+    burst_count++;
+  endtask
+
+  task automatic burst_run();
+    for (int index = 0; index < burst_count; index++) begin
+      ring_drive_frame(NODE_ADDRESS, burst_command[index], burst_address[index], burst_data[index], 8, burst_first_edge[index]);
+    end
+    for (int index = 0; index < burst_count; index++) begin
+      ring_collect(burst_first_edge[index], burst_status[index], burst_read[index]);
+    end
+  endtask
+
+  // Case files
+
+  logic [39:0] register_lines [REGISTER_LINES];
+  logic [39:0] expected_register_lines [REGISTER_LINES];
+  logic [47:0] expected_lines [REPORT_LINES];
+  logic [47:0] expected_lines_check [REPORT_LINES];
+  logic [19:0] stream_words [STREAM_WORDS];
+  logic [19:0] stream_words_check [STREAM_WORDS];
+  int          register_count = 0;
+  int          group_end [8];
+  int          register_groups = 0;
+  int          expected_register_count = 0;
+  logic [47:0] case_reports [$];
+  int          stream_repetitions = 0;
+  int          stream_control [STREAM_REPETITIONS][4];
+  bit          has_expected_registers = 1'b0;
+  bit          no_reports_expected = 1'b0;
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  // Lines {address, data}; FF00000000 ends a group
+  task automatic load_register_lines(input string path, output int count, input bit expected);
+    logic [39:0] lines [REGISTER_LINES];
+    int groups;
+    count = 0;
+    groups = 0;
+    for (int index = 0; index < REGISTER_LINES; index++) begin
+      lines[index] = '1;
+    end
+    $readmemh(path, lines);
+    for (int index = 0; index < REGISTER_LINES && lines[index] != '1; index++) begin
+      if (lines[index] == 40'hFF_0000_0000) begin
+        if (!expected) begin
+          group_end[groups] = count;
+        end
+        groups++;
+      end else begin
+        if (expected) begin
+          expected_register_lines[count] = lines[index];
+        end else begin
+          register_lines[count] = lines[index];
+        end
+        count++;
+      end
+    end
+    if (groups == 0 || lines[0] == '1) begin
+      fail($sformatf("%s has no line FF00000000 ending its writes", path));
+    end
+    if (!expected) begin
+      register_groups = groups;
+    end
+  endtask
+
+  task automatic load_expected(input string path);
+    int count;
+    for (int index = 0; index < REPORT_LINES; index++) begin
+      expected_lines[index] = '1;
+      expected_lines_check[index] = '0;
+    end
+    $readmemh(path, expected_lines);
+    $readmemh(path, expected_lines_check);
+    count = int'(expected_lines[0]);
+    case_reports.delete();
+    if (expected_lines[0] !== expected_lines_check[0] || count < 0 || count >= REPORT_LINES) begin
+      fail($sformatf("%s does not start with a report count", path));
+      return;
+    end
+    for (int index = 1; index <= count; index++) begin
+      if (expected_lines[index] !== expected_lines_check[index]) begin
+        fail($sformatf("%s holds %0d of the %0d reports it announces", path, index - 1, count));
+        return;
+      end
+      case_reports.push_back(expected_lines[index]);
+    end
+    if (count > 0 && case_reports[count - 1][47:46] != 2'b10) begin
+      fail($sformatf("%s does not end with an end report", path));
+    end
+  endtask
+
+  task automatic load_stream(input string path);
+    int index;
+    int count;
+    for (int word = 0; word < STREAM_WORDS; word++) begin
+      stream_words[word] = '1;
+      stream_words_check[word] = '0;
+    end
+    $readmemh(path, stream_words);
+    $readmemh(path, stream_words_check);
+    stream_repetitions = int'(stream_words[0]);
+    if (stream_words[0] !== stream_words_check[0] || stream_repetitions < 1 || stream_repetitions > STREAM_REPETITIONS) begin
+      fail($sformatf("%s does not start with a repetition count", path));
+      stream_repetitions = 0;
+      return;
+    end
+    index = 1;
+    for (int repetition = 0; repetition < stream_repetitions; repetition++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        if (stream_words[index] !== stream_words_check[index] || stream_words[index][19:9] != 0) begin
+          fail($sformatf("%s: word %0d is no control word (repetition %0d, antenna %0d)", path, index, repetition, antenna));
+          stream_repetitions = 0;
+          return;
+        end
+        stream_control[repetition][antenna] = index;
+        count = int'(stream_words[index][7:0]);
+        if (stream_words[index + count] !== stream_words_check[index + count]) begin
+          fail($sformatf("%s ends inside repetition %0d, antenna %0d", path, repetition, antenna));
+          stream_repetitions = 0;
+          return;
+        end
+        index = index + count + 1;
+      end
+    end
+  endtask
+
+  // The model's files for one case; each file that the run needs must be there.
+  task automatic load_case(input string name, input bit needs_stream, input bit needs_expected, input bit needs_expected_registers);
+    load_case_files(name, 1'b1, needs_stream, needs_expected, needs_expected_registers);
+  endtask
+
+  task automatic load_case_files(input string name, input bit needs_registers, input bit needs_stream, input bit needs_expected,
+                                 input bit needs_expected_registers);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    register_count = 0;
+    register_groups = 0;
+    expected_register_count = 0;
+    stream_repetitions = 0;
+    case_reports.delete();
+    has_expected_registers = 1'b0;
+    if (file_exists({folder, "registers.hex"})) begin
+      load_register_lines({folder, "registers.hex"}, register_count, 1'b0);
+    end else if (needs_registers) begin
+      fail({"missing case file ", folder, "registers.hex"});
+    end
+    if (file_exists({folder, "stream.hex"})) begin
+      load_stream({folder, "stream.hex"});
+    end else if (needs_stream) begin
+      fail({"missing case file ", folder, "stream.hex"});
+    end
+    if (file_exists({folder, "expected.hex"})) begin
+      load_expected({folder, "expected.hex"});
+    end else if (needs_expected) begin
+      fail({"missing case file ", folder, "expected.hex"});
+    end
+    if (file_exists({folder, "expected_registers.hex"})) begin
+      load_register_lines({folder, "expected_registers.hex"}, expected_register_count, 1'b1);
+      has_expected_registers = 1'b1;
+    end else if (needs_expected_registers) begin
+      fail({"missing case file ", folder, "expected_registers.hex"});
+    end
+    if (needs_stream && stream_repetitions == 0) begin
+      fail({"no repetitions read from ", folder, "stream.hex"});
+    end
+    if (needs_expected && case_reports.size() == 0 && !no_reports_expected) begin
+      fail({"no reports read from ", folder, "expected.hex"});
+    end
+    $display("case %s: %0d register writes, %0d repetitions, %0d reports, %0d register checks",
+             name, register_count, stream_repetitions, case_reports.size(), expected_register_count);
+  endtask
+
+  task automatic write_register_group(input int group);
+    write_case_registers(group == 0 ? 0 : group_end[group - 1], group_end[group]);
+  endtask
+
+  task automatic write_case_registers(input int first, input int last);
+    for (int index = first; index < last; index++) begin
+      register_write(register_lines[index][39:32], register_lines[index][31:0]);
+    end
+    symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES][12:0]);
+  endtask
+
+  task automatic check_expected_registers();
+    for (int index = 0; index < expected_register_count; index++) begin
+      check_register(expected_register_lines[index][39:32], expected_register_lines[index][31:0], "expected_registers.hex");
+    end
+  endtask
+
+  function automatic int detections_in_repetition(input int repetition);
+    int count;
+    count = 0;
+    foreach (case_reports[index]) begin
+      if (case_reports[index][47:46] == 2'b01 && int'(case_reports[index][45:42]) == repetition) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Antenna streams
+
+  int     symbol_cycles = 4608;
+  int     pattern_offset = 0;
+  bit     junk_when_idle = 1'b1;
+  int     positions [512];
+  longint symbol_start [STREAM_REPETITIONS * 4];
+  int     symbols_started = 0;
+  int     stream_hold_before = -1;
+  bit     stream_waiting = 1'b0;
+
+  task automatic make_positions(input int pattern, input int count);
+    int slack;
+    int cursor;
+    int most;
+    int gap;
+    slack = symbol_cycles - count;
+    cursor = 0;
+    for (int index = 0; index < count; index++) begin
+      case (pattern)
+        BURST: positions[index] = index;
+        SPREAD: positions[index] = (index * symbol_cycles) / count;
+        RANDOM_GAPS: begin
+          most = (2 * slack) / (count - index);
+          gap = int'($urandom_range(most, 0));
+          if (gap > slack) begin
+            gap = slack;
+          end
+          slack -= gap;
+          cursor += gap;
+          positions[index] = cursor;
+          cursor++;
+        end
+        default: positions[index] = index;
+      endcase
+    end
+  endtask
+
+  task automatic drive_antennas_idle();
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      ant_valid[antenna] = 1'b0;
+      ant_start[antenna] = 1'b0;
+    end
+  endtask
+
+  // One repetition in a symbol of symbol_cycles cycles, all four antennas in lockstep.
+  // A negative repetition sends 139 random subcarriers with a start.
+  task automatic send_symbol(input int repetition, input int pattern);
+    int count [4];
+    bit start [4];
+    int first_word [4];
+    int next [4];
+    int longest;
+    longest = 0;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (repetition < 0) begin
+        count[antenna] = 139;
+        start[antenna] = 1'b1;
+        first_word[antenna] = -1;
+      end else begin
+        count[antenna] = int'(stream_words[stream_control[repetition][antenna]][7:0]);
+        start[antenna] = stream_words[stream_control[repetition][antenna]][8];
+        first_word[antenna] = stream_control[repetition][antenna] + 1;
+      end
+      next[antenna] = 0;
+      if (count[antenna] > longest) begin
+        longest = count[antenna];
+      end
+    end
+    make_positions(pattern, longest);
+
+    for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
+      @(negedge clk);
+      if (cycle == 0 && symbols_started < STREAM_REPETITIONS * 4) begin
+        symbol_start[symbols_started] = core_cycle;
+        symbols_started++;
+      end
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        if (next[antenna] < count[antenna] && positions[next[antenna]] == cycle) begin
+          ant_valid[antenna] = 1'b1;
+          ant_start[antenna] = start[antenna] && next[antenna] == 0;
+          ant_data[antenna] = first_word[antenna] < 0 ? 20'($urandom) : stream_words[first_word[antenna] + next[antenna]];
+          next[antenna]++;
+        end else begin
+          ant_valid[antenna] = 1'b0;
+          ant_start[antenna] = junk_when_idle ? 1'($urandom) : 1'b0;
+          if (junk_when_idle) begin
+            ant_data[antenna] = 20'($urandom);
+          end
+        end
+      end
+    end
+  endtask
+
+  // +pattern=N holds every symbol to one pattern, to tell a timing fault from a data fault
+  int forced_pattern = -1;
+
+  function automatic int pattern_of(input int index);
+    return forced_pattern >= 0 ? forced_pattern : (index + pattern_offset) % 3;
+  endfunction
+
+  task automatic stream_case(input int first, input int count);
+    for (int repetition = first; repetition < first + count; repetition++) begin
+      if (repetition == stream_hold_before) begin
+        stream_waiting = 1'b1;
+        while (stream_hold_before == repetition) begin
+          @(negedge clk);
+        end
+        stream_waiting = 1'b0;
+      end
+      phase = $sformatf("streaming repetition %0d of %0d", repetition + 1, stream_repetitions);
+      send_symbol(repetition, pattern_of(repetition));
+    end
+    @(negedge clk);
+    drive_antennas_idle();
+  endtask
+
+  // Occasions
+
+  int occasion_roots = 16;
+
+  task automatic arm_occasion();
+    logic [31:0] status;
+    phase = "arming";
+    register_write(REGISTER_CONTROL, 32'h1);
+    occasion_roots = int'(shadow[REGISTER_ROOTS][4:0]);
+    register_read(REGISTER_STATUS, status);
+    if (status[0] !== 1'b1 || status[1] !== arm_refused_expected) begin
+      fail($sformatf("the arm was not accepted, STATUS reads %h", status));
+    end
+    check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL cleared by the arm");
+    check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS cleared by the arm");
+  endtask
+
+  // STATUS follows the end report's flags, the throughput registers the occasion's roots.
+  task automatic check_after_occasion(input logic [47:0] end_word);
+    logic [31:0] status;
+    logic [31:0] wanted;
+    logic [31:0] value;
+    phase = "checking registers after the occasion";
+    wanted = {27'h0, end_word[41], end_word[39], end_word[40], arm_refused_expected, 1'b0};
+    register_read(REGISTER_STATUS, status);
+    if (status !== wanted) begin
+      fail($sformatf("STATUS reads %h after the occasion with end report %012h, expected %h", status, end_word, wanted));
+    end
+    if (int'(end_word[45:42]) >= 1) begin
+      if (occasion_roots >= 2) begin
+        check_register(REGISTER_ROOT_INTERVAL, 32'd256, "roots every 256 cycles");
+      end
+      check_register(REGISTER_REPETITION_ROOTS, 32'(occasion_roots), "every root of every repetition received");
+    end
+    if (has_expected_registers) begin
+      check_expected_registers();
+    end
+
+    // sticky flags clear only on a written one
+    register_write(REGISTER_STATUS, 32'h0);
+    check_register(REGISTER_STATUS, wanted, "STATUS after writing zeros");
+    register_write(REGISTER_STATUS, STICKY_BITS);
+    arm_refused_expected = 1'b0;
+    check_register(REGISTER_STATUS, 32'h0, "STATUS after writing ones to the sticky bits");
+    register_read(REGISTER_DROPPED, value);
+    if ((value != 0) != end_word[39]) begin
+      fail($sformatf("DROPPED reads %h, but the end report's dropped flag is %b", value, end_word[39]));
+    end
+    if (value != 0) begin
+      register_write(REGISTER_DROPPED, 32'h0);
+      check_register(REGISTER_DROPPED, 32'h0, "DROPPED after a write");
+    end
+  endtask
+
+  // We wait in loops on clock edges rather than with wait(), because Verilator evaluates every
+  // wait() expression at every time step, which made the runs thirty times slower.
+  task automatic wait_for_cycle(input longint cycle);
+    while (core_cycle < cycle) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic quiet_period(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Register writes, arm, stream and every report
+  task automatic run_case(input string name, input int offset);
+    load_case(name, 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    pattern_offset = offset;
+    phase = "writing the case's registers";
+    write_register_group(0);
+    expect_reports(case_reports);
+    if (case_reports[case_reports.size() - 1][39]) begin
+      run_held_occasion();
+    end else begin
+      ready_mode = READY_RANDOM;
+      arm_occasion();
+      stream_case(0, stream_repetitions);
+      phase = "waiting for the reports";
+      wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    end
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // Stream the case with rpt_ready low and poll STATUS until RUNNING falls
+  task automatic held_occasion();
+    logic [31:0] status;
+    longint limit;
+    ready_mode = READY_LOW;
+    arm_occasion();
+    stream_case(0, stream_repetitions);
+    phase = "waiting for RUNNING to fall with rpt_ready low";
+    limit = core_cycle + 6 * symbol_cycles + 20000;
+    status = 32'h1;
+    while (status[0] === 1'b1 && core_cycle < limit) begin
+      quiet_period(500);
+      register_read(REGISTER_STATUS, status);
+    end
+    if (status[0] !== 1'b0) begin
+      fail("the occasion did not end while rpt_ready was held low");
+    end
+  endtask
+
+  // rpt_ready stays low from the arm until well after RUNNING falls, then the queue drains.
+  task automatic run_held_occasion();
+    held_occasion();
+    quiet_period(3000);
+    if (rpt_valid !== 1'b1 || report_index != 0) begin
+      fail($sformatf("with rpt_ready held low, rpt_valid is %b and %0d reports were taken", rpt_valid, report_index));
+    end
+    phase = "draining the report queue";
+    ready_mode = READY_RANDOM;
+    wait_for_reports(20000);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    logic [31:0] interval;
+    logic [31:0] roots;
+    longint arm_cycle;
+    load_case("workload", 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    junk_when_idle = 1'b0;
+    pattern_offset = 1;
+    write_register_group(0);
+    expect_reports(case_reports);
+    ready_mode = READY_MOSTLY;
+    arm_occasion();
+    arm_cycle = core_cycle;
+    stream_case(0, stream_repetitions);
+    phase = "waiting for the reports";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    $display("occasion of %0d repetitions took %0d cycles from the arm to the end report", stream_repetitions, last_report_cycle - arm_cycle);
+    register_read(REGISTER_ROOT_INTERVAL, interval);
+    register_read(REGISTER_REPETITION_ROOTS, roots);
+    $display("FIGURE root_cycles %0d", interval);
+    $display("FIGURE repetition_roots %0d", roots);
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // Stream and ring traffic with no arm: nothing is reported, every frame passes through.
+  task automatic run_idle();
+    bit          streaming;
+    int          frames;
+    longint      first_edge;
+    logic [7:0]  node;
+    logic [7:0]  status;
+    logic [31:0] data;
+    no_reports_expected = 1'b1;
+    load_case("idle", 1'b1, 1'b1, 1'b0);
+    if (case_reports.size() != 0) begin
+      fail("the idle case expects reports");
+    end
+    if (errors != 0) begin
+      return;
+    end
+    write_register_group(0);
+    junk_when_idle = 1'b0;
+    ready_mode = READY_ALWAYS;
+    reports_forbidden = 1'b1;
+    streaming = 1'b1;
+    frames = 0;
+    phase = "idle stream and ring traffic";
+    fork
+      begin
+        for (int symbol = 0; symbol < 3; symbol++) begin
+          send_symbol(symbol < stream_repetitions ? symbol : -1, symbol);
+        end
+        @(negedge clk);
+        drive_antennas_idle();
+        streaming = 1'b0;
+      end
+      begin
+        while (streaming) begin
+          node = 8'($urandom);
+          if (node == NODE_ADDRESS) begin
+            node = 8'h46;
+          end
+          if (frames % 8 == 7) begin
+            // a frame to this node that ends early is passed on untouched
+            ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOTS, $urandom, int'($urandom_range(7, 1)), first_edge);
+          end else begin
+            ring_drive_frame(node, 8'($urandom), 8'($urandom), $urandom, int'($urandom_range(12, 1)), first_edge);
+          end
+          repeat (int'($urandom_range(3, 0))) @(negedge ring_clk);
+          frames++;
+        end
+      end
+    join
+    repeat (2 * RING_DELAY) @(negedge ring_clk);
+    $display("idle: %0d ring frames passed through", frames);
+    reports_forbidden = 1'b0;
+    ring_access(COMMAND_READ, REGISTER_ID, 32'h0, status, data);
+    if (status !== STATUS_DONE || data !== ID_VALUE) begin
+      fail($sformatf("ID read after idle traffic answered status %h, data %h", status, data));
+    end
+    check_register(REGISTER_STATUS, 32'h0, "STATUS after idle traffic");
+    check_register(REGISTER_ROOTS, 32'd16, "ROOTS after a truncated write frame");
+    check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL with no occasion");
+    check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS with no occasion");
+    checks_completed = errors == 0 && frames > 20;
+    if (frames <= 20) begin
+      fail("idle: too few ring frames were sent");
+    end
+  endtask
+
+  // Every mapped register against its reset value, except those listed as skipped
+  task automatic check_reset_values(input string what, input logic [7:0] skipped);
+    burst_count = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (is_mapped(8'(address)) && 8'(address) != skipped) begin
+        burst_add(COMMAND_READ, 8'(address), 32'h0);
+      end
+    end
+    burst_run();
+    for (int index = 0; index < burst_count; index++) begin
+      if (burst_status[index] !== STATUS_DONE || burst_read[index] !== reset_value(burst_address[index])) begin
+        fail($sformatf("%s: register %h answered status %h, data %h, expected its reset value %h",
+                       what, burst_address[index], burst_status[index], burst_read[index], reset_value(burst_address[index])));
+      end
+    end
+  endtask
+
+  // The occasion is cut by a core reset while bins are processed, and then run again whole.
+  task automatic run_core_reset();
+    longint      reset_cycle;
+    longint      first_edge;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] root15_write;
+    load_case("core_reset", 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    if (stream_repetitions < 2) begin
+      fail("core_reset needs at least two repetitions");
+      return;
+    end
+    if (detections_in_repetition(1) == 0) begin
+      fail("core_reset needs a detection in repetition 1, so that the queue holds reports when the reset comes");
+      return;
+    end
+    write_register_group(0);
+    ready_mode = READY_LOW;
+    arm_occasion();
+    root15_write = 32'h0000_3A29;
+    fork
+      begin
+        for (int repetition = 0; repetition < stream_repetitions; repetition++) begin
+          phase = $sformatf("streaming repetition %0d before the core reset", repetition + 1);
+          send_symbol(repetition, BURST);
+        end
+        send_symbol(-1, BURST);
+        @(negedge clk);
+        drive_antennas_idle();
+      end
+      begin
+        // the second repetition completes 139 cycles into its symbol
+        while (symbols_started < 2) begin
+          @(negedge clk);
+        end
+        reset_cycle = symbol_start[1] + 139 + ginan_pkg::PARTITION_LATENCY + 384;
+        wait_for_cycle(reset_cycle);
+        if (rpt_valid !== 1'b1) begin
+          fail("no report is queued when the core reset comes");
+        end
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+        phase = "core reset";
+
+        ring_access(COMMAND_READ, REGISTER_ID, 32'h0, status, data);
+        if (status !== STATUS_BUSY || data !== 32'h0) begin
+          fail($sformatf("ID read during the core reset answered status %h, data %h, expected Busy and 0", status, data));
+        end
+        ring_access(COMMAND_WRITE, REGISTER_ROOTS, 32'd5, status, data);
+        if (status !== STATUS_BUSY) begin
+          fail($sformatf("ROOTS write during the core reset answered status %h, expected Busy", status));
+        end
+        ring_drive_frame(8'h12, COMMAND_WRITE, REGISTER_ROOTS, 32'h1234_5678, 8, first_edge);
+        ring_access(COMMAND_READ, REGISTER_STATUS, 32'h0, status, data);
+        if (status !== STATUS_BUSY || data !== 32'h0) begin
+          fail($sformatf("STATUS read during the core reset answered status %h, data %h", status, data));
+        end
+
+        // The third rising edge after the release samples subcarrier 52 of the burst and rpt_ready high.
+        while (symbols_started < stream_repetitions + 1) begin
+          @(negedge clk);
+        end
+        wait_for_cycle(symbol_start[stream_repetitions] + 50);
+        ready_mode = READY_ALWAYS;
+        rst_n = 1'b1;
+        phase = "after the core reset";
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, root15_write, 8, first_edge);
+        ring_collect(first_edge, status, data);
+        if (status !== STATUS_DONE && status !== STATUS_BUSY) begin
+          fail($sformatf("write in the first ring cycle after the core reset answered status %h, expected Done or Busy", status));
+        end
+        $display("write right after the core reset answered status %h", status);
+      end
+    join
+
+    quiet_period(500);
+    shadow_reset();
+    if (status === STATUS_DONE) begin
+      shadow[REGISTER_ROOT + 8'd15] = root15_write;
+    end
+    check_register(REGISTER_ROOT + 8'd15, shadow[REGISTER_ROOT + 8'd15],
+                   status === STATUS_DONE ? "ROOT_15 after a write answered Done" : "ROOT_15 after a write answered Busy");
+    register_write(REGISTER_ROOT + 8'd15, reset_value(REGISTER_ROOT + 8'd15));
+    check_reset_values("after the core reset", REGISTER_ROOT + 8'd15);
+    if (report_index != 0) begin
+      fail($sformatf("%0d reports were taken from the occasion cut by the core reset", report_index));
+    end
+
+    phase = "rerun after the core reset";
+    pattern_offset = 2;
+    write_register_group(0);
+    expect_reports(case_reports);
+    ready_mode = READY_RANDOM;
+    arm_occasion();
+    stream_case(0, stream_repetitions);
+    phase = "waiting for the reports of the rerun";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // Drive a frame's bytes one per ring cycle, with no idle cycle after it
+  task automatic ring_drive_bytes(input logic [7:0] bytes [8], input int first, input int last);
+    for (int index = first; index < last; index++) begin
+      @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = bytes[index];
+    end
+  endtask
+
+  // Two ring resets during the occasion: one cuts a frame in half, one comes while a write crosses to the core.
+  task automatic run_ring_reset();
+    logic [7:0]  bytes [8];
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] old_root15;
+    logic [31:0] old_root14;
+    logic [31:0] old_entry;
+    longint      first_edge;
+    load_case("ring_reset", 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    pattern_offset = 0;
+    write_register_group(0);
+    expect_reports(case_reports);
+    ready_mode = READY_MOSTLY;
+    arm_occasion();
+    old_root15 = shadow[REGISTER_ROOT + 8'd15];
+    old_root14 = shadow[REGISTER_ROOT + 8'd14];
+    old_entry = shadow[REGISTER_ENTRY_FACTOR];
+    fork
+      stream_case(0, stream_repetitions);
+      begin
+        while (symbols_started < 2) begin
+          @(negedge clk);
+        end
+        wait_for_cycle(symbol_start[1] + 700);
+        phase = "ring reset during a frame";
+        bytes = '{NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, 8'h00, 8'h00, 8'h1F, 8'h2E, 8'h00};
+        ring_drive_bytes(bytes, 0, 5);
+        @(posedge ring_clk);
+        #10;
+        ring_rst_n = 1'b0;
+        ring_drive_bytes(bytes, 5, 8);
+        @(negedge ring_clk);
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'h00;
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd14, 32'h0000_2D3C, 8, first_edge);
+        repeat (2) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+
+        // the frame's first byte is taken on the third ring edge after the release
+        @(negedge ring_clk);
+        ring_drive_frame(NODE_ADDRESS, COMMAND_READ, REGISTER_STATUS, 32'h0, 8, first_edge);
+        if (first_edge != ring_served_from) begin
+          fail($sformatf("bench: the frame started on ring edge %0d, the node serves from edge %0d", first_edge, ring_served_from));
+        end
+        ring_collect(first_edge, status, data);
+        if (status !== STATUS_DONE || data[0] !== 1'b1) begin
+          fail($sformatf("STATUS read in the first ring cycle after the ring reset answered status %h, data %h", status, data));
+        end
+
+        phase = "ring reset during a register write";
+        repeat (20) @(negedge ring_clk);
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ENTRY_FACTOR, 32'h0000_A5C3, 8, first_edge);
+        #5;
+        ring_rst_n = 1'b0;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (20) @(negedge ring_clk);
+        register_read(REGISTER_ENTRY_FACTOR, data);
+        if (data !== old_entry && data !== 32'h0000_A5C3) begin
+          fail($sformatf("ENTRY_FACTOR reads %h after a ring reset during its write of A5C3 over %h", data, old_entry));
+        end
+        shadow[REGISTER_ENTRY_FACTOR] = data;
+      end
+    join
+    phase = "waiting for the reports";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    quiet_period(1000);
+    check_register(REGISTER_ROOT + 8'd15, old_root15, "ROOT_15 after its write frame was cut by the ring reset");
+    check_register(REGISTER_ROOT + 8'd14, old_root14, "ROOT_14 after a write frame sent during the ring reset");
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // The same occasion twice with rpt_ready low: the second finds the queue holding the first one's
+  // reports, so its detections beyond the fifteenth entry are dropped and only its end report takes the last.
+  task automatic run_backpressure();
+    logic [47:0] first_reports [$];
+    logic [47:0] words [$];
+    logic [47:0] first_end;
+    logic [47:0] second_end;
+    logic [31:0] dropped;
+    int          detections;
+    int          kept;
+    load_case("backpressure", 1'b1, 1'b1, 1'b1);
+    if (errors != 0) begin
+      return;
+    end
+    first_reports = case_reports;
+    first_end = first_reports[first_reports.size() - 1];
+    detections = first_reports.size() - 1;
+    if (detections < 2 || first_reports.size() > 15) begin
+      fail("backpressure needs between 2 and 14 detection reports");
+      return;
+    end
+    pattern_offset = 2;
+    write_register_group(0);
+    words = first_reports;
+    kept = 15 - first_reports.size();
+    if (kept > detections) begin
+      kept = detections;
+    end
+    for (int index = 0; index < kept; index++) begin
+      words.push_back(first_reports[index]);
+    end
+    second_end = end_report_word(int'(first_end[45:42]), first_end[41], first_end[40], kept < detections, kept, 2);
+    words.push_back(second_end);
+    expect_reports(words);
+
+    held_occasion();
+    check_expected_registers();
+    held_occasion();
+    quiet_period(3000);
+    if (rpt_valid !== 1'b1 || report_index != 0) begin
+      fail($sformatf("with rpt_ready held low, rpt_valid is %b and %0d reports were taken", rpt_valid, report_index));
+    end
+    register_read(REGISTER_DROPPED, dropped);
+    if (dropped !== 32'(detections - kept)) begin
+      fail($sformatf("DROPPED reads %0d with the queue full, expected %0d", dropped, detections - kept));
+    end
+    phase = "draining the report queue";
+    ready_mode = READY_RANDOM;
+    wait_for_reports(20000);
+    quiet_period(1000);
+    has_expected_registers = 1'b0;
+    check_after_occasion(second_end);
+    checks_completed = errors == 0;
+  endtask
+
+  // The second group of writes goes in while the first occasion runs, together with an arm that must be refused.
+  task automatic run_two_occasions();
+    logic [31:0] status;
+    logic [47:0] first_end;
+    int          first_count;
+    load_case("two_occasions", 1'b1, 1'b1, 1'b1);
+    if (errors != 0) begin
+      return;
+    end
+    if (register_groups != 2 || stream_repetitions != 8) begin
+      fail("two_occasions needs two groups of writes and eight repetitions");
+      return;
+    end
+    first_count = 0;
+    foreach (case_reports[index]) begin
+      if (first_count == 0 && case_reports[index][47:46] == 2'b10) begin
+        first_count = index + 1;
+      end
+    end
+    first_end = case_reports[first_count - 1];
+    pattern_offset = 0;
+    write_register_group(0);
+    expect_reports(case_reports);
+    ready_mode = READY_RANDOM;
+    arm_occasion();
+    stream_hold_before = 6;
+    fork
+      stream_case(0, stream_repetitions);
+      begin
+        while (symbols_started < 2) begin
+          @(negedge clk);
+        end
+        phase = "writes and an arm during the first occasion";
+        write_register_group(1);
+        register_write(REGISTER_CONTROL, 32'h1);
+        check_register(REGISTER_STATUS, 32'h3, "arm during the first occasion");
+        arm_refused_expected = 1'b1;
+
+        phase = "waiting for the first end report";
+        while (report_index < first_count) begin
+          @(negedge clk);
+        end
+        has_expected_registers = 1'b0;
+        check_after_occasion(first_end);
+        has_expected_registers = 1'b1;
+        while (symbols_started < 6) begin
+          @(negedge clk);
+        end
+        if (!stream_waiting && symbols_started > 6) begin
+          fail("the stream reached the second occasion before it was armed");
+        end
+        arm_occasion();
+        stream_hold_before = -1;
+      end
+    join
+    phase = "waiting for the reports of the second occasion";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // The occasion runs twice. The first time rpt_ready stays high and each report leaves in the cycle
+  // after its push. The second time, with the same stream timing, rpt_ready rises for one cycle
+  // exactly when each report after the first is pushed, so every push meets a pop of the report before.
+  task automatic run_collisions();
+    logic [47:0] words [$];
+    logic [47:0] second_end;
+    longint      first_arrival [$];
+    longint      first_start;
+    longint      second_start;
+    int          first_symbol;
+    int          met;
+    load_case("collisions", 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    pattern_offset = 1;
+    write_register_group(0);
+    expect_reports(case_reports);
+    ready_mode = READY_ALWAYS;
+    arm_occasion();
+    first_symbol = symbols_started;
+    stream_case(0, stream_repetitions);
+    first_start = symbol_start[first_symbol];
+    phase = "waiting for the reports";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    for (int index = 0; index < case_reports.size(); index++) begin
+      first_arrival.push_back(arrival_cycle[index]);
+    end
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+
+    phase = "second run, each push meeting a pop";
+    words = case_reports;
+    second_end = words[words.size() - 1];
+    second_end[15:0] = 16'd2;
+    words[words.size() - 1] = second_end;
+    expect_reports(words);
+    ready_pulse_cycle = 0;
+    ready_mode = READY_PULSE;
+    met = 0;
+    arm_occasion();
+    first_symbol = symbols_started;
+    fork
+      stream_case(0, stream_repetitions);
+      begin
+        while (symbols_started <= first_symbol) begin
+          @(negedge clk);
+        end
+        second_start = symbol_start[first_symbol];
+        for (int index = 1; index < words.size(); index++) begin
+          ready_pulse_cycle = second_start + (first_arrival[index] - first_start) - 1;
+          wait_for_cycle(ready_pulse_cycle + 1);
+          if (rpt_valid === 1'b1 && report_index == index) begin
+            met++;
+          end
+        end
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    phase = "waiting for the reports of the second run";
+    wait_for_reports(20000);
+    $display("collisions: %0d of %0d pushes met a pop", met, words.size() - 1);
+    if (met == 0) begin
+      fail("no push met a pop, the second run's reports came at other times than the first run's");
+    end
+    quiet_period(1000);
+    check_after_occasion(second_end);
+    checks_completed = errors == 0;
+  endtask
+
+  task automatic run_errors();
+    logic [47:0] end_word;
+    run_case("errors", 0);
+    end_word = case_reports[case_reports.size() - 1];
+    if (!end_word[40]) begin
+      fail("the errors case's end report carries no input error flag");
+      checks_completed = 1'b0;
+    end
+  endtask
+
+  // A filler repetition ahead of the arm must not be used.
+  task automatic run_single_repetition();
+    load_case("single_repetition", 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    write_register_group(0);
+    pattern_offset = 0;
+    send_symbol(-1, SPREAD);
+    @(negedge clk);
+    drive_antennas_idle();
+    expect_reports(case_reports);
+    ready_mode = READY_MOSTLY;
+    arm_occasion();
+    stream_case(0, stream_repetitions);
+    phase = "waiting for the reports";
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    quiet_period(1000);
+    check_after_occasion(case_reports[case_reports.size() - 1]);
+    checks_completed = errors == 0;
+  endtask
+
+  // Register run
+
+  task automatic expect_arm_refused(input string rule);
+    logic [7:0]  status;
+    logic [31:0] data;
+    ring_access(COMMAND_WRITE, REGISTER_CONTROL, 32'h1, status, data);
+    if (status !== STATUS_DONE) begin
+      fail($sformatf("%s: the arm write answered status %h", rule, status));
+    end
+    check_register(REGISTER_STATUS, 32'h2, {"refused arm, ", rule});
+    register_write(REGISTER_STATUS, 32'h2);
+    check_register(REGISTER_STATUS, 32'h0, {"ARM_REFUSED cleared, ", rule});
+  endtask
+
+  task automatic configure(input int roots, input int repetitions, input int windows, input int ncs, input int cycles);
+    register_write(REGISTER_ROOTS, 32'(roots));
+    register_write(REGISTER_REPETITIONS, 32'(repetitions));
+    register_write(REGISTER_WINDOWS, 32'(windows));
+    register_write(REGISTER_NCS, 32'(ncs));
+    register_write(REGISTER_SYMBOL_CYCLES, 32'(cycles));
+  endtask
+
+  task automatic refuse_arm(input int roots, input int repetitions, input int windows, input int ncs, input int cycles, input string rule);
+    configure(roots, repetitions, windows, ncs, cycles);
+    expect_arm_refused(rule);
+  endtask
+
+  // Two starts 300 cycles apart with ten and five subcarriers: neither repetition completes.
+  // Antenna 3 sends its second start 20 cycles late, which opens no repetition of its own.
+  task automatic send_broken_repetition();
+    int second;
+    for (int cycle = 0; cycle < 325; cycle++) begin
+      @(negedge clk);
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        second = antenna == 3 ? 320 : 300;
+        ant_valid[antenna] = cycle < 10 || (cycle >= second && cycle < second + 5);
+        ant_start[antenna] = cycle == 0 || cycle == second;
+        ant_data[antenna] = 20'($urandom);
+      end
+    end
+    @(negedge clk);
+    drive_antennas_idle();
+  endtask
+
+  // Subcarriers with no start after the arm are ignored without an error.
+  task automatic send_subcarriers_without_start(input int count);
+    for (int cycle = 0; cycle < count; cycle++) begin
+      @(negedge clk);
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        ant_valid[antenna] = 1'b1;
+        ant_start[antenna] = 1'b0;
+        ant_data[antenna] = 20'($urandom);
+      end
+    end
+    @(negedge clk);
+    drive_antennas_idle();
+  endtask
+
+  // Zero subcarriers: every power is 0, so no bin is a local maximum and nothing is detected,
+  // and the end report follows from the input errors alone. With one repetition it carries a
+  // 140th subcarrier. With two, antenna 3 loses the second start, so its subcarriers run past the
+  // 139th and the repetition goes ahead 64 cycles after the other three complete it.
+  task automatic zero_occasion(input int occasion, input int repetitions);
+    logic [47:0] words [$];
+    int          count;
+    words.push_back(end_report_word(repetitions, 1'b0, 1'b1, 1'b0, 0, occasion));
+    expect_reports(words);
+    arm_occasion();
+    for (int repetition = 0; repetition < repetitions; repetition++) begin
+      count = repetitions == 1 ? 140 : 139;
+      for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
+        @(negedge clk);
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          ant_valid[antenna] = cycle < count;
+          ant_start[antenna] = cycle == 0 && !(repetition == 1 && antenna == 3);
+          ant_data[antenna] = 20'h0;
+        end
+      end
+    end
+    drive_antennas_idle();
+    phase = $sformatf("waiting for the end of occasion %0d", occasion);
+    wait_for_reports(20000);
+    quiet_period(100);
+    check_after_occasion(end_report_word(repetitions, 1'b0, 1'b1, 1'b0, 0, occasion));
+  endtask
+
+  // An accepted arm with no complete repetition ends on the timeout, 3 x SYMBOL_CYCLES after the arm.
+  task automatic timeout_occasion(input int occasion, input bit with_errors);
+    longint      arm_cycle;
+    longint      elapsed;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [47:0] words [$];
+    int          cycles;
+    cycles = int'(shadow[REGISTER_SYMBOL_CYCLES][12:0]);
+    words.push_back(end_report_word(0, 1'b1, with_errors, 1'b0, 0, occasion));
+    expect_reports(words);
+    arm_cycle = core_cycle;
+    arm_occasion();
+    if (!with_errors) begin
+      send_subcarriers_without_start(20);
+    end
+    if (with_errors) begin
+      send_broken_repetition();
+      ring_access(COMMAND_WRITE, REGISTER_CONTROL, 32'h1, status, data);
+      if (status !== STATUS_DONE) begin
+        fail($sformatf("arm during an occasion answered status %h", status));
+      end
+      check_register(REGISTER_STATUS, 32'h7, "arm refused while running, input error flagged");
+      arm_refused_expected = 1'b1;
+    end
+    phase = $sformatf("waiting for the timeout of occasion %0d", occasion);
+    wait_for_reports(longint'(3 * cycles + 2000));
+    elapsed = last_report_cycle - arm_cycle;
+    if (elapsed < 3 * cycles || elapsed > 3 * cycles + 400) begin
+      fail($sformatf("timeout end report came %0d cycles after the arm frame, SYMBOL_CYCLES is %0d", elapsed, cycles));
+    end
+    quiet_period(100);
+    check_after_occasion(end_report_word(0, 1'b1, with_errors, 1'b0, 0, occasion));
+    check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL after an occasion with no repetition");
+    check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS after an occasion with no repetition");
+  endtask
+
+  task automatic run_registers();
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] patterns [3];
+    logic [7:0]  addresses [3];
+    longint      first_edge;
+    int          found;
+    load_case_files("registers", 1'b0, 1'b0, 1'b0, 1'b1);
+    if (errors != 0) begin
+      return;
+    end
+    ready_mode = READY_ALWAYS;
+
+    // reset values: the case file, the interface description and the design agree
+    phase = "reset values";
+    for (int index = 0; index < expected_register_count; index++) begin
+      if (expected_register_lines[index][31:0] !== reset_value(expected_register_lines[index][39:32])) begin
+        fail($sformatf("expected_registers.hex gives register %h the reset value %h, the interface description %h",
+                       expected_register_lines[index][39:32], expected_register_lines[index][31:0], reset_value(expected_register_lines[index][39:32])));
+      end
+    end
+    for (int address = 0; address < 256; address++) begin
+      found = 0;
+      for (int index = 0; index < expected_register_count; index++) begin
+        if (int'(expected_register_lines[index][39:32]) == address) begin
+          found++;
+        end
+      end
+      if (is_mapped(8'(address)) && found == 0) begin
+        fail($sformatf("expected_registers.hex lacks register %h", address));
+      end
+    end
+    burst_count = 0;
+    for (int address = 0; address < 256; address++) begin
+      burst_add(COMMAND_READ, 8'(address), 32'h0);
+    end
+    burst_run();
+    for (int index = 0; index < burst_count; index++) begin
+      if (!is_mapped(burst_address[index])) begin
+        if (burst_status[index] !== STATUS_ERROR || burst_read[index] !== 32'h0) begin
+          fail($sformatf("read of unmapped address %h answered status %h, data %h", burst_address[index], burst_status[index], burst_read[index]));
+        end
+      end
+    end
+    check_expected_registers();
+    has_expected_registers = 1'b0;
+
+    // every RW register holds its own bits and nothing else
+    phase = "write and read back";
+    patterns = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      burst_count = 0;
+      for (int address = 0; address < 256; address++) begin
+        if (writable_mask(8'(address)) != 0) begin
+          burst_add(COMMAND_WRITE, 8'(address), pattern < 3 ? patterns[pattern] : reset_value(8'(address)));
+        end
+      end
+      for (int address = 0; address < 256; address++) begin
+        if (writable_mask(8'(address)) != 0) begin
+          burst_add(COMMAND_READ, 8'(address), 32'h0);
+        end
+      end
+      burst_run();
+      for (int index = 0; index < burst_count; index++) begin
+        if (burst_status[index] !== STATUS_DONE) begin
+          fail($sformatf("access %0d to register %h answered status %h", index, burst_address[index], burst_status[index]));
+        end
+        if (burst_command[index] == COMMAND_WRITE && burst_read[index] !== burst_data[index]) begin
+          fail($sformatf("write frame to register %h left with data %h instead of %h", burst_address[index], burst_read[index], burst_data[index]));
+        end
+        if (burst_command[index] == COMMAND_READ) begin
+          data = (pattern < 3 ? patterns[pattern] : reset_value(burst_address[index])) & writable_mask(burst_address[index]);
+          if (burst_read[index] !== data) begin
+            fail($sformatf("register %h reads %h after writing %h", burst_address[index], burst_read[index],
+                           pattern < 3 ? patterns[pattern] : reset_value(burst_address[index])));
+          end
+        end
+      end
+    end
+
+    // read-only and write-only registers, unmapped writes
+    phase = "read-only registers";
+    addresses = '{REGISTER_ID, REGISTER_ROOT_INTERVAL, REGISTER_REPETITION_ROOTS};
+    foreach (addresses[index]) begin
+      ring_access(COMMAND_WRITE, addresses[index], 32'hFFFF_FFFF, status, data);
+      if (status !== STATUS_DONE) begin
+        fail($sformatf("write to read-only register %h answered status %h", addresses[index], status));
+      end
+    end
+    check_register(REGISTER_ID, ID_VALUE, "ID after a write");
+    check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL after a write");
+    check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS after a write");
+    check_register(REGISTER_CONTROL, 32'h0, "CONTROL reads 0");
+    register_write(REGISTER_CONTROL, 32'hFFFF_FFFE);
+    register_write(REGISTER_STATUS, 32'hFFFF_FFFF);
+    register_write(REGISTER_DROPPED, 32'hFFFF_FFFF);
+    check_register(REGISTER_STATUS, 32'h0, "STATUS after writing CONTROL without ARM and ones to STATUS");
+    check_register(REGISTER_DROPPED, 32'h0, "DROPPED after a write");
+    addresses = '{8'h0B, 8'h2C, 8'hFF};
+    foreach (addresses[index]) begin
+      ring_access(COMMAND_WRITE, addresses[index], 32'h0000_0003, status, data);
+      if (status !== STATUS_ERROR) begin
+        fail($sformatf("write to unmapped address %h answered status %h", addresses[index], status));
+      end
+    end
+
+    // unknown commands, a short frame and a long one
+    phase = "unknown commands";
+    addresses = '{8'h00, 8'h03, 8'hFF};
+    foreach (addresses[index]) begin
+      ring_access(addresses[index], REGISTER_ROOTS, 32'h0000_0003, status, data);
+      if (status !== STATUS_ERROR) begin
+        fail($sformatf("unknown command %h answered status %h", addresses[index], status));
+      end
+    end
+    ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOTS, 32'h0000_0003, 7, first_edge);
+    ring_drive_frame(NODE_ADDRESS, COMMAND_READ, REGISTER_ID, 32'h0, 12, first_edge);
+    ring_collect(first_edge, status, data);
+    if (status !== STATUS_DONE || data !== ID_VALUE) begin
+      fail($sformatf("read in a twelve-byte frame answered status %h, data %h", status, data));
+    end
+    check_register(REGISTER_ROOTS, 32'd16, "ROOTS after unknown commands and a seven-byte write");
+
+    // one refused arm for each rule, with RUNNING staying 0
+    phase = "refused arms";
+    refuse_arm(0, 12, 4, 34, 4608, "ROOTS = 0");
+    refuse_arm(17, 12, 4, 34, 4608, "ROOTS = 17");
+    refuse_arm(16, 0, 4, 34, 4608, "REPETITIONS = 0");
+    refuse_arm(16, 13, 4, 34, 4608, "REPETITIONS = 13");
+    refuse_arm(16, 12, 0, 34, 4608, "WINDOWS = 0");
+    refuse_arm(8, 12, 17, 8, 4608, "WINDOWS = 17");
+    refuse_arm(16, 12, 4, 0, 4608, "NCS = 0");
+    refuse_arm(16, 12, 1, 140, 4608, "NCS = 140");
+    refuse_arm(16, 12, 5, 28, 4608, "WINDOWS x NCS = 140");
+    // the peaks rule can only refuse in a build that keeps more than one peak per window
+    if (16 * 16 * ginan_pkg::PEAKS_PER_WINDOW > 256) begin
+      refuse_arm(16, 12, 16, 8, 4608, "ROOTS x WINDOWS x PEAKS_PER_WINDOW > 256");
+    end
+    refuse_arm(16, 12, 4, 34, 4351, "ROOTS x 256 + 256 = 4352 > SYMBOL_CYCLES");
+    if (report_index != 0) begin
+      fail("a refused arm produced a report");
+    end
+
+    // accepted arms at the limits of each rule; with no stream they end on the timeout
+    phase = "accepted arms";
+    configure(1, 1, 1, 139, 2048);
+    timeout_occasion(1, 1'b1);
+    configure(16, 12, 16 / ginan_pkg::PEAKS_PER_WINDOW, 8, 4352);
+    timeout_occasion(2, 1'b0);
+    configure(1, 1, 16, 1, 512);
+    timeout_occasion(3, 1'b0);
+    configure(1, 1, 1, 139, 512);
+    symbol_cycles = 512;
+    zero_occasion(4, 1);
+    configure(1, 2, 1, 139, 512);
+    zero_occasion(5, 2);
+    configure(16, 12, 4, 34, 4608);
+    checks_completed = errors == 0;
+  endtask
+
+  // Sequence
+
+  // An asynchronous reset acts in simulation only on its falling edge. From a random start the
+  // synchronizers may already be low, so the first pulse leaves the flops behind closed clock gates
+  // untouched. Each reset is then released for exactly two rising edges, which raises its
+  // synchronizer without a single edge of normal operation, and pulled low again.
+  task automatic power_on_reset();
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    power_on_done = 1'b1;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("pattern=%d", forced_pattern));
+    shadow_reset();
+    case (test_name)
+      "workload":          watchdog_cycles = 120000;
+      "predecessor":       watchdog_cycles = 90000;
+      "errors":            watchdog_cycles = 120000;
+      "registers":         watchdog_cycles = 150000;
+      default:             watchdog_cycles = 100000;
+    endcase
+    start_watchdog();
+    power_on_reset();
+    case (test_name)
+      "workload":          run_workload();
+      "idle":              run_idle();
+      "core_reset":        run_core_reset();
+      "ring_reset":        run_ring_reset();
+      "collisions":        run_collisions();
+      "list_full":         run_case("list_full", 2);
+      "backpressure":      run_backpressure();
+      "single_repetition": run_single_repetition();
+      "two_occasions":     run_two_occasions();
+      "predecessor":       run_case("predecessor", 0);
+      "errors":            run_errors();
+      "registers":         run_registers();
+      default:             fail({"unknown test ", test_name});
+    endcase
+    if (errors == 0 && checks_completed) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: run %s, %0d errors, checks %s", test_name, errors, checks_completed ? "completed" : "not completed");
+    end
+    $finish;
+  end
+
+endmodule
