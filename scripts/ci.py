@@ -10,7 +10,7 @@ CHECKS = [
     ("lock", ["signoff", "lock"]),
     ("model", ["make", "model-test"]),
     ("cases", ["make", "cases"]),
-    ("function-prd", ["signoff", "run", "signoff/ginan_prd.toml", "--only", "lock,design,bench",
+    ("function-prd", ["signoff", "run", "signoff/ginan_prd.toml", "--only", "lock,design,bench,mutants",
                       "--out", "build/ci/function-prd"]),
     ("function-antenna", ["signoff", "run", "signoff/ginan_antenna.toml", "--only", "lock,design,bench",
                           "--out", "build/ci/function-antenna"]),
