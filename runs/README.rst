@@ -1,0 +1,18 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run of the layout flow: stage reached, setup WNS and TNS at the slow corner, hold WNS, global-route overflow, router DRC count, standard-cell area and commit.
+Hold is not timed before the clock tree, and overflow and DRC count only once a level is routed.
+Each run that decided something has a short record here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - ``first_synthesis.rst``
+     - Cell counts per level and ``PEAKS_PER_WINDOW`` = 1
+   * - ``trial_placement.rst``
+     - The outline from measured areas, and placed timing at both levels
+
+The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, drawn from their DEFs by ``make flow-pictures``.
