@@ -1,4 +1,4 @@
-# Outline, floorplan, power grid, scan and placement of the partition and the top.
+# Outline, floorplan, power grid, scan, placement, clock tree, routing and ECO rounds of the partition and the top.
 # PNR, the layout tool's command, comes from the tools' make include. Stages rerun when the content of an input changes.
 
 FLOW_BUILD := build/flow
@@ -38,7 +38,7 @@ PARTITION_LIBS = $(foreach corner,slow typ fast,$(PARTITION_BUILD)/ginan_antenna
 # The placed levels feed the early sign-off and CI's floorplan check
 EARLY_ANTENNA = $(PARTITION_BUILD)/2_place.def
 EARLY_PRD = $(TOP_BUILD)/2_place.def
-FLOW_TARGETS = flow-place flow-abstract flow-check
+FLOW_TARGETS = flow-place flow-abstract flow-check flow-eco flow-route-pictures
 
 # A run fails on an error in its script, and on a constraint that matches nothing
 layout_tool = $(or $(PNR),$(error PNR is not set: the tools' make include names the layout tool))
@@ -119,6 +119,121 @@ $(TOP_BUILD)/2_place.odb: $(TOP_BUILD)/place.sha256
 
 $(TOP_BUILD)/2_place.def: $(TOP_BUILD)/2_place.odb ;
 
+# Clock tree, routing, final database and ECO round of both levels. These stages time the slow and the fast
+# corner together, and each restarts from the stage saved before it.
+KLAYOUT ?= klayout
+SIGNOFF_BUILD ?= build/signoff
+PARTITION_ROUTED = $(PARTITION_BUILD)/routed
+PARTITION_ROUTED_LIBS = $(foreach corner,slow typ fast,$(PARTITION_ROUTED)/ginan_antenna_$(corner).lib)
+SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# GDS of a routed level from its DEF: DEF, LEFs, cell layouts
+define stream_gds
+$(KLAYOUT) -zz -r $(FLOW_DIR)/common/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd source_def=$(1) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd gds="$(3)" -rd out=$@
+endef
+
+# Partition
+$(PARTITION_BUILD)/cts.sha256: FORCE $(PARTITION_BUILD)/2_place.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/2_place.odb $(PARTITION_SDC) $(FLOW_DIR)/common \
+	    $(FLOW_DIR)/ginan_antenna
+
+$(PARTITION_BUILD)/3_cts.odb: $(PARTITION_BUILD)/cts.sha256
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" $(call run_layout,$(FLOW_DIR)/ginan_antenna/cts.tcl,$(PARTITION_BUILD)/3_cts.log)
+
+$(PARTITION_BUILD)/route.sha256: FORCE $(PARTITION_BUILD)/3_cts.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/3_cts.odb $(PARTITION_SDC) $(FLOW_DIR)/common \
+	    $(FLOW_DIR)/ginan_antenna
+
+$(PARTITION_BUILD)/4_route.odb: $(PARTITION_BUILD)/route.sha256
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" $(call run_layout,$(FLOW_DIR)/ginan_antenna/route.tcl,$(PARTITION_BUILD)/4_route.log)
+
+$(PARTITION_BUILD)/final.sha256: FORCE $(PARTITION_BUILD)/4_route.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/4_route.odb $(PARTITION_SDC) $(FLOW_DIR)/common
+
+$(PARTITION_BUILD)/5_final.odb: $(PARTITION_BUILD)/final.sha256
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/5_final.log)
+
+$(PARTITION_BUILD)/5_final.def: $(PARTITION_BUILD)/5_final.odb ;
+
+$(PARTITION_BUILD)/5_final.gds: $(PARTITION_BUILD)/5_final.def $(FLOW_DIR)/common/gds.py
+	$(call stream_gds,$<,$(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
+
+$(PARTITION_BUILD)/eco.sha256: FORCE $(PARTITION_BUILD)/5_final.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/5_final.odb $(PARTITION_SDC) $(FLOW_DIR)/common \
+	    $(FLOW_DIR)/ginan_antenna $(wildcard $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*.spef)
+
+$(PARTITION_BUILD)/6_eco.odb: $(PARTITION_BUILD)/eco.sha256
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" SIGNOFF_DIR=$(SIGNOFF_BUILD)/ginan_antenna \
+	    $(call run_layout,$(FLOW_DIR)/ginan_antenna/eco.tcl,$(PARTITION_BUILD)/6_eco.log)
+
+# Sign-off and the top take the last stage as final
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/6_eco.odb
+	for kind in def v spef odb; do cp $(PARTITION_BUILD)/6_eco.$$kind $(PARTITION_BUILD)/final.$$kind; done
+
+$(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
+
+$(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def $(FLOW_DIR)/common/gds.py
+	$(call stream_gds,$<,$(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
+
+# Views of the routed partition, which the top's tree, routing and sign-off read, one corner a session
+$(PARTITION_ROUTED)/ginan_antenna_slow.lib $(PARTITION_ROUTED)/ginan_antenna.lef &: $(PARTITION_BUILD)/final.odb \
+    $(FLOW_DIR)/common/abstract.tcl
+	mkdir -p $(@D)
+	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_slow)" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_slow.log)
+
+$(PARTITION_ROUTED)/ginan_antenna_%.lib: $(PARTITION_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl
+	mkdir -p $(@D)
+	CORNER=$* ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_$*)" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$*.log)
+
+# Top, with the routed partition's views
+TOP_ROUTED_LIBS = LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
+                  FAST_LIB_FILES="$(FLOW_LIBS_fast) $(PARTITION_ROUTED)/ginan_antenna_fast.lib"
+TOP_GDS = $(CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PARTITION_BUILD)/final.gds
+
+$(TOP_BUILD)/cts.sha256: FORCE $(TOP_BUILD)/2_place.odb $(PARTITION_ROUTED_LIBS)
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/2_place.odb $(TOP_SDC) $(PARTITION_ROUTED_LIBS) \
+	    $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
+
+$(TOP_BUILD)/3_cts.odb: $(TOP_BUILD)/cts.sha256
+	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/ginan_prd/cts.tcl,$(TOP_BUILD)/3_cts.log)
+
+$(TOP_BUILD)/route.sha256: FORCE $(TOP_BUILD)/3_cts.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
+
+$(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/route.sha256
+	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/ginan_prd/route.tcl,$(TOP_BUILD)/4_route.log)
+
+$(TOP_BUILD)/final.sha256: FORCE $(TOP_BUILD)/4_route.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/4_route.odb $(TOP_SDC) $(FLOW_DIR)/common
+
+$(TOP_BUILD)/5_final.odb: $(TOP_BUILD)/final.sha256
+	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/5_final.log)
+
+$(TOP_BUILD)/5_final.def: $(TOP_BUILD)/5_final.odb ;
+
+$(TOP_BUILD)/5_final.gds: $(TOP_BUILD)/5_final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
+	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
+
+$(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/5_final.odb
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/5_final.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd \
+	    $(wildcard $(SIGNOFF_BUILD)/ginan_prd/parasitics/*.spef)
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.sha256
+	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(SIGNOFF_BUILD)/ginan_prd \
+	    $(call run_layout,$(FLOW_DIR)/ginan_prd/eco.tcl,$(TOP_BUILD)/6_eco.log)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb
+	for kind in def v spef odb; do cp $(TOP_BUILD)/6_eco.$$kind $(TOP_BUILD)/final.$$kind; done
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
+	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
+
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
@@ -131,12 +246,35 @@ $(FLOW_PICTURES)/ginan_prd_small.png: $(TOP_BUILD)/2_place.def $(FLOW_DIR)/commo
 	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
 	test -s $@
 
+# Pictures of the routed levels, with their signal wires
+$(FLOW_PICTURES)/%_route.png: $(FLOW_BUILD)/%/final.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_HIDDEN="Metal1 TopMetal2" MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
+	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
+	test -s $@
+
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)
 flow-floorplan: $(PARTITION_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.odb
 flow-place: $(PARTITION_BUILD)/2_place.odb $(TOP_BUILD)/2_place.odb
 flow-abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
 flow-pictures: $(FLOW_PICTURES)/ginan_antenna_place.png $(FLOW_PICTURES)/ginan_prd_place.png $(FLOW_PICTURES)/ginan_prd_small.png
+
+.PHONY: flow-cts-antenna flow-route-antenna flow-final-antenna flow-eco-antenna
+.PHONY: flow-cts-prd flow-route-prd flow-final-prd flow-eco-prd
+.PHONY: flow-cts flow-route flow-final flow-eco flow-route-pictures
+flow-cts-antenna: $(PARTITION_BUILD)/3_cts.odb
+flow-route-antenna: $(PARTITION_BUILD)/4_route.odb
+flow-final-antenna: $(PARTITION_BUILD)/5_final.gds
+flow-eco-antenna: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS)
+flow-cts-prd: $(TOP_BUILD)/3_cts.odb
+flow-route-prd: $(TOP_BUILD)/4_route.odb
+flow-final-prd: $(TOP_BUILD)/5_final.gds
+flow-eco-prd: $(TOP_BUILD)/final.gds
+flow-cts: flow-cts-antenna flow-cts-prd
+flow-route: flow-route-antenna flow-route-prd
+flow-final: flow-final-antenna flow-final-prd
+flow-eco: flow-eco-antenna flow-eco-prd
+flow-route-pictures: $(FLOW_PICTURES)/ginan_antenna_route.png $(FLOW_PICTURES)/ginan_prd_route.png
 
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
 flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def

@@ -2,7 +2,7 @@ Top global routing and its layer adjustments
 ============================================
 
 With the strip's clock built as four small trees (see the record of the top's clock tree and antenna strip), the top's global route still overflowed.
-These runs, on commit 9404b2a with the new stage scripts uncommitted, decided the top's layer adjustments.
+These runs, on the netlists of commit 23dc9da with the new stage scripts uncommitted, decided the top's layer adjustments.
 Each was judged at global route, and the flow stops there while any gcell edge overflows.
 
 With the adjustments that served flat IHP blocks at size (0.65 on Metal2, 0.5 on Metal3 and 0.15 above), 502 gcell edges were left over capacity, all of them in the vertical direction.

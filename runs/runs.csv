@@ -1,3 +1,16 @@
 run,level,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,commit
 trial_placement,ginan_antenna,placed,0.00,0.00,not timed,not routed,not routed,528514,23dc9da
 trial_placement,ginan_prd,placed,0.00,0.00,not timed,not routed,not routed,374635,23dc9da
+route_partition,ginan_antenna,6_eco,0.502,0.00,0.091,0,0,657228,23dc9da
+route_partition_signoff,ginan_antenna,"6_eco, sign-off checks",0.461,0.00,0.092,0,0,657228,23dc9da
+route_top_leaves_at_edge,ginan_prd,3_cts,0.063,0.00,0.100,not routed,not routed,495299,23dc9da
+route_top_leaves_moved,ginan_prd,6_eco,0.125,0.00,0.053,3490,0,498681,23dc9da
+route_top_strip_trees,ginan_prd,"global route, stopped",0.015,0.00,0.100,502,not routed,491813,23dc9da
+route_top_adjust_0.3,ginan_prd,"global route, stopped",0.014,0.00,0.101,3,not routed,491702,23dc9da
+route_top_adjust_metal4_0.1,ginan_prd,"global route, stopped",0.014,0.00,0.101,1,not routed,491702,23dc9da
+route_top_adjust_0.2,ginan_prd,6_eco,0.044,0.00,0.102,0,0,502416,23dc9da
+route_top_strip_pulled,ginan_prd,6_eco,0.025,0.00,0.079,0,0,498398,23dc9da
+route_top_strip_delayed,ginan_prd,6_eco,0.271,0.00,0.086,0,0,497592,23dc9da
+route_top_signoff_margin_0.1,ginan_prd,"6_eco, sign-off checks",0.162,0.00,0.007,0,0,497592,23dc9da
+route_top_route_margin_0.8,ginan_prd,"6_eco, sign-off checks",-0.248,-0.259,0.007,0,0,496961,23dc9da
+route_top_second_eco,ginan_prd,"6_eco, sign-off checks",0.180,0.00,0.006,0,0,496999,23dc9da

@@ -59,7 +59,7 @@ A setup repair after placement closed both.
      - 0.00
      - List 1 RAM read data to its wrapper register, 7 cells
 
-Both levels meet the issue's bar of -0.36 ns before the clock tree.
+Both levels are inside the bar of -0.36 ns (5% of the period) set for placement before the clock tree.
 The worst paths at both levels start at an SRAM's 5.3 ns clock-to-output, so the read registers must stay beside their macros.
 Hold is not repaired yet: into the delay-line RAMs the partition misses hold by up to 0.71 ns, as the SRAMs' input hold of about 1 ns predicts, which the clock-tree stage must repair.
 

@@ -1,15 +1,22 @@
-# Views of the placed partition for the top: its abstract and one corner's timing model.
+# Views of the partition for the top: its abstract and one corner's timing model.
 # A session holds one corner, or every model gets the slow corner's clock-to-output.
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
-load_stage 2_place
+# The placed partition serves the top's floorplan and placement, the routed one its tree and routing
+set stage 2_place
+set views $::env(RESULTS_DIR)
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+  set views $::env(VIEWS_DIR)
+}
+load_stage $stage
 
 # The ports' driving cells name the slow library, which the model would count into every arc
 set sdc [open $::env(SDC_FILE)]
 set lines [split [read $sdc] "\n"]
 close $sdc
-set model_sdc $::env(RESULTS_DIR)/abstract_$::env(CORNER).sdc
+set model_sdc $views/abstract_$::env(CORNER).sdc
 set kept [open $model_sdc w]
 foreach line $lines {
   if {![string match "*set_driving_cell*" $line]} {
@@ -17,15 +24,25 @@ foreach line $lines {
   }
 }
 close $kept
-read_sdc $model_sdc
 
-estimate_parasitics -placement
+# Behind the tree the model carries the partition's own insertion delay
+if {$stage eq "2_place"} {
+  read_sdc $model_sdc
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  # Port loads set after the parasitics are timed wrongly until these are read again
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+}
 
 # The model's arcs start at the clock pin, and the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) -cell_name $::env(DESIGN_NAME) \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNER).lib
+  $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

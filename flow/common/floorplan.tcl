@@ -1,4 +1,4 @@
-# Floorplan helpers shared by both levels
+# Floorplan procedures shared by both levels
 
 # The cells sit on a 0.48 um by 0.42 um grid, which the kit's LEF pitches of Metal1 to Metal5 miss
 proc make_routing_tracks {} {

@@ -8,8 +8,19 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Stages behind the tree time the slow and the fast corner together
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)

@@ -21,3 +21,32 @@ set scan_column_width 40.0
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Leaves stay within the cells' fanout limit of 8, which binds clock nets too
+set tree_cluster_size 8
+set tree_max_skew 0.15
+set tree_buffer sg13g2_buf_4
+set root_gates {u_root_gate.u_cell u_capture_gate.u_cell}
+
+# Repairs behind the tree. The SRAMs' inputs need about 1 ns of hold at the slow corner, and the flow's
+# parasitics differ from sign-off's, so hold is repaired to 0.1 ns.
+set hold_margin 0.1
+
+# Sign-off extracts the slow corner with 11% more capacitance than the flow, so slew and load repairs keep 15%
+set design_margin 15
+
+# ECO rounds time on sign-off's own parasitics, which leaves less to allow for. Each round starts from the
+# final database of the flow again, while sign-off's parasitics are those of the last round, so its rerouted
+# nets keep some setup in hand.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
+# Global and detailed routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The global router gets more rounds against overflow than it takes by default on a crowded die
+set congestion_iterations 100
+set route_threads 8
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,63 @@
+# Top ECO round on the routed database: repairs on sign-off's parasitics, and only what changed is rerouted
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/place.tcl
+source $::env(FLOW_DIR)/common/finish.tcl
+source $::env(FLOW_DIR)/ginan_prd/setup.tcl
+source $::env(FLOW_DIR)/ginan_prd/strip.tcl
+
+load_stage 5_final
+load_tree_constraints
+read_eco_parasitics $::env(SIGNOFF_DIR) $::env(RESULTS_DIR)/5_final.spef
+report_corners "Before the ECO round"
+
+remove_fillers
+set_routing_capacity $min_routing_layer $max_routing_layer $layer_adjustments
+global_route -start_incremental
+set masters [cell_masters]
+set connections [net_connections]
+
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+# Shift paths get hold repair too, so the scan enable and the test mode are let go for it
+unset_case_analysis [get_ports [list $scan_enable $test_mode]]
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set_case_analysis 0 [get_ports [list $scan_enable $test_mode]]
+pull_strip_buffers
+fill_antenna_strip
+
+set locked [lock_cells $masters]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# Detailed routes can fill gcells at the rims beside blocks past what the global router counts as their
+# capacity, so this update accepts overflow there and leaves it to the detailed router
+remove_changed_wires $connections
+global_route -end_incremental -allow_congestion
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+fill_antenna_strip
+set_thread_count $route_threads
+set route_report $::env(RESULTS_DIR)/6_eco_drc.rpt
+detailed_route -output_drc $route_report -verbose 1
+utl::info FLW 65 "Router markers left: [count_route_markers $route_report]."
+if {[check_antennas] > 0} {
+  utl::error FLW 67 "Nets break the antenna rules."
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+if {[check_wiring] > 0} {
+  utl::error FLW 66 "The routed wires have opens or dead ends."
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+report_corners "After the ECO round"
+report_cell_area "After the ECO round"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 6_eco
