@@ -83,8 +83,9 @@ signoff-lock:
 early-antenna: $(EARLY_ANTENNA)
 	signoff run signoff/ginan_antenna.toml --early $<
 
+# The placed top is judged against the placed partition's views, which CI builds
 early-prd: $(EARLY_PRD)
-	signoff run signoff/ginan_prd.toml --early $<
+	signoff run signoff/ginan_prd.toml --early $< -D partition_views=build/flow/ginan_antenna
 
 # Layout, from flow/flow.mk
 flow: $(FLOW_TARGETS)

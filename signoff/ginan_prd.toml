@@ -2,6 +2,9 @@ include = "signoff/ginan_prd.limits.toml"
 design = "designs/ginan_prd.json"
 patience = 3
 
+[vars]
+partition_views = "build/flow/ginan_antenna/routed"
+
 [files]
 synth = "build/synth/ginan_prd/synth.v"
 def = "build/flow/ginan_prd/final.def"
@@ -29,9 +32,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "ginan_antenna"
-lef = "build/flow/ginan_antenna/ginan_antenna.lef"
+lef = "$partition_views/ginan_antenna.lef"
 gds = "build/flow/ginan_antenna/final.gds"
-lib = { slow = "build/flow/ginan_antenna/ginan_antenna_slow.lib", typical = "build/flow/ginan_antenna/ginan_antenna_typ.lib", fast = "build/flow/ginan_antenna/ginan_antenna_fast.lib" }
+lib = { slow = "$partition_views/ginan_antenna_slow.lib", typical = "$partition_views/ginan_antenna_typ.lib", fast = "$partition_views/ginan_antenna_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
