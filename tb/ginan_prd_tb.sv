@@ -153,7 +153,7 @@ module ginan_prd_tb;
     join_none
   endtask
 
-  // Register map from the interface description
+  // Register map
 
   function automatic bit is_mapped(input logic [7:0] address);
     return address <= 8'h0A
@@ -337,7 +337,6 @@ module ginan_prd_tb;
   logic [7:0] in_data_history [HISTORY];
   int         in_position_history [HISTORY];
   longint     in_start_history [HISTORY];
-  logic       out_frame_history [HISTORY];
   logic [7:0] out_data_history [HISTORY];
   longint     ring_edge = 0;
   longint     ring_out_edge = 0;
@@ -402,7 +401,6 @@ module ginan_prd_tb;
     int     slot;
     longint source;
     slot = int'(ring_edge % HISTORY);
-    out_frame_history[slot] = ring_out_frame;
     out_data_history[slot] = ring_out_data;
     ring_out_edge = ring_edge;
     source = ring_edge - (RING_DELAY - 1);
@@ -727,6 +725,7 @@ module ginan_prd_tb;
 
   int     symbol_cycles = 4608;
   int     pattern_offset = 0;
+  int     random_seed = 1;
   bit     junk_when_idle = 1'b1;
   int     positions [512];
   longint symbol_start [STREAM_REPETITIONS * 4];
@@ -734,20 +733,27 @@ module ginan_prd_tb;
   int     stream_hold_before = -1;
   bit     stream_waiting = 1'b0;
 
-  task automatic make_positions(input int pattern, input int count);
-    int slack;
-    int cursor;
-    int most;
-    int gap;
+  // The random gaps come from a generator seeded by the repetition, so that a repetition sent twice
+  // keeps its timing.
+  task automatic make_positions(input int pattern, input int count, input int repetition);
+    int          slack;
+    int          cursor;
+    int          most;
+    int          gap;
+    logic [31:0] state;
     slack = symbol_cycles - count;
     cursor = 0;
+    state = 32'h9E37_79B9 ^ 32'(repetition * 7919 + random_seed);
     for (int index = 0; index < count; index++) begin
       case (pattern)
         BURST: positions[index] = index;
         SPREAD: positions[index] = (index * symbol_cycles) / count;
         RANDOM_GAPS: begin
+          state = state ^ (state << 13);
+          state = state ^ (state >> 17);
+          state = state ^ (state << 5);
           most = (2 * slack) / (count - index);
-          gap = int'($urandom_range(most, 0));
+          gap = int'(state % 32'(most + 1));
           if (gap > slack) begin
             gap = slack;
           end
@@ -792,7 +798,7 @@ module ginan_prd_tb;
         longest = count[antenna];
       end
     end
-    make_positions(pattern, longest);
+    make_positions(pattern, longest, repetition);
 
     for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
       @(negedge clk);
@@ -1266,64 +1272,109 @@ module ginan_prd_tb;
     checks_completed = errors == 0;
   endtask
 
-  // The same occasion twice with rpt_ready low: the second finds the queue holding the first one's
-  // reports, so its detections beyond the fifteenth entry are dropped and only its end report takes the last.
+  // The occasion runs three times. The first run, with rpt_ready high, times the pushes. In the second
+  // rpt_ready stays low from the arm until well after the end report, so the queue keeps its eleven
+  // reports. In the third, rpt_ready rises for one cycle at every other push and at the end report,
+  // so pushes meet pops with 12 to 15 entries occupied, and the detections that find 15 entries
+  // occupied are dropped. The queue then drains.
   task automatic run_backpressure();
-    logic [47:0] first_reports [$];
     logic [47:0] words [$];
-    logic [47:0] first_end;
-    logic [47:0] second_end;
+    logic [47:0] case_end;
+    logic [47:0] third_end;
     logic [31:0] dropped;
-    int          detections;
+    int          first_symbol;
+    int          met;
+    int          occupied;
     int          kept;
+    int          lost;
     load_case("backpressure", 1'b1, 1'b1, 1'b1);
     if (errors != 0) begin
       return;
     end
-    first_reports = case_reports;
-    first_end = first_reports[first_reports.size() - 1];
-    detections = first_reports.size() - 1;
-    if (detections < 2 || first_reports.size() > 15) begin
-      fail("backpressure needs between 2 and 14 detection reports");
+    case_end = case_reports[case_reports.size() - 1];
+    if (case_reports.size() < 8 || case_reports.size() > 15) begin
+      fail("backpressure needs between 7 and 14 detection reports");
       return;
     end
     pattern_offset = 2;
     write_register_group(0);
-    words = first_reports;
-    kept = 15 - first_reports.size();
-    if (kept > detections) begin
-      kept = detections;
+
+    phase = "first run, rpt_ready high";
+    expect_reports(case_reports);
+    ready_mode = READY_ALWAYS;
+    arm_occasion();
+    first_symbol = symbols_started;
+    stream_case(0, stream_repetitions);
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    record_push_offsets(first_symbol, case_reports.size());
+    quiet_period(1000);
+    check_after_occasion(case_end);
+
+    // the queue model of the third run decides which pushes meet a pop and which detections are dropped
+    words.delete();
+    pulse_at.delete();
+    occupied = case_reports.size();
+    kept = 0;
+    lost = 0;
+    for (int index = 0; index < case_reports.size(); index++) begin
+      words.push_back(case_reports[index]);
     end
-    for (int index = 0; index < kept; index++) begin
-      words.push_back(first_reports[index]);
+    for (int index = 0; index < case_reports.size() - 1; index++) begin
+      pulse_at.push_back(index % 2 == 1 && occupied <= 14);
+      if (pulse_at[index]) begin
+        kept++;
+      end else if (occupied >= 15) begin
+        lost++;
+      end else begin
+        occupied++;
+        kept++;
+      end
     end
-    second_end = end_report_word(int'(first_end[45:42]), first_end[41], first_end[40], kept < detections, kept, 2);
-    words.push_back(second_end);
+    pulse_at.push_back(1'b1);
+    for (int index = 0; index < case_reports.size() - 1; index++) begin
+      if (index < kept) begin
+        words.push_back(case_reports[index]);
+      end
+    end
+    third_end = end_report_word(int'(case_end[45:42]), case_end[41], case_end[40], lost > 0, kept, 3);
+    words.push_back(third_end);
+    words[case_reports.size() - 1][15:0] = 16'd2;
     expect_reports(words);
 
-    held_occasion();
-    check_expected_registers();
+    phase = "second run, rpt_ready held low";
     held_occasion();
     quiet_period(3000);
     if (rpt_valid !== 1'b1 || report_index != 0) begin
       fail($sformatf("with rpt_ready held low, rpt_valid is %b and %0d reports were taken", rpt_valid, report_index));
     end
+    check_expected_registers();
+
+    phase = "third run, pushes meeting pops on a full queue";
+    ready_pulse_cycle = 0;
+    ready_mode = READY_PULSE;
+    arm_occasion();
+    first_symbol = symbols_started;
+    fork
+      stream_case(0, stream_repetitions);
+      pulse_on_pushes(first_symbol, met);
+    join
+    phase = "waiting for the end of the third run";
+    quiet_period(3000);
     register_read(REGISTER_DROPPED, dropped);
-    if (dropped !== 32'(detections - kept)) begin
-      fail($sformatf("DROPPED reads %0d with the queue full, expected %0d", dropped, detections - kept));
+    if (dropped !== 32'(lost)) begin
+      fail($sformatf("DROPPED reads %0d with the queue full, expected %0d", dropped, lost));
     end
     phase = "draining the report queue";
     ready_mode = READY_RANDOM;
     wait_for_reports(20000);
     quiet_period(1000);
     has_expected_registers = 1'b0;
-    check_after_occasion(second_end);
+    check_after_occasion(third_end);
     checks_completed = errors == 0;
   endtask
 
   // The second group of writes goes in while the first occasion runs, together with an arm that must be refused.
   task automatic run_two_occasions();
-    logic [31:0] status;
     logic [47:0] first_end;
     int          first_count;
     load_case("two_occasions", 1'b1, 1'b1, 1'b1);
@@ -1383,15 +1434,46 @@ module ginan_prd_tb;
     checks_completed = errors == 0;
   endtask
 
+  // A repeated occasion with the same stream timing pushes its reports at the same offsets from its
+  // first symbol as the run before it with rpt_ready high, where each report left right after its push.
+  // Raising rpt_ready for one cycle at such an offset makes that push meet a pop.
+  longint push_offset [$];
+  bit     pulse_at [$];
+
+  task automatic record_push_offsets(input int first_symbol, input int count);
+    push_offset.delete();
+    for (int index = 0; index < count; index++) begin
+      push_offset.push_back(arrival_cycle[index] - symbol_start[first_symbol]);
+    end
+  endtask
+
+  // Runs beside the repeated stream; met counts pulses after which a report was still waiting.
+  task automatic pulse_on_pushes(input int first_symbol, output int met);
+    longint start;
+    int     taken;
+    met = 0;
+    while (symbols_started <= first_symbol) begin
+      @(negedge clk);
+    end
+    start = symbol_start[first_symbol];
+    for (int index = 0; index < push_offset.size(); index++) begin
+      if (pulse_at[index]) begin
+        taken = report_index;
+        ready_pulse_cycle = start + push_offset[index] - 1;
+        wait_for_cycle(ready_pulse_cycle + 1);
+        if (rpt_valid === 1'b1 && report_index == taken + 1) begin
+          met++;
+        end
+      end
+    end
+  endtask
+
   // The occasion runs twice. The first time rpt_ready stays high and each report leaves in the cycle
   // after its push. The second time, with the same stream timing, rpt_ready rises for one cycle
   // exactly when each report after the first is pushed, so every push meets a pop of the report before.
   task automatic run_collisions();
     logic [47:0] words [$];
     logic [47:0] second_end;
-    longint      first_arrival [$];
-    longint      first_start;
-    longint      second_start;
     int          first_symbol;
     int          met;
     load_case("collisions", 1'b1, 1'b1, 1'b0);
@@ -1405,12 +1487,9 @@ module ginan_prd_tb;
     arm_occasion();
     first_symbol = symbols_started;
     stream_case(0, stream_repetitions);
-    first_start = symbol_start[first_symbol];
     phase = "waiting for the reports";
     wait_for_reports(longint'(6 * symbol_cycles + 20000));
-    for (int index = 0; index < case_reports.size(); index++) begin
-      first_arrival.push_back(arrival_cycle[index]);
-    end
+    record_push_offsets(first_symbol, case_reports.size());
     quiet_period(1000);
     check_after_occasion(case_reports[case_reports.size() - 1]);
 
@@ -1420,28 +1499,19 @@ module ginan_prd_tb;
     second_end[15:0] = 16'd2;
     words[words.size() - 1] = second_end;
     expect_reports(words);
+    pulse_at.delete();
+    foreach (words[index]) begin
+      pulse_at.push_back(index > 0);
+    end
     ready_pulse_cycle = 0;
     ready_mode = READY_PULSE;
-    met = 0;
     arm_occasion();
     first_symbol = symbols_started;
     fork
       stream_case(0, stream_repetitions);
-      begin
-        while (symbols_started <= first_symbol) begin
-          @(negedge clk);
-        end
-        second_start = symbol_start[first_symbol];
-        for (int index = 1; index < words.size(); index++) begin
-          ready_pulse_cycle = second_start + (first_arrival[index] - first_start) - 1;
-          wait_for_cycle(ready_pulse_cycle + 1);
-          if (rpt_valid === 1'b1 && report_index == index) begin
-            met++;
-          end
-        end
-        ready_mode = READY_ALWAYS;
-      end
+      pulse_on_pushes(first_symbol, met);
     join
+    ready_mode = READY_ALWAYS;
     phase = "waiting for the reports of the second run";
     wait_for_reports(20000);
     $display("collisions: %0d of %0d pushes met a pop", met, words.size() - 1);
@@ -1621,11 +1691,11 @@ module ginan_prd_tb;
     end
     ready_mode = READY_ALWAYS;
 
-    // reset values: the case file, the interface description and the design agree
+    // reset values: the case file, the bench and the design agree
     phase = "reset values";
     for (int index = 0; index < expected_register_count; index++) begin
       if (expected_register_lines[index][31:0] !== reset_value(expected_register_lines[index][39:32])) begin
-        fail($sformatf("expected_registers.hex gives register %h the reset value %h, the interface description %h",
+        fail($sformatf("expected_registers.hex gives register %h the reset value %h, the bench %h",
                        expected_register_lines[index][39:32], expected_register_lines[index][31:0], reset_value(expected_register_lines[index][39:32])));
       end
     end
@@ -1799,6 +1869,7 @@ module ginan_prd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("pattern=%d", forced_pattern));
+    void'($value$plusargs("seed=%d", random_seed));
     shadow_reset();
     case (test_name)
       "workload":          watchdog_cycles = 120000;
