@@ -14,5 +14,13 @@ Each run that decided something has a short record here.
      - Cell counts per level and ``PEAKS_PER_WINDOW`` = 1
    * - ``trial_placement.rst``
      - The outline from measured areas, and placed timing at both levels
+   * - ``route_partition.rst``
+     - Clock tree and routing of the partition, first pass
+   * - ``route_top_strip.rst``
+     - Clock and hold buffers of the antenna strip kept inside it
+   * - ``route_top_congestion.rst``
+     - Global-route layer adjustments at the top
+   * - ``route_top_signoff.rst``
+     - The top's ECO rounds against the sign-off parasitics
 
-The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, drawn from their DEFs by ``make flow-pictures``.
+The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.
