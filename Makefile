@@ -95,3 +95,23 @@ flow: $(FLOW_TARGETS)
 .PHONY: ci
 ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
+
+# Sign-off of every level from a clean checkout, the partition first and then the top against its routed views.
+# The ECO of each level runs a second round on the parasitics of a first sign-off run, so only the second run's
+# verdict counts.
+.PHONY: signoff signoff-antenna signoff-prd signoff-reference
+signoff: signoff-antenna signoff-prd signoff-reference
+
+signoff-antenna:
+	$(MAKE) flow-eco-antenna
+	-signoff run signoff/ginan_antenna.toml -j $(THREADS)
+	$(MAKE) flow-eco-antenna
+	signoff run signoff/ginan_antenna.toml -j $(THREADS)
+
+signoff-prd: signoff-antenna
+	$(MAKE) flow-eco-prd
+	-signoff run signoff/ginan_prd.toml --only timing,layout -j $(THREADS)
+	$(MAKE) flow-eco-prd
+	signoff run signoff/ginan_prd.toml -j $(THREADS)
+
+signoff-reference: check-mapping
