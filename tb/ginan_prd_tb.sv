@@ -1617,28 +1617,35 @@ module ginan_prd_tb;
   // and the end report follows from the input errors alone. With one repetition it carries a
   // 140th subcarrier. With two, antenna 3 loses the second start, so its subcarriers run past the
   // 139th and the repetition goes ahead 64 cycles after the other three complete it.
-  task automatic zero_occasion(input int occasion, input int repetitions);
+  // A clean occasion has no error, and its end delay is counted from the last repetition's 139th subcarrier.
+  task automatic zero_occasion(input int occasion, input int repetitions, input bit clean, output longint end_delay);
     logic [47:0] words [$];
     int          count;
-    words.push_back(end_report_word(repetitions, 1'b0, 1'b1, 1'b0, 0, occasion));
+    longint      complete_cycle;
+    words.push_back(end_report_word(repetitions, 1'b0, !clean, 1'b0, 0, occasion));
     expect_reports(words);
     arm_occasion();
+    complete_cycle = 0;
     for (int repetition = 0; repetition < repetitions; repetition++) begin
-      count = repetitions == 1 ? 140 : 139;
+      count = repetitions == 1 && !clean ? 140 : 139;
       for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
         @(negedge clk);
         for (int antenna = 0; antenna < 4; antenna++) begin
           ant_valid[antenna] = cycle < count;
-          ant_start[antenna] = cycle == 0 && !(repetition == 1 && antenna == 3);
+          ant_start[antenna] = cycle == 0 && (clean || !(repetition == 1 && antenna == 3));
           ant_data[antenna] = 20'h0;
+        end
+        if (cycle == 138) begin
+          complete_cycle = core_cycle;
         end
       end
     end
     drive_antennas_idle();
     phase = $sformatf("waiting for the end of occasion %0d", occasion);
     wait_for_reports(20000);
+    end_delay = last_report_cycle - complete_cycle;
     quiet_period(100);
-    check_after_occasion(end_report_word(repetitions, 1'b0, 1'b1, 1'b0, 0, occasion));
+    check_after_occasion(end_report_word(repetitions, 1'b0, !clean, 1'b0, 0, occasion));
   endtask
 
   // An accepted arm with no complete repetition ends on the timeout, 3 x SYMBOL_CYCLES after the arm.
@@ -1684,6 +1691,8 @@ module ginan_prd_tb;
     logic [31:0] patterns [3];
     logic [7:0]  addresses [3];
     longint      first_edge;
+    longint      first_delay;
+    longint      second_delay;
     int          found;
     load_case_files("registers", 1'b0, 1'b0, 1'b0, 1'b1);
     if (errors != 0) begin
@@ -1831,9 +1840,17 @@ module ginan_prd_tb;
     timeout_occasion(3, 1'b0);
     configure(1, 1, 1, 139, 512);
     symbol_cycles = 512;
-    zero_occasion(4, 1);
+    zero_occasion(4, 1, 1'b0, first_delay);
     configure(1, 2, 1, 139, 512);
-    zero_occasion(5, 2);
+    zero_occasion(5, 2, 1'b0, second_delay);
+
+    // A repetition goes ahead once all four antennas complete it, whichever half it sits in, so the
+    // end report follows the last completion after the same delay as in the one-repetition occasion.
+    zero_occasion(6, 2, 1'b1, second_delay);
+    if (second_delay != first_delay) begin
+      fail($sformatf("the end report came %0d cycles after the second repetition completed, %0d after the first in a one-repetition occasion",
+                     second_delay, first_delay));
+    end
     configure(16, 12, 4, 34, 4608);
     checks_completed = errors == 0;
   endtask
