@@ -114,3 +114,53 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Coverage
+[[coverage.exclude]]
+module = "prd_root_sine_table"
+text = [
+  "9'd1: value = 11'd13;", "9'd3: value = 11'd38;", "9'd5: value = 11'd63;", "9'd8: value = 11'd100;",
+  "9'd10: value = 11'd126;", "9'd12: value = 11'd151;", "9'd14: value = 11'd176;", "9'd16: value = 11'd201;",
+  "9'd19: value = 11'd238;", "9'd21: value = 11'd263;", "9'd23: value = 11'd288;", "9'd25: value = 11'd313;",
+  "9'd27: value = 11'd338;", "9'd30: value = 11'd375;", "9'd32: value = 11'd399;", "9'd34: value = 11'd424;",
+  "9'd36: value = 11'd449;", "9'd38: value = 11'd473;", "9'd43: value = 11'd534;", "9'd45: value = 11'd558;",
+  "9'd47: value = 11'd582;", "9'd49: value = 11'd606;", "9'd51: value = 11'd630;", "9'd54: value = 11'd666;",
+  "9'd56: value = 11'd690;", "9'd58: value = 11'd713;", "9'd60: value = 11'd737;", "9'd62: value = 11'd760;",
+  "9'd65: value = 11'd795;", "9'd67: value = 11'd818;", "9'd69: value = 11'd841;", "9'd71: value = 11'd864;",
+  "9'd73: value = 11'd887;", "9'd78: value = 11'd943;", "9'd80: value = 11'd965;", "9'd82: value = 11'd987;",
+  "9'd84: value = 11'd1009;", "9'd86: value = 11'd1031;", "9'd89: value = 11'd1063;", "9'd91: value = 11'd1085;",
+  "9'd93: value = 11'd1106;", "9'd95: value = 11'd1127;", "9'd97: value = 11'd1148;", "9'd100: value = 11'd1179;",
+  "9'd102: value = 11'd1199;", "9'd104: value = 11'd1219;", "9'd106: value = 11'd1239;", "9'd108: value = 11'd1259;",
+  "9'd113: value = 11'd1308;", "9'd115: value = 11'd1328;", "9'd117: value = 11'd1347;", "9'd119: value = 11'd1365;",
+  "9'd121: value = 11'd1384;", "9'd124: value = 11'd1411;", "9'd126: value = 11'd1430;", "9'd128: value = 11'd1447;",
+  "9'd130: value = 11'd1465;", "9'd132: value = 11'd1483;", "9'd135: value = 11'd1508;", "9'd137: value = 11'd1525;",
+  "9'd139: value = 11'd1542;", "9'd141: value = 11'd1558;", "9'd143: value = 11'd1574;", "9'd148: value = 11'd1614;",
+  "9'd150: value = 11'd1629;", "9'd152: value = 11'd1644;", "9'd154: value = 11'd1659;", "9'd156: value = 11'd1674;",
+  "9'd159: value = 11'd1695;", "9'd161: value = 11'd1709;", "9'd163: value = 11'd1723;", "9'd165: value = 11'd1736;",
+  "9'd167: value = 11'd1749;", "9'd170: value = 11'd1769;", "9'd172: value = 11'd1781;", "9'd174: value = 11'd1793;",
+  "9'd176: value = 11'd1805;", "9'd178: value = 11'd1817;", "9'd183: value = 11'd1845;", "9'd185: value = 11'd1856;",
+  "9'd187: value = 11'd1866;", "9'd189: value = 11'd1876;", "9'd191: value = 11'd1886;", "9'd194: value = 11'd1901;",
+  "9'd196: value = 11'd1910;", "9'd198: value = 11'd1919;", "9'd200: value = 11'd1927;", "9'd202: value = 11'd1936;",
+  "9'd205: value = 11'd1948;", "9'd207: value = 11'd1955;", "9'd209: value = 11'd1962;", "9'd211: value = 11'd1969;",
+  "9'd213: value = 11'd1976;", "9'd218: value = 11'd1992;", "9'd220: value = 11'd1997;", "9'd222: value = 11'd2003;",
+  "9'd224: value = 11'd2008;", "9'd226: value = 11'd2012;", "9'd229: value = 11'd2019;", "9'd231: value = 11'd2023;",
+  "9'd233: value = 11'd2027;", "9'd235: value = 11'd2030;", "9'd237: value = 11'd2033;", "9'd240: value = 11'd2037;",
+  "9'd242: value = 11'd2039;", "9'd244: value = 11'd2041;", "9'd246: value = 11'd2043;", "9'd248: value = 11'd2045;",
+  "9'd251: value = 11'd2046;", "9'd253: value = 11'd2047;", "9'd255: value = 11'd2047;", "default: value = 11'd0;"
+]
+reason = "the 139 phases m(k) of the root circle, and the quarter-turn offsets of their cosines, use only 146 of the 257 table indices, and the 9-bit index never exceeds 256"
+
+[[coverage.exclude]]
+module = "prd_ifft_twiddle_table"
+text = ["default: value = 15'd0;"]
+reason = "the 7-bit index is folded to the quarter wave, 0 to 64, before the table"
+
+[[coverage.exclude]]
+module = "prd_peak_finder"
+text = ["if (kept_count == 3'(i)) begin"]
+reason = "with one peak per window the only slot is 0, and an insert while one peak is kept takes the full branch"
+
+[[coverage.exclude]]
+module = "prd_power_noise"
+text = ["assign clipped_power = scaled_power[24] ? POWER_MAX : scaled_power[23:0];"]
+reason = "transform outputs stay below 25,200 in magnitude, so a bin power stays below 9.93e6, under the 24-bit limit"
