@@ -47,6 +47,7 @@ Root
 
 The frequency-domain root of index u is, up to a constant phase, exp(j 2 pi q(k) / 139) with q(k) = 70 k (v k + 1) mod 139 and v = u\ :sup:`-1` mod 139.
 The plan's form, a conjugated Zadoff-Chu sequence of index v whose recursion starts at s = 70 (u - 1), differs from this one only by that constant phase, which the power removes.
+The partition therefore needs only v, and the root index u stays in the ``ROOT_i`` register for software.
 The partition builds q by a quadratic recursion, all modulo 139:
 
 - q(0) = 0, d(0) = 70 (v + 1) mod 139, which is (v + 1) / 2 for odd v and (v + 140) / 2 for even v
@@ -169,7 +170,7 @@ Ports
      - ``ant_valid``, ``ant_start``, ``ant_data[19:0]``
      - The antenna stream, registered at the top's port and again at the partition's
    * - control
-     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_index[7:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_noise_clip[7:0]``
+     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_noise_clip[7:0]``
      - From the scheduler
    * - status
      - ``sts_repetition_ready``, ``sts_input_error``
@@ -189,7 +190,7 @@ Every port but the clock, the reset and the test pins is registered inside the p
 Timing at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_index``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
+- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
 - ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens both clock gates for its own cycle and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.

@@ -19,7 +19,6 @@ module ginan_antenna (
   input  logic        ctl_arm,
   input  logic        ctl_root_start,
   input  logic [3:0]  ctl_root_slot,
-  input  logic [7:0]  ctl_root_index,
   input  logic [7:0]  ctl_root_inverse,
   input  logic        ctl_first_repetition,
   input  logic        ctl_buffer_select,

@@ -89,7 +89,6 @@ module ginan_prd (
   logic              ctl_arm;
   logic              ctl_root_start;
   logic [3:0]        ctl_root_slot;
-  logic [7:0]        ctl_root_index;
   logic [7:0]        ctl_root_inverse;
   logic              ctl_first_repetition;
   logic              ctl_buffer_select;
@@ -110,7 +109,6 @@ module ginan_prd (
   logic [3:0]        part_arm;
   logic [3:0]        part_root_start;
   logic [3:0][3:0]   part_root_slot;
-  logic [3:0][7:0]   part_root_index;
   logic [3:0][7:0]   part_root_inverse;
   logic [3:0]        part_first_repetition;
   logic [3:0]        part_buffer_select;
@@ -248,7 +246,6 @@ module ginan_prd (
 
     always_ff @(posedge datapath_clk) begin
       part_root_slot[a] <= ctl_root_slot;
-      part_root_index[a] <= ctl_root_index;
       part_root_inverse[a] <= ctl_root_inverse;
       part_first_repetition[a] <= ctl_first_repetition;
       part_buffer_select[a] <= ctl_buffer_select;
@@ -269,7 +266,6 @@ module ginan_prd (
     .ctl_arm             (part_arm[0]),
     .ctl_root_start      (part_root_start[0]),
     .ctl_root_slot       (part_root_slot[0]),
-    .ctl_root_index      (part_root_index[0]),
     .ctl_root_inverse    (part_root_inverse[0]),
     .ctl_first_repetition(part_first_repetition[0]),
     .ctl_buffer_select   (part_buffer_select[0]),
@@ -299,7 +295,6 @@ module ginan_prd (
     .ctl_arm             (part_arm[1]),
     .ctl_root_start      (part_root_start[1]),
     .ctl_root_slot       (part_root_slot[1]),
-    .ctl_root_index      (part_root_index[1]),
     .ctl_root_inverse    (part_root_inverse[1]),
     .ctl_first_repetition(part_first_repetition[1]),
     .ctl_buffer_select   (part_buffer_select[1]),
@@ -329,7 +324,6 @@ module ginan_prd (
     .ctl_arm             (part_arm[2]),
     .ctl_root_start      (part_root_start[2]),
     .ctl_root_slot       (part_root_slot[2]),
-    .ctl_root_index      (part_root_index[2]),
     .ctl_root_inverse    (part_root_inverse[2]),
     .ctl_first_repetition(part_first_repetition[2]),
     .ctl_buffer_select   (part_buffer_select[2]),
@@ -359,7 +353,6 @@ module ginan_prd (
     .ctl_arm             (part_arm[3]),
     .ctl_root_start      (part_root_start[3]),
     .ctl_root_slot       (part_root_slot[3]),
-    .ctl_root_index      (part_root_index[3]),
     .ctl_root_inverse    (part_root_inverse[3]),
     .ctl_first_repetition(part_first_repetition[3]),
     .ctl_buffer_select   (part_buffer_select[3]),
@@ -444,7 +437,6 @@ module ginan_prd (
     .cfg_symbol_cycles   (cfg_symbol_cycles),
     .cfg_noise_clip      (cfg_noise_clip),
     .cfg_entry_factor    (cfg_entry_factor),
-    .cfg_root_index      (cfg_root_index),
     .cfg_root_inverse    (cfg_root_inverse),
     .cfg_accept_factor   (cfg_accept_factor),
     .cfg_drop_factor     (cfg_drop_factor),
@@ -466,7 +458,6 @@ module ginan_prd (
     .ctl_arm             (ctl_arm),
     .ctl_root_start      (ctl_root_start),
     .ctl_root_slot       (ctl_root_slot),
-    .ctl_root_index      (ctl_root_index),
     .ctl_root_inverse    (ctl_root_inverse),
     .ctl_first_repetition(ctl_first_repetition),
     .ctl_buffer_select   (ctl_buffer_select),

@@ -16,7 +16,6 @@ module prd_scheduler
   input  logic [12:0]        cfg_symbol_cycles,
   input  logic [7:0]         cfg_noise_clip,
   input  logic [15:0]        cfg_entry_factor,
-  input  logic [15:0][7:0]   cfg_root_index,
   input  logic [15:0][7:0]   cfg_root_inverse,
   input  logic [11:0][15:0]  cfg_accept_factor,
   input  logic [11:0][15:0]  cfg_drop_factor,
@@ -38,7 +37,6 @@ module prd_scheduler
   output logic               ctl_arm,
   output logic               ctl_root_start,
   output logic [3:0]         ctl_root_slot,
-  output logic [7:0]         ctl_root_index,
   output logic [7:0]         ctl_root_inverse,
   output logic               ctl_first_repetition,
   output logic               ctl_buffer_select,
@@ -94,7 +92,6 @@ module prd_scheduler
   // occasion copy
   logic [4:0]        occ_roots;
   logic [14:0]       occ_timeout_cycles;
-  logic [15:0][7:0]  occ_root_index;
   logic [15:0][7:0]  occ_root_inverse;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,7 +102,6 @@ module prd_scheduler
       occ_ncs <= '0;
       occ_timeout_cycles <= '0;
       occ_entry_factor <= '0;
-      occ_root_index <= '0;
       occ_root_inverse <= '0;
       occ_accept_factor <= '0;
       occ_drop_factor <= '0;
@@ -117,7 +113,6 @@ module prd_scheduler
       occ_ncs <= cfg_ncs;
       occ_timeout_cycles <= {1'b0, cfg_symbol_cycles, 1'b0} + {2'b00, cfg_symbol_cycles};
       occ_entry_factor <= cfg_entry_factor;
-      occ_root_index <= cfg_root_index;
       occ_root_inverse <= cfg_root_inverse;
       occ_accept_factor <= cfg_accept_factor;
       occ_drop_factor <= cfg_drop_factor;
@@ -299,7 +294,6 @@ module prd_scheduler
     if (!rst_n) begin
       ctl_root_start <= 1'b0;
       ctl_root_slot <= '0;
-      ctl_root_index <= '0;
       ctl_root_inverse <= '0;
       ctl_first_repetition <= 1'b0;
       ctl_buffer_select <= 1'b0;
@@ -310,7 +304,6 @@ module prd_scheduler
       ctl_root_start <= root_start_now;
       if (root_start_now) begin
         ctl_root_slot <= slot;
-        ctl_root_index <= occ_root_index[slot];
         ctl_root_inverse <= occ_root_inverse[slot];
         ctl_first_repetition <= (repetitions_begun == 4'd1);
         ctl_buffer_select <= issue_half;
