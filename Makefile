@@ -102,16 +102,19 @@ ci:
 .PHONY: signoff signoff-antenna signoff-prd signoff-reference
 signoff: signoff-antenna signoff-prd signoff-reference
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the final runs.
+SIGNOFF_FLAGS ?=
+
 signoff-antenna:
 	$(MAKE) flow-eco-antenna
 	-signoff run signoff/ginan_antenna.toml -j $(THREADS)
 	$(MAKE) flow-eco-antenna
-	signoff run signoff/ginan_antenna.toml -j $(THREADS)
+	signoff run signoff/ginan_antenna.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-prd: signoff-antenna
 	$(MAKE) flow-eco-prd
 	-signoff run signoff/ginan_prd.toml --only timing,layout -j $(THREADS)
 	$(MAKE) flow-eco-prd
-	signoff run signoff/ginan_prd.toml -j $(THREADS)
+	signoff run signoff/ginan_prd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-reference: check-mapping

@@ -2,7 +2,9 @@
 
 # Floorplan
 set antenna_ports {ant_valid ant_start ant_data*}
-set east_ports {bin_valid bin_first bin_power* head_valid noise_sum* wrap_power* sts_* ctl_* clk rst_n scan_en test_mode scan_in* scan_out*}
+# The east row runs from the north down. Control, clock and scan come first, and the bin path's outputs last,
+# nearest their registers beside the reorder RAM, so that their wires don't climb past the clock and scan pins.
+set east_ports {ctl_* sts_* clk rst_n scan_en test_mode scan_in* scan_out* head_valid noise_sum* wrap_power* bin_valid bin_first bin_power*}
 set pin_pitch 1.68
 set delay_line_channel 30.24
 
