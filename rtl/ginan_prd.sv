@@ -283,7 +283,7 @@ module ginan_prd (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[3:0]),
-    .scan_out            ()
+    .scan_out            (scan_out[3:0])
   );
 
   ginan_antenna u_antenna1 (
@@ -312,7 +312,7 @@ module ginan_prd (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[7:4]),
-    .scan_out            ()
+    .scan_out            (scan_out[7:4])
   );
 
   ginan_antenna u_antenna2 (
@@ -341,7 +341,7 @@ module ginan_prd (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[11:8]),
-    .scan_out            ()
+    .scan_out            (scan_out[11:8])
   );
 
   ginan_antenna u_antenna3 (
@@ -370,11 +370,11 @@ module ginan_prd (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[15:12]),
-    .scan_out            ()
+    .scan_out            (scan_out[15:12])
   );
 
-  // Scan is inserted after synthesis, which also joins the partitions' chain outputs to these ports.
-  assign scan_out = '0;
+  // The top's own chains are stitched after synthesis and end on these four outputs
+  assign scan_out[19:16] = '0;
 
   // control
   prd_ring_node u_ring_node (
