@@ -56,16 +56,34 @@ proc build_strip_clock_trees {buffer leaf_size} {
   set strip [lindex [[$group getRegion] getBoundaries] 0]
   set x [ord::dbu_to_microns [expr {([$strip xMin] + [$strip xMax]) / 2}]]
   set nets {}
-  foreach partition [find_macros ginan_antenna] {
-    set box [$partition getBBox]
-    set registers {}
-    foreach inst [$group getInsts] {
-      set y [lindex [$inst getLocation] 1]
-      if {[$inst findITerm CLK] ne "NULL" && $y >= [$box yMin] && $y < [$box yMax]} {
-        lappend registers [list $y [$inst getName]]
+
+  # Each register joins the tree of the nearest partition, since some stand beside the channels between them
+  set partitions [find_macros ginan_antenna]
+  array set registers {}
+  foreach inst [$group getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    set nearest ""
+    set nearest_distance ""
+    foreach partition $partitions {
+      set box [$partition getBBox]
+      set distance [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [$partition getName]
+        set nearest_distance $distance
       }
     }
-    set names [lmap item [lsort -integer -index 0 $registers] {lindex $item 1}]
+    lappend registers($nearest) [list $y [$inst getName]]
+  }
+
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set names {}
+    if {[info exists registers([$partition getName])]} {
+      set names [lmap item [lsort -integer -index 0 $registers([$partition getName])] {lindex $item 1}]
+    }
 
     set leaves {}
     for {set first 0} {$first < [llength $names]} {incr first $leaf_size} {
