@@ -152,7 +152,9 @@ $(PARTITION_BUILD)/4_route.odb: $(PARTITION_BUILD)/route.sha256
 $(PARTITION_BUILD)/final.sha256: FORCE $(PARTITION_BUILD)/4_route.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/4_route.odb $(PARTITION_SDC) $(FLOW_DIR)/common
 
+# Sign-off's parasitics of an earlier layout would mislead the ECO round, so a new final database drops them
 $(PARTITION_BUILD)/5_final.odb: $(PARTITION_BUILD)/final.sha256
+	rm -rf $(SIGNOFF_BUILD)/ginan_antenna/parasitics
 	FAST_LIB_FILES="$(FLOW_LIBS_fast)" $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/5_final.log)
 
 $(PARTITION_BUILD)/5_final.def: $(PARTITION_BUILD)/5_final.odb ;
@@ -211,6 +213,7 @@ $(TOP_BUILD)/final.sha256: FORCE $(TOP_BUILD)/4_route.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/4_route.odb $(TOP_SDC) $(FLOW_DIR)/common
 
 $(TOP_BUILD)/5_final.odb: $(TOP_BUILD)/final.sha256
+	rm -rf $(SIGNOFF_BUILD)/ginan_prd/parasitics
 	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/5_final.log)
 
 $(TOP_BUILD)/5_final.def: $(TOP_BUILD)/5_final.odb ;

@@ -401,7 +401,7 @@ class Check:
         ends = sorted(list_boxes, key=lambda b: b[1])
         self.expect(abs(ends[0][1] - bottom) < 0.5 and abs(ends[-1][3] - top) < 0.5, "list macros at the column's ends")
 
-        column_left = max(b[2] for b in boxes) + self.number("partition_halo")
+        column_left = max(b[2] for b in boxes) + self.number("partition_halo") + self.number("column_corridor")
         blocked = sum((self.macros[LIST]["width"] + 2 * halo) * (self.macros[LIST]["height"] + 2 * halo) for _ in lists)
         free = (right - column_left) * (top - bottom) - blocked
         self.check_utilization(target, free, lambda x, y: x >= column_left)
@@ -411,9 +411,10 @@ class Check:
             intruders += self.cells_in((strip, low, max(b[2] for b in boxes), high))
         for name in partitions:
             intruders += self.cells_in(self.box(name))
+        intruders += self.cells_in((max(b[2] for b in boxes), bottom, column_left, top))
         for name in lists:
             intruders += self.cells_in(self.halo_box(name, halo))
-        self.expect(not intruders, f"channels, partitions and list halos empty ({len(intruders)} cells in them)")
+        self.expect(not intruders, f"channels, corridor, partitions and list halos empty ({len(intruders)} cells in them)")
         east = max(b[2] for b in boxes)
         covered = all(any(b[0] <= strip + 0.005 and b[2] >= east - 0.005 and b[1] <= low + 0.005 and b[3] >= high - 0.005
                           for b in self.layout.blockages) for low, high in channels)

@@ -16,6 +16,10 @@ set top_margin_x 0.96
 set top_margin_y 3.78
 set partition_halo 1.92
 
+# Control, bin and scan wires of the far partitions run north-south beside the partitions' east edges. A corridor
+# without cells between the partitions and the column keeps vertical tracks free for them.
+set column_corridor 3.84
+
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
@@ -73,7 +77,7 @@ proc die_height_for {h} {
 }
 
 proc die_width_for {partition_width column_width} {
-  return [expr {$::strip_width + $partition_width + 2 * $::partition_margin_x + $::partition_halo + $column_width + $::top_margin_x}]
+  return [expr {$::strip_width + $partition_width + 2 * $::partition_margin_x + $::partition_halo + $::column_corridor + $column_width + $::top_margin_x}]
 }
 
 proc column_width_for {h} {
@@ -118,7 +122,7 @@ set die_width [die_width_for $partition_width $column_width]
 
 set outline [open $::env(OUTLINE) w]
 foreach name {partition_utilization top_utilization macro_halo channel_width strip_width
-              partition_margin_x partition_margin_y top_margin_x top_margin_y partition_halo
+              partition_margin_x partition_margin_y top_margin_x top_margin_y partition_halo column_corridor
               partition_cells partition_flops partition_macros partition_area
               top_cells top_flops top_macros column_area
               partition_width partition_height column_width die_width die_height} {

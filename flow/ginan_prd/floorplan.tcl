@@ -32,7 +32,7 @@ foreach partition $partitions {
   }
   set y [expr {$y + $partition_die_height + $channel_width}]
 }
-set column_left [expr {$strip_width + $partition_die_width + $partition_halo}]
+set column_left [expr {$strip_width + $partition_die_width + $partition_halo + $column_corridor}]
 
 # List macros stand along the east edge at the column's ends, pins west
 set lists [find_macros RM_IHPSG13_1P_256x48_c2_bm_bist]
@@ -44,7 +44,8 @@ place_fixed [lindex $lists 1] [expr {$core_right - $list_width}] [expr {$core_to
 # Channels between partitions keep no rows, so they carry wires and supply straps only
 cut_rows -halo_width_x $partition_halo -halo_width_y [expr {$channel_width / 2}] -row_min_width 20
 
-# Keep-outs: list macro halos and the channels between partitions
+# Keep-outs: the corridor beside the partitions, list macro halos and the channels between partitions
+create_blockage -region [list [expr {$strip_width + $partition_die_width}] $core_bottom $column_left $core_top]
 foreach list $lists {
   set box [$list getBBox]
   create_blockage -region [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {max($core_bottom, [microns [$box yMin]] - $macro_halo)}] \
