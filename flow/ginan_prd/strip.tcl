@@ -30,20 +30,71 @@ proc fill_antenna_strip {} {
       }
     }
   }
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-      lassign [$inst getLocation] x y
-      if {$x >= [$strip xMin] && $x < [$strip xMax] && $y >= [$strip yMin] && $y < [$strip yMax]} {
-        lappend members $inst
-      }
-    }
-  }
   foreach inst [lsort -unique $members] {
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
     }
   }
+
+  # Other cells in the strip join it if they share a net with its cells. A repair buffer that serves only the
+  # column moves out to the column at the same height, where legalization settles it.
+  set strangers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      lassign [$inst getLocation] x y
+      if {$x >= [$strip xMin] && $x < [$strip xMax] && $y >= [$strip yMin] && $y < [$strip yMax]} {
+        lappend strangers $inst
+      }
+    }
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set remaining {}
+    foreach inst $strangers {
+      if {[shares_net_with_group $inst $group]} {
+        $group addInst $inst
+        set joined 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set strangers $remaining
+  }
+  set column_x 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ginan_antenna"} {
+      set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
+    }
+  }
+  set column_x [expr {$column_x + round(20.0 * [$block getDbUnitsPerMicron])}]
+  foreach inst $strangers {
+    $inst setLocation $column_x [lindex [$inst getLocation] 1]
+  }
+  if {$strangers ne ""} {
+    utl::info FLW 45 "Moved [llength $strangers] cells that serve only the column out of the antenna strip."
+  }
   utl::info FLW 40 "[llength [$group getInsts]] cells in the antenna strip."
+}
+
+proc shares_net_with_group {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match ant* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # The tree builder places no buffer in the strip, and it would clock each of the strip's registers by a wire of its
