@@ -1533,7 +1533,35 @@ module ginan_prd_tb;
     end
   endtask
 
-  // A filler repetition ahead of the arm must not be used.
+  // A further occasion in the same run, from the reset configuration and the case's own writes
+  task automatic run_next_case(input string name, input int occasion);
+    logic [47:0] words [$];
+    logic [47:0] end_word;
+    for (int index = 0; index < register_count; index++) begin
+      register_write(register_lines[index][39:32], reset_value(register_lines[index][39:32]));
+    end
+    load_case(name, 1'b1, 1'b1, 1'b0);
+    if (errors != 0) begin
+      return;
+    end
+    phase = {"writing the registers of ", name};
+    write_register_group(0);
+    words = case_reports;
+    end_word = words[words.size() - 1];
+    end_word[15:0] = 16'(occasion);
+    words[words.size() - 1] = end_word;
+    expect_reports(words);
+    arm_occasion();
+    stream_case(0, stream_repetitions);
+    phase = {"waiting for the reports of ", name};
+    wait_for_reports(longint'(6 * symbol_cycles + 20000));
+    quiet_period(1000);
+    check_after_occasion(end_word);
+  endtask
+
+  // A filler repetition ahead of the arm must not be used. Two more occasions follow: one decides
+  // two survivors less than one noise step either side of the accept threshold, and one puts most
+  // rotated samples on exact rounding ties.
   task automatic run_single_repetition();
     load_case("single_repetition", 1'b1, 1'b1, 1'b0);
     if (errors != 0) begin
@@ -1552,6 +1580,8 @@ module ginan_prd_tb;
     wait_for_reports(longint'(6 * symbol_cycles + 20000));
     quiet_period(1000);
     check_after_occasion(case_reports[case_reports.size() - 1]);
+    run_next_case("threshold_edge", 2);
+    run_next_case("rotation_ties", 3);
     checks_completed = errors == 0;
   endtask
 
@@ -1646,6 +1676,32 @@ module ginan_prd_tb;
     end_delay = last_report_cycle - complete_cycle;
     quiet_period(100);
     check_after_occasion(end_report_word(repetitions, 1'b0, !clean, 1'b0, 0, occasion));
+  endtask
+
+  // Antenna 0 alone restarts after eleven subcarriers, while the others complete the first repetition.
+  // Eleven is 139 - 128, so the count of the cut repetition matches 139 in every bit but bit 7.
+  task automatic short_start_occasion(input int occasion);
+    logic [47:0] words [$];
+    int          count;
+    words.push_back(end_report_word(2, 1'b0, 1'b1, 1'b0, 0, occasion));
+    expect_reports(words);
+    arm_occasion();
+    for (int repetition = 0; repetition < 2; repetition++) begin
+      for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
+        @(negedge clk);
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          count = repetition == 0 && antenna == 0 ? 11 : 139;
+          ant_valid[antenna] = cycle < count;
+          ant_start[antenna] = cycle == 0;
+          ant_data[antenna] = 20'h0;
+        end
+      end
+    end
+    drive_antennas_idle();
+    phase = $sformatf("waiting for the end of occasion %0d", occasion);
+    wait_for_reports(20000);
+    quiet_period(100);
+    check_after_occasion(words[0]);
   endtask
 
   // An accepted arm with no complete repetition ends on the timeout, 3 x SYMBOL_CYCLES after the arm.
@@ -1851,6 +1907,7 @@ module ginan_prd_tb;
       fail($sformatf("the end report came %0d cycles after the second repetition completed, %0d after the first in a one-repetition occasion",
                      second_delay, first_delay));
     end
+    short_start_occasion(7);
     configure(16, 12, 4, 34, 4608);
     checks_completed = errors == 0;
   endtask

@@ -111,6 +111,15 @@ def after_occasion_registers(model):
             (g.ADDRESS_STATUS, g.ADDRESS_DROPPED, g.ADDRESS_ROOT_INTERVAL, g.ADDRESS_REPETITION_ROOTS)]
 
 
+def armed_run(configuration, stream):
+    model = g.GinanPrd()
+    writes = configuration.register_writes()
+    for address, value in writes:
+        model.write(address, value)
+    assert model.arm()
+    return model, writes, model.run(stream)
+
+
 def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
                     edit=None, with_registers=False):
     stream = g.make_stream(users, repetitions, sigma, seed)
@@ -266,7 +275,7 @@ def two_occasions():
     reports = model.run(stream[0:4])
     assert model.run(stream[4:6]) == []
 
-    second_writes = [(g.ADDRESS_REPETITIONS, 2)]
+    second_writes = [(g.ADDRESS_REPETITIONS, 2), (g.ADDRESS_NOISE_CLIP, 0)]
     for address, value in second_writes:
         model.write(address, value)
     assert model.arm()
@@ -274,7 +283,7 @@ def two_occasions():
 
     found = detections_by_user(reports, users, "two_occasions")
     assert all(found[0:3]) and not any(found[3:5]) and all(found[5:]), found
-    registers = after_occasion_registers(model) + [(g.ADDRESS_REPETITIONS, 2)]
+    registers = after_occasion_registers(model) + second_writes
     case = Case("two_occasions", [first_writes, second_writes], stream, reports, registers)
     case.summary = f"{count_detections(reports)} detections, accepted at {found}"
     return case
@@ -294,6 +303,9 @@ def predecessor():
 def errors():
     def lose_subcarriers(stream):
         stream[4][2] = g.Burst(True, np.delete(stream[4][2].samples, 70, axis=0))
+        # The testbench sends repetition 6 as a burst, so antenna 0 completes it while the
+        # roots of repetition 5 still run, and they must still take nothing from it.
+        stream[5][0] = g.Burst(True, np.delete(stream[5][0].samples, 30, axis=0))
         stream[7] = [g.Burst(True, burst.samples[:100]) for burst in stream[7]]
 
     users = [in_window(1, 0, 10.2, -3.0), in_window(6, 2, 28.7, -9.0),
@@ -303,8 +315,97 @@ def errors():
     end = g.decode_report(case.expected[-1])
     assert end["repetitions"] == 12 and end["input_error"] == 1 and end["timeout"] == 0
     assert not model.stream_log[4]["powers"][2].any()
+    assert not model.stream_log[5]["powers"][0].any()
     assert [t.stream_index for t in model.trace][6:8] == [6, 8]
     assert max(found) > 8, found
+    return case
+
+
+def threshold_edge():
+    # Two preambles of equal strength on root slot 0, on whole bins and with
+    # the same gain on every antenna, so that their statistics differ by
+    # about 2%. Repetition 1 decides nothing. The accept factor of
+    # repetition 2 is the least one at which one survivor is accepted and
+    # another dropped with less than one step of the noise sum to spare, so
+    # a summed noise one higher or lower changes a decision.
+    users = [at_bin(0, 12, 15.0), at_bin(0, 90, 15.0)]
+    stream = g.make_stream(users, 2, 1.0, seed=1101, amplitude_spread=0.0)
+    accept = list(g.DEFAULT_ACCEPT)
+    drop = list(g.DEFAULT_DROP)
+    accept[0] = 0xFFFF
+    drop[0] = 0
+
+    settings = g.Configuration(roots=2, repetitions=2, accept=accept, drop=drop)
+    model, _, _ = armed_run(settings, stream)
+    powers = model.stream_log[1]["powers"][:, 0, :].sum(axis=0)
+    power_sum = [int(p) for p in powers]
+    noise = int(model.stream_log[1]["noise_sums"][:, 0].sum())
+    statistics = [s + g.neighbourhood(power_sum, b) for slot, b, s in model.trace[0].list_after if slot == 0]
+
+    def on_edge(factor):
+        threshold = (factor * noise) >> 4
+        above = (factor * (noise + 1)) >> 4
+        below = (factor * (noise - 1)) >> 4
+        return (any(threshold <= s < above for s in statistics)
+                and any(below <= s < threshold for s in statistics))
+
+    accept[1] = next(factor for factor in range(1, 1 << 16) if on_edge(factor))
+    settings = g.Configuration(roots=2, repetitions=2, accept=accept, drop=drop)
+    model, writes, reports = armed_run(settings, stream)
+    found = detections_by_user(reports, users, "threshold_edge")
+    assert model.trace[1].decisions[g.ACCEPT] == 1 and sorted(found) == [0, 2], found
+    case = Case("threshold_edge", [writes], stream, reports)
+    case.summary = (f"accept factor {accept[1]:#x} of repetition 2 against noise {noise}, "
+                    f"statistics {sorted(statistics)}")
+    return case
+
+
+def rotated_tie(k, i, q, cosine, sine):
+    tapered_i = (i * g.TAPER[k] + 256) >> 9
+    tapered_q = (q * g.TAPER[k] + 256) >> 9
+    return (tapered_i * int(sine[k]) + tapered_q * int(cosine[k]) + 64) % 128 == 0
+
+
+def tie_repetition(slot, amplitude, reach=10):
+    """Subcarriers near a preamble that the root of slot rotates onto +j, each
+    moved by up to reach LSB to the nearest value whose rotated imaginary
+    part, before its rounding, lies exactly half way between two steps.
+    Returns the samples and how many of them sit on such a tie."""
+    cosine, sine = g.root_multiplier(g.modular_inverse(slot + 1))
+    ideal = 1j * amplitude * np.exp(-1j * np.arctan2(sine, cosine))
+    candidates = sorted(((di, dq) for di in range(-reach, reach + 1) for dq in range(-reach, reach + 1)),
+                        key=lambda d: (max(abs(d[0]), abs(d[1])), d))
+    samples = []
+    ties = 0
+    for k in range(g.SUBCARRIERS):
+        i0, q0 = int(round(ideal[k].real)), int(round(ideal[k].imag))
+        moved = next(((i0 + di, q0 + dq) for di, dq in candidates
+                      if rotated_tie(k, i0 + di, q0 + dq, cosine, sine)), None)
+        ties += moved is not None
+        samples.append(moved or (i0, q0))
+    return np.array(samples, dtype=np.int64), ties
+
+
+def rotation_ties():
+    # One noiseless preamble at bin 0 of root slot 0, the same on every
+    # antenna, with most subcarriers on exact ties of the rotation's
+    # imaginary rounding. Its peak is imaginary, so a tie rounded the wrong
+    # way moves the peak power at first order. The amplitude grows over the
+    # twelve repetitions, and only the last one may accept, so the reported
+    # statistic sums every repetition's peak.
+    accept = [0xFFFF] * 11 + [g.DEFAULT_ACCEPT[11]]
+    drop = [0] * 12
+    settings = g.Configuration(roots=1, repetitions=12, symbol_cycles=512, accept=accept, drop=drop)
+    stream = []
+    for repetition in range(12):
+        samples, ties = tie_repetition(0, 40 + 9 * repetition)
+        assert ties >= 90, ties
+        stream.append([g.Burst(True, samples) for _ in range(g.ANTENNAS)])
+    _, writes, reports = armed_run(settings, stream)
+    detections = [g.decode_report(word) for word in reports[:-1]]
+    assert [(d["repetition"], d["slot"], d["bin"]) for d in detections] == [(12, 0, 0)], detections
+    case = Case("rotation_ties", [writes], stream, reports)
+    case.summary = f"statistic {detections[0]['statistic']} at repetition 12"
     return case
 
 
@@ -316,7 +417,7 @@ def registers():
 
 
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
-         single_repetition, two_occasions, predecessor, errors, registers]
+         single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, registers]
 
 
 def main():
