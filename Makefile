@@ -108,12 +108,14 @@ SIGNOFF_FLAGS ?=
 signoff-antenna:
 	$(MAKE) flow-eco-antenna
 	-signoff run signoff/ginan_antenna.toml -j $(THREADS)
+	$(MAKE) eco-parasitics-antenna
 	$(MAKE) flow-eco-antenna
 	signoff run signoff/ginan_antenna.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-prd: signoff-antenna
 	$(MAKE) flow-eco-prd
 	-signoff run signoff/ginan_prd.toml --only timing,layout -j $(THREADS)
+	$(MAKE) eco-parasitics-prd
 	$(MAKE) flow-eco-prd
 	signoff run signoff/ginan_prd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 

@@ -152,9 +152,13 @@ $(PARTITION_BUILD)/4_route.odb: $(PARTITION_BUILD)/route.sha256
 $(PARTITION_BUILD)/final.sha256: FORCE $(PARTITION_BUILD)/4_route.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/4_route.odb $(PARTITION_SDC) $(FLOW_DIR)/common
 
-# Sign-off's parasitics of an earlier layout would mislead the ECO round, so a new final database drops them
+# An ECO round reads a copy of sign-off's parasitics that eco-parasitics-* takes after a sign-off run, so later
+# sign-off runs leave the round alone. A new final database drops the copy, which belongs to another layout.
+PARTITION_ECO_INPUT = $(PARTITION_BUILD)/eco_signoff
+TOP_ECO_INPUT = $(TOP_BUILD)/eco_signoff
+
 $(PARTITION_BUILD)/5_final.odb: $(PARTITION_BUILD)/final.sha256
-	rm -rf $(SIGNOFF_BUILD)/ginan_antenna/parasitics
+	rm -rf $(PARTITION_ECO_INPUT)
 	FAST_LIB_FILES="$(FLOW_LIBS_fast)" $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/5_final.log)
 
 $(PARTITION_BUILD)/5_final.def: $(PARTITION_BUILD)/5_final.odb ;
@@ -164,10 +168,10 @@ $(PARTITION_BUILD)/5_final.gds: $(PARTITION_BUILD)/5_final.def $(FLOW_DIR)/commo
 
 $(PARTITION_BUILD)/eco.sha256: FORCE $(PARTITION_BUILD)/5_final.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/5_final.odb $(PARTITION_SDC) $(FLOW_DIR)/common \
-	    $(FLOW_DIR)/ginan_antenna $(wildcard $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*.spef)
+	    $(FLOW_DIR)/ginan_antenna $(wildcard $(PARTITION_ECO_INPUT)/parasitics/*.spef)
 
 $(PARTITION_BUILD)/6_eco.odb: $(PARTITION_BUILD)/eco.sha256
-	FAST_LIB_FILES="$(FLOW_LIBS_fast)" SIGNOFF_DIR=$(SIGNOFF_BUILD)/ginan_antenna \
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" SIGNOFF_DIR=$(PARTITION_ECO_INPUT) \
 	    $(call run_layout,$(FLOW_DIR)/ginan_antenna/eco.tcl,$(PARTITION_BUILD)/6_eco.log)
 
 # Sign-off and the top take the last stage as final
@@ -213,7 +217,7 @@ $(TOP_BUILD)/final.sha256: FORCE $(TOP_BUILD)/4_route.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/4_route.odb $(TOP_SDC) $(FLOW_DIR)/common
 
 $(TOP_BUILD)/5_final.odb: $(TOP_BUILD)/final.sha256
-	rm -rf $(SIGNOFF_BUILD)/ginan_prd/parasitics
+	rm -rf $(TOP_ECO_INPUT)
 	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/5_final.log)
 
 $(TOP_BUILD)/5_final.def: $(TOP_BUILD)/5_final.odb ;
@@ -223,10 +227,10 @@ $(TOP_BUILD)/5_final.gds: $(TOP_BUILD)/5_final.def $(PARTITION_BUILD)/final.gds 
 
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/5_final.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/5_final.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd \
-	    $(wildcard $(SIGNOFF_BUILD)/ginan_prd/parasitics/*.spef)
+	    $(wildcard $(TOP_ECO_INPUT)/parasitics/*.spef)
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.sha256
-	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(SIGNOFF_BUILD)/ginan_prd \
+	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(TOP_ECO_INPUT) \
 	    $(call run_layout,$(FLOW_DIR)/ginan_prd/eco.tcl,$(TOP_BUILD)/6_eco.log)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb
@@ -261,6 +265,20 @@ flow-floorplan: $(PARTITION_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.odb
 flow-place: $(PARTITION_BUILD)/2_place.odb $(TOP_BUILD)/2_place.odb
 flow-abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
 flow-pictures: $(FLOW_PICTURES)/ginan_antenna_place.png $(FLOW_PICTURES)/ginan_prd_place.png $(FLOW_PICTURES)/ginan_prd_small.png
+
+# Copies of the last sign-off run's parasitics for the next ECO round
+.PHONY: eco-parasitics-antenna eco-parasitics-prd
+eco-parasitics-antenna:
+	ls $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*slow*.spef $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*fast*.spef
+	rm -rf $(PARTITION_ECO_INPUT)
+	mkdir -p $(PARTITION_ECO_INPUT)
+	cp -r $(SIGNOFF_BUILD)/ginan_antenna/parasitics $(PARTITION_ECO_INPUT)/
+
+eco-parasitics-prd:
+	ls $(SIGNOFF_BUILD)/ginan_prd/parasitics/*slow*.spef $(SIGNOFF_BUILD)/ginan_prd/parasitics/*fast*.spef
+	rm -rf $(TOP_ECO_INPUT)
+	mkdir -p $(TOP_ECO_INPUT)
+	cp -r $(SIGNOFF_BUILD)/ginan_prd/parasitics $(TOP_ECO_INPUT)/
 
 .PHONY: flow-cts-antenna flow-route-antenna flow-final-antenna flow-eco-antenna
 .PHONY: flow-cts-prd flow-route-prd flow-final-prd flow-eco-prd
