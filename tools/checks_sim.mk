@@ -1,0 +1,107 @@
+# Scan shift and four-state reset simulations of the routed netlists, included by the top Makefile
+
+SIM ?= poppy
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 1800
+CHECKS_BUILD = $(BUILD)/checks
+
+# Routed netlists. The top's netlist instantiates the partition, whose contents come from the partition's own.
+ANTENNA_NETLIST ?= $(BUILD)/flow/ginan_antenna/final.v
+PRD_NETLIST ?= $(BUILD)/flow/ginan_prd/final.v
+
+# Kit cell and SRAM models, read from the kit
+SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MACROS = $(foreach macro,1P_256x64 1P_64x64 2P_256x32 1P_256x48,$(SIM_SRAMS)/RM_IHPSG13_$(macro)_c2_bm_bist.v)
+SIM_MODELS = $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
+             $(SIM_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SIM_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SIM_MACROS)
+CHAIN_MODELS = $(addprefix --model ,$(SIM_CELLS)/sg13g2_stdcell.v $(SIM_MACROS))
+
+# Netlist simulation: folder, top, sources, defines. The netlist runs from X with the cells' timing off.
+netlist_sim = { printf '%s\n' -nospecify +define+FUNCTIONAL +incdir+$1 $(addprefix +define+,$4) $(SIM_MODELS) $3 \
+                > $1/files.f; status=0; \
+                timeout $(SIM_TIMEOUT) $(SIM) sim -f $1/files.f --top $2 --threads $(SIM_THREADS) --seed 1 \
+                > $1/sim.log 2>&1 || status=$$?; \
+                grep -v ': warning: ' $1/sim.log || true; \
+                test $$status -ne 124 || echo "$2 did not finish within $(SIM_TIMEOUT) s"; \
+                test $$status -eq 0 || { echo "$2 failed with status $$status"; false; }; }
+
+# Chains of one level: folder, top, netlists, expected clocks
+scan_chains = $(PYTHON) scripts/scan_chains.py $3 --top $2 $(CHAIN_MODELS) $4 \
+              --include $1/scan_chains.svh --json $1/chains.json | tee $1/chains.log
+
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+RESET_BUILD = $(CHECKS_BUILD)/reset
+PRD_CLOCKS = --clocks clk ring_clk --chain-clock 19=ring_clk
+
+.PHONY: check-scan check-scan-antenna check-scan-prd check-reset check-scan-bad check-reset-bad
+
+check-scan: check-scan-antenna check-scan-prd
+
+# Partition alone, four chains
+check-scan-antenna:
+	rm -rf $(SCAN_BUILD)/ginan_antenna
+	mkdir -p $(SCAN_BUILD)/ginan_antenna
+	cp $(ANTENNA_NETLIST) $(SCAN_BUILD)/ginan_antenna/ginan_antenna.v
+	trace=0; simulation=0; \
+	$(call scan_chains,$(SCAN_BUILD)/ginan_antenna,ginan_antenna,$(SCAN_BUILD)/ginan_antenna/ginan_antenna.v) \
+	    || trace=1; \
+	$(call netlist_sim,$(SCAN_BUILD)/ginan_antenna,scan_shift_tb,$(SCAN_BUILD)/ginan_antenna/ginan_antenna.v \
+	    tb/scan/scan_shift_tb.sv) || simulation=1; \
+	test $$trace$$simulation = 00 && grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/ginan_antenna/sim.log
+
+# Top with the four partitions, twenty chains at its ports
+check-scan-prd:
+	rm -rf $(SCAN_BUILD)/ginan_prd
+	mkdir -p $(SCAN_BUILD)/ginan_prd
+	cp $(PRD_NETLIST) $(SCAN_BUILD)/ginan_prd/ginan_prd.v
+	cp $(ANTENNA_NETLIST) $(SCAN_BUILD)/ginan_prd/ginan_antenna.v
+	trace=0; simulation=0; \
+	$(call scan_chains,$(SCAN_BUILD)/ginan_prd,ginan_prd,$(SCAN_BUILD)/ginan_prd/ginan_prd.v \
+	    $(SCAN_BUILD)/ginan_prd/ginan_antenna.v,$(PRD_CLOCKS)) || trace=1; \
+	$(call netlist_sim,$(SCAN_BUILD)/ginan_prd,scan_shift_tb,$(SCAN_BUILD)/ginan_prd/ginan_antenna.v \
+	    $(SCAN_BUILD)/ginan_prd/ginan_prd.v tb/scan/scan_shift_tb.sv,SCAN_TOP) || simulation=1; \
+	test $$trace$$simulation = 00 && grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/ginan_prd/sim.log
+
+# Top from all X through both resets
+check-reset:
+	rm -rf $(RESET_BUILD)/ginan_prd
+	mkdir -p $(RESET_BUILD)/ginan_prd
+	cp $(PRD_NETLIST) $(RESET_BUILD)/ginan_prd/ginan_prd.v
+	cp $(ANTENNA_NETLIST) $(RESET_BUILD)/ginan_prd/ginan_antenna.v
+	$(call netlist_sim,$(RESET_BUILD)/ginan_prd,reset_x_tb,$(RESET_BUILD)/ginan_prd/ginan_antenna.v \
+	    $(RESET_BUILD)/ginan_prd/ginan_prd.v tb/scan/reset_x_tb.sv)
+	grep -q '^RESET X PASS' $(RESET_BUILD)/ginan_prd/sim.log
+
+# Bad inputs, each of which the checks must fail. Chain 1 of the partition is cut at its middle flop: the chain
+# trace must stop at the tie, and the simulation with the intact netlist's lengths must not get the pattern back.
+check-scan-bad:
+	rm -rf $(SCAN_BUILD)/bad
+	mkdir -p $(SCAN_BUILD)/bad/trace
+	cp $(ANTENNA_NETLIST) $(SCAN_BUILD)/bad/intact.v
+	$(PYTHON) scripts/scan_chains.py $(SCAN_BUILD)/bad/intact.v --top ginan_antenna $(CHAIN_MODELS) \
+	    --include $(SCAN_BUILD)/bad/scan_chains.svh --cut 1 $(SCAN_BUILD)/bad/cut.v > $(SCAN_BUILD)/bad/intact.log
+	if $(call scan_chains,$(SCAN_BUILD)/bad/trace,ginan_antenna,$(SCAN_BUILD)/bad/cut.v); then \
+	    echo "BAD INPUT PASSED: the chain trace accepted a cut chain"; exit 1; fi
+	grep -q '^FAULT chain 1: scan_out\[1\] traces back to constant' $(SCAN_BUILD)/bad/trace/chains.log
+	if $(call netlist_sim,$(SCAN_BUILD)/bad,scan_shift_tb,$(SCAN_BUILD)/bad/cut.v tb/scan/scan_shift_tb.sv); then \
+	    echo "BAD INPUT PASSED: the shift simulation accepted a cut chain"; exit 1; fi
+	grep -q 'chain 1 never gives the pattern back' $(SCAN_BUILD)/bad/sim.log
+	grep -q 'SCAN SHIFT FAIL: 1 of 4 chains' $(SCAN_BUILD)/bad/sim.log
+	@echo "Both checks failed on the cut chain, as expected."
+
+# The report queue's first occupancy flop, which drives rpt_valid, loses its reset
+check-reset-bad:
+	rm -rf $(RESET_BUILD)/bad
+	mkdir -p $(RESET_BUILD)/bad
+	cp $(ANTENNA_NETLIST) $(RESET_BUILD)/bad/ginan_antenna.v
+	cp $(PRD_NETLIST) $(RESET_BUILD)/bad/intact.v
+	sed -e "/ .u_report_queue.occupied.0.[$$]/,/;/ s/[.]RESET_B([^)]*)/.RESET_B(1'b1)/" $(RESET_BUILD)/bad/intact.v \
+	    > $(RESET_BUILD)/bad/ginan_prd.v
+	test "$$(diff $(RESET_BUILD)/bad/intact.v $(RESET_BUILD)/bad/ginan_prd.v | grep -c '^>')" -eq 1
+	if $(call netlist_sim,$(RESET_BUILD)/bad,reset_x_tb,$(RESET_BUILD)/bad/ginan_antenna.v \
+	    $(RESET_BUILD)/bad/ginan_prd.v tb/scan/reset_x_tb.sv); then \
+	    echo "BAD INPUT PASSED: the reset simulation accepted a flop without reset"; exit 1; fi
+	grep -q 'rpt_valid is unknown after the reset' $(RESET_BUILD)/bad/sim.log
+	@echo "The reset check failed on the flop without reset, as expected."
