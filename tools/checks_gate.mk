@@ -1,0 +1,202 @@
+# Gate-level checks: idle against full-load power of the routed IHP netlist, and the sky130 reference netlist
+# against the routed IHP netlist on one occasion. Run with -j 3, so that the simulations and the power runs of the
+# levels go side by side.
+#
+# The netlists run in poppy's compiled mode (poppy verilate). Verilator itself skips the specify blocks of the IHP
+# cell models, which drive the flops' delayed clock and data, so its flops never switch.
+
+BUILD ?= build
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+STAMP ?= $(PYTHON) scripts/stamp.py
+OPENROAD ?= openroad
+
+GATE := $(BUILD)/checks/gate
+GATE_SIM := poppy verilate
+GATE_SIM_VERSION := $(shell poppy --version 2>/dev/null)
+GATE_SIM_OPTIONS := --timing -Wno-fatal --timescale 1ns/1ps -j 1
+# A run that does not end within this many seconds fails.
+GATE_TIMEOUT ?= 3600
+
+# Build products under test, copied before use because other runs may rewrite them
+GATE_TOP ?= build/flow/ginan_prd
+GATE_PARTITION ?= build/flow/ginan_antenna
+GATE_SKY130_NETLIST ?= build/synth/sky130/synth.v
+GATE_CASE ?= tests/cases/collisions
+
+# Kit views and models
+GATE_IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_SKY130 := $(PDK_ROOT)/sky130A/libs.ref
+GATE_CORNER := typ_1p20V_25C
+GATE_VIEW := typ
+GATE_PARTITION_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GATE_TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist
+GATE_IHP_MODELS := $(GATE_IHP)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GATE_IHP)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(foreach sram,$(GATE_PARTITION_SRAMS) $(GATE_TOP_SRAMS),$(GATE_IHP)/sg13g2_sram/verilog/$(sram).v) \
+                   $(GATE_IHP)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(GATE_IHP)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_SKY130_MODELS := $(GATE_SKY130)/sky130_fd_sc_hd/verilog/primitives.v \
+                      $(GATE_SKY130)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+GATE_SKY130_SRAM := $(GATE_SKY130)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: check-idle-power check-idle-power-bad check-sky130 check-sky130-bad
+
+# Copies of the routed IHP levels and the sky130 netlist
+GATE_IHP_SOURCES = $(GATE_TOP)/final.v $(GATE_TOP)/final.spef $(GATE_PARTITION)/final.v $(GATE_PARTITION)/final.spef \
+                   $(GATE_PARTITION)/routed/ginan_antenna.lef $(GATE_PARTITION)/routed/ginan_antenna_$(GATE_VIEW).lib
+
+$(GATE)/ihp/inputs.sha256: FORCE
+	@$(STAMP) $@ $(GATE_IHP_SOURCES)
+
+$(GATE)/ihp/copied: $(GATE)/ihp/inputs.sha256
+	rm -f $@
+	cp $(GATE_TOP)/final.v $(@D)/ginan_prd.v
+	cp $(GATE_TOP)/final.spef $(@D)/ginan_prd.spef
+	cp $(GATE_PARTITION)/final.v $(@D)/ginan_antenna.v
+	cp $(GATE_PARTITION)/final.spef $(@D)/ginan_antenna.spef
+	cp $(GATE_PARTITION)/routed/ginan_antenna.lef $(@D)/ginan_antenna.lef
+	cp $(GATE_PARTITION)/routed/ginan_antenna_$(GATE_VIEW).lib $(@D)/ginan_antenna_$(GATE_VIEW).lib
+	cd $(@D) && sha256sum ginan_prd.v ginan_prd.spef ginan_antenna.v ginan_antenna.spef ginan_antenna.lef \
+	    ginan_antenna_$(GATE_VIEW).lib > SHA256SUMS
+	printf '%s\n' $(GATE_IHP_SOURCES) > $(@D)/SOURCES
+	touch $@
+
+$(GATE)/sky130/inputs.sha256: FORCE
+	@$(STAMP) $@ $(GATE_SKY130_NETLIST) $(GATE_SKY130_SRAM)
+
+# The SRAM model prints every access unless VERBOSE is 0, so the run gets a copy with that one change.
+$(GATE)/sky130/copied: $(GATE)/sky130/inputs.sha256
+	rm -f $@
+	cp $(GATE_SKY130_NETLIST) $(@D)/ginan_prd.v
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(GATE_SKY130_SRAM) > $(@D)/sram_quiet.v
+	grep -q 'parameter VERBOSE = 0 ;' $(@D)/sram_quiet.v
+	sed 's/^module ginan_prd\b/module ginan_prd_faulty/' $(@D)/ginan_prd.v > $(@D)/ginan_prd_faulty.v
+	test "$$(grep -c '^module ginan_prd_faulty\b' $(@D)/ginan_prd_faulty.v)" = 1
+	cd $(@D) && sha256sum ginan_prd.v > SHA256SUMS
+	printf '%s\n' $(GATE_SKY130_NETLIST) > $(@D)/SOURCES
+	touch $@
+
+# Idle and full-load activity
+# The testbench's idle run streams three symbols with nothing armed, and the window takes the last two. In the
+# workload run the partitions work on repetition k during symbol k + 1, so symbols 2 to 5 are at full load.
+GATE_ACTIVITY_SOURCES := rtl/common/ginan_pkg.sv tb/ginan_prd_tb.sv tb/gate/activity_bench.sv
+GATE_WINDOW_idle := +activity_symbol=1 +activity_symbols=2
+GATE_WINDOW_workload := +activity_symbol=2 +activity_symbols=4
+GATE_SCOPE := TOP/activity_bench/bench/dut
+
+$(GATE)/activity/sources.sha256: FORCE
+	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_ACTIVITY_SOURCES) tb/gate/activity_main.cpp $(GATE_IHP_MODELS) \
+	    tests/cases/idle tests/cases/workload
+
+$(GATE)/activity/obj/Vactivity_bench: $(GATE)/activity/sources.sha256 $(GATE)/ihp/copied
+	rm -rf $(@D)
+	$(GATE_SIM) --cc --exe --build $(GATE_SIM_OPTIONS) --trace-saif --trace-underscore --top-module activity_bench \
+	    +define+FUNCTIONAL -Mdir $(@D) $(GATE_IHP_MODELS) $(GATE)/ihp/ginan_prd.v $(GATE)/ihp/ginan_antenna.v \
+	    $(GATE_ACTIVITY_SOURCES) $(abspath tb/gate/activity_main.cpp) > $(GATE)/activity/build.log 2>&1 \
+	    || { tail -n 40 $(GATE)/activity/build.log; exit 1; }
+
+$(GATE)/activity/%.saif: $(GATE)/activity/obj/Vactivity_bench
+	rm -f $@
+	timeout $(GATE_TIMEOUT) $< +test=$* $(GATE_WINDOW_$*) +activity_file=$@ +activity_scope=$(subst /,.,$(GATE_SCOPE)) > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; exit 1; }
+	grep 'activity window' $(@D)/$*.log
+	grep -qx 'BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; exit 1; }
+	test -s $@
+
+# Power reports
+# Each partition instance is reported from the partition's own netlist and parasitics, with the activity of that
+# instance. At the top the partitions and the list SRAMs fall in the macro group, which the check leaves out.
+GATE_INSTANCES := u_antenna0 u_antenna1 u_antenna2 u_antenna3
+GATE_BLOCKS := ginan_prd $(GATE_INSTANCES)
+GATE_LEFS_partition := $(GATE_IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef $(GATE_IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                       $(foreach sram,$(GATE_PARTITION_SRAMS),$(GATE_IHP)/sg13g2_sram/lef/$(sram).lef)
+GATE_LIBS_partition := $(GATE_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(GATE_CORNER).lib \
+                       $(foreach sram,$(GATE_PARTITION_SRAMS),$(GATE_IHP)/sg13g2_sram/lib/$(sram)_$(GATE_CORNER).lib)
+GATE_LEFS_top := $(GATE_IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef $(GATE_IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(foreach sram,$(GATE_TOP_SRAMS),$(GATE_IHP)/sg13g2_sram/lef/$(sram).lef) $(GATE)/ihp/ginan_antenna.lef
+GATE_LIBS_top := $(GATE_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(GATE_CORNER).lib \
+                 $(foreach sram,$(GATE_TOP_SRAMS),$(GATE_IHP)/sg13g2_sram/lib/$(sram)_$(GATE_CORNER).lib) \
+                 $(GATE)/ihp/ginan_antenna_$(GATE_VIEW).lib
+
+# One report: run, block, level, activity file, scope
+define gate_power
+$(GATE)/power/$(1)/$(2).json: $(4) scripts/idle_power.tcl constraints/ginan_prd_func.sdc constraints/ginan_antenna_func.sdc \
+    $(GATE)/ihp/copied
+	mkdir -p $$(@D)
+	POWER_LEFS="$(GATE_LEFS_$(3))" POWER_LIBS="$(GATE_LIBS_$(3))" \
+	POWER_NETLIST=$(GATE)/ihp/$(if $(filter top,$(3)),ginan_prd,ginan_antenna).v \
+	POWER_SPEF=$(GATE)/ihp/$(if $(filter top,$(3)),ginan_prd,ginan_antenna).spef \
+	POWER_DESIGN=$(if $(filter top,$(3)),ginan_prd,ginan_antenna) \
+	POWER_SDC=constraints/$(if $(filter top,$(3)),ginan_prd,ginan_antenna)_func.sdc \
+	POWER_SAIF=$(4) POWER_SCOPE=$(5) POWER_OUT=$$(basename $$@) \
+	    $(OPENROAD) -no_init -exit -threads 1 scripts/idle_power.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -n 20 $$(basename $$@).log; exit 1; }
+	test -s $$@
+endef
+
+# The bad inputs: the full-load activity in place of the idle one, and activity read one level too high
+gate_run_saif = $(GATE)/activity/$(if $(filter idle bad_scope,$(1)),idle,workload).saif
+gate_run_scope = $(if $(filter bad_scope,$(1)),$(patsubst %/dut,%,$(GATE_SCOPE)),$(GATE_SCOPE))
+$(foreach run,idle workload bad_swap bad_scope,\
+  $(eval $(call gate_power,$(run),ginan_prd,top,$(call gate_run_saif,$(run)),$(call gate_run_scope,$(run))))\
+  $(foreach instance,$(GATE_INSTANCES),\
+    $(eval $(call gate_power,$(run),$(instance),partition,$(call gate_run_saif,$(run)),$(call gate_run_scope,$(run))/$(instance)))))
+
+gate_reports = $(foreach block,$(GATE_BLOCKS),$(GATE)/power/$(1)/$(block).json)
+gate_compare_power = $(PYTHON) scripts/idle_power.py --idle $(GATE)/power/$(1) --workload $(GATE)/power/workload \
+                     $(addprefix --block ,$(GATE_BLOCKS)) --summary $(GATE)/power/$(1).summary
+
+check-idle-power: $(call gate_reports,idle) $(call gate_reports,workload)
+	$(call gate_compare_power,idle)
+
+check-idle-power-bad: $(call gate_reports,bad_swap) $(call gate_reports,bad_scope) $(call gate_reports,workload)
+	for run in bad_swap bad_scope; do \
+	    if $(call gate_compare_power,$$run); then echo "the check passed the bad input $$run"; exit 1; fi; \
+	done
+	@echo "check-idle-power failed on both bad inputs, as it must"
+
+# Report streams of one occasion
+GATE_STREAM_SOURCES := tb/gate/stream_bench.sv
+GATE_STREAM_IHP := $(GATE_IHP_MODELS) $(GATE)/ihp/ginan_prd.v $(GATE)/ihp/ginan_antenna.v
+GATE_STREAM_SKY130 := $(GATE_SKY130_MODELS) $(GATE)/sky130/sram_quiet.v
+GATE_STREAM_DEFINES_ihp := +define+FUNCTIONAL
+GATE_STREAM_DEFINES_sky130 := +define+FUNCTIONAL +define+UNIT_DELAY=
+
+$(GATE)/stream/sources.sha256: FORCE
+	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_STREAM_SOURCES) tb/gate/report_fault.sv $(GATE_IHP_MODELS) \
+	    $(GATE_SKY130_MODELS) $(GATE_CASE)
+
+# Stream run name, kit, netlist files, defines
+define gate_stream
+$(GATE)/stream/$(1)/Vstream_bench: $(GATE)/stream/sources.sha256 $(GATE)/$(2)/copied
+	rm -rf $$(@D)
+	$(GATE_SIM) --binary $(GATE_SIM_OPTIONS) --top-module stream_bench $(4) -Mdir $$(@D) $(3) $(GATE_STREAM_SOURCES) \
+	    > $(GATE)/stream/$(1).build.log 2>&1 || { tail -n 40 $(GATE)/stream/$(1).build.log; exit 1; }
+
+$(GATE)/stream/$(1).txt: $(GATE)/stream/$(1)/Vstream_bench
+	rm -f $$@
+	timeout $(GATE_TIMEOUT) $$< +case=$(GATE_CASE) +reports=$$@ > $(GATE)/stream/$(1).log 2>&1 || { tail -n 20 $(GATE)/stream/$(1).log; exit 1; }
+	tail -n 1 $$@
+endef
+
+$(eval $(call gate_stream,ihp,ihp,$(GATE_STREAM_IHP),$(GATE_STREAM_DEFINES_ihp)))
+$(eval $(call gate_stream,sky130,sky130,$(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd.v,$(GATE_STREAM_DEFINES_sky130)))
+$(eval $(call gate_stream,sky130_inverted,sky130,\
+  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v tb/gate/report_fault.sv,$(GATE_STREAM_DEFINES_sky130)))
+$(eval $(call gate_stream,sky130_late,sky130,\
+  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v tb/gate/report_fault.sv,\
+  $(GATE_STREAM_DEFINES_sky130) +define+REPORT_FAULT_LATE))
+
+# The case must be what the model's generator writes today.
+gate_compare_streams = $(PYTHON) scripts/compare_streams.py --expected $(GATE_CASE)/expected.hex \
+                       $(1)=$(GATE)/stream/$(1).txt ihp=$(GATE)/stream/ihp.txt
+
+check-sky130: $(GATE)/stream/sky130.txt $(GATE)/stream/ihp.txt
+	$(PYTHON) tests/cases/generate.py --check $(notdir $(GATE_CASE))
+	$(call gate_compare_streams,sky130)
+
+check-sky130-bad: $(GATE)/stream/sky130_inverted.txt $(GATE)/stream/sky130_late.txt $(GATE)/stream/ihp.txt
+	for run in sky130_inverted sky130_late; do \
+	    if $(call gate_compare_streams,$$run); then echo "the check passed the bad netlist $$run"; exit 1; fi; \
+	done
+	@echo "check-sky130 failed on both bad netlists, as it must"
