@@ -61,7 +61,7 @@ reason = "test_mode is held constant in every mode"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_request_sync", "u_ring_node.u_acknowledge_sync", "u_ring_node.u_ready_sync"]
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready"]
 reason = "four-phase register handshake between the ring and the core, and the core-ready flag"
 
 [[crossing]]
