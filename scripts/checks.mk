@@ -1,0 +1,131 @@
+# Static checks of the routed levels, each with a twin that passes only when the check fails on a bad input
+
+STA ?= sta
+CHECK_THREADS ?= 2
+CHECKS_BUILD = build/checks/static
+CHECK_PARTITION = build/flow/ginan_antenna
+CHECK_TOP = build/flow/ginan_prd
+CHECK_SIGNOFF = build/signoff
+CHECK_BLOCKS = u_antenna0 u_antenna1 u_antenna2 u_antenna3
+CHECK_STATIC_PORTS = scan_en test_mode
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+check_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(sram)_$(2).lib)
+CHECK_LIBS_slow = $(call check_libs,slow_1p08V_125C,slow_1p08V_125C)
+CHECK_LIBS_fast = $(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+             $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
+
+.PHONY: check-flat-timing check-flat-timing-bad flat-timing-levels
+.PHONY: check-gated-flops check-gated-flops-bad check-current-density check-current-density-bad
+
+# Flat timing
+# Sign-off's parasitics are taken only from a run that read this very layout, whose DEF checksum its report holds
+signoff_for = $$(if [ -f $(2)/final.def ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" \
+	$(CHECK_SIGNOFF)/$(1)/report.json 2>/dev/null; then echo $(CHECK_SIGNOFF)/$(1); else echo none; fi)
+
+# One sta session: mode, corner, constraints, report folder, then any overrides of the inputs
+define flat_session
+MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=ginan_prd BLOCK_INSTANCES="$(CHECK_BLOCKS)" \
+	STATIC_PORTS="$(CHECK_STATIC_PORTS)" LIB_FILES="$(CHECK_LIBS_$(2))" \
+	TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
+	TOP_SIGNOFF=$(call signoff_for,ginan_prd,$(CHECK_TOP)) \
+	BLOCK_NETLIST=$(CHECK_PARTITION)/final.v BLOCK_SPEF=$(CHECK_PARTITION)/final.spef \
+	BLOCK_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION)) $(5) \
+	$(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+endef
+
+# One session in the check: it fails on its own verdict and on any warning of the SPEF reader
+flat_log = $(CHECKS_BUILD)/flat_timing/$(1)_$(2).log
+define flat_run
+status=0; start=$$SECONDS; \
+$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(CHECKS_BUILD)/flat_timing) || status=1; \
+grep -E '^(ginan|FAIL|flat_timing)' $(call flat_log,$(1),$(2)) || status=1; \
+if grep -q -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); then \
+    grep -m 5 -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); status=1; fi; \
+echo "$(1) $(2): $$((SECONDS - start)) s"; \
+test $$status = 0 || failed=1;
+endef
+FLAT_RUNS = func:slow func:fast shift:slow shift:fast
+flat_runs = $(foreach run,$(FLAT_RUNS),$(call $(1),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
+
+check-flat-timing:
+	rm -rf $(CHECKS_BUILD)/flat_timing
+	mkdir -p $(CHECKS_BUILD)/flat_timing
+	@failed=0; $(call flat_runs,flat_run) exit $$failed
+
+# Bad inputs: the core clock at half its period, and a missing partition SPEF
+check-flat-timing-bad: no_spef = BLOCK_SPEF=$(CHECKS_BUILD)/flat_timing_bad/missing.spef \
+	BLOCK_SIGNOFF=$(CHECKS_BUILD)/flat_timing_bad
+check-flat-timing-bad:
+	rm -rf $(CHECKS_BUILD)/flat_timing_bad
+	mkdir -p $(CHECKS_BUILD)/flat_timing_bad
+	sed 's/-name clk -period 7.2338/-name clk -period 3.6169/' constraints/ginan_prd_func.sdc \
+	    > $(CHECKS_BUILD)/flat_timing_bad/half_period.sdc
+	grep -q -- '-period 3.6169' $(CHECKS_BUILD)/flat_timing_bad/half_period.sdc
+	! $(call flat_session,func,slow,$(CHECKS_BUILD)/flat_timing_bad/half_period.sdc,$(CHECKS_BUILD)/flat_timing_bad)
+	grep -E '^(ginan|FAIL)' $(CHECKS_BUILD)/flat_timing_bad/func_slow.log
+	grep -q '^FAIL: setup slack -' $(CHECKS_BUILD)/flat_timing_bad/func_slow.log
+	mkdir -p $(CHECKS_BUILD)/flat_timing_bad/no_spef
+	! $(call flat_session,func,slow,constraints/ginan_prd_func.sdc,$(CHECKS_BUILD)/flat_timing_bad/no_spef,$(no_spef))
+	grep 'is missing' $(CHECKS_BUILD)/flat_timing_bad/no_spef/func_slow.log
+	@echo "check-flat-timing failed on both bad inputs, as it must"
+
+# Each level alone, for comparison with the flat figures: the partition on its own constraints, and the top on
+# the routed partition's timing views. These sessions report and judge nothing.
+flat_level_alone = TOP=ginan_antenna BLOCK_INSTANCES= TOP_NETLIST=$(CHECK_PARTITION)/final.v \
+	TOP_SPEF=$(CHECK_PARTITION)/final.spef TOP_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION))
+flat_top_alone = BLOCK_INSTANCES= LIB_FILES="$(CHECK_LIBS_$(1)) $(CHECK_PARTITION)/routed/ginan_antenna_$(1).lib"
+flat_levels = $(CHECKS_BUILD)/flat_timing_levels
+define flat_level_run
+$(call flat_session,$(1),$(2),constraints/ginan_antenna_$(1).sdc,$(flat_levels)/ginan_antenna,$(flat_level_alone)) \
+    || true; \
+$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(flat_levels)/ginan_prd,$(call flat_top_alone,$(2))) \
+    || true; \
+grep -h -E '^(ginan|FAIL)' $(flat_levels)/*/$(1)_$(2).log || true;
+endef
+
+flat-timing-levels:
+	rm -rf $(flat_levels)
+	mkdir -p $(flat_levels)/ginan_antenna $(flat_levels)/ginan_prd
+	@$(call flat_runs,flat_level_run) true
+
+# Share of flops behind a clock gate
+check-gated-flops:
+	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 \
+	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(CHECK_TOP)/final.v
+
+# Bad input: the partition with its root clock gate bypassed
+check-gated-flops-bad:
+	mkdir -p $(CHECKS_BUILD)/gated_flops_bad
+	perl -0pe 's/(\\u_root_gate\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s or die "no root gate\n"' \
+	    $(CHECK_PARTITION)/final.v > $(CHECKS_BUILD)/gated_flops_bad/root_bypassed.v
+	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) \
+	    ginan_antenna=$(CHECKS_BUILD)/gated_flops_bad/root_bypassed.v | tee $(CHECKS_BUILD)/gated_flops_bad/report.txt
+	grep -q 'below the least share' $(CHECKS_BUILD)/gated_flops_bad/report.txt
+	@echo "check-gated-flops failed on the bypassed gate, as it must"
+
+# Supply current density of each level's grid
+current_density = $(PYTHON) scripts/current_density.py $(addprefix --lef ,$(CHECK_LEFS) $(2)) \
+	--def $(CHECK_SIGNOFF)/$(1)/layout/final.def --currents $(3) --net VDD --net VSS
+
+check-current-density:
+	failed=0; \
+	$(call current_density,ginan_antenna,,$(CHECK_SIGNOFF)/ginan_antenna/ir) || failed=1; \
+	$(call current_density,ginan_prd,$(CHECK_PARTITION)/routed/ginan_antenna.lef,$(CHECK_SIGNOFF)/ginan_prd/ir) || failed=1; \
+	exit $$failed
+
+# Bad input: the partition's currents with the first Metal1 segment at 10 mA
+check-current-density-bad:
+	rm -rf $(CHECKS_BUILD)/current_density_bad
+	mkdir -p $(CHECKS_BUILD)/current_density_bad
+	cp $(CHECK_SIGNOFF)/ginan_antenna/ir/VDD.current.csv $(CHECK_SIGNOFF)/ginan_antenna/ir/VSS.current.csv \
+	    $(CHECKS_BUILD)/current_density_bad/
+	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.0e-02"; done = 1 } 1' \
+	    $(CHECK_SIGNOFF)/ginan_antenna/ir/VDD.current.csv > $(CHECKS_BUILD)/current_density_bad/VDD.current.csv
+	! $(call current_density,ginan_antenna,,$(CHECKS_BUILD)/current_density_bad) \
+	    | tee $(CHECKS_BUILD)/current_density_bad/report.txt
+	grep -q 'OVER' $(CHECKS_BUILD)/current_density_bad/report.txt
+	@echo "check-current-density failed on the raised current, as it must"
