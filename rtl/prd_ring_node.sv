@@ -35,7 +35,7 @@ module prd_ring_node (
 
   // ring side
   logic [7:0]  line_data [LINE_STAGES];
-  logic        line_frame [LINE_STAGES];
+  logic [LINE_STAGES-1:0] line_frame;
   logic        frame_previous;
   logic        frame_tracked;
   logic [3:0]  byte_count;
