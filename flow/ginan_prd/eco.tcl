@@ -23,6 +23,20 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports [list $scan_enable $test_mode]]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_case_analysis 0 [get_ports [list $scan_enable $test_mode]]
+
+# In shift mode the tester releases rst_n on the shift clock with no delay, while the core reset synchronizer's
+# flops see that clock a tree's latency later. Sign-off found removal missed there by up to 0.043 ns, which the
+# hold repair leaves alone, so a delay cell goes ahead of their reset pins.
+set reset_sync_pins [get_pins -of_objects [get_cells {u_core_reset.u_sync.*}] -filter "name == RESET_B"]
+if {[llength $reset_sync_pins] != 2} {
+  utl::error FLW 70 "Expected the two reset pins of the core reset synchronizer, found [llength $reset_sync_pins]."
+}
+set block [ord::get_db_block]
+set flop [$block findInst [get_full_name [get_cells -of_objects [lindex $reset_sync_pins 0]]]]
+lassign [$flop getLocation] x y
+insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_sync_pins \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  -buffer_name core_reset_delay -net_name core_reset_delayed
 pull_strip_buffers
 fill_antenna_strip
 

@@ -49,6 +49,7 @@ set design_margin 15
 # nets keep some setup in hand.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+set reset_delay_cell sg13g2_dlygate4sd2_1
 
 # Global and detailed routing
 # The column's long vertical buses and the channels into the antenna strip need the lower layers more than
