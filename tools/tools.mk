@@ -68,3 +68,7 @@ $(BUILD)/equivalence/ginan_antenna/equivalent: $(BUILD)/equivalence/ginan_antenn
 .PHONY: equivalence-placed
 equivalence-placed: build/flow/ginan_antenna/2_place.odb
 	$(MAKE) --no-print-directory equivalence-antenna EQCHECK_NETLIST=build/flow/ginan_antenna/2_place.v
+
+# The project's own simulations of the routed netlists
+include tools/checks_sim.mk
+include tools/checks_gate.mk
