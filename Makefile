@@ -24,6 +24,7 @@ SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Netlists or placed layouts that the early sign-off reads; flow/flow.mk may name later ones
 EARLY_ANTENNA ?= $(BUILD)/synth/ginan_antenna/synth.v
@@ -96,11 +97,17 @@ flow: $(FLOW_TARGETS)
 ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
 
-# Sign-off of every level from a clean checkout, the partition first and then the top against its routed views.
+# Sign-off of every level from a clean checkout, the partition first and then the top against its routed views,
+# then the project's own checks. Each part runs even when an earlier one fails.
 # The ECO of each level runs a second round on the parasitics of a first sign-off run, so only the second run's
 # verdict counts.
 .PHONY: signoff signoff-antenna signoff-prd signoff-reference
-signoff: signoff-antenna signoff-prd signoff-reference
+signoff:
+	failed=""; \
+	for target in signoff-antenna signoff-prd signoff-reference own-checks; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the final runs.
 SIGNOFF_FLAGS ?=
@@ -112,7 +119,7 @@ signoff-antenna:
 	$(MAKE) flow-eco-antenna
 	signoff run signoff/ginan_antenna.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-prd: signoff-antenna
+signoff-prd:
 	$(MAKE) flow-eco-prd
 	-signoff run signoff/ginan_prd.toml --only timing,layout -j $(THREADS)
 	$(MAKE) eco-parasitics-prd
@@ -120,3 +127,19 @@ signoff-prd: signoff-antenna
 	signoff run signoff/ginan_prd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-reference: check-mapping
+
+# The project's own checks of the routed levels, and each one's run on a bad input, which must fail. Every check
+# runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := flow-check check-scan check-reset check-flat-timing check-gated-flops check-current-density \
+              check-idle-power check-sky130 check-mapping
+OWN_CHECKS_BAD := check-scan-bad check-reset-bad check-flat-timing-bad check-gated-flops-bad \
+                  check-current-density-bad check-idle-power-bad check-sky130-bad
+
+.PHONY: own-checks
+own-checks:
+	failed=""; \
+	for target in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }; \
+	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECKS_BAD)"

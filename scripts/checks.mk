@@ -2,7 +2,7 @@
 
 STA ?= sta
 CHECK_THREADS ?= 2
-CHECKS_BUILD = build/checks/static
+STATIC_CHECKS_BUILD = build/checks/static
 CHECK_PARTITION = build/flow/ginan_antenna
 CHECK_TOP = build/flow/ginan_prd
 CHECK_SIGNOFF = build/signoff
@@ -15,7 +15,7 @@ CHECK_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
 check_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(sram)_$(2).lib)
 CHECK_LIBS_slow = $(call check_libs,slow_1p08V_125C,slow_1p08V_125C)
 CHECK_LIBS_fast = $(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)
-CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+STATIC_CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
 
 .PHONY: check-flat-timing check-flat-timing-bad flat-timing-levels
@@ -38,10 +38,10 @@ MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=ginan_prd BLOCK_INSTANCES="$(
 endef
 
 # One session in the check: it fails on its own verdict and on any warning of the SPEF reader
-flat_log = $(CHECKS_BUILD)/flat_timing/$(1)_$(2).log
+flat_log = $(STATIC_CHECKS_BUILD)/flat_timing/$(1)_$(2).log
 define flat_run
 status=0; start=$$SECONDS; \
-$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(CHECKS_BUILD)/flat_timing) || status=1; \
+$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(STATIC_CHECKS_BUILD)/flat_timing) || status=1; \
 grep -E '^(ginan|FAIL|flat_timing)' $(call flat_log,$(1),$(2)) || status=1; \
 if grep -q -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); then \
     grep -m 5 -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); status=1; fi; \
@@ -52,25 +52,25 @@ FLAT_RUNS = func:slow func:fast shift:slow shift:fast
 flat_runs = $(foreach run,$(FLAT_RUNS),$(call $(1),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
 
 check-flat-timing:
-	rm -rf $(CHECKS_BUILD)/flat_timing
-	mkdir -p $(CHECKS_BUILD)/flat_timing
+	rm -rf $(STATIC_CHECKS_BUILD)/flat_timing
+	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing
 	@failed=0; $(call flat_runs,flat_run) exit $$failed
 
 # Bad inputs: the core clock at half its period, and a missing partition SPEF
-check-flat-timing-bad: no_spef = BLOCK_SPEF=$(CHECKS_BUILD)/flat_timing_bad/missing.spef \
-	BLOCK_SIGNOFF=$(CHECKS_BUILD)/flat_timing_bad
+check-flat-timing-bad: no_spef = BLOCK_SPEF=$(STATIC_CHECKS_BUILD)/flat_timing_bad/missing.spef \
+	BLOCK_SIGNOFF=$(STATIC_CHECKS_BUILD)/flat_timing_bad
 check-flat-timing-bad:
-	rm -rf $(CHECKS_BUILD)/flat_timing_bad
-	mkdir -p $(CHECKS_BUILD)/flat_timing_bad
+	rm -rf $(STATIC_CHECKS_BUILD)/flat_timing_bad
+	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad
 	sed 's/-name clk -period 7.2338/-name clk -period 3.6169/' constraints/ginan_prd_func.sdc \
-	    > $(CHECKS_BUILD)/flat_timing_bad/half_period.sdc
-	grep -q -- '-period 3.6169' $(CHECKS_BUILD)/flat_timing_bad/half_period.sdc
-	! $(call flat_session,func,slow,$(CHECKS_BUILD)/flat_timing_bad/half_period.sdc,$(CHECKS_BUILD)/flat_timing_bad)
-	grep -E '^(ginan|FAIL)' $(CHECKS_BUILD)/flat_timing_bad/func_slow.log
-	grep -q '^FAIL: setup slack -' $(CHECKS_BUILD)/flat_timing_bad/func_slow.log
-	mkdir -p $(CHECKS_BUILD)/flat_timing_bad/no_spef
-	! $(call flat_session,func,slow,constraints/ginan_prd_func.sdc,$(CHECKS_BUILD)/flat_timing_bad/no_spef,$(no_spef))
-	grep 'is missing' $(CHECKS_BUILD)/flat_timing_bad/no_spef/func_slow.log
+	    > $(STATIC_CHECKS_BUILD)/flat_timing_bad/half_period.sdc
+	grep -q -- '-period 3.6169' $(STATIC_CHECKS_BUILD)/flat_timing_bad/half_period.sdc
+	! $(call flat_session,func,slow,$(STATIC_CHECKS_BUILD)/flat_timing_bad/half_period.sdc,$(STATIC_CHECKS_BUILD)/flat_timing_bad)
+	grep -E '^(ginan|FAIL)' $(STATIC_CHECKS_BUILD)/flat_timing_bad/func_slow.log
+	grep -q '^FAIL: setup slack -' $(STATIC_CHECKS_BUILD)/flat_timing_bad/func_slow.log
+	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef
+	! $(call flat_session,func,slow,constraints/ginan_prd_func.sdc,$(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef,$(no_spef))
+	grep 'is missing' $(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef/func_slow.log
 	@echo "check-flat-timing failed on both bad inputs, as it must"
 
 # Each level alone, for comparison with the flat figures: the partition on its own constraints, and the top on
@@ -78,7 +78,7 @@ check-flat-timing-bad:
 flat_level_alone = TOP=ginan_antenna BLOCK_INSTANCES= TOP_NETLIST=$(CHECK_PARTITION)/final.v \
 	TOP_SPEF=$(CHECK_PARTITION)/final.spef TOP_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION))
 flat_top_alone = BLOCK_INSTANCES= LIB_FILES="$(CHECK_LIBS_$(1)) $(CHECK_PARTITION)/routed/ginan_antenna_$(1).lib"
-flat_levels = $(CHECKS_BUILD)/flat_timing_levels
+flat_levels = $(STATIC_CHECKS_BUILD)/flat_timing_levels
 define flat_level_run
 $(call flat_session,$(1),$(2),constraints/ginan_antenna_$(1).sdc,$(flat_levels)/ginan_antenna,$(flat_level_alone)) \
     || true; \
@@ -99,16 +99,16 @@ check-gated-flops:
 
 # Bad input: the partition with its root clock gate bypassed
 check-gated-flops-bad:
-	mkdir -p $(CHECKS_BUILD)/gated_flops_bad
+	mkdir -p $(STATIC_CHECKS_BUILD)/gated_flops_bad
 	perl -0pe 's/(\\u_root_gate\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s or die "no root gate\n"' \
-	    $(CHECK_PARTITION)/final.v > $(CHECKS_BUILD)/gated_flops_bad/root_bypassed.v
+	    $(CHECK_PARTITION)/final.v > $(STATIC_CHECKS_BUILD)/gated_flops_bad/root_bypassed.v
 	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) \
-	    ginan_antenna=$(CHECKS_BUILD)/gated_flops_bad/root_bypassed.v | tee $(CHECKS_BUILD)/gated_flops_bad/report.txt
-	grep -q 'below the least share' $(CHECKS_BUILD)/gated_flops_bad/report.txt
+	    ginan_antenna=$(STATIC_CHECKS_BUILD)/gated_flops_bad/root_bypassed.v | tee $(STATIC_CHECKS_BUILD)/gated_flops_bad/report.txt
+	grep -q 'below the least share' $(STATIC_CHECKS_BUILD)/gated_flops_bad/report.txt
 	@echo "check-gated-flops failed on the bypassed gate, as it must"
 
 # Supply current density of each level's grid
-current_density = $(PYTHON) scripts/current_density.py $(addprefix --lef ,$(CHECK_LEFS) $(2)) \
+current_density = $(PYTHON) scripts/current_density.py $(addprefix --lef ,$(STATIC_CHECK_LEFS) $(2)) \
 	--def $(CHECK_SIGNOFF)/$(1)/layout/final.def --currents $(3) --net VDD --net VSS
 
 check-current-density:
@@ -119,13 +119,13 @@ check-current-density:
 
 # Bad input: the partition's currents with the first Metal1 segment at 10 mA
 check-current-density-bad:
-	rm -rf $(CHECKS_BUILD)/current_density_bad
-	mkdir -p $(CHECKS_BUILD)/current_density_bad
+	rm -rf $(STATIC_CHECKS_BUILD)/current_density_bad
+	mkdir -p $(STATIC_CHECKS_BUILD)/current_density_bad
 	cp $(CHECK_SIGNOFF)/ginan_antenna/ir/VDD.current.csv $(CHECK_SIGNOFF)/ginan_antenna/ir/VSS.current.csv \
-	    $(CHECKS_BUILD)/current_density_bad/
+	    $(STATIC_CHECKS_BUILD)/current_density_bad/
 	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.0e-02"; done = 1 } 1' \
-	    $(CHECK_SIGNOFF)/ginan_antenna/ir/VDD.current.csv > $(CHECKS_BUILD)/current_density_bad/VDD.current.csv
-	! $(call current_density,ginan_antenna,,$(CHECKS_BUILD)/current_density_bad) \
-	    | tee $(CHECKS_BUILD)/current_density_bad/report.txt
-	grep -q 'OVER' $(CHECKS_BUILD)/current_density_bad/report.txt
+	    $(CHECK_SIGNOFF)/ginan_antenna/ir/VDD.current.csv > $(STATIC_CHECKS_BUILD)/current_density_bad/VDD.current.csv
+	! $(call current_density,ginan_antenna,,$(STATIC_CHECKS_BUILD)/current_density_bad) \
+	    | tee $(STATIC_CHECKS_BUILD)/current_density_bad/report.txt
+	grep -q 'OVER' $(STATIC_CHECKS_BUILD)/current_density_bad/report.txt
 	@echo "check-current-density failed on the raised current, as it must"
