@@ -18,6 +18,11 @@ sdc = ["constraints/ginan_prd_func.sdc"]
 name = "shift"
 sdc = ["constraints/ginan_prd_shift.sdc"]
 
+# The flat top holds some 180,000 cells on 7.4 mm2, where the kit's extra rules take over an hour. They are left
+# out as at a release; the partition's own runs include them.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
