@@ -361,6 +361,90 @@ Each macro sits behind a wrapper with the same ports on both kits (``rtl/ihp/``,
 Read data are registered in the wrapper at the first rising edge after they are valid, so a read takes two cycles on both kits, although sky130 returns data after the falling edge.
 On IHP the BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit masks are all ones.
 
+Floorplan
+---------
+
+The die is a rectangle about 1.8 times as tall as wide.
+The four partitions are stacked on the west edge, ``u_antenna0`` at the south, with 20.16 um channels between them that hold no rows and carry only wires and supply straps.
+A strip of 24.96 um along the west edge holds the antenna port registers, each beside its partition's antenna pins, so every stream crosses the strip straight.
+The east column holds the top logic, and the two list macros stand turned R270 along the east edge at the column's ends, pins to the west.
+``u_antenna0`` and ``u_antenna1`` are placed R0 and ``u_antenna2`` and ``u_antenna3`` MX, so that every partition's bin and control pins sit at the end nearest mid-height, where the combine and the sequential test are placed.
+The report pins, ``clk`` and ``rst_n`` are at mid-height on the east edge, the ring on the north edge and the scan pins on the south edge.
+
+Inside a partition the data flow from west to east.
+The south row holds the subcarrier buffer at the west and the reorder RAM at the east, pins north, and the north row holds the two delay-line RAMs, pins south, so the inverse transform sits between them.
+The antenna pins are on the west edge above the subcarrier buffer.
+All other pins are on the east edge, with control, clock and scan to the north and the bin path's outputs to the south, nearest their registers.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - Partition
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 straps across the SRAMs, TopMetal1 straps that are the supply pins
+   * - Top
+     - Metal2 to TopMetal1
+     - Metal1 rails, TopMetal1 straps, TopMetal2 straps that are the supply pins and join the partitions' TopMetal1 pins
+
+Outline
+~~~~~~~
+
+The outline is computed from the synthesized netlists of both levels (``flow/common/outline.tcl``), with every flop counted at its scan equivalent.
+
+- The partition's core is its cell area over 0.52, plus its macros with 10 um halos.
+- The east column is the top's cell area over 0.50, plus the list macros with their halos.
+- Die height = 2 x 3.78 um + 4 x (partition core height + 2 x 3.78 um) + 3 x 20.16 um.
+- Die width = 24.96 um + partition core width + 2 x 0.96 um + 1.92 um + 3.84 um + column width + 0.96 um, where the 3.84 um corridor between the partitions and the column holds no cells and keeps vertical tracks free for the wires of the far partitions.
+- The partition core height is solved so that the die height is 1.8 times its width, and rounded to the 3.78 um row.
+
+.. list-table:: Outline from the synthesized netlists
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Cell area, flops as scan flops
+     - 608,089 um2 (5,403 flops)
+     - 427,932 um2 (4,482 flops)
+   * - Macros with halos
+     - 360,840 um2
+     - 171,110 um2
+   * - Area at the target utilization
+     - 1,530,242 um2 at 0.52
+     - 1,026,974 um2 at 0.50
+   * - Result
+     - core 1,715.52 x 892.08 um
+     - column 280.80 um wide
+
+The die is 2,029.92 x 3,666.60 um (7.443 mm2), 1.806 times as tall as wide.
+
+Proposed outline for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We propose to freeze the RTL at this outline, and to add it to the limits as a goal of at most 7.443 mm2 on ``die_area_um2``.
+The last RTL changes of the first full pass (the partitions' scan outputs joined to the top's pins, the ring node's frame line made a packed vector) moved the top's cell area by 0.09%, from 428,331 to 427,932 um2, and left the die of the derivation above unchanged to the site.
+
+.. list-table:: Proposed outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,029.92 x 3,666.60 um (7,442,905 um2)
+   * - Partition die, four stacked at the west edge
+     - 1,717.44 x 899.64 um
+   * - Antenna strip, corridor, column
+     - 24.96 um, 3.84 um, 280.80 um wide
+   * - Channels between partitions
+     - 20.16 um
+
+The routed layouts of the first full pass show the margin that this outline leaves.
+After the clock tree, repairs and ECO rounds the partition's cells (656,287 um2) cover 56.1% of its core outside the macro halos, against 52% at the start, and the top's cells (479,190 um2, the antenna strip's included) 56.0% of the column, against 50%.
+Both levels route with no overflow and no router marker, and timing closes at both corners in both modes, as the README's table gives with the runs.
+
 Known limitations
 -----------------
 
