@@ -4,6 +4,8 @@ Runs
 ``runs.csv`` holds one row for each run of the layout flow: stage reached, setup WNS and TNS at the slow corner, hold WNS, global-route overflow, router DRC count, standard-cell area and commit.
 Hold is not timed before the clock tree, and overflow and DRC count only once a level is routed.
 Each run that decided something has a short record here.
+``signoff.csv`` holds the main figures of the last recorded sign-off run of each level, which the sign-off command's record check compares against; it is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``).
+``signoff_*.txt`` are short excerpts of the sign-off reports.
 
 .. list-table::
    :header-rows: 1
@@ -22,5 +24,15 @@ Each run that decided something has a short record here.
      - Global-route layer adjustments at the top
    * - ``route_top_signoff.rst``
      - The top's ECO rounds against the sign-off parasitics
+   * - ``full_pass.rst``
+     - Both levels through the sign-off command, the RTL and layout fixes that the runs called for
+   * - ``scan_shift.rst``
+     - Scan shift through every chain and the four-state reset simulation, which found the partition chains unconnected at the top
+   * - ``flat_timing.rst``
+     - Timing of the whole design with the partitions flat
+   * - ``idle_power.rst``
+     - Idle against full-load standard-cell power
+   * - ``sky130_comparison.rst``
+     - The sky130 and the routed IHP netlists on one four-repetition occasion
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.

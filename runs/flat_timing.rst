@@ -110,6 +110,44 @@ The bin and noise port registers into the top's input registers have the least h
 In the functional mode at the slow corner the setup WNS lies inside the top (``u_combine.noise_valid`` to ``u_thresholds.product_high[37]`` in run A).
 Of the 268 drivers without parasitics, all drive no load (unused SRAM outputs).
 
+The final databases
+-------------------
+
+``make check-flat-timing`` ran again on the routed levels of commit f32f702, after the top's ECO round had put a delay cell ahead of the core reset synchronizer's reset pins.
+Both levels had a passing sign-off run on these very layouts, so both take sign-off's parasitics.
+Every session passed, with no unannotated driver, in about 8 minutes on two threads.
+
+.. list-table:: Final databases, slack in ns
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Into the partitions, setup / hold
+     - Out of the partitions, setup / hold
+   * - func, slow
+     - 0.134
+     - 0.200
+     - 0.209 / 0.288
+     - 0.849 / 0.922
+   * - func, fast
+     - 2.636
+     - 0.098
+     - 2.715 / 0.113
+     - 2.834 / 0.288
+   * - shift, slow
+     - 0.170
+     - 0.200
+     - 22.901 / 0.288
+     - 26.515 / 0.922
+   * - shift, fast
+     - 4.719
+     - 0.094
+     - 27.022 / 0.113
+     - 28.501 / 0.288
+
+The flat setup WNS equals the top's own at sign-off (0.134 ns, inside the top), and flat hold is within 4 ps of the levels' own figures.
+
 Each level alone
 ----------------
 

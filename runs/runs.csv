@@ -14,3 +14,9 @@ route_top_strip_delayed,ginan_prd,6_eco,0.271,0.00,0.086,0,0,497592,23dc9da
 route_top_signoff_margin_0.1,ginan_prd,"6_eco, sign-off checks",0.162,0.00,0.007,0,0,497592,23dc9da
 route_top_route_margin_0.8,ginan_prd,"6_eco, sign-off checks",-0.248,-0.259,0.007,0,0,496961,23dc9da
 route_top_second_eco,ginan_prd,"6_eco, sign-off checks",0.180,0.00,0.006,0,0,496999,23dc9da
+full_pass_partition_pins,ginan_antenna,"global route, stopped",0.966,0.00,-0.113,3,not routed,657762,1a607b4
+full_pass_partition,ginan_antenna,"6_eco, sign-off",0.493,0.00,0.098,0,0,656287,f32f702
+full_pass_top_scan_joined,ginan_prd,"global route, stopped",not timed,not timed,not timed,1,not routed,not measured,8a3a31b
+full_pass_top_stale_parasitics,ginan_prd,6_eco,-0.199,-0.693,0.101,0,0,not measured,ba2656b
+full_pass_top_first_signoff,ginan_prd,"6_eco, sign-off",not recorded,0.00,-0.043,0,0,not recorded,7d36ce8
+full_pass_top,ginan_prd,"6_eco, sign-off",0.134,0.00,0.094,0,0,479190,f32f702
