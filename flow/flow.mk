@@ -241,6 +241,46 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
+# Views of the routed top for chip integration, one corner a session like the partition's
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_LIBS = $(foreach corner,slow typ fast,$(TOP_VIEWS)/ginan_prd_$(corner).lib)
+
+$(TOP_VIEWS)/ginan_prd_slow.lib $(TOP_VIEWS)/ginan_prd.lef &: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
+    $(PARTITION_ROUTED_LIBS)
+	mkdir -p $(@D)
+	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_slow.log)
+
+$(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
+	mkdir -p $(@D)
+	CORNER=$* ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_$*) $(PARTITION_ROUTED)/ginan_antenna_$*.lib" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$*.log)
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode. The SPEF is the
+# flow's own extraction, and sign-off's extraction per corner joins it once a sign-off run has read that layout.
+HANDOFF = build/handoff
+
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(3)/$(1).lef $(foreach corner,slow typ fast,$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	if [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json; then \
+	    for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
+	fi
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
+         $(TOP_BUILD)/final.gds $(TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
+	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED))
+	$(call handoff_level,ginan_prd,$(TOP_BUILD),$(TOP_VIEWS))
+	ls -l $(HANDOFF)/*
+
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
