@@ -98,13 +98,13 @@ ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
 
 # Sign-off of every level from a clean checkout, the partition first and then the top against its routed views,
-# then the project's own checks. Each part runs even when an earlier one fails.
+# then the project's own checks and the hand-off views. Each part runs even when an earlier one fails.
 # The ECO of each level runs a second round on the parasitics of a first sign-off run, so only the second run's
 # verdict counts.
 .PHONY: signoff signoff-antenna signoff-prd signoff-reference
 signoff:
 	failed=""; \
-	for target in signoff-antenna signoff-prd signoff-reference own-checks; do \
+	for target in signoff-antenna signoff-prd signoff-reference own-checks handoff; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
