@@ -371,7 +371,7 @@ The east column holds the top logic, and the two list macros stand turned R270 a
 ``u_antenna0`` and ``u_antenna1`` are placed R0 and ``u_antenna2`` and ``u_antenna3`` MX, so that every partition's bin and control pins sit at the end nearest mid-height, where the combine and the sequential test are placed.
 The report pins, ``clk`` and ``rst_n`` are at mid-height on the east edge, the ring on the north edge and the scan pins on the south edge.
 
-Inside a partition the data flow from west to east.
+Inside a partition the data flows from west to east.
 The south row holds the subcarrier buffer at the west and the reorder RAM at the east, pins north, and the north row holds the two delay-line RAMs, pins south, so the inverse transform sits between them.
 The antenna pins are on the west edge above the subcarrier buffer.
 All other pins are on the east edge, with control, clock and scan to the north and the bin path's outputs to the south, nearest their registers.
