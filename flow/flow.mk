@@ -168,7 +168,7 @@ $(PARTITION_BUILD)/5_final.gds: $(PARTITION_BUILD)/5_final.def $(FLOW_DIR)/commo
 
 $(PARTITION_BUILD)/eco.sha256: FORCE $(PARTITION_BUILD)/5_final.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(PARTITION_BUILD)/5_final.odb $(PARTITION_SDC) $(FLOW_DIR)/common \
-	    $(FLOW_DIR)/ginan_antenna $(wildcard $(PARTITION_ECO_INPUT)/parasitics/*.spef)
+	    $(FLOW_DIR)/ginan_antenna $(wildcard $(PARTITION_ECO_INPUT)/parasitics/*.spef $(PARTITION_ECO_INPUT)/start.odb)
 
 $(PARTITION_BUILD)/6_eco.odb: $(PARTITION_BUILD)/eco.sha256
 	FAST_LIB_FILES="$(FLOW_LIBS_fast)" SIGNOFF_DIR=$(PARTITION_ECO_INPUT) \
@@ -227,7 +227,7 @@ $(TOP_BUILD)/5_final.gds: $(TOP_BUILD)/5_final.def $(PARTITION_BUILD)/final.gds 
 
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/5_final.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/5_final.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd \
-	    $(wildcard $(TOP_ECO_INPUT)/parasitics/*.spef)
+	    $(wildcard $(TOP_ECO_INPUT)/parasitics/*.spef $(TOP_ECO_INPUT)/start.odb)
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(TOP_ECO_INPUT) \
@@ -310,15 +310,19 @@ flow-pictures: $(FLOW_PICTURES)/ginan_antenna_place.png $(FLOW_PICTURES)/ginan_p
 .PHONY: eco-parasitics-antenna eco-parasitics-prd
 eco-parasitics-antenna:
 	ls $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*slow*.spef $(SIGNOFF_BUILD)/ginan_antenna/parasitics/*fast*.spef
+	grep -q "$$(sha256sum < $(PARTITION_BUILD)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/ginan_antenna/report.json
 	rm -rf $(PARTITION_ECO_INPUT)
 	mkdir -p $(PARTITION_ECO_INPUT)
 	cp -r $(SIGNOFF_BUILD)/ginan_antenna/parasitics $(PARTITION_ECO_INPUT)/
+	cp $(PARTITION_BUILD)/final.odb $(PARTITION_ECO_INPUT)/start.odb
 
 eco-parasitics-prd:
 	ls $(SIGNOFF_BUILD)/ginan_prd/parasitics/*slow*.spef $(SIGNOFF_BUILD)/ginan_prd/parasitics/*fast*.spef
+	grep -q "$$(sha256sum < $(TOP_BUILD)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/ginan_prd/report.json
 	rm -rf $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO_INPUT)
 	cp -r $(SIGNOFF_BUILD)/ginan_prd/parasitics $(TOP_ECO_INPUT)/
+	cp $(TOP_BUILD)/final.odb $(TOP_ECO_INPUT)/start.odb
 
 .PHONY: flow-cts-antenna flow-route-antenna flow-final-antenna flow-eco-antenna
 .PHONY: flow-cts-prd flow-route-prd flow-final-prd flow-eco-prd

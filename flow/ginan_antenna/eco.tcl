@@ -5,7 +5,13 @@ source $::env(FLOW_DIR)/common/place.tcl
 source $::env(FLOW_DIR)/common/finish.tcl
 source $::env(FLOW_DIR)/ginan_antenna/setup.tcl
 
-load_stage 5_final
+# A round on sign-off's parasitics starts from the layout that sign-off read, which eco-parasitics-* copies beside
+# them, so that every net is timed on its own parasitics. The first round starts from the flow's final database.
+if {[file exists $::env(SIGNOFF_DIR)/start.odb]} {
+  read_db $::env(SIGNOFF_DIR)/start.odb
+} else {
+  load_stage 5_final
+}
 load_tree_constraints
 read_eco_parasitics $::env(SIGNOFF_DIR) $::env(RESULTS_DIR)/5_final.spef
 report_corners "Before the ECO round"

@@ -6,7 +6,13 @@ source $::env(FLOW_DIR)/common/finish.tcl
 source $::env(FLOW_DIR)/ginan_prd/setup.tcl
 source $::env(FLOW_DIR)/ginan_prd/strip.tcl
 
-load_stage 5_final
+# A round on sign-off's parasitics starts from the layout that sign-off read, which eco-parasitics-* copies beside
+# them, so that every net is timed on its own parasitics. The first round starts from the flow's final database.
+if {[file exists $::env(SIGNOFF_DIR)/start.odb]} {
+  read_db $::env(SIGNOFF_DIR)/start.odb
+} else {
+  load_stage 5_final
+}
 load_tree_constraints
 read_eco_parasitics $::env(SIGNOFF_DIR) $::env(RESULTS_DIR)/5_final.spef
 report_corners "Before the ECO round"
@@ -31,12 +37,14 @@ set reset_sync_pins [get_pins -of_objects [get_cells {u_core_reset.u_sync.*}] -f
 if {[llength $reset_sync_pins] != 2} {
   utl::error FLW 70 "Expected the two reset pins of the core reset synchronizer, found [llength $reset_sync_pins]."
 }
-set block [ord::get_db_block]
-set flop [$block findInst [get_full_name [get_cells -of_objects [lindex $reset_sync_pins 0]]]]
-lassign [$flop getLocation] x y
-insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_sync_pins \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-  -buffer_name core_reset_delay -net_name core_reset_delayed
+if {[llength [get_cells -quiet core_reset_delay*]] == 0} {
+  set block [ord::get_db_block]
+  set flop [$block findInst [get_full_name [get_cells -of_objects [lindex $reset_sync_pins 0]]]]
+  lassign [$flop getLocation] x y
+  insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_sync_pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name core_reset_delay -net_name core_reset_delayed
+}
 pull_strip_buffers
 fill_antenna_strip
 
