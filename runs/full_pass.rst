@@ -47,6 +47,12 @@ Runs and what they changed
    * - Top, whole sign-off, commit f32f702
      - ``SIGNOFF PASS ginan_prd: 30 passed``, with the partition's run above as its levels check
      -
+   * - ``make signoff`` from a clean checkout, commit 7bd83ca
+     - Both partition runs passed. The top's final run failed slack: -2.661 ns setup on the core reset's buffer chain into ``u_antenna3/rst_n``, and recovery missed by up to 1.347 ns at 58 flops. Flat timing failed on the same path (-2.684 ns), and the run was stopped there
+     - The second ECO round had started from ``5_final``, whose reset chain had detoured in detailed routing (``sg13g2_buf_2`` cells driving 318 to 387 fF), while it read the parasitics of the first round's repaired layout and so saw no miss. A round now starts from the database that sign-off judged, copied beside its parasitics (1a6a7bb)
+   * - Top of that build, one more ECO round with commit 1a6a7bb's scripts, and a whole sign-off
+     - The round read -2.668 ns before repair, as sign-off had, and +0.194 ns after. ``SIGNOFF PASS ginan_prd: 31 passed``, with setup 0.122 ns and hold 0.103 ns in ``func``, and the record within 2% of ``signoff.csv``
+     - A whole ``make signoff`` from a clean checkout with the fix is still to run
 
 The partition's run and the top's last run are excerpted in ``signoff_ginan_antenna.txt`` and ``signoff_ginan_prd.txt``.
 

@@ -20,3 +20,5 @@ full_pass_top_scan_joined,ginan_prd,"global route, stopped",not timed,not timed,
 full_pass_top_stale_parasitics,ginan_prd,6_eco,-0.199,-0.693,0.101,0,0,not measured,ba2656b
 full_pass_top_first_signoff,ginan_prd,"6_eco, sign-off",not recorded,0.00,-0.043,0,0,not recorded,7d36ce8
 full_pass_top,ginan_prd,"6_eco, sign-off",0.134,0.00,0.094,0,0,479190,f32f702
+clean_make_signoff_top,ginan_prd,"6_eco, sign-off",-2.661,-2.661,not recorded,0,0,not recorded,7bd83ca
+clean_make_signoff_top_eco_fixed,ginan_prd,"6_eco, sign-off",0.122,0.00,0.098,0,0,482264,1a6a7bb
