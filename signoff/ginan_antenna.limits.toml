@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 52% starting utilization of the partition core outside the macro halos,
+# a die of 1,717.44 x 899.64 um (specification, Floorplan, Proposed outline for RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1545100

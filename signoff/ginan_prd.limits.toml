@@ -80,3 +80,16 @@ max = 256
 [[goal]]
 figure = "bench_repetition_roots"
 min = 16
+
+# Outline at RTL freeze: 52% in the partitions and 50% in the east column's free area give a die of
+# 2,029.92 x 3,666.60 um (specification, Floorplan, Proposed outline for RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 7443000
+
+# About 1.8 times as tall as wide
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.75
+max = 1.85
