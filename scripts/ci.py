@@ -1,50 +1,74 @@
 #!/usr/bin/env python3
-"""Run the landing checks in order and print one line per check and a closing count."""
+"""Run the landing checks and print one line per check and a closing count."""
 
 import argparse
 import subprocess
 import sys
 import time
+from pathlib import Path
 
-CHECKS = [
-    ("lock", ["signoff", "lock"]),
-    ("model", ["make", "model-test"]),
-    ("cases", ["make", "cases"]),
-    ("function-prd", ["signoff", "run", "signoff/ginan_prd.toml", "--only", "lock,design,bench,mutants",
-                      "--out", "build/ci/function-prd"]),
-    ("function-antenna", ["signoff", "run", "signoff/ginan_antenna.toml", "--only", "lock,design,bench",
-                          "--out", "build/ci/function-antenna"]),
-    ("synthesis", ["make", "synth-antenna", "synth-prd"]),
-    ("placement", ["make", "flow-place"]),
-    ("floorplan", ["make", "flow-check"]),
-    ("equivalence", ["make", "equivalence-placed"]),
-    ("early-antenna", ["make", "early-antenna"]),
-    ("early-prd", ["make", "early-prd"]),
-]
+LOGS = Path("build/ci/logs")
+
+
+def function_check(level, threads):
+    return ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,coverage,mutants",
+            "-j", str(threads), "--out", f"build/ci/function-{level}"]
+
+
+# Each group runs its checks side by side, and the groups run in order
+def groups(threads):
+    half = max(1, threads // 2)
+    return [
+        [("lock", ["signoff", "lock"]),
+         ("model", ["make", "model-test"]),
+         ("cases", ["make", "cases"])],
+        [("function-prd", function_check("ginan_prd", half)),
+         ("function-antenna", function_check("ginan_antenna", half))],
+        [("synthesis", ["make", "synth-antenna", "synth-prd", f"THREADS={threads}"])],
+        [("placement", ["make", "flow-place", f"THREADS={threads}"])],
+        [("floorplan", ["make", "flow-check", f"THREADS={threads}"])],
+        [("equivalence", ["make", "equivalence-placed", f"THREADS={threads}"])],
+        [("early-antenna", ["make", "early-antenna", f"THREADS={threads}"]),
+         ("early-prd", ["make", "early-prd", f"THREADS={threads}"])],
+    ]
+
+
+def run_group(group):
+    LOGS.mkdir(parents=True, exist_ok=True)
+    started = []
+    for name, command in group:
+        print(f"== {name}: {' '.join(command)}", flush=True)
+        log = open(LOGS / f"{name}.log", "w")
+        started.append((name, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log,
+                        time.monotonic()))
+
+    results = []
+    for name, process, log, start in started:
+        code = process.wait()
+        seconds = time.monotonic() - start
+        log.close()
+        sys.stdout.write((LOGS / f"{name}.log").read_text(errors="replace"))
+        if code == 0:
+            print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
+        else:
+            print(f"== {name}: FAIL, exit {code} ({seconds:.0f} s)", flush=True)
+        results.append(code == 0)
+    return results
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--threads", default="4")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    passed = 0
-    failed = 0
-    for name, command in CHECKS:
-        if command[0] == "make":
-            command = command + [f"THREADS={arguments.threads}"]
-        start = time.monotonic()
-        print(f"== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command)
-        seconds = time.monotonic() - start
-        if result.returncode == 0:
-            passed += 1
-            print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
-        else:
-            failed += 1
-            print(f"== {name}: FAIL, exit {result.returncode} ({seconds:.0f} s)", flush=True)
+    start = time.monotonic()
+    results = []
+    for group in groups(arguments.threads):
+        results += run_group(group)
 
-    print(f"{passed} passed, {failed} failed")
+    passed = results.count(True)
+    failed = results.count(False)
+    print(f"{passed} passed, {failed} failed in {time.monotonic() - start:.0f} s")
     return 1 if failed else 0
 
 
