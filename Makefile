@@ -112,6 +112,11 @@ signoff:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the final runs.
 SIGNOFF_FLAGS ?=
 
+# A release is the same run with the release bars at both levels, where nothing may be open
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff-antenna:
 	$(MAKE) flow-eco-antenna
 	-signoff run signoff/ginan_antenna.toml -j $(THREADS)

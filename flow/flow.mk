@@ -279,7 +279,7 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
          $(TOP_BUILD)/final.gds $(TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
 	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED))
 	$(call handoff_level,ginan_prd,$(TOP_BUILD),$(TOP_VIEWS))
-	ls -l $(HANDOFF)/*
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) ginan_antenna ginan_prd
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
