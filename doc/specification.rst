@@ -424,7 +424,10 @@ The die is 2,029.92 x 3,666.60 um (7.443 mm2), 1.806 times as tall as wide.
 Proposed outline for RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We propose to freeze the RTL at this outline, and to add it to the limits as a goal of at most 7.443 mm2 on ``die_area_um2``.
+The RTL is frozen at commit f32f702 with this outline.
+The limits hold it as goals: ``die_area_um2`` at most 1,545,100 for the partition, and at most 7,443,000 with ``die_height_um / die_width_um`` between 1.75 and 1.85 for the top.
+A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+Changes to assertions and to the testbench are not design changes, but their commits name their reason too.
 The last RTL changes of the first full pass (the partitions' scan outputs joined to the top's pins, the ring node's frame line made a packed vector) moved the top's cell area by 0.09%, from 428,331 to 427,932 um2, and left the die of the derivation above unchanged to the site.
 
 .. list-table:: Proposed outline
