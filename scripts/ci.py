@@ -5,6 +5,7 @@ import argparse
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 LOGS = Path("build/ci/logs")
@@ -33,20 +34,23 @@ def groups(threads):
     ]
 
 
+def run_check(name, command):
+    start = time.monotonic()
+    with open(LOGS / f"{name}.log", "w") as log:
+        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    return code, time.monotonic() - start
+
+
 def run_group(group):
     LOGS.mkdir(parents=True, exist_ok=True)
-    started = []
     for name, command in group:
         print(f"== {name}: {' '.join(command)}", flush=True)
-        log = open(LOGS / f"{name}.log", "w")
-        started.append((name, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log,
-                        time.monotonic()))
+    with ThreadPoolExecutor(max_workers=len(group)) as pool:
+        futures = [pool.submit(run_check, name, command) for name, command in group]
 
     results = []
-    for name, process, log, start in started:
-        code = process.wait()
-        seconds = time.monotonic() - start
-        log.close()
+    for (name, _), future in zip(group, futures):
+        code, seconds = future.result()
         sys.stdout.write((LOGS / f"{name}.log").read_text(errors="replace"))
         if code == 0:
             print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
