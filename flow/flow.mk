@@ -271,7 +271,14 @@ define handoff_level
 	if [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json; then \
 	    for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
 	fi
-	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+
+# Clock insertion delay of the routed top at one corner, on sign-off's parasitics of the handed layout
+define clock_insertion
+	test -f $(HANDOFF)/ginan_prd/ginan_prd_$(2).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
+	CORNER=$(1) LIB_FILES="$(FLOW_LIBS_$(1)) $(PARTITION_ROUTED)/ginan_antenna_$(1).lib" \
+	    TOP_NETLIST=$(TOP_BUILD)/final.v SPEF=$(HANDOFF)/ginan_prd/ginan_prd_$(2).spef SDC=constraints/ginan_prd_func.sdc \
+	    $(STA) -no_splash -exit scripts/clock_insertion.tcl | tee $(HANDOFF)/ginan_prd/clock_insertion_$(1).txt
 endef
 
 .PHONY: handoff
@@ -279,6 +286,9 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
          $(TOP_BUILD)/final.gds $(TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
 	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED))
 	$(call handoff_level,ginan_prd,$(TOP_BUILD),$(TOP_VIEWS))
+	$(call clock_insertion,slow,slow_1p08V_125C)
+	$(call clock_insertion,fast,fast_1p32V_m40C)
+	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) ginan_antenna ginan_prd
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
