@@ -1,0 +1,392 @@
+Ginan-PRD integration notes
+===========================
+
+Ginan-PRD is handed to the chip as one hard block, ``ginan_prd``, for IHP SG13G2.
+It holds four copies of the antenna partition ``ginan_antenna`` stacked along its west edge, and the top logic with the two survivor-list SRAMs in a column along its east edge.
+The chip instantiates ``ginan_prd`` only.
+The partition's own views are handed over too, for hierarchical timing and sign-off of the block, but the chip never places a partition.
+What the ports and registers do is specified in the interface description, and the design itself in the specification.
+
+Each figure below names the run that gave it.
+All of them come from one routed build of both levels and its sign-off runs, and will change a little with every rebuild.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,029.92 x 3,666.60 um (7.443 mm2), with its origin at the lower left corner.
+Its 202 signal pins lie on the die edge, each 0.8 um deep and 0.2 um wide, on the routing tracks of its layer.
+
+.. list-table:: Signal pins, from the abstract LEF
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Pitch
+     - Position (um)
+   * - West
+     - ``ant<a>_valid``, ``ant<a>_start``, ``ant<a>_data[19:0]`` of antenna a, beside partition a. For antennas 0 and 1 from the south: valid, start, data[19] to data[0]. Antennas 2 and 3 are mirrored: data[0] to data[19], start, valid.
+     - Metal3
+     - 1.68 um
+     - y = 164.64 to 199.92 (antenna 0), 1,084.44 to 1,119.72 (1), 2,546.88 to 2,582.16 (2), 3,466.68 to 3,501.96 (3)
+   * - East
+     - From the south: ``rst_n``, ``clk``, ``rpt_data[0]`` to ``rpt_data[47]``, ``rpt_ready``, ``rpt_valid``
+     - Metal3
+     - 1.68 um
+     - y = 1,791.30 to 1,876.98
+   * - North
+     - From the west: ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data[7]`` to ``[0]``, ``ring_out_frame``, ``ring_out_data[7]`` to ``[0]``
+     - Metal2
+     - 1.44 um
+     - x = 1,758.24 to 1,785.60
+   * - South
+     - From the west: ``scan_en``, ``test_mode``, ``scan_in[19]`` to ``[0]``, ``scan_out[19]`` to ``[0]``
+     - Metal2
+     - 1.44 um
+     - x = 1,758.24 to 1,817.28
+
+Positions are pin centres.
+The antenna pins line up with the partitions' own antenna pins, so each stream crosses the 24.96 um strip of antenna port registers straight.
+The report pins and ``clk`` sit at mid-height, where the combine and the sequential test are placed.
+The LEF gives every pin its antenna data (gate area and partial metal areas) for the chip's antenna check.
+
+The abstract obstructs the whole outline on every layer from Metal1 to TopMetal2.
+Inside, the top routes signals on Metal2 to TopMetal1 and its grid takes Metal1, TopMetal1 and TopMetal2, so no layer is left for the chip to route across the block.
+The chip's wires must reach each pin from outside the edge, on the pin's own layer.
+
+Supply
+------
+
+The supplies are ``VDD`` (1.20 V nominal, 1.08 V at the slow corner and 1.32 V at the fast one) and ``VSS``.
+The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block.
+
+In the abstract LEF the supply pins are TopMetal2 straps, 4.0 um wide, that run east to west across the whole block from x = 0.96 um to x = 2,028.96 um.
+There are 72 ``VDD`` and 73 ``VSS`` straps, alternating 25.2 um apart, so each net repeats every 50.4 um.
+The first ``VSS`` strap is centred at y = 16.38 um and the first ``VDD`` strap at y = 41.58 um.
+They join the partitions' TopMetal1 supply pins directly, and the top's own TopMetal1 straps, which feed its Metal1 rails and, through stacked vias, the list SRAMs' Metal4 pins.
+
+TopMetal2 is the last metal of the stack and is obstructed over the whole block, so the chip can't reach the straps from above.
+The chip's grid must join them end on: a chip TopMetal2 strap at the height and width of every block strap, at both the west and the east edge.
+The straps stop 0.96 um inside each edge, so each chip strap has to run 0.96 um into the outline to overlap its pin.
+
+The specification's static IR-drop limit of 3% per rail is shared as 1.5% in each partition and 1.5% in the top's own grid.
+Sign-off measures each level from its own supply pins held at the ideal voltage, and the top's run takes the TopMetal2 straps as ideal along their whole length.
+
+.. list-table:: Static IR drop, sign-off ir check at 1.20 V with the power of the testbench's workload run
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - Partition (sign-off run of the routed partition)
+     - 0.060% (0.73 mV)
+     - 0.064% (0.77 mV)
+     - 1.5%
+   * - Top, partitions as blocks (sign-off run of the routed top)
+     - 0.104% (1.24 mV)
+     - 0.070% (0.84 mV)
+     - 1.5%
+
+The drop in the chip's grid up to the straps is outside this budget, and so is the drop along the straps themselves when they are fed only at their ends.
+As an estimate, one strap of 2,028 um by 4 um of TopMetal2 (0.0145 ohm per square) has 7.3 ohm end to end.
+At the full-load 253 mA (303.9 mW at 1.20 V, below) spread evenly over 72 straps, each carries about 3.5 mA along its length.
+Fed at both ends, its middle then drops about I R / 8 = 3.2 mV (0.27%), and fed at one end, I R / 2 = 13 mV (1.1%).
+We therefore ask the chip to join every strap at both edges.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - east edge, mid-height
+     - 7.2338 ns (138.24 MHz)
+     - 40 ns (25 MHz)
+   * - ``ring_clk``
+     - north edge
+     - 50 ns (20 MHz)
+     - 40 ns (25 MHz)
+
+The two clocks are asynchronous to each other.
+Every path between them inside the block ends in a two-stage synchronizer or at a word that is held until a synchronized strobe qualifies it, and each port belongs to exactly one of the two clocks.
+The chip must therefore not time any path between them through the block.
+
+The chip's clock tree balances against the insertion delay of the block's trees, which we measure on the routed top with sign-off's parasitics, the partitions as their timing views and the functional constraints.
+The figures are rising-edge latencies from the clock pin, without on-chip variation.
+The last ``clk`` row adds each partition's own tree, from the clock tree delays in the partition's timing view, so it spans every register of the block.
+
+.. list-table:: Clock insertion delay (ns), ``scripts/clock_insertion.tcl`` on the routed top with sign-off's parasitics
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow min
+     - Slow max
+     - Slow mean
+     - Fast min
+     - Fast max
+     - Fast mean
+   * - ``clk``
+     - 4,291 registers of the top
+     - 2.360
+     - 2.805
+     - 2.705
+     - 1.037
+     - 1.192
+     - 1.159
+   * - ``clk``
+     - 2 list SRAM clock pins
+     - 2.711
+     - 2.735
+     - 2.723
+     - 1.165
+     - 1.172
+     - 1.169
+   * - ``clk``
+     - 4 partition clock pins
+     - 1.317
+     - 1.477
+     - 1.371
+     - 0.557
+     - 0.604
+     - 0.576
+   * - ``clk``
+     - every register, the partitions' included
+     - 2.360
+     - 3.154
+     -
+     - 1.037
+     - 1.326
+     -
+   * - ``ring_clk``
+     - 191 registers of the ring domain
+     - 0.721
+     - 0.741
+     - 0.727
+     - 0.290
+     - 0.301
+     - 0.293
+
+Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
+The port budgets below count from the mean arrival at the top's registers, 2.705 ns after the ``clk`` pin at the slow corner and 1.159 ns at the fast one (0.727 and 0.293 ns for ``ring_clk``).
+The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
+
+The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
+They are written from the flow's own extraction with the 5% derates of the constraints, so they differ slightly from the table above.
+``make handoff`` writes the table's figures of the handed layout to ``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` beside the views.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
+Both are active low, asserted asynchronously and released through a two-stage synchronizer of their own clock, so the chip may drive them from any clock or none.
+The core domain leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises, and the ring node on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+The clock must run for the release to happen.
+The partitions take the top's synchronized core reset and have no reset port of their own on the block.
+In test mode (``test_mode`` = 1) both synchronizers are bypassed and the reset pins drive the flops' resets directly.
+The specification gives no minimum low time. The four-state reset simulation held both resets low for 400 ns with both clocks running.
+
+.. list-table:: One reset alone, from the interface description
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` low
+     - Any occasion is aborted without an end report, the report queue is emptied, ``rpt_valid`` is low, every register returns to its reset value, and antenna and report inputs are ignored.
+     - Frames keep moving with their 12-cycle delay. Frames addressed to the block are answered Busy.
+   * - ``ring_rst_n`` low
+     - A running occasion and the report stream continue. A register access in progress either completes whole or does not take place.
+     - ``ring_out_frame`` and ``ring_out_data`` are 0, bytes in transit and a half-received frame are dropped, and ``ring_in_*`` are ignored.
+
+.. list-table:: First transfer after a reset
+   :header-rows: 1
+
+   * - Ports
+     - First transfer taken
+   * - ``ant<a>_valid``, ``ant<a>_start``, ``ant<a>_data``
+     - Sampled from the third rising ``clk`` edge after ``rst_n`` rises. Subcarriers are used only for a repetition whose start arrives after an accepted arm.
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - ``rpt_valid`` is low from the assertion of ``rst_n`` until the first report of the next occasion. ``rpt_ready`` is ignored in reset.
+   * - ``ring_in_*``, ``ring_out_*``
+     - A frame whose first byte is sampled at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises is forwarded and served. The tail of a frame that began during the reset is dropped.
+   * - Register access over the ring
+     - Decided on the frame's eighth byte. Answered Busy while the core is in reset and until its ready flag has passed the ring node's synchronizer, two to three ``ring_clk`` cycles after the core's release, so a frame that starts in the first ``ring_clk`` cycle after the release is served.
+
+Port budgets
+------------
+
+Every input is driven in the constraints by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+Input and output delays count from the mean clock arrival at the top's registers (see Clocks), and every minimum delay is 0 ns.
+The chip's own path to or from a pin must fit in what is left of the period, with the clock arrival of its registers as the reference.
+
+.. list-table:: Port budgets, from the block's functional and shift constraints
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``ant<a>_*``
+     - ``clk``
+     - input 3.3 ns of 7.2338 ns
+     - input 3.3 ns
+   * - ``rpt_ready``
+     - ``clk``
+     - input 2.9 ns
+     - input 2.9 ns
+   * - ``rpt_valid``, ``rpt_data``
+     - ``clk``
+     - output 2.9 ns
+     - output 2.9 ns
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - input 25 ns of 50 ns
+     - input 25 ns of 40 ns
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - output 25 ns
+     - output 25 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - 2.9 ns each way (the chains carry nothing)
+     - 10 ns each way of 40 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - 25 ns each way (the chain carries nothing)
+     - 10 ns each way
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - held at 1 (input 10 ns, which the constant makes moot)
+   * - ``test_mode``
+     -
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - ``clk``
+     - at most 7.2338 ns to its synchronizer, clock latency ignored, no hold check
+     - input 10 ns, timed to every core flop's recovery and removal
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - at most 25 ns to its synchronizer, clock latency ignored, no hold check
+     - input 10 ns, timed to every ring flop's recovery and removal
+
+Both constraint files source the sign-off command's own helper (``/opt/signoff/sdc.tcl``) to place each delay at the mean clock arrival, so they read only where that command is installed.
+A chip flow takes the block's timing from its Liberty models instead.
+
+Test
+----
+
+Scan is full, with 20 chains that never mix clocks.
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and both resets must be held high, since the bypassed synchronizers would otherwise reset the chains.
+``test_mode`` also opens the test enable of every clock gate.
+No chain inverts its data.
+
+.. list-table:: Scan chains, traced and shifted by ``make check-scan`` on the routed netlists
+   :header-rows: 1
+
+   * - Port bits
+     - Clock
+     - Chains
+     - Flops per chain
+   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - ``clk``
+     - 4 through partition k (k = 0 to 3)
+     - 1,350, 1,351, 1,351, 1,351 (bit 4k is the shortest)
+   * - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - ``clk``
+     - 3 in the top
+     - 1,430, 1,430, 1,431
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - 1 through the ring node and its reset synchronizer
+     - 191
+
+The chains hold all 26,094 flops of the block.
+The scan simulation shifts each chain with the other clock stopped and gets every pattern back after exactly its length.
+It runs without cell delays, so shift timing rests on the shift constraints alone, and capture is neither simulated nor constrained.
+
+Power
+-----
+
+.. list-table:: Power at the typical corner (1.20 V, 25 C)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Full load, whole block
+     - 303.9 mW: 275.9 mW in the four partitions (69.0 mW each, 14.3 mW of it in the SRAMs) and 28.1 mW in the top's own cells
+     - Sign-off power check of the routed top, testbench ``workload`` run, ``func`` mode
+   * - Full load, standard cells only
+     - 285.6 mW
+     - ``make check-idle-power``, steady window of the ``workload`` run (symbols 2 to 5)
+   * - Idle, standard cells only
+     - 19.9 mW, 6.97% of full load (limit 15%)
+     - ``make check-idle-power``, ``idle`` run: no occasion, subcarriers and foreign ring frames arriving, both clocks running
+
+The two full-load figures differ in their windows: sign-off averages over the whole workload run, and the idle check over its steady part.
+Idle power of the SRAMs, and power at the slow and fast corners, were not measured.
+The activity comes from simulations without cell delays, so glitch power is left out.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff/ginan_prd/`` and ``build/handoff/ginan_antenna/``, with a ``SHA256SUMS`` file in each.
+``build/handoff/MANIFEST`` gives the commit that built them, each level's sign-off verdict on the very GDS that is handed over, and the checksums of the whole set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Made by
+     - Checked by
+   * - ``<level>.gds``
+     - Layout for the chip's GDS merge
+     - KLayout from the final DEF, with the cell and SRAM layouts. The top's holds the partition's GDS.
+     - Sign-off drc and lvs at each level. The top's runs take the partition and the list SRAM as black boxes, and leave out the kit's extra DRC rules and density, which the partition's own run covers.
+   * - ``<level>.lef``
+     - Abstract for the chip's floorplan and routing
+     - Abstract of the final database, every used layer obstructed over the whole outline
+     - The partition's, by the top's sign-off run that places it. Nothing checks the top's.
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models for the chip's timing and clock tree
+     - One corner per session from the final database, the flow's extraction and the functional constraints without driving cells, with propagated clocks
+     - The partition's, by the top's sign-off timing, which uses them, and by the flat timing check. Nothing checks the top's. Shift-mode timing is not in any model.
+   * - ``<level>.v``
+     - Routed netlist, for gate-level simulation and equivalence
+     - The final database
+     - Sign-off equivalence with the RTL (scan off) and netlist simulation of the testbench, LVS against the GDS, and the project's scan, reset and sky130 comparison runs
+   * - ``<level>.spef``
+     - Parasitics of the flow's own extraction, which the Liberty models and the idle power check read
+     - The final database
+     - Nothing. Sign-off extracts its own.
+   * - ``<level>_<corner>.spef``
+     - Sign-off's parasitics of the slow, typical and fast corner
+     - Sign-off's extraction of that same layout, copied only when the run's report holds the final DEF's checksum
+     - Sign-off timing, IR drop and power. The kit's rule file is nominal, and the slow and fast corners scale its capacitance by 1.12 and 0.88.
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Constraints by mode
+     - Copies of the project's constraints
+     - Sign-off sdc, constrained and exceptions checks
+
+``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` hold the top's clock insertion delays (see Clocks), measured on sign-off's parasitics of the handed layout.
+The partition's LEF and Liberty come from its routed database (``build/flow/ginan_antenna/routed/``) and are the ones that the top's clock tree, routing and sign-off read.
+
+Known limitations
+-----------------
+
+From the specification:
+
+- An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
+- Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
+
+For integration, note also that the top's LEF and Liberty models are checked by no level above the block, that the supply straps were taken as ideal along their length in the IR analysis, and that power was measured at the typical corner only.
