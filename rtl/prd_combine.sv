@@ -183,7 +183,19 @@ module prd_combine (
     head_valid == {4{head_valid[0]}} && bin_valid == {4{bin_valid[0]}} && bin_first == {4{bin_first[0]}})
     else $error("antenna streams out of lockstep");
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid[0] |=> bin_first[0] && bin_valid[0])
+  // As in the list head, the next-cycle check goes through a flag that the reset clears, because the simulator
+  // keeps a pending |=> attempt across an asynchronous reset. Synthesis removes the flag, which nothing else reads.
+  logic bin_zero_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_zero_due <= 1'b0;
+    end else begin
+      bin_zero_due <= head_valid[0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) bin_zero_due |-> bin_first[0] && bin_valid[0])
     else $error("head beat not followed by bin 0");
 
   assert property (@(posedge clk) disable iff (!rst_n) bin_valid[0] && !bin_first[0] |-> $past(bin_valid[0]))

@@ -105,7 +105,20 @@ module prd_list_head (
   assert property (@(posedge clk) disable iff (!rst_n) match && entries_left |-> queue_count != 3'd0)
     else $error("list head has no prefetched entry to advance to");
 
-  assert property (@(posedge clk) disable iff (!rst_n) match && entries_left && !restart |=> head_valid)
+  // The replacement is checked through a flag that the reset clears, because the simulator keeps a pending
+  // |=> attempt across an asynchronous reset and judges it at the next edge of the gated clock, long after.
+  // Synthesis removes the flag, which nothing else reads.
+  logic replacement_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replacement_due <= 1'b0;
+    end else begin
+      replacement_due <= match && entries_left && !restart;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) replacement_due |-> head_valid)
     else $error("matched list head not replaced in the next cycle");
 
   assert property (@(posedge clk) disable iff (!rst_n) stream_valid && entries_left |-> head_valid)
