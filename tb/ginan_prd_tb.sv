@@ -1080,13 +1080,136 @@ module ginan_prd_tb;
     end
   endtask
 
-  // The occasion is cut by a core reset while bins are processed, and then run again whole.
+  // Core reset release as the specification counts it, from the third rising edge of clk after rst_n rises.
+  // The ring edge count and the time since the last ring edge at that moment place the release for the ring.
+  int      release_edges = 0;
+  longint  release_cycle = 0;
+  longint  release_ring_edge = 0;
+  realtime release_ring_gap = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < 3) begin
+      release_edges++;
+      if (release_edges == 3) begin
+        release_cycle = core_cycle;
+        release_ring_edge = ring_edge;
+        release_ring_gap = $realtime - ring_edge_time;
+      end
+    end
+  end
+
+  // Release the core reset under a frame for this node, so that its eighth byte arrives on the given ring
+  // edge after the core leaves reset. The ring node serves it from the third such edge and answers Busy
+  // before. The release falls on a falling edge of clk chosen so that a ring edge lies between the first and
+  // the third rising edge of clk after it, over a nanosecond from each: a core that left reset on the first
+  // edge would then serve the frame one ring edge early.
+  task automatic release_under_frame(input int ring_edges, input logic [7:0] command, input logic [7:0] address,
+                                     input logic [31:0] write_data, output logic [7:0] status, output logic [31:0] data);
+    longint  first_edge;
+    longint  decision_edge;
+    realtime release_after;
+    longint  counted;
+    @(negedge ring_clk);
+    decision_edge = ring_edge + 9;
+    fork
+      ring_drive_frame(NODE_ADDRESS, command, address, write_data, 8, first_edge);
+      begin
+        while (ring_edge < decision_edge - longint'(ring_edges) - 1) begin
+          @(negedge ring_clk);
+        end
+        release_after = $realtime + 26.0 - 2.5 * clk_period_ns;
+        while ($realtime <= release_after) begin
+          @(negedge clk);
+        end
+        rst_n = 1'b1;
+      end
+    join
+    ring_collect(first_edge, status, data);
+    counted = decision_edge - release_ring_edge;
+    if (first_edge + 7 != decision_edge || release_ring_gap < 1.0 || release_ring_gap > 2.0 * clk_period_ns - 1.0) begin
+      fail($sformatf("bench: frame decided on ring edge %0d, planned %0d; the core left reset %0.3f ns after a ring edge",
+                     first_edge + 7, decision_edge, release_ring_gap));
+    end else if (counted != longint'(ring_edges)) begin
+      fail($sformatf("bench: frame decided on ring edge %0d after the core left reset, planned %0d", counted, ring_edges));
+    end
+    if (counted >= 3) begin
+      if (status !== STATUS_DONE || (command == COMMAND_WRITE ? data !== write_data : data !== reset_value(address))) begin
+        fail($sformatf("%s of register %h on ring edge %0d after the core reset answered status %h, data %h, expected Done",
+                       command == COMMAND_WRITE ? "write" : "read", address, counted, status, data));
+      end
+    end else if (status !== STATUS_BUSY || (command == COMMAND_READ && data !== 32'h0)) begin
+      fail($sformatf("%s of register %h on ring edge %0d after the core reset answered status %h, data %h, expected Busy",
+                     command == COMMAND_WRITE ? "write" : "read", address, counted, status, data));
+    end
+  endtask
+
+  // The case's occasion again, cut by a core reset offset cycles after the first cut. The second
+  // repetition's symbol ends just after the cut, since nothing later is used. The release comes under a
+  // read of ID decided on the last ring edge that is answered Busy, or under a write of ROOT_15 decided on
+  // the first edge that is served.
+  task automatic cut_occasion(input int offset, input bit served);
+    longint      second_start;
+    longint      reset_cycle;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] root15_write;
+    phase = $sformatf("occasion cut %0d cycles after the first cut", offset);
+    write_register_group(0);
+    ready_mode = READY_LOW;
+    arm_occasion();
+    send_symbol(0, BURST);
+    second_start = core_cycle + 1;
+    reset_cycle = second_start + 139 + ginan_pkg::PARTITION_LATENCY + 384 + offset;
+    symbol_cycles = int'(reset_cycle - second_start) + 8;
+    fork
+      send_symbol(1, BURST);
+      begin
+        wait_for_cycle(reset_cycle);
+        if (rpt_valid !== 1'b1) begin
+          fail($sformatf("no report is queued when the core reset comes, %0d cycles after the first cut", offset));
+        end
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+        $display("core reset at cycle %0d, %0d cycles after the first cut", core_cycle, offset);
+      end
+    join
+    drive_antennas_idle();
+    shadow_reset();
+    symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES]);
+    phase = $sformatf("release after the cut %0d cycles after the first cut", offset);
+    root15_write = 32'(offset) << 8 | 32'h5A;
+    if (served) begin
+      release_under_frame(3, COMMAND_WRITE, REGISTER_ROOT + 8'd15, root15_write, status, data);
+      check_register(REGISTER_ROOT + 8'd15, root15_write & writable_mask(REGISTER_ROOT + 8'd15), "ROOT_15 written on the first ring edge served");
+      register_write(REGISTER_ROOT + 8'd15, reset_value(REGISTER_ROOT + 8'd15));
+    end else begin
+      release_under_frame(2, COMMAND_READ, REGISTER_ID, 32'h0, status, data);
+    end
+  endtask
+
+  // Core reset times of the sweep, in cycles after the first cut, which falls near bin 128 of the second root
+  // of repetition 2. At 38 and 231 the reset comes in the cycle after a match of the list head, at 135 in the
+  // cycle after a head beat of the combine, and the others lie beside them. +reset_sweep=N cuts at each of the
+  // first N cycles instead, which takes about 45 ms of run time per cut.
+  int reset_sweep = 0;
+  int reset_offsets [$] = '{37, 38, 39, 134, 135, 136, 230, 231, 232};
+
+  // The occasion is cut by a core reset while bins are processed, then cut again at each time of the sweep,
+  // and last run whole. Each release is placed against a frame on the ring.
   task automatic run_core_reset();
     longint      reset_cycle;
     longint      first_edge;
     logic [7:0]  status;
     logic [31:0] data;
-    logic [31:0] root15_write;
+    int          offsets [$];
     load_case("core_reset", 1'b1, 1'b1, 1'b0);
     if (errors != 0) begin
       return;
@@ -1102,7 +1225,6 @@ module ginan_prd_tb;
     write_register_group(0);
     ready_mode = READY_LOW;
     arm_occasion();
-    root15_write = 32'h0000_3A29;
     fork
       begin
         for (int repetition = 0; repetition < stream_repetitions; repetition++) begin
@@ -1142,37 +1264,43 @@ module ginan_prd_tb;
           fail($sformatf("STATUS read during the core reset answered status %h, data %h", status, data));
         end
 
-        // The third rising edge after the release samples subcarrier 52 of the burst and rpt_ready high.
+        // The release comes inside the burst of the last symbol, with rpt_ready high, under a write that
+        // arrives on the first ring edge after the core leaves reset and must have no effect.
         while (symbols_started < stream_repetitions + 1) begin
           @(negedge clk);
         end
-        wait_for_cycle(symbol_start[stream_repetitions] + 50);
         ready_mode = READY_ALWAYS;
-        rst_n = 1'b1;
-        phase = "after the core reset";
-        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, root15_write, 8, first_edge);
-        ring_collect(first_edge, status, data);
-        if (status !== STATUS_DONE && status !== STATUS_BUSY) begin
-          fail($sformatf("write in the first ring cycle after the core reset answered status %h, expected Done or Busy", status));
+        phase = "releasing the core reset";
+        release_under_frame(1, COMMAND_WRITE, REGISTER_ROOT + 8'd15, 32'h0000_3A29, status, data);
+        if (release_cycle > symbol_start[stream_repetitions] + 139) begin
+          fail("bench: the core left reset after the last burst");
         end
-        $display("write right after the core reset answered status %h", status);
+        phase = "after the core reset";
       end
     join
 
     quiet_period(500);
     shadow_reset();
-    if (status === STATUS_DONE) begin
-      shadow[REGISTER_ROOT + 8'd15] = root15_write;
-    end
-    check_register(REGISTER_ROOT + 8'd15, shadow[REGISTER_ROOT + 8'd15],
-                   status === STATUS_DONE ? "ROOT_15 after a write answered Done" : "ROOT_15 after a write answered Busy");
-    register_write(REGISTER_ROOT + 8'd15, reset_value(REGISTER_ROOT + 8'd15));
-    check_reset_values("after the core reset", REGISTER_ROOT + 8'd15);
+    check_reset_values("after the core reset", 8'hFF);
     if (report_index != 0) begin
       fail($sformatf("%0d reports were taken from the occasion cut by the core reset", report_index));
     end
 
-    phase = "rerun after the core reset";
+    offsets = reset_offsets;
+    if (reset_sweep > 0) begin
+      offsets.delete();
+      for (int offset = 0; offset < reset_sweep; offset++) begin
+        offsets.push_back(offset);
+      end
+    end
+    foreach (offsets[index]) begin
+      cut_occasion(offsets[index], index % 2 == 1);
+    end
+    if (report_index != 0) begin
+      fail($sformatf("%0d reports were taken from the occasions cut by the core reset", report_index));
+    end
+
+    phase = "rerun after the core resets";
     pattern_offset = 2;
     write_register_group(0);
     expect_reports(case_reports);
@@ -1736,9 +1864,46 @@ module ginan_prd_tb;
       fail($sformatf("timeout end report came %0d cycles after the arm frame, SYMBOL_CYCLES is %0d", elapsed, cycles));
     end
     quiet_period(100);
+    if (with_errors) begin
+      register_write(REGISTER_STATUS, 32'h2);
+      arm_refused_expected = 1'b0;
+    end
     check_after_occasion(end_report_word(0, 1'b1, with_errors, 1'b0, 0, occasion));
     check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL after an occasion with no repetition");
     check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS after an occasion with no repetition");
+  endtask
+
+  // A single one walks through the low 16 bits of every RW register, with each register a step ahead of the
+  // one before it in the map, so that a bit that is stuck, swapped or written at another address shows.
+  task automatic walk_registers();
+    logic [7:0]  registers [$];
+    logic [31:0] wanted;
+    for (int address = 0; address < 256; address++) begin
+      if (writable_mask(8'(address)) != 0) begin
+        registers.push_back(8'(address));
+      end
+    end
+    for (int step = 0; step < 16; step++) begin
+      burst_count = 0;
+      foreach (registers[index]) begin
+        burst_add(COMMAND_WRITE, registers[index], 32'h1 << ((step + index) % 16));
+      end
+      foreach (registers[index]) begin
+        burst_add(COMMAND_READ, registers[index], 32'h0);
+      end
+      burst_run();
+      for (int index = 0; index < burst_count; index++) begin
+        wanted = burst_data[index];
+        if (burst_command[index] == COMMAND_READ) begin
+          wanted = (32'h1 << ((step + index - registers.size()) % 16)) & writable_mask(burst_address[index]);
+        end
+        if (burst_status[index] !== STATUS_DONE || burst_read[index] !== wanted) begin
+          fail($sformatf("walking one, step %0d: %s of register %h answered status %h, data %h, expected %h",
+                         step, burst_command[index] == COMMAND_WRITE ? "write" : "read", burst_address[index],
+                         burst_status[index], burst_read[index], wanted));
+        end
+      end
+    end
   endtask
 
   task automatic run_registers();
@@ -1791,6 +1956,8 @@ module ginan_prd_tb;
     has_expected_registers = 1'b0;
 
     // every RW register holds its own bits and nothing else
+    phase = "walking one";
+    walk_registers();
     phase = "write and read back";
     patterns = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
     for (int pattern = 0; pattern < 4; pattern++) begin
@@ -1822,6 +1989,23 @@ module ginan_prd_tb;
         end
       end
     end
+
+    // A write to any unmapped address is refused and changes no register. Neither pattern equals the
+    // reset value of any register in its fields.
+    phase = "unmapped writes";
+    burst_count = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (!is_mapped(8'(address))) begin
+        burst_add(COMMAND_WRITE, 8'(address), address % 2 == 0 ? 32'h5A5A_5A5A : 32'hA5A5_A5A5);
+      end
+    end
+    burst_run();
+    for (int index = 0; index < burst_count; index++) begin
+      if (burst_status[index] !== STATUS_ERROR) begin
+        fail($sformatf("write to unmapped address %h answered status %h", burst_address[index], burst_status[index]));
+      end
+    end
+    check_reset_values("after writes to every unmapped address", 8'hFF);
 
     // read-only and write-only registers, unmapped writes
     phase = "read-only registers";
@@ -1944,12 +2128,14 @@ module ginan_prd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("pattern=%d", forced_pattern));
     void'($value$plusargs("seed=%d", random_seed));
+    void'($value$plusargs("reset_sweep=%d", reset_sweep));
     shadow_reset();
     case (test_name)
       "workload":          watchdog_cycles = 120000;
       "predecessor":       watchdog_cycles = 90000;
       "errors":            watchdog_cycles = 120000;
-      "registers":         watchdog_cycles = 150000;
+      "registers":         watchdog_cycles = 300000;
+      "core_reset":        watchdog_cycles = 60000 + 8000 * (reset_sweep > 0 ? reset_sweep : reset_offsets.size());
       default:             watchdog_cycles = 100000;
     endcase
     start_watchdog();
