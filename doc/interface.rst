@@ -245,7 +245,7 @@ A node changes only bytes 3 to 7 of a frame addressed to it.
    * - ``8'h01``
      - Done
    * - ``8'h02``
-     - Busy: the core is in reset, or the access did not complete within the frame. Nothing was written, and a read returns 0 in bytes 3 to 6.
+     - Busy: the core is in reset or has only just left it (see "Resets"), or the access did not complete within the frame. Nothing was written, and a read returns 0 in bytes 3 to 6.
    * - ``8'h03``
      - Error: unknown command or unmapped address. Nothing was written, and a read returns 0 in bytes 3 to 6. A write to a read-only register is Done and has no effect.
 
@@ -446,7 +446,10 @@ Resets
      - ``ring_out_frame`` and ``ring_out_data`` are 0, bytes in transit and a half-received frame are dropped, and ``ring_in_*`` are ignored.
 
 The core leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises, and the ring node on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
-From that edge on, transfers are taken normally, so a frame or a subcarrier in the first cycle after the release is served.
+From that edge on, transfers are taken normally, so a subcarrier, or a frame after a ring reset, in the first cycle after the release is served.
+After a core reset the ring node learns through a synchronizer that the core is ready again.
+A frame for Ginan-PRD whose eighth byte arrives on the first or second rising edge of ``ring_clk`` after the core leaves reset is answered Busy, and one whose eighth byte arrives on the third edge or later is served.
+Where a ``ring_clk`` edge comes within a setup time of the core's release edge, the synchronizer can take one edge more.
 In test mode both synchronizers are bypassed.
 
 Concurrent requests
