@@ -22,3 +22,5 @@ full_pass_top_first_signoff,ginan_prd,"6_eco, sign-off",not recorded,0.00,-0.043
 full_pass_top,ginan_prd,"6_eco, sign-off",0.134,0.00,0.094,0,0,479190,f32f702
 clean_make_signoff_top,ginan_prd,"6_eco, sign-off",-2.661,-2.661,not recorded,0,0,not recorded,7bd83ca
 clean_make_signoff_top_eco_fixed,ginan_prd,"6_eco, sign-off",0.122,0.00,0.098,0,0,482264,1a6a7bb
+clean_make_signoff,ginan_antenna,"6_eco, sign-off",0.493,0.00,0.097,0,0,656288,d7197be
+clean_make_signoff,ginan_prd,"6_eco, sign-off",0.100,0.00,0.098,0,0,482244,d7197be
