@@ -253,12 +253,20 @@ A frame whose strobe falls before its eighth byte is forwarded unchanged and not
 Bytes after the eighth, while the strobe stays high, are forwarded unchanged.
 A write that completes with status Done has written the whole word at once. A write frame leaves with its data bytes unchanged.
 
+The node finds the first byte of a frame by the rise of the strobe, so frames must be separated by at least one ring cycle with ``ring_in_frame`` low.
+One idle cycle is also enough for the node itself: it finishes the core handshake of one access before the eighth byte of the next frame can arrive, so frames sent one idle cycle apart are all served.
+Without an idle cycle, the bytes of the second frame count as bytes after the eighth of the first and are forwarded unchanged.
+
 Registers
 ---------
 
 All registers are 32 bits wide and live in the core domain.
-Bits that the table does not name read as 0 and ignore writes.
-Configuration registers are copied when an arm is accepted, so writes during an occasion apply to the next one.
+Bits that the table does not name read as 0 and ignore writes, and no read has a side effect.
+Addresses that the table does not list (``8'h0B`` to ``8'h0F``, ``8'h2C`` to ``8'h2F``, ``8'h3C`` to ``8'h3F`` and ``8'h42`` to ``8'hFF``) are unmapped and answer Error.
+The reset values are those after a core reset, and a ring reset changes no register.
+The configuration registers (``ROOTS`` to ``ENTRY_FACTOR``, ``ROOT_i``, ``ACCEPT_k`` and ``DROP_k``) store whatever is written to their field bits, at any time, and read it back at once.
+An arm checks ``ROOTS``, ``REPETITIONS``, ``WINDOWS``, ``NCS`` and ``SYMBOL_CYCLES`` (see "Arming"), and nothing checks the others.
+An accepted arm copies the configuration, so writes during an occasion apply to the next one.
 
 .. list-table::
    :header-rows: 1
@@ -268,86 +276,103 @@ Configuration registers are copied when an arm is accepted, so writes during an 
      - Access
      - Reset
      - Fields
+     - Side effects
    * - ``8'h00``
      - ``ID``
      - RO
      - ``32'h4750_0100``
-     - Block identity and version
+     - [31:16] block code, ``16'h4750``. [15:0] version, ``16'h0100``.
+     - None. A write is Done and changes nothing.
    * - ``8'h01``
      - ``CONTROL``
      - WO
      - 0
-     - [0] ARM: writing 1 arms an occasion. Reads 0.
+     - [0] ARM. Reads 0.
+     - A write with ARM at 1 arms an occasion or is refused (see "Arming"). A write with ARM at 0 has no effect.
    * - ``8'h02``
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] RUNNING (RO), [1] ARM_REFUSED, [2] INPUT_ERROR, [3] REPORT_DROPPED, [4] TIMEOUT. Bits 1 to 4 are sticky and cleared by writing 1.
+     - [0] RUNNING: set by an accepted arm, cleared when the end report is queued. [1] ARM_REFUSED: set by every refused arm. [2] INPUT_ERROR: set by an input error of any antenna, which can happen only while an occasion runs. [3] REPORT_DROPPED: set by every detection report dropped on a full queue. [4] TIMEOUT: set when an occasion ends on the repetition timeout.
+     - Writing 1 to any of bits 1 to 4 clears it, and RUNNING ignores writes. An accepted arm keeps bits 1 to 4, so they gather the events of every occasion since they were last cleared.
    * - ``8'h03``
      - ``DROPPED``
      - RO, write clears
      - 0
-     - [15:0] detection reports dropped on a full queue, saturating
+     - [15:0] detection reports dropped on a full queue, saturating at ``16'hFFFF``
+     - Any write clears it, whatever its data. An accepted arm keeps it.
    * - ``8'h04``
      - ``ROOTS``
      - RW
      - 16
      - [4:0] roots per repetition, 1 to 16
+     - None. Checked and copied by the next arm.
    * - ``8'h05``
      - ``REPETITIONS``
      - RW
      - 12
      - [3:0] repetitions per occasion, 1 to 12
+     - None. Checked and copied by the next arm.
    * - ``8'h06``
      - ``WINDOWS``
      - RW
      - 4
      - [4:0] cyclic-shift windows per root, 1 to 16
+     - None. Checked and copied by the next arm.
    * - ``8'h07``
      - ``NCS``
      - RW
      - 34
      - [7:0] cyclic shift spacing in samples of the 139-sample root, 1 to 139
+     - None. Checked and copied by the next arm.
    * - ``8'h08``
      - ``SYMBOL_CYCLES``
      - RW
      - 4608
-     - [12:0] cycles of ``clk`` per repetition
+     - [12:0] cycles of ``clk`` per repetition, at least 256 x (``ROOTS`` + 1)
+     - None. Checked and copied by the next arm.
    * - ``8'h09``
      - ``NOISE_CLIP``
      - RW
      - 32
      - [7:0] noise clip level in multiples of the mean bin power; 0 turns clipping off
+     - None. Copied by the next accepted arm.
    * - ``8'h0A``
      - ``ENTRY_FACTOR``
      - RW
      - ``16'h0030``
      - [15:0] entry factor, unsigned with 4 fractional bits
+     - None. Copied by the next accepted arm.
    * - ``8'h10`` + i
      - ``ROOT_i`` (i = 0 to 15)
      - RW
      - u = i + 1, v = u\ :sup:`-1` mod 139
-     - [7:0] root index u, [15:8] its inverse v modulo 139
+     - [7:0] root index u, 1 to 138, kept for software and not used by the hardware. [15:8] its inverse v = u\ :sup:`-1` mod 139, 1 to 138, which alone selects the root of slot i.
+     - None. The next accepted arm copies v. An arm checks neither field, and a v outside 1 to 138 gives no Zadoff-Chu root.
    * - ``8'h20`` + k - 1
      - ``ACCEPT_k`` (k = 1 to 12)
      - RW
      - see below
      - [15:0] accept factor of repetition k, 4 fractional bits
+     - None. Copied by the next accepted arm.
    * - ``8'h30`` + k - 1
      - ``DROP_k`` (k = 1 to 12)
      - RW
      - see below
      - [15:0] drop factor of repetition k, 4 fractional bits
+     - None. Copied by the next accepted arm.
    * - ``8'h40``
      - ``ROOT_INTERVAL``
      - RO
      - 0
-     - [15:0] longest interval in cycles between the first bins of consecutive roots of one repetition, over the last occasion
+     - [15:0] longest interval in cycles of ``clk`` between the first bins of consecutive roots of one repetition, in the running or last occasion
+     - Cleared by an accepted arm. A write is Done and changes nothing.
    * - ``8'h41``
      - ``REPETITION_ROOTS``
      - RO
      - 0
-     - [4:0] fewest roots received in any repetition of the last occasion
+     - [4:0] fewest roots received in any repetition of the running or last occasion
+     - Cleared by an accepted arm. A write is Done and changes nothing.
 
 Reset values of the factors:
 
@@ -394,7 +419,11 @@ Reset values of the factors:
      - 0x02A
      - 0x030
 
-``ROOT_INTERVAL`` and ``REPETITION_ROOTS`` are cleared when an arm is accepted and measured on the bin stream of antenna 0 at the combine.
+``ROOT_INTERVAL`` and ``REPETITION_ROOTS`` are measured on the bin stream of antenna 0 at the combine, and a root counts as received when its bin 255 has arrived there.
+Both are updated while the occasion runs, so a read during an occasion gives the figure so far.
+``ROOT_INTERVAL`` is updated at the first bin of every root but the first of a repetition. It reads 0 until the second root of the first repetition arrives, and stays 0 when ``ROOTS`` is 1.
+``REPETITION_ROOTS`` is updated when the last root of a repetition has been received. It reads 0 until that happens in the first processed repetition, so it is 0 after an occasion that processed no repetition.
+Both keep their values after the occasion until the next accepted arm or core reset. A refused arm leaves them unchanged.
 
 Arming
 ------
@@ -407,7 +436,9 @@ Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in whic
 - ``ROOTS`` x ``WINDOWS`` x ``PEAKS_PER_WINDOW`` > 256 (the peaks kept per window, 1 in this build, so the rule binds only in builds that keep more),
 - ``ROOTS`` x 256 + 256 > ``SYMBOL_CYCLES``.
 
-An accepted arm copies the configuration, clears the partitions' capture state and sets ``STATUS.RUNNING``.
+An accepted arm copies the configuration, clears the partitions' capture state, clears ``ROOT_INTERVAL`` and ``REPETITION_ROOTS`` and sets ``STATUS.RUNNING``.
+It keeps the sticky bits of ``STATUS`` and the count in ``DROPPED``, whereas the flags and counts of the end report start afresh with every occasion.
+The arm is accepted or refused within three cycles of ``clk`` after the write, before the ring node can hand the core another access, so a read of ``STATUS`` in any later frame shows the outcome.
 Only a repetition whose ``ant<a>_start`` arrives after the arm is used.
 
 Repetitions and errors
@@ -417,6 +448,8 @@ Each antenna writes a repetition into one half of its subcarrier buffer and chan
 A repetition of an antenna is complete when 139 subcarriers have arrived after its start.
 A subcarrier beyond the 139th is discarded, and a start before the 139th leaves that repetition incomplete.
 Both are input errors, which set ``STATUS.INPUT_ERROR`` and the end report's flag.
+The partitions take subcarriers only from an accepted arm until the end report is queued, so no input error is flagged outside an occasion.
+An input error on a subcarrier that arrives in the last six cycles before the end report is queued sets only ``STATUS.INPUT_ERROR``, not the end report's flag, and the bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
 Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
 The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the previous one opens the next repetition in the other half.
@@ -440,7 +473,7 @@ Resets
      - Ring domain
    * - ``rst_n`` low alone
      - Any occasion is aborted without an end report, the report queue is emptied, ``rpt_valid`` is low, every register returns to its reset value, and antenna and report inputs are ignored.
-     - Frames keep moving with their 12-cycle delay. Frames addressed to Ginan-PRD are answered with status Busy.
+     - Frames keep moving with their 12-cycle delay. Reads and writes addressed to Ginan-PRD are answered with status Busy.
    * - ``ring_rst_n`` low alone
      - A running occasion and the report stream continue. A register access in progress either completes whole or does not take place.
      - ``ring_out_frame`` and ``ring_out_data`` are 0, bytes in transit and a half-received frame are dropped, and ``ring_in_*`` are ignored.
@@ -451,6 +484,11 @@ After a core reset the ring node learns through a synchronizer that the core is 
 A frame for Ginan-PRD whose eighth byte arrives on the first or second rising edge of ``ring_clk`` after the core leaves reset is answered Busy, and one whose eighth byte arrives on the third edge or later is served.
 Where a ``ring_clk`` edge comes within a setup time of the core's release edge, the synchronizer can take one edge more.
 In test mode both synchronizers are bypassed.
+
+A register access that is in flight when ``rst_n`` falls is answered as usual (Done, or Error for an unmapped address) if the core took it and its acknowledge reached the ring node before the reset, and Busy otherwise.
+A write answered Done has taken place, and a read answered Done returns the value from before the reset.
+Either way the reset then returns every register to its reset value, and the access is never applied after the reset.
+While the core is in reset an unknown command is still answered Error, but an unmapped address is answered Busy, because addresses are decoded in the core.
 
 Concurrent requests
 -------------------
@@ -482,15 +520,27 @@ Concurrent requests
    * - ``CONTROL.ARM``
      - An arm while an occasion runs
      - Refused and flagged. The running occasion is not affected.
+   * - ``CONTROL.ARM``
+     - An arm with the configuration out of range
+     - Refused and flagged. No occasion starts.
    * - Configuration registers
      - A write during an occasion
-     - Stored at once and used from the next arm.
+     - Stored and read back at once, used from the next accepted arm. The running occasion is not affected.
+   * - ``STATUS``, ``DROPPED``
+     - A clearing write during an occasion
+     - Cleared at once. The end report's flags and counts are kept apart and are not affected.
    * - ``STATUS``, ``DROPPED``
      - A clearing write and a hardware set or count in the same cycle
-     - The set or count wins.
+     - The set or count wins. The bit stays set, and ``DROPPED`` counts on from its old value.
+   * - ``ROOT_INTERVAL``, ``REPETITION_ROOTS``
+     - A read during an occasion
+     - The figure so far in this occasion (see "Registers").
    * - Registers
      - An access while the core is in reset
-     - Status Busy, no effect.
+     - Status Busy, no effect. An unknown command is answered Error.
+   * - Registers
+     - An access in flight when the core reset asserts
+     - Done (or Error) or Busy, as "Resets" gives. The registers hold their reset values afterwards either way.
    * - Registers
      - An access while the ring is in reset
      - Not served, since the frame is dropped.
