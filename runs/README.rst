@@ -28,6 +28,8 @@ Each run that decided something has a short record here.
      - Both levels through the sign-off command, the RTL and layout fixes that the runs called for
    * - ``clean_signoff.rst``
      - The first whole ``make signoff`` from a clean checkout that passed, at RTL freeze
+   * - ``surviving_mutants.rst``
+     - Why no input tells the surviving mutants of both levels apart from the design
    * - ``reset_sweep.rst``
      - Next-cycle assertions under a core reset, the reset synchronizer's mutant, and the register run
    * - ``scan_shift.rst``

@@ -96,6 +96,7 @@ Surviving mutants
 
 The mutant checks of both levels pass, and each survivor left was traced by hand on the testbench and the specification.
 None changes anything that the ports or the registers show, so none gets a test of its own.
+``surviving_mutants.rst`` gives the full argument for each but the reset synchronizer's, with a side-by-side simulation of each survivor against the design, and ``reset_sweep.rst`` the test that now catches the reset synchronizer's.
 
 - ``head_valid`` never reset, and the partition's ``clock_enable_q`` never reset: the flop differs only from the reset's assertion to the next clock edge, while every register that reads it is held in reset by the same core reset. A sweep of the ``core_reset`` run over 264 release times and both clock phases gave the same reports with and without each.
 - ``head_valid_next`` stuck at 1 for ``wrap_power``: the port changes only between head beats, and the top loads its wrap total only on the head beat.
