@@ -1,4 +1,5 @@
-# Scan shift and four-state reset simulations of the routed netlists, included by the top Makefile
+# Scan shift and four-state reset simulations of the routed netlists, and the root clock gate check on the RTL,
+# included by the top Makefile
 
 SIM ?= poppy
 SIM_THREADS ?= 2
@@ -36,6 +37,7 @@ RESET_BUILD = $(CHECKS_BUILD)/reset
 PRD_CLOCKS = --clocks clk ring_clk --chain-clock 19=ring_clk
 
 .PHONY: check-scan check-scan-antenna check-scan-prd check-reset check-scan-bad check-reset-bad
+.PHONY: check-root-gates check-root-gates-bad
 
 check-scan: check-scan-antenna check-scan-prd
 
@@ -105,3 +107,52 @@ check-reset-bad:
 	    echo "BAD INPUT PASSED: the reset simulation accepted a flop without reset"; exit 1; fi
 	grep -q 'rpt_valid is unknown after the reset' $(RESET_BUILD)/bad/sim.log
 	@echo "The reset check failed on the flop without reset, as expected."
+
+# Root clock gates of the partitions against the occasion and its roots, in the testbench on the RTL. Each run is
+# given with the least number of occasions that it must show, because the idle run arms nothing.
+ROOT_GATE_BUILD = $(CHECKS_BUILD)/root_gates
+ROOT_GATE_SOURCES = $(RTL_IHP) tb/ginan_prd_tb.sv tb/gate/root_gate_bench.sv
+ROOT_GATE_RUNS = idle:0 errors:1 workload:1
+ROOT_GATE_BAD_RUNS = idle:0 errors:1
+
+$(ROOT_GATE_BUILD)/sources.sha256: FORCE
+	@$(STAMP) $@ --word "$$($(SIM) --version)" $(BENCH_MODELS) $(ROOT_GATE_SOURCES)
+
+$(ROOT_GATE_BUILD)/obj/Vroot_gate_bench: $(ROOT_GATE_BUILD)/sources.sha256
+	rm -rf $(@D)
+	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --top-module root_gate_bench \
+	    $(addprefix +define+,$(BENCH_DEFINES)) -Mdir $(@D) $(BENCH_MODELS) $(ROOT_GATE_SOURCES) \
+	    > $(ROOT_GATE_BUILD)/build.log 2>&1 || { tail -n 40 $(ROOT_GATE_BUILD)/build.log; exit 1; }
+
+# One run: folder, bench run, least occasions, further plusargs
+root_gate_run = timeout $(SIM_TIMEOUT) $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench +test=$2 +root_gate_occasions=$3 $4 \
+                > $1/$2.log 2>&1
+
+check-root-gates: $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench
+	rm -rf $(ROOT_GATE_BUILD)/good
+	mkdir -p $(ROOT_GATE_BUILD)/good
+	failed=0; \
+	for run in $(ROOT_GATE_RUNS); do \
+	    test=$${run%:*}; least=$${run#*:}; log=$(ROOT_GATE_BUILD)/good/$$test.log; status=0; start=$$SECONDS; \
+	    $(call root_gate_run,$(ROOT_GATE_BUILD)/good,$$test,$$least) || status=$$?; \
+	    grep -E '^(BENCH|ROOT GATE|root gate)' $$log || true; \
+	    echo "$$test: exit status $$status, $$((SECONDS - start)) s"; \
+	    if [ $$status != 0 ] || ! grep -qx 'BENCH PASS' $$log || ! grep -q '^ROOT GATE PASS' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Bad input: u_antenna0's root gate enable stuck at 1, the mutant that the testbench cannot tell apart
+check-root-gates-bad: $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench
+	rm -rf $(ROOT_GATE_BUILD)/bad
+	mkdir -p $(ROOT_GATE_BUILD)/bad
+	for run in $(ROOT_GATE_BAD_RUNS); do \
+	    test=$${run%:*}; least=$${run#*:}; log=$(ROOT_GATE_BUILD)/bad/$$test.log; \
+	    if $(call root_gate_run,$(ROOT_GATE_BUILD)/bad,$$test,$$least,+root_enable_stuck); then \
+	        echo "BAD INPUT PASSED: the root gate check accepted a stuck enable in the $$test run"; exit 1; fi; \
+	    grep -E '^ROOT GATE FAIL' $$log | sed -n '1p;$$p'; \
+	    grep -q '^u_antenna0.u_root_gate.enable forced to 1' $$log; \
+	    grep -q '^ROOT GATE FAIL: u_antenna0 root gate open in cycle' $$log; \
+	    if grep -q '^ROOT GATE FAIL: u_antenna[123]' $$log; then \
+	        echo "the check blamed a partition other than u_antenna0 in the $$test run"; exit 1; fi; \
+	done
+	@echo "The root gate check failed on the stuck enable, as expected."
