@@ -319,6 +319,7 @@ Every clock gate is a ``prd_clock_gate`` (``sg13g2_slgcp_1`` on IHP, ``sky130_fd
 Each partition has one gate at its clock root, opened by ``ctl_clock_enable``, and a second one for the subcarrier buffer's write side, opened by ``ctl_capture_enable``.
 The top gates the combine and sequential test, the peak finder and the report queue.
 With no occasion in progress only the scheduler, the register file, the ring node and the port registers are clocked.
+The root gates follow ``STATUS.RUNNING`` two cycles late, through the scheduler's enable register and the partition's port register, so each passes two more edges after the end report is queued.
 
 Memories
 --------

@@ -78,14 +78,26 @@ Each delay-feedback stage outputs its line's old contents only before its first 
 The noise table is written for each slot in an occasion's first repetition before it is read.
 So every partition output is the same in every cycle, and the mutant changes only power.
 
-The property that the gate is closed when no occasion runs is therefore not testable at the ports, and we propose an own check for it, not built yet.
-It follows the specification (sections Clock gating and Occasion scheduler): each partition's root gate is closed in every cycle where ``STATUS.RUNNING`` is low, except the arm's own cycle, and open from one cycle before each root start until ``PARTITION_LATENCY`` + 256 cycles after it.
+The property that the gate is closed when no occasion runs is therefore not visible at the ports, so an own check reads the gates: ``make check-root-gates`` (commit 7d69275).
+It follows the specification (Clock gating, Occasion scheduler and Timing at the partition ports).
+Each partition's root gate must pass no edge in a cycle where ``STATUS.RUNNING`` was low two cycles before, since the enable reaches the gate through the scheduler's register and the partition's port register.
+It must pass an edge in every cycle from a root start at the partition's port until ``PARTITION_LATENCY`` + 257 cycles after it, and a core reset ends those windows.
 Closed whenever no root is in progress would be stricter than the design, which keeps the gates open between the repetitions of an occasion and while it waits for the next one.
-The smallest form is a wrapper like the activity harness in ``tb/gate/``, which instantiates the unchanged testbench and binds a monitor by hierarchical name to ``u_root_gate`` of each partition.
-The monitor counts the gated clock's rising edges against the scheduler's ``running`` and ``ctl_arm``, two registers earlier, and against the partition's ``root_start_q``.
-Its good run is the ``idle`` run, which must show no edge outside the arm cycles, and the ``errors`` run, which covers repetitions, input errors and a timeout.
-Its bad run forces one gate's enable to 1 and must fail, and both would join ``make own-checks``, a few seconds each in Verilator.
-The idle-power check would see such a fault only as a larger idle share of one partition, and fails only when the whole chip exceeds 15%.
+The check is a wrapper in ``tb/gate/`` that instantiates the unchanged testbench and reads each partition's ``u_root_gate`` by hierarchical name, in the ``idle``, ``errors`` and ``workload`` runs on the RTL:
+
+.. code-block:: text
+
+    ROOT GATE PASS: 15005 cycles, 0 occasions, 0, 0, 0 and 0 root starts
+    ROOT GATE PASS: 67590 cycles, 1 occasions, 192, 192, 192 and 192 root starts
+    ROOT GATE PASS: 63554 cycles, 1 occasions, 192, 192, 192 and 192 root starts
+
+Its twin ``make check-root-gates-bad`` forces ``u_antenna0.u_root_gate.enable`` to 1, which is this mutant, and the check fails on it::
+
+    ROOT GATE FAIL: u_antenna0 root gate open in cycle 0 with no occasion in progress two cycles before
+    ROOT GATE FAIL: 15005 cycles against the rule in 15005 cycles, 0 occasions
+
+The check runs on the RTL only, makes no exception for ``test_mode``, which the testbench never raises, and accepts extra edges between an arm and the first repetition, where ``STATUS.RUNNING`` is already high.
+The idle-power check would see this fault only as a larger idle share of one partition, and fails only when the whole chip exceeds 15%.
 
 ``ROOT_INTERVAL`` compare stuck (top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,4 +177,4 @@ Not checked
 No formal proof covers these survivors: the sign-off command's proofs did not decide them within their time, and the arguments above were made by hand from the RTL and the specification.
 They rest on the scheduler's spacing of root starts and its clock enables as the RTL implements them.
 The side-by-side simulation covered the twelve runs and the sequences in the table only.
-The root gate check proposed above is not built.
+The root gate check covers only the root gate's mutant, and runs on the RTL, not on the routed netlists.
