@@ -8,7 +8,7 @@ The partition's own views are handed over too, for hierarchical timing and sign-
 What the ports and registers do is specified in the interface description, and the design itself in the specification.
 
 Each figure below names the run that gave it.
-All of them come from one routed build of both levels and its sign-off runs, and will change a little with every rebuild.
+All of them come from the run of release 1.0 (``make release`` on commit 3129cbc), and will change a little with every rebuild.
 
 Outline and pins
 ----------------
@@ -84,13 +84,13 @@ Sign-off measures each level from its own supply pins held at the ideal voltage,
      - 0.064% (0.77 mV)
      - 1.5%
    * - Top, partitions as blocks (sign-off run of the routed top)
-     - 0.104% (1.24 mV)
-     - 0.070% (0.84 mV)
+     - 0.108% (1.30 mV)
+     - 0.063% (0.75 mV)
      - 1.5%
 
 The drop in the chip's grid up to the straps is outside this budget, and so is the drop along the straps themselves when they are fed only at their ends.
 As an estimate, one strap of 2,028 um by 4 um of TopMetal2 (0.0145 ohm per square) has 7.3 ohm end to end.
-At the full-load 253 mA (303.9 mW at 1.20 V, below) spread evenly over 72 straps, each carries about 3.5 mA along its length.
+At the full-load 253 mA (303.8 mW at 1.20 V, below) spread evenly over 72 straps, each carries about 3.5 mA along its length.
 Fed at both ends, its middle then drops about I R / 8 = 3.2 mV (0.27%), and fed at one end, I R / 2 = 13 mV (1.1%).
 We therefore ask the chip to join every strap at both edges.
 
@@ -134,47 +134,47 @@ The last ``clk`` row adds each partition's own tree, from the clock tree delays 
      - Fast mean
    * - ``clk``
      - 4,291 registers of the top
-     - 2.360
+     - 2.579
+     - 2.872
      - 2.805
-     - 2.705
-     - 1.037
-     - 1.192
-     - 1.159
+     - 1.123
+     - 1.202
+     - 1.179
    * - ``clk``
      - 2 list SRAM clock pins
-     - 2.711
-     - 2.735
-     - 2.723
-     - 1.165
-     - 1.172
-     - 1.169
+     - 2.805
+     - 2.846
+     - 2.825
+     - 1.171
+     - 1.203
+     - 1.187
    * - ``clk``
      - 4 partition clock pins
-     - 1.317
-     - 1.477
-     - 1.371
-     - 0.557
-     - 0.604
-     - 0.576
+     - 1.401
+     - 1.481
+     - 1.436
+     - 0.588
+     - 0.614
+     - 0.599
    * - ``clk``
      - every register, the partitions' included
-     - 2.360
-     - 3.154
+     - 2.579
+     - 3.167
      -
-     - 1.037
-     - 1.326
+     - 1.123
+     - 1.339
      -
    * - ``ring_clk``
      - 191 registers of the ring domain
-     - 0.721
-     - 0.741
-     - 0.727
-     - 0.290
-     - 0.301
-     - 0.293
+     - 0.743
+     - 0.762
+     - 0.753
+     - 0.307
+     - 0.321
+     - 0.311
 
 Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
-The port budgets below count from the mean arrival at the top's registers, 2.705 ns after the ``clk`` pin at the slow corner and 1.159 ns at the fast one (0.727 and 0.293 ns for ``ring_clk``).
+The port budgets below count from the mean arrival at the top's registers, 2.805 ns after the ``clk`` pin at the slow corner and 1.179 ns at the fast one (0.753 and 0.311 ns for ``ring_clk``).
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
@@ -303,7 +303,7 @@ No chain inverts its data.
    * - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``clk``
      - 3 in the top
-     - 1,430, 1,430, 1,431
+     - 1,429, 1,431, 1,431
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
      - 1 through the ring node and its reset synchronizer
@@ -323,10 +323,10 @@ Power
      - Value
      - Run
    * - Full load, whole block
-     - 303.9 mW: 275.9 mW in the four partitions (69.0 mW each, 14.3 mW of it in the SRAMs) and 28.1 mW in the top's own cells
+     - 303.8 mW: 275.9 mW in the four partitions (69.0 mW each, 14.3 mW of it in the SRAMs) and 28.0 mW in the top's own cells
      - Sign-off power check of the routed top, testbench ``workload`` run, ``func`` mode
    * - Full load, standard cells only
-     - 285.6 mW
+     - 285.5 mW
      - ``make check-idle-power``, steady window of the ``workload`` run (symbols 2 to 5)
    * - Idle, standard cells only
      - 19.9 mW, 6.97% of full load (limit 15%)

@@ -5,7 +5,7 @@ Runs
 Hold is not timed before the clock tree, and overflow and DRC count only once a level is routed.
 Each run that decided something has a short record here.
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level, which the sign-off command's record check compares against; it is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``).
-``signoff_*.txt`` are short excerpts of the sign-off reports.
+``signoff_*.txt`` are short excerpts of the clean run's sign-off reports, and ``release_ginan_*.txt`` those of the release run; ``release_manifest.txt`` is a copy of the release's hand-off manifest, which ``scripts/handoff_manifest.py`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,8 @@ Each run that decided something has a short record here.
      - The top's ECO rounds against the sign-off parasitics
    * - ``full_pass.rst``
      - Both levels through the sign-off command, the RTL and layout fixes that the runs called for
+   * - ``release_1_0.rst``
+     - Release 1.0: ``make release`` from a clean checkout, both levels signed off with the release bars
    * - ``clean_signoff.rst``
      - The first whole ``make signoff`` from a clean checkout that passed, at RTL freeze
    * - ``surviving_mutants.rst``

@@ -24,3 +24,5 @@ clean_make_signoff_top,ginan_prd,"6_eco, sign-off",-2.661,-2.661,not recorded,0,
 clean_make_signoff_top_eco_fixed,ginan_prd,"6_eco, sign-off",0.122,0.00,0.098,0,0,482264,1a6a7bb
 clean_make_signoff,ginan_antenna,"6_eco, sign-off",0.493,0.00,0.097,0,0,656288,d7197be
 clean_make_signoff,ginan_prd,"6_eco, sign-off",0.100,0.00,0.098,0,0,482244,d7197be
+release_1_0,ginan_antenna,"6_eco, sign-off --release",0.493,0.00,0.097,0,0,656288,3129cbc
+release_1_0,ginan_prd,"6_eco, sign-off --release",0.127,0.00,0.093,0,0,482418,3129cbc
