@@ -95,3 +95,29 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - On the last repetition the drop factor is ignored, and every survivor below the accept threshold is dropped.
      - ``two_occasions`` (four repetitions with default factors); model test
+
+A review of the first full pass produced cases F1 to F3, on the verification and the documents rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - Eight mutants survive the mutant checks of both levels (the root clock gate's enable stuck at 1, the reset synchronizer's ``test_mode`` condition, the ``ROOT_INTERVAL`` compare, the noise accumulator's enable, and four at the partition), and the reasons given for them had not been tested.
+     - medium
+     - A ``core_reset`` run whose release falls under a ring frame now catches the reset synchronizer's mutant. A side-by-side simulation of each other survivor against the design found no port difference, and each has a written argument. The root gate's property is not visible at the ports, so an own check reads the gates.
+     - ``core_reset``; ``make check-root-gates`` and its bad-input twin; ``runs/surviving_mutants.rst``
+   * - F2
+     - A core reset in the cycle after a list head match, or after a head beat at the combine, fires a next-cycle assertion in the simulator at the next gated clock edge, after the reset has ended.
+     - low
+     - The two checks read a flag that the reset clears, and the ``core_reset`` run cuts at the reset times that fired them.
+     - ``core_reset``; ``+reset_sweep=264`` outside the committed runs; ``runs/reset_sweep.rst``
+   * - F3
+     - The kit's extra DRC rules are not run on the flat top.
+     - low
+     - None needed. The sign-off command leaves them out of a release above 10,000 cells, so this is its release rule and not open work. The partition's own runs include them.
+     - Clean run of d7197be (partition with the extra rules); release 1.0
