@@ -390,6 +390,10 @@ All other pins are on the east edge, with control, clock and scan to the north a
      - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps, TopMetal2 straps that are the supply pins and join the partitions' TopMetal1 pins
 
+The supplies are ``VDD`` and ``VSS``, and the SRAMs' ``VDDARRAY!`` joins ``VDD``.
+The static IR-drop limit of 3% per rail is shared out between the levels, since their drops add: 1.5% for the partition from its TopMetal1 pins, and 1.5% for the top from its TopMetal2 pins.
+The chip's grid feeds the top's TopMetal2 straps, and its own drop up to those pins lies outside both shares.
+
 Outline
 ~~~~~~~
 
