@@ -4,6 +4,7 @@
 FLOW_BUILD := build/flow
 FLOW_PICTURES := runs
 OPENROAD ?= openroad
+export OPENROAD
 PYTHON ?= python3
 STAMP ?= $(PYTHON) scripts/stamp.py
 FLOW_TOOL_VERSION := $(if $(PNR),$(shell $(PNR) -version 2>/dev/null))
@@ -177,6 +178,7 @@ $(PARTITION_BUILD)/6_eco.odb: $(PARTITION_BUILD)/eco.sha256
 # Sign-off and the top take the last stage as final
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/6_eco.odb
 	for kind in def v spef odb; do cp $(PARTITION_BUILD)/6_eco.$$kind $(PARTITION_BUILD)/final.$$kind; done
+	for corner in slow typ fast; do cp $(PARTITION_BUILD)/6_eco_$$corner.spef $(PARTITION_BUILD)/final_$$corner.spef; done
 
 $(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
 
@@ -235,6 +237,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.sha256
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb
 	for kind in def v spef odb; do cp $(TOP_BUILD)/6_eco.$$kind $(TOP_BUILD)/final.$$kind; done
+	for corner in slow typ fast; do cp $(TOP_BUILD)/6_eco_$$corner.spef $(TOP_BUILD)/final_$$corner.spef; done
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 

@@ -30,12 +30,17 @@ if {$stage eq "2_place"} {
   read_sdc $model_sdc
   estimate_parasitics -placement
 } else {
+  # The routed stage's parasitics of this corner, or those that VIEW_SPEF names
+  set spef $::env(RESULTS_DIR)/${stage}_$::env(CORNER).spef
+  if {[info exists ::env(VIEW_SPEF)]} {
+    set spef $::env(VIEW_SPEF)
+  }
   set ::clock_tree_built 1
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $spef
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   # Port loads set after the parasitics are timed wrongly until these are read again
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $spef
 }
 
 # The model's arcs start at the clock pin, and the top adds its own source latency

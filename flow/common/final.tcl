@@ -16,10 +16,7 @@ if {[check_antennas] > 0} {
   utl::error FLW 67 "Nets break the antenna rules."
 }
 
-# The kit's extraction rules are nominal, so both corners take the same parasitics here
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_final.spef
-read_spef $::env(RESULTS_DIR)/5_final.spef
+write_corner_parasitics $::env(RESULTS_DIR)/5_final
 
 report_clock_skew
 report_corners "Final"

@@ -135,7 +135,7 @@ proc count_route_markers {report} {
 }
 
 # Parasitics for an ECO round: sign-off's own extraction where a sign-off run left it, else the flow's
-proc read_eco_parasitics {signoff_dir flow_spef} {
+proc read_eco_parasitics {signoff_dir flow_stem} {
   set found 0
   foreach corner {slow fast} {
     set spef [lindex [lsort [glob -nocomplain $signoff_dir/parasitics/*$corner*.spef]] 0]
@@ -147,7 +147,7 @@ proc read_eco_parasitics {signoff_dir flow_spef} {
   }
   if {$found < 2} {
     utl::warn FLW 69 "No sign-off parasitics for both corners in $signoff_dir: the round uses the flow's own extraction."
-    read_spef $flow_spef
+    read_corner_parasitics $flow_stem
   }
 }
 

@@ -13,7 +13,7 @@ if {[file exists $::env(SIGNOFF_DIR)/start.odb]} {
   load_stage 5_final
 }
 load_tree_constraints
-read_eco_parasitics $::env(SIGNOFF_DIR) $::env(RESULTS_DIR)/5_final.spef
+read_eco_parasitics $::env(SIGNOFF_DIR) $::env(RESULTS_DIR)/5_final
 report_corners "Before the ECO round"
 
 remove_fillers
@@ -56,9 +56,7 @@ if {[check_wiring] > 0} {
   utl::error FLW 66 "The routed wires have opens or dead ends."
 }
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+write_corner_parasitics $::env(RESULTS_DIR)/6_eco
 report_corners "After the ECO round"
 report_cell_area "After the ECO round"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -31,11 +31,11 @@ set tree_max_skew 0.15
 set tree_buffer sg13g2_buf_4
 set root_gates {u_root_gate.u_cell u_capture_gate.u_cell}
 
-# Repairs behind the tree. The SRAMs' inputs need about 1 ns of hold at the slow corner, and the flow's
-# parasitics differ from sign-off's, so hold is repaired to 0.1 ns.
+# Repairs behind the tree. The SRAMs' inputs need about 1 ns of hold at the slow corner, and these repairs run
+# on estimated wires, so hold is repaired to 0.1 ns.
 set hold_margin 0.1
 
-# Sign-off extracts the slow corner with 11% more capacitance than the flow, so slew and load repairs keep 15%
+# Slew and load repairs run on estimated wires ahead of detailed routing, so they keep 15% in hand
 set design_margin 15
 
 # ECO rounds time on sign-off's own parasitics, which leaves less to allow for. Each round starts from the

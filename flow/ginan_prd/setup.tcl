@@ -33,15 +33,15 @@ set strip_clock_tolerance 0.1
 # Leaves in the strip serve fewer registers, which stand up to 100 um apart along it
 set strip_leaf_size 4
 
-# Repairs behind the tree. The SRAMs' inputs need about 1 ns of hold at the slow corner, and the flow's
-# parasitics differ from sign-off's, so hold is repaired to 0.1 ns.
+# Repairs behind the tree. The SRAMs' inputs need about 1 ns of hold at the slow corner, and these repairs run
+# on estimated wires, so hold is repaired to 0.1 ns.
 set hold_margin 0.1
 
-# Global routes read the long wires of the column faster than extraction does, and extraction faster than
-# sign-off, so setup is repaired to 0.8 ns on them. Only a few paths are near it.
+# Global routes read the long wires of the column faster than extraction does, so setup is repaired to 0.8 ns
+# on them. Only a few paths are near it.
 set route_setup_margin 0.8
 
-# Sign-off extracts the slow corner with 11% more capacitance than the flow, so slew and load repairs keep 15%
+# Slew and load repairs run on estimated wires ahead of detailed routing, so they keep 15% in hand
 set design_margin 15
 
 # ECO rounds time on sign-off's own parasitics, which leaves less to allow for. Each round starts from the
