@@ -107,6 +107,26 @@ check-gated-flops-bad:
 	grep -q 'below the least share' $(STATIC_CHECKS_BUILD)/gated_flops_bad/report.txt
 	@echo "check-gated-flops failed on the bypassed gate, as it must"
 
+# Supply pins of the top's abstract, at both ends of every TopMetal2 strap on the west and east edges
+CHECK_TOP_LEF = $(CHECK_TOP)/views/ginan_prd.lef
+supply_pins = $(PYTHON) scripts/check_supply_pins.py --layer TopMetal2 --net VDD --net VSS $(1)
+
+.PHONY: check-supply-pins check-supply-pins-bad
+check-supply-pins: $(CHECK_TOP_LEF)
+	$(call supply_pins,$<)
+
+# Bad input: the first VDD pin on the west edge moved 0.96 um inward, where the straps of release 1.0 ended
+check-supply-pins-bad: $(CHECK_TOP_LEF)
+	rm -rf $(STATIC_CHECKS_BUILD)/supply_pins_bad
+	mkdir -p $(STATIC_CHECKS_BUILD)/supply_pins_bad
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && !done && $$1 == "RECT" && $$2 == "0" { sub(/RECT  0 /, "RECT  0.96 "); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $< > $(STATIC_CHECKS_BUILD)/supply_pins_bad/ginan_prd.lef
+	! $(call supply_pins,$(STATIC_CHECKS_BUILD)/supply_pins_bad/ginan_prd.lef) \
+	    | tee $(STATIC_CHECKS_BUILD)/supply_pins_bad/report.txt
+	grep -q 'reaches neither the west nor the east edge' $(STATIC_CHECKS_BUILD)/supply_pins_bad/report.txt
+	grep -q 'has a pin at one edge only' $(STATIC_CHECKS_BUILD)/supply_pins_bad/report.txt
+	@echo "check-supply-pins failed on the moved pin, as it must"
+
 # Supply current density of each level's grid
 current_density = $(PYTHON) scripts/current_density.py $(addprefix --lef ,$(STATIC_CHECK_LEFS) $(2)) \
 	--def $(CHECK_SIGNOFF)/$(1)/layout/final.def --currents $(3) --net VDD --net VSS
