@@ -98,13 +98,14 @@ ci:
 	$(PYTHON) scripts/ci.py --threads $(THREADS)
 
 # Sign-off of every level from a clean checkout, the partition first and then the top against its routed views,
-# then the project's own checks and the hand-off views. Each part runs even when an earlier one fails.
+# then the hand-off views and the project's own checks, which read the handed SDCs. Each part runs even when an
+# earlier one fails.
 # The ECO of each level runs a second round on the parasitics of a first sign-off run, so only the second run's
 # verdict counts.
 .PHONY: signoff signoff-antenna signoff-prd signoff-reference
 signoff:
 	failed=""; \
-	for target in signoff-antenna signoff-prd signoff-reference own-checks handoff; do \
+	for target in signoff-antenna signoff-prd signoff-reference handoff own-checks; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
@@ -133,13 +134,13 @@ signoff-prd:
 
 signoff-reference: check-mapping
 
-# The project's own checks of the routed levels and of the RTL's root clock gates, and each one's run on a bad
-# input, which must fail. Every check runs even when an earlier one fails, and the target fails if any did.
+# The project's own checks of the routed levels, the handed SDCs and the RTL's root clock gates, and each one's run
+# on a bad input, which must fail. Every check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := flow-check check-mapping check-scan check-reset check-flat-timing check-gated-flops check-current-density \
-              check-idle-power check-sky130 check-root-gates check-supply-pins
+              check-idle-power check-sky130 check-root-gates check-supply-pins check-handoff-sdc
 OWN_CHECKS_BAD := check-scan-bad check-reset-bad check-flat-timing-bad check-gated-flops-bad \
                   check-current-density-bad check-idle-power-bad check-sky130-bad check-root-gates-bad \
-                  check-supply-pins-bad
+                  check-supply-pins-bad check-handoff-sdc-bad
 
 .PHONY: own-checks
 own-checks:

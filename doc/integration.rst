@@ -278,8 +278,8 @@ The chip's own path to or from a pin must fit in what is left of the period, wit
      - at most 25 ns to its synchronizer, clock latency ignored, no hold check
      - input 10 ns, timed to every ring flop's recovery and removal
 
-Both constraint files source the sign-off command's own helper (``/opt/signoff/sdc.tcl``) to place each delay at the mean clock arrival, so they read only where that command is installed.
-A chip flow takes the block's timing from its Liberty models instead.
+The project's constraint files source the sign-off command's own helper (``/opt/signoff/sdc.tcl``) to place each delay at the mean clock arrival, so they read only where that command is installed.
+The handed SDCs give the same budgets as plain numbers at each corner (see Hand-off views), and a chip flow takes the block's timing from its Liberty models.
 
 Test
 ----
@@ -373,13 +373,22 @@ Hand-off views
      - Sign-off's parasitics of the slow, typical and fast corner
      - Sign-off's extraction of that same layout, copied only when the run's report holds the final DEF's checksum
      - Sign-off timing, IR drop and power. The kit's rule file is nominal, and the slow and fast corners scale its capacitance by 1.12 and 0.88.
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - Constraints by mode
-     - Copies of the project's constraints
-     - Sign-off sdc, constrained and exceptions checks
+   * - ``<level>_<mode>_<corner>.sdc``
+     - Constraints of one mode at one corner, for the block's own timing
+     - ``scripts/handoff_sdc.tcl`` from the project's constraints, with the port delays as numbers at the clock arrival of sign-off's run on the handed layout
+     - ``make check-handoff-sdc`` against sign-off's setup and hold WNS of each mode and corner. The project's constraints pass sign-off sdc, constrained and exceptions checks.
 
 ``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` hold the top's clock insertion delays (see Clocks), measured on sign-off's parasitics of the handed layout.
 The partition's LEF and Liberty come from its routed database (``build/flow/ginan_antenna/routed/``) and are the ones that the top's clock tree, routing and sign-off read.
+
+Each level has six SDCs, one for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``), such as ``ginan_prd_func_slow.sdc``.
+Each is read with the level's netlist, sign-off's SPEF of the same corner (here ``ginan_prd_slow_1p08V_125C.spef``) and the kit's cell and SRAM Liberty of that corner, and at the top also the partition's Liberty of that corner (``ginan_antenna_slow.lib``).
+It holds the project's constraints of its mode unchanged (clocks, uncertainty, derates, case analysis, drivers and loads, and the exceptions with their reasons), states propagated clocks, and gives each port delay as a number.
+That number is the budget of the Port budgets table, with the clock arrival at the register that sign-off took for the mean added to input delays and taken from output delays, the late arrival for ``-max`` and the early one for ``-min``.
+For example, at the slow corner ``clk`` reaches that register of the top 2.6650 ns (early) and 2.9455 ns (late) after the pin, so the antenna inputs get ``-max 6.2455`` and ``-min 2.6650``, and the report outputs ``-max -0.0455`` and ``-min -2.6650``.
+The SDCs still use Tcl variables and a loop, as the project's files do, and source no file, and their first line names the generator, the constraints file and the checksum of the layout's ``final.def``.
+In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
+Read that way, every file gives sign-off's setup and hold WNS of its mode and corner to within 0.05 ps (``runs/handoff_sdc.rst``).
 
 Known limitations
 -----------------

@@ -270,7 +270,6 @@ define handoff_level
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(3)/$(1).lef $(foreach corner,slow typ fast,$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	if [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json; then \
 	    for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
 	fi
@@ -284,11 +283,34 @@ define clock_insertion
 	    $(STA) -no_splash -exit scripts/clock_insertion.tcl | tee $(HANDOFF)/ginan_prd/clock_insertion_$(1).txt
 endef
 
+# SDC of one level and corner in both modes, with the port delays as numbers at the clock arrival of sign-off's
+# run on the handed layout: level, corner, sign-off corner, layout folder, then the partition's handed Liberty
+define handoff_sdc
+	test -f $(HANDOFF)/$(1)/$(1)_$(3).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
+	for mode in func shift; do \
+	    TOP=$(1) CORNER=$(2) SDC=constraints/$(1)_$$mode.sdc OUTPUT=$(HANDOFF)/$(1)/$(1)_$${mode}_$(2).sdc \
+	        LAYOUT=$$(sha256sum < $(4)/final.def | cut -c1-64) LIB_FILES="$(FLOW_LIBS_$(2)) $(5)" \
+	        NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	        SIGNOFF_SDC=$(SIGNOFF_BUILD)/$(1)/timing/$$mode/$(3)/effective.sdc \
+	        $(STA) -threads $(NUM_CORES) -no_splash -exit scripts/handoff_sdc.tcl || exit 1; \
+	done
+endef
+
+define handoff_sdcs
+	$(call handoff_sdc,ginan_antenna,slow,slow_1p08V_125C,$(PARTITION_BUILD))
+	$(call handoff_sdc,ginan_antenna,typ,typ_1p20V_25C,$(PARTITION_BUILD))
+	$(call handoff_sdc,ginan_antenna,fast,fast_1p32V_m40C,$(PARTITION_BUILD))
+	$(call handoff_sdc,ginan_prd,slow,slow_1p08V_125C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_slow.lib)
+	$(call handoff_sdc,ginan_prd,typ,typ_1p20V_25C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_typ.lib)
+	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
+endef
+
 .PHONY: handoff
 handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
          $(TOP_BUILD)/final.gds $(TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
 	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED))
 	$(call handoff_level,ginan_prd,$(TOP_BUILD),$(TOP_VIEWS))
+	$(handoff_sdcs)
 	$(call clock_insertion,slow,slow_1p08V_125C)
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done

@@ -42,5 +42,7 @@ Each run that decided something has a short record here.
      - Idle against full-load standard-cell power
    * - ``sky130_comparison.rst``
      - The sky130 and the routed IHP netlists on one four-repetition occasion
+   * - ``handoff_sdc.rst``
+     - Hand-off SDCs with port delays as numbers per corner, read without the sign-off command
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.

@@ -149,3 +149,61 @@ check-current-density-bad:
 	    | tee $(STATIC_CHECKS_BUILD)/current_density_bad/report.txt
 	grep -q 'OVER' $(STATIC_CHECKS_BUILD)/current_density_bad/report.txt
 	@echo "check-current-density failed on the raised current, as it must"
+
+# Hand-off SDCs
+# Each handed SDC is read in a plain sta session, without the sign-off command and with Tcl's source disabled, on the
+# handed netlist, the Liberty of its corner and sign-off's SPEF. Its setup and hold WNS must match sign-off's figures
+# of that mode and corner.
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+CHECK_HANDOFF = build/handoff
+HANDOFF_SDC_TOLERANCE = 0.002
+HANDOFF_SDC_RUNS = $(foreach level,ginan_antenna ginan_prd,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	$(level):$(mode):$(corner))))
+CHECK_LIBS_typ = $(call check_libs,typ_1p20V_25C,typ_1p20V_25C)
+signoff_corner_slow = slow_1p08V_125C
+signoff_corner_typ = typ_1p20V_25C
+signoff_corner_fast = fast_1p32V_m40C
+
+# One session: level, mode, corner, SDC, log
+define handoff_sdc_session
+TOP=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(signoff_corner_$(3)) SDC=$(4) TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	LIB_FILES="$(CHECK_LIBS_$(3)) $(if $(filter ginan_prd,$(1)),$(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_$(3).lib)" \
+	NETLIST=$(CHECK_HANDOFF)/$(1)/$(1).v SPEF=$(CHECK_HANDOFF)/$(1)/$(1)_$(signoff_corner_$(3)).spef \
+	REPORT=$(CHECK_SIGNOFF)/$(1)/report.json \
+	$(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/handoff_sdc_timing.tcl > $(5) 2>&1
+endef
+
+handoff_sdc_log = $(STATIC_CHECKS_BUILD)/handoff_sdc/$(1)_$(2)_$(3).log
+define handoff_sdc_run
+status=0; \
+$(call handoff_sdc_session,$(1),$(2),$(3),$(CHECK_HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$(call handoff_sdc_log,$(1),$(2),$(3))) \
+    || status=1; \
+grep -E '^(ginan|FAIL)' $(call handoff_sdc_log,$(1),$(2),$(3)) || status=1; \
+grep -q -E '^$(1) $(2) $(3): setup WNS sign-off [-0-9.]+ plain [-0-9.]+ ns difference [-+0-9.]+ ps, hold WNS sign-off [-0-9.]+ plain [-0-9.]+ ns difference [-+0-9.]+ ps$$' \
+    $(call handoff_sdc_log,$(1),$(2),$(3)) || { echo "$(1) $(2) $(3): no figures in the session's log"; status=1; }; \
+test $$status = 0 || failed=1;
+endef
+handoff_sdc_runs = $(foreach run,$(HANDOFF_SDC_RUNS),\
+	$(call $(1),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))))
+
+check-handoff-sdc:
+	rm -rf $(STATIC_CHECKS_BUILD)/handoff_sdc
+	mkdir -p $(STATIC_CHECKS_BUILD)/handoff_sdc
+	@failed=0; $(call handoff_sdc_runs,handoff_sdc_run) exit $$failed
+
+# Bad inputs: the committed SDC, which sources the sign-off command's helper, and a handed SDC with 30 ps more setup
+# uncertainty
+handoff_sdc_bad = $(STATIC_CHECKS_BUILD)/handoff_sdc_bad
+check-handoff-sdc-bad:
+	rm -rf $(handoff_sdc_bad)
+	mkdir -p $(handoff_sdc_bad)
+	! $(call handoff_sdc_session,ginan_antenna,func,slow,constraints/ginan_antenna_func.sdc,$(handoff_sdc_bad)/committed.log)
+	grep FAIL $(handoff_sdc_bad)/committed.log
+	grep -q 'source is disabled in this session: source /opt/signoff/sdc.tcl' $(handoff_sdc_bad)/committed.log
+	sed 's/^set_clock_uncertainty -setup 0.22 /set_clock_uncertainty -setup 0.25 /' \
+	    $(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_func_slow.sdc > $(handoff_sdc_bad)/uncertainty.sdc
+	grep -q -- '-setup 0.25 ' $(handoff_sdc_bad)/uncertainty.sdc
+	! $(call handoff_sdc_session,ginan_antenna,func,slow,$(handoff_sdc_bad)/uncertainty.sdc,$(handoff_sdc_bad)/uncertainty.log)
+	grep FAIL $(handoff_sdc_bad)/uncertainty.log
+	grep -q 'setup WNS differs from sign-off' $(handoff_sdc_bad)/uncertainty.log
+	@echo "check-handoff-sdc failed on both bad inputs, as it must"
