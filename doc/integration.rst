@@ -178,7 +178,7 @@ The port budgets below count from the mean arrival at the top's registers, 2.805
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
-They are written from the flow's own extraction with the 5% derates of the constraints, so they differ slightly from the table above.
+The models start at the clock pin, while the table's run puts the constraints' driving cell on ``clk``, so the table's figures are larger by that cell's delay and by the pin's transition (see Hand-off views).
 ``make handoff`` writes the table's figures of the handed layout to ``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` beside the views.
 
 Resets
@@ -356,17 +356,17 @@ Hand-off views
    * - ``<level>.lef``
      - Abstract for the chip's floorplan and routing
      - Abstract of the final database, every used layer obstructed over the whole outline
-     - The partition's, by the top's sign-off run that places it. Nothing checks the top's.
+     - Pins, layers and shapes of both against the pin shapes and labels of their GDS (``make check-views``). The partition's also by the top's sign-off run that places it.
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models for the chip's timing and clock tree
-     - One corner per session from the final database, the flow's extraction and the functional constraints without driving cells, with propagated clocks
-     - The partition's, by the top's sign-off timing, which uses them, and by the flat timing check. Nothing checks the top's. Shift-mode timing is not in any model.
+     - One corner per session from the final database and the functional constraints without driving cells, with propagated clocks, on the parasitics given below
+     - The partition's, by the top's sign-off timing, which uses them, and by the flat timing check. The top's port arcs of each corner against sta on the routed netlist and sign-off's parasitics of that corner (``make check-views``). Shift-mode timing is not in any model.
    * - ``<level>.v``
      - Routed netlist, for gate-level simulation and equivalence
      - The final database
      - Sign-off equivalence with the RTL (scan off) and netlist simulation of the testbench, LVS against the GDS, and the project's scan, reset and sky130 comparison runs
    * - ``<level>.spef``
-     - Parasitics of the flow's own extraction, which the Liberty models and the idle power check read
+     - Parasitics of the flow's own extraction, which the partition's Liberty models and the idle power check read
      - The final database
      - Nothing. Sign-off extracts its own.
    * - ``<level>_<corner>.spef``
@@ -379,6 +379,13 @@ Hand-off views
      - ``make check-handoff-sdc`` against sign-off's setup and hold WNS of each mode and corner. The project's constraints pass sign-off sdc, constrained and exceptions checks.
 
 ``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` hold the top's clock insertion delays (see Clocks), measured on sign-off's parasitics of the handed layout.
+
+The top's Liberty of each corner is timed on sign-off's extraction of that corner, the ``<level>_<corner>.spef`` that is handed over, so the chip budgets against the same parasitics that signed the block off.
+``make handoff`` therefore writes it only after a sign-off run whose report holds the final DEF's checksum, and fails without one.
+The partition's Liberty is timed on the flow's extraction of the routed partition, because it is written before the partition's sign-off, for the top's tree, routing and sign-off.
+In the top's models, setup and hold at the inputs keep the constraints' 5% derates, while the clock tree tables and clock to output leave them out.
+Each model's arcs start at the pin with no driver and no load outside the block, and the tables give the change with the chip's transition and load.
+On release 1.0, sign-off's parasitics moved the top's slow maximum insertion from 3.067 to 3.049 ns at zero transition, and single input and output arcs by up to 0.32 ns (run record Hand-off views against sign-off's parasitics).
 The partition's LEF and Liberty come from its routed database (``build/flow/ginan_antenna/routed/``) and are the ones that the top's clock tree, routing and sign-off read.
 
 Each level has six SDCs, one for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``), such as ``ginan_prd_func_slow.sdc``.
@@ -398,4 +405,4 @@ From the specification:
 - An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
-For integration, note also that the top's LEF and Liberty models are checked by no level above the block, that the supply straps were taken as ideal along their length in the IR analysis, and that power was measured at the typical corner only.
+For integration, note also that the top's LEF and Liberty models are compared only with the block's own GDS and timing, by no level above the block, that the supply straps were taken as ideal along their length in the IR analysis, and that power was measured at the typical corner only.

@@ -244,20 +244,43 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
-# Views of the routed top for chip integration, one corner a session like the partition's
+# Views of the routed top for chip integration, one corner a session like the partition's. Their timing is that of
+# the parasitics that sign-off extracted of this very layout, so they need a sign-off run whose report holds the
+# final DEF's checksum, and the hand-off asks for them after sign-off. The stamp follows sign-off's parasitics.
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_LIBS = $(foreach corner,slow typ fast,$(TOP_VIEWS)/ginan_prd_$(corner).lib)
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+TOP_SIGNOFF_SPEFS = $(foreach corner,slow typ fast,$(SIGNOFF_BUILD)/ginan_prd/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+signoff_of_layout = [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && \
+	grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json
+
+$(TOP_VIEWS)/signoff.sha256: FORCE $(TOP_BUILD)/final.def
+	@$(call signoff_of_layout,ginan_prd,$(TOP_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd"; exit 1; }
+	@$(STAMP) $@ $(TOP_SIGNOFF_SPEFS)
+
+define top_view
+	mkdir -p $(@D)
+	CORNER=$(1) ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$(SIGNOFF_BUILD)/ginan_prd/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	    LIB_FILES="$(FLOW_LIBS_$(1)) $(PARTITION_ROUTED)/ginan_antenna_$(1).lib" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$(1).log)
+endef
 
 $(TOP_VIEWS)/ginan_prd_slow.lib $(TOP_VIEWS)/ginan_prd.lef &: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
-    $(PARTITION_ROUTED_LIBS)
-	mkdir -p $(@D)
-	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
-	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_slow.log)
+    $(PARTITION_ROUTED_LIBS) $(TOP_VIEWS)/signoff.sha256
+	$(call top_view,slow)
 
-$(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
+$(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS) \
+    $(TOP_VIEWS)/signoff.sha256
+	$(call top_view,$*)
+
+# The top's slow model from the flow's own extraction, which the views check must reject
+$(TOP_BUILD)/views_flow/ginan_prd_slow.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
 	mkdir -p $(@D)
-	CORNER=$* ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_$*) $(PARTITION_ROUTED)/ginan_antenna_$*.lib" \
-	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$*.log)
+	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$(TOP_BUILD)/final.spef \
+	    LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
+	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_slow.log)
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode. The SPEF is the
 # flow's own extraction, and sign-off's extraction per corner joins it once a sign-off run has read that layout.
@@ -270,7 +293,7 @@ define handoff_level
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(3)/$(1).lef $(foreach corner,slow typ fast,$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	if [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json; then \
+	if $(call signoff_of_layout,$(1),$(2)); then \
 	    for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
 	fi
 endef

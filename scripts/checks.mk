@@ -207,3 +207,71 @@ check-handoff-sdc-bad:
 	grep FAIL $(handoff_sdc_bad)/uncertainty.log
 	grep -q 'setup WNS differs from sign-off' $(handoff_sdc_bad)/uncertainty.log
 	@echo "check-handoff-sdc failed on both bad inputs, as it must"
+
+# Hand-off views
+# The top's Liberty of each corner against sta on the routed netlist and sign-off's parasitics of that corner, one
+# session a corner, side by side. The tables are read at no load outside the block and at two port transitions that
+# are index points of every slew axis: 0, as write_timing_model saw the ports, and 0.174 ns, as a chip's driver gives.
+# The tolerances cover how far the model writer's timer and sta fall apart on the same parasitics: up to 1.4 ps on
+# setup and hold, 0.4 ps on clock insertion and 3 ps on the earliest clock to output, with up to 12.9 ps more on the
+# latest, which the writer adds (run record Hand-off views against sign-off's parasitics). An arc outside them, a
+# missing arc or pin and an unread table fail. The LEF of each level is held to the pin shapes and labels of its GDS.
+VIEWS_DIR ?= $(CHECK_TOP)/views
+VIEWS_FLOW_LIB ?= $(CHECK_TOP)/views_flow/ginan_prd_slow.lib
+VIEWS_BUILD = $(STATIC_CHECKS_BUILD)/views
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_SLEWS = 0 0.174
+VIEWS_TOLERANCES = setup=0.003 hold=0.003 clock_tree_min=0.003 clock_tree_max=0.003 output_min=0.005 \
+                   output_max=0.005:0.015
+VIEWS_CORNER_slow = slow_1p08V_125C
+VIEWS_CORNER_typ = typ_1p20V_25C
+VIEWS_CORNER_fast = fast_1p32V_m40C
+VIEWS_LIBS = $(foreach corner,slow typ fast,$(VIEWS_DIR)/ginan_prd_$(corner).lib)
+
+.PHONY: check-views check-views-bad
+
+# One sta session: corner, report
+define views_session
+CORNER=$(1) PORT_SLEWS="$(VIEWS_SLEWS)" SDC=constraints/ginan_prd_func.sdc REPORT=$(2) \
+	LIB_FILES="$(CHECK_LIBS_$(1)) $(CHECK_PARTITION)/routed/ginan_antenna_$(1).lib" TOP_NETLIST=$(CHECK_TOP)/final.v \
+	SPEF=$(CHECK_SIGNOFF)/ginan_prd/parasitics/$(VIEWS_CORNER_$(1)).spef \
+	$(STA) -threads 1 -no_splash -exit scripts/view_timing.tcl > $(basename $(2)).log 2>&1
+endef
+
+views_compare = $(PYTHON) scripts/check_view_timing.py --cell ginan_prd --liberty $(1) --measured $(2) \
+	$(addprefix --tolerance ,$(VIEWS_TOLERANCES))
+
+views_abstract = $(VIEWS_PYTHON) scripts/check_abstract.py --cell $(1) --lef $(2) --gds $(3)/final.gds \
+	--netlist $(3)/final.v --map $(CHECK_PLATFORM)/sg13g2.map --power VDD --ground VSS
+
+check-views: $(VIEWS_LIBS) $(VIEWS_DIR)/ginan_prd.lef
+	rm -rf $(VIEWS_BUILD)
+	mkdir -p $(VIEWS_BUILD)
+	test "$(call signoff_for,ginan_prd,$(CHECK_TOP))" != none || { echo "check-views: no sign-off run of this layout"; exit 1; }
+	$(foreach corner,slow typ fast,$(call views_session,$(corner),$(VIEWS_BUILD)/timing_$(corner).txt) & ) wait
+	@failed=0; \
+	for corner in slow typ fast; do \
+	    grep -h '^view_timing:' $(VIEWS_BUILD)/timing_$$corner.log && failed=1; \
+	    $(call views_compare,$(VIEWS_DIR)/ginan_prd_$$corner.lib,$(VIEWS_BUILD)/timing_$$corner.txt) \
+	        > $(VIEWS_BUILD)/compare_$$corner.txt || failed=1; \
+	    grep -v '^FAIL: outside' $(VIEWS_BUILD)/compare_$$corner.txt || true; \
+	    grep -m 5 '^FAIL: outside' $(VIEWS_BUILD)/compare_$$corner.txt || true; \
+	done; \
+	$(call views_abstract,ginan_prd,$(VIEWS_DIR)/ginan_prd.lef,$(CHECK_TOP)) || failed=1; \
+	$(call views_abstract,ginan_antenna,$(CHECK_PARTITION)/routed/ginan_antenna.lef,$(CHECK_PARTITION)) || failed=1; \
+	exit $$failed
+
+# Bad inputs: the top's slow model from the flow's own extraction, and the top's LEF with the first shape of ring_clk
+# moved 2 um east
+check-views-bad: $(VIEWS_FLOW_LIB) $(VIEWS_DIR)/ginan_prd.lef
+	rm -rf $(VIEWS_BUILD)_bad
+	mkdir -p $(VIEWS_BUILD)_bad
+	$(call views_session,slow,$(VIEWS_BUILD)_bad/timing_slow.txt)
+	! $(call views_compare,$(VIEWS_FLOW_LIB),$(VIEWS_BUILD)_bad/timing_slow.txt) | tee $(VIEWS_BUILD)_bad/compare_slow.txt
+	grep '^FAIL: outside tolerance: clock_tree_max clk to clk rise' $(VIEWS_BUILD)_bad/compare_slow.txt
+	awk '/^  PIN ring_clk$$/ { pin = 1 } pin && !done && $$1 == "RECT" { $$2 += 2; $$4 += 2; $$0 = "        " $$0; done = 1 } \
+	    /^  END ring_clk$$/ { pin = 0 } 1' $(VIEWS_DIR)/ginan_prd.lef > $(VIEWS_BUILD)_bad/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/ginan_prd.lef $(VIEWS_BUILD)_bad/moved_pin.lef
+	! $(call views_abstract,ginan_prd,$(VIEWS_BUILD)_bad/moved_pin.lef,$(CHECK_TOP)) | tee $(VIEWS_BUILD)_bad/abstract.txt
+	grep '^FAIL: LEF shape of pin ring_clk on .* has no GDS pin shape with that label' $(VIEWS_BUILD)_bad/abstract.txt
+	@echo "check-views failed on both bad inputs, as it must"
