@@ -1,31 +1,31 @@
 name,figure,value
 ginan_antenna,bench_repetition_roots,16
 ginan_antenna,bench_root_cycles,256
-ginan_antenna,cell_area_um2,656288
+ginan_antenna,cell_area_um2,656120
 ginan_antenna,core_area_um2,1.53038e+06
 ginan_antenna,die_area_um2,1.54508e+06
 ginan_antenna,excepted_endpoints,0
 ginan_antenna,exceptions,4
-ginan_antenna,hold_slack_ns,0.097496
+ginan_antenna,hold_slack_ns,0.08229
 ginan_antenna,period_ns,7.2338
-ginan_antenna,power_mw,68.9649
-ginan_antenna,setup_slack_ns,0.492872
+ginan_antenna,power_mw,68.7858
+ginan_antenna,setup_slack_ns,0.834835
 ginan_antenna,synth_cells,32944
 ginan_antenna,timed_endpoints,23260
-ginan_antenna,wire_length_um,1.34459e+06
+ginan_antenna,wire_length_um,1.35201e+06
 ginan_prd,bench_repetition_roots,16
 ginan_prd,bench_root_cycles,256
-ginan_prd,cell_area_um2,482244
+ginan_prd,cell_area_um2,483264
 ginan_prd,core_area_um2,7.42053e+06
 ginan_prd,die_area_um2,7.4429e+06
 ginan_prd,die_aspect,1.80628
 ginan_prd,excepted_endpoints,3260
 ginan_prd,exceptions,16
-ginan_prd,hold_slack_ns,0.098303
+ginan_prd,hold_slack_ns,0.097927
 ginan_prd,max_delays_ns,32.2338
 ginan_prd,period_ns,7.2338
-ginan_prd,power_mw,303.972
-ginan_prd,setup_slack_ns,0.100368
-ginan_prd,synth_cells,20530
+ginan_prd,power_mw,301.841
+ginan_prd,setup_slack_ns,0.106523
+ginan_prd,synth_cells,20532
 ginan_prd,timed_endpoints,24000
-ginan_prd,wire_length_um,1.96067e+06
+ginan_prd,wire_length_um,1.87127e+06
