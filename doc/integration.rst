@@ -60,39 +60,39 @@ Supply
 The supplies are ``VDD`` (1.20 V nominal, 1.08 V at the slow corner and 1.32 V at the fast one) and ``VSS``.
 The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block.
 
-In the abstract LEF the supply pins are TopMetal2 straps, 4.0 um wide, that run east to west across the whole block from x = 0.96 um to x = 2,028.96 um.
+The top's grid ends in TopMetal2 straps, 4.0 um wide, that run east to west across the whole block, from the west edge (x = 0) to the east edge (x = 2,029.92 um).
 There are 72 ``VDD`` and 73 ``VSS`` straps, alternating 25.2 um apart, so each net repeats every 50.4 um.
 The first ``VSS`` strap is centred at y = 16.38 um and the first ``VDD`` strap at y = 41.58 um.
 They join the partitions' TopMetal1 supply pins directly, and the top's own TopMetal1 straps, which feed its Metal1 rails and, through stacked vias, the list SRAMs' Metal4 pins.
 
-TopMetal2 is the last metal of the stack and is obstructed over the whole block, so the chip can't reach the straps from above.
-The chip's grid must join them end on: a chip TopMetal2 strap at the height and width of every block strap, at both the west and the east edge.
-The straps stop 0.96 um inside each edge, so each chip strap has to run 0.96 um into the outline to overlap its pin.
+Each strap has a supply pin at both ends, a 4.0 um square at the west edge and one at the east edge, and the rest of the strap lies under the abstract's obstruction.
+TopMetal2 is the last metal of the stack, so the chip can't reach the straps from above.
+The chip's grid joins them end on: a chip TopMetal2 strap at the height and width of every block strap, abutting its pin at the west and at the east edge.
+``make check-supply-pins`` holds the handed LEF to this (every strap with a pin on both edges, and no other supply shape).
 
 The specification's static IR-drop limit of 3% per rail is shared as 1.5% in each partition and 1.5% in the top's own grid.
-Sign-off measures each level from its own supply pins held at the ideal voltage, and the top's run takes the TopMetal2 straps as ideal along their whole length.
+Sign-off measures each level from its own supply pins held at the ideal voltage.
+At the top these are the strap ends, so the drop along the 2,030 um straps, as the chip feeds them from both edges, is part of the top's figure.
 
-.. list-table:: Static IR drop, sign-off ir check at 1.20 V with the power of the testbench's workload run
+.. list-table:: Static IR drop, sign-off ir check at 1.20 V with the power of the testbench's workload run (final runs of commit 1ddbb01's layouts)
    :header-rows: 1
 
    * - Level
      - ``VDD``
      - ``VSS``
      - Limit
-   * - Partition (sign-off run of the routed partition)
-     - 0.060% (0.73 mV)
-     - 0.064% (0.77 mV)
-     - 1.5%
-   * - Top, partitions as blocks (sign-off run of the routed top)
-     - 0.108% (1.30 mV)
+   * - Partition, fed at its TopMetal1 pins
+     - 0.059% (0.71 mV)
      - 0.063% (0.75 mV)
      - 1.5%
+   * - Top, partitions as blocks, fed at the strap ends
+     - 0.272% (3.26 mV)
+     - 0.249% (2.99 mV)
+     - 1.5%
 
-The drop in the chip's grid up to the straps is outside this budget, and so is the drop along the straps themselves when they are fed only at their ends.
-As an estimate, one strap of 2,028 um by 4 um of TopMetal2 (0.0145 ohm per square) has 7.3 ohm end to end.
-At the full-load 253 mA (303.8 mW at 1.20 V, below) spread evenly over 72 straps, each carries about 3.5 mA along its length.
-Fed at both ends, its middle then drops about I R / 8 = 3.2 mV (0.27%), and fed at one end, I R / 2 = 13 mV (1.1%).
-We therefore ask the chip to join every strap at both edges.
+The worst point of both top rails lies over ``u_antenna2``, midway between the edges, as the hand estimate for a strap fed at both ends gives (about I R / 8 = 3.2 mV at 253 mA over 72 straps of 7.3 ohm).
+The drop in the chip's grid up to the strap ends is outside this budget.
+A strap fed at one end only would drop about four times as much (I R / 2, 1.1%), so the chip must join every strap at both edges.
 
 Clocks
 ------
@@ -366,9 +366,9 @@ Hand-off views
      - The final database
      - Sign-off equivalence with the RTL (scan off) and netlist simulation of the testbench, LVS against the GDS, and the project's scan, reset and sky130 comparison runs
    * - ``<level>.spef``
-     - Parasitics of the flow's own extraction, which the partition's Liberty models and the idle power check read
-     - The final database
-     - Nothing. Sign-off extracts its own.
+     - Nominal parasitics of the flow's extraction, which the idle power check reads, and of which the partition's Liberty models read a copy scaled per corner as sign-off scales its own
+     - The final database's DEF, extracted in OpenROAD with the kit's rules
+     - Compared net by net with sign-off's nominal extraction of the same DEF on release 1.0's partition, and equal (run record Flow timing against sign-off). Sign-off extracts its own.
    * - ``<level>_<corner>.spef``
      - Sign-off's parasitics of the slow, typical and fast corner
      - Sign-off's extraction of that same layout, copied only when the run's report holds the final DEF's checksum
@@ -405,4 +405,4 @@ From the specification:
 - An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
-For integration, note also that the top's LEF and Liberty models are compared only with the block's own GDS and timing, by no level above the block, that the supply straps were taken as ideal along their length in the IR analysis, and that power was measured at the typical corner only.
+For integration, note also that the top's LEF and Liberty models are compared only with the block's own GDS and timing, by no level above the block, and that power was measured at the typical corner only.
