@@ -190,7 +190,8 @@ The core domain leaves reset on the third rising edge of ``clk`` after ``rst_n``
 The clock must run for the release to happen.
 The partitions take the top's synchronized core reset and have no reset port of their own on the block.
 In test mode (``test_mode`` = 1) both synchronizers are bypassed and the reset pins drive the flops' resets directly.
-The specification gives no minimum low time. The four-state reset simulation held both resets low for 400 ns with both clocks running.
+``rst_n`` must stay low for at least 13 ``clk`` cycles (94.0 ns), so that the ring node answers Busy on the first two ``ring_clk`` edges after the core leaves reset whatever the phase of ``ring_clk``, and ``ring_rst_n`` for at least 1 ns, with no ``ring_clk`` edge needed (specification, Clocks, resets and modes).
+The testbench's reset runs use exactly these times, and the four-state reset simulation held both resets low for 400 ns with both clocks running.
 
 .. list-table:: One reset alone, from the interface description
    :header-rows: 1

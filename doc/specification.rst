@@ -312,6 +312,12 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 
 Each reset is asserted asynchronously and released through a ``prd_sync`` synchronizer of its own clock.
 In test mode the synchronizers are bypassed, so shifting never resets a chain.
 
+``rst_n`` must be held low for at least 13 ``clk`` cycles (94.0 ns).
+The ring node learns of a core reset only through its core-ready synchronizer on ``ring_clk``, and it answers Busy on the first two ``ring_clk`` edges after the core leaves reset only if that synchronizer sampled the flag low on the two edges before.
+The flag is low from the assertion until the third ``clk`` edge after the release, less 3.5 ns of reset tree at the slow corner (release 1.0 layout, see the run record of the core reset sweep), so it must cover two ``ring_clk`` periods plus the synchronizer's setup time whatever the phase of the two clocks.
+Twelve cycles fall 2.5 ns short of that, and 13 leave 4.7 ns.
+``ring_rst_n`` needs only 1 ns, over three times the minimum pulse width of the synchronizer's reset pins at the slow corner, and no ``ring_clk`` edge, because its synchronizer holds the ring node in reset until the third ``ring_clk`` edge after the release, and the core sees the node's request low for far longer than its own synchronizer needs.
+
 Clock gating
 ~~~~~~~~~~~~
 

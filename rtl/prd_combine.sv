@@ -198,7 +198,19 @@ module prd_combine (
   assert property (@(posedge clk) disable iff (!rst_n) bin_zero_due |-> bin_first[0] && bin_valid[0])
     else $error("head beat not followed by bin 0");
 
-  assert property (@(posedge clk) disable iff (!rst_n) bin_valid[0] && !bin_first[0] |-> $past(bin_valid[0]))
+  // The same holds for $past, whose sample from before a core reset is compared at the first edge after it,
+  // so the previous bin is kept in a flag that the reset clears. Synthesis removes it too.
+  logic bin_valid_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid_before <= 1'b0;
+    end else begin
+      bin_valid_before <= bin_valid[0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) bin_valid[0] && !bin_first[0] |-> bin_valid_before)
     else $error("bins that do not start with bin 0");
 
   assert property (@(posedge clk) disable iff (!rst_n) root_start |-> queue_count != 4'(ROOT_QUEUE_DEPTH))

@@ -33,7 +33,7 @@ Each run that decided something has a short record here.
    * - ``surviving_mutants.rst``
      - Why no input tells the surviving mutants of both levels apart from the design
    * - ``reset_sweep.rst``
-     - Next-cycle assertions under a core reset, the reset synchronizer's mutant, and the register run
+     - Next-cycle assertions under a core reset, the reset synchronizer's mutant, the shortest reset assertions, and the register run
    * - ``scan_shift.rst``
      - Scan shift through every chain and the four-state reset simulation, which found the partition chains unconnected at the top
    * - ``flat_timing.rst``

@@ -56,7 +56,7 @@ Reset from an unknown state
 ---------------------------
 
 The top starts with every flop, latch and SRAM word unknown, and both resets are unknown for two ``ring_clk`` cycles with both clocks running at their functional rates.
-Both resets are then held low for eight ``ring_clk`` cycles (400 ns), as the specification gives no minimum, and released, ``ring_rst_n`` first.
+Both resets are then held low for eight ``ring_clk`` cycles (400 ns), well above the specification's minimum of 13 ``clk`` cycles for ``rst_n`` and 1 ns for ``ring_rst_n``, and released, ``ring_rst_n`` first.
 The inputs stay idle (no antenna data, ``rpt_ready`` high, no ring frame) for 512 core cycles, and every output is sampled at each falling edge of its own clock.
 
 .. list-table:: Outputs after the release

@@ -12,6 +12,11 @@ module ginan_prd_tb;
   localparam logic [7:0] STATUS_ERROR = 8'h03;
   localparam int RING_DELAY = 12;
 
+  // Shortest reset assertions
+  localparam int CORE_RESET_CYCLES = 13;
+  localparam realtime RING_RESET_NS = 1.0;
+  localparam realtime RING_PERIOD_NS = 50.0;
+
   localparam logic [7:0] REGISTER_ID = 8'h00;
   localparam logic [7:0] REGISTER_CONTROL = 8'h01;
   localparam logic [7:0] REGISTER_STATUS = 8'h02;
@@ -131,16 +136,38 @@ module ginan_prd_tb;
   initial begin
     #3.1;
     forever begin
-      #25.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end
 
-  longint core_cycle = 0;
+  longint  core_cycle = 0;
+  realtime clk_rise_time = 0.0;
 
   always @(posedge clk) begin
     core_cycle++;
+    clk_rise_time = $realtime;
   end
+
+  logic report_at_reset;
+
+  // Resets of the shortest length, each starting now. The core reset ends at the same phase of clk exactly
+  // CORE_RESET_CYCLES periods later, so it must not start on a rising edge.
+  task automatic pulse_core_reset();
+    realtime offset;
+    offset = $realtime - clk_rise_time;
+    report_at_reset = rpt_valid;
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(offset);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+  endtask
 
   task automatic start_watchdog();
     fork
@@ -255,6 +282,56 @@ module ginan_prd_tb;
     core_reset_at_posedge = !rst_n;
   end
 
+  // Low time of every reset after power-on, held to the shortest assertion and reported as a figure
+  realtime core_reset_fall = 0.0;
+  realtime ring_reset_fall = 0.0;
+  realtime core_reset_low [$];
+  realtime ring_reset_low [$];
+
+  always @(negedge rst_n) begin
+    core_reset_fall = $realtime;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fall = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    if (power_on_done) begin
+      core_reset_low.push_back($realtime - core_reset_fall);
+      if ($realtime - core_reset_fall < CORE_RESET_CYCLES * clk_period_ns - 0.01) begin
+        fail($sformatf("bench: core reset low for %0.3f ns, under %0d cycles", $realtime - core_reset_fall, CORE_RESET_CYCLES));
+      end
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    if (power_on_done) begin
+      ring_reset_low.push_back($realtime - ring_reset_fall);
+      if ($realtime - ring_reset_fall < RING_RESET_NS - 0.001) begin
+        fail($sformatf("bench: ring reset low for %0.3f ns, under %0.3f ns", $realtime - ring_reset_fall, RING_RESET_NS));
+      end
+    end
+  end
+
+  task automatic report_reset_lengths();
+    realtime sorted [$];
+    if (core_reset_low.size() > 0) begin
+      sorted = core_reset_low;
+      sorted.sort();
+      $display("FIGURE core_resets %0d", sorted.size());
+      $display("FIGURE core_reset_shortest_ns %0.3f", sorted[0]);
+      $display("FIGURE core_reset_longest_ns %0.3f", sorted[$]);
+    end
+    if (ring_reset_low.size() > 0) begin
+      sorted = ring_reset_low;
+      sorted.sort();
+      $display("FIGURE ring_resets %0d", sorted.size());
+      $display("FIGURE ring_reset_shortest_ns %0.3f", sorted[0]);
+      $display("FIGURE ring_reset_longest_ns %0.3f", sorted[$]);
+    end
+  endtask
+
   task automatic take_report(input logic [47:0] word);
     logic [47:0] wanted;
     last_report_cycle = core_cycle;
@@ -336,6 +413,7 @@ module ginan_prd_tb;
   logic       in_frame_history [HISTORY];
   logic [7:0] in_data_history [HISTORY];
   int         in_position_history [HISTORY];
+  bit         in_dropped_history [HISTORY];
   longint     in_start_history [HISTORY];
   logic [7:0] out_data_history [HISTORY];
   longint     ring_edge = 0;
@@ -344,6 +422,13 @@ module ginan_prd_tb;
   int         ring_release_edges = 0;
   bit         ring_checks_on = 1'b0;
   bit         ring_reset_seen = 1'b0;
+
+  // A ring reset can start and end between two ring edges
+  always @(negedge ring_rst_n) begin
+    ring_served_from = NEVER;
+    ring_release_edges = 0;
+    ring_reset_seen = 1'b1;
+  end
 
   always @(posedge ring_clk) begin
     int slot;
@@ -364,7 +449,14 @@ module ginan_prd_tb;
     end
     in_frame_history[slot] = ring_in_frame;
     in_data_history[slot] = ring_in_data;
-    if (ring_in_frame && ring_edge >= ring_served_from) begin
+    in_dropped_history[slot] = 1'b0;
+    if (ring_in_frame && ring_edge >= ring_served_from && in_frame_history[previous]
+        && (ring_edge - 1 < ring_served_from || in_dropped_history[previous])) begin
+      // tail of a frame that began before the node left reset, which leaves as idle bytes
+      in_dropped_history[slot] = 1'b1;
+      in_position_history[slot] = -1;
+      in_start_history[slot] = 0;
+    end else if (ring_in_frame && ring_edge >= ring_served_from) begin
       if (ring_edge - 1 >= ring_served_from && in_frame_history[previous]) begin
         in_position_history[slot] = in_position_history[previous] + 1;
         in_start_history[slot] = in_start_history[previous];
@@ -400,21 +492,25 @@ module ginan_prd_tb;
   always @(negedge ring_clk) begin
     int     slot;
     longint source;
+    bit     dropped;
     slot = int'(ring_edge % HISTORY);
     out_data_history[slot] = ring_out_data;
     ring_out_edge = ring_edge;
     source = ring_edge - (RING_DELAY - 1);
+    dropped = in_dropped_history[int'(source % HISTORY)];
     if (ring_checks_on) begin
       if (!ring_rst_n || ring_served_from == NEVER || source < ring_served_from) begin
         if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00) begin
           fail($sformatf("ring output is frame %b, data %h during or just after a ring reset, ring edge %0d", ring_out_frame, ring_out_data, ring_edge));
         end
-      end else if (ring_out_frame !== in_frame_history[int'(source % HISTORY)]) begin
-        fail($sformatf("ring frame bit %b leaves at edge %0d, %0d edges after it came in as %b",
-                       ring_out_frame, ring_edge, RING_DELAY, in_frame_history[int'(source % HISTORY)]));
-      end else if (!served_byte(source) && ring_out_data !== in_data_history[int'(source % HISTORY)]) begin
-        fail($sformatf("ring byte %h entered on edge %0d but %h left %0d edges later",
-                       in_data_history[int'(source % HISTORY)], source, ring_out_data, RING_DELAY));
+      end else if (ring_out_frame !== (in_frame_history[int'(source % HISTORY)] && !dropped)) begin
+        fail($sformatf("ring frame bit %b leaves at edge %0d, %0d edges after it came in as %b%s",
+                       ring_out_frame, ring_edge, RING_DELAY, in_frame_history[int'(source % HISTORY)],
+                       dropped ? " in the tail of a frame cut by a ring reset" : ""));
+      end else if (!served_byte(source) && ring_out_data !== (dropped ? 8'h00 : in_data_history[int'(source % HISTORY)])) begin
+        fail($sformatf("ring byte %h entered on edge %0d but %h left %0d edges later%s",
+                       in_data_history[int'(source % HISTORY)], source, ring_out_data, RING_DELAY,
+                       dropped ? " in the tail of a frame cut by a ring reset" : ""));
       end
     end
   end
@@ -1105,30 +1201,32 @@ module ginan_prd_tb;
     end
   end
 
-  // Release the core reset under a frame for this node, so that its eighth byte arrives on the given ring
-  // edge after the core leaves reset. The ring node serves it from the third such edge and answers Busy
-  // before. The release falls on a falling edge of clk chosen so that a ring edge lies between the first and
-  // the third rising edge of clk after it, over a nanosecond from each: a core that left reset on the first
-  // edge would then serve the frame one ring edge early.
+  // A core reset of the shortest length under a frame for this node, released so that the frame's eighth byte
+  // arrives on the given ring edge after the core leaves reset. The ring node serves it from the third such
+  // edge and answers Busy before. The release falls on a falling edge of clk chosen so that a ring edge lies
+  // between the first and the third rising edge of clk after it, over a nanosecond from each: a core that left
+  // reset on the first edge would then serve the frame one ring edge early.
   task automatic release_under_frame(input int ring_edges, input logic [7:0] command, input logic [7:0] address,
                                      input logic [31:0] write_data, output logic [7:0] status, output logic [31:0] data);
     longint  first_edge;
     longint  decision_edge;
     realtime release_after;
     longint  counted;
+    int      lead_edges;
     @(negedge ring_clk);
     decision_edge = ring_edge + 9;
+    lead_edges = int'($ceil(((CORE_RESET_CYCLES + 2.5) * clk_period_ns - 26.0) / RING_PERIOD_NS));
     fork
       ring_drive_frame(NODE_ADDRESS, command, address, write_data, 8, first_edge);
       begin
-        while (ring_edge < decision_edge - longint'(ring_edges) - 1) begin
+        while (ring_edge < decision_edge - longint'(ring_edges) - 1 - longint'(lead_edges)) begin
           @(negedge ring_clk);
         end
-        release_after = $realtime + 26.0 - 2.5 * clk_period_ns;
-        while ($realtime <= release_after) begin
+        release_after = $realtime + lead_edges * RING_PERIOD_NS + 26.0 - 2.5 * clk_period_ns;
+        while ($realtime <= release_after - CORE_RESET_CYCLES * clk_period_ns) begin
           @(negedge clk);
         end
-        rst_n = 1'b1;
+        pulse_core_reset();
       end
     join
     ring_collect(first_edge, status, data);
@@ -1150,10 +1248,41 @@ module ginan_prd_tb;
     end
   endtask
 
+  // A core reset of the shortest length that is low on the ring edge that takes the eighth byte of a frame. It
+  // starts on the first falling edge of clk after the byte is driven, 18 to 25 ns before that ring edge.
+  task automatic reset_under_decision(input logic [7:0] node, input logic [7:0] command, input logic [7:0] address,
+                                      input logic [31:0] write_data, output logic [7:0] status, output logic [31:0] data);
+    longint first_edge;
+    longint start;
+    logic   low_at_decision;
+    fork
+      ring_drive_frame(node, command, address, write_data, 8, first_edge);
+      begin
+        @(negedge ring_clk);
+        start = ring_edge + 1;
+        while (ring_edge < start + 6) begin
+          @(negedge ring_clk);
+        end
+        @(negedge clk);
+        fork
+          pulse_core_reset();
+          begin
+            @(posedge ring_clk);
+            low_at_decision = rst_n;
+          end
+        join
+      end
+    join
+    if (low_at_decision !== 1'b0) begin
+      fail($sformatf("bench: the core reset was not low on ring edge %0d, which took the frame's eighth byte", first_edge + 7));
+    end
+    ring_collect(first_edge, status, data);
+  endtask
+
   // The case's occasion again, cut by a core reset offset cycles after the first cut. The second
-  // repetition's symbol ends just after the cut, since nothing later is used. The release comes under a
-  // read of ID decided on the last ring edge that is answered Busy, or under a write of ROOT_15 decided on
-  // the first edge that is served.
+  // repetition's symbol ends just after the cut, since nothing later is used. A second core reset follows,
+  // released under a read of ID decided on the last ring edge that is answered Busy, or under a write of
+  // ROOT_15 decided on the first edge that is served.
   task automatic cut_occasion(input int offset, input bit served);
     longint      second_start;
     longint      reset_cycle;
@@ -1177,8 +1306,8 @@ module ginan_prd_tb;
         end
         @(posedge clk);
         #(clk_period_ns * 0.37);
-        rst_n = 1'b0;
         $display("core reset at cycle %0d, %0d cycles after the first cut", core_cycle, offset);
+        pulse_core_reset();
       end
     join
     drive_antennas_idle();
@@ -1206,7 +1335,6 @@ module ginan_prd_tb;
   // and last run whole. Each release is placed against a frame on the ring.
   task automatic run_core_reset();
     longint      reset_cycle;
-    longint      first_edge;
     logic [7:0]  status;
     logic [31:0] data;
     int          offsets [$];
@@ -1242,30 +1370,29 @@ module ginan_prd_tb;
         end
         reset_cycle = symbol_start[1] + 139 + ginan_pkg::PARTITION_LATENCY + 384;
         wait_for_cycle(reset_cycle);
-        if (rpt_valid !== 1'b1) begin
-          fail("no report is queued when the core reset comes");
-        end
-        @(posedge clk);
-        #(clk_period_ns * 0.37);
-        rst_n = 1'b0;
         phase = "core reset";
 
-        ring_access(COMMAND_READ, REGISTER_ID, 32'h0, status, data);
+        // Each access is decided on a ring edge while rst_n is low, and the first reset cuts the occasion
+        // while bins are processed and reports are queued.
+        reset_under_decision(NODE_ADDRESS, COMMAND_READ, REGISTER_ID, 32'h0, status, data);
+        if (report_at_reset !== 1'b1) begin
+          fail("no report is queued when the core reset comes");
+        end
         if (status !== STATUS_BUSY || data !== 32'h0) begin
           fail($sformatf("ID read during the core reset answered status %h, data %h, expected Busy and 0", status, data));
         end
-        ring_access(COMMAND_WRITE, REGISTER_ROOTS, 32'd5, status, data);
+        reset_under_decision(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOTS, 32'd5, status, data);
         if (status !== STATUS_BUSY) begin
           fail($sformatf("ROOTS write during the core reset answered status %h, expected Busy", status));
         end
-        ring_drive_frame(8'h12, COMMAND_WRITE, REGISTER_ROOTS, 32'h1234_5678, 8, first_edge);
-        ring_access(COMMAND_READ, REGISTER_STATUS, 32'h0, status, data);
+        reset_under_decision(8'h12, COMMAND_WRITE, REGISTER_ROOTS, 32'h1234_5678, status, data);
+        reset_under_decision(NODE_ADDRESS, COMMAND_READ, REGISTER_STATUS, 32'h0, status, data);
         if (status !== STATUS_BUSY || data !== 32'h0) begin
           fail($sformatf("STATUS read during the core reset answered status %h, data %h", status, data));
         end
 
-        // The release comes inside the burst of the last symbol, with rpt_ready high, under a write that
-        // arrives on the first ring edge after the core leaves reset and must have no effect.
+        // The last reset is released inside the burst of the last symbol, with rpt_ready high, under a write
+        // that arrives on the first ring edge after the core leaves reset and must have no effect.
         while (symbols_started < stream_repetitions + 1) begin
           @(negedge clk);
         end
@@ -1323,7 +1450,9 @@ module ginan_prd_tb;
     end
   endtask
 
-  // Two ring resets during the occasion: one cuts a frame in half, one comes while a write crosses to the core.
+  // Three ring resets of the shortest length during the occasion: one cuts a frame before its eighth byte,
+  // one comes as a frame begins, and one while a write crosses to the core. The node stays in reset for two
+  // more ring edges after each, so a frame whose first bytes arrive then is dropped whole.
   task automatic run_ring_reset();
     logic [7:0]  bytes [8];
     logic [7:0]  status;
@@ -1353,20 +1482,16 @@ module ginan_prd_tb;
         wait_for_cycle(symbol_start[1] + 700);
         phase = "ring reset during a frame";
         bytes = '{NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, 8'h00, 8'h00, 8'h1F, 8'h2E, 8'h00};
-        ring_drive_bytes(bytes, 0, 5);
+        ring_drive_bytes(bytes, 0, 7);
         @(posedge ring_clk);
         #10;
-        ring_rst_n = 1'b0;
-        ring_drive_bytes(bytes, 5, 8);
+        pulse_ring_reset();
+        ring_drive_bytes(bytes, 7, 8);
         @(negedge ring_clk);
         ring_in_frame = 1'b0;
         ring_in_data = 8'h00;
-        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd14, 32'h0000_2D3C, 8, first_edge);
-        repeat (2) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
 
         // the frame's first byte is taken on the third ring edge after the release
-        @(negedge ring_clk);
         ring_drive_frame(NODE_ADDRESS, COMMAND_READ, REGISTER_STATUS, 32'h0, 8, first_edge);
         if (first_edge != ring_served_from) begin
           fail($sformatf("bench: the frame started on ring edge %0d, the node serves from edge %0d", first_edge, ring_served_from));
@@ -1376,13 +1501,21 @@ module ginan_prd_tb;
           fail($sformatf("STATUS read in the first ring cycle after the ring reset answered status %h, data %h", status, data));
         end
 
+        phase = "ring reset as a frame begins";
+        repeat (4) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #10;
+        pulse_ring_reset();
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd14, 32'h0000_2D3C, 8, first_edge);
+        if (first_edge + 2 != ring_served_from) begin
+          fail($sformatf("bench: the frame started on ring edge %0d, the node serves from edge %0d", first_edge, ring_served_from));
+        end
+
         phase = "ring reset during a register write";
         repeat (20) @(negedge ring_clk);
         ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ENTRY_FACTOR, 32'h0000_A5C3, 8, first_edge);
         #5;
-        ring_rst_n = 1'b0;
-        repeat (4) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
+        pulse_ring_reset();
         repeat (20) @(negedge ring_clk);
         register_read(REGISTER_ENTRY_FACTOR, data);
         if (data !== old_entry && data !== 32'h0000_A5C3) begin
@@ -1395,7 +1528,7 @@ module ginan_prd_tb;
     wait_for_reports(longint'(6 * symbol_cycles + 20000));
     quiet_period(1000);
     check_register(REGISTER_ROOT + 8'd15, old_root15, "ROOT_15 after its write frame was cut by the ring reset");
-    check_register(REGISTER_ROOT + 8'd14, old_root14, "ROOT_14 after a write frame sent during the ring reset");
+    check_register(REGISTER_ROOT + 8'd14, old_root14, "ROOT_14 after a write frame that began while the node was in reset");
     check_after_occasion(case_reports[case_reports.size() - 1]);
     checks_completed = errors == 0;
   endtask
@@ -2155,6 +2288,7 @@ module ginan_prd_tb;
       "registers":         run_registers();
       default:             fail({"unknown test ", test_name});
     endcase
+    report_reset_lengths();
     if (errors == 0 && checks_completed) begin
       $display("BENCH PASS");
     end else begin
