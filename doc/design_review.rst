@@ -121,3 +121,40 @@ A review of the first full pass produced cases F1 to F3, on the verification and
      - low
      - None needed. The sign-off command leaves them out of a release above 10,000 cells, so this is its release rule and not open work. The partition's own runs include them.
      - Clean run of d7197be (partition with the extra rules); release 1.0
+
+A review of release 1.0's hand-off, read as a chip integrator would, produced cases H1 to H5.
+None needed an RTL change, and release 1.0.1 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - Every handed SDC sources the sign-off command's helper for its port budgets, so it can't be read on a machine without that command.
+     - high
+     - The hand-off writes one SDC per level, mode and corner with the port delays as numbers, taken at the clock arrival of the register that sign-off referred them to at that corner. The project's own constraints keep the helper.
+     - ``make check-handoff-sdc`` (setup and hold WNS of every handed SDC in a plain timing session against sign-off's, within 2 ps) and its bad-input twin; ``runs/handoff_sdc.rst``
+   * - H2
+     - The top's Liberty was written from the flow's nominal extraction, so its arcs were up to 0.3 ns off sign-off's parasitics at the slow corner, and neither its Liberty nor its LEF was compared with anything.
+     - high
+     - The top's models are written, one corner a session, from sign-off's SPEF of the same layout.
+     - ``make check-views`` (every port arc against an sta run on the handed netlist and SPEF; both levels' LEF pins against their GDS) and its bad-input twin; ``runs/handoff_views.rst``
+   * - H3
+     - The top's TopMetal2 straps stopped 0.96 um inside the west and east edges under an obstruction over the whole outline, and the IR check held the 2,030 um straps ideal along their length.
+     - medium
+     - The straps run to both edges, with a supply pin at each end only, so the chip joins them end on and the IR check feeds them there (0.272% against the top's 1.5% share).
+     - ``make check-supply-pins`` and its bad-input twin; sign-off ir check
+   * - H4
+     - The flow timed both corners on one nominal extraction of its own, so every build's first sign-off run missed setup at the top by about 0.28 ns and needed two ECO rounds.
+     - medium
+     - Estimates and extractions are scaled per corner as sign-off's, and the routed stages are extracted in OpenROAD as sign-off does. The flow's final slack now equals sign-off's within 1 ps on register paths and 9 ps on input ports, and the second ECO round changes nothing.
+     - ``runs/flow_timing.rst``
+   * - H5
+     - The specification gave no minimum assertion time for either reset, and the combine's check "bins that do not start with bin 0" used ``$past`` across a gated clock, with the same exposure to a core reset as the two checks of F2.
+     - low
+     - ``rst_n`` must stay low for 13 ``clk`` cycles, so that the ring node's core-ready synchronizer sees the core in reset on the two ``ring_clk`` edges before its release at any phase, and ``ring_rst_n`` for 1 ns. The reset runs use exactly these times. The combine's check reads a flag that the reset clears.
+     - ``core_reset``, ``ring_reset`` and ``+reset_sweep=264`` at the minimum times; the rewritten check fired on a bad input in a scratch copy (``runs/reset_sweep.rst``)

@@ -44,5 +44,9 @@ Each run that decided something has a short record here.
      - The sky130 and the routed IHP netlists on one four-repetition occasion
    * - ``handoff_sdc.rst``
      - Hand-off SDCs with port delays as numbers per corner, read without the sign-off command
+   * - ``handoff_views.rst``
+     - The top's timing models from sign-off's parasitics, checked arc by arc, and both levels' LEF pins against their GDS
+   * - ``flow_timing.rst``
+     - The flow's corners timed on sign-off's extraction and scale, so that the flow's final slack predicts sign-off's
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.
