@@ -72,6 +72,9 @@ The one difference left is on input ports at the fast corner (the partition's ``
 Port budgets count from the register nearest the mean clock arrival, which the flow's two-corner session picks across both corners and sign-off picks at each corner alone, so the reference register differs.
 Release 1.0's top figures of the flow are from ``5_final``, because its first ECO round's log was overwritten by the second, and its first sign-off run's log gives hold only as the least over both modes.
 
+The assertion change of commit 6c64c48 moved the top's netlist by two cells, so the top was laid out again.
+Its flow's final database read 0.154 ns of setup and 0.093 ns of hold, and sign-off's first run 0.1537 ns and 0.0934 ns, while ``5_final`` before the first ECO round had read -0.148 ns.
+
 The second ECO round, on sign-off's parasitics, changed no net at either level (``FLW-0070 0 nets changed in this round`` at the top), so the round that the build always runs after the first sign-off run is now only there for the last violations.
 The stated tolerance for the flow against sign-off is 10 ps on every check, which the input ports' 9 ps sets.
 

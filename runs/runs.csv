@@ -26,3 +26,6 @@ clean_make_signoff,ginan_antenna,"6_eco, sign-off",0.493,0.00,0.097,0,0,656288,d
 clean_make_signoff,ginan_prd,"6_eco, sign-off",0.100,0.00,0.098,0,0,482244,d7197be
 release_1_0,ginan_antenna,"6_eco, sign-off --release",0.493,0.00,0.097,0,0,656288,3129cbc
 release_1_0,ginan_prd,"6_eco, sign-off --release",0.127,0.00,0.093,0,0,482418,3129cbc
+flow_timing_first_signoff,ginan_antenna,"6_eco, sign-off",0.835,0.00,0.082,0,0,656120,1ddbb01
+flow_timing_first_signoff,ginan_prd,"6_eco, sign-off timing and layout",0.107,0.00,0.098,0,0,483264,1ddbb01
+reset_minimum_top,ginan_prd,"6_eco, sign-off timing and layout",0.154,0.00,0.093,0,0,484131,6c64c48
