@@ -1,5 +1,11 @@
 name,figure,value
+ginan_antenna,bench_core_reset_longest_ns,94.042
+ginan_antenna,bench_core_reset_shortest_ns,94.042
+ginan_antenna,bench_core_resets,23
 ginan_antenna,bench_repetition_roots,16
+ginan_antenna,bench_ring_reset_longest_ns,1
+ginan_antenna,bench_ring_reset_shortest_ns,1
+ginan_antenna,bench_ring_resets,3
 ginan_antenna,bench_root_cycles,256
 ginan_antenna,cell_area_um2,656120
 ginan_antenna,core_area_um2,1.53038e+06
@@ -13,19 +19,25 @@ ginan_antenna,setup_slack_ns,0.834835
 ginan_antenna,synth_cells,32944
 ginan_antenna,timed_endpoints,23260
 ginan_antenna,wire_length_um,1.35201e+06
+ginan_prd,bench_core_reset_longest_ns,94.042
+ginan_prd,bench_core_reset_shortest_ns,94.042
+ginan_prd,bench_core_resets,23
 ginan_prd,bench_repetition_roots,16
+ginan_prd,bench_ring_reset_longest_ns,1
+ginan_prd,bench_ring_reset_shortest_ns,1
+ginan_prd,bench_ring_resets,3
 ginan_prd,bench_root_cycles,256
-ginan_prd,cell_area_um2,483264
+ginan_prd,cell_area_um2,484131
 ginan_prd,core_area_um2,7.42053e+06
 ginan_prd,die_area_um2,7.4429e+06
 ginan_prd,die_aspect,1.80628
 ginan_prd,excepted_endpoints,3260
 ginan_prd,exceptions,16
-ginan_prd,hold_slack_ns,0.097927
+ginan_prd,hold_slack_ns,0.093415
 ginan_prd,max_delays_ns,32.2338
 ginan_prd,period_ns,7.2338
-ginan_prd,power_mw,301.841
-ginan_prd,setup_slack_ns,0.106523
-ginan_prd,synth_cells,20532
+ginan_prd,power_mw,301.936
+ginan_prd,setup_slack_ns,0.153578
+ginan_prd,synth_cells,20530
 ginan_prd,timed_endpoints,24000
-ginan_prd,wire_length_um,1.87127e+06
+ginan_prd,wire_length_um,1.86372e+06
