@@ -5,7 +5,7 @@ Runs
 Hold is not timed before the clock tree, and overflow and DRC count only once a level is routed.
 Each run that decided something has a short record here.
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level, which the sign-off command's record check compares against; it is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``).
-``signoff_*.txt`` are short excerpts of the clean run's sign-off reports, and ``release_ginan_*.txt`` those of the release run; ``release_manifest.txt`` is a copy of the release's hand-off manifest, which ``scripts/handoff_manifest.py`` writes.
+``signoff_*.txt`` are short excerpts of the clean run's sign-off reports, ``release_ginan_*.txt`` those of release 1.0 and ``release_1_0_1_ginan_*.txt`` those of release 1.0.1; ``release_manifest.txt`` and ``release_1_0_1_manifest.txt`` are copies of the two releases' hand-off manifests, which ``scripts/handoff_manifest.py`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +28,8 @@ Each run that decided something has a short record here.
      - Both levels through the sign-off command, the RTL and layout fixes that the runs called for
    * - ``release_1_0.rst``
      - Release 1.0: ``make release`` from a clean checkout, both levels signed off with the release bars
+   * - ``release_1_0_1.rst``
+     - Release 1.0.1: the hand-off corrections, signed off the same way
    * - ``clean_signoff.rst``
      - The first whole ``make signoff`` from a clean checkout that passed, at RTL freeze
    * - ``surviving_mutants.rst``
