@@ -8,7 +8,7 @@ The partition's own views are handed over too, for hierarchical timing and sign-
 What the ports and registers do is specified in the interface description, and the design itself in the specification.
 
 Each figure below names the run that gave it.
-All of them come from the run of release 1.0 (``make release`` on commit 3129cbc), and will change a little with every rebuild.
+Unless a figure names another run, it comes from the run of release 1.0.1 (``make release`` on commit 9fa5a0e), and will change a little with every rebuild.
 
 Outline and pins
 ----------------
@@ -74,7 +74,7 @@ The specification's static IR-drop limit of 3% per rail is shared as 1.5% in eac
 Sign-off measures each level from its own supply pins held at the ideal voltage.
 At the top these are the strap ends, so the drop along the 2,030 um straps, as the chip feeds them from both edges, is part of the top's figure.
 
-.. list-table:: Static IR drop, sign-off ir check at 1.20 V with the power of the testbench's workload run (final runs of commit 1ddbb01's layouts)
+.. list-table:: Static IR drop, sign-off ir check at 1.20 V with the power of the testbench's workload run (release 1.0.1)
    :header-rows: 1
 
    * - Level
@@ -90,7 +90,7 @@ At the top these are the strap ends, so the drop along the 2,030 um straps, as t
      - 0.249% (2.99 mV)
      - 1.5%
 
-The worst point of both top rails lies over ``u_antenna2``, midway between the edges, as the hand estimate for a strap fed at both ends gives (about I R / 8 = 3.2 mV at 253 mA over 72 straps of 7.3 ohm).
+The worst points of the top's rails lie over ``u_antenna1`` and ``u_antenna2``, midway between the edges, as the hand estimate for a strap fed at both ends gives (about I R / 8 = 3.2 mV at 253 mA over 72 straps of 7.3 ohm).
 The drop in the chip's grid up to the strap ends is outside this budget.
 A strap fed at one end only would drop about four times as much (I R / 2, 1.1%), so the chip must join every strap at both edges.
 
@@ -134,47 +134,47 @@ The last ``clk`` row adds each partition's own tree, from the clock tree delays 
      - Fast mean
    * - ``clk``
      - 4,291 registers of the top
-     - 2.579
-     - 2.872
-     - 2.805
-     - 1.123
-     - 1.202
-     - 1.179
+     - 1.931
+     - 2.253
+     - 2.168
+     - 0.828
+     - 0.926
+     - 0.890
    * - ``clk``
      - 2 list SRAM clock pins
-     - 2.805
-     - 2.846
-     - 2.825
-     - 1.171
-     - 1.203
-     - 1.187
+     - 2.085
+     - 2.202
+     - 2.143
+     - 0.855
+     - 0.908
+     - 0.881
    * - ``clk``
      - 4 partition clock pins
-     - 1.401
-     - 1.481
-     - 1.436
-     - 0.588
-     - 0.614
-     - 0.599
+     - 0.491
+     - 0.531
+     - 0.514
+     - 0.183
+     - 0.220
+     - 0.205
    * - ``clk``
      - every register, the partitions' included
-     - 2.579
-     - 3.167
+     - 1.747
+     - 2.253
      -
-     - 1.123
-     - 1.339
+     - 0.713
+     - 0.926
      -
    * - ``ring_clk``
      - 191 registers of the ring domain
-     - 0.743
-     - 0.762
-     - 0.753
-     - 0.307
-     - 0.321
-     - 0.311
+     - 0.567
+     - 0.599
+     - 0.573
+     - 0.234
+     - 0.247
+     - 0.237
 
 Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
-The port budgets below count from the mean arrival at the top's registers, 2.805 ns after the ``clk`` pin at the slow corner and 1.179 ns at the fast one (0.753 and 0.311 ns for ``ring_clk``).
+The port budgets below count from the mean arrival at the top's registers, 2.168 ns after the ``clk`` pin at the slow corner and 0.890 ns at the fast one (0.573 and 0.237 ns for ``ring_clk``).
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
@@ -324,13 +324,13 @@ Power
      - Value
      - Run
    * - Full load, whole block
-     - 303.8 mW: 275.9 mW in the four partitions (69.0 mW each, 14.3 mW of it in the SRAMs) and 28.0 mW in the top's own cells
+     - 301.9 mW: 275.1 mW in the four partitions (68.8 mW each, 14.3 mW of it in the SRAMs) and 26.8 mW in the top's own cells and list SRAMs
      - Sign-off power check of the routed top, testbench ``workload`` run, ``func`` mode
    * - Full load, standard cells only
-     - 285.5 mW
+     - 281.8 mW
      - ``make check-idle-power``, steady window of the ``workload`` run (symbols 2 to 5)
    * - Idle, standard cells only
-     - 19.9 mW, 6.97% of full load (limit 15%)
+     - 18.0 mW, 6.39% of full load (limit 15%)
      - ``make check-idle-power``, ``idle`` run: no occasion, subcarriers and foreign ring frames arriving, both clocks running
 
 The two full-load figures differ in their windows: sign-off averages over the whole workload run, and the idle check over its steady part.
@@ -383,7 +383,7 @@ Hand-off views
 
 The top's Liberty of each corner is timed on sign-off's extraction of that corner, the ``<level>_<corner>.spef`` that is handed over, so the chip budgets against the same parasitics that signed the block off.
 ``make handoff`` therefore writes it only after a sign-off run whose report holds the final DEF's checksum, and fails without one.
-The partition's Liberty is timed on the flow's extraction of the routed partition, because it is written before the partition's sign-off, for the top's tree, routing and sign-off.
+The partition's Liberty is written before the partition's sign-off, for the top's tree, routing and sign-off, so it is timed on the flow's extraction of the routed partition, scaled per corner as sign-off scales its own. That extraction equals sign-off's net for net.
 In the top's models, setup and hold at the inputs keep the constraints' 5% derates, while the clock tree tables and clock to output leave them out.
 Each model's arcs start at the pin with no driver and no load outside the block, and the tables give the change with the chip's transition and load.
 On release 1.0, sign-off's parasitics moved the top's slow maximum insertion from 3.067 to 3.049 ns at zero transition, and single input and output arcs by up to 0.32 ns (run record Hand-off views against sign-off's parasitics).
@@ -393,7 +393,7 @@ Each level has six SDCs, one for each mode (``func``, ``shift``) and corner (``s
 Each is read with the level's netlist, sign-off's SPEF of the same corner (here ``ginan_prd_slow_1p08V_125C.spef``) and the kit's cell and SRAM Liberty of that corner, and at the top also the partition's Liberty of that corner (``ginan_antenna_slow.lib``).
 It holds the project's constraints of its mode unchanged (clocks, uncertainty, derates, case analysis, drivers and loads, and the exceptions with their reasons), states propagated clocks, and gives each port delay as a number.
 That number is the budget of the Port budgets table, with the clock arrival at the register that sign-off took for the mean added to input delays and taken from output delays, the late arrival for ``-max`` and the early one for ``-min``.
-For example, at the slow corner ``clk`` reaches that register of the top 2.6650 ns (early) and 2.9455 ns (late) after the pin, so the antenna inputs get ``-max 6.2455`` and ``-min 2.6650``, and the report outputs ``-max -0.0455`` and ``-min -2.6650``.
+For example, at the slow corner ``clk`` reaches that register of the top 2.0594 ns (early) and 2.2762 ns (late) after the pin, so the antenna inputs get ``-max 5.5762`` and ``-min 2.0594``, and the report outputs ``-max 0.6238`` and ``-min -2.0594``.
 The SDCs still use Tcl variables and a loop, as the project's files do, and source no file, and their first line names the generator, the constraints file and the checksum of the layout's ``final.def``.
 In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
 Read that way, every file gives sign-off's setup and hold WNS of its mode and corner to within 0.05 ps (``runs/handoff_sdc.rst``).
