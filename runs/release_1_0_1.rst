@@ -71,8 +71,6 @@ Figures
      - 0, 0, clean
      - the same
 
-The review's own release run of 1.0 (commit 8c2c8d2) gave the same figures as ``release_1_0.rst``, with one check fewer at each level because its clone had no locked limits beside it.
-
 Own checks
 ----------
 
