@@ -67,7 +67,7 @@ Rotation
 - rI = (xwI x C - xwQ x S + 64) >>> 7
 - rQ = (xwI x S + xwQ x C + 64) >>> 7
 
-Both fit 16 bits signed, since |xw| <= 1023 sqrt(2) and |C + jS| <= 2047.
+Both fit 16 bits signed, since the magnitude of xw is at most 1023 sqrt(2) and that of C + jS at most 2047.
 The energy of the root's input is E = sum over k of (rI\ :sup:`2` + rQ\ :sup:`2`), unsigned 40 bits.
 
 An antenna whose repetition is incomplete at the start of a root feeds zeros for all 256 points of that root, so its E, powers and noise are 0.
