@@ -244,48 +244,96 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
+# First functional ECO of the top, on release 1.0.1's routed top after its ECO rounds. Its folder has the same
+# files as the top's, and the start is timed on the flow's own extraction, which matches sign-off's.
+ECO1_BUILD = $(FLOW_BUILD)/ginan_prd_eco1
+
+$(ECO1_BUILD)/%: export DESIGN_NAME = ginan_prd
+$(ECO1_BUILD)/%: export RESULTS_DIR = $(ECO1_BUILD)
+$(ECO1_BUILD)/%: export SDC_FILE = $(TOP_SDC)
+$(ECO1_BUILD)/%: export MACRO_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
+
+$(ECO1_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/final.odb
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef \
+	    $(TOP_BUILD)/final_fast.spef $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd $(FLOW_DIR)/ginan_prd_eco1 $(PARTITION_ROUTED_LIBS)
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/eco.sha256
+	$(TOP_ROUTED_LIBS) ECO_START=$(TOP_BUILD)/final \
+	    $(call run_layout,$(FLOW_DIR)/ginan_prd_eco1/eco.tcl,$(ECO1_BUILD)/eco1.log)
+
+$(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v: $(ECO1_BUILD)/final.odb ;
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
+	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
+
+.PHONY: flow-eco1
+flow-eco1: $(ECO1_BUILD)/final.gds
+
 # Views of the routed top for chip integration, one corner a session like the partition's. Their timing is that of
 # the parasitics that sign-off extracted of this very layout, so they need a sign-off run whose report holds the
 # final DEF's checksum, and the hand-off asks for them after sign-off. The stamp follows sign-off's parasitics.
+# Release 1.0.1's top keeps its views beside the ECO's, whose pins and outline must equal them.
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_LIBS = $(foreach corner,slow typ fast,$(TOP_VIEWS)/ginan_prd_$(corner).lib)
+ECO1_VIEWS = $(ECO1_BUILD)/views
+ECO1_VIEW_LIBS = $(foreach corner,slow typ fast,$(ECO1_VIEWS)/ginan_prd_$(corner).lib)
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
-TOP_SIGNOFF_SPEFS = $(foreach corner,slow typ fast,$(SIGNOFF_BUILD)/ginan_prd/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+signoff_spefs = $(foreach corner,slow typ fast,$(SIGNOFF_BUILD)/$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 signoff_of_layout = [ -f $(SIGNOFF_BUILD)/$(1)/report.json ] && \
 	grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" $(SIGNOFF_BUILD)/$(1)/report.json
 
-$(TOP_VIEWS)/signoff.sha256: FORCE $(TOP_BUILD)/final.def
-	@$(call signoff_of_layout,ginan_prd,$(TOP_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd"; exit 1; }
-	@$(STAMP) $@ $(TOP_SIGNOFF_SPEFS)
-
+# One corner of a top's views: corner, sign-off run
 define top_view
 	mkdir -p $(@D)
-	CORNER=$(1) ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$(SIGNOFF_BUILD)/ginan_prd/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	CORNER=$(1) ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$(SIGNOFF_BUILD)/$(2)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
 	    LIB_FILES="$(FLOW_LIBS_$(1)) $(PARTITION_ROUTED)/ginan_antenna_$(1).lib" \
 	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$(1).log)
 endef
 
+$(TOP_VIEWS)/signoff.sha256: FORCE $(TOP_BUILD)/final.def
+	@$(call signoff_of_layout,ginan_prd,$(TOP_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd"; exit 1; }
+	@$(STAMP) $@ $(call signoff_spefs,ginan_prd)
+
 $(TOP_VIEWS)/ginan_prd_slow.lib $(TOP_VIEWS)/ginan_prd.lef &: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
     $(PARTITION_ROUTED_LIBS) $(TOP_VIEWS)/signoff.sha256
-	$(call top_view,slow)
+	$(call top_view,slow,ginan_prd)
 
 $(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS) \
     $(TOP_VIEWS)/signoff.sha256
-	$(call top_view,$*)
+	$(call top_view,$*,ginan_prd)
 
-# The top's slow model from the flow's own extraction, which the views check must reject
-$(TOP_BUILD)/views_flow/ginan_prd_slow.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
+$(ECO1_VIEWS)/signoff.sha256: FORCE $(ECO1_BUILD)/final.def
+	@$(call signoff_of_layout,ginan_prd_eco1,$(ECO1_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd_eco1"; exit 1; }
+	@$(STAMP) $@ $(call signoff_spefs,ginan_prd_eco1)
+
+$(ECO1_VIEWS)/ginan_prd_slow.lib $(ECO1_VIEWS)/ginan_prd.lef &: $(ECO1_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
+    $(PARTITION_ROUTED_LIBS) $(ECO1_VIEWS)/signoff.sha256
+	$(call top_view,slow,ginan_prd_eco1)
+
+$(ECO1_VIEWS)/ginan_prd_%.lib: $(ECO1_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS) \
+    $(ECO1_VIEWS)/signoff.sha256
+	$(call top_view,$*,ginan_prd_eco1)
+
+# A top's slow model from the flow's own extraction, which the views check must reject
+$(TOP_BUILD)/views_flow/ginan_prd_slow.lib $(ECO1_BUILD)/views_flow/ginan_prd_slow.lib: %/views_flow/ginan_prd_slow.lib: \
+    %/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
 	mkdir -p $(@D)
-	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$(TOP_BUILD)/final.spef \
+	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$*/final.spef \
 	    LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
 	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_slow.log)
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode. The SPEF is the
 # flow's own extraction, and sign-off's extraction per corner joins it once a sign-off run has read that layout.
+# The top is handed from its ECO's database.
 HANDOFF = build/handoff
+HANDOFF_TOP = $(ECO1_BUILD)
+HANDOFF_TOP_VIEWS = $(ECO1_VIEWS)
+HANDOFF_TOP_RUN = ginan_prd_eco1
 
+# One level: level, layout folder, views folder, sign-off run
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
@@ -293,8 +341,8 @@ define handoff_level
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(3)/$(1).lef $(foreach corner,slow typ fast,$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	if $(call signoff_of_layout,$(1),$(2)); then \
-	    for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
+	if $(call signoff_of_layout,$(4),$(2)); then \
+	    for spef in $(SIGNOFF_BUILD)/$(4)/parasitics/*.spef; do cp $$spef $(HANDOFF)/$(1)/$(1)_$$(basename $$spef); done; \
 	fi
 endef
 
@@ -302,42 +350,47 @@ endef
 define clock_insertion
 	test -f $(HANDOFF)/ginan_prd/ginan_prd_$(2).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
 	CORNER=$(1) LIB_FILES="$(FLOW_LIBS_$(1)) $(PARTITION_ROUTED)/ginan_antenna_$(1).lib" \
-	    TOP_NETLIST=$(TOP_BUILD)/final.v SPEF=$(HANDOFF)/ginan_prd/ginan_prd_$(2).spef SDC=constraints/ginan_prd_func.sdc \
+	    TOP_NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF)/ginan_prd/ginan_prd_$(2).spef SDC=constraints/ginan_prd_func.sdc \
 	    $(STA) -no_splash -exit scripts/clock_insertion.tcl | tee $(HANDOFF)/ginan_prd/clock_insertion_$(1).txt
 endef
 
 # SDC of one level and corner in both modes, with the port delays as numbers at the clock arrival of sign-off's
-# run on the handed layout: level, corner, sign-off corner, layout folder, then the partition's handed Liberty
+# run on the handed layout: level, corner, sign-off corner, layout folder, sign-off run, then the partition's
+# handed Liberty
 define handoff_sdc
 	test -f $(HANDOFF)/$(1)/$(1)_$(3).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
 	for mode in func shift; do \
 	    TOP=$(1) CORNER=$(2) SDC=constraints/$(1)_$$mode.sdc OUTPUT=$(HANDOFF)/$(1)/$(1)_$${mode}_$(2).sdc \
-	        LAYOUT=$$(sha256sum < $(4)/final.def | cut -c1-64) LIB_FILES="$(FLOW_LIBS_$(2)) $(5)" \
+	        LAYOUT=$$(sha256sum < $(4)/final.def | cut -c1-64) LIB_FILES="$(FLOW_LIBS_$(2)) $(6)" \
 	        NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
-	        SIGNOFF_SDC=$(SIGNOFF_BUILD)/$(1)/timing/$$mode/$(3)/effective.sdc \
+	        SIGNOFF_SDC=$(SIGNOFF_BUILD)/$(5)/timing/$$mode/$(3)/effective.sdc \
 	        $(STA) -threads $(NUM_CORES) -no_splash -exit scripts/handoff_sdc.tcl || exit 1; \
 	done
 endef
 
 define handoff_sdcs
-	$(call handoff_sdc,ginan_antenna,slow,slow_1p08V_125C,$(PARTITION_BUILD))
-	$(call handoff_sdc,ginan_antenna,typ,typ_1p20V_25C,$(PARTITION_BUILD))
-	$(call handoff_sdc,ginan_antenna,fast,fast_1p32V_m40C,$(PARTITION_BUILD))
-	$(call handoff_sdc,ginan_prd,slow,slow_1p08V_125C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_slow.lib)
-	$(call handoff_sdc,ginan_prd,typ,typ_1p20V_25C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_typ.lib)
-	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(TOP_BUILD),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
+	$(call handoff_sdc,ginan_antenna,slow,slow_1p08V_125C,$(PARTITION_BUILD),ginan_antenna)
+	$(call handoff_sdc,ginan_antenna,typ,typ_1p20V_25C,$(PARTITION_BUILD),ginan_antenna)
+	$(call handoff_sdc,ginan_antenna,fast,fast_1p32V_m40C,$(PARTITION_BUILD),ginan_antenna)
+	$(call handoff_sdc,ginan_prd,slow,slow_1p08V_125C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_slow.lib)
+	$(call handoff_sdc,ginan_prd,typ,typ_1p20V_25C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_typ.lib)
+	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
 endef
 
+# The manifest holds the partition to release 1.0.1's views, and the ECO's LEF to the pins and outline of release
+# 1.0.1's top
 .PHONY: handoff
 handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
-         $(TOP_BUILD)/final.gds $(TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
-	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED))
-	$(call handoff_level,ginan_prd,$(TOP_BUILD),$(TOP_VIEWS))
+         $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(ECO1_VIEW_LIBS) $(TOP_VIEWS)/ginan_prd.lef
+	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED),ginan_antenna)
+	$(call handoff_level,ginan_prd,$(HANDOFF_TOP),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_RUN))
 	$(handoff_sdcs)
 	$(call clock_insertion,slow,slow_1p08V_125C)
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) ginan_antenna ginan_prd
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) \
+	    --release runs/release_1_0_1_manifest.txt --unchanged ginan_antenna \
+	    --lef-like ginan_prd=$(TOP_VIEWS)/ginan_prd.lef ginan_antenna ginan_prd=$(HANDOFF_TOP_RUN)
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
