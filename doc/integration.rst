@@ -376,8 +376,8 @@ Hand-off views
      - Sign-off timing, IR drop and power. The kit's rule file is nominal, and the slow and fast corners scale its capacitance by 1.12 and 0.88.
    * - ``<level>_<mode>_<corner>.sdc``
      - Constraints of one mode at one corner, for the block's own timing
-     - ``scripts/handoff_sdc.tcl`` from the project's constraints, with the port delays as numbers at the clock arrival of sign-off's run on the handed layout
-     - ``make check-handoff-sdc`` against sign-off's setup and hold WNS of each mode and corner. The project's constraints pass sign-off sdc, constrained and exceptions checks.
+     - ``scripts/handoff_sdc.tcl`` from the project's constraints, written as plain SDC, with the port delays as numbers at the clock arrival of sign-off's run on the handed layout
+     - ``make check-handoff-sdc``, which refuses any line that is not plain SDC and compares the timing with sign-off's setup and hold WNS of each mode and corner. The project's constraints pass sign-off sdc, constrained and exceptions checks.
 
 ``clock_insertion_slow.txt`` and ``clock_insertion_fast.txt`` hold the top's clock insertion delays (see Clocks), measured on sign-off's parasitics of the handed layout.
 
@@ -394,7 +394,12 @@ Each is read with the level's netlist, sign-off's SPEF of the same corner (here 
 It holds the project's constraints of its mode unchanged (clocks, uncertainty, derates, case analysis, drivers and loads, and the exceptions with their reasons), states propagated clocks, and gives each port delay as a number.
 That number is the budget of the Port budgets table, with the clock arrival at the register that sign-off took for the mean added to input delays and taken from output delays, the late arrival for ``-max`` and the early one for ``-min``.
 For example, at the slow corner ``clk`` reaches that register of the top 2.0594 ns (early) and 2.2762 ns (late) after the pin, so the antenna inputs get ``-max 5.5762`` and ``-min 2.0594``, and the report outputs ``-max 0.6238`` and ``-min -2.0594``.
-The SDCs still use Tcl variables and a loop, as the project's files do, and source no file, and their first line names the generator, the constraints file and the checksum of the layout's ``final.def``.
+Each file is plain SDC, with one command a line and only literal arguments: options, numbers, names and SDC's own object queries such as ``[get_ports {ant_* ctl_*}]``.
+It holds no Tcl variable, loop or expression and sources no file, so a reader that takes SDC commands alone can read it.
+The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs`` and ``all_clocks``.
+They set no units, which come from the kit's Liberty (ns and pF).
+At the top each group of core scan ports is named bit by bit, so those four lines are up to 291 characters long.
+The first line of each file names the generator, the constraints file and the checksum of the layout's ``final.def``.
 In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
 Read that way, every file gives sign-off's setup and hold WNS of its mode and corner to within 0.05 ps (``runs/handoff_sdc.rst``).
 

@@ -151,7 +151,8 @@ check-current-density-bad:
 	@echo "check-current-density failed on the raised current, as it must"
 
 # Hand-off SDCs
-# Each handed SDC is read in a plain sta session, without the sign-off command and with Tcl's source disabled, on the
+# Each handed SDC must be plain SDC, one command a line with literal arguments, which the session checks line by line
+# first. It is then read in a plain sta session, without the sign-off command and with Tcl's source disabled, on the
 # handed netlist, the Liberty of its corner and sign-off's SPEF. Its setup and hold WNS must match sign-off's figures
 # of that mode and corner.
 .PHONY: check-handoff-sdc check-handoff-sdc-bad
@@ -179,6 +180,8 @@ status=0; \
 $(call handoff_sdc_session,$(1),$(2),$(3),$(CHECK_HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$(call handoff_sdc_log,$(1),$(2),$(3))) \
     || status=1; \
 grep -E '^(ginan|FAIL)' $(call handoff_sdc_log,$(1),$(2),$(3)) || status=1; \
+grep -q -E '^$(1) $(2) $(3): plain SDC check, [1-9][0-9]* commands in [0-9]+ lines, 0 refused$$' \
+    $(call handoff_sdc_log,$(1),$(2),$(3)) || { echo "$(1) $(2) $(3): not plain SDC, or no verdict of the plain SDC check in the session's log"; status=1; }; \
 grep -q -E '^$(1) $(2) $(3): setup WNS sign-off [-0-9.]+ plain [-0-9.]+ ns difference [-+0-9.]+ ps, hold WNS sign-off [-0-9.]+ plain [-0-9.]+ ns difference [-+0-9.]+ ps$$' \
     $(call handoff_sdc_log,$(1),$(2),$(3)) || { echo "$(1) $(2) $(3): no figures in the session's log"; status=1; }; \
 test $$status = 0 || failed=1;
@@ -191,14 +194,16 @@ check-handoff-sdc:
 	mkdir -p $(STATIC_CHECKS_BUILD)/handoff_sdc
 	@failed=0; $(call handoff_sdc_runs,handoff_sdc_run) exit $$failed
 
-# Bad inputs: the committed SDC, which sources the sign-off command's helper, and a handed SDC with 30 ps more setup
-# uncertainty
+# Bad inputs: the committed SDC, which sources the sign-off command's helper, a handed SDC with 30 ps more setup
+# uncertainty, and a handed SDC whose clock period is a Tcl variable. The variable times exactly as the number does,
+# so only the plain SDC check may fail on it.
 handoff_sdc_bad = $(STATIC_CHECKS_BUILD)/handoff_sdc_bad
 check-handoff-sdc-bad:
 	rm -rf $(handoff_sdc_bad)
 	mkdir -p $(handoff_sdc_bad)
 	! $(call handoff_sdc_session,ginan_antenna,func,slow,constraints/ginan_antenna_func.sdc,$(handoff_sdc_bad)/committed.log)
 	grep FAIL $(handoff_sdc_bad)/committed.log
+	grep -q 'ginan_antenna_func.sdc:23: source is not a plain SDC command' $(handoff_sdc_bad)/committed.log
 	grep -q 'source is disabled in this session: source /opt/signoff/sdc.tcl' $(handoff_sdc_bad)/committed.log
 	sed 's/^set_clock_uncertainty -setup 0.22 /set_clock_uncertainty -setup 0.25 /' \
 	    $(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_func_slow.sdc > $(handoff_sdc_bad)/uncertainty.sdc
@@ -206,7 +211,15 @@ check-handoff-sdc-bad:
 	! $(call handoff_sdc_session,ginan_antenna,func,slow,$(handoff_sdc_bad)/uncertainty.sdc,$(handoff_sdc_bad)/uncertainty.log)
 	grep FAIL $(handoff_sdc_bad)/uncertainty.log
 	grep -q 'setup WNS differs from sign-off' $(handoff_sdc_bad)/uncertainty.log
-	@echo "check-handoff-sdc failed on both bad inputs, as it must"
+	sed -e 's/^create_clock -name clk -period 7.2338 /set period 7.2338\ncreate_clock -name clk -period $$period /' \
+	    $(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_func_slow.sdc > $(handoff_sdc_bad)/variable.sdc
+	grep -q -- '-period $$period ' $(handoff_sdc_bad)/variable.sdc
+	! $(call handoff_sdc_session,ginan_antenna,func,slow,$(handoff_sdc_bad)/variable.sdc,$(handoff_sdc_bad)/variable.log)
+	grep FAIL $(handoff_sdc_bad)/variable.log
+	grep -q -E 'variable.sdc:[0-9]+: set is not a plain SDC command: set period 7.2338$$' $(handoff_sdc_bad)/variable.log
+	grep -q -E 'variable.sdc:[0-9]+: not plain SDC, variable in \$$period: ' $(handoff_sdc_bad)/variable.log
+	! grep -q 'WNS differs' $(handoff_sdc_bad)/variable.log
+	@echo "check-handoff-sdc failed on all three bad inputs, as it must"
 
 # Hand-off views
 # The top's Liberty of each corner against sta on the routed netlist and sign-off's parasitics of that corner, one

@@ -1,4 +1,4 @@
-# Hand-off SDC of one level, mode and corner, with the port delays as plain numbers
+# Hand-off SDC of one level, mode and corner, written as plain SDC with the port delays as numbers
 
 set top $::env(TOP)
 set corner $::env(CORNER)
@@ -45,10 +45,6 @@ read_checked read_sdc [need $sdc]
 set_propagated_clock [all_clocks]
 read_checked read_spef $::env(SPEF)
 
-set channel [open $sdc]
-set lines [split [string trimright [read $channel] "\n"] "\n"]
-close $channel
-
 # Sign-off's reference pin of each clock in this mode and corner, from the constraints as it read them. Its choice
 # is kept, because a plain session here weighs the SRAMs and the partitions into the mean and may pick another pin.
 set references [dict create]
@@ -61,16 +57,16 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Each port budget variable, its clock and that pin's early and late arrival of the rising clock edge
+# Early and late arrival of the rising clock edge at sign-off's reference pin of a clock
 set budgets [dict create]
-foreach line $lines {
-  if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line - variable clock]} {
-    continue
+proc clock_budget {clock} {
+  if {[dict exists $::budgets $clock]} {
+    return [dict get $::budgets $clock]
   }
-  if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+  if {![dict exists $::references $clock] || [dict size [dict get $::references $clock]] != 1} {
     fail "$::env(SIGNOFF_SDC) has no single reference pin for $clock"
   }
-  set name [lindex [dict keys [dict get $references $clock]] 0]
+  set name [lindex [dict keys [dict get $::references $clock]] 0]
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     fail "reference pin $name of $clock is not in the netlist"
@@ -80,92 +76,194 @@ foreach line $lines {
   if {![string is double -strict $early] || ![string is double -strict $late] || $early > $late} {
     fail "no clock arrival at $name"
   }
-  dict set budgets $variable [dict create clock $clock pin $name early $early late $late]
+  set budget [dict create clock $clock pin $name early $early late $late]
+  dict set ::budgets $clock $budget
+  return $budget
 }
-if {![dict size $budgets]} {
-  fail "$sdc sets no port budget from at_mean_arrival"
+
+# The committed file runs command by command in a safe interpreter of its own, in which the SDC commands only record
+# themselves. Tcl so resolves its variables, loops and arithmetic, and each recorded command is written out with
+# literal arguments, one a line.
+set sdc_commands {
+  create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+  set_propagated_clock set_clock_groups set_timing_derate set_case_analysis set_driving_cell set_input_transition
+  set_load set_input_delay set_output_delay set_false_path set_max_delay set_min_delay set_multicycle_path
+  current_design set_units
+}
+set clock_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition}
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks
+  all_registers}
+
+# Object queries and the helper's clock arrivals come back as markers, which only a whole argument may be
+set markers [dict create]
+proc marker {text} {
+  set name "<marker[dict size $::markers]>"
+  dict set ::markers $name $text
+  return $name
+}
+
+proc is_marker {word} {
+  return [dict exists $::markers $word]
+}
+
+# One argument as a literal SDC word: an option, a number, a name or a list of names, or an object query
+proc literal {word} {
+  if {[is_marker $word]} {
+    set text [dict get $::markers $word]
+    if {[lindex $text 0] ne "query"} {
+      error "the clock arrival of [lindex $text 1] is used outside a port delay"
+    }
+    return [lindex $text 1]
+  }
+  if {[regexp {<marker\d+>} $word]} {
+    error "an object query or clock arrival is joined into another word: $word"
+  }
+  if {[regexp {^-[a-z_]+$} $word] || [string is double -strict $word]} {
+    return $word
+  }
+  if {![string is list $word] || ![llength $word]} {
+    error "no literal form for the argument '$word'"
+  }
+  foreach name $word {
+    if {![regexp {^[^\s{}"\\;]+$} $name]} {
+      error "no literal form for the name '$name'"
+    }
+  }
+  if {[llength $word] == 1 && [regexp {^[A-Za-z0-9_*?./:]+$} $word]} {
+    return $word
+  }
+  return "{[join $word]}"
+}
+
+proc record_query {name args} {
+  set words [list $name]
+  foreach word $args {
+    lappend words [literal $word]
+  }
+  return [marker [list query "\[[join $words]\]"]]
+}
+
+# The helper's budget reference becomes this clock's arrival at sign-off's reference pin
+proc record_arrival {clock} {
+  set budget [clock_budget $clock]
+  lappend ::recorded [format "# %s at %s: early %.4f ns, late %.4f ns" $clock [dict get $budget pin] \
+                        [dict get $budget early] [dict get $budget late]]
+  return [list [marker [list arrival $clock]]]
 }
 
 # The timer takes a reference pin's late arrival for -max delays and its early one for -min, on outputs too, so
 # each plain delay moves by the arrival of its own side
-proc plain_delay {command side value budget} {
+proc port_delay {command arguments} {
+  lassign $arguments reference side value
+  set objects [lrange $arguments 3 end]
+  if {[lindex [dict get $::markers $reference] 0] ne "arrival" || $side ni {-max -min}
+      || ![string is double -strict $value] || ![llength $objects]} {
+    error "no port delay of the form '$command <arrival> -max|-min <delay> <objects>'"
+  }
+  set budget [clock_budget [lindex [dict get $::markers $reference] 1]]
   set arrival [dict get $budget [expr {$side eq "-max" ? "late" : "early"}]]
-  return [format %.4f [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]]
+  set delay [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+  set words [list $command -clock [dict get $budget clock] $side [format %.4f $delay]]
+  foreach word $objects {
+    lappend words [literal $word]
+  }
+  incr ::rewritten
+  return [join $words]
 }
 
-set header [list \
+proc record_command {name args} {
+  if {$name in {set_input_delay set_output_delay} && [llength $args] && [is_marker [lindex $args 0]]} {
+    lappend ::recorded [port_delay $name $args]
+  } else {
+    set words [list $name]
+    foreach word $args {
+      lappend words [literal $word]
+    }
+    lappend ::recorded [join $words]
+  }
+  if {$name in $::clock_commands} {
+    set ::clock_recorded 1
+  }
+  return ""
+}
+
+set reader [interp create -safe]
+foreach command $sdc_commands {
+  $reader alias $command record_command $command
+}
+foreach query $sdc_queries {
+  $reader alias $query record_query $query
+}
+$reader alias at_mean_arrival record_arrival
+
+set channel [open $sdc]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+
+set text [list \
   "# Generated by [info script] from $sdc for the layout with final.def sha256 $::env(LAYOUT); do not edit" \
   "# Corner $corner, timed on [file tail $::env(SPEF)] and the Liberty of that corner"]
 
-# Clocks end at the last clock command, and the block's trees are built
-set clock_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition}
-set last_clock -1
-set index 0
-foreach line $lines {
-  if {[regexp {^\s*(\w+)\s} $line - command] && $command in $clock_commands} {
-    set last_clock $index
-  }
-  incr index
-}
-if {$last_clock < 0} {
-  fail "$sdc creates no clock"
-}
-
-# The helper's source line makes way for the arrivals that the port delays are built on
-set text $header
-set index 0
+# Comments and blank lines are kept where they stand. The helper's source line makes way for the arrivals that the
+# port delays are built on.
 set rewritten 0
 set sourced 0
+set last_clock -1
+set command ""
+set number 0
 foreach line $lines {
-  set number [expr {$index + 1}]
-  if {[regexp {^\s*source\s} $line]} {
+  incr number
+  if {$command eq ""} {
+    set start $number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      lappend text $line
+      continue
+    }
+  }
+  append command $line "\n"
+  if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^\s*source\s} $command]} {
     if {[incr sourced] > 1} {
-      fail "$sdc:$number: a second source line: $line"
+      fail "$sdc:$start: a second source line: [string trim $command]"
     }
     lappend text "# Clock arrival at this corner" \
       "# Port budgets count from the mean clock arrival at the registers, which sign-off takes at the register" \
       "# nearest to it. The delays below add that register's clock arrival to input delays and take it from output" \
       "# delays, the late arrival for -max and the early one for -min."
-  } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s} $line - variable]} {
-    set budget [dict get $budgets $variable]
-    lappend text [format "# %s at %s: early %.4f ns, late %.4f ns" [dict get $budget clock] [dict get $budget pin] \
-                    [dict get $budget early] [dict get $budget late]]
-  } elseif {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)\s+(.+)$} $line - \
-               indent command variable side value objects]} {
-    if {![dict exists $budgets $variable] || ![string is double -strict $value]} {
-      fail "$sdc:$number: can't rewrite: $line"
-    }
-    set budget [dict get $budgets $variable]
-    set delay [plain_delay $command $side $value $budget]
-    lappend text "$indent$command -clock [dict get $budget clock] $side $delay $objects"
-    incr rewritten
-  } elseif {![regexp {^\s*#} $line] && [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|\msource\M} $line]} {
-    fail "$sdc:$number: can't rewrite: $line"
   } else {
-    lappend text $line
-  }
-  if {$index == $last_clock} {
-    lappend text "" "# Clocks of the routed block" "set_propagated_clock \[all_clocks\]"
-  }
-  incr index
-}
-foreach variable [dict keys $budgets] {
-  foreach line $lines {
-    if {[regexp "\\\$$variable\\M" $line] && ![regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}} $line]} {
-      fail "$sdc: \$$variable is used outside a port delay: $line"
+    set recorded {}
+    set clock_recorded 0
+    if {[catch {$reader eval $command} message]} {
+      fail "$sdc:$start: can't write as plain SDC: $message: [string trim $command]"
+    }
+    lappend text {*}$recorded
+    if {$clock_recorded} {
+      set last_clock [llength $text]
     }
   }
+  set command ""
+}
+if {$command ne ""} {
+  fail "$sdc:$start: incomplete command at the end of the file"
+}
+if {$last_clock < 0} {
+  fail "$sdc creates no clock"
 }
 if {!$rewritten} {
   fail "$sdc has no port delay to rewrite"
 }
+
+# Clocks end at the last clock command, and the block's trees are built
+set text [linsert $text $last_clock "" "# Clocks of the routed block" "set_propagated_clock \[all_clocks\]"]
 
 file mkdir [file dirname $output]
 set channel [open $output w]
 puts $channel [join $text "\n"]
 close $channel
 puts "handoff_sdc: $output, $rewritten port delays"
-dict for {variable budget} $budgets {
-  puts [format "handoff_sdc: %s at %s, early %.4f ns, late %.4f ns" [dict get $budget clock] [dict get $budget pin] \
+dict for {clock budget} $budgets {
+  puts [format "handoff_sdc: %s at %s, early %.4f ns, late %.4f ns" $clock [dict get $budget pin] \
           [dict get $budget early] [dict get $budget late]]
 }
