@@ -18,11 +18,17 @@ GATE_SIM_OPTIONS := --timing -Wno-fatal --timescale 1ns/1ps -j 1
 # A run that does not end within this many seconds fails.
 GATE_TIMEOUT ?= 3600
 
-# Build products under test, copied before use because other runs may rewrite them
-GATE_TOP ?= build/flow/ginan_prd
+# Build products under test, copied before use because other runs may rewrite them. Testbench files and cases come
+# from the tree that the top was built from.
+GATE_TOP ?= $(CHECK_TOP)
 GATE_PARTITION ?= build/flow/ginan_antenna
-GATE_SKY130_NETLIST ?= build/synth/sky130/synth.v
-GATE_CASE ?= tests/cases/collisions
+GATE_SKY130_NETLIST ?= $(CHECK_SKY130)
+GATE_TREE ?= $(CHECK_TREE)
+GATE_CASES ?= $(CHECK_SKY130_CASES)
+GATE_CASES_DIR = $(GATE_TREE)/tests/cases
+
+# Release 1.0.1's top, which must fail the comparison on the late-error case
+GATE_PREVIOUS_TOP ?= build/flow/ginan_prd
 
 # Kit views and models
 GATE_IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -41,25 +47,29 @@ GATE_SKY130_SRAM := $(GATE_SKY130)/sky130_sram_macros/verilog/sky130_sram_1kbyte
 
 .PHONY: check-idle-power check-idle-power-bad check-sky130 check-sky130-bad
 
-# Copies of the routed IHP levels and the sky130 netlist
-GATE_IHP_SOURCES = $(GATE_TOP)/final.v $(GATE_TOP)/final.spef $(GATE_PARTITION)/final.v $(GATE_PARTITION)/final.spef \
+# Copies of the routed IHP levels and the sky130 netlist: folder, top
+gate_ihp_sources = $(2)/final.v $(2)/final.spef $(GATE_PARTITION)/final.v $(GATE_PARTITION)/final.spef \
                    $(GATE_PARTITION)/routed/ginan_antenna.lef $(GATE_PARTITION)/routed/ginan_antenna_$(GATE_VIEW).lib
+define gate_ihp_copy
+$(GATE)/$(1)/inputs.sha256: FORCE
+	@$$(STAMP) $$@ $(call gate_ihp_sources,$(1),$(2))
 
-$(GATE)/ihp/inputs.sha256: FORCE
-	@$(STAMP) $@ $(GATE_IHP_SOURCES)
-
-$(GATE)/ihp/copied: $(GATE)/ihp/inputs.sha256
-	rm -f $@
-	cp $(GATE_TOP)/final.v $(@D)/ginan_prd.v
-	cp $(GATE_TOP)/final.spef $(@D)/ginan_prd.spef
-	cp $(GATE_PARTITION)/final.v $(@D)/ginan_antenna.v
-	cp $(GATE_PARTITION)/final.spef $(@D)/ginan_antenna.spef
-	cp $(GATE_PARTITION)/routed/ginan_antenna.lef $(@D)/ginan_antenna.lef
-	cp $(GATE_PARTITION)/routed/ginan_antenna_$(GATE_VIEW).lib $(@D)/ginan_antenna_$(GATE_VIEW).lib
-	cd $(@D) && sha256sum ginan_prd.v ginan_prd.spef ginan_antenna.v ginan_antenna.spef ginan_antenna.lef \
+$(GATE)/$(1)/copied: $(GATE)/$(1)/inputs.sha256
+	rm -f $$@
+	cp $(2)/final.v $$(@D)/ginan_prd.v
+	cp $(2)/final.spef $$(@D)/ginan_prd.spef
+	cp $(GATE_PARTITION)/final.v $$(@D)/ginan_antenna.v
+	cp $(GATE_PARTITION)/final.spef $$(@D)/ginan_antenna.spef
+	cp $(GATE_PARTITION)/routed/ginan_antenna.lef $$(@D)/ginan_antenna.lef
+	cp $(GATE_PARTITION)/routed/ginan_antenna_$(GATE_VIEW).lib $$(@D)/ginan_antenna_$(GATE_VIEW).lib
+	cd $$(@D) && sha256sum ginan_prd.v ginan_prd.spef ginan_antenna.v ginan_antenna.spef ginan_antenna.lef \
 	    ginan_antenna_$(GATE_VIEW).lib > SHA256SUMS
-	printf '%s\n' $(GATE_IHP_SOURCES) > $(@D)/SOURCES
-	touch $@
+	printf '%s\n' $(call gate_ihp_sources,$(1),$(2)) > $$(@D)/SOURCES
+	touch $$@
+endef
+
+$(eval $(call gate_ihp_copy,ihp,$(GATE_TOP)))
+$(eval $(call gate_ihp_copy,ihp_previous,$(GATE_PREVIOUS_TOP)))
 
 $(GATE)/sky130/inputs.sha256: FORCE
 	@$(STAMP) $@ $(GATE_SKY130_NETLIST) $(GATE_SKY130_SRAM)
@@ -78,27 +88,28 @@ $(GATE)/sky130/copied: $(GATE)/sky130/inputs.sha256
 
 # Idle and full-load activity
 # The testbench's idle run streams three symbols with nothing armed, and the window takes the last two. In the
-# workload run the partitions work on repetition k during symbol k + 1, so symbols 2 to 5 are at full load.
-GATE_ACTIVITY_SOURCES := rtl/common/ginan_pkg.sv tb/ginan_prd_tb.sv tb/gate/activity_bench.sv
+# workload run the partitions work on repetition k during symbol k + 1, so symbols 2 to 5 are at full load. The
+# testbench reads its cases below its working folder, so the runs start in the tree.
+GATE_ACTIVITY_SOURCES = $(addprefix $(GATE_TREE)/,rtl/common/ginan_pkg.sv tb/ginan_prd_tb.sv tb/gate/activity_bench.sv)
 GATE_WINDOW_idle := +activity_symbol=1 +activity_symbols=2
 GATE_WINDOW_workload := +activity_symbol=2 +activity_symbols=4
 GATE_SCOPE := TOP/activity_bench/bench/dut
 
 $(GATE)/activity/sources.sha256: FORCE
-	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_ACTIVITY_SOURCES) tb/gate/activity_main.cpp $(GATE_IHP_MODELS) \
-	    tests/cases/idle tests/cases/workload
+	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_ACTIVITY_SOURCES) $(GATE_TREE)/tb/gate/activity_main.cpp \
+	    $(GATE_IHP_MODELS) $(GATE_CASES_DIR)/idle $(GATE_CASES_DIR)/workload
 
 $(GATE)/activity/obj/Vactivity_bench: $(GATE)/activity/sources.sha256 $(GATE)/ihp/copied
 	rm -rf $(@D)
 	$(GATE_SIM) --cc --exe --build $(GATE_SIM_OPTIONS) --trace-saif --trace-underscore --top-module activity_bench \
 	    +define+FUNCTIONAL -Mdir $(@D) $(GATE_IHP_MODELS) $(GATE)/ihp/ginan_prd.v $(GATE)/ihp/ginan_antenna.v \
-	    $(GATE_ACTIVITY_SOURCES) $(abspath tb/gate/activity_main.cpp) > $(GATE)/activity/build.log 2>&1 \
+	    $(GATE_ACTIVITY_SOURCES) $(abspath $(GATE_TREE)/tb/gate/activity_main.cpp) > $(GATE)/activity/build.log 2>&1 \
 	    || { tail -n 40 $(GATE)/activity/build.log; exit 1; }
 
 $(GATE)/activity/%.saif: $(GATE)/activity/obj/Vactivity_bench
 	rm -f $@
-	timeout $(GATE_TIMEOUT) $< +test=$* $(GATE_WINDOW_$*) +activity_file=$@ +activity_scope=$(subst /,.,$(GATE_SCOPE)) > $(@D)/$*.log 2>&1 \
-	    || { tail -n 20 $(@D)/$*.log; exit 1; }
+	cd $(GATE_TREE) && timeout $(GATE_TIMEOUT) $(abspath $<) +test=$* $(GATE_WINDOW_$*) +activity_file=$(abspath $@) \
+	    +activity_scope=$(subst /,.,$(GATE_SCOPE)) > $(abspath $(@D))/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	grep 'activity window' $(@D)/$*.log
 	grep -qx 'BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; exit 1; }
 	test -s $@
@@ -155,48 +166,85 @@ check-idle-power-bad: $(call gate_reports,bad_swap) $(call gate_reports,bad_scop
 	done
 	@echo "check-idle-power failed on both bad inputs, as it must"
 
-# Report streams of one occasion
-GATE_STREAM_SOURCES := tb/gate/stream_bench.sv
+# Report streams, one simulation a netlist and case
+GATE_STREAM_SOURCES = $(GATE_TREE)/tb/gate/stream_bench.sv
+GATE_STREAM_FAULT = $(GATE_TREE)/tb/gate/report_fault.sv
 GATE_STREAM_IHP := $(GATE_IHP_MODELS) $(GATE)/ihp/ginan_prd.v $(GATE)/ihp/ginan_antenna.v
+GATE_STREAM_IHP_PREVIOUS := $(GATE_IHP_MODELS) $(GATE)/ihp_previous/ginan_prd.v $(GATE)/ihp_previous/ginan_antenna.v
 GATE_STREAM_SKY130 := $(GATE_SKY130_MODELS) $(GATE)/sky130/sram_quiet.v
 GATE_STREAM_DEFINES_ihp := +define+FUNCTIONAL
 GATE_STREAM_DEFINES_sky130 := +define+FUNCTIONAL +define+UNIT_DELAY=
 
 $(GATE)/stream/sources.sha256: FORCE
-	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_STREAM_SOURCES) tb/gate/report_fault.sv $(GATE_IHP_MODELS) \
-	    $(GATE_SKY130_MODELS) $(GATE_CASE)
+	@$(STAMP) $@ --word "$(GATE_SIM_VERSION)" $(GATE_STREAM_SOURCES) $(GATE_STREAM_FAULT) $(GATE_IHP_MODELS) \
+	    $(GATE_SKY130_MODELS)
 
-# Stream run name, kit, netlist files, defines
+# Netlist name, kit copy, netlist files, defines
 define gate_stream
-$(GATE)/stream/$(1)/Vstream_bench: $(GATE)/stream/sources.sha256 $(GATE)/$(2)/copied
+$(GATE)/stream/obj/$(1)/Vstream_bench: $(GATE)/stream/sources.sha256 $(GATE)/$(2)/copied
 	rm -rf $$(@D)
 	$(GATE_SIM) --binary $(GATE_SIM_OPTIONS) --top-module stream_bench $(4) -Mdir $$(@D) $(3) $(GATE_STREAM_SOURCES) \
 	    > $(GATE)/stream/$(1).build.log 2>&1 || { tail -n 40 $(GATE)/stream/$(1).build.log; exit 1; }
+endef
 
-$(GATE)/stream/$(1).txt: $(GATE)/stream/$(1)/Vstream_bench
+# Netlist name, case
+define gate_stream_run
+$(GATE)/stream/$(2)/$(1).txt: $(GATE)/stream/obj/$(1)/Vstream_bench $(GATE)/stream/$(2)/case.sha256
 	rm -f $$@
-	timeout $(GATE_TIMEOUT) $$< +case=$(GATE_CASE) +reports=$$@ > $(GATE)/stream/$(1).log 2>&1 || { tail -n 20 $(GATE)/stream/$(1).log; exit 1; }
+	timeout $(GATE_TIMEOUT) $$< +case=$(GATE_CASES_DIR)/$(2) +reports=$$@ > $$(basename $$@).log 2>&1 \
+	    || { tail -n 20 $$(basename $$@).log; exit 1; }
 	tail -n 1 $$@
 endef
 
 $(eval $(call gate_stream,ihp,ihp,$(GATE_STREAM_IHP),$(GATE_STREAM_DEFINES_ihp)))
+$(eval $(call gate_stream,ihp_previous,ihp_previous,$(GATE_STREAM_IHP_PREVIOUS),$(GATE_STREAM_DEFINES_ihp)))
 $(eval $(call gate_stream,sky130,sky130,$(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd.v,$(GATE_STREAM_DEFINES_sky130)))
 $(eval $(call gate_stream,sky130_inverted,sky130,\
-  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v tb/gate/report_fault.sv,$(GATE_STREAM_DEFINES_sky130)))
+  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v $(GATE_STREAM_FAULT),$(GATE_STREAM_DEFINES_sky130)))
 $(eval $(call gate_stream,sky130_late,sky130,\
-  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v tb/gate/report_fault.sv,\
+  $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v $(GATE_STREAM_FAULT),\
   $(GATE_STREAM_DEFINES_sky130) +define+REPORT_FAULT_LATE))
 
-# The case must be what the model's generator writes today.
-gate_compare_streams = $(PYTHON) scripts/compare_streams.py --expected $(GATE_CASE)/expected.hex \
-                       $(1)=$(GATE)/stream/$(1).txt ihp=$(GATE)/stream/ihp.txt
+# Runs on every case, and the bad netlists on the first one. Release 1.0.1's top runs the late-error case only.
+GATE_FIRST_CASE = $(firstword $(GATE_CASES))
+GATE_LATE_CASE = $(filter late_error,$(GATE_CASES))
+$(foreach case,$(GATE_CASES),\
+  $(eval $(GATE)/stream/$(case)/case.sha256: FORCE ; @$$(STAMP) $$@ $(GATE_CASES_DIR)/$(case))\
+  $(foreach netlist,ihp sky130,$(eval $(call gate_stream_run,$(netlist),$(case)))))
+$(foreach netlist,sky130_inverted sky130_late,$(eval $(call gate_stream_run,$(netlist),$(GATE_FIRST_CASE))))
+$(foreach case,$(GATE_LATE_CASE),$(eval $(call gate_stream_run,ihp_previous,$(case))))
 
-check-sky130: $(GATE)/stream/sky130.txt $(GATE)/stream/ihp.txt
-	$(PYTHON) tests/cases/generate.py --check $(notdir $(GATE_CASE))
-	$(call gate_compare_streams,sky130)
+# Case, then the netlists' runs to compare, the first with the others and each with the model
+gate_compare_streams = $(PYTHON) scripts/compare_streams.py --expected $(GATE_CASES_DIR)/$(1)/expected.hex \
+                       $(foreach netlist,$(2),$(netlist)=$(GATE)/stream/$(1)/$(netlist).txt)
+gate_runs = $(foreach case,$(1),$(foreach netlist,$(2),$(GATE)/stream/$(case)/$(netlist).txt))
 
-check-sky130-bad: $(GATE)/stream/sky130_inverted.txt $(GATE)/stream/sky130_late.txt $(GATE)/stream/ihp.txt
+# The cases must be what the model's generator writes today.
+check-sky130: $(call gate_runs,$(GATE_CASES),sky130 ihp)
+	@test -n "$(GATE_CASES)" || { echo "check-sky130: no case to compare"; exit 1; }
+	$(PYTHON) $(GATE_CASES_DIR)/generate.py --check $(GATE_CASES)
+	@failed=0; \
+	for case in $(GATE_CASES); do \
+	    echo "$$case:"; \
+	    $(call gate_compare_streams,$$case,sky130 ihp) || failed=1; \
+	done; \
+	exit $$failed
+
+# Bad netlists: a report bit inverted and every report one cycle late, on the first case, and on the late-error
+# case release 1.0.1's top, whose end report must lose exactly the input error flag (bit 40)
+gate_previous_log = $(GATE)/stream/$(GATE_LATE_CASE)/previous.txt
+define gate_previous_twin
+if $(call gate_compare_streams,$(GATE_LATE_CASE),sky130 ihp_previous) > $(gate_previous_log); then \
+    cat $(gate_previous_log); echo "the check passed release 1.0.1's top"; exit 1; fi; \
+cat $(gate_previous_log); \
+grep -q '^FAIL ihp_previous: report [0-9]* is 8[0-9a-f]*, the model expects 8[0-9a-f]*, differing in bit 40$$' \
+    $(gate_previous_log)
+endef
+
+check-sky130-bad: $(call gate_runs,$(GATE_FIRST_CASE),sky130_inverted sky130_late ihp) \
+                  $(call gate_runs,$(GATE_LATE_CASE),sky130 ihp_previous)
 	for run in sky130_inverted sky130_late; do \
-	    if $(call gate_compare_streams,$$run); then echo "the check passed the bad netlist $$run"; exit 1; fi; \
+	    if $(call gate_compare_streams,$(GATE_FIRST_CASE),$$run ihp); then echo "the check passed the bad netlist $$run"; exit 1; fi; \
 	done
-	@echo "check-sky130 failed on both bad netlists, as it must"
+	$(if $(GATE_LATE_CASE),$(gate_previous_twin))
+	@echo "check-sky130 failed on every bad netlist, as it must"

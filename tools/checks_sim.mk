@@ -8,7 +8,10 @@ CHECKS_BUILD = $(BUILD)/checks
 
 # Routed netlists. The top's netlist instantiates the partition, whose contents come from the partition's own.
 ANTENNA_NETLIST ?= $(BUILD)/flow/ginan_antenna/final.v
-PRD_NETLIST ?= $(BUILD)/flow/ginan_prd/final.v
+PRD_NETLIST ?= $(CHECK_TOP)/final.v
+
+# Testbenches of the design that the top was built from
+SIM_BENCHES ?= $(CHECK_TREE)/tb/scan
 
 # Kit cell and SRAM models, read from the kit
 SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -50,7 +53,7 @@ check-scan-antenna:
 	$(call scan_chains,$(SCAN_BUILD)/ginan_antenna,ginan_antenna,$(SCAN_BUILD)/ginan_antenna/ginan_antenna.v) \
 	    || trace=1; \
 	$(call netlist_sim,$(SCAN_BUILD)/ginan_antenna,scan_shift_tb,$(SCAN_BUILD)/ginan_antenna/ginan_antenna.v \
-	    tb/scan/scan_shift_tb.sv) || simulation=1; \
+	    $(SIM_BENCHES)/scan_shift_tb.sv) || simulation=1; \
 	test $$trace$$simulation = 00 && grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/ginan_antenna/sim.log
 
 # Top with the four partitions, twenty chains at its ports
@@ -63,7 +66,7 @@ check-scan-prd:
 	$(call scan_chains,$(SCAN_BUILD)/ginan_prd,ginan_prd,$(SCAN_BUILD)/ginan_prd/ginan_prd.v \
 	    $(SCAN_BUILD)/ginan_prd/ginan_antenna.v,$(PRD_CLOCKS)) || trace=1; \
 	$(call netlist_sim,$(SCAN_BUILD)/ginan_prd,scan_shift_tb,$(SCAN_BUILD)/ginan_prd/ginan_antenna.v \
-	    $(SCAN_BUILD)/ginan_prd/ginan_prd.v tb/scan/scan_shift_tb.sv,SCAN_TOP) || simulation=1; \
+	    $(SCAN_BUILD)/ginan_prd/ginan_prd.v $(SIM_BENCHES)/scan_shift_tb.sv,SCAN_TOP) || simulation=1; \
 	test $$trace$$simulation = 00 && grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/ginan_prd/sim.log
 
 # Top from all X through both resets
@@ -73,7 +76,7 @@ check-reset:
 	cp $(PRD_NETLIST) $(RESET_BUILD)/ginan_prd/ginan_prd.v
 	cp $(ANTENNA_NETLIST) $(RESET_BUILD)/ginan_prd/ginan_antenna.v
 	$(call netlist_sim,$(RESET_BUILD)/ginan_prd,reset_x_tb,$(RESET_BUILD)/ginan_prd/ginan_antenna.v \
-	    $(RESET_BUILD)/ginan_prd/ginan_prd.v tb/scan/reset_x_tb.sv)
+	    $(RESET_BUILD)/ginan_prd/ginan_prd.v $(SIM_BENCHES)/reset_x_tb.sv)
 	grep -q '^RESET X PASS' $(RESET_BUILD)/ginan_prd/sim.log
 
 # Bad inputs, each of which the checks must fail. Chain 1 of the partition is cut at its middle flop: the chain
@@ -87,7 +90,7 @@ check-scan-bad:
 	if $(call scan_chains,$(SCAN_BUILD)/bad/trace,ginan_antenna,$(SCAN_BUILD)/bad/cut.v); then \
 	    echo "BAD INPUT PASSED: the chain trace accepted a cut chain"; exit 1; fi
 	grep -q '^FAULT chain 1: scan_out\[1\] traces back to constant' $(SCAN_BUILD)/bad/trace/chains.log
-	if $(call netlist_sim,$(SCAN_BUILD)/bad,scan_shift_tb,$(SCAN_BUILD)/bad/cut.v tb/scan/scan_shift_tb.sv); then \
+	if $(call netlist_sim,$(SCAN_BUILD)/bad,scan_shift_tb,$(SCAN_BUILD)/bad/cut.v $(SIM_BENCHES)/scan_shift_tb.sv); then \
 	    echo "BAD INPUT PASSED: the shift simulation accepted a cut chain"; exit 1; fi
 	grep -q 'chain 1 never gives the pattern back' $(SCAN_BUILD)/bad/sim.log
 	grep -q 'SCAN SHIFT FAIL: 1 of 4 chains' $(SCAN_BUILD)/bad/sim.log
@@ -103,30 +106,37 @@ check-reset-bad:
 	    > $(RESET_BUILD)/bad/ginan_prd.v
 	test "$$(diff $(RESET_BUILD)/bad/intact.v $(RESET_BUILD)/bad/ginan_prd.v | grep -c '^>')" -eq 1
 	if $(call netlist_sim,$(RESET_BUILD)/bad,reset_x_tb,$(RESET_BUILD)/bad/ginan_antenna.v \
-	    $(RESET_BUILD)/bad/ginan_prd.v tb/scan/reset_x_tb.sv); then \
+	    $(RESET_BUILD)/bad/ginan_prd.v $(SIM_BENCHES)/reset_x_tb.sv); then \
 	    echo "BAD INPUT PASSED: the reset simulation accepted a flop without reset"; exit 1; fi
 	grep -q 'rpt_valid is unknown after the reset' $(RESET_BUILD)/bad/sim.log
 	@echo "The reset check failed on the flop without reset, as expected."
 
-# Root clock gates of the partitions against the occasion and its roots, in the testbench on the RTL. Each run is
-# given with the least number of occasions that it must show, because the idle run arms nothing.
+# Root clock gates of the partitions against the occasion and its roots, in the testbench on the RTL of the design
+# that the top was built from. Each run is given with the least number of occasions that it must show, because the
+# idle run arms nothing. The testbench reads its cases below its working folder, so the runs start in the tree.
 ROOT_GATE_BUILD = $(CHECKS_BUILD)/root_gates
-ROOT_GATE_SOURCES = $(RTL_IHP) tb/ginan_prd_tb.sv tb/gate/root_gate_bench.sv
+ROOT_GATE_TREE ?= $(CHECK_TREE)
+ROOT_GATE_RTL = $(ROOT_GATE_TREE)/$(RTL_PKG) \
+                $(filter-out %/$(RTL_PKG),$(sort $(wildcard $(ROOT_GATE_TREE)/rtl/common/*.sv))) \
+                $(sort $(wildcard $(ROOT_GATE_TREE)/rtl/ihp/*.sv)) $(sort $(wildcard $(ROOT_GATE_TREE)/rtl/*.sv))
+ROOT_GATE_SOURCES = $(ROOT_GATE_RTL) $(addprefix $(ROOT_GATE_TREE)/,tb/ginan_prd_tb.sv tb/gate/root_gate_bench.sv)
+ROOT_GATE_MODELS = $(foreach model,$(BENCH_MODELS),$(if $(filter tb/%,$(model)),$(ROOT_GATE_TREE)/$(model),$(model)))
 ROOT_GATE_RUNS = idle:0 errors:1 workload:1
 ROOT_GATE_BAD_RUNS = idle:0 errors:1
 
 $(ROOT_GATE_BUILD)/sources.sha256: FORCE
-	@$(STAMP) $@ --word "$$($(SIM) --version)" $(BENCH_MODELS) $(ROOT_GATE_SOURCES)
+	@$(STAMP) $@ --word "$$($(SIM) --version)" $(ROOT_GATE_MODELS) $(ROOT_GATE_SOURCES) \
+	    $(addprefix $(ROOT_GATE_TREE)/tests/cases/,idle errors workload)
 
 $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench: $(ROOT_GATE_BUILD)/sources.sha256
 	rm -rf $(@D)
 	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --top-module root_gate_bench \
-	    $(addprefix +define+,$(BENCH_DEFINES)) -Mdir $(@D) $(BENCH_MODELS) $(ROOT_GATE_SOURCES) \
+	    $(addprefix +define+,$(BENCH_DEFINES)) -Mdir $(@D) $(ROOT_GATE_MODELS) $(ROOT_GATE_SOURCES) \
 	    > $(ROOT_GATE_BUILD)/build.log 2>&1 || { tail -n 40 $(ROOT_GATE_BUILD)/build.log; exit 1; }
 
 # One run: folder, bench run, least occasions, further plusargs
-root_gate_run = timeout $(SIM_TIMEOUT) $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench +test=$2 +root_gate_occasions=$3 $4 \
-                > $1/$2.log 2>&1
+root_gate_run = (cd $(ROOT_GATE_TREE) && timeout $(SIM_TIMEOUT) $(abspath $(ROOT_GATE_BUILD))/obj/Vroot_gate_bench \
+                +test=$2 +root_gate_occasions=$3 $4) > $1/$2.log 2>&1
 
 check-root-gates: $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench
 	rm -rf $(ROOT_GATE_BUILD)/good
