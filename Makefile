@@ -30,6 +30,25 @@ ECO1_SOURCES := rtl tb tests model
 ECO1_RTL_IHP := $(addprefix $(ECO1_TREE)/,$(RTL_IHP))
 ECO1_RTL_SKY130 := $(addprefix $(ECO1_TREE)/,$(RTL_SKY130))
 
+# Top level under the own checks, with its sign-off run and views. The ECO'd top of release 1.1 is the default,
+# and CHECK_TOP=build/flow/ginan_prd points the checks at release 1.0.1's top. The floorplan check keeps to the
+# checkout's placed layouts, and the sky130 mapping check reads both releases' netlists.
+CHECK_TOP ?= $(BUILD)/flow/ginan_prd_eco1
+CHECK_TOP_RUN ?= $(notdir $(CHECK_TOP))
+CHECK_TOP_VIEWS ?= $(CHECK_TOP)/views
+
+# The RTL, testbench, cases and sky130 reference of the design that the top was built from. The checkout's are
+# release 1.0.1's, so the ECO'd top reads those of the patched copy.
+ifeq ($(CHECK_TOP_RUN),ginan_prd)
+CHECK_TREE ?= .
+CHECK_SKY130 ?= $(BUILD)/synth/sky130/synth.v
+CHECK_SKY130_CASES ?= collisions
+else
+CHECK_TREE ?= $(BUILD)/eco1/tree
+CHECK_SKY130 ?= $(BUILD)/eco1/synth/sky130/synth.v
+CHECK_SKY130_CASES ?= collisions late_error
+endif
+
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
@@ -193,5 +212,5 @@ own-checks:
 	for target in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }; \
-	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECKS_BAD)"
+	test -z "$$failed" || { echo "own checks of $(CHECK_TOP) failed:$$failed"; exit 1; }; \
+	echo "own checks of $(CHECK_TOP) passed: $(OWN_CHECKS) $(OWN_CHECKS_BAD)"

@@ -44,6 +44,8 @@ Each run that decided something has a short record here.
      - Idle against full-load standard-cell power
    * - ``sky130_comparison.rst``
      - The sky130 and the routed IHP netlists on one four-repetition occasion
+   * - ``late_error_case.rst``
+     - The late-error occasion of the sky130 comparison, and the cycle of its error
    * - ``handoff_sdc.rst``
      - Hand-off SDCs with port delays as numbers per corner, read without the sign-off command
    * - ``handoff_views.rst``

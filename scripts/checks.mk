@@ -4,7 +4,6 @@ STA ?= sta
 CHECK_THREADS ?= 2
 STATIC_CHECKS_BUILD = build/checks/static
 CHECK_PARTITION = build/flow/ginan_antenna
-CHECK_TOP = build/flow/ginan_prd
 CHECK_SIGNOFF = build/signoff
 CHECK_BLOCKS = u_antenna0 u_antenna1 u_antenna2 u_antenna3
 CHECK_STATIC_PORTS = scan_en test_mode
@@ -31,7 +30,7 @@ define flat_session
 MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=ginan_prd BLOCK_INSTANCES="$(CHECK_BLOCKS)" \
 	STATIC_PORTS="$(CHECK_STATIC_PORTS)" LIB_FILES="$(CHECK_LIBS_$(2))" \
 	TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
-	TOP_SIGNOFF=$(call signoff_for,ginan_prd,$(CHECK_TOP)) \
+	TOP_SIGNOFF=$(call signoff_for,$(CHECK_TOP_RUN),$(CHECK_TOP)) \
 	BLOCK_NETLIST=$(CHECK_PARTITION)/final.v BLOCK_SPEF=$(CHECK_PARTITION)/final.spef \
 	BLOCK_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION)) $(5) \
 	$(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
@@ -108,7 +107,7 @@ check-gated-flops-bad:
 	@echo "check-gated-flops failed on the bypassed gate, as it must"
 
 # Supply pins of the top's abstract, at both ends of every TopMetal2 strap on the west and east edges
-CHECK_TOP_LEF = $(CHECK_TOP)/views/ginan_prd.lef
+CHECK_TOP_LEF = $(CHECK_TOP_VIEWS)/ginan_prd.lef
 supply_pins = $(PYTHON) scripts/check_supply_pins.py --layer TopMetal2 --net VDD --net VSS $(1)
 
 .PHONY: check-supply-pins check-supply-pins-bad
@@ -131,10 +130,16 @@ check-supply-pins-bad: $(CHECK_TOP_LEF)
 current_density = $(PYTHON) scripts/current_density.py $(addprefix --lef ,$(STATIC_CHECK_LEFS) $(2)) \
 	--def $(CHECK_SIGNOFF)/$(1)/layout/final.def --currents $(3) --net VDD --net VSS
 
+# Each level's currents and grid come from its sign-off run, which must have read the layout under check
 check-current-density:
+	test "$(call signoff_for,ginan_antenna,$(CHECK_PARTITION))" != none \
+	    || { echo "check-current-density: no sign-off run ginan_antenna of $(CHECK_PARTITION)"; exit 1; }
+	test "$(call signoff_for,$(CHECK_TOP_RUN),$(CHECK_TOP))" != none \
+	    || { echo "check-current-density: no sign-off run $(CHECK_TOP_RUN) of $(CHECK_TOP)"; exit 1; }
 	failed=0; \
 	$(call current_density,ginan_antenna,,$(CHECK_SIGNOFF)/ginan_antenna/ir) || failed=1; \
-	$(call current_density,ginan_prd,$(CHECK_PARTITION)/routed/ginan_antenna.lef,$(CHECK_SIGNOFF)/ginan_prd/ir) || failed=1; \
+	$(call current_density,$(CHECK_TOP_RUN),$(CHECK_PARTITION)/routed/ginan_antenna.lef,$(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/ir) \
+	    || failed=1; \
 	exit $$failed
 
 # Bad input: the partition's currents with the first Metal1 segment at 10 mA
@@ -164,13 +169,17 @@ CHECK_LIBS_typ = $(call check_libs,typ_1p20V_25C,typ_1p20V_25C)
 signoff_corner_slow = slow_1p08V_125C
 signoff_corner_typ = typ_1p20V_25C
 signoff_corner_fast = fast_1p32V_m40C
+signoff_run_ginan_antenna = ginan_antenna
+signoff_run_ginan_prd = $(CHECK_TOP_RUN)
+handoff_source_ginan_antenna = $(CHECK_PARTITION)
+handoff_source_ginan_prd = $(CHECK_TOP)
 
 # One session: level, mode, corner, SDC, log
 define handoff_sdc_session
 TOP=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(signoff_corner_$(3)) SDC=$(4) TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
 	LIB_FILES="$(CHECK_LIBS_$(3)) $(if $(filter ginan_prd,$(1)),$(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_$(3).lib)" \
 	NETLIST=$(CHECK_HANDOFF)/$(1)/$(1).v SPEF=$(CHECK_HANDOFF)/$(1)/$(1)_$(signoff_corner_$(3)).spef \
-	REPORT=$(CHECK_SIGNOFF)/$(1)/report.json \
+	REPORT=$(CHECK_SIGNOFF)/$(signoff_run_$(1))/report.json \
 	$(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/handoff_sdc_timing.tcl > $(5) 2>&1
 endef
 
@@ -189,9 +198,12 @@ endef
 handoff_sdc_runs = $(foreach run,$(HANDOFF_SDC_RUNS),\
 	$(call $(1),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))))
 
+# The handed netlists must be those of the levels under check, or sign-off's figures belong to another layout.
 check-handoff-sdc:
 	rm -rf $(STATIC_CHECKS_BUILD)/handoff_sdc
 	mkdir -p $(STATIC_CHECKS_BUILD)/handoff_sdc
+	$(foreach level,ginan_antenna ginan_prd,cmp $(CHECK_HANDOFF)/$(level)/$(level).v $(handoff_source_$(level))/final.v \
+	    || { echo "check-handoff-sdc: the handed $(level).v is not $(handoff_source_$(level))/final.v"; exit 1; }; )
 	@failed=0; $(call handoff_sdc_runs,handoff_sdc_run) exit $$failed
 
 # Bad inputs: the committed SDC, which sources the sign-off command's helper, a handed SDC with 30 ps more setup
@@ -229,7 +241,7 @@ check-handoff-sdc-bad:
 # setup and hold, 0.4 ps on clock insertion and 3 ps on the earliest clock to output, with up to 12.9 ps more on the
 # latest, which the writer adds (run record Hand-off views against sign-off's parasitics). An arc outside them, a
 # missing arc or pin and an unread table fail. The LEF of each level is held to the pin shapes and labels of its GDS.
-VIEWS_DIR ?= $(CHECK_TOP)/views
+VIEWS_DIR ?= $(CHECK_TOP_VIEWS)
 VIEWS_FLOW_LIB ?= $(CHECK_TOP)/views_flow/ginan_prd_slow.lib
 VIEWS_BUILD = $(STATIC_CHECKS_BUILD)/views
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -247,7 +259,7 @@ VIEWS_LIBS = $(foreach corner,slow typ fast,$(VIEWS_DIR)/ginan_prd_$(corner).lib
 define views_session
 CORNER=$(1) PORT_SLEWS="$(VIEWS_SLEWS)" SDC=constraints/ginan_prd_func.sdc REPORT=$(2) \
 	LIB_FILES="$(CHECK_LIBS_$(1)) $(CHECK_PARTITION)/routed/ginan_antenna_$(1).lib" TOP_NETLIST=$(CHECK_TOP)/final.v \
-	SPEF=$(CHECK_SIGNOFF)/ginan_prd/parasitics/$(VIEWS_CORNER_$(1)).spef \
+	SPEF=$(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/parasitics/$(VIEWS_CORNER_$(1)).spef \
 	$(STA) -threads 1 -no_splash -exit scripts/view_timing.tcl > $(basename $(2)).log 2>&1
 endef
 
@@ -260,7 +272,8 @@ views_abstract = $(VIEWS_PYTHON) scripts/check_abstract.py --cell $(1) --lef $(2
 check-views: $(VIEWS_LIBS) $(VIEWS_DIR)/ginan_prd.lef
 	rm -rf $(VIEWS_BUILD)
 	mkdir -p $(VIEWS_BUILD)
-	test "$(call signoff_for,ginan_prd,$(CHECK_TOP))" != none || { echo "check-views: no sign-off run of this layout"; exit 1; }
+	test "$(call signoff_for,$(CHECK_TOP_RUN),$(CHECK_TOP))" != none \
+	    || { echo "check-views: no sign-off run $(CHECK_TOP_RUN) of $(CHECK_TOP)"; exit 1; }
 	$(foreach corner,slow typ fast,$(call views_session,$(corner),$(VIEWS_BUILD)/timing_$(corner).txt) & ) wait
 	@failed=0; \
 	for corner in slow typ fast; do \

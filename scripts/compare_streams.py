@@ -78,7 +78,11 @@ def main():
                 got = f"{words[index]:012x}" if index < len(words) else "nothing"
                 wanted = f"{expected[index]:012x}" if index < len(expected) else "nothing"
                 if got != wanted:
-                    failures.append(f"{name}: report {index} is {got}, the model expects {wanted}")
+                    message = f"{name}: report {index} is {got}, the model expects {wanted}"
+                    if index < len(words) and index < len(expected):
+                        bits = [str(bit) for bit in range(47, -1, -1) if (words[index] ^ expected[index]) >> bit & 1]
+                        message += f", differing in bit{'s' if len(bits) > 1 else ''} {' '.join(bits)}"
+                    failures.append(message)
                     break
 
     # Streams against each other, cycle for cycle
