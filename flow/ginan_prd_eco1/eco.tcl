@@ -252,6 +252,12 @@ if {[check_wiring] > 0} {
 write_corner_parasitics $::env(RESULTS_DIR)/final
 report_corners "After the ECO"
 report_cell_area "After the ECO"
+foreach inst [list $drained_inverter $flag_or] {
+  foreach side {max min} {
+    report_checks -through [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
+      -path_delay $side -format end -digits 3
+  }
+}
 report_worst_paths 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 save_stage final
