@@ -4,6 +4,7 @@ Ginan-PRD interface
 Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
 This page specifies what is seen at the ports and in the registers.
 The arithmetic behind the reports is in the specification (section "Arithmetic").
+It describes release 1.1, the top after its first functional ECO. Release 1.0.1 differs only at the end of an occasion, as "Repetitions and errors" states.
 
 Top-level ports
 ---------------
@@ -448,8 +449,17 @@ Each antenna writes a repetition into one half of its subcarrier buffer and chan
 A repetition of an antenna is complete when 139 subcarriers have arrived after its start.
 A subcarrier beyond the 139th is discarded, and a start before the 139th leaves that repetition incomplete.
 Both are input errors, which set ``STATUS.INPUT_ERROR`` and the end report's flag.
-The partitions take subcarriers only from an accepted arm until the end report is queued, so no input error is flagged outside an occasion.
-An input error on a subcarrier that arrives in the last six cycles before the end report is queued sets only ``STATUS.INPUT_ERROR``, not the end report's flag, and the bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
+
+The partitions take subcarriers from an accepted arm until the occasion has decided its last root and waited out its settling cycles, and they stop five cycles before the end report can be queued.
+With the report queue empty, the last subcarrier that they take is the one sampled at the antenna ports on the rising edge of ``clk`` five edges before the edge on which ``rpt_valid`` rises with the end report.
+Every input error on a subcarrier that they take sets the end report's flag, and ``STATUS.INPUT_ERROR`` is set no later than the edge on which ``STATUS.RUNNING`` falls.
+Later subcarriers are ignored without an error, as before the first start, so no input error is flagged between an end report and the next accepted arm.
+When the end report waits for a free queue entry, the partitions have already stopped, and subcarriers that arrive while it waits are ignored.
+The end report's latency is the same as in release 1.0.1.
+
+Release 1.0.1 (commit 9fa5a0e) behaves differently here.
+Its partitions take subcarriers until the end report is queued, and an input error on a subcarrier that arrives in the last six cycles before that sets only ``STATUS.INPUT_ERROR``, not the end report's flag.
+The bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
 Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
 The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the previous one opens the next repetition in the other half.

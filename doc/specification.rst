@@ -270,6 +270,11 @@ A skipped repetition therefore leaves the halves of later ones right.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
 
+In release 1.1 the scheduler clears ``ctl_capture_enable`` on the first clock edge at which the occasion is drained (the last repetition begun, no root being issued, every begun repetition decided), five edges before the end report enters the queue at the earliest.
+The enable takes two registers to reach the subcarrier buffer, and an error takes three more to reach the scheduler, so the last error can still be in the top's input error registers when the end word is loaded.
+The end word's input error flag is therefore the OR of the occasion's flag and those four registers.
+Release 1.0.1 dropped the enable only after the end report was queued, and its end word read the occasion's flag alone.
+
 Report queue
 ~~~~~~~~~~~~
 
