@@ -192,6 +192,11 @@ module = "prd_power_noise"
 text = ["assign clipped_power = scaled_power[24] ? POWER_MAX : scaled_power[23:0];"]
 reason = "transform outputs stay below 25,200 in magnitude, so a bin power stays below 9.93e6, under the 24-bit limit"
 
+# An input error at each of the last eight port cycles before capture stops reaches the end report
+[[goal]]
+figure = "bench_end_window_errors"
+min = 8
+
 # The end-window runs of the patched testbench must catch release 1.0.1's scheduler
 [[fault]]
 name = "release_1_0_1_end_window"
