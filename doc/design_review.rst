@@ -158,3 +158,35 @@ None needed an RTL change, and release 1.0.1 carries the fixes.
      - low
      - ``rst_n`` must stay low for 13 ``clk`` cycles, so that the ring node's core-ready synchronizer sees the core in reset on the two ``ring_clk`` edges before its release at any phase, and ``ring_rst_n`` for 1 ns. The reset runs use exactly these times. The combine's check reads a flag that the reset clears.
      - ``core_reset``, ``ring_reset`` and ``+reset_sweep=264`` at the minimum times; the rewritten check fired on a bad input in a scratch copy (``runs/reset_sweep.rst``)
+
+Release 1.1's functional ECO changes when the partitions stop taking subcarriers, so that an input error in the last cycles of an occasion reaches its end report.
+Its hazards were worked through case by case, which gave cases E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - An input error on a subcarrier that the partitions take in their last cycle needs three registers to reach the scheduler, one more than the edges left before the end word is loaded, so it would set ``STATUS.INPUT_ERROR`` only.
+     - high
+     - The end word's flag is the OR of the occasion's flag and the top's four input error registers, so the last error taken is in time with no cycle to spare, and ``STATUS.INPUT_ERROR`` rises on the edge on which ``STATUS.RUNNING`` falls.
+     - ``end_window_errors`` (an error at each of the last eight port cycles before the stop and three after, each checked in the end report and ``STATUS``); the ECO configuration's fault run with release 1.0.1's scheduler
+   * - E2
+     - An arm written in the end window, while ``STATUS.RUNNING`` is still high, could reopen capture for the ending occasion or start the next one with the old capture state.
+     - medium
+     - None needed. The arm is refused while the occasion runs, as in release 1.0.1, and an arm accepted after ``STATUS.RUNNING`` falls clears the capture state and opens capture again.
+     - ``end_window_arm``
+   * - E3
+     - A core reset in the end window, or a ring reset there, could leave capture closed or the end report half written.
+     - medium
+     - None needed. A core reset clears the capture enable and the whole occasion, and the next arm opens capture. A ring reset leaves the core domain alone, so the occasion ends with its own flags.
+     - ``end_window_core_reset`` (an access and a subcarrier in the first cycle after the reset ends); ``end_window_ring_reset``
+   * - E4
+     - With the report queue full the end report waits, and subcarriers and errors keep arriving while it waits.
+     - medium
+     - Capture has stopped before the end report waits, so nothing that arrives then is flagged. The flag holds every error taken before the stop.
+     - ``end_window_held``; ``end_window_timeout`` for an occasion that ends on the timeout with a late error
