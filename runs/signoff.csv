@@ -41,3 +41,31 @@ ginan_prd,setup_slack_ns,0.153578
 ginan_prd,synth_cells,20530
 ginan_prd,timed_endpoints,24000
 ginan_prd,wire_length_um,1.86372e+06
+ginan_prd_eco1,bench_core_reset_longest_ns,94.042
+ginan_prd_eco1,bench_core_reset_shortest_ns,94.042
+ginan_prd_eco1,bench_core_resets,23
+ginan_prd_eco1,bench_end_window_arm_lead,6
+ginan_prd_eco1,bench_end_window_arms_refused,4
+ginan_prd_eco1,bench_end_window_end_delay,825
+ginan_prd_eco1,bench_end_window_errors,8
+ginan_prd_eco1,bench_end_window_k,5
+ginan_prd_eco1,bench_end_window_timeout_delay,1548
+ginan_prd_eco1,bench_repetition_roots,16
+ginan_prd_eco1,bench_ring_reset_longest_ns,1
+ginan_prd_eco1,bench_ring_reset_shortest_ns,1
+ginan_prd_eco1,bench_ring_resets,3
+ginan_prd_eco1,bench_root_cycles,256
+ginan_prd_eco1,cell_area_um2,484145
+ginan_prd_eco1,core_area_um2,7.42053e+06
+ginan_prd_eco1,die_area_um2,7.4429e+06
+ginan_prd_eco1,die_aspect,1.80628
+ginan_prd_eco1,excepted_endpoints,3260
+ginan_prd_eco1,exceptions,16
+ginan_prd_eco1,hold_slack_ns,0.093415
+ginan_prd_eco1,max_delays_ns,32.2338
+ginan_prd_eco1,period_ns,7.2338
+ginan_prd_eco1,power_mw,301.937
+ginan_prd_eco1,setup_slack_ns,0.153578
+ginan_prd_eco1,synth_cells,20586
+ginan_prd_eco1,timed_endpoints,24000
+ginan_prd_eco1,wire_length_um,1.86477e+06
