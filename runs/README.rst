@@ -44,6 +44,8 @@ Each run that decided something has a short record here.
      - Idle against full-load standard-cell power
    * - ``sky130_comparison.rst``
      - The sky130 and the routed IHP netlists on one four-repetition occasion
+   * - ``eco1.rst``
+     - Release 1.1's functional ECO on the routed top: the change, the frozen check, timing before and after
    * - ``late_error_case.rst``
      - The late-error occasion of the sky130 comparison, and the cycle of its error
    * - ``handoff_sdc.rst``

@@ -31,3 +31,4 @@ flow_timing_first_signoff,ginan_prd,"6_eco, sign-off timing and layout",0.107,0.
 reset_minimum_top,ginan_prd,"6_eco, sign-off timing and layout",0.154,0.00,0.093,0,0,484131,6c64c48
 release_1_0_1,ginan_antenna,"6_eco, sign-off --release",0.835,0.00,0.082,0,0,656120,9fa5a0e
 release_1_0_1,ginan_prd,"6_eco, sign-off --release",0.154,0.00,0.093,0,0,484131,9fa5a0e
+eco1_development,ginan_prd_eco1,"ECO on release 1.0.1's routed top, sign-off",0.154,0.00,0.093,0,0,484145,031eb52
