@@ -7,8 +7,12 @@ The chip instantiates ``ginan_prd`` only.
 The partition's own views are handed over too, for hierarchical timing and sign-off of the block, but the chip never places a partition.
 What the ports and registers do is specified in the interface description, and the design itself in the specification.
 
+The top is handed from release 1.1, which is release 1.0.1's routed top after one functional ECO: an inverter and an OR gate in the scheduler, so that every input error of an occasion reaches its end report.
+Its pins, outline, power grid, placement and clock tree are release 1.0.1's, and the partition's views are release 1.0.1's to the byte, as the hand-off manifest checks.
+
 Each figure below names the run that gave it.
 Unless a figure names another run, it comes from the run of release 1.0.1 (``make release`` on commit 9fa5a0e), and will change a little with every rebuild.
+Release 1.1's run (``make release`` on commit d369ac9) gave the top the same sign-off slack, IR drop and power to the digits of its run record, and a latest ``clk`` insertion at the slow corner 1 ps later (``runs/release_1_1.rst``, ``runs/eco1.rst``).
 
 Outline and pins
 ----------------

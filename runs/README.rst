@@ -5,7 +5,7 @@ Runs
 Hold is not timed before the clock tree, and overflow and DRC count only once a level is routed.
 Each run that decided something has a short record here.
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level, which the sign-off command's record check compares against; it is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``).
-``signoff_*.txt`` are short excerpts of the clean run's sign-off reports, ``release_ginan_*.txt`` those of release 1.0 and ``release_1_0_1_ginan_*.txt`` those of release 1.0.1; ``release_manifest.txt`` and ``release_1_0_1_manifest.txt`` are copies of the two releases' hand-off manifests, which ``scripts/handoff_manifest.py`` writes.
+``signoff_*.txt`` are short excerpts of the clean run's sign-off reports, ``release_ginan_*.txt`` those of release 1.0 and ``release_1_0_1_ginan_*.txt`` those of release 1.0.1 and ``release_1_1_ginan_*.txt`` those of release 1.1; ``release_manifest.txt``, ``release_1_0_1_manifest.txt`` and ``release_1_1_manifest.txt`` are copies of the three releases' hand-off manifests, which ``scripts/handoff_manifest.py`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,8 @@ Each run that decided something has a short record here.
      - Idle against full-load standard-cell power
    * - ``sky130_comparison.rst``
      - The sky130 and the routed IHP netlists on one four-repetition occasion
+   * - ``release_1_1.rst``
+     - Release 1.1 from a clean checkout: verdicts of all three configurations, figures, own checks
    * - ``eco1.rst``
      - Release 1.1's functional ECO on the routed top: the change, the frozen check, timing before and after
    * - ``late_error_case.rst``

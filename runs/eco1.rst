@@ -44,7 +44,7 @@ Run
 ---
 
 Development run: ``make flow-eco1 THREADS=8`` on release 1.0.1's build (commit 9fa5a0e's layouts), then ``signoff run signoff/ginan_prd_eco1.toml -j 8 --record`` with the sources of commit 031eb52, which gave ``SIGNOFF PASS ginan_prd_eco1: 32 passed``.
-The ECO stage took 43 seconds and gave the same ``final.def`` checksum on a second run.
+The ECO stage took 43 seconds and gave the same ``final.def`` checksum on a second run, and again in release 1.1's run from a clean checkout (``release_1_1.rst``), whose ``SIGNOFF PASS ginan_prd_eco1: 33 passed`` with ``--release`` gave the same figures.
 
 The sign-off command's frozen check compared the ECO's layout with release 1.0.1's routed top:
 
@@ -66,6 +66,7 @@ The sign-off command's frozen check compared the ECO's layout with release 1.0.1
 Nine nets were rerouted.
 Six of them changed their pins: ``_05573_`` (drained, low), ``eco1_drained``, ``_00622_`` (``end_push``, which lost a load), ``net908`` (``input_error_seen``, which now feeds the OR), ``_16497_`` (the input errors' OR4, one more load) and ``eco1_report_error``.
 The detailed router moved three more off the new cells' sites: ``clknet_leaf_13_clk``, ``net1304`` and ``u_scheduler.timed_out``.
+The clock leaf's new route moved the top's latest ``clk`` insertion at the slow corner from 2.253 to 2.254 ns and the list SRAMs' latest from 2.202 to 2.201 ns (``make handoff``'s clock insertion report on sign-off's parasitics), and left the fast corner's report unchanged.
 Every rerouted net stays on Metal1 to Metal5, so TopMetal1 and TopMetal2 are frozen too.
 The goals hold these figures: at most 2 cells added, none resized, at most 9 nets rerouted.
 

@@ -32,3 +32,6 @@ reset_minimum_top,ginan_prd,"6_eco, sign-off timing and layout",0.154,0.00,0.093
 release_1_0_1,ginan_antenna,"6_eco, sign-off --release",0.835,0.00,0.082,0,0,656120,9fa5a0e
 release_1_0_1,ginan_prd,"6_eco, sign-off --release",0.154,0.00,0.093,0,0,484131,9fa5a0e
 eco1_development,ginan_prd_eco1,"ECO on release 1.0.1's routed top, sign-off",0.154,0.00,0.093,0,0,484145,031eb52
+release_1_1,ginan_prd_eco1,"ECO on release 1.0.1's routed top, sign-off --release",0.154,0.00,0.093,0,0,484145,d369ac9
+release_1_1,ginan_antenna,"6_eco, sign-off --release",0.835,0.00,0.082,0,0,656120,d369ac9
+release_1_1,ginan_prd,"6_eco, sign-off --release",0.154,0.00,0.093,0,0,484131,d369ac9
