@@ -125,6 +125,18 @@ Verification
 - The configuration's fault run puts release 1.0.1's scheduler back into the patched copy, and the bench must fail on it. Five of the six new runs fail there; ``end_window_arm`` passes on both releases, since the fix does not change how arms are taken.
 - The sky130 comparison runs the patched RTL's sky130 netlist against the ECO's routed netlist on ``collisions`` and on the new ``late_error`` case, whose 140th subcarrier arrives in the last port cycle that the partitions take (``late_error_case.rst``).
 
+Hand-off
+--------
+
+``make handoff`` takes the top from the ECO's database and its views from sign-off's parasitics of the ECO's layout.
+The manifest script now fails unless the handed partition's GDS, netlist, LEF and Liberty have release 1.0.1's manifest checksums, and unless the top's LEF has the outline and pins (the SIZE line and every PIN block) of release 1.0.1's top LEF, which the build writes beside it.
+Both were seen to fail once on a bad input, on a copy of the development run's hand-off folder:
+
+.. code-block:: text
+
+   ring_clk's pin moved 0.48 um:   manifest: the outline or pins of ginan_prd.lef differ from build/flow/ginan_prd/views/ginan_prd.lef
+   one newline added to a Liberty: manifest: ginan_antenna/ginan_antenna_typ.lib differs from runs/release_1_0_1_manifest.txt (...)
+
 Not checked
 -----------
 

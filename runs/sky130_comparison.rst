@@ -4,6 +4,7 @@ sky130 reference against the routed IHP netlist
 The specification requires that the sky130 reference netlist and the routed IHP netlist give the same report stream, cycle for cycle, on a four-repetition occasion.
 We ran one occasion on each netlist with the same harness and stimulus, wrote every report with its cycle, and compared the two streams with each other and with the reference model's expected reports.
 ``make check-sky130`` runs the check, and ``make check-sky130-bad`` shows it failing on two damaged copies of the sky130 netlist.
+Since release 1.1 the check compares the patched sources' sky130 netlist with the ECO's routed top, on ``collisions`` and on the ``late_error`` case, and a third bad input, release 1.0.1's top on ``late_error``, must fail (``late_error_case.rst``, ``release_1_1.rst``).
 
 Runs
 ----
