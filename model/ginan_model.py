@@ -577,7 +577,7 @@ class GinanPrd:
 
     # occasion
 
-    def run(self, stream, consumer_ready=True):
+    def run(self, stream, consumer_ready=True, late_repetitions=0):
         """Feeds stream repetitions to the armed occasion.
 
         stream is a list of repetitions, each a list of four Burst, sent one
@@ -591,6 +591,13 @@ class GinanPrd:
         consumer_ready False nobody takes reports, and the queue keeps what
         fits. Returns the reports in queue order. Without an arm the stream
         is ignored.
+
+        The partitions take subcarriers until the last root has drained, a
+        few cycles before the end report is queued, and every input error
+        they flag up to then reaches the end report. late_repetitions says how
+        many stream repetitions after the last processed one arrive before
+        that stop, since it hangs on cycles the model leaves out. They count
+        for input errors only, and later ones are ignored.
         """
         configuration = self.armed
         if configuration is None:
@@ -617,7 +624,12 @@ class GinanPrd:
 
         for index, repetition in enumerate(stream):
             if processed == configuration.repetitions:
-                break
+                if index > last_processing + late_repetitions:
+                    break
+                for antenna, burst in enumerate(repetition):
+                    _, error = captures[antenna].take(burst)
+                    input_error = input_error or error
+                continue
             if index - last_processing > TIMEOUT_REPETITIONS:
                 timeout = True
                 break

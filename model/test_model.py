@@ -203,6 +203,24 @@ def test_repetition_no_antenna_completes_is_skipped():
         assert (model.stream_log[k]["noise_sums"] == clean.stream_log[k]["noise_sums"]).all()
 
 
+@pytest.mark.parametrize("erroneous, late_repetitions, flagged", [(2, 0, 0), (2, 1, 1), (3, 1, 0)])
+def test_error_after_the_last_repetition_counts_until_the_stop(erroneous, late_repetitions, flagged):
+    configuration = g.Configuration(roots=4, repetitions=2)
+    stream = g.make_stream([], 4, 24, 12)
+    extra = stream[erroneous][1].samples
+    stream[erroneous][1] = g.Burst(True, np.vstack([extra, extra[:1]]))
+    model = g.GinanPrd()
+    for address, value in configuration.register_writes():
+        model.write(address, value)
+    assert model.arm()
+    end = g.decode_report(model.run(stream, late_repetitions=late_repetitions)[-1])
+    assert end["repetitions"] == 2
+    assert end["input_error"] == flagged
+    assert end["timeout"] == 0
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_INPUT_ERROR if flagged else 0)
+    assert len(model.trace) == 2
+
+
 def silent_repetitions(count):
     return [[g.Burst(False, np.zeros((0, 2), dtype=np.int64))] * 4] * count
 

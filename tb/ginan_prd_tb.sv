@@ -267,6 +267,7 @@ module ginan_prd_tb;
   logic [47:0] expected_reports [$];
   int          report_index = 0;
   longint      last_report_cycle = 0;
+  logic [47:0] last_report_word = '0;
   bit          reports_forbidden = 1'b0;
   bit          report_held = 1'b0;
   logic [47:0] held_word = '0;
@@ -335,6 +336,7 @@ module ginan_prd_tb;
   task automatic take_report(input logic [47:0] word);
     logic [47:0] wanted;
     last_report_cycle = core_cycle;
+    last_report_word = word;
     if (report_index < REPORT_LINES) begin
       arrival_cycle[report_index] = core_cycle;
     end
@@ -2229,6 +2231,661 @@ module ginan_prd_tb;
     checks_completed = errors == 0;
   endtask
 
+  // End window runs
+
+  // With the report queue empty, the subcarrier sampled on rising edge n is the last one that the partitions
+  // take when rpt_valid rises with the end report on edge n + CAPTURE_STOP_LEAD. The end_window_errors run
+  // measures it.
+  localparam int CAPTURE_STOP_LEAD = 5;
+
+  // Cycles from the edge that samples the 139th subcarrier of a short occasion to the rise of rpt_valid
+  // with its end report, the same as in release 1.0.1
+  localparam int SHORT_END_DELAY = 825;
+
+  // leads of the arms in end_window_arm, in cycles before the end report
+  localparam int ARM_LEAD_MOST = 14;
+
+  // rise of rpt_valid, for runs that hold rpt_ready low
+  longint rpt_rise_cycle = 0;
+  logic   rpt_valid_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (rpt_valid === 1'b1 && rpt_valid_before !== 1'b1) begin
+      rpt_rise_cycle = core_cycle;
+    end
+    rpt_valid_before = rpt_valid;
+  end
+
+  // Future edges are placed from the last edge of each clock. The core period is measured, because the
+  // clock's half period is rounded to the time precision.
+  realtime core_period = 7.2338;
+  realtime core_rise_seen = 0.0;
+
+  always @(posedge clk) begin
+    if (core_rise_seen > 0.0) begin
+      core_period = $realtime - core_rise_seen;
+    end
+    core_rise_seen = $realtime;
+  end
+
+  function automatic realtime core_edge_at(input longint edge_number);
+    return clk_rise_time + real'(edge_number - core_cycle) * core_period;
+  endfunction
+
+  function automatic realtime ring_edge_at(input longint edge_number);
+    return ring_edge_time + real'(edge_number - ring_edge) * RING_PERIOD_NS;
+  endfunction
+
+  function automatic longint core_edge_before(input realtime moment);
+    return core_cycle + longint'($floor((moment - clk_rise_time) / core_period));
+  endfunction
+
+  function automatic longint ring_edge_before(input realtime moment);
+    return ring_edge + longint'($floor((moment - ring_edge_time) / RING_PERIOD_NS));
+  endfunction
+
+  // ROOTS = 1, REPETITIONS as given, WINDOWS = 1, NCS = 139 and SYMBOL_CYCLES = 512, written in address order
+  task automatic configure_short(input int repetitions);
+    logic [31:0] values [5];
+    values = '{32'd1, 32'(repetitions), 32'd1, 32'd139, 32'd512};
+    for (int index = 0; index < 5; index++) begin
+      register_write(REGISTER_ROOTS + 8'(index), values[index]);
+    end
+    symbol_cycles = 512;
+  endtask
+
+  // One repetition of zero subcarriers whose first is sampled on edge first_edge, then idle ports up to
+  // edge last_edge, except for an input error on error_antenna sampled on edge error_edge, and one on every
+  // antenna on each edge from flood_first to flood_last. Each error is a subcarrier without a start after
+  // the 139th.
+  task automatic short_stream(input longint first_edge, input longint last_edge, input longint error_edge,
+                              input int error_antenna, input longint flood_first, input longint flood_last);
+    longint sample;
+    @(negedge clk);
+    if (core_cycle + 1 > first_edge) begin
+      fail($sformatf("bench: the stream planned for edge %0d starts on edge %0d", first_edge, core_cycle + 1));
+    end
+    while (core_cycle + 1 <= last_edge) begin
+      sample = core_cycle + 1;
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        ant_valid[antenna] = (sample >= first_edge && sample < first_edge + 139)
+                          || (sample == error_edge && antenna == error_antenna)
+                          || (sample >= flood_first && sample <= flood_last);
+        ant_start[antenna] = sample == first_edge;
+        ant_data[antenna] = sample < first_edge + 139 ? 20'h0 : 20'($urandom);
+      end
+      @(negedge clk);
+    end
+    drive_antennas_idle();
+  endtask
+
+  // Reads STATUS until the given cycle. A read with RUNNING low must show INPUT_ERROR as the end report
+  // flags it, and with no error flagged no read may show one.
+  task automatic poll_status(input longint from_cycle, input longint until_cycle, input bit flagged, output int idle_reads);
+    logic [31:0] value;
+    idle_reads = 0;
+    wait_for_cycle(from_cycle);
+    while (core_cycle < until_cycle) begin
+      register_read(REGISTER_STATUS, value);
+      if (value[0] === 1'b0) begin
+        idle_reads++;
+      end
+      if ((value[0] === 1'b0 || !flagged) && value[2] !== flagged) begin
+        fail($sformatf("STATUS reads %h at cycle %0d, with the end report's input error flag %b", value, core_cycle, flagged));
+      end
+    end
+  endtask
+
+  // A short occasion with one input error sampled lead cycles before the end report's rpt_valid rises, or
+  // none for a lead of NEVER. The delay of the end report after the 139th subcarrier is measured when
+  // end_delay is negative and checked otherwise. A timeout occasion runs with REPETITIONS = 2 and one
+  // repetition.
+  task automatic short_occasion(input int occasion, input bit arm, input bit timeout, input longint lead,
+                                input int error_antenna, input bit poll, inout longint end_delay);
+    logic [47:0] words [$];
+    logic [47:0] end_word;
+    longint      first;
+    longint      rise;
+    longint      error_edge;
+    int          idle_reads;
+    bit          flagged;
+    flagged = lead != NEVER && lead >= CAPTURE_STOP_LEAD;
+    end_word = end_report_word(1, timeout, flagged, 1'b0, 0, occasion);
+    words.push_back(end_word);
+    expect_reports(words);
+    if (arm) begin
+      check_register(REGISTER_STATUS, 32'h0, "STATUS before a short occasion");
+      arm_occasion();
+    end
+    phase = $sformatf("short occasion %0d, error %0d cycles before the end report", occasion, lead);
+    first = core_cycle + 20;
+    rise = first + 138 + end_delay;
+    error_edge = (end_delay >= 0 && lead != NEVER) ? rise - lead : NEVER;
+    fork
+      short_stream(first, end_delay >= 0 ? rise + 8 : first + 139, error_edge, error_antenna, NEVER, NEVER);
+      if (poll && end_delay >= 0) begin
+        poll_status(rise - 150 + 7 * (occasion % 20), rise + 300, flagged, idle_reads);
+        if (idle_reads == 0) begin
+          fail("bench: no read of STATUS came after RUNNING fell");
+        end
+      end
+    join
+    wait_for_reports(longint'(4 * symbol_cycles + 2000));
+    if (end_delay < 0) begin
+      end_delay = last_report_cycle - (first + 138);
+    end else if (last_report_cycle != rise) begin
+      fail($sformatf("end report of occasion %0d on edge %0d, expected on edge %0d", occasion, last_report_cycle, rise));
+    end
+    quiet_period(20);
+    check_after_occasion(end_word);
+  endtask
+
+  // A clean short occasion that measures the end report's delay, then an error on each of the last cycles
+  // that the partitions take and on the first cycles after them, one short occasion each. The leads cover
+  // ten cycles before the stop and four after it. With timeout set, every occasion ends on the repetition
+  // timeout after its one repetition, and a few leads on either side of the stop are enough.
+  task automatic run_end_window_leads(input bit timeout);
+    longint end_delay;
+    longint leads [$];
+    int     flagged_count;
+    longint last_lead;
+    bit     ordered;
+    ready_mode = READY_ALWAYS;
+    configure_short(timeout ? 2 : 1);
+    end_delay = -1;
+    flagged_count = 0;
+    last_lead = NEVER;
+    ordered = 1'b1;
+    leads.push_back(NEVER);
+    for (int lead = CAPTURE_STOP_LEAD + 9; lead >= CAPTURE_STOP_LEAD - 4; lead--) begin
+      if (!timeout || lead inside {CAPTURE_STOP_LEAD + 7, CAPTURE_STOP_LEAD + 1, CAPTURE_STOP_LEAD, CAPTURE_STOP_LEAD - 1, CAPTURE_STOP_LEAD - 2}) begin
+        leads.push_back(lead);
+      end
+    end
+
+    foreach (leads[index]) begin
+      short_occasion(index + 1, 1'b1, timeout, leads[index], index % 4, index > 0, end_delay);
+      if (index == 0) begin
+        if (timeout) begin
+          $display("FIGURE end_window_timeout_delay %0d", end_delay);
+        end else begin
+          $display("FIGURE end_window_end_delay %0d", end_delay);
+        end
+        if (timeout ? end_delay < 3 * symbol_cycles || end_delay > 3 * symbol_cycles + 400 : end_delay != SHORT_END_DELAY) begin
+          fail($sformatf("the end report rises %0d cycles after the repetition's 139th subcarrier", end_delay));
+        end
+      end else if (last_report_word[40]) begin
+        if (last_lead != leads[index] + 1 && index != 1) begin
+          ordered = 1'b0;
+        end
+        last_lead = leads[index];
+        if (leads[index] >= CAPTURE_STOP_LEAD && leads[index] < CAPTURE_STOP_LEAD + 8) begin
+          flagged_count++;
+        end
+      end
+    end
+
+    if (!timeout) begin
+      $display("FIGURE end_window_errors %0d", flagged_count);
+      if (last_lead == NEVER || !ordered) begin
+        fail("the errors that the end reports flag are not the ones before some last cycle");
+      end else begin
+        $display("FIGURE end_window_k %0d", last_lead);
+        if (last_lead != CAPTURE_STOP_LEAD) begin
+          fail($sformatf("the last error flagged was sampled %0d cycles before the end report, expected %0d", last_lead, CAPTURE_STOP_LEAD));
+        end
+      end
+      if (flagged_count != 8) begin
+        fail($sformatf("%0d of the 8 errors before the stop were flagged", flagged_count));
+      end
+    end
+    checks_completed = errors == 0;
+  endtask
+
+  // A clean occasion with rpt_ready low whose end report is waited for.
+  task automatic held_filler_occasion(input int occasion);
+    logic [31:0] status;
+    longint      first;
+    longint      limit;
+    check_register(REGISTER_STATUS, 32'h0, "STATUS before a filler occasion");
+    arm_occasion();
+    phase = $sformatf("filler occasion %0d", occasion);
+    first = core_cycle + 20;
+    short_stream(first, first + 139, NEVER, 0, NEVER, NEVER);
+    wait_for_cycle(first + 140 + SHORT_END_DELAY);
+    if (occasion == 1 && rpt_rise_cycle != first + 138 + SHORT_END_DELAY) begin
+      fail($sformatf("end report of occasion 1 on edge %0d, expected on edge %0d", rpt_rise_cycle, first + 138 + SHORT_END_DELAY));
+    end
+    limit = core_cycle + 4000;
+    status = 32'h1;
+    while (status[0] === 1'b1 && core_cycle < limit) begin
+      register_read(REGISTER_STATUS, status);
+    end
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS reads %h after filler occasion %0d", status, occasion));
+    end
+  endtask
+
+  // Occasion on a full queue. Its end report waits while errors keep arriving, from the first cycle after the
+  // stop, and one error comes on the last cycle taken when with_error is set. One pop lets the end report in.
+  task automatic held_occasion_on_full_queue(input int occasion, input bit with_error, input bit release_all);
+    logic [31:0] status;
+    longint      first;
+    longint      rise;
+    longint      limit;
+    check_register(REGISTER_STATUS, 32'h0, "STATUS before an occasion on a full queue");
+    arm_occasion();
+    phase = $sformatf("occasion %0d on a full queue", occasion);
+    first = core_cycle + 20;
+    rise = first + 138 + SHORT_END_DELAY;
+    fork
+      short_stream(first, rise + 1500, with_error ? rise - CAPTURE_STOP_LEAD : NEVER, occasion % 4,
+                   rise - CAPTURE_STOP_LEAD + 1, rise + 1500);
+      begin
+        wait_for_cycle(rise + 300);
+        register_read(REGISTER_STATUS, status);
+        if (status !== {29'h0, with_error, 2'b01}) begin
+          fail($sformatf("STATUS reads %h while the end report of occasion %0d waits", status, occasion));
+        end
+        if (release_all) begin
+          ready_mode = READY_RANDOM;
+          wait_for_reports(4000);
+        end else begin
+          ready_pulse_cycle = core_cycle + 2;
+          ready_mode = READY_PULSE;
+          quiet_period(4);
+          ready_mode = READY_LOW;
+        end
+        limit = core_cycle + 1000;
+        status = 32'h1;
+        while (status[0] === 1'b1 && core_cycle < limit) begin
+          register_read(REGISTER_STATUS, status);
+        end
+        if (status !== {29'h0, with_error, 2'b00}) begin
+          fail($sformatf("STATUS reads %h after occasion %0d left the full queue", status, occasion));
+        end
+        register_write(REGISTER_STATUS, STICKY_BITS);
+        check_register(REGISTER_STATUS, 32'h0, "STATUS cleared while errors arrive after the end report");
+        if (core_cycle > rise + 1400) begin
+          fail("bench: the errors stopped before the checks after the end report");
+        end
+      end
+    join
+  endtask
+
+  // Sixteen clean occasions with rpt_ready low fill the queue with their end reports. Two more follow, whose
+  // end reports wait: one with an error on the last cycle taken and one with errors only after the stop.
+  task automatic run_end_window_held();
+    logic [47:0] words [$];
+    ready_mode = READY_LOW;
+    configure_short(1);
+    for (int occasion = 1; occasion <= 18; occasion++) begin
+      words.push_back(end_report_word(1, 1'b0, occasion == 17, 1'b0, 0, occasion));
+    end
+    expect_reports(words);
+    for (int occasion = 1; occasion <= 16; occasion++) begin
+      held_filler_occasion(occasion);
+    end
+    if (report_index != 0 || rpt_valid !== 1'b1) begin
+      fail($sformatf("with rpt_ready low, rpt_valid is %b and %0d reports were taken", rpt_valid, report_index));
+    end
+    for (int occasion = 17; occasion <= 18; occasion++) begin
+      held_occasion_on_full_queue(occasion, occasion == 17, occasion == 18);
+      if (occasion == 17 && report_index != 1) begin
+        fail($sformatf("%0d reports taken after one pop", report_index));
+      end
+    end
+    quiet_period(20);
+    check_after_occasion(words[17]);
+    checks_completed = errors == 0;
+  endtask
+
+  // An arm whose eighth byte is taken on a ring edge lead cycles before the end report of the running short
+  // occasion. The ring edge lies over 1.5 ns from every rising edge of clk, so that the arm crosses to the
+  // core in a known cycle.
+  task automatic arm_before_end_report(input int occasion, input int lead, input longint end_delay, output bit accepted);
+    logic [47:0] words [$];
+    logic [31:0] status;
+    logic [7:0]  frame_status;
+    logic [31:0] data;
+    longint      edge_number;
+    longint      core_edge;
+    longint      first;
+    longint      rise;
+    longint      frame_first;
+    realtime     gap;
+    bit          placed;
+    words.push_back(end_report_word(1, 1'b0, 1'b0, 1'b0, 0, occasion));
+    expect_reports(words);
+    phase = $sformatf("arm %0d cycles before the end report of occasion %0d", lead, occasion);
+    @(negedge ring_clk);
+    edge_number = ring_edge + 12 + longint'($ceil((end_delay + 200) * core_period / RING_PERIOD_NS));
+    placed = 1'b0;
+    while (!placed) begin
+      core_edge = core_edge_before(ring_edge_at(edge_number));
+      gap = ring_edge_at(edge_number) - core_edge_at(core_edge);
+      if (gap >= 1.5 && gap <= core_period - 1.5) begin
+        placed = 1'b1;
+      end else begin
+        edge_number++;
+      end
+    end
+    rise = core_edge + lead;
+    first = rise - end_delay - 138;
+    fork
+      short_stream(first, rise + 8, NEVER, 0, NEVER, NEVER);
+      begin
+        while (ring_edge < edge_number - 9) begin
+          @(negedge ring_clk);
+        end
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_CONTROL, 32'h1, 8, frame_first);
+        ring_collect(frame_first, frame_status, data);
+        if (frame_first + 7 != edge_number) begin
+          fail($sformatf("bench: the arm's eighth byte came on ring edge %0d, planned %0d", frame_first + 7, edge_number));
+        end
+        if (frame_status !== STATUS_DONE) begin
+          fail($sformatf("arm %0d cycles before the end report answered status %h", lead, frame_status));
+        end
+      end
+    join
+    wait_for_reports(2000);
+    if (last_report_cycle != rise) begin
+      fail($sformatf("end report of occasion %0d on edge %0d, expected on edge %0d", occasion, last_report_cycle, rise));
+    end
+    register_read(REGISTER_STATUS, status);
+    accepted = status[0] === 1'b1;
+    if (accepted) begin
+      if (status !== 32'h1) begin
+        fail($sformatf("STATUS reads %h after the arm %0d cycles before the end report was accepted", status, lead));
+      end
+      check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS cleared by the accepted arm");
+    end else begin
+      if (status !== 32'h2) begin
+        fail($sformatf("STATUS reads %h after the arm %0d cycles before the end report, neither accepted nor refused", status, lead));
+      end
+      check_register(REGISTER_REPETITION_ROOTS, 32'h1, "REPETITION_ROOTS after a refused arm");
+      register_write(REGISTER_STATUS, 32'h2);
+    end
+  endtask
+
+  // Arms at every lead from the cycle of the end report's rise up to ARM_LEAD_MOST cycles before it. The
+  // outcome must turn once, from accepted to refused, where RUNNING falls. The refused leads just above that
+  // are the arms that arrive in the end window. An accepted arm starts the occasion of the next lead, and the
+  // last lead's arm is refused, so no occasion is left running.
+  task automatic run_end_window_arm();
+    longint end_delay;
+    bit     accepted [ARM_LEAD_MOST + 1];
+    bit     running_occasion;
+    int     occasion;
+    int     turns;
+    int     first_refused;
+    int     in_window;
+    ready_mode = READY_ALWAYS;
+    configure_short(1);
+    end_delay = SHORT_END_DELAY;
+    occasion = 1;
+    running_occasion = 1'b0;
+    for (int lead = 0; lead <= ARM_LEAD_MOST; lead++) begin
+      if (!running_occasion) begin
+        check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
+        arm_occasion();
+      end
+      arm_before_end_report(occasion, lead, end_delay, accepted[lead]);
+      running_occasion = accepted[lead];
+      occasion++;
+    end
+
+    turns = 0;
+    first_refused = -1;
+    for (int lead = ARM_LEAD_MOST; lead >= 1; lead--) begin
+      if (accepted[lead] != accepted[lead - 1]) begin
+        turns++;
+        first_refused = lead;
+      end
+    end
+    if (turns != 1 || accepted[ARM_LEAD_MOST] || running_occasion) begin
+      fail("the arms are not refused down to one lead and accepted below it");
+    end else begin
+      in_window = 0;
+      for (int lead = first_refused; lead <= first_refused + CAPTURE_STOP_LEAD - 2 && lead <= ARM_LEAD_MOST; lead++) begin
+        in_window += int'(!accepted[lead]);
+      end
+      $display("FIGURE end_window_arm_lead %0d", first_refused);
+      $display("FIGURE end_window_arms_refused %0d", in_window);
+      if (first_refused + CAPTURE_STOP_LEAD + 1 > ARM_LEAD_MOST || first_refused < 3) begin
+        fail($sformatf("bench: the arms turn at lead %0d, too near the end of the sweep", first_refused));
+      end
+    end
+    checks_completed = errors == 0;
+  endtask
+
+  // A core reset of the shortest length after edge R - window of a short occasion whose end report would rise
+  // on edge R, with an error on the last cycle taken. It is released so that the eighth byte of a write to
+  // ROOT_15 arrives on ring edge ring_edges after the core leaves reset, with a subcarrier on every antenna in
+  // the first cycles after that. A write answered Busy must leave every register at its reset value.
+  task automatic core_reset_in_end_window(input int window, input int ring_edges, input longint end_delay);
+    logic [47:0] words [$];
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] write_data;
+    longint      decision_edge;
+    longint      leave_edge;
+    longint      reset_edge;
+    longint      rise;
+    longint      first;
+    longint      frame_first;
+    int          taken;
+    expect_reports(words);
+    taken = report_index;
+    check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
+    arm_occasion();
+    phase = $sformatf("core reset %0d cycles before the end report", window);
+    @(negedge ring_clk);
+    decision_edge = ring_edge + 20 + longint'($ceil((end_delay + 240) * core_period / RING_PERIOD_NS));
+    leave_edge = core_edge_before(ring_edge_at(decision_edge - ring_edges) + 1.0) + 1;
+    reset_edge = leave_edge - (CORE_RESET_CYCLES + 3);
+    rise = reset_edge + window;
+    first = rise - end_delay - 138;
+    write_data = 32'h0000_3A29 ^ 32'(window);
+    fork
+      short_stream(first, leave_edge + 8, rise - CAPTURE_STOP_LEAD, window % 4, leave_edge, leave_edge + 3);
+      begin
+        while (ring_edge < decision_edge - 9) begin
+          @(negedge ring_clk);
+        end
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, write_data, 8, frame_first);
+      end
+      begin
+        wait_for_cycle(reset_edge);
+        pulse_core_reset();
+      end
+    join
+    ring_collect(frame_first, status, data);
+    if (frame_first + 7 != decision_edge || decision_edge - release_ring_edge != longint'(ring_edges)
+        || release_ring_gap < 1.0 || release_ring_gap > 2.0 * clk_period_ns - 1.0) begin
+      fail($sformatf("bench: frame decided on ring edge %0d, planned %0d, %0d edges after the core left reset %0.3f ns after a ring edge",
+                     frame_first + 7, decision_edge, decision_edge - release_ring_edge, release_ring_gap));
+    end
+    shadow_reset();
+    symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES]);
+    if (ring_edges >= 3) begin
+      if (status !== STATUS_DONE || data !== write_data) begin
+        fail($sformatf("write on ring edge %0d after the core reset answered status %h, data %h", ring_edges, status, data));
+      end
+      check_register(REGISTER_ROOT + 8'd15, write_data & writable_mask(REGISTER_ROOT + 8'd15), "ROOT_15 written on the first ring edge served");
+      register_write(REGISTER_ROOT + 8'd15, reset_value(REGISTER_ROOT + 8'd15));
+    end else if (status !== STATUS_BUSY) begin
+      fail($sformatf("write on ring edge %0d after the core reset answered status %h, expected Busy", ring_edges, status));
+    end
+    quiet_period(100);
+    if (report_index != taken || rpt_valid !== 1'b0) begin
+      fail($sformatf("a report left from the occasion cut %0d cycles before its end report", window));
+    end
+    register_read(REGISTER_STATUS, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("STATUS reads %h after the core reset and the subcarriers that followed it", value));
+    end
+    check_reset_values("after a core reset in the end window", 8'hFF);
+    configure_short(1);
+  endtask
+
+  // Core resets after each cycle of the end window, released under writes that are answered Busy or served.
+  // An occasion with an error on the last cycle taken follows.
+  task automatic run_end_window_core_reset();
+    longint end_delay;
+    int     ring_edges [4];
+    ready_mode = READY_ALWAYS;
+    configure_short(1);
+    end_delay = SHORT_END_DELAY;
+    ring_edges = '{3, 2, 1, 3};
+    for (int window = 1; window < CAPTURE_STOP_LEAD; window++) begin
+      core_reset_in_end_window(window, ring_edges[window - 1], end_delay);
+    end
+    phase = "occasion after the core resets";
+    short_occasion(1, 1'b1, 1'b0, CAPTURE_STOP_LEAD, 2, 1'b0, end_delay);
+    checks_completed = errors == 0;
+  endtask
+
+  // A ring reset of the shortest length between edges R - window and R - window + 1 of a short occasion whose
+  // end report rises on edge R, with an error on the last cycle taken. A write of ROOT_15 begins frame_lead
+  // ring edges before the reset, and a read of STATUS follows it as soon as the node serves frames again.
+  task automatic ring_reset_in_end_window(input int occasion, input int window, input int frame_lead, input longint end_delay);
+    logic [47:0] words [$];
+    logic [47:0] end_word;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [31:0] old_root;
+    logic [31:0] new_root;
+    logic [31:0] value;
+    longint      first;
+    longint      rise;
+    longint      reset_ring_edge;
+    longint      frame_first;
+    realtime     pulse_time;
+    realtime     candidate;
+    bit          placed;
+    end_word = end_report_word(1, 1'b0, 1'b1, 1'b0, 0, occasion);
+    words.push_back(end_word);
+    expect_reports(words);
+    check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
+    arm_occasion();
+    phase = $sformatf("ring reset %0d cycles before the end report", window);
+    old_root = shadow[REGISTER_ROOT + 8'd15];
+    new_root = 32'h0000_2B1C ^ 32'(window);
+    first = core_cycle + 200;
+    rise = first + 138 + end_delay;
+
+    // the pulse stays over 1.5 ns clear of every ring edge
+    placed = 1'b0;
+    pulse_time = 0.0;
+    for (int tenth = 1; tenth <= 9; tenth++) begin
+      candidate = core_edge_at(rise - window) + 0.1 * tenth * core_period;
+      if (!placed && candidate - ring_edge_at(ring_edge_before(candidate)) >= 1.5
+          && ring_edge_at(ring_edge_before(candidate) + 1) - candidate >= RING_RESET_NS + 1.5) begin
+        placed = 1'b1;
+        pulse_time = candidate;
+      end
+    end
+    if (!placed) begin
+      fail("bench: no time for the ring reset clear of the ring edges");
+      return;
+    end
+    reset_ring_edge = ring_edge_before(pulse_time);
+
+    fork
+      short_stream(first, rise + 8, rise - CAPTURE_STOP_LEAD, occasion % 4, NEVER, NEVER);
+      begin
+        wait_for_cycle(rise - window - 1);
+        #(pulse_time - $realtime);
+        pulse_ring_reset();
+      end
+      begin
+        while (ring_edge < reset_ring_edge - frame_lead - 2) begin
+          @(negedge ring_clk);
+        end
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_ROOT + 8'd15, new_root, 8, frame_first);
+        while (ring_edge < reset_ring_edge + 1) begin
+          @(negedge ring_clk);
+        end
+        ring_drive_frame(NODE_ADDRESS, COMMAND_READ, REGISTER_STATUS, 32'h0, 8, frame_first);
+        if (frame_lead >= 6 ? frame_first != ring_served_from : frame_first < ring_served_from) begin
+          fail($sformatf("bench: the STATUS read started on ring edge %0d, the node serves from edge %0d", frame_first, ring_served_from));
+        end
+        ring_collect(frame_first, status, data);
+        if (status !== STATUS_DONE || data !== 32'h4) begin
+          fail($sformatf("STATUS read in the first ring cycle after the ring reset answered status %h, data %h", status, data));
+        end
+      end
+    join
+    wait_for_reports(2000);
+    if (last_report_cycle != rise) begin
+      fail($sformatf("end report of occasion %0d on edge %0d, expected on edge %0d", occasion, last_report_cycle, rise));
+    end
+    register_read(REGISTER_ROOT + 8'd15, value);
+    if (value === new_root) begin
+      $display("ring reset %0d cycles before the end report, %0d ring edges into a write of ROOT_15, which took place", window, frame_lead);
+    end else begin
+      $display("ring reset %0d cycles before the end report, %0d ring edges into a write of ROOT_15, which did not", window, frame_lead);
+    end
+    if (value !== old_root && (frame_lead < 7 || value !== new_root)) begin
+      fail($sformatf("ROOT_15 reads %h after a ring reset %0d ring edges into its write of %h over %h", value, frame_lead, new_root, old_root));
+    end
+    register_write(REGISTER_ROOT + 8'd15, old_root);
+    quiet_period(20);
+    check_after_occasion(end_word);
+  endtask
+
+  task automatic run_end_window_ring_reset();
+    int frame_leads [4];
+    ready_mode = READY_ALWAYS;
+    configure_short(1);
+    frame_leads = '{6, 7, 9, 3};
+    for (int window = 1; window < CAPTURE_STOP_LEAD; window++) begin
+      ring_reset_in_end_window(window, window, frame_leads[window - 1], SHORT_END_DELAY);
+    end
+    checks_completed = errors == 0;
+  endtask
+
+  // The end window runs start from a core reset each, so that their occasions are numbered from 1. They run
+  // alone, all together (+test=end_window), or after any other run (+end_window).
+  localparam int END_WINDOW_RUNS = 6;
+  string end_window_names [END_WINDOW_RUNS] = '{"end_window_errors", "end_window_held", "end_window_timeout",
+                                                "end_window_arm", "end_window_core_reset", "end_window_ring_reset"};
+  bit                       end_window_test = 1'b0;
+  bit [END_WINDOW_RUNS-1:0] end_window_selected = '0;
+  bit                       main_completed = 1'b0;
+
+  task automatic run_end_window(input bit [END_WINDOW_RUNS-1:0] selected);
+    logic [47:0] words [$];
+    bit          completed;
+    completed = 1'b1;
+    for (int index = 0; index < END_WINDOW_RUNS; index++) begin
+      if (selected[index]) begin
+        phase = {"core reset before ", end_window_names[index]};
+        @(negedge clk);
+        pulse_core_reset();
+        quiet_period(40);
+        shadow_reset();
+        symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES]);
+        expect_reports(words);
+        has_expected_registers = 1'b0;
+        reports_forbidden = 1'b0;
+        checks_completed = 1'b0;
+        $display("%s", end_window_names[index]);
+        case (index)
+          0, 2:    run_end_window_leads(index == 2);
+          1:       run_end_window_held();
+          3:       run_end_window_arm();
+          4:       run_end_window_core_reset();
+          default: run_end_window_ring_reset();
+        endcase
+        completed = completed && checks_completed;
+      end
+    end
+    checks_completed = completed;
+  endtask
+
   // Sequence
 
   // An asynchronous reset acts in simulation only on its falling edge. From a random start the
@@ -2262,6 +2919,11 @@ module ginan_prd_tb;
     void'($value$plusargs("pattern=%d", forced_pattern));
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("reset_sweep=%d", reset_sweep));
+    end_window_test = test_name == "end_window";
+    for (int index = 0; index < END_WINDOW_RUNS; index++) begin
+      end_window_test = end_window_test || test_name == end_window_names[index];
+      end_window_selected[index] = test_name == end_window_names[index] || test_name == "end_window" || $test$plusargs("end_window");
+    end
     shadow_reset();
     case (test_name)
       "workload":          watchdog_cycles = 120000;
@@ -2269,8 +2931,9 @@ module ginan_prd_tb;
       "errors":            watchdog_cycles = 120000;
       "registers":         watchdog_cycles = 300000;
       "core_reset":        watchdog_cycles = 60000 + 8000 * (reset_sweep > 0 ? reset_sweep : reset_offsets.size());
-      default:             watchdog_cycles = 100000;
+      default:             watchdog_cycles = end_window_test ? 0 : 100000;
     endcase
+    watchdog_cycles += 70000 * $countones(end_window_selected);
     start_watchdog();
     power_on_reset();
     case (test_name)
@@ -2286,8 +2949,17 @@ module ginan_prd_tb;
       "predecessor":       run_case("predecessor", 0);
       "errors":            run_errors();
       "registers":         run_registers();
-      default:             fail({"unknown test ", test_name});
+      default: begin
+        if (!end_window_test) begin
+          fail({"unknown test ", test_name});
+        end
+      end
     endcase
+    if (end_window_selected != 0) begin
+      main_completed = end_window_test || checks_completed;
+      run_end_window(end_window_selected);
+      checks_completed = checks_completed && main_completed;
+    end
     report_reset_lengths();
     if (errors == 0 && checks_completed) begin
       $display("BENCH PASS");

@@ -162,6 +162,7 @@ module stream_bench;
   logic [39:0] register_lines [REGISTER_LINES];
   logic [19:0] stream_words [STREAM_WORDS];
   int          stream_control [STREAM_REPETITIONS][4];
+  logic [15:0] stream_offsets [STREAM_REPETITIONS];
   int          repetitions = 0;
   int          symbol_cycles = 4608;
 
@@ -193,6 +194,31 @@ module stream_bench;
         index = index + int'(stream_words[index][7:0]) + 1;
       end
     end
+    load_offsets();
+  endtask
+
+  // A case may start a repetition later in its symbol, one line of offsets.hex per repetition of the stream.
+  task automatic load_offsets();
+    int descriptor;
+    for (int repetition = 0; repetition < STREAM_REPETITIONS; repetition++) begin
+      stream_offsets[repetition] = '0;
+    end
+    descriptor = $fopen({case_folder, "/offsets.hex"}, "r");
+    if (descriptor == 0) begin
+      return;
+    end
+    $fclose(descriptor);
+    for (int repetition = 0; repetition < STREAM_REPETITIONS; repetition++) begin
+      stream_offsets[repetition] = '1;
+    end
+    $readmemh({case_folder, "/offsets.hex"}, stream_offsets);
+    for (int repetition = 0; repetition < STREAM_REPETITIONS; repetition++) begin
+      if ((repetition < repetitions) == (stream_offsets[repetition] === '1)) begin
+        fail($sformatf("%s/offsets.hex does not hold one offset for each of the %0d repetitions", case_folder, repetitions));
+        repetitions = 0;
+        return;
+      end
+    end
   endtask
 
   task automatic write_registers();
@@ -216,21 +242,28 @@ module stream_bench;
     end
   endtask
 
-  // Subcarriers in the first cycles of each symbol, all four antennas in lockstep
+  // Subcarriers back to back from the repetition's offset in its symbol, all four antennas in lockstep
   task automatic send_symbol(input int repetition);
     int count [4];
+    int offset;
+    int position;
+    offset = int'(stream_offsets[repetition]);
     for (int antenna = 0; antenna < 4; antenna++) begin
       count[antenna] = int'(stream_words[stream_control[repetition][antenna]][7:0]);
+      if (offset + count[antenna] > symbol_cycles) begin
+        fail($sformatf("repetition %0d of antenna %0d does not fit its symbol from offset %0d", repetition, antenna, offset));
+      end
     end
     for (int cycle = 0; cycle < symbol_cycles; cycle++) begin
       @(negedge clk);
       if (repetition == 0 && cycle == 0) begin
         first_symbol_cycle = core_cycle;
       end
+      position = cycle - offset;
       for (int antenna = 0; antenna < 4; antenna++) begin
-        ant_valid[antenna] = cycle < count[antenna];
-        ant_start[antenna] = cycle == 0 && stream_words[stream_control[repetition][antenna]][8];
-        ant_data[antenna] = cycle < count[antenna] ? stream_words[stream_control[repetition][antenna] + 1 + cycle] : 20'h0;
+        ant_valid[antenna] = position >= 0 && position < count[antenna];
+        ant_start[antenna] = position == 0 && stream_words[stream_control[repetition][antenna]][8];
+        ant_data[antenna] = ant_valid[antenna] ? stream_words[stream_control[repetition][antenna] + 1 + position] : 20'h0;
       end
     end
     @(negedge clk);

@@ -22,6 +22,7 @@ class Case:
     stream: list = None
     expected: list = None
     expected_registers: list = None
+    offsets: list = None
     summary: str = ""
 
 
@@ -58,6 +59,8 @@ def case_files(case):
         files["expected.hex"] = expected_lines(case.expected)
     if case.expected_registers is not None:
         files["expected_registers.hex"] = register_lines(case.expected_registers)
+    if case.offsets is not None:
+        files["offsets.hex"] = [f"{offset:04X}" for offset in case.offsets]
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
@@ -111,13 +114,13 @@ def after_occasion_registers(model):
             (g.ADDRESS_STATUS, g.ADDRESS_DROPPED, g.ADDRESS_ROOT_INTERVAL, g.ADDRESS_REPETITION_ROOTS)]
 
 
-def armed_run(configuration, stream):
+def armed_run(configuration, stream, late_repetitions=0):
     model = g.GinanPrd()
     writes = configuration.register_writes()
     for address, value in writes:
         model.write(address, value)
     assert model.arm()
-    return model, writes, model.run(stream)
+    return model, writes, model.run(stream, late_repetitions=late_repetitions)
 
 
 def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
@@ -321,6 +324,35 @@ def errors():
     return case
 
 
+# Cycle of symbol 2 at which the stream bench starts the repetition after the occasion, so that its 140th
+# subcarrier arrives in cycle 189, nine cycles before the end report leaves. Runs of the bench on the RTL showed
+# that this is the last cycle in which the partitions take a subcarrier, and that release 1.0.1 flagged an error
+# there in STATUS only. The offset holds only for this case's configuration and the scheduler's present timing.
+LATE_ERROR_OFFSET = 50
+
+
+def late_error():
+    # The repetition after the occasion's last one starts while the last roots still run, and antenna 1 sends its
+    # first subcarrier again after the 139th, in the last cycle in which the partitions still take one.
+    users = [in_window(3, 1, 12.3, 3.0), in_window(9, 0, 20.6, 0.0)]
+    settings = g.Configuration(repetitions=2)
+    stream = g.make_stream(users, 3, 16, seed=1201)
+    late = stream[2][1].samples
+    stream[2][1] = g.Burst(True, np.vstack([late, late[:1]]))
+    model, writes, reports = armed_run(settings, stream, late_repetitions=1)
+    _, _, unflagged = armed_run(settings, stream)
+    found = detections_by_user(reports, users, "late_error")
+    end = g.decode_report(reports[-1])
+    assert all(found), found
+    assert end["repetitions"] == 2 and end["input_error"] == 1 and end["timeout"] == 0, end
+    assert unflagged[:-1] == reports[:-1] and g.decode_report(unflagged[-1])["input_error"] == 0
+    case = Case("late_error", [writes], stream, reports, after_occasion_registers(model),
+                offsets=[0, 0, LATE_ERROR_OFFSET])
+    case.summary = (f"{count_detections(reports)} detections, accepted at {found}, "
+                    f"140th subcarrier of antenna 1 in cycle {LATE_ERROR_OFFSET + g.SUBCARRIERS} of symbol 2")
+    return case
+
+
 def threshold_edge():
     # Two preambles of equal strength on root slot 0, on whole bins and with
     # the same gain on every antenna, so that their statistics differ by
@@ -417,7 +449,8 @@ def registers():
 
 
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
-         single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, registers]
+         single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
+         registers]
 
 
 def main():
@@ -426,6 +459,9 @@ def main():
                         help="compare with the files on disk instead of writing them")
     parser.add_argument("names", nargs="*", help="cases to build, all by default")
     arguments = parser.parse_args()
+    unknown = sorted(set(arguments.names) - {build.__name__ for build in CASES})
+    if unknown:
+        parser.error(f"no such case: {' '.join(unknown)}")
 
     differences = 0
     for build in CASES:
