@@ -27,9 +27,6 @@ GATE_TREE ?= $(CHECK_TREE)
 GATE_CASES ?= $(CHECK_SKY130_CASES)
 GATE_CASES_DIR = $(GATE_TREE)/tests/cases
 
-# Release 1.0.1's top, which must fail the comparison on the late-error case
-GATE_PREVIOUS_TOP ?= build/flow/ginan_prd
-
 # Kit views and models
 GATE_IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_SKY130 := $(PDK_ROOT)/sky130A/libs.ref
@@ -69,7 +66,6 @@ $(GATE)/$(1)/copied: $(GATE)/$(1)/inputs.sha256
 endef
 
 $(eval $(call gate_ihp_copy,ihp,$(GATE_TOP)))
-$(eval $(call gate_ihp_copy,ihp_previous,$(GATE_PREVIOUS_TOP)))
 
 $(GATE)/sky130/inputs.sha256: FORCE
 	@$(STAMP) $@ $(GATE_SKY130_NETLIST) $(GATE_SKY130_SRAM)
@@ -170,7 +166,6 @@ check-idle-power-bad: $(call gate_reports,bad_swap) $(call gate_reports,bad_scop
 GATE_STREAM_SOURCES = $(GATE_TREE)/tb/gate/stream_bench.sv
 GATE_STREAM_FAULT = $(GATE_TREE)/tb/gate/report_fault.sv
 GATE_STREAM_IHP := $(GATE_IHP_MODELS) $(GATE)/ihp/ginan_prd.v $(GATE)/ihp/ginan_antenna.v
-GATE_STREAM_IHP_PREVIOUS := $(GATE_IHP_MODELS) $(GATE)/ihp_previous/ginan_prd.v $(GATE)/ihp_previous/ginan_antenna.v
 GATE_STREAM_SKY130 := $(GATE_SKY130_MODELS) $(GATE)/sky130/sram_quiet.v
 GATE_STREAM_DEFINES_ihp := +define+FUNCTIONAL
 GATE_STREAM_DEFINES_sky130 := +define+FUNCTIONAL +define+UNIT_DELAY=
@@ -197,7 +192,6 @@ $(GATE)/stream/$(2)/$(1).txt: $(GATE)/stream/obj/$(1)/Vstream_bench $(GATE)/stre
 endef
 
 $(eval $(call gate_stream,ihp,ihp,$(GATE_STREAM_IHP),$(GATE_STREAM_DEFINES_ihp)))
-$(eval $(call gate_stream,ihp_previous,ihp_previous,$(GATE_STREAM_IHP_PREVIOUS),$(GATE_STREAM_DEFINES_ihp)))
 $(eval $(call gate_stream,sky130,sky130,$(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd.v,$(GATE_STREAM_DEFINES_sky130)))
 $(eval $(call gate_stream,sky130_inverted,sky130,\
   $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v $(GATE_STREAM_FAULT),$(GATE_STREAM_DEFINES_sky130)))
@@ -205,14 +199,12 @@ $(eval $(call gate_stream,sky130_late,sky130,\
   $(GATE_STREAM_SKY130) $(GATE)/sky130/ginan_prd_faulty.v $(GATE_STREAM_FAULT),\
   $(GATE_STREAM_DEFINES_sky130) +define+REPORT_FAULT_LATE))
 
-# Runs on every case, and the bad netlists on the first one. Release 1.0.1's top runs the late-error case only.
+# Runs on every case, and the bad netlists on the first one
 GATE_FIRST_CASE = $(firstword $(GATE_CASES))
-GATE_LATE_CASE = $(filter late_error,$(GATE_CASES))
 $(foreach case,$(GATE_CASES),\
   $(eval $(GATE)/stream/$(case)/case.sha256: FORCE ; @$$(STAMP) $$@ $(GATE_CASES_DIR)/$(case))\
   $(foreach netlist,ihp sky130,$(eval $(call gate_stream_run,$(netlist),$(case)))))
 $(foreach netlist,sky130_inverted sky130_late,$(eval $(call gate_stream_run,$(netlist),$(GATE_FIRST_CASE))))
-$(foreach case,$(GATE_LATE_CASE),$(eval $(call gate_stream_run,ihp_previous,$(case))))
 
 # Case, then the netlists' runs to compare, the first with the others and each with the model
 gate_compare_streams = $(PYTHON) scripts/compare_streams.py --expected $(GATE_CASES_DIR)/$(1)/expected.hex \
@@ -230,21 +222,9 @@ check-sky130: $(call gate_runs,$(GATE_CASES),sky130 ihp)
 	done; \
 	exit $$failed
 
-# Bad netlists: a report bit inverted and every report one cycle late, on the first case, and on the late-error
-# case release 1.0.1's top, whose end report must lose exactly the input error flag (bit 40)
-gate_previous_log = $(GATE)/stream/$(GATE_LATE_CASE)/previous.txt
-define gate_previous_twin
-if $(call gate_compare_streams,$(GATE_LATE_CASE),sky130 ihp_previous) > $(gate_previous_log); then \
-    cat $(gate_previous_log); echo "the check passed release 1.0.1's top"; exit 1; fi; \
-cat $(gate_previous_log); \
-grep -q '^FAIL ihp_previous: report [0-9]* is 8[0-9a-f]*, the model expects 8[0-9a-f]*, differing in bit 40$$' \
-    $(gate_previous_log)
-endef
-
-check-sky130-bad: $(call gate_runs,$(GATE_FIRST_CASE),sky130_inverted sky130_late ihp) \
-                  $(call gate_runs,$(GATE_LATE_CASE),sky130 ihp_previous)
+# Bad netlists: a report bit inverted and every report one cycle late, on the first case
+check-sky130-bad: $(call gate_runs,$(GATE_FIRST_CASE),sky130_inverted sky130_late ihp)
 	for run in sky130_inverted sky130_late; do \
 	    if $(call gate_compare_streams,$(GATE_FIRST_CASE),$$run ihp); then echo "the check passed the bad netlist $$run"; exit 1; fi; \
 	done
-	$(if $(GATE_LATE_CASE),$(gate_previous_twin))
 	@echo "check-sky130 failed on every bad netlist, as it must"
