@@ -22,32 +22,13 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv)) $(RTL_UNITS)
 SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-# First functional ECO of the top: a copy of the sources with its patch applied, which the ECO's synthesis, sign-off
-# and own checks read
-ECO1_TREE := $(BUILD)/eco1/tree
-ECO1_PATCH := eco/ginan_prd_eco1.patch
-ECO1_SOURCES := rtl tb tests model
-ECO1_RTL_IHP := $(addprefix $(ECO1_TREE)/,$(RTL_IHP))
-ECO1_RTL_SKY130 := $(addprefix $(ECO1_TREE)/,$(RTL_SKY130))
-
-# Top level under the own checks, with its sign-off run and views. The ECO'd top of release 1.1 is the default,
-# and CHECK_TOP=build/flow/ginan_prd points the checks at release 1.0.1's top. The floorplan check keeps to the
-# checkout's placed layouts, and the sky130 mapping check reads both releases' netlists.
-CHECK_TOP ?= $(BUILD)/flow/ginan_prd_eco1
+# Top level under the own checks, with its sign-off run and views, and the sky130 cases that they compare
+CHECK_TOP ?= $(BUILD)/flow/ginan_prd
 CHECK_TOP_RUN ?= $(notdir $(CHECK_TOP))
 CHECK_TOP_VIEWS ?= $(CHECK_TOP)/views
-
-# The RTL, testbench, cases and sky130 reference of the design that the top was built from. The checkout's are
-# release 1.0.1's, so the ECO'd top reads those of the patched copy.
-ifeq ($(CHECK_TOP_RUN),ginan_prd)
 CHECK_TREE ?= .
 CHECK_SKY130 ?= $(BUILD)/synth/sky130/synth.v
-CHECK_SKY130_CASES ?= collisions
-else
-CHECK_TREE ?= $(BUILD)/eco1/tree
-CHECK_SKY130 ?= $(BUILD)/eco1/synth/sky130/synth.v
 CHECK_SKY130_CASES ?= collisions late_error
-endif
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -98,9 +79,9 @@ synth-prd: $(BUILD)/synth/ginan_prd/synth.v
 
 synth-sky130: $(BUILD)/synth/sky130/synth.v
 
-# Release 1.0.1's sky130 reference and the ECO's, from the fixed RTL
-check-mapping: $(BUILD)/synth/sky130/synth.v $(BUILD)/eco1/synth/sky130/synth.v
-	for netlist in $^; do $(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $$netlist || exit 1; done
+# sky130 reference
+check-mapping: $(BUILD)/synth/sky130/synth.v
+	$(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $<
 
 # Equivalence of the partition's netlist with its RTL
 equivalence-antenna: $(BUILD)/equivalence/ginan_antenna/equivalent
@@ -120,35 +101,6 @@ early-prd: $(EARLY_PRD)
 flow: $(FLOW_TARGETS)
 	@test -n "$(FLOW_TARGETS)" || { echo "flow/flow.mk names no FLOW_TARGETS"; exit 1; }
 
-# Patched copy of the sources for the first functional ECO
-.PHONY: eco1-tree
-eco1-tree: $(ECO1_TREE)/patched
-
-$(BUILD)/eco1/tree.sha256: FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO1_SOURCES) $(ECO1_PATCH)
-
-$(ECO1_TREE)/patched: $(BUILD)/eco1/tree.sha256
-	rm -rf $(ECO1_TREE)
-	mkdir -p $(ECO1_TREE)
-	cp -r $(ECO1_SOURCES) $(ECO1_TREE)/
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_TREE) < $(ECO1_PATCH)
-	touch $@
-
-# The patched copy's cases must be what its generator writes
-.PHONY: eco1-cases
-eco1-cases: $(ECO1_TREE)/patched
-	rm -rf $(BUILD)/eco1/cases
-	mkdir -p $(BUILD)/eco1/cases
-	cp -r $(ECO1_TREE)/. $(BUILD)/eco1/cases/
-	cd $(BUILD)/eco1/cases && $(PYTHON) tests/cases/generate.py
-	git diff --no-index --stat --exit-code $(ECO1_TREE)/tests/cases $(BUILD)/eco1/cases/tests/cases
-
-# Release 1.0.1's scheduler put back into the patched copy, for the ECO's fault run
-.PHONY: eco1-fault-end-window
-eco1-fault-end-window: $(ECO1_TREE)/patched
-	patch -p1 --forward -d $(ECO1_TREE) < eco/faults/release_1_0_1_end_window.patch
-
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:
@@ -162,7 +114,7 @@ ci:
 .PHONY: signoff signoff-antenna signoff-prd signoff-reference
 signoff:
 	failed=""; \
-	for target in signoff-antenna signoff-prd signoff-eco1 signoff-reference handoff own-checks; do \
+	for target in signoff-antenna signoff-prd signoff-reference handoff own-checks; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
@@ -188,13 +140,6 @@ signoff-prd:
 	$(MAKE) eco-parasitics-prd
 	$(MAKE) flow-eco-prd
 	signoff run signoff/ginan_prd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# The functional ECO on the top that signoff-prd leaves, against the fixed RTL's netlist. Its timing is met on the
-# ECO's own extraction, so no repair round follows.
-.PHONY: signoff-eco1
-signoff-eco1:
-	$(MAKE) flow-eco1 eco1-synth
-	signoff run signoff/ginan_prd_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-reference: check-mapping
 

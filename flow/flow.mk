@@ -244,40 +244,11 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
-# First functional ECO of the top, on release 1.0.1's routed top after its ECO rounds. Its folder has the same
-# files as the top's, and the start is timed on the flow's own extraction, which matches sign-off's.
-ECO1_BUILD = $(FLOW_BUILD)/ginan_prd_eco1
-
-$(ECO1_BUILD)/%: export DESIGN_NAME = ginan_prd
-$(ECO1_BUILD)/%: export RESULTS_DIR = $(ECO1_BUILD)
-$(ECO1_BUILD)/%: export SDC_FILE = $(TOP_SDC)
-$(ECO1_BUILD)/%: export MACRO_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
-
-$(ECO1_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/final.odb
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef \
-	    $(TOP_BUILD)/final_fast.spef $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd $(FLOW_DIR)/ginan_prd_eco1 $(PARTITION_ROUTED_LIBS)
-
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/eco.sha256
-	$(TOP_ROUTED_LIBS) ECO_START=$(TOP_BUILD)/final \
-	    $(call run_layout,$(FLOW_DIR)/ginan_prd_eco1/eco.tcl,$(ECO1_BUILD)/eco1.log)
-
-$(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v: $(ECO1_BUILD)/final.odb ;
-
-$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
-	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
-
-.PHONY: flow-eco1
-flow-eco1: $(ECO1_BUILD)/final.gds
-
 # Views of the routed top for chip integration, one corner a session like the partition's. Their timing is that of
 # the parasitics that sign-off extracted of this very layout, so they need a sign-off run whose report holds the
 # final DEF's checksum, and the hand-off asks for them after sign-off. The stamp follows sign-off's parasitics.
-# Release 1.0.1's top keeps its views beside the ECO's, whose pins and outline must equal them.
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_LIBS = $(foreach corner,slow typ fast,$(TOP_VIEWS)/ginan_prd_$(corner).lib)
-ECO1_VIEWS = $(ECO1_BUILD)/views
-ECO1_VIEW_LIBS = $(foreach corner,slow typ fast,$(ECO1_VIEWS)/ginan_prd_$(corner).lib)
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -305,21 +276,8 @@ $(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract
     $(TOP_VIEWS)/signoff.sha256
 	$(call top_view,$*,ginan_prd)
 
-$(ECO1_VIEWS)/signoff.sha256: FORCE $(ECO1_BUILD)/final.def
-	@$(call signoff_of_layout,ginan_prd_eco1,$(ECO1_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd_eco1"; exit 1; }
-	@$(STAMP) $@ $(call signoff_spefs,ginan_prd_eco1)
-
-$(ECO1_VIEWS)/ginan_prd_slow.lib $(ECO1_VIEWS)/ginan_prd.lef &: $(ECO1_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
-    $(PARTITION_ROUTED_LIBS) $(ECO1_VIEWS)/signoff.sha256
-	$(call top_view,slow,ginan_prd_eco1)
-
-$(ECO1_VIEWS)/ginan_prd_%.lib: $(ECO1_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS) \
-    $(ECO1_VIEWS)/signoff.sha256
-	$(call top_view,$*,ginan_prd_eco1)
-
 # A top's slow model from the flow's own extraction, which the views check must reject
-$(TOP_BUILD)/views_flow/ginan_prd_slow.lib $(ECO1_BUILD)/views_flow/ginan_prd_slow.lib: %/views_flow/ginan_prd_slow.lib: \
-    %/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
+$(TOP_BUILD)/views_flow/ginan_prd_slow.lib: %/views_flow/ginan_prd_slow.lib: %/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
 	mkdir -p $(@D)
 	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$*/final.spef \
 	    LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
@@ -327,11 +285,10 @@ $(TOP_BUILD)/views_flow/ginan_prd_slow.lib $(ECO1_BUILD)/views_flow/ginan_prd_sl
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode. The SPEF is the
 # flow's own extraction, and sign-off's extraction per corner joins it once a sign-off run has read that layout.
-# The top is handed from its ECO's database.
 HANDOFF = build/handoff
-HANDOFF_TOP = $(ECO1_BUILD)
-HANDOFF_TOP_VIEWS = $(ECO1_VIEWS)
-HANDOFF_TOP_RUN = ginan_prd_eco1
+HANDOFF_TOP = $(TOP_BUILD)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+HANDOFF_TOP_RUN = ginan_prd
 
 # One level: level, layout folder, views folder, sign-off run
 define handoff_level
@@ -377,11 +334,10 @@ define handoff_sdcs
 	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
 endef
 
-# The manifest holds the partition to release 1.0.1's views, and the ECO's LEF to the pins and outline of release
-# 1.0.1's top
+# The manifest holds each level's LEF to the outline and pins of release 1.1's
 .PHONY: handoff
 handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
-         $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(ECO1_VIEW_LIBS) $(TOP_VIEWS)/ginan_prd.lef
+         $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
 	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED),ginan_antenna)
 	$(call handoff_level,ginan_prd,$(HANDOFF_TOP),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_RUN))
 	$(handoff_sdcs)
@@ -389,8 +345,7 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) \
-	    --release runs/release_1_0_1_manifest.txt --unchanged ginan_antenna \
-	    --lef-like ginan_prd=$(TOP_VIEWS)/ginan_prd.lef ginan_antenna ginan_prd=$(HANDOFF_TOP_RUN)
+	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)

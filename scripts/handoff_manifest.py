@@ -36,36 +36,8 @@ def verdict(level, run, handoff, signoff):
     return f"SIGNOFF {report.get('verdict')}{release} of {run} on this GDS"
 
 
-# Checksums of a level's files in an earlier manifest
-def released_checksums(manifest, level):
-    checksums = {}
-    for line in manifest.read_text().splitlines():
-        fields = line.split()
-        if len(fields) == 3 and fields[2].startswith(f"{level}/"):
-            checksums[fields[2]] = fields[0]
-    if not checksums:
-        sys.exit(f"manifest: {manifest} lists no files of {level}")
-    return checksums
-
-
-# The views that must not change: GDS, netlist, LEF and Liberty
-def unchanged_lines(level, handoff, manifest):
-    released = released_checksums(manifest, level)
-    names = [f"{level}/{level}.{kind}" for kind in ("gds", "v", "lef")]
-    names += [f"{level}/{level}_{corner}.lib" for corner in ("slow", "typ", "fast")]
-    lines = []
-    for name in names:
-        if name not in released:
-            sys.exit(f"manifest: {manifest} has no checksum of {name}")
-        now = sha256(handoff / name)
-        if now != released[name]:
-            sys.exit(f"manifest: {name} differs from {manifest} ({now} against {released[name]})")
-        lines.append(f"{name} equals {manifest.name}")
-    return lines
-
-
 # A LEF's outline and pins: the SIZE line and everything from the first PIN to the obstructions
-def lef_pins(path):
+def lef_pins(path, level):
     kept = []
     in_pins = False
     for line in path.read_text().splitlines():
@@ -74,39 +46,66 @@ def lef_pins(path):
             kept.append(line.strip())
         elif words[:1] == ["PIN"]:
             in_pins = True
-        elif words[:1] == ["OBS"] or (words[:1] == ["END"] and len(words) == 2 and words[1] == "ginan_prd"):
+        elif words[:1] == ["OBS"] or words == ["END", level]:
             in_pins = False
         if in_pins:
             kept.append(line.strip())
-    return kept
+    pins = sum(1 for line in kept if line.startswith("PIN "))
+    if not pins or not kept[0].startswith("SIZE"):
+        sys.exit(f"manifest: no outline or no pins in {path}")
+    return pins, hashlib.sha256("\n".join(kept).encode()).hexdigest()
 
 
-def lef_like_line(level, handoff, earlier):
-    now = lef_pins(handoff / level / f"{level}.lef")
-    before = lef_pins(earlier)
-    pins = sum(1 for line in before if line.startswith("PIN "))
-    if not pins or now != before:
-        sys.exit(f"manifest: the outline or pins of {level}.lef differ from {earlier}")
-    return f"{level}/{level}.lef has the outline and the {pins} pins of {earlier}"
+# Outline and pins of an earlier release, one line a level: level, pin count, checksum
+def read_lef_pins(path):
+    earlier = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3 or not fields[1].isdigit():
+            sys.exit(f"manifest: unparsed line in {path}: {line}")
+        earlier[fields[0]] = (int(fields[1]), fields[2])
+    return earlier
+
+
+def lef_pins_line(level, handoff, earlier, source):
+    if level not in earlier:
+        sys.exit(f"manifest: {source} has no outline and pins of {level}")
+    now = lef_pins(handoff / level / f"{level}.lef", level)
+    if now != earlier[level]:
+        sys.exit(f"manifest: the outline or pins of {level}.lef differ from {source}")
+    return f"{level}/{level}.lef has the outline and the {now[0]} pins that {source} gives"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff", default="build/signoff")
-    parser.add_argument("--release", type=Path, help="manifest of the release that --unchanged levels must equal")
-    parser.add_argument("--unchanged", action="append", default=[], help="level whose views equal the release's")
-    parser.add_argument("--lef-like", action="append", default=[], metavar="LEVEL=LEF",
-                        help="level whose LEF keeps the outline and pins of LEF")
+    parser.add_argument("--lef-pins", type=Path, help="outline and pins of an earlier release, which every level keeps")
+    parser.add_argument("--write-lef-pins", type=Path, help="write the handed levels' outline and pins to this file")
     parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL=RUN, the sign-off run of the handed layout")
     arguments = parser.parse_args()
     handoff = Path(arguments.handoff)
     signoff = Path(arguments.signoff)
-    if arguments.unchanged and not arguments.release:
-        sys.exit("manifest: --unchanged needs --release")
-    lef_like = dict(item.split("=", 1) for item in arguments.lef_like)
+    levels = [item.partition("=")[0] for item in arguments.levels]
 
     commit = git("rev-parse", "HEAD")
+    if arguments.write_lef_pins:
+        # the commit that the handed views were built from, as their manifest gives it
+        built = [line.split()[1] for line in (handoff / "MANIFEST").read_text().splitlines() if line.startswith("commit ")]
+        if len(built) != 1:
+            sys.exit(f"manifest: no commit line in {handoff / 'MANIFEST'}")
+        lines = [f"# Outline and pins of the LEFs handed from commit {built[0]}: level, pins, checksum.",
+                 "# Written by scripts/handoff_manifest.py --write-lef-pins."]
+        for level in levels:
+            pins, checksum = lef_pins(handoff / level / f"{level}.lef", level)
+            lines.append(f"{level} {pins} {checksum}")
+        arguments.write_lef_pins.write_text("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        return
+    earlier = read_lef_pins(arguments.lef_pins) if arguments.lef_pins else {}
+
     changed = git("status", "--porcelain", "--untracked-files=no")
     lines = ["Ginan-PRD hand-off views",
              f"commit {commit}{' with uncommitted changes' if changed else ''}",
@@ -120,10 +119,8 @@ def main():
         if not files:
             sys.exit(f"manifest: no views in {folder}")
         lines.append(f"{level}: {verdict(level, run, handoff, signoff)}")
-        if level in arguments.unchanged:
-            lines += unchanged_lines(level, handoff, arguments.release)
-        if level in lef_like:
-            lines.append(lef_like_line(level, handoff, Path(lef_like[level])))
+        if arguments.lef_pins:
+            lines.append(lef_pins_line(level, handoff, earlier, arguments.lef_pins))
         for path in files:
             lines.append(f"{sha256(path)}  {path.stat().st_size:>12}  {path.relative_to(handoff)}")
         lines.append("")
