@@ -53,8 +53,10 @@ set reset_delay_cell sg13g2_dlygate4sd2_1
 
 # Global and detailed routing
 # The column's long vertical buses and the channels into the antenna strip need the lower layers more than
-# the partition does, so the top cuts their capacity less
-set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# the partition does, so the top cuts their capacity less. With 0.2 on Metal2, the top built from the RTL with
+# release 1.1's fix left one vertical Metal2 edge one track over, beside the partition control registers in the
+# column, where the router still had free tracks.
+set layer_adjustments {Metal2 0.15 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 # The global router gets more rounds against overflow than it takes by default on a crowded die
 set congestion_iterations 100
 set route_threads 8
