@@ -117,15 +117,25 @@ if {$partition_width < $south_row} {
 }
 
 set column_width [expr {ceil([column_width_for $partition_height] / $site) * $site}]
+
+# The outline was frozen at RTL freeze, and the hand-off keeps release 1.1's pins on it, so later RTL takes the
+# frozen sizes. The sizes that its own areas would give are only reported, beside the utilization that the frozen
+# outline leaves it.
+set derived_sizes [list $partition_width $partition_height $column_width]
+set partition_width 1715.52
+set partition_height 892.08
+set column_width 280.80
 set die_height [die_height_for $partition_height]
 set die_width [die_width_for $partition_width $column_width]
+set partition_fill [expr {$partition_cells / ($partition_width * $partition_height - $partition_macros)}]
+set column_fill [expr {$top_cells / ($column_width * ($die_height - 2 * $top_margin_y) - $top_macros)}]
 
 set outline [open $::env(OUTLINE) w]
 foreach name {partition_utilization top_utilization macro_halo channel_width strip_width
               partition_margin_x partition_margin_y top_margin_x top_margin_y partition_halo column_corridor
               partition_cells partition_flops partition_macros partition_area
               top_cells top_flops top_macros column_area
-              partition_width partition_height column_width die_width die_height} {
+              partition_width partition_height column_width die_width die_height partition_fill column_fill} {
   puts $outline [format "set %-22s %.2f" $name [set $name]]
 }
 close $outline
@@ -136,3 +146,6 @@ puts [format "Top: %.0f um2 of cells (%d flops as scan flops) / %.2f + %.0f um2 
         $top_cells $top_flops $top_utilization $top_macros $column_area]
 puts [format "Partition core %.2f x %.2f um, column %.2f um wide, die %.2f x %.2f um (height / width %.3f)" \
         $partition_width $partition_height $column_width $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "The areas alone would give a partition core of %.2f x %.2f um and a column %.2f um wide" {*}$derived_sizes]
+puts [format "Utilization in the frozen outline: %.1f%% in the partition, %.1f%% in the column's free area" \
+        [expr {100 * $partition_fill}] [expr {100 * $column_fill}]]
