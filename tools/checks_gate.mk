@@ -12,6 +12,7 @@ STAMP ?= $(PYTHON) scripts/stamp.py
 OPENROAD ?= openroad
 
 GATE := $(BUILD)/checks/gate
+BREAKDOWN := $(BUILD)/checks/power_breakdown
 GATE_SIM := poppy verilate
 GATE_SIM_VERSION := $(shell poppy --version 2>/dev/null)
 GATE_SIM_OPTIONS := --timing -Wno-fatal --timescale 1ns/1ps -j 1
@@ -125,19 +126,34 @@ GATE_LIBS_top := $(GATE_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(GATE_CORNER).li
                  $(foreach sram,$(GATE_TOP_SRAMS),$(GATE_IHP)/sg13g2_sram/lib/$(sram)_$(GATE_CORNER).lib) \
                  $(GATE)/ihp/ginan_antenna_$(GATE_VIEW).lib
 
+# Session settings of one power run: level, activity file, scope, output stem
+gate_module_top := ginan_prd
+gate_module_partition := ginan_antenna
+gate_power_settings = POWER_LEFS="$(GATE_LEFS_$(1))" POWER_LIBS="$(GATE_LIBS_$(1))" \
+	POWER_NETLIST=$(GATE)/ihp/$(gate_module_$(1)).v POWER_SPEF=$(GATE)/ihp/$(gate_module_$(1)).spef \
+	POWER_DESIGN=$(gate_module_$(1)) POWER_SDC=constraints/$(gate_module_$(1))_func.sdc \
+	POWER_SAIF=$(2) POWER_SCOPE=$(3) POWER_OUT=$(4)
+
 # One report: run, block, level, activity file, scope
 define gate_power
 $(GATE)/power/$(1)/$(2).json: $(4) scripts/idle_power.tcl constraints/ginan_prd_func.sdc constraints/ginan_antenna_func.sdc \
     $(GATE)/ihp/copied
 	mkdir -p $$(@D)
-	POWER_LEFS="$(GATE_LEFS_$(3))" POWER_LIBS="$(GATE_LIBS_$(3))" \
-	POWER_NETLIST=$(GATE)/ihp/$(if $(filter top,$(3)),ginan_prd,ginan_antenna).v \
-	POWER_SPEF=$(GATE)/ihp/$(if $(filter top,$(3)),ginan_prd,ginan_antenna).spef \
-	POWER_DESIGN=$(if $(filter top,$(3)),ginan_prd,ginan_antenna) \
-	POWER_SDC=constraints/$(if $(filter top,$(3)),ginan_prd,ginan_antenna)_func.sdc \
-	POWER_SAIF=$(4) POWER_SCOPE=$(5) POWER_OUT=$$(basename $$@) \
+	$(call gate_power_settings,$(3),$(4),$(5),$$(basename $$@)) \
 	    $(OPENROAD) -no_init -exit -threads 1 scripts/idle_power.tcl > $$(basename $$@).log 2>&1 \
 	    || { tail -n 20 $$(basename $$@).log; exit 1; }
+	test -s $$@
+endef
+
+# The same session with the power of every instance, for the breakdown
+define gate_power_instances
+$(BREAKDOWN)/$(1)/$(2).instances.tsv: $(4) scripts/idle_power.tcl scripts/power_instances.tcl \
+    constraints/ginan_prd_func.sdc constraints/ginan_antenna_func.sdc $(GATE)/ihp/copied
+	mkdir -p $$(@D)
+	rm -f $$@
+	$(call gate_power_settings,$(3),$(4),$(5),$$(@D)/$(2)) \
+	    $(OPENROAD) -no_init -exit -threads 1 scripts/power_instances.tcl > $$(@D)/$(2).log 2>&1 \
+	    || { tail -n 20 $$(@D)/$(2).log; exit 1; }
 	test -s $$@
 endef
 
@@ -148,19 +164,72 @@ $(foreach run,idle workload bad_swap bad_scope,\
   $(eval $(call gate_power,$(run),ginan_prd,top,$(call gate_run_saif,$(run)),$(call gate_run_scope,$(run))))\
   $(foreach instance,$(GATE_INSTANCES),\
     $(eval $(call gate_power,$(run),$(instance),partition,$(call gate_run_saif,$(run)),$(call gate_run_scope,$(run))/$(instance)))))
+$(foreach run,idle workload,\
+  $(eval $(call gate_power_instances,$(run),ginan_prd,top,$(call gate_run_saif,$(run)),$(GATE_SCOPE)))\
+  $(foreach instance,$(GATE_INSTANCES),\
+    $(eval $(call gate_power_instances,$(run),$(instance),partition,$(call gate_run_saif,$(run)),$(GATE_SCOPE)/$(instance)))))
 
 gate_reports = $(foreach block,$(GATE_BLOCKS),$(GATE)/power/$(1)/$(block).json)
+GATE_MAX_IDLE_MW := 10.0
 gate_compare_power = $(PYTHON) scripts/idle_power.py --idle $(GATE)/power/$(1) --workload $(GATE)/power/workload \
-                     $(addprefix --block ,$(GATE_BLOCKS)) --summary $(GATE)/power/$(1).summary
+                     $(addprefix --block ,$(GATE_BLOCKS)) --max-idle-mw $(GATE_MAX_IDLE_MW) \
+                     --summary $(GATE)/power/$(1).summary
 
 check-idle-power: $(call gate_reports,idle) $(call gate_reports,workload)
 	$(call gate_compare_power,idle)
 
-check-idle-power-bad: $(call gate_reports,bad_swap) $(call gate_reports,bad_scope) $(call gate_reports,workload)
+# A third bad input pairs the top's full-load reports with the partitions' idle ones, as a top whose gates never
+# close would look. Its share of full load stays under the limit, so only the bar in mW may fail it.
+check-idle-power-bad: $(call gate_reports,bad_swap) $(call gate_reports,bad_scope) $(call gate_reports,workload) \
+                      $(call gate_reports,idle)
 	for run in bad_swap bad_scope; do \
 	    if $(call gate_compare_power,$$run); then echo "the check passed the bad input $$run"; exit 1; fi; \
 	done
-	@echo "check-idle-power failed on both bad inputs, as it must"
+	rm -rf $(GATE)/power/busy_top
+	mkdir -p $(GATE)/power/busy_top
+	cp $(GATE)/power/workload/ginan_prd.json $(GATE)/power/workload/ginan_prd.annotation $(GATE)/power/busy_top/
+	$(foreach instance,$(GATE_INSTANCES),cp $(GATE)/power/idle/$(instance).json $(GATE)/power/idle/$(instance).annotation \
+	    $(GATE)/power/busy_top/ && ) true
+	if $(call gate_compare_power,busy_top); then echo "the check passed the bad input busy_top"; exit 1; fi
+	grep -q '^idle share of full load .* pass$$' $(GATE)/power/busy_top.summary
+	grep '^FAIL idle standard-cell power is [0-9.]* mW, above the bar of' $(GATE)/power/busy_top.summary
+	@echo "check-idle-power failed on all three bad inputs, as it must"
+
+# Power by unit and by kind: sign-off's full-load runs of both levels, and the idle check's runs with the power of
+# every instance
+.PHONY: power-breakdown power-breakdown-bad
+BREAKDOWN_SIGNOFF = $(BUILD)/signoff
+BREAKDOWN_PARTITION_RUN = $(BREAKDOWN_SIGNOFF)/ginan_antenna
+BREAKDOWN_TOP_RUN = $(BREAKDOWN_SIGNOFF)/$(CHECK_TOP_RUN)
+BREAKDOWN_LIBS = $(GATE_LIBS_top) $(filter-out $(GATE_LIBS_top),$(GATE_LIBS_partition))
+breakdown_reports = $(foreach block,$(GATE_BLOCKS),$(BREAKDOWN)/$(1)/$(block).instances.tsv)
+breakdown_gate = --gate $(1)=$(BREAKDOWN)/$(1):$(GATE)/power/$(1)
+power_breakdown = $(PYTHON) scripts/power_breakdown.py $(addprefix --lib ,$(BREAKDOWN_LIBS)) \
+                  --blocks $(GATE_INSTANCES) --out $(BREAKDOWN)$(2) $(1)
+breakdown_signoff = --partition ginan_antenna=$(GATE_PARTITION)/final.v --top ginan_prd=$(GATE_TOP)/final.v \
+                    --signoff $(1) $(2) --layouts $(GATE_PARTITION)/final.def $(GATE_TOP)/final.def
+breakdown_gate_netlists = --partition ginan_antenna=$(GATE)/ihp/ginan_antenna.v --top ginan_prd=$(GATE)/ihp/ginan_prd.v
+
+power-breakdown: $(foreach run,idle workload,$(call breakdown_reports,$(run)) $(call gate_reports,$(run)))
+	$(call power_breakdown,$(call breakdown_signoff,$(BREAKDOWN_PARTITION_RUN),$(BREAKDOWN_TOP_RUN)))
+	$(call power_breakdown,$(breakdown_gate_netlists) $(call breakdown_gate,idle) $(call breakdown_gate,workload))
+
+# Bad inputs: sign-off's partition report cut off inside line 40,001, as a report still being written, and the
+# idle instances against the full-load run's totals
+breakdown_bad = $(BREAKDOWN)_bad
+power-breakdown-bad: $(call breakdown_reports,idle) $(call gate_reports,workload)
+	rm -rf $(breakdown_bad)
+	mkdir -p $(breakdown_bad)/short/power
+	cp $(BREAKDOWN_PARTITION_RUN)/report.json $(breakdown_bad)/short/
+	awk 'NR <= 40000 { print; next } { printf "%s", $$1; exit }' $(BREAKDOWN_PARTITION_RUN)/power/instances.tsv \
+	    > $(breakdown_bad)/short/power/instances.tsv
+	! $(call power_breakdown,$(call breakdown_signoff,$(breakdown_bad)/short,$(BREAKDOWN_TOP_RUN)),_bad) \
+	    | tee $(breakdown_bad)/short.txt
+	grep -q '^FAIL .*/short/power/instances.tsv:[0-9]*: unparsed line' $(breakdown_bad)/short.txt
+	! $(call power_breakdown,$(breakdown_gate_netlists) --gate idle=$(BREAKDOWN)/idle:$(GATE)/power/workload,_bad) \
+	    | tee $(breakdown_bad)/swapped.txt
+	grep '^FAIL .*/workload/u_antenna0.json total: .* mW summed, the source gives .* mW' $(breakdown_bad)/swapped.txt
+	@echo "power-breakdown failed on both bad inputs, as it must"
 
 # Report streams, one simulation a netlist and case
 GATE_STREAM_SOURCES = $(GATE_TREE)/tb/gate/stream_bench.sv
