@@ -91,20 +91,29 @@ flat-timing-levels:
 	mkdir -p $(flat_levels)/ginan_antenna $(flat_levels)/ginan_prd
 	@$(call flat_runs,flat_level_run) true
 
-# Share of flops behind a clock gate
+# Share of flops behind a clock gate, of the whole chip and of each level alone
 check-gated-flops:
-	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 \
+	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 --each-level \
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(CHECK_TOP)/final.v
 
-# Bad input: the partition with its root clock gate bypassed
+# Bad inputs: the partition with its root clock gate bypassed, and the top with its datapath gate bypassed. The
+# top's twin must fail on the top's own share, which binds each level alone.
+gated_flops_bad = $(STATIC_CHECKS_BUILD)/gated_flops_bad
+gated_flops_bypass = perl -0pe 's/(\\$(1)\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s \
+	or die "no gate $(1)\n"' $(2) > $(3)
 check-gated-flops-bad:
-	mkdir -p $(STATIC_CHECKS_BUILD)/gated_flops_bad
-	perl -0pe 's/(\\u_root_gate\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s or die "no root gate\n"' \
-	    $(CHECK_PARTITION)/final.v > $(STATIC_CHECKS_BUILD)/gated_flops_bad/root_bypassed.v
+	rm -rf $(gated_flops_bad)
+	mkdir -p $(gated_flops_bad)
+	$(call gated_flops_bypass,u_root_gate,$(CHECK_PARTITION)/final.v,$(gated_flops_bad)/root_bypassed.v)
 	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) \
-	    ginan_antenna=$(STATIC_CHECKS_BUILD)/gated_flops_bad/root_bypassed.v | tee $(STATIC_CHECKS_BUILD)/gated_flops_bad/report.txt
-	grep -q 'below the least share' $(STATIC_CHECKS_BUILD)/gated_flops_bad/report.txt
-	@echo "check-gated-flops failed on the bypassed gate, as it must"
+	    ginan_antenna=$(gated_flops_bad)/root_bypassed.v | tee $(gated_flops_bad)/partition.txt
+	grep -q 'below the least share' $(gated_flops_bad)/partition.txt
+	$(call gated_flops_bypass,u_datapath_gate,$(CHECK_TOP)/final.v,$(gated_flops_bad)/datapath_bypassed.v)
+	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --each-level \
+	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(gated_flops_bad)/datapath_bypassed.v \
+	    | tee $(gated_flops_bad)/top.txt
+	grep '^FAIL ginan_prd: .*, which binds each level alone' $(gated_flops_bad)/top.txt
+	@echo "check-gated-flops failed on both bypassed gates, as it must"
 
 # Supply pins of the top's abstract, at both ends of every TopMetal2 strap on the west and east edges
 CHECK_TOP_LEF = $(CHECK_TOP_VIEWS)/ginan_prd.lef

@@ -507,13 +507,19 @@ def main():
     runs = []
     for top in levels:
         has_blocks = any(name in modules for name in instantiated(modules[top]))
-        runs.append((top, False, arguments.each_level or not has_blocks))
+        if not has_blocks:
+            reason = "every level without blocks"
+        elif arguments.each_level:
+            reason = "each level alone (--each-level)"
+        else:
+            reason = None
+        runs.append((top, False, reason))
     if any(name in modules for name in instantiated(modules[levels[-1]])):
-        runs.append((levels[-1], True, True))
+        runs.append((levels[-1], True, "the whole design"))
 
-    failed = False
+    failures = []
     print(f"{'level':<34} {'flops':>7} {'gated':>7} {'share':>7}")
-    for top, hierarchical, binding in runs:
+    for top, hierarchical, reason in runs:
         flops, gated, sources, unknown, blocks, ungated = count_flops(design, top, hierarchical)
         label = top + (" with its blocks" if hierarchical else "")
         share = 100.0 * gated / flops if flops else 0.0
@@ -528,20 +534,26 @@ def main():
         traced = all(source.startswith("port ") for source, _ in sources)
         if unknown:
             print(f"    cells in neither the Liberty files nor the netlists: {', '.join(sorted(unknown))}")
-            failed = True
+            failures.append(f"{label}: unknown cells")
         if not traced:
             print("    some clock pins do not trace back to a port through buffers, inverters and clock gates")
-            failed = True
+            failures.append(f"{label}: untraced clock pins")
         if flops == 0:
             print("    no flops found")
-            failed = True
-        elif share < arguments.target and binding:
-            print(f"    below the least share of {arguments.target:g}%")
-            failed = True
+            failures.append(f"{label}: no flops")
+        elif reason is None:
+            relation = "below" if share < arguments.target else "at least"
+            print(f"    {relation} {arguments.target:g}%, which binds this level only with its blocks")
         elif share < arguments.target:
-            print(f"    below {arguments.target:g}%, which binds this level only with its blocks")
-    print("FAIL" if failed else "PASS")
-    return 1 if failed else 0
+            print(f"    below the least share of {arguments.target:g}%, which binds {reason}")
+            failures.append(f"{label}: {gated} of {flops} flops behind a clock gate, {share:.1f}%, below the least "
+                            f"share of {arguments.target:g}%, which binds {reason}")
+        else:
+            print(f"    at least {arguments.target:g}%, which binds {reason}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
 
 
 def instantiated(module):

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--workload", type=pathlib.Path, required=True, help="folder of the full-load run's reports")
     parser.add_argument("--block", action="append", required=True, help="report name of one instance")
     parser.add_argument("--limit", type=float, default=0.15, help="largest idle share of full load")
+    parser.add_argument("--max-idle-mw", type=float, help="largest idle standard-cell power in mW")
     parser.add_argument("--annotated", type=float, default=0.95, help="smallest annotated share of pins")
     parser.add_argument("--summary", type=pathlib.Path)
     args = parser.parse_args()
@@ -94,11 +95,22 @@ def main():
         ratio = float("inf")
     else:
         ratio = totals["idle"] / totals["workload"]
-    lines.append(f"{'total':<12} {totals['idle'] * 1e3:>10.3f} {totals['workload'] * 1e3:>10.3f} {ratio:>8.2%}")
+    idle_mw = totals["idle"] * 1e3
+    lines.append(f"{'total':<12} {idle_mw:>10.3f} {totals['workload'] * 1e3:>10.3f} {ratio:>8.2%}")
+    lines.append("")
+    lines.append(f"{'idle share of full load':<24} {ratio:>10.2%}   at most {args.limit:.0%}"
+                 f"{'':<4} {'pass' if ratio <= args.limit else 'FAIL'}")
     if ratio > args.limit:
         failures.append(f"idle standard-cell power is {ratio:.2%} of full load, above {args.limit:.0%}")
+    if args.max_idle_mw is not None:
+        over = idle_mw > args.max_idle_mw
+        bar = f"{args.max_idle_mw:g} mW"
+        lines.append(f"{'idle power':<24} {idle_mw:>7.3f} mW   at most {bar:<7} {'FAIL' if over else 'pass'}")
+        if over:
+            failures.append(f"idle standard-cell power is {idle_mw:.3f} mW, above the bar of {args.max_idle_mw:g} mW")
     lines += [f"FAIL {failure}" for failure in failures]
-    lines.append("IDLE POWER FAIL" if failures else f"IDLE POWER PASS {ratio:.2%} of full load")
+    figures = f"{ratio:.2%} of full load, {idle_mw:.3f} mW"
+    lines.append(f"IDLE POWER FAIL {figures}" if failures else f"IDLE POWER PASS {figures}")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
