@@ -398,6 +398,7 @@ module ginan_prd (
   prd_register_file u_register_file (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
     .core_request           (core_request),
     .core_write             (core_write),
     .core_address           (core_address),
@@ -429,6 +430,7 @@ module ginan_prd (
   prd_scheduler u_scheduler (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .arm_request         (arm_request),
     .cfg_roots           (cfg_roots),
     .cfg_repetitions     (cfg_repetitions),

@@ -3,6 +3,7 @@
 module prd_register_file (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               core_request,
   input  logic               core_write,
   input  logic [7:0]         core_address,
@@ -59,6 +60,8 @@ module prd_register_file (
   logic        status_report_dropped;
   logic        status_timeout;
   logic [15:0] dropped_count;
+  logic        config_enable;
+  logic        config_clk;
 
   // factor tables padded to 16 entries for the read mux
   assign accept_view = {64'd0, cfg_accept_factor};
@@ -136,8 +139,21 @@ module prd_register_file (
     end
   end
 
+  // configuration clock
+  // The gate opens on every write request, whatever its address, because a full decode would lengthen the path from
+  // the ring node's address register, already the worst setup path of the top. The decode below still picks the
+  // register. The ring node holds core_write from before the request rises, so the enable never follows it alone.
+  assign config_enable = core_request & core_write;
+
+  prd_clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (config_enable),
+    .test_enable(test_mode),
+    .gated_clk  (config_clk)
+  );
+
   // occasion configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_roots <= 5'd16;
       cfg_repetitions <= 4'd12;
@@ -162,7 +178,7 @@ module prd_register_file (
 
   // root table
   for (genvar i = 0; i < 16; i++) begin : g_root
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg_root_index[i] <= 8'(i + 1);
         cfg_root_inverse[i] <= ROOT_INVERSE_RESET[i];
@@ -175,7 +191,7 @@ module prd_register_file (
 
   // per-repetition factors
   for (genvar k = 0; k < 12; k++) begin : g_factor
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg_accept_factor[k] <= ACCEPT_RESET[k];
       end else if (write_access && core_address == 8'(8'h20 + k)) begin
@@ -183,7 +199,7 @@ module prd_register_file (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg_drop_factor[k] <= DROP_RESET[k];
       end else if (write_access && core_address == 8'(8'h30 + k)) begin
@@ -194,5 +210,15 @@ module prd_register_file (
 
   assert property (@(posedge clk) disable iff (!rst_n) core_request |=> !core_request)
     else $error("register request held for more than one cycle");
+
+  // configuration gate
+  assert property (@(posedge config_clk) disable iff (!rst_n || test_mode) core_request && core_write)
+    else $error("configuration clocked in a cycle without a write request");
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                   !(core_request && core_write) |=> $stable({cfg_roots, cfg_repetitions, cfg_windows, cfg_ncs,
+                                                              cfg_symbol_cycles, cfg_noise_clip, cfg_entry_factor,
+                                                              cfg_root_index, cfg_root_inverse,
+                                                              cfg_accept_factor, cfg_drop_factor}))
+    else $error("configuration changed without a write request");
 
 endmodule

@@ -1,9 +1,11 @@
 // Taper and conjugate rotation of the subcarrier stream, and the energy E of the root's input.
 // Each sample is weighted by the Hann taper, multiplied by the root generator's C + jS and
 // rounded to 16-bit I/Q, five cycles after it left the buffer. E is ready once the last
-// subcarrier's power has been added, and energy_valid marks that cycle.
+// subcarrier's power has been added, and energy_valid marks that cycle. The data path runs on
+// data_clk, which stops outside the subcarriers, so the output is forced to zero after them.
 module prd_rotation (
   input  logic               clk,
+  input  logic               data_clk,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               stream_first,
@@ -23,10 +25,16 @@ module prd_rotation (
   // subcarrier k's power enters E six cycles after the stream, so E is whole at this count
   localparam int ENERGY_READY = ginan_pkg::SUBCARRIERS + 6;
 
+  // Subcarrier k leaves five cycles after the stream. The valid flag is registered, so it is decoded
+  // from the position one cycle earlier.
+  localparam int OUTPUT_FIRST = 4;
+  localparam int OUTPUT_LAST = LAST_SUBCARRIER + OUTPUT_FIRST;
+
   // position in the root
   logic [7:0] position;
   logic [7:0] position_now;
   logic [3:0] first_delay;
+  logic       rotated_valid;
 
   assign position_now = stream_first ? 8'd0 : position;
   assign energy_valid = (position_now == 8'(ENERGY_READY));
@@ -36,10 +44,12 @@ module prd_rotation (
       position <= 8'd255;
       first_delay <= '0;
       rotated_first <= 1'b0;
+      rotated_valid <= 1'b0;
     end else if (clear) begin
       position <= 8'd255;
       first_delay <= '0;
       rotated_first <= 1'b0;
+      rotated_valid <= 1'b0;
     end else begin
       if (position_now != 8'd255) begin
         position <= position_now + 8'd1;
@@ -48,6 +58,7 @@ module prd_rotation (
       end
       first_delay <= {first_delay[2:0], stream_first};
       rotated_first <= first_delay[3];
+      rotated_valid <= (position_now >= 8'(OUTPUT_FIRST)) && (position_now <= 8'(OUTPUT_LAST));
     end
   end
 
@@ -69,7 +80,7 @@ module prd_rotation (
     .weight(taper_weight)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     sample_real <= signed'(stream_data[19:10]);
     sample_imag <= signed'(stream_data[9:0]);
     weight <= taper_weight;
@@ -85,7 +96,7 @@ module prd_rotation (
   logic signed [22:0] real_sine;
   logic signed [22:0] imag_cosine;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     real_cosine <= tapered_real * cosine;
     imag_sine <= tapered_imag * sine;
     real_sine <= tapered_real * sine;
@@ -94,14 +105,20 @@ module prd_rotation (
 
   logic signed [23:0] sum_real;
   logic signed [23:0] sum_imag;
+  logic signed [15:0] rounded_real;
+  logic signed [15:0] rounded_imag;
 
   assign sum_real = 24'(real_cosine) - 24'(imag_sine) + 24'sd64;
   assign sum_imag = 24'(real_sine) + 24'(imag_cosine) + 24'sd64;
 
-  always_ff @(posedge clk) begin
-    rotated_real <= 16'(sum_real >>> 7);
-    rotated_imag <= 16'(sum_imag >>> 7);
+  always_ff @(posedge data_clk) begin
+    rounded_real <= 16'(sum_real >>> 7);
+    rounded_imag <= 16'(sum_imag >>> 7);
   end
+
+  // zero padding of the transform input
+  assign rotated_real = rotated_valid ? rounded_real : '0;
+  assign rotated_imag = rotated_valid ? rounded_imag : '0;
 
   // energy, each square split into products of its high and low bytes
   logic signed [15:0] real_high_square;
@@ -113,13 +130,13 @@ module prd_rotation (
   logic               energy_first;
   logic signed [33:0] square_sum;
 
-  always_ff @(posedge clk) begin
-    real_high_square <= 16'(signed'(rotated_real[15:8]) * signed'(rotated_real[15:8]));
-    real_cross <= 16'(signed'(rotated_real[15:8]) * signed'({1'b0, rotated_real[7:0]}));
-    real_low_square <= 17'(rotated_real[7:0] * rotated_real[7:0]);
-    imag_high_square <= 16'(signed'(rotated_imag[15:8]) * signed'(rotated_imag[15:8]));
-    imag_cross <= 16'(signed'(rotated_imag[15:8]) * signed'({1'b0, rotated_imag[7:0]}));
-    imag_low_square <= 17'(rotated_imag[7:0] * rotated_imag[7:0]);
+  always_ff @(posedge data_clk) begin
+    real_high_square <= 16'(signed'(rounded_real[15:8]) * signed'(rounded_real[15:8]));
+    real_cross <= 16'(signed'(rounded_real[15:8]) * signed'({1'b0, rounded_real[7:0]}));
+    real_low_square <= 17'(rounded_real[7:0] * rounded_real[7:0]);
+    imag_high_square <= 16'(signed'(rounded_imag[15:8]) * signed'(rounded_imag[15:8]));
+    imag_cross <= 16'(signed'(rounded_imag[15:8]) * signed'({1'b0, rounded_imag[7:0]}));
+    imag_low_square <= 17'(rounded_imag[7:0] * rounded_imag[7:0]);
   end
 
   assign square_sum = ((34'(real_high_square) + 34'(imag_high_square)) <<< 16) + ((34'(real_cross) + 34'(imag_cross)) <<< 9)
@@ -133,7 +150,7 @@ module prd_rotation (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (energy_first) begin
       energy <= 40'(unsigned'(square_sum));
     end else begin

@@ -8,6 +8,7 @@ module prd_scheduler
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               arm_request,
   input  logic [4:0]         cfg_roots,
   input  logic [3:0]         cfg_repetitions,
@@ -89,12 +90,34 @@ module prd_scheduler
 
   assign arm_accept = arm_pending & ~running & configuration_valid;
 
+  // occasion clocks
+  logic copy_clk;
+  logic counter_clk;
+  logic counter_enable;
+
+  assign counter_enable = running | arm_accept;
+
+  prd_clock_gate u_copy_gate (
+    .clk        (clk),
+    .enable     (arm_accept),
+    .test_enable(test_mode),
+    .gated_clk  (copy_clk)
+  );
+
+  prd_clock_gate u_counter_gate (
+    .clk        (clk),
+    .enable     (counter_enable),
+    .test_enable(test_mode),
+    .gated_clk  (counter_clk)
+  );
+
   // occasion copy
+  // Only an accepted arm opens the copy's clock, so a refused arm leaves the copy of a running occasion as it is.
   logic [4:0]        occ_roots;
   logic [14:0]       occ_timeout_cycles;
   logic [15:0][7:0]  occ_root_inverse;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       occ_roots <= '0;
       occ_repetitions <= '0;
@@ -106,7 +129,7 @@ module prd_scheduler
       occ_accept_factor <= '0;
       occ_drop_factor <= '0;
       ctl_noise_clip <= '0;
-    end else if (arm_accept) begin
+    end else begin
       occ_roots <= cfg_roots;
       occ_repetitions <= cfg_repetitions;
       occ_windows <= cfg_windows;
@@ -155,11 +178,10 @@ module prd_scheduler
   assign start_now = start_delay[2];
   assign start_event = (|start_now) & (start_age >= START_SPACING);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= '0;
       arm_echo <= 1'b0;
-      start_age <= START_SPACING;
       open_half <= 1'b1;
       antenna_half <= 4'hF;
     end else begin
@@ -167,15 +189,11 @@ module prd_scheduler
       arm_echo <= ctl_arm;
 
       if (arm_accept) begin
-        start_age <= START_SPACING;
         open_half <= 1'b1;
         antenna_half <= 4'hF;
       end else begin
         if (start_event) begin
-          start_age <= 9'd1;
           open_half <= ~open_half;
-        end else if (start_age != START_SPACING) begin
-          start_age <= start_age + 9'd1;
         end
 
         for (int a = 0; a < 4; a++) begin
@@ -187,9 +205,24 @@ module prd_scheduler
     end
   end
 
+  // The start spacing can still be counting when an occasion times out, so it stays on the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_age <= START_SPACING;
+    end else if (arm_accept) begin
+      start_age <= START_SPACING;
+    end else if (start_event) begin
+      start_age <= 9'd1;
+    end else if (start_age != START_SPACING) begin
+      start_age <= start_age + 9'd1;
+    end
+  end
+
   // Readiness per buffer half. A ready pulse counts for the repetition in the half that its antenna
   // last started, so a slow antenna still completes the previous repetition after another antenna has
-  // opened the next one. A start event reopens its half, abandoning whatever was left there.
+  // opened the next one. A start event reopens its half, abandoning whatever was left there. A half left open
+  // at the end of an occasion goes on taking ready pulses and counting its window, so the halves stay on the
+  // free-running clock.
   logic [1:0][3:0] half_seen;
   logic [1:0][5:0] half_count;
   logic [1:0]      half_closed;
@@ -236,7 +269,7 @@ module prd_scheduler
   assign declare = |half_full;
   assign declare_half = half_full[~open_half] ? ~open_half : open_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       pending_half <= 1'b0;
@@ -262,7 +295,7 @@ module prd_scheduler
   assign root_start_now = issuing & (root_timer == 9'd0);
   assign slot_last = ({1'b0, slot} == occ_roots - 5'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_half <= 1'b0;
@@ -290,7 +323,7 @@ module prd_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_root_start <= 1'b0;
       ctl_root_slot <= '0;
@@ -319,7 +352,7 @@ module prd_scheduler
 
   assign timeout_now = accepting & ~begin_repetition & (timeout_count == occ_timeout_cycles);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_count <= '0;
     end else if (arm_accept || begin_repetition) begin
@@ -333,36 +366,55 @@ module prd_scheduler
   // repetition_done, and its drop flag, still belong to this occasion.
   assign drained = running & ending & ~issuing & (repetitions_done == repetitions_begun);
 
+  // STATUS.RUNNING, the arm pulse and the input-error flags, on the free-running clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      input_error_seen <= 1'b0;
+      ctl_arm <= 1'b0;
+      input_error_event <= 1'b0;
+    end else begin
+      ctl_arm <= arm_accept;
+      input_error_event <= |input_error;
+
+      if (arm_accept) begin
+        running <= 1'b1;
+        input_error_seen <= 1'b0;
+      end else if (running) begin
+        if (|input_error) begin
+          input_error_seen <= 1'b1;
+        end
+        if (end_push) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // With no occasion running, timeout_event, end_push and the start pipeline are already low, so the registers
+  // that are written in every cycle hold while the counter clock is stopped.
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ending <= 1'b0;
       timed_out <= 1'b0;
-      input_error_seen <= 1'b0;
       dropped_seen <= 1'b0;
       detections <= '0;
       occasion_number <= '0;
       repetitions_begun <= '0;
       repetitions_done <= '0;
       settle_count <= '0;
-      ctl_arm <= 1'b0;
       ctl_capture_enable <= 1'b0;
       ctl_clock_enable <= 1'b0;
       timeout_event <= 1'b0;
-      input_error_event <= 1'b0;
       end_push <= 1'b0;
       end_word <= '0;
     end else begin
-      ctl_arm <= arm_accept;
       timeout_event <= timeout_now;
-      input_error_event <= |input_error;
       end_push <= 1'b0;
 
       if (arm_accept) begin
-        running <= 1'b1;
         ending <= 1'b0;
         timed_out <= 1'b0;
-        input_error_seen <= 1'b0;
         dropped_seen <= 1'b0;
         detections <= '0;
         occasion_number <= occasion_number + 16'd1;
@@ -371,9 +423,6 @@ module prd_scheduler
         settle_count <= '0;
         ctl_capture_enable <= 1'b1;
       end else if (running) begin
-        if (|input_error) begin
-          input_error_seen <= 1'b1;
-        end
         if (detection_dropped) begin
           dropped_seen <= 1'b1;
         end
@@ -417,7 +466,6 @@ module prd_scheduler
         end
 
         if (end_push) begin
-          running <= 1'b0;
           ctl_clock_enable <= 1'b0;
         end
       end
@@ -428,5 +476,32 @@ module prd_scheduler
     else $error("root start without the partition clock enabled one cycle before");
   assert property (@(posedge clk) disable iff (!rst_n) end_push |=> !running)
     else $error("occasion still running after its end report");
+
+  // copy gate
+  assert property (@(posedge copy_clk) disable iff (!rst_n || test_mode)
+                   arm_pending && !running && configuration_valid)
+    else $error("occasion copy clocked without an accepted arm");
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                   !(arm_pending && !running && configuration_valid)
+                   |=> $stable({occ_roots, occ_repetitions, occ_windows, occ_ncs, occ_timeout_cycles, occ_entry_factor,
+                                occ_root_inverse, occ_accept_factor, occ_drop_factor, ctl_noise_clip}))
+    else $error("occasion copy changed without an accepted arm");
+
+  // counter gate
+  assert property (@(posedge counter_clk) disable iff (!rst_n || test_mode)
+                   running || (arm_pending && configuration_valid))
+    else $error("occasion counters clocked with no occasion running or accepted");
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                   !running |-> (start_delay == '0) && !arm_echo && !issuing && (root_timer == 9'd0)
+                                && !ctl_root_start && !timeout_event && !end_push)
+    else $error("occasion counters not at rest with no occasion running");
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                   !running && !(arm_pending && configuration_valid)
+                   |=> $stable({ending, timed_out, dropped_seen, detections, occasion_number, repetitions_begun,
+                                repetitions_done, settle_count, ctl_capture_enable, ctl_clock_enable, end_word,
+                                open_half, antenna_half, pending, pending_half, issue_half, slot, timeout_count,
+                                ctl_root_slot, ctl_root_inverse, ctl_first_repetition, ctl_buffer_select,
+                                root_repetition, root_last, root_last_repetition}))
+    else $error("occasion counters changed with no occasion running or accepted");
 
 endmodule

@@ -1,11 +1,14 @@
 // Subcarrier buffer of one antenna, two halves of one single-port RAM with two subcarriers a word.
 // The write side runs on the capture clock and always takes the port first. A root reads its
-// half through a four-word prefetch queue and streams 256 samples, the 139 subcarriers and then
-// zeros, at a fixed offset from its start, so write bursts never delay a root.
-module prd_subcarrier_buffer (
+// half through a four-word prefetch queue and streams the 139 subcarriers at a fixed offset from
+// its start, so write bursts never delay a root. The stream then stays at zero while the read
+// clock stops until the next root.
+module prd_subcarrier_buffer #(
+  parameter int STREAM_OFFSET = 6
+) (
   input  logic        clk,
   input  logic        capture_clk,
-  input  logic        root_clk,
+  input  logic        read_clk,
   input  logic        rst_n,
 
   input  logic        capture_enable,
@@ -17,6 +20,7 @@ module prd_subcarrier_buffer (
   output logic        input_error,
 
   input  logic        root_start,
+  input  logic [9:0]  root_cycle,
   input  logic        buffer_select,
   output logic        stream_first,
   output logic [19:0] stream_data
@@ -27,11 +31,8 @@ module prd_subcarrier_buffer (
   localparam logic [6:0] LAST_WORD = 7'(LAST_SUBCARRIER >> 1);
   localparam logic [2:0] QUEUE_DEPTH = 3'd4;
 
-  // The first sample is streamed six cycles after the root start. Six is the least that keeps
-  // the queue from running dry when writes take every other cycle and a repetition's last two
-  // words are written back to back.
-  localparam logic [8:0] STREAM_OFFSET = 9'd6;
-  localparam logic [8:0] STREAM_END = STREAM_OFFSET + 9'(ginan_pkg::BINS);
+  localparam logic [9:0] STREAM_START = 10'(STREAM_OFFSET);
+  localparam logic [9:0] STREAM_END = 10'(STREAM_OFFSET + ginan_pkg::BINS);
 
   // capture state
   logic        started;
@@ -117,7 +118,6 @@ module prd_subcarrier_buffer (
   logic [6:0]  read_word;
   logic        issued_1;
   logic        issued_2;
-  logic [8:0]  root_cycle;
   logic [39:0] queue [QUEUE_DEPTH];
   logic [1:0]  queue_write_pointer;
   logic [1:0]  queue_read_pointer;
@@ -134,19 +134,18 @@ module prd_subcarrier_buffer (
   assign outstanding = queue_level + {2'b00, issued_1} + {2'b00, issued_2};
   assign read_go = reading && !write_now && (outstanding < QUEUE_DEPTH);
 
-  assign streaming = (root_cycle >= STREAM_OFFSET) && (root_cycle < STREAM_END);
-  assign stream_position = 8'(root_cycle - STREAM_OFFSET);
+  assign streaming = (root_cycle >= STREAM_START) && (root_cycle < STREAM_END);
+  assign stream_position = 8'(root_cycle - STREAM_START);
   assign subcarrier_due = streaming && (stream_position <= LAST_SUBCARRIER);
   assign queue_pop = subcarrier_due && (stream_position[0] || (stream_position == LAST_SUBCARRIER));
   assign queue_head = queue[queue_read_pointer];
 
-  always_ff @(posedge root_clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_word <= '0;
       issued_1 <= 1'b0;
       issued_2 <= 1'b0;
-      root_cycle <= STREAM_END;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
       queue_level <= '0;
@@ -155,7 +154,6 @@ module prd_subcarrier_buffer (
       reading <= 1'b0;
       issued_1 <= 1'b0;
       issued_2 <= 1'b0;
-      root_cycle <= STREAM_END;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
       queue_level <= '0;
@@ -168,16 +166,10 @@ module prd_subcarrier_buffer (
       if (root_start) begin
         reading <= 1'b1;
         read_word <= '0;
-        root_cycle <= '0;
-      end else begin
-        if (root_cycle < STREAM_END) begin
-          root_cycle <= root_cycle + 9'd1;
-        end
-        if (read_go) begin
-          read_word <= read_word + 7'd1;
-          if (read_word == LAST_WORD) begin
-            reading <= 1'b0;
-          end
+      end else if (read_go) begin
+        read_word <= read_word + 7'd1;
+        if (read_word == LAST_WORD) begin
+          reading <= 1'b0;
         end
       end
 
@@ -193,7 +185,7 @@ module prd_subcarrier_buffer (
 
   logic [63:0] ram_read_data;
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge read_clk) begin
     if (root_start) begin
       read_half <= buffer_select;
       zero_fill <= !complete[buffer_select];
@@ -221,7 +213,7 @@ module prd_subcarrier_buffer (
   assert property (@(posedge clk) disable iff (!rst_n) take_pair |=> write_now)
     else $error("subcarrier buffer lost a write");
 
-  assert property (@(posedge root_clk) disable iff (!rst_n) subcarrier_due |-> (queue_level != 3'd0))
+  assert property (@(posedge read_clk) disable iff (!rst_n) subcarrier_due |-> (queue_level != 3'd0))
     else $error("prefetch queue empty when the stream needs a subcarrier");
 
 endmodule
