@@ -6,6 +6,12 @@ synth = "build/synth/ginan_antenna/synth.v"
 def = "build/flow/ginan_antenna/final.def"
 gds = "build/flow/ginan_antenna/final.gds"
 
+# Release 1.2 power recovery: the partition's share of the top's budget. With the top's own cells at
+# 17.5 mW (release 1.1: 26.8 mW), four partitions of 67.3 mW keep the top at 286.7 mW.
+[[goal]]
+figure = "power_mw"
+max = 67.3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ginan_antenna_func.sdc"]

@@ -10,6 +10,11 @@ synth = "build/synth/ginan_prd/synth.v"
 def = "build/flow/ginan_prd/final.def"
 gds = "build/flow/ginan_prd/final.gds"
 
+# Release 1.2 power recovery: 5% under release 1.1's 301.94 mW at full load, on the same workload run
+[[goal]]
+figure = "power_mw"
+max = 286.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ginan_prd_func.sdc"]
