@@ -190,3 +190,34 @@ Its hazards were worked through case by case, which gave cases E1 to E4.
      - medium
      - Capture has stopped before the end report waits, so nothing that arrives then is flagged. The flag holds every error taken before the stop.
      - ``end_window_held``; ``end_window_timeout`` for an occasion that ends on the timeout with a late error
+
+Release 1.2's power recovery, which puts the top's configuration and occasion logic and four units of each partition behind clock gates of their own, was reviewed in the same way and gave cases P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The front end gated by one window of 139 subcarrier cycles changes the bin powers. Root 0 of a repetition reads the half that has just been switched and has no prefetch, so word 0 arrives two cycles into the window and subcarriers 0 and 1 enter stale. The root generator loads at the root start, before the window opens. When the window closes, the rotation still holds subcarriers 137 and 138, and a gated output register repeats subcarrier 138 where zeros belong.
+     - high
+     - Each unit is gated over its own span, offset by its latency, with an enable decoded from the partition's root cycle counter and registered one cycle early. The zero padding is applied after the last gated register.
+     - The locked testbench's model comparison of every bin (``workload``, with back-to-back roots and repetitions); the partition's span assertions, each seen to fire in a scratch copy with its enable tied to 1, held one cycle longer and closed one cycle early (``ring_reset``)
+   * - P2
+     - Occasion A runs with ``ROOTS`` = 16 when the host writes the roots of occasion B, sets ``ROOTS`` = 11 and arms. The arm is refused, but a copy gate that opens on every arm loads B's configuration into A in mid-occasion.
+     - medium
+     - The copy gate's enable is the accepted arm, the same term that loads the copy.
+     - The locked testbench's arms during an occasion (``two_occasions``, ``end_window_arm``); the RTL assertion that the copy stays stable without an accepted arm
+   * - P3
+     - Idle power must fall by 8 mW, but the partitions' idle power is already behind closed root gates and the SRAMs are outside the standard-cell figure, so the whole cut must come from the top's own 14.6 mW. The first estimate lands near 11.4 mW, and 287 mW at full load is only a 4.9% cut.
+     - medium
+     - The full-load target is 286.8 mW, and every candidate is budgeted from release 1.1's per-instance power before any change, the top's partition-facing port registers included.
+     - The power breakdown run before the changes (run record of the power recovery); the idle check (``make check-idle-power``) and sign-off's power check after them
+   * - P4
+     - A mutant that ties a new gate's enable to 1, or holds it open one cycle longer, changes nothing at the ports, so the locked testbench passes and the mutant survives.
+     - medium
+     - An RTL assertion beside each new gate states its open condition, written apart from the enable logic.
+     - Each assertion seen to fail in a scratch copy with its enable tied to 1 and held one cycle longer (the whole locked testbench at the top, ``ring_reset`` in the partition); sign-off's mutant check, which simulates without the RTL assertions, with its survivors on the new gates listed with reasons in the run record of the power recovery

@@ -4,7 +4,7 @@ Ginan-PRD interface
 Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
 This page specifies what is seen at the ports and in the registers.
 The arithmetic behind the reports is in the specification (section "Arithmetic").
-It describes release 1.1, the top after its first functional ECO. Release 1.0.1 differs only at the end of an occasion, as "Repetitions and errors" states.
+It describes release 1.2, which behaves at its ports and registers exactly as release 1.1. Release 1.0.1 differs only at the end of an occasion, as "Repetitions and errors" states.
 
 Top-level ports
 ---------------
@@ -268,6 +268,7 @@ The reset values are those after a core reset, and a ring reset changes no regis
 The configuration registers (``ROOTS`` to ``ENTRY_FACTOR``, ``ROOT_i``, ``ACCEPT_k`` and ``DROP_k``) store whatever is written to their field bits, at any time, and read it back at once.
 An arm checks ``ROOTS``, ``REPETITIONS``, ``WINDOWS``, ``NCS`` and ``SYMBOL_CYCLES`` (see "Arming"), and nothing checks the others.
 An accepted arm copies the configuration, so writes during an occasion apply to the next one.
+The clock gates of release 1.2 change nothing that is seen at the ports or in the registers, so a write still takes effect at the ``clk`` edge on which the core answers it, and ``STATUS`` changes in the same cycles as in release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -192,7 +192,7 @@ Timing at the partition ports
 
 - ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
-- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens both clock gates for its own cycle and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
+- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens the root gate, the write side's gate and the gates of the buffer's read side and the transform for its own cycle, and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
 - ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a repetition is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th.
 
@@ -211,7 +211,7 @@ Inverse transform
 ~~~~~~~~~~~~~~~~~
 
 The transform is a single-path delay feedback pipeline.
-The 128- and 64-point delay lines of pair 0 sit in single-port 64x64 RAMs that hold two 32-bit samples a word and take a read and a write on alternate cycles.
+The 128- and 64-point delay lines of pair 0 sit in single-port 64x64 RAMs that hold two 32-bit samples a word and take a read and a write on alternate cycles while the transform's clock gate is open.
 Shorter delay lines are flops, and the three twiddle multipliers are pipelined.
 
 Bin reorder
@@ -327,10 +327,130 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every clock gate is a ``prd_clock_gate`` (``sg13g2_slgcp_1`` on IHP, ``sky130_fd_sc_hd__sdlclkp_1`` on sky130), whose test enable is driven by ``test_mode``.
-Each partition has one gate at its clock root, opened by ``ctl_clock_enable``, and a second one for the subcarrier buffer's write side, opened by ``ctl_capture_enable``.
-The top gates the combine and sequential test, the peak finder and the report queue.
-With no occasion in progress only the scheduler, the register file, the ring node and the port registers are clocked.
-The root gates follow ``STATUS.RUNNING`` two cycles late, through the scheduler's enable register and the partition's port register, so each passes two more edges after the end report is queued.
+The top has six gates and each partition six.
+A gate passes a clock edge when its enable was high in the cycle before that edge.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Gate
+     - Enable
+     - Open
+     - Clocks
+   * - ``u_register_file.u_config_gate``
+     - ``core_request & core_write``
+     - In the cycle of every write request from the ring node, whatever its address
+     - The configuration registers (``ROOTS`` to ``ENTRY_FACTOR``, ``ROOT_i``, ``ACCEPT_k`` and ``DROP_k``), 699 flops
+   * - ``u_scheduler.u_copy_gate``
+     - ``arm_pending & ~running & configuration_valid``, the accepted arm
+     - In the cycle of an accepted arm only
+     - The occasion's copy of the configuration, ``ctl_noise_clip`` included, 573 flops
+   * - ``u_scheduler.u_counter_gate``
+     - ``running``, or the accepted arm
+     - From the accepted arm until ``STATUS.RUNNING`` falls, at the edge that queues the end report
+     - The occasion's state and counters, the start pipeline, root issue and timer, the repetition timeout, the end report, and the ``ctl_clock_enable``, ``ctl_capture_enable`` and ``ctl_root_*`` registers, 161 flops
+   * - ``u_datapath_gate``
+     - ``running | ctl_arm``
+     - While an occasion runs, and for the arm
+     - The combine, thresholds and sequential test, and the top's registers on the partitions' root, head-beat and bin ports
+   * - ``u_peak_gate``
+     - ``(running & first_repetition) | ctl_arm``
+     - In the first repetition, and for the arm
+     - The peak finder
+   * - ``u_report_queue.u_clock_gate``
+     - A detection push, the end push or a pop
+     - In the cycle of every push or pop
+     - The report queue
+
+The configuration gate opens on every write request, because decoding the address as well would lengthen the path from the ring node's address register, which is already the top's worst setup path.
+The write decode still picks the register that is written.
+``core_write`` comes from a ``ring_clk`` register in the ring node, so that leg of the enable falls under the bound of one core period on the crossing, as the write decode already did, and it changes only while ``core_request`` is low.
+
+The copy gate's enable is the term that loads the copy, so a refused arm during an occasion leaves the running occasion's copy as it is.
+Every register behind the counter gate is at rest once ``STATUS.RUNNING`` is low, so it holds its value while the gate is closed.
+For example, the start pipeline empties three cycles after the occasion stops taking starts, the root timer reaches zero about 272 cycles after the last root start, and ``end_push`` is cleared by the edge that clears ``STATUS.RUNNING``.
+
+Some of the top's registers stay on the free-running clock, because their events can arrive in any cycle:
+
+- in the register file, the answer registers, the arm request, the four sticky bits of ``STATUS`` and ``DROPPED`` (55 flops),
+- in the scheduler, the configuration check, the arm and its refusal, ``STATUS.RUNNING``, ``ctl_arm``, the input-error flags, the start spacing and the readiness of each buffer half (38 flops),
+- the ring node, the reset synchronizers, the antenna input registers and the registers on the partitions' enable, arm and status ports.
+
+The start spacing can still be counting when an occasion ends on the timeout, and a buffer half left open at the end of an occasion goes on taking ready pulses, which is why these two stay on the free-running clock.
+
+Inside a partition, the root gate and the write side's gate take their enables from the port registers.
+The other four gates stand on the root clock and follow the partition's root cycle counter.
+For a root whose ``ctl_root_start`` is at the port in cycle t, root cycle n is cycle t + 2 + n, so root cycle -1 is the cycle in which the port register holds the start.
+The counter stops at 539, and the arm and a reset set it there.
+Each unit's enable is a register loaded from the counter's next value, so every gate's enable comes straight from a flop.
+
+.. list-table:: Clock gates of a partition
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - Gate
+     - Enable
+     - Open
+     - Clocks
+   * - ``u_root_gate``
+     - ``ctl_clock_enable`` or ``ctl_arm``, from the port registers
+     - From one cycle before a root start until the root's last bin has left the partition, and for the arm
+     - The root cycle counter, the generator and rotation enables, the root's context, the rotation's control, power, noise and bin reorder, and the four gates below
+   * - ``u_capture_gate``
+     - ``ctl_capture_enable`` or ``ctl_arm``, from the port registers
+     - From the arm until the occasion has drained, and for the arm
+     - The subcarrier buffer's write side
+   * - ``u_read_gate``
+     - ``read_enable``, on the free-running clock, also set by ``ctl_root_start`` and ``ctl_arm``
+     - Root cycles -1 to 145 (147 per root), and for the arm
+     - The buffer's read side, with its prefetch queue and stream register
+   * - ``u_generator_gate``
+     - ``generator_enable``, on the root clock
+     - Root cycles 7 to 147 (141 per root)
+     - The root generator
+   * - ``u_rotation_gate``
+     - ``rotation_enable``, on the root clock
+     - Root cycles 7 to 151 (145 per root)
+     - The rotation's data path (taper, multiplier, rounding and energy)
+   * - ``u_transform_gate``
+     - ``transform_enable``, on the free-running clock, also set by ``ctl_arm``
+     - Root cycles 0 to 538 of the latest root, and for the arm
+     - The inverse transform and its delay-line RAMs
+
+Each span is offset by its unit's latency.
+The read side loads its read state in the cycle of the root start, since root 0 of a repetition reads the half that has just been switched and has no prefetch.
+Its last word leaves the queue in root cycle 144, and the edge after root cycle 145 clears the stream register after subcarrier 138.
+The root generator loads at the first subcarrier (root cycle 7) from the root inverse that the context register, on the root clock, holds from the root start, and it registers the multiplier of subcarrier 138 at root cycle 147.
+Subcarrier 138 leaves the rotation at root cycle 150, and its power enters the energy at 151.
+The transform takes its first input at root cycle 12 and has a latency of 272 cycles, so its output register holds the root's last point at 539.
+The read side and the transform also open for the arm, which clears them with the rest of the root pipeline.
+The arm arrives while the root clock is stopped, so these two enables are registered on the free-running clock.
+
+The zero padding is applied after the rotation's last gated register.
+The rotation's output is its rounded sample while ``rotated_valid`` is high (root cycles 12 to 150) and zero otherwise, and ``rotated_valid`` is on the root clock with the rest of the rotation's control, so a closed gate never repeats subcarrier 138 into the transform.
+The buffer streams the 139 subcarriers and then holds zero.
+
+The SRAMs' enables are not changed by the gating.
+The subcarrier RAM is enabled only for a write or a read, and the reorder RAM only while it is written or read.
+The delay-line RAMs take a read or a write on every edge of the transform's clock, so the transform gate stops them outside its span.
+
+Beside each gate an RTL assertion, written apart from the enable logic, states the gate's open condition, because a gate that is open when it should be closed changes nothing at the ports.
+At the top, every edge of a gated clock must come with a write request, an accepted arm, or a running or accepted occasion, and the registers behind the gate must be stable in every other cycle.
+The start pipeline, root issue, root timer, root start, timeout event and end push must also be at rest whenever ``STATUS.RUNNING`` is low.
+These checks are off in reset and in test mode.
+In a partition, three checks on ``clk`` follow each gate: it is open over its whole span, it is closed after the span, and it opens only at the start of its span.
+The closing checks take the end of each span from later events of the data flow rather than from the counter: the energy of a root, ready in root cycle 152, requires the read, generator and rotation enables to have been low 6, 4 and 0 cycles earlier, and a head beat with no later root in the transform requires the transform enable to have been low 4 cycles earlier.
+
+With no occasion in progress only the ring node, the reset synchronizers, the free-running registers of the register file and the scheduler, the top's antenna input registers and its registers on the partitions' enable, arm and status ports are clocked, and in each partition only its port registers and a few enable registers on the free-running clock.
+A ring write then opens the configuration gate for its own cycle, and a pop of a report left in the queue opens the queue's gate.
+During an occasion the counter and datapath gates are open throughout, the copy gate opens only at the accepted arm, and the configuration gate only for ring writes.
+Each partition's capture gate is open from the arm until the occasion has drained, and its root gate from the occasion's first root until its last root has drained.
+Within each root of 256 cycles the read side is clocked for 147 cycles, the root generator for 141 and the rotation for 145.
+The transform's gate stays open over back-to-back roots and closes when the next root starts more than 539 cycles after the latest one, as between the repetitions of a 16-root occasion with 4,608-cycle symbols, and at the end of an occasion.
+The root gates follow ``STATUS.RUNNING`` two cycles late, through the top's and the partition's port registers, so each passes two more edges after the end report is queued.
+
+In synthesis, 4,049 of the top's own 4,482 flops (90.3%) sit behind a gate, against 2,642 (58.9%) in release 1.1, and 98.9% of the partition's 5,409 flops (99.0% in release 1.1).
 
 Memories
 --------
@@ -408,7 +528,7 @@ The chip's grid feeds the top's TopMetal2 straps, and its own drop up to those p
 Outline
 ~~~~~~~
 
-The outline is computed from the synthesized netlists of both levels (``flow/common/outline.tcl``), with every flop counted at its scan equivalent.
+The outline was computed at RTL freeze from the synthesized netlists of both levels (``flow/common/outline.tcl``), with every flop counted at its scan equivalent. Since then the script keeps the frozen sizes and only reports the utilization that later RTL leaves in them.
 
 - The partition's core is its cell area over 0.52, plus its macros with 10 um halos.
 - The east column is the top's cell area over 0.50, plus the list macros with their halos.
@@ -445,6 +565,7 @@ The limits hold it as goals: ``die_area_um2`` at most 1,545,100 for the partitio
 A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 Changes to assertions and to the testbench are not design changes, but their commits name their reason too.
 The last RTL changes of the first full pass (the partitions' scan outputs joined to the top's pins, the ring node's frame line made a packed vector) moved the top's cell area by 0.09%, from 428,331 to 427,932 um2, and left the die of the derivation above unchanged to the site.
+The clock gating of release 1.2 brings the partition to 5,409 flops and 33,049 cells in synthesis, from 5,403 and 32,944, and the outline stays as frozen.
 
 .. list-table:: Proposed outline
    :header-rows: 1
@@ -494,7 +615,8 @@ The outside share is written into the partition's constraints as the input and o
      - 2.50 ns
 
 The inside share is 7.2338 - 0.22 - 2.5 = 4.51 ns.
-It holds only the partition's input buffer, the wire to its port register and that register's setup time of about 0.2 ns, so the partition has ample room on its side.
+For most inputs it holds only the partition's input buffer, the wire to its port register and that register's setup time of about 0.2 ns.
+``ctl_arm`` also passes through a gate or two into the clock enable registers of the buffer's read side and the transform, and ``ctl_root_start`` into the read side's, both on the free-running clock, which still leaves the partition ample room on its side.
 Outputs are split in the same way, with 2.5 ns left for the top, and the partition's register and output buffer take well under 1 ns of the inside share.
 The partition's ``rst_n`` is the top's synchronized core reset and gets the same 2.5 ns, so its release meets recovery and removal at every partition flop.
 Hold is checked with a minimum delay of 0 ns at every port, as if the path outside took no time at all.

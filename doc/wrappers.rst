@@ -38,10 +38,10 @@ Instances
      - 2
      - 2
    * - ``prd_clock_gate``
-     - ``u_root_gate`` and ``u_capture_gate`` in each partition, ``u_datapath_gate``, ``u_peak_gate`` and ``u_report_queue.u_clock_gate`` in the top
-     - 2
-     - 3
-     - 11
+     - ``u_root_gate``, ``u_capture_gate``, ``u_read_gate``, ``u_generator_gate``, ``u_rotation_gate`` and ``u_transform_gate`` in each partition, ``u_datapath_gate``, ``u_peak_gate``, ``u_report_queue.u_clock_gate``, ``u_register_file.u_config_gate``, ``u_scheduler.u_copy_gate`` and ``u_scheduler.u_counter_gate`` in the top
+     - 6
+     - 6
+     - 30
    * - ``prd_reset_sync``
      - ``u_core_reset`` (``clk``), ``u_ring_reset`` (``ring_clk``)
      - 0
