@@ -36,7 +36,8 @@ def verdict(level, run, handoff, signoff):
     return f"SIGNOFF {report.get('verdict')}{release} of {run} on this GDS"
 
 
-# A LEF's outline and pins: the SIZE line and everything from the first PIN to the obstructions
+# A LEF's outline and pins: the SIZE line and every pin's name, direction, use and shapes, from the first PIN to
+# the obstructions
 def lef_pins(path, level):
     kept = []
     in_pins = False
@@ -48,7 +49,8 @@ def lef_pins(path, level):
             in_pins = True
         elif words[:1] == ["OBS"] or words == ["END", level]:
             in_pins = False
-        if in_pins:
+        # The antenna figures follow the level's own wiring behind each pin, which every layout redraws
+        if in_pins and not words[0].startswith("ANTENNA"):
             kept.append(line.strip())
     pins = sum(1 for line in kept if line.startswith("PIN "))
     if not pins or not kept[0].startswith("SIZE"):
