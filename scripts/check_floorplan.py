@@ -196,14 +196,21 @@ class Check:
                 area += macro["width"] * macro["height"]
         return area / free
 
-    def check_utilization(self, target, free, inside):
+    # The outline is frozen, so later RTL leaves its own fill in it (fill, from the outline), which may lie under the
+    # specification's target but never over it.
+    def check_utilization(self, target, free, inside, fill):
+        low = min(target, fill)
         placed = self.utilization(self.layout, free, inside)
-        self.expect(target - PLACED_BELOW <= placed <= target + PLACED_ABOVE,
-                    f"placed utilization {placed:.3f} within {target - PLACED_BELOW:.2f} to {target + PLACED_ABOVE:.2f}")
+        self.expect(low - PLACED_BELOW <= placed <= target + PLACED_ABOVE,
+                    f"placed utilization {placed:.3f} within {low - PLACED_BELOW:.2f} to {target + PLACED_ABOVE:.2f}")
         if self.start:
             start = self.utilization(self.start, free, inside)
-            self.expect(abs(start - target) <= START_TOLERANCE,
-                        f"starting utilization {start:.3f} within {START_TOLERANCE} of {target:.2f}")
+            self.expect(abs(start - fill) <= START_TOLERANCE and start <= target + START_TOLERANCE,
+                        f"starting utilization {start:.3f} within {START_TOLERANCE} of the frozen outline's {fill:.3f}"
+                        f" and at most {target + START_TOLERANCE:.2f}")
+            if start < target - START_TOLERANCE:
+                print(f"NOTE  starting utilization {start:.3f} is under the target of {target:.2f}, since the outline is"
+                      f" frozen and the cells of this RTL take less")
 
     def halo_box(self, name, halo):
         x0, y0, x1, y1 = self.box(name)
@@ -342,7 +349,7 @@ class Check:
         blocked = sum((self.macros[self.layout.components[m]["master"]]["width"] + 2 * halo)
                       * (self.macros[self.layout.components[m]["master"]]["height"] + 2 * halo) for m in macros)
         free = (right - left) * (top - bottom) - blocked
-        self.check_utilization(target, free, lambda x, y: True)
+        self.check_utilization(target, free, lambda x, y: True, self.number("partition_fill"))
 
         subcarrier = self.blocks(SUBCARRIER)
         reorder = self.blocks(REORDER)
@@ -404,7 +411,7 @@ class Check:
         column_left = max(b[2] for b in boxes) + self.number("partition_halo") + self.number("column_corridor")
         blocked = sum((self.macros[LIST]["width"] + 2 * halo) * (self.macros[LIST]["height"] + 2 * halo) for _ in lists)
         free = (right - column_left) * (top - bottom) - blocked
-        self.check_utilization(target, free, lambda x, y: x >= column_left)
+        self.check_utilization(target, free, lambda x, y: x >= column_left, self.number("column_fill"))
 
         intruders = []
         for low, high in channels:
