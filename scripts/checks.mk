@@ -96,15 +96,16 @@ check-gated-flops:
 	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 --each-level \
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(CHECK_TOP)/final.v
 
-# Bad inputs: the partition with its root clock gate bypassed, and the top with its datapath gate bypassed. The
-# top's twin must fail on the top's own share, which binds each level alone.
+# Bad inputs: the partition with its root clock gate and the transform's gate below it bypassed, and the top with
+# its datapath gate bypassed. The top's twin must fail on the top's own share, which binds each level alone.
 gated_flops_bad = $(STATIC_CHECKS_BUILD)/gated_flops_bad
 gated_flops_bypass = perl -0pe 's/(\\$(1)\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s \
 	or die "no gate $(1)\n"' $(2) > $(3)
 check-gated-flops-bad:
 	rm -rf $(gated_flops_bad)
 	mkdir -p $(gated_flops_bad)
-	$(call gated_flops_bypass,u_root_gate,$(CHECK_PARTITION)/final.v,$(gated_flops_bad)/root_bypassed.v)
+	$(call gated_flops_bypass,u_root_gate,$(CHECK_PARTITION)/final.v,$(gated_flops_bad)/root_only_bypassed.v)
+	$(call gated_flops_bypass,u_transform_gate,$(gated_flops_bad)/root_only_bypassed.v,$(gated_flops_bad)/root_bypassed.v)
 	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) \
 	    ginan_antenna=$(gated_flops_bad)/root_bypassed.v | tee $(gated_flops_bad)/partition.txt
 	grep -q 'below the least share' $(gated_flops_bad)/partition.txt
