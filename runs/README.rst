@@ -56,5 +56,7 @@ Each run that decided something has a short record here.
      - The top's timing models from sign-off's parasitics, checked arc by arc, and both levels' LEF pins against their GDS
    * - ``flow_timing.rst``
      - The flow's corners timed on sign-off's extraction and scale, so that the flow's final slack predicts sign-off's
+   * - ``power_recovery.rst``
+     - Release 1.2's clock gating: the folded RTL's baseline, the power breakdown (tables in ``power_recovery/``), each change's gain, and figures before and after
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.

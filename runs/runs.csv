@@ -35,3 +35,8 @@ eco1_development,ginan_prd_eco1,"ECO on release 1.0.1's routed top, sign-off",0.
 release_1_1,ginan_prd_eco1,"ECO on release 1.0.1's routed top, sign-off --release",0.154,0.00,0.093,0,0,484145,d369ac9
 release_1_1,ginan_antenna,"6_eco, sign-off --release",0.835,0.00,0.082,0,0,656120,d369ac9
 release_1_1,ginan_prd,"6_eco, sign-off --release",0.154,0.00,0.093,0,0,484131,d369ac9
+folded_rtl_route,ginan_prd,"global route, stopped on overflow",not timed,not timed,not timed,1,not routed,not routed,4435798
+folded_rtl,ginan_antenna,"6_eco, sign-off",0.835,0.00,0.082,0,0,656120,0cc7130
+folded_rtl,ginan_prd,"6_eco, sign-off",0.192,0.00,0.100,0,0,482373,0cc7130
+power_recovery,ginan_antenna,"6_eco, sign-off --record",0.848,0.00,0.097,0,0,662102,c0919ca
+power_recovery,ginan_prd,"6_eco, sign-off --record",0.217,0.00,0.092,0,0,471612,c0919ca
