@@ -7,12 +7,11 @@ The chip instantiates ``ginan_prd`` only.
 The partition's own views are handed over too, for hierarchical timing and sign-off of the block, but the chip never places a partition.
 What the ports and registers do is specified in the interface description, and the design itself in the specification.
 
-The top is handed from release 1.1, which is release 1.0.1's routed top after one functional ECO: an inverter and an OR gate in the scheduler, so that every input error of an occasion reaches its end report.
-Its pins, outline, power grid, placement and clock tree are release 1.0.1's, and the partition's views are release 1.0.1's to the byte, as the hand-off manifest checks.
+Release 1.2 is built from RTL at both levels, with the clock gates of the specification's "Clock gating", and behaves at its ports as release 1.1.
+Its outline and pins are release 1.1's, as the hand-off manifest checks, but placement, clock trees and routing are new, so the clock insertion delays and port delays below changed.
 
 Each figure below names the run that gave it.
-Unless a figure names another run, it comes from the run of release 1.0.1 (``make release`` on commit 9fa5a0e), and will change a little with every rebuild.
-Release 1.1's run (``make release`` on commit d369ac9) gave the top the same sign-off slack, IR drop and power to the digits of its run record, and a latest ``clk`` insertion at the slow corner 1 ps later (``runs/release_1_1.rst``, ``runs/eco1.rst``).
+Unless a figure names another run, the clock and power figures come from ``make signoff`` on commit c0919ca, whose layouts are release 1.2's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
 
 Outline and pins
 ----------------
@@ -138,47 +137,47 @@ The last ``clk`` row adds each partition's own tree, from the clock tree delays 
      - Fast mean
    * - ``clk``
      - 4,291 registers of the top
-     - 1.931
-     - 2.253
-     - 2.168
-     - 0.828
+     - 2.245
+     - 2.470
+     - 2.400
      - 0.926
-     - 0.890
+     - 1.001
+     - 0.962
    * - ``clk``
      - 2 list SRAM clock pins
-     - 2.085
-     - 2.202
-     - 2.143
-     - 0.855
-     - 0.908
-     - 0.881
+     - 2.404
+     - 2.405
+     - 2.405
+     - 0.951
+     - 0.962
+     - 0.956
    * - ``clk``
      - 4 partition clock pins
-     - 0.491
-     - 0.531
-     - 0.514
-     - 0.183
-     - 0.220
-     - 0.205
+     - 0.462
+     - 0.472
+     - 0.467
+     - 0.184
+     - 0.192
+     - 0.187
    * - ``clk``
      - every register, the partitions' included
-     - 1.747
-     - 2.253
+     - 2.058
+     - 2.470
      -
-     - 0.713
-     - 0.926
+     - 0.850
+     - 1.001
      -
    * - ``ring_clk``
      - 191 registers of the ring domain
-     - 0.567
-     - 0.599
-     - 0.573
-     - 0.234
-     - 0.247
-     - 0.237
+     - 0.470
+     - 0.504
+     - 0.491
+     - 0.190
+     - 0.214
+     - 0.206
 
 Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
-The port budgets below count from the mean arrival at the top's registers, 2.168 ns after the ``clk`` pin at the slow corner and 0.890 ns at the fast one (0.573 and 0.237 ns for ``ring_clk``).
+The port budgets below count from the mean arrival at the top's registers, 2.400 ns after the ``clk`` pin at the slow corner and 0.962 ns at the fast one (0.491 and 0.206 ns for ``ring_clk``).
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
@@ -328,13 +327,13 @@ Power
      - Value
      - Run
    * - Full load, whole block
-     - 301.9 mW: 275.1 mW in the four partitions (68.8 mW each, 14.3 mW of it in the SRAMs) and 26.8 mW in the top's own cells and list SRAMs
+     - 279.4 mW: 262.2 mW in the four partitions (65.5 mW each, 13.8 mW of it in the SRAMs) and 17.2 mW in the top's own cells and list SRAMs (release 1.1: 301.9 mW)
      - Sign-off power check of the routed top, testbench ``workload`` run, ``func`` mode
    * - Full load, standard cells only
-     - 281.8 mW
+     - 261.2 mW
      - ``make check-idle-power``, steady window of the ``workload`` run (symbols 2 to 5)
    * - Idle, standard cells only
-     - 18.0 mW, 6.39% of full load (limit 15%)
+     - 6.9 mW, 2.65% of full load (limit 15%; release 1.2's bar 10 mW; release 1.1: 18.0 mW)
      - ``make check-idle-power``, ``idle`` run: no occasion, subcarriers and foreign ring frames arriving, both clocks running
 
 The two full-load figures differ in their windows: sign-off averages over the whole workload run, and the idle check over its steady part.
@@ -397,7 +396,7 @@ Each level has six SDCs, one for each mode (``func``, ``shift``) and corner (``s
 Each is read with the level's netlist, sign-off's SPEF of the same corner (here ``ginan_prd_slow_1p08V_125C.spef``) and the kit's cell and SRAM Liberty of that corner, and at the top also the partition's Liberty of that corner (``ginan_antenna_slow.lib``).
 It holds the project's constraints of its mode unchanged (clocks, uncertainty, derates, case analysis, drivers and loads, and the exceptions with their reasons), states propagated clocks, and gives each port delay as a number.
 That number is the budget of the Port budgets table, with the clock arrival at the register that sign-off took for the mean added to input delays and taken from output delays, the late arrival for ``-max`` and the early one for ``-min``.
-For example, at the slow corner ``clk`` reaches that register of the top 2.0594 ns (early) and 2.2762 ns (late) after the pin, so the antenna inputs get ``-max 5.5762`` and ``-min 2.0594``, and the report outputs ``-max 0.6238`` and ``-min -2.0594``.
+For example, at the slow corner ``clk`` reaches that register of the top 2.2803 ns (early) and 2.5203 ns (late) after the pin, so the antenna inputs get ``-max 5.8203`` and ``-min 2.2803``, and the report outputs ``-max 0.3797`` and ``-min -2.2803``.
 Each file is plain SDC, with one command a line and only literal arguments: options, numbers, names and SDC's own object queries such as ``[get_ports {ant_* ctl_*}]``.
 It holds no Tcl variable, loop or expression and sources no file, so a reader that takes SDC commands alone can read it.
 The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs`` and ``all_clocks``.
