@@ -41,3 +41,10 @@ Hand-off
 --------
 
 ``make handoff`` wrote the views of both levels, and its manifest gives ``SIGNOFF PASS with --release`` on the handed GDS of each level and finds each level's LEF with release 1.1's outline and pins (143 pins of the partition, 204 of the top; ``release_1_2_manifest.txt``).
+
+Own checks
+----------
+
+``make own-checks`` passed every check (floorplan, sky130 mapping, scan shift, four-state reset, flat timing, gated flops, current density, idle power, power breakdown, sky130 comparison, root clock gates, supply pins, handed SDCs, handed views), and every bad-input run failed as it must.
+The idle check gave ``IDLE POWER PASS 2.65% of full load, 6.924 mW``, and the gated-flops check 90.3% of the top's own flops.
+``make release`` exited 0.
