@@ -40,3 +40,5 @@ folded_rtl,ginan_antenna,"6_eco, sign-off",0.835,0.00,0.082,0,0,656120,0cc7130
 folded_rtl,ginan_prd,"6_eco, sign-off",0.192,0.00,0.100,0,0,482373,0cc7130
 power_recovery,ginan_antenna,"6_eco, sign-off --record",0.848,0.00,0.097,0,0,662102,c0919ca
 power_recovery,ginan_prd,"6_eco, sign-off --record",0.217,0.00,0.092,0,0,471612,c0919ca
+release_1_2,ginan_antenna,"6_eco, sign-off --release",0.848,0.00,0.097,0,0,662102,5e3279b
+release_1_2,ginan_prd,"6_eco, sign-off --release",0.217,0.00,0.092,0,0,471612,5e3279b
