@@ -25,6 +25,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Design rules
+# Every net keeps one load free below the cells' fanout limit of 8, for a metal-only ECO that taps it
+set_max_fanout 7 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

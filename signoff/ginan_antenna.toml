@@ -40,6 +40,10 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held constant in every mode"
 
+# One load free on every net for a metal-only ECO, which the constraints set as a max fanout of 7
+[timing]
+max_fanout = 7
+
 # Partition port budgets, derived in the specification (Partition port budgets)
 [[timing.port]]
 name = "scan_*"

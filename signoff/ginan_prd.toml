@@ -79,6 +79,10 @@ scheme = "qualified"
 from = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.core_write_data", "u_ring_node.core_answer_data", "u_ring_node.core_answer_error"]
 reason = "access fields and answers held stable while the handshake's request or acknowledge is high"
 
+# One load free on every net for a metal-only ECO, which the constraints set as a max fanout of 7
+[timing]
+max_fanout = 7
+
 # Ports in the modes that the specification leaves open
 [[timing.port]]
 name = "ant*"
