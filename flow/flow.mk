@@ -365,6 +365,12 @@ $(FLOW_PICTURES)/%_route.png: $(FLOW_BUILD)/%/final.def $(FLOW_DIR)/common/pictu
 	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
 	test -s $@
 
+# Pictures of the routed levels with the spare groups marked
+$(FLOW_PICTURES)/%_spares.png: $(FLOW_BUILD)/%/final.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_MARK="spare_*" MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
+	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
+	test -s $@
+
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)
 flow-floorplan: $(PARTITION_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.odb
@@ -405,7 +411,8 @@ flow-cts: flow-cts-antenna flow-cts-prd
 flow-route: flow-route-antenna flow-route-prd
 flow-final: flow-final-antenna flow-final-prd
 flow-eco: flow-eco-antenna flow-eco-prd
-flow-route-pictures: $(FLOW_PICTURES)/ginan_antenna_route.png $(FLOW_PICTURES)/ginan_prd_route.png
+flow-route-pictures: $(FLOW_PICTURES)/ginan_antenna_route.png $(FLOW_PICTURES)/ginan_prd_route.png \
+                     $(FLOW_PICTURES)/ginan_antenna_spares.png $(FLOW_PICTURES)/ginan_prd_spares.png
 
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
 flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def
@@ -413,3 +420,29 @@ flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def
 	    --start $(PARTITION_BUILD)/1_floorplan.def $(addprefix --lef ,$(CHECK_LEFS))
 	$(PYTHON) scripts/check_floorplan.py ginan_prd $(TOP_BUILD)/2_place.def \
 	    --start $(TOP_BUILD)/1_floorplan.def $(addprefix --lef ,$(CHECK_LEFS))
+
+# Keep-out tiles of the spare groups, from the routes of release 1.2's layouts: RELEASE_1_2_BUILD is the build
+# folder of a flow run of that release
+.PHONY: congestion-maps
+congestion-maps:
+	test -n "$(RELEASE_1_2_BUILD)" || { echo "congestion-maps needs RELEASE_1_2_BUILD"; exit 1; }
+	for level in ginan_antenna ginan_prd; do \
+	    $(PYTHON) scripts/congestion_map.py $(RELEASE_1_2_BUILD)/flow/$$level/final.def \
+	        --source "release 1.2's routed $$level (make flow at commit 697d66a)" --output $(FLOW_DIR)/$$level/congestion_1_2.txt; \
+	done
+
+# The constraint check of the placement stage on a bad input: it sets the spare flops apart, then must stop on
+# a functional flop whose clock is cut
+.PHONY: flow-constraints-bad
+flow-constraints-bad: export DESIGN_NAME = ginan_antenna
+flow-constraints-bad: export RESULTS_DIR = $(PARTITION_BUILD)
+flow-constraints-bad: export SDC_FILE = $(PARTITION_SDC)
+flow-constraints-bad: export MACRO_LEFS = $(SRAM_LEFS)
+flow-constraints-bad: export LIB_FILES = $(FLOW_LIBS_slow)
+flow-constraints-bad: $(PARTITION_BUILD)/2_place.odb
+	mkdir -p $(FLOW_BUILD)/constraints_bad
+	! $(layout_tool) -exit -no_init -log $(FLOW_BUILD)/constraints_bad/run.log $(FLOW_DIR)/common/constraints_bad.tcl \
+	    > /dev/null 2>&1
+	grep -E 'FLW-0031\] Set apart [1-9][0-9]* unclocked spare flops' $(FLOW_BUILD)/constraints_bad/run.log
+	grep -E 'FLW-0030\]' $(FLOW_BUILD)/constraints_bad/run.log
+	@echo "flow-constraints-bad: the constraint check stopped on the cut clock, as it must"

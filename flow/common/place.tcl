@@ -1,13 +1,58 @@
 # Placement checks and reports shared by both levels
 
+# Every endpoint, register and loop timed. Only a spare flop may be unclocked, with its clock on its own group's
+# low tie, since a spare is no clock sink until an ECO uses it.
 proc check_constraints {} {
   utl::redirectStringBegin
-  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set findings [utl::redirectStringEnd]
-  puts $findings
-  if {[regexp -line {^Warning: There (is|are) } $findings]} {
-    utl::error FLW 30 "The constraints leave endpoints, registers or loops untimed."
+  set spare_flops 0
+  set untimed {}
+  set heading ""
+  set unlisted 0
+  foreach line [concat [split $findings \n] [list "Warning: There are 0 ends."]] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (is|are) (\d+) (.*)\.$} $line -> verb count next_heading]} {
+      if {$unlisted != 0} {
+        lappend untimed "$heading: $unlisted not listed"
+      }
+      set heading $next_heading
+      set unlisted $count
+      continue
+    }
+    incr unlisted -1
+    if {$heading eq "unclocked register/latch pins" && [regexp {^\s+(\S+)$} $line -> pin] && [spare_clock_tied $pin]} {
+      incr spare_flops
+      continue
+    }
+    lappend untimed [string trim "$heading: $line"]
   }
+  utl::info FLW 31 "Set apart $spare_flops unclocked spare flops, each with its clock and inputs on its group's low tie."
+  if {$untimed ne ""} {
+    puts [join [lrange $untimed 0 19] \n]
+    utl::error FLW 30 "The constraints leave endpoints, registers or loops untimed ([llength $untimed] lines)."
+  }
+}
+
+# A spare flop's clock pin whose flop has every input on its group's low tie
+proc spare_clock_tied {pin} {
+  if {![regexp {^(spare_g\d+)_flop\d+/CLK$} $pin -> prefix]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+  set tie [[ord::get_db_block] findInst ${prefix}_tielo0]
+  if {$inst eq "NULL" || $tie eq "NULL"} {
+    return 0
+  }
+  set low [[$tie findITerm L_LO] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+      return 0
+    }
+  }
+  return [expr {$low ne "NULL" && [$low getName] eq "${prefix}_low"}]
 }
 
 # Worst endpoints with their start and the number of cells between, buffers included

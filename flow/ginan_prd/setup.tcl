@@ -24,9 +24,24 @@ set scan_column_width 40.0
 # Placement
 set place_density 0.60
 
+# Spare groups
+# Every standard cell must lie within 250 um of a group. The cover counts up to 230 um from a group's centre to
+# points 20 um apart on the rows, so a cell between the points is within 250 um of the group's edge. Around the
+# units that hold most of the control logic a second cover adds groups at a shorter distance.
+set spare_radius 230.0
+set spare_point_step 20.0
+# At 175 um the column's spares took 2.4% of its cell area, near the 2.5% bound
+set spare_control_radius 200.0
+set spare_control_units {u_scheduler.* u_register_file.* u_sequential_test.* u_report_queue.* u_ring_node.*}
+set spare_place_step 9.6
+set spare_row_step 3
+set spare_row_width 24.48
+set spare_gap 20.0
+
 # Clock tree
-# Leaves stay within the cells' fanout limit of 8, which binds clock nets too
-set tree_cluster_size 8
+# Leaves keep one sink free below the cells' fanout limit of 8, which binds clock nets too, so that a metal-only
+# ECO can clock a spare flop from the nearest leaf
+set tree_cluster_size 7
 set tree_max_skew 0.15
 set tree_buffer sg13g2_buf_4
 set strip_clock_tolerance 0.1

@@ -112,7 +112,7 @@ proc build_strip_clock_trees {buffer leaf_size} {
   set partitions [find_macros ginan_antenna]
   array set registers {}
   foreach inst [$group getInsts] {
-    if {[$inst findITerm CLK] eq "NULL"} {
+    if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} {
       continue
     }
     set y [lindex [$inst getLocation] 1]
@@ -249,4 +249,46 @@ proc rising_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
   return $late
+}
+
+# The east column: everything east of the partitions, where the corridor and the list macros' halos are blockages
+proc column_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set west 0
+  foreach partition [find_macros ginan_antenna] {
+    set west [expr {max($west, [[$partition getBBox] xMax])}]
+  }
+  return [list $west [$core yMin] [$core xMax] [$core yMax]]
+}
+
+# Two spare groups in each partition's stretch of the antenna strip, a quarter of the partition's height from
+# either end, as members of the strip's group. Their cluster is as wide as the strip.
+proc place_strip_spares {first keep_outs} {
+  set block [ord::get_db_block]
+  set group [$block findGroup antenna_ports]
+  set strip [lindex [[$group getRegion] getBoundaries] 0]
+  set area [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]
+  set cluster [spare_cluster_rows [ord::dbu_to_microns [expr {[$strip xMax] - [$strip xMin]}]]]
+  set free [spare_places $area 0.48 1 $cluster $keep_outs]
+  set chosen {}
+  foreach partition [find_macros ginan_antenna] {
+    set box [$partition getBBox]
+    foreach share {0.25 0.75} {
+      set target [expr {[$box yMin] + round($share * ([$box yMax] - [$box yMin]))}]
+      set best ""
+      set best_distance 0
+      foreach place $free {
+        set distance [expr {abs([lindex $place 3] - $target)}]
+        if {($best eq "" || $distance < $best_distance) && ![spare_place_taken $place $chosen 0]} {
+          set best $place
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 84 "No free place for a spare group in the antenna strip beside [$partition getName]."
+      }
+      lappend chosen $best
+    }
+  }
+  return [build_spare_groups $chosen $cluster $first $group]
 }
