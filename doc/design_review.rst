@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets.
-A second pass over the plan produced cases S1 to S6.
+A second pass over the plan produced cases B1 to B6.
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -65,32 +65,32 @@ Bench runs are named by their ``+test`` argument.
      - low
      - The fast corner pairs the cells' -40 C library with the SRAMs' -55 C views, as the specification states.
      - Sign-off timing at the fast corner
-   * - S1
+   * - B1
      - One antenna loses a subcarrier in repetition 5 of 12. Its ready never comes, the scheduler waits for all four, the occasion never ends, and the next arm is refused.
      - high
      - A repetition is processed once all four antennas complete it or 64 cycles after the first does. An incomplete antenna feeds zeros to that repetition. A repetition timeout ends the occasion with a flag if the stream stops.
      - ``errors``; model test of the lost subcarrier
-   * - S2
+   * - B2
      - Zero padding an untapered 139-point root leaves sidelobes at bins 3 and 253 at 4.5 times the mean, which enter as extra peaks and are accepted as a second preamble.
      - high
      - A Hann taper is applied to the subcarriers before the rotation.
      - Model test that one strong preamble gives exactly one report; ``single_repetition``
-   * - S3
+   * - B3
      - The noise sum over all bins equals the received energy, so a user 20 dB weaker than another on the same root sits at only 1.4 times the floor.
      - high
      - Bins above a clip level, a multiple of the mean bin power known from the input energy, are left out of the noise sum.
      - Model test with two users at cyclic shifts 0 and 34; ``workload``
-   * - S4
+   * - B4
      - With ``NCS`` = 13 and ten windows, sixteen roots give 320 first-repetition entries for a 256-entry list, which wraps and breaks the list order.
      - medium
      - An arm is refused when ``ROOTS`` x ``WINDOWS`` x ``PEAKS_PER_WINDOW`` exceeds 256, and the entry count has nine bits. With one peak per window, as built, sixteen roots of sixteen windows fill the list exactly.
      - ``list_full`` (exactly 256 entries); model test of the refusal rule with two peaks per window
-   * - S5
+   * - B5
      - Equal window parts of 256 bins do not follow the cyclic shifts, so two users of one shift can crowd out a user of the next.
      - medium
      - ``NCS`` is a register, and the windows follow the cyclic shifts on the delay axis.
      - Model test with ``NCS`` = 13 and ten windows
-   * - S6
+   * - B6
      - With ``REPETITIONS`` shortened and the factors left for twelve, a survivor between the thresholds on the last repetition is neither accepted nor dropped.
      - medium
      - On the last repetition the drop factor is ignored, and every survivor below the accept threshold is dropped.
@@ -221,3 +221,40 @@ Release 1.2's power recovery, which puts the top's configuration and occasion lo
      - medium
      - An RTL assertion beside each new gate states its open condition, written apart from the enable logic.
      - Each assertion seen to fail in a scratch copy with its enable tied to 1 and held one cycle longer (the whole locked testbench at the top, ``ring_reset`` in the partition); sign-off's mutant check, which simulates without the RTL assertions, with its survivors on the new gates listed with reasons in the run record of the power recovery
+
+Release 1.3's spare cells were reviewed against the project's own checks, sign-off's checks and a later metal-only ECO, which gave cases S1 to S5.
+The cell kinds, the tie nets' fanout, structure, equivalence, LVS, the four-state reset check and power annotation gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Every group's two spare scan flops are on no chain, so the scan check reports them as faults at both levels, and the floorplan check's chain count fails in CI from the first placement with spares. Spares placed before stitching stop the stitcher, which traces a spare's clock to a tie pin.
+     - high
+     - The spares are placed after scan stitching and the constraint check. Both chain checks set apart ``spare_*`` flops whose inputs are on their own group's ties, print how many, and still fail on any other flop off its chain.
+     - ``make check-scan`` and ``make check-scan-bad``; ``make flow-check`` and ``make flow-check-bad`` (a functional flop off its chain)
+   * - S2
+     - The gated-flops check traces each flop's clock to a port, ends at a tie cell for every spare flop, and fails on untraced clock pins. Counted as ungated, the 40 flops of 20 groups would take the top's own share from 90.3% to 89.5%.
+     - high
+     - Spare flops get no clock and are set apart in the share by name and tied clock, as the specification states.
+     - ``make check-gated-flops`` with its bar of 90% per level, and ``make check-gated-flops-bad``
+   * - S3
+     - Flat timing fails on any warning of the setup check, and every spare flop gives an unclocked register pin. The flow's constraint check stops the same way if it runs after the spares.
+     - high
+     - Unclocked register pins are accepted only on ``spare_*`` flops whose clock is on their group's tie, and fail on any other.
+     - ``make check-flat-timing`` on the layouts with spares, and ``make check-flat-timing-bad`` with a functional flop's clock cut; the flow's constraint check after the spares are placed, and ``make flow-constraints-bad`` with a functional flop's clock cut
+   * - S4
+     - The top's antenna input registers, port buffers and strip clock trees sit in the west strip, 1.74 mm from the east column. With groups in the column alone the 250 um bound fails, and an ECO on the antenna input path would need a 1.7 mm wire with no buffer.
+     - high
+     - Two groups stand in each partition's stretch of the strip as members of the strip's region group, and the floorplan check accepts ``spare_*`` cells there.
+     - The spare check's greatest distance per level (``make check-spares``); ``make flow-check`` on the top
+   * - S5
+     - Clock leaves are clustered to 8 sinks and the library allows 8 loads, so a spare flop joined to the nearest leaf makes 9 and fails the electrical check. Reset, scan-enable and signal nets built to 8 have the same fault, and a metal-only ECO can add no buffer.
+     - high
+     - Every net other than a spare tie keeps one load free, with leaves of at most 7 sinks and fanout repair to 7. The extra buffers' power is checked against release 1.2's goals.
+     - The spare check's count of nets at 8 loads (``make check-spares``, ``make check-spares-bad``); sign-off's electrical check with ``timing.max_fanout`` = 7; sign-off's power check and ``make check-idle-power`` against 286.8 mW and 10.0 mW

@@ -406,6 +406,55 @@ The first line of each file names the generator, the constraints file and the ch
 In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
 Read that way, every file gives sign-off's setup and hold WNS of its mode and corner to within 0.05 ps (``runs/handoff_sdc.rst``).
 
+Metal-only ECOs
+---------------
+
+From release 1.3 both levels hold groups of spare cells (specification, "Spare cells"), and every standard cell lies within 250 um of a complete group.
+A fix after the masks are made rewires these spares and changes metal and via layers only.
+
+.. list-table:: Layers that a metal-only ECO may change
+   :header-rows: 1
+
+   * - Level
+     - Metal
+     - Vias
+   * - Partition
+     - Metal1 to Metal5
+     - Via1 to Via4
+   * - Top
+     - Metal1 to TopMetal1
+     - Via1 to Via4 and TopVia1
+
+The base layers stay as they are, and every cell and filler stays in its place.
+Sign-off's [frozen] ``base_layers`` check enforces this in the ECO's own configuration, which keeps the release's limits.
+An ECO in the partition must also keep the outline and pins of its LEF, because the top is routed to that abstract and holds four copies of it.
+
+Logic spares
+~~~~~~~~~~~~
+
+An ECO takes its spares from the group nearest the logic that it changes.
+For each input that the fix needs, it breaks the tie by cutting the input's connection from the group's tie net, and connects the input to its new net by metal.
+Inputs that the fix does not need stay on their tie, so a ``sg13g2_nand2_1`` whose ``B`` is left on the high net serves as an inverter.
+The spare's output, unconnected until then, is wired to its loads.
+Where the fix needs a constant, it taps the group's ``spare_<group>_low`` or ``spare_<group>_high`` net.
+Every net that the fix taps takes one more load, which is the load that the specification keeps free on every net other than a spare tie.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is wired in the same way, with its clock and reset as well as its data.
+
+- ``D`` is cut from the low net and connected to its data.
+- ``CLK`` is connected to the nearest leaf net of the clock that the flop must follow, behind the same clock gate as the flops it joins.
+- ``RESET_B`` is connected to the reset net that the flop must follow.
+- If the flop must be scanned, it is stitched into a chain of its own clock. The chain is broken between two flops A and B. The spare's ``SCD`` takes A's ``Q``, the spare's ``Q`` drives B's ``SCD``, and the spare's ``SCE`` goes to the scan-enable net.
+
+The clock leaf, the reset net and the scan-enable net each take one more load, and each has the free load for it, so no buffer is needed.
+A's ``Q`` keeps its count, since it trades B's ``SCD`` for the spare's.
+The chain is then one flop longer, which the scan check and the tester's patterns must follow.
+It must still not mix clocks, and must not end on a synchronizer's first stage.
+Once its clock is connected, the flop is no longer set apart by the project's checks, so a used spare flop left off every chain fails the scan check.
+
 Known limitations
 -----------------
 

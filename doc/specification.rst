@@ -585,6 +585,241 @@ The routed layouts of the first full pass show the margin that this outline leav
 After the clock tree, repairs and ECO rounds the partition's cells (656,287 um2) cover 56.1% of its core outside the macro halos, against 52% at the start, and the top's cells (479,190 um2, the antenna strip's included) 56.0% of the column, against 50%.
 Both levels route with no overflow and no router marker, and timing closes at both corners in both modes, as the README's table gives with the runs.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold groups of spare cells, so that a fix after the masks are made can keep every base layer and change only metal and vias.
+The spares are not in the RTL.
+The flow adds them to the placed layout, and an ECO rewires them as the integration notes describe ("Metal-only ECOs").
+
+Groups
+~~~~~~
+
+A group holds 15 logic cells, a functionally complete set that includes two scan flops, and one tie cell of each value.
+Its instances are named ``spare_<group>_<kind><n>``, where ``<group>`` numbers the groups of a level from ``g00`` and ``<n>`` counts the cells of one kind within the group from 0, for example ``spare_g07_nand1``.
+Scripts, checks and sign-off's [frozen] table find every spare by the prefix ``spare_``.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Instances
+     - Inputs tied to
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - ``inv0``, ``inv1``
+     - low
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - ``buf0``
+     - low
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - ``nand0``, ``nand1``
+     - high
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - ``nor0``, ``nor1``
+     - low
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - ``aoi0``
+     - high (``A1``, ``A2``, ``B1``)
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - ``oai0``
+     - high (``A1``, ``A2``, ``B1``)
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - ``mux0``
+     - low (``A0``, ``A1``, ``S``)
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - ``xor0``
+     - low
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``flop0``, ``flop1``
+     - low (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - ``tielo0``
+     - drives ``spare_<group>_low`` from ``L_LO``
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - ``tiehi0``
+     - drives ``spare_<group>_high`` from ``L_HI``
+
+Every input of a spare is on a tie net of its own group, and every spare output (``Y``, ``X``, ``Q``) is left unconnected.
+A spare flop's clock is therefore low and its active-low reset asserted, so it sits in reset, is no clock sink, draws only leakage and leaves the clock trees as they are.
+Both ties carry loads (22 on the low net, 10 on the high one), so an ECO that needs a constant of either value taps the group's existing tie net.
+A group takes 250.4 um2 of cells, or 66.2 um of row.
+
+The logic spares and the ties are under dont_touch, so repair never resizes or removes them.
+The spare flops are not, because the tree builder refuses a dont_touch flop.
+
+Regions and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Groups stand where the level's standard cells stand.
+In a partition that is the core's rows outside the macro halos.
+At the top it is the east column and the west antenna strip, since the strip's port registers and buffers are about 1.7 mm from the column.
+Two groups stand in each partition's stretch of the strip, and they are members of the strip's region group (``antenna_ports``, region ``antenna_strip``), which the floorplan check accepts for ``spare_*`` cells.
+The channels between partitions, the corridor beside them and the macro halos hold none.
+
+The groups are placed in the placement stage, after the first global placement, scan stitching and the flow's constraint check, so every layout from ``2_place.def`` on contains them.
+Their positions come from a greedy cover of the level's rows.
+Points are taken every 20 um on the rows outside the blockages, and groups are added, the one that reaches most uncovered points first, until every point lies within 230 um of a group's centre.
+A cell between the points is then within 250 um of the group's edge, wherever the later steps move it.
+The candidate places are clear of macro halos, placement blockages and the 28.8 um tiles whose routes release 1.2 left fullest (its 2% busiest tiles by the fullest layer's share of tracks), so that an ECO wire can find tracks.
+Around the units that hold the most control, where ECOs are most likely, a second cover of the placed cells of those units adds groups at a shorter distance: 175 um in the partition and 200 um in the column, where a closer cover would take the column's spares near the 2.5% area bound.
+
+.. list-table:: Units with a second cover
+   :header-rows: 1
+
+   * - Level
+     - Units
+   * - Top
+     - The scheduler, register file, sequential test, report queue and ring node
+   * - Partition
+     - The subcarrier buffer's control, and power and noise
+
+Each group is one cluster over three adjacent rows (four in the 22 um wide strip), on legal sites, and is fixed.
+The timing-driven placement, legalisation, repairs, ECO rounds and fillers that follow work around it, so a metal-only ECO never has to move a cell or a filler.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+Every standard cell of a level must lie within 250 um of a complete group, measured Manhattan from the cell's centre to the group's bounding box.
+
+The bound comes from the longest wire that an ECO can add without a buffer.
+A fix reaches the nearest group over at most 250 um and goes back to its load over as much again.
+We take the two as one 500 um wire on the spare's output, which overstates the spare's load.
+With the flow's wire values (2.07 ohm and 0.173 fF per um, the capacitance scaled by 1.12 at the slow corner) that wire has 1.04 kohm and 96.9 fF.
+With one input of 5.3 fF at its end (``A`` of ``sg13g2_inv_2``, the largest among the spares) the spare drives 102 fF, and the wire's own Elmore delay is 0.056 ns.
+The table reads each spare's delay and output slew from the slow Liberty at that whole load, with 0.5 ns of slew at its input (at ``CLK`` for the flop).
+It adds the wire's delay to the delay, and 2.2 times the wire's delay to the slew, so the far-end slew is overstated too.
+These are hand figures from the Liberty tables, not a timing run.
+
+.. list-table:: A spare driving an ECO wire, slow corner
+   :header-rows: 1
+
+   * - Spare
+     - Delay, 500 um
+     - Slew, 500 um
+     - Delay, 1,000 um
+     - Slew, 1,000 um
+   * - ``sg13g2_buf_4``
+     - 0.50 ns
+     - 0.31 ns
+     - 0.76 ns
+     - 0.80 ns
+   * - ``sg13g2_inv_2``
+     - 0.56 ns
+     - 0.52 ns
+     - 0.94 ns
+     - 1.13 ns
+   * - ``sg13g2_nand2_1``
+     - 1.05 ns
+     - 1.09 ns
+     - 1.86 ns
+     - 2.28 ns
+   * - ``sg13g2_nor2_1``
+     - 1.26 ns
+     - 1.44 ns
+     - 2.29 ns
+     - 2.98 ns
+   * - ``sg13g2_a21oi_1``
+     - 1.28 ns
+     - 1.45 ns
+     - 2.31 ns
+     - 3.00 ns
+   * - ``sg13g2_o21ai_1``
+     - 1.45 ns
+     - 1.67 ns
+     - 2.63 ns
+     - 3.41 ns
+   * - ``sg13g2_mux2_1``
+     - 0.84 ns
+     - 0.78 ns
+     - 1.41 ns
+     - 1.72 ns
+   * - ``sg13g2_xor2_1``
+     - 1.27 ns
+     - 1.45 ns
+     - 2.31 ns
+     - 3.00 ns
+   * - ``sg13g2_sdfrbpq_1``
+     - 0.96 ns
+     - 0.78 ns
+     - 1.54 ns
+     - 1.72 ns
+
+At 500 um every kind stays within the Liberty's slew limit of 2.507 ns.
+A buffer or an inverter then costs about 0.5 ns of the 7.23 ns period, and the weakest gate (``sg13g2_o21ai_1``) 1.45 ns.
+A bound of 500 um would double the wire, and four of the gates would then break the slew limit.
+The net that the ECO taps gains at most 250 um and one input.
+For example, a ``sg13g2_nor2_1`` that already drives seven inputs over 250 um then sees 140 fF, and its far end 1.98 ns of slew, still inside the limit.
+
+One free load
+~~~~~~~~~~~~~
+
+From release 1.3 every net other than a spare tie drives at most 7 loads, one less than the kit's Liberty limit of 8, because a metal-only ECO that taps a net adds a load and can add no buffer.
+The clock tree's leaf clusters have at most 7 sinks, and fanout repair holds signal nets, the resets and scan enable to 7, which the constraints set as the maximum fanout.
+Sign-off's electrical check holds fanout to 7 as well, since both levels' configurations set ``timing.max_fanout`` to 7.
+The spare tie nets are constant and under dont_touch, and are exempt.
+The rule adds buffers, so power is checked again against release 1.2's goals.
+
+Checks
+~~~~~~
+
+A spare flop has no clock and is on no chain until an ECO uses it.
+The project's checks that trace clocks or chains therefore set apart a ``spare_*`` flop whose clock and other inputs are all on its own group's ties, and print how many flops they set apart.
+Each still fails on any other flop that is unclocked or off its chain, which its bad input shows.
+
+.. list-table:: Spare flops in the checks that trace clocks or chains
+   :header-rows: 1
+
+   * - Check
+     - Spare flops
+   * - Scan check (``make check-scan``)
+     - Expected on no chain
+   * - Floorplan check (``make flow-check``, ``make flow-check-bad``)
+     - Left out of the chain count
+   * - Gated-flops share (``make check-gated-flops``)
+     - Counted neither as gated nor as ungated
+   * - Flat timing (``make check-flat-timing``)
+     - Their unclocked register pins are accepted, and no others
+   * - The flow's constraint check, run again once the spares are placed (``make flow-constraints-bad``)
+     - Their unclocked clock pins are accepted when every input of the flop is on its group's low tie
+
+The gated-flops share of at least 90% per level is therefore taken over the functional flops alone, as in the synthesis figures of "Clock gating", which have no spares.
+
+The spare check (``make check-spares``) holds the final layout of each level to the rules below.
+It reports each level's greatest distance and its count of nets at 8 loads.
+Its twin ``make check-spares-bad`` passes only when the check fails on three bad inputs: a spare output driving logic, a region with its groups removed, and a spare input left floating.
+
+.. list-table:: Rules of the spare check
+   :header-rows: 1
+
+   * - Rule
+     - Bar
+   * - Groups
+     - Every group complete, with the cells of the table above by kind
+   * - Distance
+     - Every standard cell within 250 um of a complete group
+   * - Area
+     - Spare cells at most 2.5% of the level's standard-cell area
+   * - Inputs
+     - Every spare input on a tie net of its own group
+   * - Outputs
+     - Every spare output unloaded
+   * - Flops
+     - Clock and reset on the group's low tie, and on no scan chain
+   * - Fanout
+     - No net other than a spare tie with 8 loads
+
 Known limitations
 -----------------
 
