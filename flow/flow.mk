@@ -123,6 +123,7 @@ $(TOP_BUILD)/2_place.def: $(TOP_BUILD)/2_place.odb ;
 # Clock tree, routing, final database and ECO round of both levels. These stages time the slow and the fast
 # corner together, and each restarts from the stage saved before it.
 KLAYOUT ?= klayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_BUILD ?= build/signoff
 PARTITION_ROUTED = $(PARTITION_BUILD)/routed
 PARTITION_ROUTED_LIBS = $(foreach corner,slow typ fast,$(PARTITION_ROUTED)/ginan_antenna_$(corner).lib)
@@ -365,11 +366,15 @@ $(FLOW_PICTURES)/%_route.png: $(FLOW_BUILD)/%/final.def $(FLOW_DIR)/common/pictu
 	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
 	test -s $@
 
-# Pictures of the routed levels with the spare groups marked
-$(FLOW_PICTURES)/%_spares.png: $(FLOW_BUILD)/%/final.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_MARK="spare_*" MACRO_LEFS="$(SRAM_LEFS) $(PARTITION_LEF)" \
-	    $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl
-	test -s $@
+# Pictures of the routed levels with the spare groups marked, each in a frame grown by a margin (um) that shows at
+# the picture's scale. OpenROAD marks cells only in its window, so KLayout draws these from the DEF.
+PICTURE_SPARE_MARGIN_ginan_antenna = 6
+PICTURE_SPARE_MARGIN_ginan_prd = 14
+PICTURE_SPARE_WIDTH_ginan_antenna = 800
+PICTURE_SPARE_WIDTH_ginan_prd = 500
+$(FLOW_PICTURES)/%_spares.png: $(FLOW_BUILD)/%/final.def scripts/spare_picture.py $(PARTITION_LEF)
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $< $(addprefix --lef ,$(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)) \
+	    --margin $(PICTURE_SPARE_MARGIN_$*) --width $(PICTURE_SPARE_WIDTH_$*) --output $@
 
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)

@@ -21,8 +21,4 @@ set width 800
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
-# Cells to mark, by name pattern, such as the spare groups
-if {[info exists ::env(PICTURE_MARK)]} {
-  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
-}
 save_image -width $width {*}$options $::env(PICTURE)
