@@ -25,6 +25,8 @@ DELAY_LINE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 REORDER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 LIST = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 PARTITION = "ginan_antenna"
+SPARE_CELL = re.compile(r"spare_(g\d+)_[a-z]+\d+$")
+SPARE_FLOP = re.compile(r"spare_(g\d+)_flop\d+$")
 
 
 def tcl_words(text):
@@ -146,13 +148,15 @@ class Def:
 
 
 class Check:
-    def __init__(self, block, placed, start, lefs):
+    def __init__(self, block, placed, start, lefs, outline=None):
         self.block = block
         self.failures = []
         root = pathlib.Path(__file__).resolve().parent.parent
-        self.settings = read_settings(root / "flow" / block / "setup.tcl", root / "build" / "flow" / "outline.tcl")
+        outline = outline or pathlib.Path(placed).parent.parent / "outline.tcl"
+        self.settings = read_settings(root / "flow" / block / "setup.tcl", outline)
         self.limits = tomllib.loads((root / "signoff" / f"{block}.limits.toml").read_text())
         self.macros = read_lef(lefs)
+        self.placed = placed
         self.layout = Def(placed)
         self.start = Def(start) if start else None
 
@@ -299,17 +303,25 @@ class Check:
             net = self.pin_nets.get((owner, "CLK")) or self.pin_nets.get((owner, "A"))
         return None
 
-    def check_chains(self):
-        self.index_nets()
-        chains = [tcl_words(chain) for chain in tcl_words(self.settings["scan_chains"])]
-        first_stage = self.settings["first_stage_pattern"]
-        flops = {name for name, c in self.layout.components.items()
-                 if "SCD" in self.macros.get(c["master"], {}).get("pins", {})}
-        stitched = set()
-        ports = []
-        for clock, scan_ins, scan_outs, _edge in chains:
+    def untied_spare(self, flop):
+        """Why a flop named as a spare is not set apart, or None when every input is on its group's low tie."""
+        group = SPARE_FLOP.match(flop).group(1)
+        tie = f"spare_{group}_low"
+        drivers = [(owner, pin) for owner, pin in self.layout.nets.get(tie, [])
+                   if owner == "PIN" or self.direction(owner, pin) != "INPUT"]
+        if drivers != [(f"spare_{group}_tielo0", "L_LO")]:
+            return f"{tie} is not driven by spare_{group}_tielo0/L_LO alone"
+        master = self.layout.components[flop]["master"]
+        for pin, direction in self.macros[master]["pins"].items():
+            if direction == "INPUT" and self.pin_nets.get((flop, pin)) != tie:
+                return f"{pin} on {self.pin_nets.get((flop, pin)) or 'no net'}, not {tie}"
+        return None
+
+    def trace_chains(self):
+        """Each chain's clock, scan ports, flops in order from its scan input, and the scan output reached."""
+        traced = []
+        for clock, scan_ins, scan_outs, _edge in [tcl_words(chain) for chain in tcl_words(self.settings["scan_chains"])]:
             for scan_in, scan_out in zip(tcl_words(scan_ins), tcl_words(scan_outs)):
-                ports.append(scan_in)
                 order = []
                 ending = None
                 net = self.layout.pins[scan_in]["net"]
@@ -324,16 +336,69 @@ class Check:
                         break
                     order.append(followers[0])
                     net = self.pin_nets.get((followers[0], "Q"))
-                stitched.update(order)
-                clocks = {self.clock_source(flop) for flop in order}
-                self.expect(ending == scan_out and bool(order), f"chain {scan_in} reaches {ending} through {len(order)} flops")
-                self.expect(clocks == {clock}, f"chain {scan_in} clocked by {' '.join(sorted(map(str, clocks)))} alone")
-                last = order[-1] if order else "nothing"
-                self.expect(bool(order) and not fnmatch.fnmatchcase(last, first_stage),
-                            f"chain {scan_in} ends on {last}, no synchronizer's first stage")
+                traced.append((clock, scan_in, scan_out, order, ending))
+        return traced
+
+    def check_chains(self):
+        self.index_nets()
+        first_stage = self.settings["first_stage_pattern"]
+        flops = {name for name, c in self.layout.components.items()
+                 if "SCD" in self.macros.get(c["master"], {}).get("pins", {})}
+        stitched = set()
+        ports = []
+        for clock, scan_in, scan_out, order, ending in self.trace_chains():
+            ports.append(scan_in)
+            stitched.update(order)
+            clocks = {self.clock_source(flop) for flop in order}
+            self.expect(ending == scan_out and bool(order), f"chain {scan_in} reaches {ending} through {len(order)} flops")
+            self.expect(clocks == {clock}, f"chain {scan_in} clocked by {' '.join(sorted(map(str, clocks)))} alone")
+            last = order[-1] if order else "nothing"
+            self.expect(bool(order) and not fnmatch.fnmatchcase(last, first_stage),
+                        f"chain {scan_in} ends on {last}, no synchronizer's first stage")
         self.expect(len(ports) == len(set(ports)) and len(ports) > 0, f"{len(ports)} chains as set")
-        missing = flops - stitched
-        self.expect(not missing, f"every scan flop in a chain ({len(missing)} not, {len(flops)} in all)")
+
+        # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied
+        set_apart = set()
+        for flop in sorted(flops - stitched):
+            if SPARE_FLOP.match(flop):
+                reason = self.untied_spare(flop)
+                if reason is None:
+                    set_apart.add(flop)
+                else:
+                    print(f"      {flop} is named as a spare flop but not set apart: {reason}")
+        print(f"set apart {len(set_apart)} spare flops (spare_*, on their group's ties)")
+        missing = flops - stitched - set_apart
+        example = f", such as {min(missing)}" if missing else ""
+        self.expect(not missing, f"every scan flop in a chain but the spares set apart ({len(missing)} not{example}, "
+                                 f"{len(flops)} in all)")
+
+    def write_bypass(self, target):
+        """Copy of the placed DEF in which the first chain bypasses its middle flop, which then shifts into itself."""
+        self.index_nets()
+        _, scan_in, _, order, _ = self.trace_chains()[0]
+        if len(order) < 3:
+            sys.exit(f"check_floorplan: chain {scan_in} has {len(order)} flops, too few to bypass one")
+        middle, following = order[len(order) // 2], order[len(order) // 2 + 1]
+        moves = [(following, self.pin_nets[(following, "SCD")], self.pin_nets[(middle, "SCD")]),
+                 (middle, self.pin_nets[(middle, "SCD")], self.pin_nets[(middle, "Q")])]
+        text = pathlib.Path(self.placed).read_text()
+        start = text.index("\nNETS ")
+        end = text.index("\nEND NETS", start)
+        nets = text[start:end]
+        for flop, old_net, new_net in moves:
+            pin = rf" \( {def_pattern(flop)} SCD \)"
+            found = re.search(rf"^ *- {def_pattern(old_net)}( .*?);", nets, re.M | re.S)
+            connection = re.search(pin, found.group(1)) if found else None
+            if connection is None:
+                sys.exit(f"check_floorplan: {flop} SCD not found on net {old_net}")
+            body = found.group(1)[:connection.start()] + found.group(1)[connection.end():]
+            nets = nets[:found.start(1)] + body + nets[found.end(1):]
+            found = re.search(rf"^ *- {def_pattern(new_net)} ", nets, re.M)
+            if found is None:
+                sys.exit(f"check_floorplan: net {new_net} not found")
+            nets = nets[:found.end()] + connection.group(0).lstrip() + " " + nets[found.end():]
+        pathlib.Path(target).write_text(text[:start] + nets + text[end:])
+        print(f"chain {scan_in} bypasses {middle}, which shifts into itself, written to {target}")
 
     def partition(self):
         halo = self.number("macro_halo")
@@ -427,9 +492,13 @@ class Check:
                           for b in self.layout.blockages) for low, high in channels)
         self.expect(covered, "each channel under a placement blockage")
 
+        # Spare groups in the strip are members of its region group, and serve no antenna port until an ECO
         group = self.layout.groups.get("antenna_ports", set())
         in_strip = set(self.cells_in((self.layout.die[0], bottom, strip, top)))
         self.expect(in_strip <= group, f"strip cells all in the antenna port group ({len(in_strip - group)} not)")
+        spares = {member for member in group if SPARE_CELL.match(member)}
+        print(f"strip: {len(spares)} spare cells (spare_*) in the antenna port group, of groups "
+              f"{' '.join(sorted({SPARE_CELL.match(member).group(1) for member in spares})) or 'none'}")
         valid = set()
         nets = {pin["net"] for name, pin in self.layout.pins.items() if name.startswith("ant")}
         pin_nets = {}
@@ -439,12 +508,13 @@ class Check:
         grown = True
         while grown:
             grown = False
-            for member in group - valid:
+            for member in group - spares - valid:
                 if pin_nets.get(member, set()) & nets:
                     valid.add(member)
                     nets |= pin_nets[member]
                     grown = True
-        self.expect(valid == group, f"antenna port group serves the antenna ports ({len(group - valid)} cells do not)")
+        self.expect(valid == group - spares, f"antenna port group serves the antenna ports but for its spare cells "
+                                             f"({len(group - spares - valid)} cells do not)")
 
         antenna_sides = []
         for index, (name, box) in enumerate(zip(partitions, boxes)):
@@ -471,14 +541,28 @@ class Check:
         return 1 if self.failures else 0
 
 
+def def_pattern(name):
+    """Regular expression for a DEF name, whose brackets and slashes may stand escaped."""
+    return "".join(("\\\\?" if char in "[]/" else "") + re.escape(char) for char in name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("block", choices=["ginan_antenna", "ginan_prd"])
     parser.add_argument("placed", help="the placed DEF")
     parser.add_argument("--start", help="the floorplan's DEF, for the starting utilization")
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition LEFs")
+    parser.add_argument("--outline", help="the frozen outline's settings, by default outline.tcl in the folder above "
+                                           "the placed DEF's")
+    parser.add_argument("--bypass", metavar="DEF",
+                        help="write a copy of the placed DEF in which the first chain bypasses its middle flop, "
+                             "and check nothing")
     args = parser.parse_args()
-    sys.exit(Check(args.block, args.placed, args.start, args.lef).run())
+    check = Check(args.block, args.placed, args.start, args.lef, args.outline)
+    if args.bypass:
+        check.write_bypass(args.bypass)
+        sys.exit(0)
+    sys.exit(check.run())
 
 
 if __name__ == "__main__":

@@ -20,6 +20,12 @@ STATIC_CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/
 .PHONY: check-flat-timing check-flat-timing-bad flat-timing-levels
 .PHONY: check-gated-flops check-gated-flops-bad check-current-density check-current-density-bad
 
+# Bad inputs of the clock checks: a copy of a netlist whose first functional flop has its clock on a given net, or open
+# where the net is empty, with exactly one line changed
+moved_clock = TIE=$(1) perl -0pe 's/(sg13g2_sdfrbpq_1 +(?!\\?spare_)[^;]*?\.CLK\()[^()]*(\))/$$1$$ENV{TIE}$$2/ \
+	or die "no functional flop\n"' $(2) > $(3); test "$$(diff $(2) $(3) | grep -c '^>')" -eq 1
+spare_tie = $$(grep -o -m 1 '\bspare_g[0-9]*_low\b' $(1)) || { echo "no spare tie in $(1)"; exit 1; }
+
 # Flat timing
 # Sign-off's parasitics are taken only from a run that read this very layout, whose DEF checksum its report holds
 signoff_for = $$(if [ -f $(2)/final.def ] && grep -q "$$(sha256sum < $(2)/final.def | cut -c1-64)" \
@@ -55,9 +61,11 @@ check-flat-timing:
 	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing
 	@failed=0; $(call flat_runs,flat_run) exit $$failed
 
-# Bad inputs: the core clock at half its period, and a missing partition SPEF
+# Bad inputs: the core clock at half its period, a missing partition SPEF, and the top's first functional flop with
+# its clock on a spare group's low tie, whose unclocked pin only a spare flop may have
 check-flat-timing-bad: no_spef = BLOCK_SPEF=$(STATIC_CHECKS_BUILD)/flat_timing_bad/missing.spef \
 	BLOCK_SIGNOFF=$(STATIC_CHECKS_BUILD)/flat_timing_bad
+check-flat-timing-bad: tied_clock = TOP_NETLIST=$(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied.v
 check-flat-timing-bad:
 	rm -rf $(STATIC_CHECKS_BUILD)/flat_timing_bad
 	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad
@@ -70,7 +78,14 @@ check-flat-timing-bad:
 	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef
 	! $(call flat_session,func,slow,constraints/ginan_prd_func.sdc,$(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef,$(no_spef))
 	grep 'is missing' $(STATIC_CHECKS_BUILD)/flat_timing_bad/no_spef/func_slow.log
-	@echo "check-flat-timing failed on both bad inputs, as it must"
+	tie=$(call spare_tie,$(CHECK_TOP)/final.v); \
+	$(call moved_clock,$$tie,$(CHECK_TOP)/final.v,$(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied.v)
+	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied
+	! $(call flat_session,func,slow,constraints/ginan_prd_func.sdc,$(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied,$(tied_clock))
+	grep -E '^(ginan|FAIL)' $(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied/func_slow.log
+	grep -q -E "^FAIL: check_setup: unclocked register/latch pin [^ ]+/CLK, not a spare flop on its group's ties \(not named" \
+	    $(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied/func_slow.log
+	@echo "check-flat-timing failed on all three bad inputs, as it must"
 
 # Each level alone, for comparison with the flat figures: the partition on its own constraints, and the top on
 # the routed partition's timing views. These sessions report and judge nothing.
@@ -97,10 +112,13 @@ check-gated-flops:
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(CHECK_TOP)/final.v
 
 # Bad inputs: the partition with its root clock gate and the transform's gate below it bypassed, and the top with
-# its datapath gate bypassed. The top's twin must fail on the top's own share, which binds each level alone.
+# its datapath gate bypassed. The top's twin must fail on the top's own share, which binds each level alone. Then the
+# partition's first functional flop with its clock on a spare group's low tie, and with its clock open: only spare
+# flops are set apart, so both must fail as untraced.
 gated_flops_bad = $(STATIC_CHECKS_BUILD)/gated_flops_bad
 gated_flops_bypass = perl -0pe 's/(\\$(1)\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s \
 	or die "no gate $(1)\n"' $(2) > $(3)
+gated_flops_one = $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) ginan_antenna=$(1)
 check-gated-flops-bad:
 	rm -rf $(gated_flops_bad)
 	mkdir -p $(gated_flops_bad)
@@ -114,7 +132,43 @@ check-gated-flops-bad:
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(gated_flops_bad)/datapath_bypassed.v \
 	    | tee $(gated_flops_bad)/top.txt
 	grep '^FAIL ginan_prd: .*, which binds each level alone' $(gated_flops_bad)/top.txt
-	@echo "check-gated-flops failed on both bypassed gates, as it must"
+	tie=$(call spare_tie,$(CHECK_PARTITION)/final.v); \
+	$(call moved_clock,$$tie,$(CHECK_PARTITION)/final.v,$(gated_flops_bad)/clock_tied.v)
+	! $(call gated_flops_one,$(gated_flops_bad)/clock_tied.v) | tee $(gated_flops_bad)/clock_tied.txt
+	grep -q '^ *1 clocked from cell sg13g2_tielo, without a clock gate' $(gated_flops_bad)/clock_tied.txt
+	grep '^FAIL ginan_antenna: untraced clock pins' $(gated_flops_bad)/clock_tied.txt
+	$(call moved_clock,,$(CHECK_PARTITION)/final.v,$(gated_flops_bad)/clock_open.v)
+	! $(call gated_flops_one,$(gated_flops_bad)/clock_open.v) | tee $(gated_flops_bad)/clock_open.txt
+	grep -q '^ *1 clocked from constant, without a clock gate' $(gated_flops_bad)/clock_open.txt
+	grep '^FAIL ginan_antenna: untraced clock pins' $(gated_flops_bad)/clock_open.txt
+	@echo "check-gated-flops failed on both bypassed gates and both cut clocks, as it must"
+
+# Floorplan check's bad input: each placed level with its first chain bypassing the middle flop, which then shifts
+# into itself. The chains stay whole, so only the chain count may show the functional flop that is off its chain.
+FLOORPLAN_BAD = $(STATIC_CHECKS_BUILD)/floorplan_bad
+FLOORPLAN_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef) \
+                 $(CHECK_PARTITION)/ginan_antenna.lef
+floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
+	--outline $(dir $(CHECK_PARTITION))outline.tcl $(3)
+floorplan_level_ginan_antenna = $(CHECK_PARTITION)
+floorplan_level_ginan_prd = $(CHECK_TOP)
+define floorplan_bad
+$(call floorplan_check,$(1),$(floorplan_level_$(1))/2_place.def,--bypass $(FLOORPLAN_BAD)/$(1).def) \
+    | tee $(FLOORPLAN_BAD)/$(1)_bypass.txt
+! $(call floorplan_check,$(1),$(FLOORPLAN_BAD)/$(1).def) > $(FLOORPLAN_BAD)/$(1).txt
+grep -E '^(set apart|strip:|FAIL|$(1):)' $(FLOORPLAN_BAD)/$(1).txt
+grep -F "FAIL  every scan flop in a chain but the spares set apart (1 not, such as \
+    $$(sed -n 's/^chain .* bypasses \(.*\), which shifts into itself, written to .*/\1/p' $(FLOORPLAN_BAD)/$(1)_bypass.txt)," \
+    $(FLOORPLAN_BAD)/$(1).txt
+endef
+
+.PHONY: flow-check-bad
+flow-check-bad:
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	$(call floorplan_bad,ginan_antenna)
+	$(call floorplan_bad,ginan_prd)
+	@echo "the floorplan check failed on the bypassed flop at both levels, as it must"
 
 # Supply pins of the top's abstract, at both ends of every TopMetal2 strap on the west and east edges
 CHECK_TOP_LEF = $(CHECK_TOP_VIEWS)/ginan_prd.lef

@@ -87,8 +87,9 @@ proc loaded {name} {
   if {![llength $pin]} {
     return -1
   }
+  # A pin without a net, such as a spare cell's output, comes back as NULL
   set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} {
+  if {![llength $net] || $net eq "NULL"} {
     return 0
   }
   set loads 0
@@ -132,17 +133,83 @@ if {$unannotated > 0} {
   lappend failures "$unannotated loaded drivers without full parasitics"
 }
 
-# Constraint coverage. A port held by case analysis needs no delay.
+# Why a flop named as a spare is not set apart, or nothing when its every input is on its own group's low tie
+proc untied_spare {cell} {
+  if {![regexp {^spare_(g\d+)_flop\d+$} [get_name $cell] - group]} {
+    return "not named spare_<group>_flop<n>"
+  }
+  set path [get_full_name $cell]
+  set prefix [string range $path 0 [expr {[string length $path] - [string length [get_name $cell]] - 1}]]
+  set tie ${prefix}spare_${group}_low
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} {
+      return "[get_name $pin] on no net, not $tie"
+    }
+    if {[get_full_name $net] ne $tie} {
+      return "[get_name $pin] on [get_full_name $net], not $tie"
+    }
+  }
+  set drivers {}
+  set pins [[get_nets $tie] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_hierarchical] && [$other is_driver]} {
+      lappend drivers [get_full_name $other]
+    }
+  }
+  $pins finish
+  if {$drivers ne [list ${prefix}spare_${group}_tielo0/L_LO]} {
+    return "$tie is driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}]"
+  }
+  return ""
+}
+
+# Constraint coverage. A port held by case analysis needs no delay. A spare flop gets no clock until an ECO uses
+# it, so its pins may stand among the unclocked register pins and unconstrained endpoints, and no other pin may.
 check_setup -verbose > $report_dir/$label.check_setup
 set setup_check [read_file $report_dir/$label.check_setup]
 puts $out "check_setup:\n$setup_check"
 set static_ports [expr {[info exists ::env(STATIC_PORTS)] ? $::env(STATIC_PORTS) : {}}]
+set spare_kinds {{unclocked register/latch pin} {unconstrained endpoint}}
 set heading ""
+set kind ""
+set announced {}
+set listed {}
+set spare_pins [dict create {unclocked register/latch pin} 0 {unconstrained endpoint} 0]
+set spare_flops {}
 foreach line [split $setup_check "\n"] {
   if {[regexp {^Warning: (.*)$} $line - heading]} {
-    if {![regexp {input ports missing set_input_delay} $heading]} {
+    set kind ""
+    foreach spare_kind $spare_kinds {
+      if {[string first $spare_kind $heading] >= 0} {
+        set kind $spare_kind
+      }
+    }
+    if {$kind ne ""} {
+      if {[regexp {There (?:are|is) (\d+) } $heading - count]} {
+        dict set announced $kind $count
+      } else {
+        lappend failures "check_setup: no count in '$heading'"
+      }
+      dict set listed $kind 0
+    } elseif {![regexp {input ports missing set_input_delay} $heading]} {
       lappend failures "check_setup: $heading"
     }
+  } elseif {[regexp {^\s+(\S+)\s*$} $line - name] && $kind ne ""} {
+    dict incr listed $kind
+    set pin [get_pins -quiet $name]
+    set reason "not found again"
+    if {[llength $pin]} {
+      set cell [get_cells -of_objects $pin]
+      set reason [untied_spare $cell]
+    }
+    if {$reason ne ""} {
+      lappend failures "check_setup: $kind $name, not a spare flop on its group's ties ($reason)"
+      continue
+    }
+    dict incr spare_pins $kind
+    dict set spare_flops [get_full_name $cell] 1
   } elseif {[regexp {^\s+(\S+)\s*$} $line - name] && [regexp {input ports missing set_input_delay} $heading]} {
     if {$name in $static_ports} {
       continue
@@ -157,6 +224,14 @@ foreach line [split $setup_check "\n"] {
     lappend failures "check_setup: $line"
   }
 }
+dict for {kind count} $announced {
+  if {[dict get $listed $kind] != $count} {
+    lappend failures "check_setup announced $count of the ${kind}s and listed [dict get $listed $kind]"
+  }
+}
+set spare_line [format "%s %s %s: set apart %d spare flops (spare_*, on their group's ties), %s" $top $mode $corner \
+                  [dict size $spare_flops] [join [lmap {kind count} $spare_pins { string cat "$count ${kind}s" }] " and "]]
+puts $out $spare_line
 
 # Slack
 set setup_wns [worst_slack -max]
@@ -221,6 +296,7 @@ foreach failure $failures {
 }
 close $out
 
+puts $spare_line
 puts $summary
 foreach failure $failures {
   puts "FAIL: $failure"

@@ -8,6 +8,9 @@ from collections import Counter
 from pathlib import Path
 
 
+SPARE_FLOP = re.compile(r"spare_(g\d+)_flop\d+$")
+
+
 class ParseError(Exception):
     pass
 
@@ -429,18 +432,38 @@ class Design:
                 return "cell " + cell_name, gates
             net = pins[source][0]
 
+    def untied_spare(self, module, name, cell, pins):
+        """Why a flop named as a spare is not set apart, or None when every input is on its group's low tie."""
+        group = SPARE_FLOP.match(name.lstrip("\\")).group(1)
+        tie = f"spare_{group}_low"
+        driver = self.drivers[module.name].get(tie)
+        if driver != (f"spare_{group}_tielo0", "L_LO"):
+            return f"{tie} is not driven by spare_{group}_tielo0/L_LO"
+        tie_cell = self.cells.get(module.instances[driver[0]][0])
+        if tie_cell is None or tie_cell.functions.get("L_LO") != "0":
+            return f"spare_{group}_tielo0 is no tie-low cell"
+        for pin in cell.inputs:
+            nets = pins.get(pin) or [None]
+            if nets != [tie]:
+                return f"{pin} on {nets[0] or 'no net'}, not {tie}"
+        return None
+
 
 def count_flops(design, top, hierarchical):
-    """Flop count, sources of their clocks, gated count, unknown cells; the top's own flops only unless hierarchical."""
+    """Flop count, sources of their clocks, gated count, unknown cells; the top's own flops only unless hierarchical.
+
+    Spare flops whose every input is on their own group's low tie are set apart, in neither count."""
     flops = 0
     gated = 0
     sources = Counter()
     unknown = Counter()
     blocks = Counter()
     ungated = Counter()
+    set_apart = 0
+    untied = {}
 
     def walk(stack):
-        nonlocal flops, gated
+        nonlocal flops, gated, set_apart
         module = stack[-1][0]
         for name, (cell_name, pins) in module.instances.items():
             if cell_name in design.modules:
@@ -455,6 +478,13 @@ def count_flops(design, top, hierarchical):
                 continue
             if not cell.flop:
                 continue
+            path = [name for _, name in stack[1:]] + [name]
+            if SPARE_FLOP.match(name.lstrip("\\")):
+                reason = design.untied_spare(module, name, cell, pins)
+                if reason is None:
+                    set_apart += 1
+                    continue
+                untied["/".join(path)] = reason
             flops += 1
             nets = pins.get(cell.clock) or [None]
             source, gates = design.trace(list(stack), nets[0], hierarchical)
@@ -462,11 +492,10 @@ def count_flops(design, top, hierarchical):
             if gates:
                 gated += 1
             else:
-                path = [name for _, name in stack[1:]] + [name]
                 ungated[unit(path)] += 1
 
     walk([(design.modules[top], top)])
-    return flops, gated, sources, unknown, blocks, ungated
+    return flops, gated, sources, unknown, blocks, ungated, set_apart, untied
 
 
 def unit(path):
@@ -520,10 +549,13 @@ def main():
     failures = []
     print(f"{'level':<34} {'flops':>7} {'gated':>7} {'share':>7}")
     for top, hierarchical, reason in runs:
-        flops, gated, sources, unknown, blocks, ungated = count_flops(design, top, hierarchical)
+        flops, gated, sources, unknown, blocks, ungated, set_apart, untied = count_flops(design, top, hierarchical)
         label = top + (" with its blocks" if hierarchical else "")
         share = 100.0 * gated / flops if flops else 0.0
         print(f"{label:<34} {flops:>7} {gated:>7} {share:>6.1f}%")
+        print(f"    set apart {set_apart} spare flops (spare_*, on their group's ties), neither gated nor ungated")
+        for name, reason in sorted(untied.items()):
+            print(f"    {name} is named as a spare flop but not set apart: {reason}")
         for (source, behind_gate), number in sorted(sources.items()):
             print(f"    {number:>7} clocked from {source}, {'through' if behind_gate else 'without'} a clock gate")
         if arguments.ungated:

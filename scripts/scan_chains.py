@@ -9,6 +9,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S")
 CONSTANT = re.compile(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_?]+)$")
 DIRECTIONS = ("input", "output", "inout")
+SPARE_FLOP = re.compile(r"spare_(g\d+)_flop\d+$")
 
 
 class Module:
@@ -437,26 +438,65 @@ class Tracer:
                 if instance.cell in self.design.modules:
                     walk(frames + [(instance.cell, instance.name)])
                 elif is_scan_flop(self.design.definition(instance.cell)):
-                    found.append(self.path(frames, instance))
+                    found.append((frames, instance))
 
         walk([(self.design.top, None)])
         return found
 
+    def untied_spare(self, frames, instance):
+        """Why a flop named as a spare is not set apart, or None when every input is on its group's low tie."""
+        group = SPARE_FLOP.match(instance.name.lstrip("\\")).group(1)
+        tie = f"spare_{group}_low"
+        module = self.module(frames)
+        if module.drivers.get(tie) != ("instance", f"spare_{group}_tielo0", "L_LO"):
+            return f"{tie} is not driven by spare_{group}_tielo0/L_LO"
+        definition = self.design.definition(instance.cell)
+        for pin, direction in definition.direction.items():
+            if direction != "input":
+                continue
+            net = instance.pin_bits.get(pin)
+            if net != tie:
+                return f"{pin} on {net or 'no net'}, not {tie}"
+        return None
 
-def cut_netlist(source, target, instance_name):
-    """Copy of a netlist with the scan data input of one top-level flop tied low."""
-    with open(source) as netlist:
-        text = netlist.read()
+
+def statement_span(text, instance_name):
+    """Start and end of one top-level instance's statement in a netlist's text."""
     escaped = "\\" + instance_name + " " if re.search(r"[^A-Za-z0-9_$]", instance_name) else instance_name + " "
     start = text.find(" " + escaped)
     if start < 0:
-        sys.exit(f"scan_chains: {instance_name} not found for the cut")
-    end = text.index(";", start)
-    statement, count = re.subn(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text[start:end])
-    if count != 1:
-        sys.exit(f"scan_chains: {instance_name} has no single SCD connection")
+        sys.exit(f"scan_chains: {instance_name} not found in the netlist")
+    return start, text.index(";", start)
+
+
+def connection(text, span, pin):
+    found = re.findall(rf"\.{pin}\(([^)]*)\)", text[span[0]:span[1]])
+    if len(found) != 1:
+        sys.exit(f"scan_chains: no single {pin} connection in {text[span[0]:span[0] + 60].strip()}")
+    return found[0]
+
+
+def reconnect(text, instance_name, pin, net):
+    start, end = statement_span(text, instance_name)
+    statement = re.sub(rf"\.{pin}\([^)]*\)", lambda _: f".{pin}({net})", text[start:end])
+    return text[:start] + statement + text[end:]
+
+
+def edit_netlist(source, target, edits):
+    """Copy of a netlist with pins of top-level instances moved to other nets; edits are (instance, pin, net)."""
+    with open(source) as netlist:
+        text = netlist.read()
+    for instance_name, pin, net in edits:
+        connection(text, statement_span(text, instance_name), pin)
+        text = reconnect(text, instance_name, pin, net)
     with open(target, "w") as netlist:
-        netlist.write(text[:start] + statement + text[end:])
+        netlist.write(text)
+
+
+def net_of(source, instance_name, pin):
+    with open(source) as netlist:
+        text = netlist.read()
+    return connection(text, statement_span(text, instance_name), pin)
 
 
 def main():
@@ -472,6 +512,10 @@ def main():
     parser.add_argument("--json", help="chains, lengths and flops")
     parser.add_argument("--cut", nargs=2, metavar=("CHAIN", "NETLIST"),
                         help="write a copy of the first netlist with CHAIN cut at its middle flop")
+    parser.add_argument("--bypass", nargs=2, metavar=("CHAIN", "NETLIST"),
+                        help="write a copy of the first netlist in which CHAIN bypasses its middle flop")
+    parser.add_argument("--untie-spare", metavar="NETLIST",
+                        help="write a copy of the first netlist with the first spare flop's D on its group's high tie")
     args = parser.parse_args()
 
     design = Design(args.netlists, args.model, args.top)
@@ -515,8 +559,23 @@ def main():
                 faults.append(f"chain {index}: {name} is on two chains")
             on_chain.add(name)
 
-    every_flop = tracer.scan_flops()
-    missing = [name for name in every_flop if name not in on_chain]
+    # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied
+    scan_flops = tracer.scan_flops()
+    every_flop = [tracer.path(frames, instance) for frames, instance in scan_flops]
+    set_apart = []
+    untied = {}
+    for frames, instance in scan_flops:
+        name = tracer.path(frames, instance)
+        if not SPARE_FLOP.match(instance.name.lstrip("\\")) or name in on_chain:
+            continue
+        reason = tracer.untied_spare(frames, instance)
+        if reason is None:
+            set_apart.append(name)
+        else:
+            untied[name] = reason
+    missing = [name for name in every_flop if name not in on_chain and name not in set_apart]
+    for name, reason in untied.items():
+        faults.append(f"{name} is named as a spare flop but not set apart: {reason}")
     if missing:
         faults.append(f"{len(missing)} of {len(every_flop)} scan flops are on no chain, such as {missing[0]}")
 
@@ -526,17 +585,37 @@ def main():
         print(f"{chain['chain']:>5}  {chain['scan_in']:<12} {chain['scan_out']:<13} {chain['length']:>6}  {clock}")
     print(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops on chains, "
           f"{len(every_flop)} scan flops in the netlist")
+    print(f"set apart {len(set_apart)} spare flops (spare_*, on their group's ties)")
 
     if args.json:
         with open(args.json, "w") as report:
             json.dump({"top": args.top, "netlists": args.netlists, "chains": chains, "faults": faults,
-                       "scan_flops": len(every_flop)}, report, indent=1)
+                       "scan_flops": len(every_flop),
+                       "set_apart": set_apart}, report, indent=1)
 
     if args.cut:
         chain = chains[int(args.cut[0])]
         middle = chain["flops"][len(chain["flops"]) // 2]
-        cut_netlist(args.netlists[0], args.cut[1], middle)
+        edit_netlist(args.netlists[0], args.cut[1], [(middle, "SCD", "1'b0")])
         print(f"Cut chain {args.cut[0]} at {middle}, written to {args.cut[1]}")
+
+    # The next flop takes the middle flop's scan data, and the middle flop holds its own value in shift
+    if args.bypass:
+        chain = chains[int(args.bypass[0])]
+        position = len(chain["flops"]) // 2
+        middle, following = chain["flops"][position:position + 2]
+        edits = [(following, "SCD", net_of(args.netlists[0], middle, "SCD")),
+                 (middle, "SCD", net_of(args.netlists[0], middle, "Q"))]
+        edit_netlist(args.netlists[0], args.bypass[1], edits)
+        print(f"Chain {args.bypass[0]} bypasses {middle}, written to {args.bypass[1]}")
+
+    if args.untie_spare:
+        if not set_apart:
+            sys.exit("scan_chains: no spare flop is set apart, so none can be untied")
+        spare = set_apart[0]
+        group = SPARE_FLOP.match(spare.split(".")[-1]).group(1)
+        edit_netlist(args.netlists[0], args.untie_spare, [(spare, "D", f"spare_{group}_high")])
+        print(f"{spare} has D on spare_{group}_high, written to {args.untie_spare}")
 
     # The include is written even for faulty chains, with length 0 for a broken one, so that the testbench
     # shows what the rest of the chains do
