@@ -81,12 +81,29 @@ check-reset:
 
 # Bad inputs, each of which the checks must fail. Chain 1 of the partition is cut at its middle flop: the chain
 # trace must stop at the tie, and the simulation with the intact netlist's lengths must not get the pattern back.
+# Chain 2 bypasses its middle flop, so the chain is whole and that functional flop is on no chain. The first spare
+# flop has its D on its group's high tie, so it must not be set apart and is on no chain either.
 check-scan-bad:
 	rm -rf $(SCAN_BUILD)/bad
-	mkdir -p $(SCAN_BUILD)/bad/trace
+	mkdir -p $(SCAN_BUILD)/bad/trace $(SCAN_BUILD)/bad/bypass $(SCAN_BUILD)/bad/spare
 	cp $(ANTENNA_NETLIST) $(SCAN_BUILD)/bad/intact.v
 	$(PYTHON) scripts/scan_chains.py $(SCAN_BUILD)/bad/intact.v --top ginan_antenna $(CHAIN_MODELS) \
-	    --include $(SCAN_BUILD)/bad/scan_chains.svh --cut 1 $(SCAN_BUILD)/bad/cut.v > $(SCAN_BUILD)/bad/intact.log
+	    --include $(SCAN_BUILD)/bad/scan_chains.svh --cut 1 $(SCAN_BUILD)/bad/cut.v \
+	    --bypass 2 $(SCAN_BUILD)/bad/bypassed.v --untie-spare $(SCAN_BUILD)/bad/spare_untied.v \
+	    > $(SCAN_BUILD)/bad/intact.log
+	grep -E '^(Cut|Chain|spare_|set apart)' $(SCAN_BUILD)/bad/intact.log
+	if $(call scan_chains,$(SCAN_BUILD)/bad/bypass,ginan_antenna,$(SCAN_BUILD)/bad/bypassed.v); then \
+	    echo "BAD INPUT PASSED: the chain trace accepted a chain that bypasses a flop"; exit 1; fi
+	bypassed=$$(sed -n 's/^Chain 2 bypasses \(.*\), written to .*/\1/p' $(SCAN_BUILD)/bad/intact.log); \
+	test -n "$$bypassed"; \
+	grep -E '^FAULT 1 of [0-9]+ scan flops are on no chain, such as ' $(SCAN_BUILD)/bad/bypass/chains.log \
+	    | grep -F "such as $$bypassed"
+	if $(call scan_chains,$(SCAN_BUILD)/bad/spare,ginan_antenna,$(SCAN_BUILD)/bad/spare_untied.v); then \
+	    echo "BAD INPUT PASSED: the chain trace set apart a spare flop whose D is off its tie"; exit 1; fi
+	grep -E '^FAULT spare_g[0-9]+_flop[0-9]+ is named as a spare flop but not set apart: D on spare_g[0-9]+_high, not ' \
+	    $(SCAN_BUILD)/bad/spare/chains.log
+	grep -q -E '^FAULT 1 of [0-9]+ scan flops are on no chain, such as spare_g[0-9]+_flop[0-9]+$$' \
+	    $(SCAN_BUILD)/bad/spare/chains.log
 	if $(call scan_chains,$(SCAN_BUILD)/bad/trace,ginan_antenna,$(SCAN_BUILD)/bad/cut.v); then \
 	    echo "BAD INPUT PASSED: the chain trace accepted a cut chain"; exit 1; fi
 	grep -q '^FAULT chain 1: scan_out\[1\] traces back to constant' $(SCAN_BUILD)/bad/trace/chains.log
@@ -94,7 +111,7 @@ check-scan-bad:
 	    echo "BAD INPUT PASSED: the shift simulation accepted a cut chain"; exit 1; fi
 	grep -q 'chain 1 never gives the pattern back' $(SCAN_BUILD)/bad/sim.log
 	grep -q 'SCAN SHIFT FAIL: 1 of 4 chains' $(SCAN_BUILD)/bad/sim.log
-	@echo "Both checks failed on the cut chain, as expected."
+	@echo "Both checks failed on the cut chain, and the chain trace on the bypassed flop and the untied spare, as expected."
 
 # The report queue's first occupancy flop, which drives rpt_valid, loses its reset
 check-reset-bad:
