@@ -365,3 +365,70 @@ check-views-bad: $(VIEWS_FLOW_LIB) $(VIEWS_DIR)/ginan_prd.lef
 	! $(call views_abstract,ginan_prd,$(VIEWS_BUILD)_bad/moved_pin.lef,$(CHECK_TOP)) | tee $(VIEWS_BUILD)_bad/abstract.txt
 	grep '^FAIL: LEF shape of pin ring_clk on .* has no GDS pin shape with that label' $(VIEWS_BUILD)_bad/abstract.txt
 	@echo "check-views failed on both bad inputs, as it must"
+
+# Spare cells of each level's final layout
+.PHONY: check-spares check-spares-bad
+SPARES_BUILD = $(STATIC_CHECKS_BUILD)/spares
+SPARE_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
+SPARE_PARTITION_LEF = $(CHECK_PARTITION)/routed/ginan_antenna.lef
+spare_cells = $(PYTHON) scripts/spare_cells.py $(addprefix --lef ,$(SPARE_LEFS) $(2)) $(1)
+
+# One level: layout, extra LEF, log. The log must end in the check's own verdict.
+define spare_run
+$(call spare_cells,$(1),$(2)) > $(3) 2>&1 || status=1; \
+grep -v -E '^(group g[0-9]+ complete|  )' $(3) || true; \
+tail -n 1 $(3) | grep -q '^SPARE CELLS PASS ' || status=1;
+endef
+
+check-spares:
+	rm -rf $(SPARES_BUILD)
+	mkdir -p $(SPARES_BUILD)
+	@status=0; \
+	$(call spare_run,$(CHECK_PARTITION)/final.def,,$(SPARES_BUILD)/ginan_antenna.log) \
+	$(call spare_run,$(CHECK_TOP)/final.def,$(SPARE_PARTITION_LEF),$(SPARES_BUILD)/ginan_prd.log) \
+	exit $$status
+
+# Bad inputs, each from a good layout: a spare NAND's output joined to the partition's first functional net, the
+# top with its strip's groups removed (components, tie nets and group members), and one spare NAND input of the
+# partition taken off its tie net
+spares_bad = $(STATIC_CHECKS_BUILD)/spares_bad
+define spares_strip_removal
+perl -0777 -p \
+    -e 'my @west = sort { $$a <=> $$b } /\n *- \S+ ginan_antenna [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) /g;' \
+    -e 'die "no partition\n" unless @west;' \
+    -e 'my %strip;' \
+    -e 'while (/\n *- spare_(g\d+)_[a-z]+\d+ [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) /g) { $$strip{$$1} = 1 if $$2 < $$west[0] }' \
+    -e 'die "no spare group in the strip\n" unless %strip;' \
+    -e 'my $$cells = s/\n *- spare_(g\d+)_[a-z]+\d+ [^;]*;(?=\n)/$$strip{$$1} ? "" : $$&/ge;' \
+    -e 'my $$nets = s/\n *- spare_(g\d+)_(?:low|high) [^;]*;(?=\n)/$$strip{$$1} ? "" : $$&/ge;' \
+    -e '$$cells -= () = /\n *- spare_g\d+_[a-z]+\d+ /g;' \
+    -e '$$nets -= () = /\n *- spare_g\d+_(?:low|high) /g;' \
+    -e 's/\( spare_(g\d+)_[a-z]+\d+ \S+ \) ?/$$strip{$$1} ? "" : $$&/ge;' \
+    -e 's/(?<=\s)spare_(g\d+)_[a-z]+\d+(?=\s)/$$strip{$$1} ? "" : $$&/ge;' \
+    -e 's/\nCOMPONENTS (\d+) ;/"\nCOMPONENTS " . ($$1 - $$cells) . " ;"/e;' \
+    -e 's/\nNETS (\d+) ;/"\nNETS " . ($$1 - $$nets) . " ;"/e;' \
+    -e 'print STDERR "removed groups " . join(" ", sort keys %strip) . ": $$cells cells, $$nets nets\n";' \
+    $(1) > $(2)
+endef
+
+check-spares-bad:
+	rm -rf $(spares_bad)
+	mkdir -p $(spares_bad)
+	nand=$$(grep -m 1 -o -E '^ *- spare_g[0-9]+_nand0 ' $(CHECK_PARTITION)/final.def | awk '{ print $$2 }'); \
+	test -n "$$nand"; \
+	perl -p -e 'if ($$nets && !$$done && /^ *- (?!spare_)\S+ \(/) { s/^( *- \S+ )/$$1( '"$$nand"' Y ) /; $$done = 1 }' \
+	    -e '$$nets = 1 if /^NETS \d+ ;/; END { exit !$$done }' $(CHECK_PARTITION)/final.def > $(spares_bad)/output_used.def
+	! $(call spare_cells,$(spares_bad)/output_used.def) > $(spares_bad)/output_used.log 2>&1
+	grep -E '^FAIL: (spare output|functional net)' $(spares_bad)/output_used.log
+	tail -n 1 $(spares_bad)/output_used.log | grep '^SPARE CELLS FAIL '
+	$(call spares_strip_removal,$(CHECK_TOP)/final.def,$(spares_bad)/strip_removed.def)
+	! $(call spare_cells,$(spares_bad)/strip_removed.def,$(SPARE_PARTITION_LEF)) > $(spares_bad)/strip_removed.log 2>&1
+	grep -E '^FAIL: (distance|the strip)' $(spares_bad)/strip_removed.log
+	grep -q -E '^FAIL: distance [0-9.]+ um from .* is over 250 um$$' $(spares_bad)/strip_removed.log
+	tail -n 1 $(spares_bad)/strip_removed.log | grep '^SPARE CELLS FAIL '
+	perl -pe 'if (!$$done && s/\( (spare_g\d+_nand0) A \) ?//) { $$done = 1 } END { exit !$$done }' \
+	    $(CHECK_PARTITION)/final.def > $(spares_bad)/input_floating.def
+	! $(call spare_cells,$(spares_bad)/input_floating.def) > $(spares_bad)/input_floating.log 2>&1
+	grep -E '^FAIL: spare input spare_g[0-9]+_nand0 A is on no net$$' $(spares_bad)/input_floating.log
+	tail -n 1 $(spares_bad)/input_floating.log | grep '^SPARE CELLS FAIL '
+	@echo "check-spares failed on all three bad inputs, as it must"
