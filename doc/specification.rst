@@ -595,7 +595,7 @@ The flow adds them to the placed layout, and an ECO rewires them as the integrat
 Groups
 ~~~~~~
 
-A group holds 15 logic cells, a functionally complete set that includes two scan flops, and one tie cell of each value.
+A group holds 13 logic cells, a functionally complete set that includes two scan flops, and one tie cell of each value, 15 cells in all.
 Its instances are named ``spare_<group>_<kind><n>``, where ``<group>`` numbers the groups of a level from ``g00`` and ``<n>`` counts the cells of one kind within the group from 0, for example ``spare_g07_nand1``.
 Scripts, checks and sign-off's [frozen] table find every spare by the prefix ``spare_``.
 
