@@ -7,18 +7,18 @@ ginan_antenna,bench_ring_reset_longest_ns,1
 ginan_antenna,bench_ring_reset_shortest_ns,1
 ginan_antenna,bench_ring_resets,3
 ginan_antenna,bench_root_cycles,256
-ginan_antenna,cell_area_um2,662102
+ginan_antenna,cell_area_um2,672242
 ginan_antenna,core_area_um2,1.53038e+06
 ginan_antenna,die_area_um2,1.54508e+06
 ginan_antenna,excepted_endpoints,0
 ginan_antenna,exceptions,4
-ginan_antenna,hold_slack_ns,0.097096
+ginan_antenna,hold_slack_ns,0.090719
 ginan_antenna,period_ns,7.2338
-ginan_antenna,power_mw,65.5465
-ginan_antenna,setup_slack_ns,0.848159
-ginan_antenna,synth_cells,33049
+ginan_antenna,power_mw,65.6617
+ginan_antenna,setup_slack_ns,0.849559
+ginan_antenna,synth_cells,33545
 ginan_antenna,timed_endpoints,23300
-ginan_antenna,wire_length_um,1.37205e+06
+ginan_antenna,wire_length_um,1.37168e+06
 ginan_prd,bench_core_reset_longest_ns,94.042
 ginan_prd,bench_core_reset_shortest_ns,94.042
 ginan_prd,bench_core_resets,23
@@ -27,20 +27,20 @@ ginan_prd,bench_ring_reset_longest_ns,1
 ginan_prd,bench_ring_reset_shortest_ns,1
 ginan_prd,bench_ring_resets,3
 ginan_prd,bench_root_cycles,256
-ginan_prd,cell_area_um2,471612
+ginan_prd,cell_area_um2,491623
 ginan_prd,core_area_um2,7.42053e+06
 ginan_prd,die_area_um2,7.4429e+06
 ginan_prd,die_aspect,1.80628
 ginan_prd,excepted_endpoints,3264
 ginan_prd,exceptions,16
-ginan_prd,hold_slack_ns,0.092296
+ginan_prd,hold_slack_ns,0.107716
 ginan_prd,max_delays_ns,32.2338
 ginan_prd,period_ns,7.2338
-ginan_prd,power_mw,279.435
-ginan_prd,setup_slack_ns,0.217079
-ginan_prd,synth_cells,19243
+ginan_prd,power_mw,279.89
+ginan_prd,setup_slack_ns,0.183395
+ginan_prd,synth_cells,19621
 ginan_prd,timed_endpoints,23996
-ginan_prd,wire_length_um,1.83228e+06
+ginan_prd,wire_length_um,1.86316e+06
 ginan_prd_eco1,bench_core_reset_longest_ns,94.042
 ginan_prd_eco1,bench_core_reset_shortest_ns,94.042
 ginan_prd_eco1,bench_core_resets,23
