@@ -88,11 +88,11 @@ set sdc_commands {
   create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_propagated_clock set_clock_groups set_timing_derate set_case_analysis set_driving_cell set_input_transition
   set_load set_input_delay set_output_delay set_false_path set_max_delay set_min_delay set_multicycle_path
-  set_max_fanout current_design set_units
+  set_max_fanout set_units
 }
 set clock_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition}
 set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks
-  all_registers}
+  all_registers current_design}
 
 # Object queries and the helper's clock arrivals come back as markers, which only a whole argument may be
 set markers [dict create]
