@@ -279,7 +279,8 @@ check-handoff-sdc-bad:
 	mkdir -p $(handoff_sdc_bad)
 	! $(call handoff_sdc_session,ginan_antenna,func,slow,constraints/ginan_antenna_func.sdc,$(handoff_sdc_bad)/committed.log)
 	grep FAIL $(handoff_sdc_bad)/committed.log
-	grep -q 'ginan_antenna_func.sdc:23: source is not a plain SDC command' $(handoff_sdc_bad)/committed.log
+	grep -q "ginan_antenna_func.sdc:$$(grep -n '^source ' constraints/ginan_antenna_func.sdc | cut -d: -f1): source is not a plain SDC command" \
+	    $(handoff_sdc_bad)/committed.log
 	grep -q 'source is disabled in this session: source /opt/signoff/sdc.tcl' $(handoff_sdc_bad)/committed.log
 	sed 's/^set_clock_uncertainty -setup 0.22 /set_clock_uncertainty -setup 0.25 /' \
 	    $(CHECK_HANDOFF)/ginan_antenna/ginan_antenna_func_slow.sdc > $(handoff_sdc_bad)/uncertainty.sdc

@@ -32,10 +32,10 @@ set plain_commands {
   create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_propagated_clock set_clock_groups set_timing_derate set_case_analysis set_driving_cell set_input_transition
   set_load set_input_delay set_output_delay set_false_path set_max_delay set_min_delay set_multicycle_path
-  current_design set_units
+  set_max_fanout current_design set_units
 }
 set plain_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks
-  all_registers}
+  all_registers current_design}
 
 # The words of one command as {kind text} pairs. A braced word is literal, a quoted one may hold no substitution,
 # and a bracketed one must be an object query with plain words of its own.

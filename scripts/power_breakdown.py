@@ -20,6 +20,7 @@ REPORT_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 # these; a row name may take the first group of its pattern.
 UNITS = {
     "ginan_antenna": [
+        ("spare cells", r"spare_g\d+_"),
         ("subcarrier buffer, write side", r"u_subcarrier_buffer\.(started|write_half|count|complete|even_sample|"
                                           r"write_request|write_address|write_data|capture_fresh)\b"),
         ("subcarrier buffer, read side", r"u_subcarrier_buffer\.(reading|read_half|zero_fill|read_word|issued_1|"
@@ -34,6 +35,7 @@ UNITS = {
         ("port registers", r"[^.]+$"),
     ],
     "ginan_prd": [
+        ("spare cells", r"spare_g\d+_"),
         ("combine", r"u_combine\."),
         ("list head", r"u_sequential_test\.u_list_head\."),
         ("list SRAMs", r"u_sequential_test\.u_list[01]_ram\."),
@@ -277,7 +279,7 @@ class Placement:
         for name, kind in self.kinds.items():
             if kind == "block":
                 self.unit[name] = PARTITIONS_ROW
-            elif kind in ("register", "sram") or (kind == "logic" and "." in name):
+            elif kind in ("register", "sram") or (kind == "logic" and ("." in name or name.startswith("spare_"))):
                 row = self.by_name(name)
                 if row is None:
                     missing.append(name)
