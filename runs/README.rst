@@ -58,5 +58,11 @@ Each run that decided something has a short record here.
      - The flow's corners timed on sign-off's extraction and scale, so that the flow's final slack predicts sign-off's
    * - ``power_recovery.rst``
      - Release 1.2's clock gating: the folded RTL's baseline, the power breakdown (tables in ``power_recovery/``), each change's gain, and figures before and after
+   * - ``release_1_2.rst``
+     - Release 1.2: ``make release`` from a clean checkout, both levels signed off with the release bars
+   * - ``spare_cells.rst``
+     - Release 1.3's spare groups: their inventory, the distance figure, the one free load, and figures before and after against release 1.2
+   * - ``release_1_3.rst``
+     - Release 1.3: ``make release`` from a clean checkout, both levels signed off with the release bars
 
-The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``.
+The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``; ``ginan_antenna_spares.png`` and ``ginan_prd_spares.png`` mark the spare groups of the routed levels.
