@@ -7,11 +7,11 @@ The chip instantiates ``ginan_prd`` only.
 The partition's own views are handed over too, for hierarchical timing and sign-off of the block, but the chip never places a partition.
 What the ports and registers do is specified in the interface description, and the design itself in the specification.
 
-Release 1.2 is built from RTL at both levels, with the clock gates of the specification's "Clock gating", and behaves at its ports as release 1.1.
-Its outline and pins are release 1.1's, as the hand-off manifest checks, but placement, clock trees and routing are new, so the clock insertion delays and port delays below changed.
+Release 1.3 is release 1.2's RTL, with the clock gates of the specification's "Clock gating", and behaves at its ports as release 1.1.
+Its outline and pins are release 1.1's, as the hand-off manifest checks. Its layouts hold spare groups for metal-only ECOs and keep one load free on every net (see Metal-only ECOs), so placement, clock trees and routing are new, and the clock insertion delays and port delays below changed.
 
 Each figure below names the run that gave it.
-Unless a figure names another run, the clock and power figures come from ``make signoff`` on commit c0919ca, whose layouts are release 1.2's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
+Unless a figure names another run, the clock figures come from ``make release`` on commit f3409d7 (release 1.3), the power figures from the sign-off and own checks of commit 9f5b8f8, whose layouts are release 1.3's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
 
 Outline and pins
 ----------------
@@ -137,47 +137,47 @@ The last ``clk`` row adds each partition's own tree, from the clock tree delays 
      - Fast mean
    * - ``clk``
      - 4,291 registers of the top
-     - 2.245
-     - 2.470
-     - 2.400
-     - 0.926
-     - 1.001
-     - 0.962
+     - 2.149
+     - 2.452
+     - 2.345
+     - 0.894
+     - 1.011
+     - 0.948
    * - ``clk``
      - 2 list SRAM clock pins
-     - 2.404
-     - 2.405
-     - 2.405
+     - 2.210
+     - 2.381
+     - 2.296
+     - 0.912
      - 0.951
-     - 0.962
-     - 0.956
+     - 0.932
    * - ``clk``
      - 4 partition clock pins
-     - 0.462
-     - 0.472
-     - 0.467
-     - 0.184
-     - 0.192
-     - 0.187
+     - 0.537
+     - 0.546
+     - 0.541
+     - 0.220
+     - 0.224
+     - 0.222
    * - ``clk``
      - every register, the partitions' included
-     - 2.058
-     - 2.470
+     - 1.979
+     - 2.452
      -
-     - 0.850
-     - 1.001
+     - 0.837
+     - 1.011
      -
    * - ``ring_clk``
      - 191 registers of the ring domain
-     - 0.470
-     - 0.504
-     - 0.491
-     - 0.190
-     - 0.214
-     - 0.206
+     - 0.406
+     - 0.418
+     - 0.413
+     - 0.169
+     - 0.181
+     - 0.177
 
 Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
-The port budgets below count from the mean arrival at the top's registers, 2.400 ns after the ``clk`` pin at the slow corner and 0.962 ns at the fast one (0.491 and 0.206 ns for ``ring_clk``).
+The port budgets below count from the mean arrival at the top's registers, 2.345 ns after the ``clk`` pin at the slow corner and 0.948 ns at the fast one (0.413 and 0.177 ns for ``ring_clk``).
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
@@ -327,13 +327,13 @@ Power
      - Value
      - Run
    * - Full load, whole block
-     - 279.4 mW: 262.2 mW in the four partitions (65.5 mW each, 13.8 mW of it in the SRAMs) and 17.2 mW in the top's own cells and list SRAMs (release 1.1: 301.9 mW)
+     - 279.9 mW: 262.6 mW in the four partitions (65.7 mW each, 13.8 mW of it in the SRAMs) and 17.2 mW in the top's own cells and list SRAMs (release 1.2: 279.4 mW, release 1.1: 301.9 mW)
      - Sign-off power check of the routed top, testbench ``workload`` run, ``func`` mode
    * - Full load, standard cells only
-     - 261.2 mW
+     - 261.8 mW (release 1.2: 261.2 mW)
      - ``make check-idle-power``, steady window of the ``workload`` run (symbols 2 to 5)
    * - Idle, standard cells only
-     - 6.9 mW, 2.65% of full load (limit 15%; release 1.2's bar 10 mW; release 1.1: 18.0 mW)
+     - 7.1 mW, 2.71% of full load (limit 15%; release 1.2's bar 10 mW; release 1.2: 6.9 mW; release 1.1: 18.0 mW)
      - ``make check-idle-power``, ``idle`` run: no occasion, subcarriers and foreign ring frames arriving, both clocks running
 
 The two full-load figures differ in their windows: sign-off averages over the whole workload run, and the idle check over its steady part.
