@@ -396,10 +396,10 @@ Each level has six SDCs, one for each mode (``func``, ``shift``) and corner (``s
 Each is read with the level's netlist, sign-off's SPEF of the same corner (here ``ginan_prd_slow_1p08V_125C.spef``) and the kit's cell and SRAM Liberty of that corner, and at the top also the partition's Liberty of that corner (``ginan_antenna_slow.lib``).
 It holds the project's constraints of its mode unchanged (clocks, uncertainty, derates, case analysis, drivers and loads, and the exceptions with their reasons), states propagated clocks, and gives each port delay as a number.
 That number is the budget of the Port budgets table, with the clock arrival at the register that sign-off took for the mean added to input delays and taken from output delays, the late arrival for ``-max`` and the early one for ``-min``.
-For example, at the slow corner ``clk`` reaches that register of the top 2.2803 ns (early) and 2.5203 ns (late) after the pin, so the antenna inputs get ``-max 5.8203`` and ``-min 2.2803``, and the report outputs ``-max 0.3797`` and ``-min -2.2803``.
+For example, in release 1.3 at the slow corner ``clk`` reaches that register of the top 2.2275 ns (early) and 2.4620 ns (late) after the pin, so the antenna inputs get ``-max 5.7620`` and ``-min 2.2275``, and the report outputs ``-max 0.4380`` and ``-min -2.2275``.
 Each file is plain SDC, with one command a line and only literal arguments: options, numbers, names and SDC's own object queries such as ``[get_ports {ant_* ctl_*}]``.
 It holds no Tcl variable, loop or expression and sources no file, so a reader that takes SDC commands alone can read it.
-The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs`` and ``all_clocks``.
+The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_max_fanout``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs``, ``all_clocks`` and ``current_design``.
 They set no units, which come from the kit's Liberty (ns and pF).
 At the top each group of core scan ports is named bit by bit, so those four lines are up to 291 characters long.
 The first line of each file names the generator, the constraints file and the checksum of the layout's ``final.def``.
