@@ -44,3 +44,5 @@ release_1_2,ginan_antenna,"6_eco, sign-off --release",0.848,0.00,0.097,0,0,66210
 release_1_2,ginan_prd,"6_eco, sign-off --release",0.217,0.00,0.092,0,0,471612,5e3279b
 spare_cells,ginan_antenna,"6_eco, sign-off --record",0.850,0.00,0.091,0,0,672242,9f5b8f8
 spare_cells,ginan_prd,"6_eco, sign-off --record",0.183,0.00,0.108,0,0,491623,9f5b8f8
+release_1_3,ginan_antenna,"6_eco, sign-off --release",0.850,0.00,0.091,0,0,672242,f3409d7
+release_1_3,ginan_prd,"6_eco, sign-off --release",0.183,0.00,0.108,0,0,491623,f3409d7
