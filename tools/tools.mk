@@ -72,3 +72,6 @@ equivalence-placed: build/flow/ginan_antenna/2_place.odb
 # The project's own simulations of the routed netlists
 include tools/checks_sim.mk
 include tools/checks_gate.mk
+
+# Trials of the timing model writer
+include tools/writer_trials.mk
