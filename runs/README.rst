@@ -64,5 +64,7 @@ Each run that decided something has a short record here.
      - Release 1.3's spare groups: their inventory, the distance figure, the one free load, and figures before and after against release 1.2
    * - ``release_1_3.rst``
      - Release 1.3: ``make release`` from a clean checkout, both levels signed off with the release bars
+   * - ``views_writer.rst``
+     - Why the top's slow model misses the views check by 1.24 ps, and the model writer's trials that did not mend it
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``; ``ginan_antenna_spares.png`` and ``ginan_prd_spares.png`` mark the spare groups of the routed levels.

@@ -51,5 +51,5 @@ The spare check gave ``SPARE CELLS PASS ginan_antenna: 30 complete groups of 30,
 The idle check gave ``IDLE POWER PASS 2.71% of full load, 7.086 mW``, the gated-flops check 90.3% of the top's own flops with the spare flops set apart, and the power breakdown passed with the spares in a row of their own.
 
 ``make check-views`` failed, as in the run of 9f5b8f8: the top's slow timing model gives 30 early clock-to-output arcs of ``rpt_data``, at a clock-port transition of 0.174 ns, 5.0 to 6.2 ps before the timing run on sign-off's parasitics, against the check's 5 ps.
-The miss stands in ``tb/pending`` under ``check_views`` (``spare_cells.rst``), so ``make release`` exited 2 after 120 minutes, on ``make signoff failed: own-checks``.
+The miss stands in ``tb/pending`` under ``check_views`` (``spare_cells.rst``; its cause and the trials that did not mend it in ``views_writer.rst``), so ``make release`` exited 2 after 120 minutes, on ``make signoff failed: own-checks``.
 Both levels are signed off by the sign-off command with the release bars, and the release is handed with this one own check open.

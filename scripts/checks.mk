@@ -300,8 +300,10 @@ check-handoff-sdc-bad:
 
 # Hand-off views
 # The top's Liberty of each corner against sta on the routed netlist and sign-off's parasitics of that corner, one
-# session a corner, side by side. The tables are read at no load outside the block and at two port transitions that
-# are index points of every slew axis: 0, as write_timing_model saw the ports, and 0.174 ns, as a chip's driver gives.
+# session a corner, side by side. The tables are read at no load outside the block and at two port transitions: 0, as
+# write_timing_model saw the ports, and 0.174 ns, as a chip's driver gives. Both are index points of the kit's slew
+# axes, which the model writer takes for its own, but the writer leaves 0.174 ns out of some tables, which are then
+# read between their points (release 1.3: 56 of the top's 211 slow tables; tools/README.rst, "Timing model writer").
 # The tolerances cover how far the model writer's timer and sta fall apart on the same parasitics: up to 1.4 ps on
 # setup and hold, 0.4 ps on clock insertion and 3 ps on the earliest clock to output, with up to 12.9 ps more on the
 # latest, which the writer adds (run record Hand-off views against sign-off's parasitics). An arc outside them, a
