@@ -1,0 +1,5 @@
+# Top level after the metal-only ECO of release 1.3.1, functional mode
+source constraints/ginan_prd_func.sdc
+
+# The ECO's taps may take the load that release 1.3 left free on a net, up to the cells' own limit of 8
+set_max_fanout 8 [current_design]
