@@ -258,3 +258,30 @@ The cell kinds, the tie nets' fanout, structure, equivalence, LVS, the four-stat
      - high
      - Every net other than a spare tie keeps one load free, with leaves of at most 7 sinks and fanout repair to 7. The extra buffers' power is checked against release 1.2's goals.
      - The spare check's count of nets at 8 loads (``make check-spares``, ``make check-spares-bad``); sign-off's electrical check with ``timing.max_fanout`` = 7; sign-off's power check and ``make check-idle-power`` against 286.8 mW and 10.0 mW
+
+Release 1.3.1's metal-only ECO, which reports refused arms in bit 38 of the end report, was reviewed against the scheduler's arm pipeline, the report queue, the testbench's runs, the spares as placed and the ECO's sign-off configuration, which gave cases E1 to E3 of release 1.3.1.
+A normal occasion, refusals in mid-occasion, in the settling cycles and while the end report waits, a refusal for an out-of-range configuration with no occasion running, back-to-back occasions, a core reset in mid-occasion, the counter clock's enable, shift mode, the gated-flops share, the spare mix, setup and the sky130 comparison gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - An arm is written so that ``arm_pending`` is high in the cycle of ``end_push``. ``running`` is still high, so the arm is refused, but a flag register holds only the refusals of earlier cycles and is set one cycle after the push. The end report says 0, the host takes its arm as accepted and waits, and no occasion runs. Loading the flag into ``end_word`` instead misses the refusal in the push cycle too, and needs a second register that the ECO's one spare flop cannot match, so equivalence fails.
+     - high
+     - Bit 38 is the flag ORed with ``arm_pending & running``, selected at the queue's push word by ``end_push``. ``end_word[38]`` stays constant.
+     - The patched testbench's ``end_window_arm``, whose sweep of arm leads crosses the push cycle, with the model's flag checked in every end report
+   * - E2
+     - The clock leaf, reset and scan-enable nets and the flop outputs that the ECO taps carry 7 loads after release 1.3. Each tap makes 8, so sign-off's electrical check under a max fanout of 7 in the constraints and in ``timing.max_fanout``, and the spare check's rule of no net at 8, fail on the ECO'd top.
+     - high
+     - The ECO taps a net of at most 6 loads wherever one carries the signal, and names each net that it brings to 8 in its list of used spares with the reason. The ECO's mode constraints and configuration take the library's limit of 8, and the spare check still holds every other net to 7.
+     - Sign-off of ``ginan_prd_eco2`` (electrical check at a max fanout of 8); the spare check on the ECO'd top, and on its bad input with an unlisted net at 8
+   * - E3
+     - The ``registers`` run arms during its timeout occasion and builds its expected end word with bit 38 at 0, so a testbench patched only in ``two_occasions`` and the end-window arms fails on the correct ECO'd netlist.
+     - low
+     - Every expected end word is built with the model's flag, and every run that arms during an occasion is named. Later occasions check that an accepted arm clears the flag.
+     - The patched testbench on the patched RTL (``make eco2-bench``) and on the ECO'd routed netlist; the fault run of release 1.3's RTL against the patched testbench, which must fail

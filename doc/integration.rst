@@ -10,8 +10,13 @@ What the ports and registers do is specified in the interface description, and t
 Release 1.3 is release 1.2's RTL, with the clock gates of the specification's "Clock gating", and behaves at its ports as release 1.1.
 Its outline and pins are release 1.1's, as the hand-off manifest checks. Its layouts hold spare groups for metal-only ECOs and keep one load free on every net (see Metal-only ECOs), so placement, clock trees and routing are new, and the clock insertion delays and port delays below changed.
 
+Release 1.3.1 adds one function, bit 38 of the end report, which says that an arm was refused while the occasion ran (see Arming the next occasion).
+It is made as a metal-only ECO on release 1.3's routed top (specification, "Metal-only ECO of release 1.3.1"), which keeps every cell, place, filler, port and pin, the outline and the top two metals.
+From release 1.3.1 the handed top is this ECO'd top, signed off as ``ginan_prd_eco2`` and built in ``build/flow/ginan_prd_eco2``, and the handed partition is release 1.3's.
+
 Each figure below names the run that gave it.
 Unless a figure names another run, the clock figures come from ``make release`` on commit f3409d7 (release 1.3), the power figures from the sign-off and own checks of commit 9f5b8f8, whose layouts are release 1.3's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
+The ECO'd top adds one clock sink and one scan flop to release 1.3's layout, and its own figures are in the specification's section on the ECO.
 
 Outline and pins
 ----------------
@@ -223,6 +228,20 @@ The testbench's reset runs use exactly these times, and the four-state reset sim
    * - Register access over the ring
      - Decided on the frame's eighth byte. Answered Busy while the core is in reset and until its ready flag has passed the ring node's synchronizer, two to three ``ring_clk`` cycles after the core's release, so a frame that starts in the first ``ring_clk`` cycle after the release is served.
 
+Arming the next occasion
+------------------------
+
+The host learns that an occasion has ended from its end report, and usually arms the next occasion before that report arrives.
+An arm decided while the occasion still runs is refused, and up to release 1.3 the host could see that only by reading ``STATUS.ARM_REFUSED`` over the ring.
+From release 1.3.1 bit 38 of the end report is 1 when some arm was refused while that occasion ran.
+The host can then write ``CONTROL.ARM`` again as soon as the report arrives, without reading ``STATUS``, and that arm is accepted if the configuration is in range, since the occasion has ended.
+With bit 38 at 0, no arm was refused while the occasion ran, so an arm that the host wrote for the next occasion is decided after the end and is accepted if the configuration is in range.
+Every such refusal is counted in exactly one end report, that of the occasion that refused it, including an arm decided on the very edge on which the end report is queued.
+The interface description ("Refused arms in the end report") gives the edges cycle by cycle.
+
+An arm refused for an out-of-range configuration while no occasion runs is not counted in bit 38 and shows only in ``STATUS.ARM_REFUSED``, which still gathers every refusal.
+Releases up to 1.3 send 0 in bit 38, and release 1.3.1's ``ID`` register reads as theirs, so software that relies on the bit must know from the chip which release it holds.
+
 Port budgets
 ------------
 
@@ -313,7 +332,8 @@ No chain inverts its data.
      - 1 through the ring node and its reset synchronizer
      - 191
 
-The chains hold all 26,094 flops of the block.
+In release 1.3 the chains hold all 26,094 flops of the block.
+In the ECO'd top of release 1.3.1 the ECO's flop joins the top's core chain that passes nearest it, which is then one flop longer, so the chains hold 26,095 flops, and the tester's patterns must follow that chain's new length.
 The scan simulation shifts each chain with the other clock stopped and gets every pattern back after exactly its length.
 It runs without cell delays, so shift timing rests on the shift constraints alone, and capture is neither simulated nor constrained.
 
@@ -345,6 +365,7 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels in ``build/handoff/ginan_prd/`` and ``build/handoff/ginan_antenna/``, with a ``SHA256SUMS`` file in each.
 ``build/handoff/MANIFEST`` gives the commit that built them, each level's sign-off verdict on the very GDS that is handed over, and the checksums of the whole set.
+From release 1.3.1 the top's views are those of the ECO'd top, with the verdict of ``ginan_prd_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +422,8 @@ Each file is plain SDC, with one command a line and only literal arguments: opti
 It holds no Tcl variable, loop or expression and sources no file, so a reader that takes SDC commands alone can read it.
 The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_max_fanout``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs``, ``all_clocks`` and ``current_design``.
 They set no units, which come from the kit's Liberty (ns and pF).
+From release 1.3.1 the top's files set a max fanout of 8, the library's limit, because the ECO's mode constraints read release 1.3's and raise it from 7, for the nets that the ECO brought to 8 loads.
+Every other net of the top still drives at most 7 loads, which the spare check holds, and the partition's files keep 7.
 At the top each group of core scan ports is named bit by bit, so those four lines are up to 291 characters long.
 The first line of each file names the generator, the constraints file and the checksum of the layout's ``final.def``.
 In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
@@ -422,10 +445,11 @@ A fix after the masks are made rewires these spares and changes metal and via la
      - Metal1 to Metal5
      - Via1 to Via4
    * - Top
-     - Metal1 to TopMetal1
-     - Via1 to Via4 and TopVia1
+     - Metal1 to Metal5
+     - Via1 to Via4
 
 The base layers stay as they are, and every cell and filler stays in its place.
+At the top, TopMetal1 and TopMetal2 carry the grid, so an ECO there keeps them and their vias, as the [frozen] table of release 1.3.1's ECO does, although the top's own signals route up to TopMetal1.
 Sign-off's [frozen] ``base_layers`` check enforces this in the ECO's own configuration, which keeps the release's limits.
 An ECO in the partition must also keep the outline and pins of its LEF, because the top is routed to that abstract and holds four copies of it.
 
@@ -454,6 +478,18 @@ A's ``Q`` keeps its count, since it trades B's ``SCD`` for the spare's.
 The chain is then one flop longer, which the scan check and the tester's patterns must follow.
 It must still not mix clocks, and must not end on a synchronizer's first stage.
 Once its clock is connected, the flop is no longer set apart by the project's checks, so a used spare flop left off every chain fails the scan check.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+The first metal-only ECO, release 1.3.1's refused-arm flag, uses spares of the group nearest the scheduler, which the specification lists with their roles and the ECO's figures ("Metal-only ECO of release 1.3.1").
+It showed the following for later ECOs.
+
+- The RTL change is written for the spares. The flag is one register, for one spare flop, and it is taken at the report queue's push word rather than loaded into the end word, which would have needed a second register. Equivalence compares the ECO'd netlist with the patched RTL's synthesis, so the patch must add no register that the ECO does not build one for one.
+- The cell to rewire is found by query in the routed netlist, not taken from the RTL. Synthesis had built the push word's bit 38 as an a22oi that selects between the constant ``end_word[38]`` register and the detection bit, so moving one input from the constant to the flag needed no mux spare. The register that lost that load stays in its place.
+- Every tap uses the free load, so a net that had 7 loads has 8 afterwards. The ECO taps a net of at most 6 loads wherever one carries the same signal within reach, and names each net that it brings to 8 with its reason. Its configuration and mode constraints take the library's limit of 8, which the handed SDCs carry (see Hand-off views), and the spare check holds every other net to 7. A net at 8 has no load left for a later ECO, which must tap another net that carries the signal.
+- The clock tree keeps its cells and places. The flop's clock pin is its one new sink, on a leaf that had the free load, and it is the only exception in the [frozen] table.
+- A testbench change must reach every run whose expected words hold the changed field, not only the runs written for it. The ``registers`` run arms during its timeout occasion, so its expected end word needed the flag as well (design review, case E3 of release 1.3.1).
 
 Known limitations
 -----------------

@@ -4,7 +4,7 @@ Ginan-PRD interface
 Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
 This page specifies what is seen at the ports and in the registers.
 The arithmetic behind the reports is in the specification (section "Arithmetic").
-It describes release 1.2, which behaves at its ports and registers exactly as release 1.1. Release 1.0.1 differs only at the end of an occasion, as "Repetitions and errors" states.
+It describes release 1.3.1. Releases 1.1 to 1.3 behave at their ports and registers exactly as it does, except that they send 0 in bit 38 of the end report (see "Refused arms in the end report"). Release 1.0.1 differs also at the end of an occasion, as "Repetitions and errors" states.
 
 Top-level ports
 ---------------
@@ -192,8 +192,8 @@ An end report is sent once at the end of each occasion, after every detection re
      - dropped
      - Some detection report of this occasion was dropped on a full queue
    * - [38]
-     - 
-     - 0
+     - arm_refused
+     - Some arm was refused because this occasion was running (see "Refused arms in the end report"). 0 in releases up to 1.3.
    * - [37:30]
      - detections
      - Detection reports queued in this occasion, saturating at 255
@@ -430,7 +430,7 @@ Both keep their values after the occasion until the next accepted arm or core re
 Arming
 ------
 
-Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in which case the arm is refused, ``STATUS.ARM_REFUSED`` is set and nothing else changes:
+Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in which case the arm is refused, ``STATUS.ARM_REFUSED`` is set and nothing else changes, except that a refusal during an occasion is counted in its end report (see "Refused arms in the end report"):
 
 - an occasion is running,
 - ``ROOTS``, ``REPETITIONS``, ``WINDOWS`` or ``NCS`` is outside its range,
@@ -442,6 +442,60 @@ An accepted arm copies the configuration, clears the partitions' capture state, 
 It keeps the sticky bits of ``STATUS`` and the count in ``DROPPED``, whereas the flags and counts of the end report start afresh with every occasion.
 The arm is accepted or refused within three cycles of ``clk`` after the write, before the ring node can hand the core another access, so a read of ``STATUS`` in any later frame shows the outcome.
 Only a repetition whose ``ant<a>_start`` arrives after the arm is used.
+
+Refused arms in the end report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 38 of the end report (``arm_refused``) is 1 when at least one arm was refused because this occasion was running, and 0 otherwise.
+An arm is decided on the second rising edge of ``clk`` after the edge on which its write takes effect.
+An accepted arm sets ``STATUS.RUNNING`` on that edge, and a refused one sets ``STATUS.ARM_REFUSED`` on the edge after it.
+An arm is refused because the occasion runs when ``STATUS.RUNNING`` is 1 in the cycle that ends on its decision edge.
+
+Call S the edge on which ``STATUS.RUNNING`` rises and F the edge on which it falls, which is the edge on which the end report enters the queue.
+Every arm decided on an edge from S + 1 to F, that is every arm whose write takes effect on an edge from S - 1 to F - 2, is refused and counted in this occasion's end report.
+An arm whose write takes effect on edge F - 1 or later is decided after the occasion has ended and is accepted if the configuration is in range.
+For example, with the queue empty, ``rpt_valid`` rises with the end report on edge F. An arm whose write takes effect two edges before that rise is refused and shows in that report, and one whose write takes effect one edge before it is accepted and starts the next occasion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm decided
+     - Outcome
+     - ``STATUS.ARM_REFUSED``
+     - End report bit 38
+   * - While the occasion runs, before its last root is decided
+     - Refused
+     - Set
+     - 1 in this occasion's end report
+   * - After the last decision, in the settling cycles
+     - Refused
+     - Set
+     - 1 in this occasion's end report
+   * - While the end report waits for a free queue entry
+     - Refused
+     - Set
+     - 1 in this occasion's end report
+   * - On edge F (write on F - 2), while ``STATUS.RUNNING`` still reads 1
+     - Refused
+     - Set on edge F + 1
+     - 1 in the end report queued on edge F
+   * - On edge F + 1 or later (write on F - 1 or later), configuration in range
+     - Accepted, the next occasion starts
+     - Unchanged
+     - 0 at the start of the new occasion, whose own end report counts only its own refusals
+   * - While no occasion runs, configuration out of range
+     - Refused
+     - Set
+     - Not counted in any end report
+
+An arm refused while an occasion runs counts whatever its configuration.
+Every arm refused because an occasion was running is thus counted in that occasion's end report and in no other, and none falls between two end reports.
+When the end report shows bit 38 at 1, the host can write ``CONTROL.ARM`` again at once, without reading ``STATUS``, since the occasion has ended and the new arm is accepted if the configuration is in range.
+The bit says that some arm was refused, not how many.
+
+A core reset clears the flag behind bit 38, and an occasion that it aborts sends no end report, so its refusals reach no report.
+A ring reset leaves the flag as it is.
+Detection reports, the registers, ``STATUS`` and every port behave as in release 1.3, and ``STATUS.ARM_REFUSED`` still records every refused arm, those for an out-of-range configuration included.
 
 Repetitions and errors
 ----------------------
@@ -530,10 +584,13 @@ Concurrent requests
      - Both take place.
    * - ``CONTROL.ARM``
      - An arm while an occasion runs
-     - Refused and flagged. The running occasion is not affected.
+     - Refused and flagged in ``STATUS`` and in bit 38 of this occasion's end report. The running occasion is not affected.
+   * - ``CONTROL.ARM``, report queue
+     - An arm decided on the edge on which the end report is queued
+     - Refused, because ``STATUS.RUNNING`` is still 1, and counted in that end report (see "Refused arms in the end report").
    * - ``CONTROL.ARM``
      - An arm with the configuration out of range
-     - Refused and flagged. No occasion starts.
+     - Refused and flagged in ``STATUS``. No occasion starts. While no occasion runs, no end report counts it.
    * - Configuration registers
      - A write during an occasion
      - Stored and read back at once, used from the next accepted arm. The running occasion is not affected.
