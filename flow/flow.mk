@@ -434,6 +434,13 @@ $(FLOW_PICTURES)/%_spares.png: $(FLOW_BUILD)/%/final.def scripts/spare_picture.p
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $< $(addprefix --lef ,$(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)) \
 	    --margin $(PICTURE_SPARE_MARGIN_$*) --width $(PICTURE_SPARE_WIDTH_$*) --output $@
 
+# Region of release 1.3.1's ECO on the top, with the nets whose connections it changed and the spares it used
+$(FLOW_PICTURES)/ginan_prd_eco2_region.png: $(ECO2_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO2_SPARES) \
+    scripts/eco_picture.py $(PARTITION_LEF)
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO2_BUILD)/final.def $(TOP_BUILD)/final.def \
+	    $(addprefix --lef ,$(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)) --spares $(ECO2_SPARES) \
+	    --margin 10 --width 500 --output $@
+
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)
 flow-floorplan: $(PARTITION_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.odb
@@ -475,7 +482,8 @@ flow-route: flow-route-antenna flow-route-prd
 flow-final: flow-final-antenna flow-final-prd
 flow-eco: flow-eco-antenna flow-eco-prd
 flow-route-pictures: $(FLOW_PICTURES)/ginan_antenna_route.png $(FLOW_PICTURES)/ginan_prd_route.png \
-                     $(FLOW_PICTURES)/ginan_antenna_spares.png $(FLOW_PICTURES)/ginan_prd_spares.png
+                     $(FLOW_PICTURES)/ginan_antenna_spares.png $(FLOW_PICTURES)/ginan_prd_spares.png \
+                     $(FLOW_PICTURES)/ginan_prd_eco2_region.png
 
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
 flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def
