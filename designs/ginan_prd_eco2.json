@@ -54,7 +54,7 @@
       "+test=single_repetition",
       "+test=two_occasions",
       "+test=predecessor",
-      "+test=errors",
+      "+test=errors +end_window",
       "+test=registers"
     ]
   },

@@ -212,3 +212,14 @@ reason = "with one peak per window the only slot is 0, and an insert while one p
 module = "prd_power_noise"
 text = ["assign clipped_power = scaled_power[24] ? POWER_MAX : scaled_power[23:0];"]
 reason = "transform outputs stay below 25,200 in magnitude, so a bin power stays below 9.93e6, under the 24-bit limit"
+
+# End reports that the patched testbench checks with the flag set, in its end-window runs
+[[goal]]
+figure = "bench_arm_refused_reports"
+min = 12
+
+# Release 1.3's RTL against the patched testbench, which must fail it
+[[fault]]
+name = "release_1_3_rtl"
+build = "make eco2-fault-release-1-3"
+fails = "bench"
