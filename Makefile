@@ -200,7 +200,7 @@ signoff-reference: check-mapping
 # on a bad input, which must fail. Every check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := flow-check check-mapping check-scan check-reset check-flat-timing check-gated-flops check-current-density \
               check-idle-power power-breakdown check-sky130 check-root-gates check-supply-pins check-handoff-sdc \
-              check-views check-spares
+              check-views check-spares check-floorplan
 OWN_CHECKS_BAD := flow-check-bad flow-constraints-bad check-scan-bad check-reset-bad check-flat-timing-bad \
                   check-gated-flops-bad check-current-density-bad check-idle-power-bad power-breakdown-bad \
                   check-sky130-bad check-root-gates-bad check-supply-pins-bad check-handoff-sdc-bad check-views-bad \

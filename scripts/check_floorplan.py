@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+from spare_cells import LayoutError, read_used
+
 # Placed utilization may exceed the starting figure by what placement's repairs add, and fall short by rounding
 PLACED_BELOW = 0.02
 PLACED_ABOVE = 0.08
@@ -82,6 +84,7 @@ def read_lef(paths):
             macros[match.group(1)] = {
                 "width": float(size.group(1)), "height": float(size.group(2)),
                 "block": kind.group(1) == "BLOCK", "pins": pins,
+                "filler": bool(re.search(r"CLASS\s+CORE\s+SPACER\b", body)),
             }
     return macros
 
@@ -116,9 +119,10 @@ class Def:
                     entry.update(x=float(words[at + 2]) / self.units, y=float(words[at + 3]) / self.units)
             self.pins[words[0]] = entry
         self.nets = {}
+        # A routed net's wiring follows its connections, after the first option
         for statement in self.section(text, "NETS"):
             words = statement.split()
-            connections = re.findall(r"\( (\S+) (\S+)[^)]*\)", statement)
+            connections = re.findall(r"\( (\S+) (\S+)[^)]*\)", re.split(r"\s\+\s", statement, maxsplit=1)[0])
             self.nets[self.name(words[0])] = [(self.name(a), b) for a, b in connections]
         self.blockages = []
         for statement in self.section(text, "BLOCKAGES"):
@@ -148,8 +152,9 @@ class Def:
 
 
 class Check:
-    def __init__(self, block, placed, start, lefs, outline=None):
+    def __init__(self, block, placed, start, lefs, outline=None, used=()):
         self.block = block
+        self.used = set(used)
         self.failures = []
         root = pathlib.Path(__file__).resolve().parent.parent
         outline = outline or pathlib.Path(placed).parent.parent / "outline.tcl"
@@ -177,8 +182,10 @@ class Check:
             width, height = height, width
         return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
+    # Fillers of a final layout are neither placed logic nor intruders
     def cells(self, layout):
-        return [name for name, c in layout.components.items() if not self.macros[c["master"]]["block"]]
+        return [name for name, c in layout.components.items()
+                if not self.macros[c["master"]]["block"] and not self.macros[c["master"]]["filler"]]
 
     def blocks(self, master):
         return sorted(name for name, c in self.layout.components.items() if c["master"] == master)
@@ -282,7 +289,7 @@ class Check:
                 if owner == "PIN":
                     reached.append((owner, pin))
                 elif self.direction(owner, pin) == "INPUT":
-                    if re.search(r"_(buf|inv)_\d+$", self.layout.components[owner]["master"]):
+                    if re.search(r"_(buf_\d+|inv_\d+|dlygate\w+)$", self.layout.components[owner]["master"]):
                         nets += [n for p, n in self.component_pins[owner] if self.direction(owner, p) == "OUTPUT"]
                     else:
                         reached.append((owner, pin))
@@ -357,16 +364,19 @@ class Check:
                         f"chain {scan_in} ends on {last}, no synchronizer's first stage")
         self.expect(len(ports) == len(set(ports)) and len(ports) > 0, f"{len(ports)} chains as set")
 
-        # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied
+        # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied. A used
+        # spare flop is never set apart.
         set_apart = set()
         for flop in sorted(flops - stitched):
-            if SPARE_FLOP.match(flop):
+            if SPARE_FLOP.match(flop) and flop not in self.used:
                 reason = self.untied_spare(flop)
                 if reason is None:
                     set_apart.add(flop)
                 else:
                     print(f"      {flop} is named as a spare flop but not set apart: {reason}")
         print(f"set apart {len(set_apart)} spare flops (spare_*, on their group's ties)")
+        for flop in sorted(self.used & flops):
+            print(f"      used spare flop {flop} {'in a chain' if flop in stitched else 'on no chain'}")
         missing = flops - stitched - set_apart
         example = f", such as {min(missing)}" if missing else ""
         self.expect(not missing, f"every scan flop in a chain but the spares set apart ({len(missing)} not{example}, "
@@ -554,11 +564,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--outline", help="the frozen outline's settings, by default outline.tcl in the folder above "
                                            "the placed DEF's")
+    parser.add_argument("--used", metavar="LIST", help="an ECO's list of used spares, whose flops must be in a chain")
     parser.add_argument("--bypass", metavar="DEF",
                         help="write a copy of the placed DEF in which the first chain bypasses its middle flop, "
                              "and check nothing")
     args = parser.parse_args()
-    check = Check(args.block, args.placed, args.start, args.lef, args.outline)
+    try:
+        used = read_used(args.used)[0] if args.used else ()
+    except (OSError, LayoutError) as error:
+        sys.exit(f"check_floorplan: {error}")
+    check = Check(args.block, args.placed, args.start, args.lef, args.outline, used)
     if args.bypass:
         check.write_bypass(args.bypass)
         sys.exit(0)
