@@ -94,9 +94,9 @@ synth-prd: $(BUILD)/synth/ginan_prd/synth.v
 
 synth-sky130: $(BUILD)/synth/sky130/synth.v
 
-# sky130 reference
-check-mapping: $(BUILD)/synth/sky130/synth.v
-	$(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $<
+# sky130 reference, release 1.3's and that of the top under the own checks
+check-mapping: $(sort $(BUILD)/synth/sky130/synth.v $(CHECK_SKY130))
+	for netlist in $^; do $(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $$netlist || exit 1; done
 
 # Equivalence of the partition's netlist with its RTL
 equivalence-antenna: $(BUILD)/equivalence/ginan_antenna/equivalent

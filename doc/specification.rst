@@ -943,7 +943,7 @@ The ECO'd top is signed off as ``ginan_prd_eco2``, whose locked limits are the t
 Its configuration adds to the top's:
 
 - a [frozen] table that starts from release 1.3's routed top and keeps the ports, pins and pin order, the outline, placement, base layers and clock tree, and the top two metals with their vias,
-- ``timing.max_fanout`` at the library's 8, since the nets of the table above carry 8 loads, with mode constraints that read release 1.3's and raise the maximum fanout to 8,
+- ``timing.max_fanout`` at the library's 8, since a tap may take a net's free load, with mode constraints that read release 1.3's and raise the maximum fanout to 8,
 - goals of 0 for ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, and a goal for ``nets_rerouted`` at the figure below,
 - a bench figure, the patched testbench's count of end reports checked with the flag set,
 - a fault that runs release 1.3's RTL against the patched testbench, which must fail it.
