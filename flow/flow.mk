@@ -404,7 +404,7 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) \
-	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd
+	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd=$(HANDOFF_TOP_RUN)
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
