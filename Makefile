@@ -42,7 +42,7 @@ CHECK_SKY130_CASES ?= collisions late_error
 else
 CHECK_TREE ?= $(ECO2_TREE)
 CHECK_SKY130 ?= $(BUILD)/eco2/synth/sky130/synth.v
-CHECK_SKY130_CASES ?= collisions late_error
+CHECK_SKY130_CASES ?= collisions late_error refused_arm
 endif
 
 include tools/tools.mk
