@@ -86,7 +86,8 @@ $(GATE)/sky130/copied: $(GATE)/sky130/inputs.sha256
 # Idle and full-load activity
 # The testbench's idle run streams three symbols with nothing armed, and the window takes the last two. In the
 # workload run the partitions work on repetition k during symbol k + 1, so symbols 2 to 5 are at full load. The
-# testbench reads its cases below its working folder, so the runs start in the tree.
+# runs start in the project's root, below which release 1.3's testbench reads its cases; the patched one reads them
+# beside its own source, which is named from the root.
 GATE_ACTIVITY_SOURCES = $(addprefix $(GATE_TREE)/,rtl/common/ginan_pkg.sv tb/ginan_prd_tb.sv tb/gate/activity_bench.sv)
 GATE_WINDOW_idle := +activity_symbol=1 +activity_symbols=2
 GATE_WINDOW_workload := +activity_symbol=2 +activity_symbols=4
@@ -105,7 +106,7 @@ $(GATE)/activity/obj/Vactivity_bench: $(GATE)/activity/sources.sha256 $(GATE)/ih
 
 $(GATE)/activity/%.saif: $(GATE)/activity/obj/Vactivity_bench
 	rm -f $@
-	cd $(GATE_TREE) && timeout $(GATE_TIMEOUT) $(abspath $<) +test=$* $(GATE_WINDOW_$*) +activity_file=$(abspath $@) \
+	timeout $(GATE_TIMEOUT) $(abspath $<) +test=$* $(GATE_WINDOW_$*) +activity_file=$(abspath $@) \
 	    +activity_scope=$(subst /,.,$(GATE_SCOPE)) > $(abspath $(@D))/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	grep 'activity window' $(@D)/$*.log
 	grep -qx 'BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; exit 1; }

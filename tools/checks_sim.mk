@@ -131,7 +131,8 @@ check-reset-bad:
 
 # Root clock gates of the partitions against the occasion and its roots, in the testbench on the RTL of the design
 # that the top was built from. Each run is given with the least number of occasions that it must show, because the
-# idle run arms nothing. The testbench reads its cases below its working folder, so the runs start in the tree.
+# idle run arms nothing. The runs start in the project's root, below which release 1.3's testbench reads its cases;
+# the patched one reads them beside its own source, which is named from the root.
 ROOT_GATE_BUILD = $(CHECKS_BUILD)/root_gates
 ROOT_GATE_TREE ?= $(CHECK_TREE)
 ROOT_GATE_RTL = $(ROOT_GATE_TREE)/$(RTL_PKG) \
@@ -153,7 +154,7 @@ $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench: $(ROOT_GATE_BUILD)/sources.sha256
 	    > $(ROOT_GATE_BUILD)/build.log 2>&1 || { tail -n 40 $(ROOT_GATE_BUILD)/build.log; exit 1; }
 
 # One run: folder, bench run, least occasions, further plusargs
-root_gate_run = (cd $(ROOT_GATE_TREE) && timeout $(SIM_TIMEOUT) $(abspath $(ROOT_GATE_BUILD))/obj/Vroot_gate_bench \
+root_gate_run = (timeout $(SIM_TIMEOUT) $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench \
                 +test=$2 +root_gate_occasions=$3 $4) > $1/$2.log 2>&1
 
 check-root-gates: $(ROOT_GATE_BUILD)/obj/Vroot_gate_bench
