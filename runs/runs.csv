@@ -46,3 +46,6 @@ spare_cells,ginan_antenna,"6_eco, sign-off --record",0.850,0.00,0.091,0,0,672242
 spare_cells,ginan_prd,"6_eco, sign-off --record",0.183,0.00,0.108,0,0,491623,9f5b8f8
 release_1_3,ginan_antenna,"6_eco, sign-off --release",0.850,0.00,0.091,0,0,672242,f3409d7
 release_1_3,ginan_prd,"6_eco, sign-off --release",0.183,0.00,0.108,0,0,491623,f3409d7
+eco2_trial,ginan_prd_eco2,"eco2 stage, flow extraction",0.184,0.00,0.108,0,0,491623,1dcb31a
+release_1_3_1,ginan_antenna,"6_eco, sign-off --release",0.850,0.00,0.091,0,0,672242,ed3a5d8
+release_1_3_1,ginan_prd_eco2,"eco2, sign-off --release",0.185,0.00,0.108,0,0,491623,ed3a5d8
