@@ -500,7 +500,6 @@ Detection reports, the registers, ``STATUS`` and every port behave as in release
 Repetitions and errors
 ----------------------
 
-Each antenna writes a repetition into one half of its subcarrier buffer and changes halves at every start.
 A repetition of an antenna is complete when 139 subcarriers have arrived after its start.
 A subcarrier beyond the 139th is discarded, and a start before the 139th leaves that repetition incomplete.
 Both are input errors, which set ``STATUS.INPUT_ERROR`` and the end report's flag.
@@ -518,14 +517,35 @@ The bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
 Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
 The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the previous one opens the next repetition in the other half.
+Every antenna writes a repetition into the half in which the top opened it, so the four antennas always switch halves together.
+An antenna's first start in a repetition, whether it opened the repetition or came up to 255 cycles later, is written, and its 139 subcarriers complete that antenna's share.
+Opening a repetition in a half discards every antenna's data of the earlier repetition there.
 A repetition is processed when all four antennas have completed it, or 64 cycles after the first antenna completed it, whichever comes first.
 An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
+Once the last repetition is being processed, or the occasion has timed out, starts open no repetition and are not written.
+
+A fault on an antenna's starts costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault on antenna a
+     - What antenna a contributes
+   * - Lost start: a repetition arrives with ``ant<a>_start`` low on its first subcarrier
+     - Zero to that repetition, whose subcarriers are input errors (beyond the 139th of the previous one). Its own data from its next start on.
+   * - Missed repetition: no subcarriers at all
+     - Zero to that repetition, with no input error. Its own data from its next start on.
+   * - Second start less than 256 cycles after the start that opened the repetition
+     - The second start is not written, and nor are the subcarriers after it up to the antenna's next start. What the antenna wrote before it stays, so it contributes zero if the second start came before its 139th subcarrier (an input error) and its own data otherwise.
+   * - Stray start at least 256 cycles after the start that opened the repetition
+     - The stray start opens a repetition of its own, which is skipped if no antenna completes it. The next start of the stream then opens the next repetition in the other half, and every antenna contributes its own data to it. Antenna a's start there is an input error, because its stray repetition was left incomplete.
+   * - Start before the arm takes effect
+     - Zero to the repetition that that start began, even where another antenna's later start opens it as repetition 1, and no input error. Its own data from its next start on.
 
 If no repetition starts processing within 3 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
 Its survivors are then discarded without a decision.
-An antenna that loses a start writes its following repetitions into the opposite half from the other antennas until the next arm (see the specification, "Known limitations").
 
 Resets
 ------

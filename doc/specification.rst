@@ -170,7 +170,7 @@ Ports
      - ``ant_valid``, ``ant_start``, ``ant_data[19:0]``
      - The antenna stream, registered at the top's port and again at the partition's
    * - control
-     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_noise_clip[7:0]``
+     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_write_half``, ``ctl_write_start``, ``ctl_noise_clip[7:0]``
      - From the scheduler
    * - status
      - ``sts_repetition_ready``, ``sts_input_error``
@@ -194,7 +194,9 @@ Timing at the partition ports
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
 - ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens the root gate, the write side's gate and the gates of the buffer's read side and the transform for its own cycle, and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
-- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a repetition is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th.
+- ``ctl_write_half`` is the half of the repetition that is open at the top. It changes only when the scheduler opens a repetition, and an arm sets it to 1, so that repetition 1 opens in half 0.
+- ``ctl_write_start`` is high two cycles after ``ant_valid`` and ``ant_start`` were high together at the partition's ports if the scheduler writes that start, which is then the antenna's first start in the repetition that ``ctl_write_half`` names in the same cycle. A start for which it stays low is not written.
+- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a written start is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th, written or not.
 
 The head beat of one root can fall in the same cycle as the last bin of the previous root, which is why it has its own valid.
 
@@ -202,7 +204,11 @@ Subcarrier buffer
 ~~~~~~~~~~~~~~~~~
 
 One single-port 256x64 RAM holds two halves of 128 words, two subcarriers a word (bits [19:0] the even subcarrier, [39:20] the odd one).
-Each start after the arm switches the write half, the first start writing half 0.
+The buffer writes each repetition into the half in which the scheduler opened it, so the halves of the four partitions switch together.
+It takes a start and counts its subcarriers at once, for the input errors, but writes them only once ``ctl_write_start`` says that the start is written, two cycles later.
+That is also the earliest cycle of the start's first word write, which takes its half and enable from the ports directly.
+A change of ``ctl_write_half`` is a new repetition: it clears the complete flag of the half that it names and ends any write that is still going into an earlier repetition.
+A half's complete flag is set by the 139th subcarrier of a written start, unless a repetition opened up to that subcarrier's cycle, which the flag waits two cycles to see.
 Writes take the port first.
 Reads, one word per two subcarriers of the root, are prefetched into a queue, so a burst of one subcarrier per cycle never stalls a root.
 ``ctl_buffer_select`` names the half that the root reads, and the complete flag of that half is sampled at the root start.
@@ -266,10 +272,14 @@ Occasion scheduler
 
 The scheduler follows the rules in the interface description ("Arming", "Repetitions and errors").
 It counts repetitions by the starts seen at the top's antenna input registers, as the interface description says, and sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` set to the half of the repetition being processed.
-A skipped repetition therefore leaves the halves of later ones right.
+Each start is decided in the cycle in which it reaches the scheduler.
+A start that opens a repetition switches ``ctl_write_half``, and the scheduler writes it and every other antenna's first start in that repetition (``ctl_write_start``).
+A second start of one antenna in the same repetition is not written, and no start is written once the last repetition has begun or the occasion has timed out.
+Every partition therefore holds a repetition in the half that the scheduler reads for it, and a skipped repetition leaves the halves of later ones right.
+The readiness of each half sees the same decisions three cycles later, because a repetition's ready pulse can reach the scheduler two cycles after the next start of the same antenna.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
-From release 1.3.1 the scheduler also keeps the flag of arms refused during the occasion, which goes into the end report (see "Metal-only ECO of release 1.3.1").
+The scheduler also keeps the flag of arms refused during the occasion, which the report queue puts into bit 38 of the end report.
 
 In release 1.1 the scheduler clears ``ctl_capture_enable`` on the first clock edge at which the occasion is drained (the last repetition begun, no root being issued, every begun repetition decided), five edges before the end report enters the queue at the earliest.
 The enable takes two registers to reach the subcarrier buffer, and an error takes three more to reach the scheduler, so the last error can still be in the top's input error registers when the end word is loaded.
@@ -281,7 +291,7 @@ Report queue
 
 Sixteen 48-bit entries in flops.
 Its clock gate opens on a push or a pop, not on the occasion, so reports left at the end of an occasion drain while the rest of the block is idle.
-From release 1.3.1 bit 38 of an end report is taken from the scheduler's refused-arm flag in the push cycle itself, not from the end word.
+Bit 38 of an end report is taken from the scheduler's refused-arm flag in the push cycle itself, so that an arm refused in that cycle is reported too.
 
 Ring node
 ~~~~~~~~~
@@ -963,7 +973,6 @@ The flag's own paths keep 1.94 ns of setup into the queue's bit 38 entries and 0
 Known limitations
 -----------------
 
-- An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 Partition port budgets
