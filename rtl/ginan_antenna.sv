@@ -24,6 +24,8 @@ module ginan_antenna (
   input  logic [7:0]  ctl_root_inverse,
   input  logic        ctl_first_repetition,
   input  logic        ctl_buffer_select,
+  input  logic        ctl_write_half,
+  input  logic        ctl_write_start,
   input  logic [7:0]  ctl_noise_clip,
 
   output logic        sts_repetition_ready,
@@ -54,6 +56,8 @@ module ginan_antenna (
   logic [7:0]  root_inverse_q;
   logic        first_repetition_q;
   logic        buffer_select_q;
+  logic        write_half_q;
+  logic        write_start_q;
   logic [7:0]  noise_clip_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,6 +67,8 @@ module ginan_antenna (
       clock_enable_q <= 1'b0;
       capture_enable_q <= 1'b0;
       arm_q <= 1'b0;
+      write_half_q <= 1'b1;
+      write_start_q <= 1'b0;
       root_start_q <= 1'b0;
     end else begin
       ant_valid_q <= ant_valid;
@@ -70,6 +76,8 @@ module ginan_antenna (
       clock_enable_q <= ctl_clock_enable;
       capture_enable_q <= ctl_capture_enable;
       arm_q <= ctl_arm;
+      write_half_q <= ctl_write_half;
+      write_start_q <= ctl_write_start;
       root_start_q <= ctl_root_start;
     end
   end
@@ -299,6 +307,8 @@ module ginan_antenna (
     .ant_valid       (ant_valid_q),
     .ant_start       (ant_start_q),
     .ant_data        (ant_data_q),
+    .write_half      (write_half_q),
+    .write_start     (write_start_q),
     .repetition_ready(repetition_ready),
     .input_error     (input_error),
     .root_start      (root_start_q),

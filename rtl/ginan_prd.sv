@@ -92,6 +92,8 @@ module ginan_prd (
   logic [7:0]        ctl_root_inverse;
   logic              ctl_first_repetition;
   logic              ctl_buffer_select;
+  logic              ctl_write_half;
+  logic [3:0]        ctl_write_start;
   logic [7:0]        ctl_noise_clip;
   logic [3:0]        root_repetition;
   logic              root_last;
@@ -101,6 +103,7 @@ module ginan_prd (
   logic [47:0]       detection_word;
   logic              end_push;
   logic [47:0]       end_word;
+  logic              end_arm_refused;
   logic              end_space;
 
   // partition ports, top side
@@ -112,6 +115,8 @@ module ginan_prd (
   logic [3:0][7:0]   part_root_inverse;
   logic [3:0]        part_first_repetition;
   logic [3:0]        part_buffer_select;
+  logic [3:0]        part_write_half;
+  logic [3:0]        part_write_start;
   logic [3:0][7:0]   part_noise_clip;
   logic [3:0]        part_repetition_ready;
   logic [3:0]        part_input_error;
@@ -219,12 +224,16 @@ module ginan_prd (
         part_clock_enable[a] <= 1'b0;
         part_capture_enable[a] <= 1'b0;
         part_arm[a] <= 1'b0;
+        part_write_half[a] <= 1'b1;
+        part_write_start[a] <= 1'b0;
         repetition_ready[a] <= 1'b0;
         input_error[a] <= 1'b0;
       end else begin
         part_clock_enable[a] <= ctl_clock_enable;
         part_capture_enable[a] <= ctl_capture_enable;
         part_arm[a] <= ctl_arm;
+        part_write_half[a] <= ctl_write_half;
+        part_write_start[a] <= ctl_write_start[a];
         repetition_ready[a] <= part_repetition_ready[a];
         input_error[a] <= part_input_error[a];
       end
@@ -269,6 +278,8 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[0]),
     .ctl_first_repetition(part_first_repetition[0]),
     .ctl_buffer_select   (part_buffer_select[0]),
+    .ctl_write_half      (part_write_half[0]),
+    .ctl_write_start     (part_write_start[0]),
     .ctl_noise_clip      (part_noise_clip[0]),
     .sts_repetition_ready(part_repetition_ready[0]),
     .sts_input_error     (part_input_error[0]),
@@ -298,6 +309,8 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[1]),
     .ctl_first_repetition(part_first_repetition[1]),
     .ctl_buffer_select   (part_buffer_select[1]),
+    .ctl_write_half      (part_write_half[1]),
+    .ctl_write_start     (part_write_start[1]),
     .ctl_noise_clip      (part_noise_clip[1]),
     .sts_repetition_ready(part_repetition_ready[1]),
     .sts_input_error     (part_input_error[1]),
@@ -327,6 +340,8 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[2]),
     .ctl_first_repetition(part_first_repetition[2]),
     .ctl_buffer_select   (part_buffer_select[2]),
+    .ctl_write_half      (part_write_half[2]),
+    .ctl_write_start     (part_write_start[2]),
     .ctl_noise_clip      (part_noise_clip[2]),
     .sts_repetition_ready(part_repetition_ready[2]),
     .sts_input_error     (part_input_error[2]),
@@ -356,6 +371,8 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[3]),
     .ctl_first_repetition(part_first_repetition[3]),
     .ctl_buffer_select   (part_buffer_select[3]),
+    .ctl_write_half      (part_write_half[3]),
+    .ctl_write_start     (part_write_start[3]),
     .ctl_noise_clip      (part_noise_clip[3]),
     .sts_repetition_ready(part_repetition_ready[3]),
     .sts_input_error     (part_input_error[3]),
@@ -463,6 +480,8 @@ module ginan_prd (
     .ctl_root_inverse    (ctl_root_inverse),
     .ctl_first_repetition(ctl_first_repetition),
     .ctl_buffer_select   (ctl_buffer_select),
+    .ctl_write_half      (ctl_write_half),
+    .ctl_write_start     (ctl_write_start),
     .ctl_noise_clip      (ctl_noise_clip),
     .root_repetition     (root_repetition),
     .root_last           (root_last),
@@ -472,6 +491,7 @@ module ginan_prd (
     .detection_dropped   (detection_dropped),
     .end_push            (end_push),
     .end_word            (end_word),
+    .end_arm_refused     (end_arm_refused),
     .end_space           (end_space)
   );
 
@@ -483,6 +503,7 @@ module ginan_prd (
     .detection_word   (detection_word),
     .end_push         (end_push),
     .end_word         (end_word),
+    .end_arm_refused  (end_arm_refused),
     .detection_dropped(detection_dropped),
     .end_space        (end_space),
     .rpt_valid        (rpt_valid),

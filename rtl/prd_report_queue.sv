@@ -9,6 +9,7 @@ module prd_report_queue (
   input  logic [47:0] detection_word,
   input  logic        end_push,
   input  logic [47:0] end_word,
+  input  logic        end_arm_refused,
   output logic        detection_dropped,
   output logic        end_space,
   output logic        rpt_valid,
@@ -30,7 +31,8 @@ module prd_report_queue (
   assign pop = occupied[0] & rpt_ready;
   assign detection_dropped = detection_push & occupied[DEPTH-2];
   assign push = (detection_push & ~occupied[DEPTH-2]) | (end_push & ~occupied[DEPTH-1]);
-  assign push_word = end_push ? end_word : detection_word;
+  // End report bit 38 is the scheduler's refused-arm flag, taken in the push cycle itself
+  assign push_word = end_push ? {end_word[47:39], end_arm_refused, end_word[37:0]} : detection_word;
   assign end_space = ~occupied[DEPTH-1];
   assign rpt_valid = occupied[0];
   assign rpt_data = entry[0];

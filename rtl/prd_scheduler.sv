@@ -1,6 +1,7 @@
 // Runs one occasion from an accepted arm to its end report. An arm is checked against the configuration
-// and copies it. Antenna starts open repetitions in alternating buffer halves, and each repetition that
-// some antenna completes is issued as ROOTS root starts, 256 cycles apart, reading its own half. The
+// and copies it. Antenna starts open repetitions in alternating buffer halves, and the partitions write each
+// antenna's first start of the open repetition into its half. Each repetition that some antenna completes
+// is issued as ROOTS root starts, 256 cycles apart, reading its own half. The
 // occasion ends after REPETITIONS repetitions or on the repetition timeout, once the datapath has decided
 // the last root and the end report has a queue entry.
 module prd_scheduler
@@ -41,6 +42,8 @@ module prd_scheduler
   output logic [7:0]         ctl_root_inverse,
   output logic               ctl_first_repetition,
   output logic               ctl_buffer_select,
+  output logic               ctl_write_half,
+  output logic [3:0]         ctl_write_start,
   output logic [7:0]         ctl_noise_clip,
   output logic [3:0]         root_repetition,
   output logic               root_last,
@@ -50,6 +53,7 @@ module prd_scheduler
   input  logic               detection_dropped,
   output logic               end_push,
   output logic [47:0]        end_word,
+  output logic               end_arm_refused,
   input  logic               end_space
 );
 
@@ -162,8 +166,13 @@ module prd_scheduler
 
   // start events
   logic [2:0][3:0] start_delay;
+  logic [2:0]      open_delay;
   logic            arm_echo;
   logic            start_gate;
+  logic [3:0]      start_counted;
+  logic            open_now;
+  logic [3:0]      joined;
+  logic [3:0]      write_start_now;
   logic [3:0]      start_now;
   logic [8:0]      start_age;
   logic            start_event;
@@ -171,21 +180,48 @@ module prd_scheduler
   logic [3:0]      antenna_half;
 
   // A start reaches the partitions one register after us, and they take it once their copy of ctl_arm,
-  // two registers behind ours, has fallen, so we listen from the second cycle after ctl_arm. Starts are
-  // then delayed by three cycles, because a repetition's ready pulse can reach us two cycles after the
-  // next start of the same antenna.
+  // two registers behind ours, has fallen, so we listen from the second cycle after ctl_arm.
   assign start_gate = accepting & ~ctl_arm & ~arm_echo;
+  assign start_counted = repetition_start & {4{start_gate}};
+
+  // Each start is decided as it arrives, so that the partitions know its half before they write its first word.
+  // Only an antenna's first start in the open repetition is written.
+  assign open_now = (|start_counted) & (start_age >= START_SPACING);
+  assign write_start_now = start_counted & ({4{open_now}} | ~joined);
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      joined <= '0;
+      ctl_write_half <= 1'b1;
+      ctl_write_start <= '0;
+    end else if (arm_accept) begin
+      joined <= '0;
+      ctl_write_half <= 1'b1;
+      ctl_write_start <= '0;
+    end else begin
+      joined <= open_now ? start_counted : (joined | start_counted);
+      ctl_write_start <= write_start_now;
+      if (open_now) begin
+        ctl_write_half <= ~ctl_write_half;
+      end
+    end
+  end
+
+  // The readiness below sees each start three cycles late, because a repetition's ready pulse can reach us two
+  // cycles after the next start of the same antenna.
   assign start_now = start_delay[2];
-  assign start_event = (|start_now) & (start_age >= START_SPACING);
+  assign start_event = open_delay[2];
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= '0;
+      open_delay <= '0;
       arm_echo <= 1'b0;
       open_half <= 1'b1;
       antenna_half <= 4'hF;
     end else begin
-      start_delay <= {start_delay[1:0], repetition_start & {4{start_gate}}};
+      start_delay <= {start_delay[1:0], start_counted};
+      open_delay <= {open_delay[1:0], open_now};
       arm_echo <= ctl_arm;
 
       if (arm_accept) begin
@@ -211,7 +247,7 @@ module prd_scheduler
       start_age <= START_SPACING;
     end else if (arm_accept) begin
       start_age <= START_SPACING;
-    end else if (start_event) begin
+    end else if (open_now) begin
       start_age <= 9'd1;
     end else if (start_age != START_SPACING) begin
       start_age <= start_age + 9'd1;
@@ -391,6 +427,23 @@ module prd_scheduler
     end
   end
 
+  // Refused arms of the running occasion. The flag holds the refusals of earlier cycles, and the end report takes
+  // it together with this cycle's refusal, so an arm refused in the cycle of end_push is reported too. The counter
+  // clock runs in every cycle in which the flag can be set (running) or cleared (an accepted arm).
+  logic arm_refused_seen;
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_refused_seen <= 1'b0;
+    end else if (arm_accept) begin
+      arm_refused_seen <= 1'b0;
+    end else if (arm_pending && running) begin
+      arm_refused_seen <= 1'b1;
+    end
+  end
+
+  assign end_arm_refused = arm_refused_seen | (arm_pending & running);
+
   // With no occasion running, timeout_event, end_push and the start pipeline are already low, so the registers
   // that are written in every cycle hold while the counter clock is stopped.
   always_ff @(posedge counter_clk or negedge rst_n) begin
@@ -492,16 +545,16 @@ module prd_scheduler
                    running || (arm_pending && configuration_valid))
     else $error("occasion counters clocked with no occasion running or accepted");
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-                   !running |-> (start_delay == '0) && !arm_echo && !issuing && (root_timer == 9'd0)
-                                && !ctl_root_start && !timeout_event && !end_push)
+                   !running |-> (start_delay == '0) && (open_delay == '0) && (ctl_write_start == '0) && !arm_echo
+                                && !issuing && (root_timer == 9'd0) && !ctl_root_start && !timeout_event && !end_push)
     else $error("occasion counters not at rest with no occasion running");
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                    !running && !(arm_pending && configuration_valid)
                    |=> $stable({ending, timed_out, dropped_seen, detections, occasion_number, repetitions_begun,
                                 repetitions_done, settle_count, ctl_capture_enable, ctl_clock_enable, end_word,
-                                open_half, antenna_half, pending, pending_half, issue_half, slot, timeout_count,
-                                ctl_root_slot, ctl_root_inverse, ctl_first_repetition, ctl_buffer_select,
-                                root_repetition, root_last, root_last_repetition}))
+                                arm_refused_seen, open_half, antenna_half, joined, ctl_write_half, pending, pending_half,
+                                issue_half, slot, timeout_count, ctl_root_slot, ctl_root_inverse, ctl_first_repetition,
+                                ctl_buffer_select, root_repetition, root_last, root_last_repetition}))
     else $error("occasion counters changed with no occasion running or accepted");
 
 endmodule

@@ -1,8 +1,9 @@
 // Subcarrier buffer of one antenna, two halves of one single-port RAM with two subcarriers a word.
-// The write side runs on the capture clock and always takes the port first. A root reads its
-// half through a four-word prefetch queue and streams the 139 subcarriers at a fixed offset from
-// its start, so write bursts never delay a root. The stream then stays at zero while the read
-// clock stops until the next root.
+// The write side runs on the capture clock and always takes the port first. It writes a repetition
+// into the half that the scheduler opened it in, once the scheduler's verdict on its start arrives
+// two cycles later. A root reads its half through a four-word prefetch queue and streams the 139
+// subcarriers at a fixed offset from its start, so write bursts never delay a root. The stream then
+// stays at zero while the read clock stops until the next root.
 module prd_subcarrier_buffer #(
   parameter int STREAM_OFFSET = 6
 ) (
@@ -16,6 +17,8 @@ module prd_subcarrier_buffer #(
   input  logic        ant_valid,
   input  logic        ant_start,
   input  logic [19:0] ant_data,
+  input  logic        write_half,
+  input  logic        write_start,
   output logic        repetition_ready,
   output logic        input_error,
 
@@ -36,12 +39,10 @@ module prd_subcarrier_buffer #(
 
   // capture state
   logic        started;
-  logic        write_half;
   logic [7:0]  count;
-  logic [1:0]  complete;
   logic [19:0] even_sample;
   logic        write_request;
-  logic [7:0]  write_address;
+  logic [6:0]  write_word;
   logic [39:0] write_data;
   logic        capture_fresh;
 
@@ -49,41 +50,94 @@ module prd_subcarrier_buffer #(
   logic        take_start;
   logic        take_next;
   logic        take_pair;
+  logic        take_last;
   logic        write_now;
 
   assign take = capture_enable && !arm && ant_valid;
   assign take_start = take && ant_start;
   assign take_next = take && !ant_start && started && (count != SUBCARRIERS);
   assign take_pair = take_next && (count[0] || (count == LAST_SUBCARRIER));
+  assign take_last = take_next && (count == LAST_SUBCARRIER);
 
-  assign repetition_ready = take_next && (count == LAST_SUBCARRIER);
   assign input_error = take && started && (ant_start ? (count != SUBCARRIERS) : (count == SUBCARRIERS));
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      write_half <= 1'b1;
       count <= '0;
-      complete <= '0;
       write_request <= 1'b0;
     end else if (arm) begin
       started <= 1'b0;
-      write_half <= 1'b1;
       count <= '0;
-      complete <= '0;
       write_request <= 1'b0;
     end else begin
       write_request <= take_pair;
       if (take_start) begin
         started <= 1'b1;
-        write_half <= !write_half;
-        complete[!write_half] <= 1'b0;
         count <= 8'd1;
       end else if (take_next) begin
         count <= count + 8'd1;
-        if (count == LAST_SUBCARRIER) begin
-          complete[write_half] <= 1'b1;
-        end
+      end
+    end
+  end
+
+  // Halves. The scheduler's verdict on a start taken in cycle t arrives in t + 2, the cycle in which the start's
+  // first word is written at the earliest, so that word takes its half and enable from the verdict directly.
+  // write_half changes only when the scheduler opens a repetition, which discards the data of the one before in
+  // that half and ends any write still going into an earlier repetition. An antenna's share of a repetition is
+  // complete only if its 139th subcarrier arrived before the next repetition opened; openings are seen two cycles
+  // after the subcarriers of the same cycle, so the complete flag waits for them.
+  logic [1:0]  start_pending;
+  logic        writing;
+  logic        word_written;
+  logic        last_write_half;
+  logic        opened;
+  logic        start_half;
+  logic        word_half;
+  logic [1:0]  complete_pending;
+  logic [1:0]  complete;
+
+  assign opened = (write_half != last_write_half);
+  assign word_written = start_pending[1] ? write_start : writing;
+  assign word_half = start_pending[1] ? write_half : start_half;
+  assign repetition_ready = take_last && writing;
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= '0;
+      writing <= 1'b0;
+      last_write_half <= 1'b1;
+      start_half <= 1'b0;
+      complete_pending <= '0;
+      complete <= '0;
+    end else if (arm) begin
+      start_pending <= '0;
+      writing <= 1'b0;
+      last_write_half <= 1'b1;
+      complete_pending <= '0;
+      complete <= '0;
+    end else begin
+      start_pending <= {start_pending[0], take_start};
+      last_write_half <= write_half;
+
+      if (take_start) begin
+        writing <= 1'b0;
+      end else if (start_pending[1]) begin
+        writing <= write_start;
+      end else if (opened) begin
+        writing <= 1'b0;
+      end
+
+      if (start_pending[1] && write_start) begin
+        start_half <= write_half;
+      end
+
+      complete_pending <= {complete_pending[0] && !opened, take_last && writing && !opened};
+      if (complete_pending[1] && !opened) begin
+        complete[start_half] <= 1'b1;
+      end
+      if (opened) begin
+        complete[write_half] <= 1'b0;
       end
     end
   end
@@ -94,7 +148,7 @@ module prd_subcarrier_buffer #(
       even_sample <= ant_data;
     end
     if (take_pair) begin
-      write_address <= {write_half, count[7:1]};
+      write_word <= count[7:1];
       write_data <= (count == LAST_SUBCARRIER) ? {20'd0, ant_data} : {ant_data, even_sample};
     end
   end
@@ -109,7 +163,7 @@ module prd_subcarrier_buffer #(
     end
   end
 
-  assign write_now = write_request && capture_fresh;
+  assign write_now = write_request && capture_fresh && word_written;
 
   // read side
   logic        reading;
@@ -204,13 +258,13 @@ module prd_subcarrier_buffer #(
     .clk         (clk),
     .enable      (write_now || read_go),
     .write_enable(write_now),
-    .address     (write_now ? write_address : {read_half, read_word}),
+    .address     (write_now ? {word_half, write_word} : {read_half, read_word}),
     .write_data  ({24'd0, write_data}),
     .read_data   (ram_read_data)
   );
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) take_pair |=> write_now)
+  assert property (@(posedge clk) disable iff (!rst_n) take_pair |=> write_request && capture_fresh)
     else $error("subcarrier buffer lost a write");
 
   assert property (@(posedge read_clk) disable iff (!rst_n) subcarrier_due |-> (queue_level != 3'd0))
