@@ -65,7 +65,7 @@ check-scan-prd:
 	cp $(ANTENNA_NETLIST) $(SCAN_BUILD)/ginan_prd/ginan_antenna.v
 	trace=0; simulation=0; \
 	$(call scan_chains,$(SCAN_BUILD)/ginan_prd,ginan_prd,$(SCAN_BUILD)/ginan_prd/ginan_prd.v \
-	    $(SCAN_BUILD)/ginan_prd/ginan_antenna.v,$(PRD_CLOCKS) $(used_spares)) || trace=1; \
+	    $(SCAN_BUILD)/ginan_prd/ginan_antenna.v,$(PRD_CLOCKS)) || trace=1; \
 	$(call netlist_sim,$(SCAN_BUILD)/ginan_prd,scan_shift_tb,$(SCAN_BUILD)/ginan_prd/ginan_antenna.v \
 	    $(SCAN_BUILD)/ginan_prd/ginan_prd.v $(SIM_BENCHES)/scan_shift_tb.sv,SCAN_TOP) || simulation=1; \
 	test $$trace$$simulation = 00 && grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/ginan_prd/sim.log

@@ -40,24 +40,6 @@ $(BUILD)/synth/sky130/inputs.sha256: FORCE
 $(BUILD)/synth/sky130/synth.v: $(BUILD)/synth/sky130/inputs.sha256
 	$(call synthesize,ginan_prd,sky130,$(@D),constraints/ginan_prd_sky130.sdc,$(RTL_SKY130))
 
-# Top and sky130 reference of release 1.3.1's patched sources
-$(BUILD)/eco2/synth/ginan_prd/inputs.sha256: FORCE $(ECO2_TREE)/patched
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --word "$(SYNTH_VERSION)" $(ECO2_RTL_IHP) constraints/ginan_prd_func.sdc tools/synth.tcl
-
-$(BUILD)/eco2/synth/ginan_prd/synth.v: $(BUILD)/eco2/synth/ginan_prd/inputs.sha256
-	$(call synthesize,ginan_prd,ihp,$(@D),constraints/ginan_prd_func.sdc,$(ECO2_RTL_IHP))
-
-$(BUILD)/eco2/synth/sky130/inputs.sha256: FORCE $(ECO2_TREE)/patched
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --word "$(SYNTH_VERSION)" $(ECO2_RTL_SKY130) constraints/ginan_prd_sky130.sdc tools/synth.tcl
-
-$(BUILD)/eco2/synth/sky130/synth.v: $(BUILD)/eco2/synth/sky130/inputs.sha256
-	$(call synthesize,ginan_prd,sky130,$(@D),constraints/ginan_prd_sky130.sdc,$(ECO2_RTL_SKY130))
-
-.PHONY: eco2-synth
-eco2-synth: $(BUILD)/eco2/synth/ginan_prd/synth.v $(BUILD)/eco2/synth/sky130/synth.v
-
 # Partition netlist against its RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs in
 # in/. The scan outputs are taken off both sides, since stitched chains are proved by the scan simulation instead.
