@@ -22,28 +22,13 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv)) $(RTL_UNITS)
 SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-# Release 1.3.1: a copy of release 1.3's sources with the ECO's patches applied, which the patched synthesis, the
-# ECO's sign-off and the own checks of the ECO'd top read
-ECO2_TREE := $(BUILD)/eco2/tree
-ECO2_PATCHES := eco/ginan_prd_eco2_rtl.patch eco/ginan_prd_eco2_bench.patch
-ECO2_SOURCES := rtl tb tests model
-ECO2_RTL_IHP := $(addprefix $(ECO2_TREE)/,$(RTL_IHP))
-ECO2_RTL_SKY130 := $(addprefix $(ECO2_TREE)/,$(RTL_SKY130))
-
-# Top level under the own checks, with its sign-off run and views, and the sky130 cases that they compare. The
-# ECO'd top of release 1.3.1 is the default, and CHECK_TOP=build/flow/ginan_prd points the checks at release 1.3's.
-CHECK_TOP ?= $(BUILD)/flow/ginan_prd_eco2
+# Top level under the own checks, with its sign-off run and views, and the sky130 cases that they compare
+CHECK_TOP ?= $(BUILD)/flow/ginan_prd
 CHECK_TOP_RUN ?= $(notdir $(CHECK_TOP))
 CHECK_TOP_VIEWS ?= $(CHECK_TOP)/views
-ifeq ($(CHECK_TOP_RUN),ginan_prd)
 CHECK_TREE ?= .
 CHECK_SKY130 ?= $(BUILD)/synth/sky130/synth.v
 CHECK_SKY130_CASES ?= collisions late_error
-else
-CHECK_TREE ?= $(ECO2_TREE)
-CHECK_SKY130 ?= $(BUILD)/eco2/synth/sky130/synth.v
-CHECK_SKY130_CASES ?= collisions late_error refused_arm
-endif
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -94,9 +79,9 @@ synth-prd: $(BUILD)/synth/ginan_prd/synth.v
 
 synth-sky130: $(BUILD)/synth/sky130/synth.v
 
-# sky130 reference, release 1.3's and that of the top under the own checks
-check-mapping: $(sort $(BUILD)/synth/sky130/synth.v $(CHECK_SKY130))
-	for netlist in $^; do $(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $$netlist || exit 1; done
+# sky130 reference
+check-mapping: $(BUILD)/synth/sky130/synth.v
+	$(PYTHON) scripts/check_mapping.py $(addprefix --lib ,$(SKY130_LIBS)) $<
 
 # Equivalence of the partition's netlist with its RTL
 equivalence-antenna: $(BUILD)/equivalence/ginan_antenna/equivalent
@@ -116,38 +101,6 @@ early-prd: $(EARLY_PRD)
 flow: $(FLOW_TARGETS)
 	@test -n "$(FLOW_TARGETS)" || { echo "flow/flow.mk names no FLOW_TARGETS"; exit 1; }
 
-# Patched copy of the sources for release 1.3.1
-.PHONY: eco2-tree eco2-cases eco2-bench eco2-fault-release-1-3
-eco2-tree: $(ECO2_TREE)/patched
-
-$(BUILD)/eco2/tree.sha256: FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO2_SOURCES) $(ECO2_PATCHES)
-
-$(ECO2_TREE)/patched: $(BUILD)/eco2/tree.sha256
-	rm -rf $(ECO2_TREE)
-	mkdir -p $(ECO2_TREE)
-	cp -r $(ECO2_SOURCES) $(ECO2_TREE)/
-	for patch in $(ECO2_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO2_TREE) < $$patch; done
-	touch $@
-
-# The patched copy's cases must be what its generator writes
-eco2-cases: $(ECO2_TREE)/patched
-	rm -rf $(BUILD)/eco2/cases
-	mkdir -p $(BUILD)/eco2/cases
-	cp -r $(ECO2_TREE)/. $(BUILD)/eco2/cases/
-	cd $(BUILD)/eco2/cases && $(PYTHON) tests/cases/generate.py
-	git diff --no-index --stat --exit-code $(ECO2_TREE)/tests/cases $(BUILD)/eco2/cases/tests/cases
-
-# The patched testbench on the patched RTL
-eco2-bench: $(ECO2_TREE)/patched
-	$(PYTHON) scripts/run_bench.py --design designs/ginan_prd_eco2.json --build $(BUILD)/eco2/bench --threads $(THREADS) \
-	    $(addprefix --model ,$(BENCH_MODELS)) $(addprefix --define ,$(BENCH_DEFINES))
-
-# Release 1.3's RTL put back into the patched copy, for the ECO's fault run: the patched testbench must fail it
-eco2-fault-release-1-3: $(ECO2_TREE)/patched
-	patch -p1 --reverse --no-backup-if-mismatch -d $(ECO2_TREE) < eco/ginan_prd_eco2_rtl.patch
-
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:
@@ -157,12 +110,11 @@ ci:
 # then the hand-off views and the project's own checks, which read the handed SDCs. Each part runs even when an
 # earlier one fails.
 # The ECO of each level runs a second round on the parasitics of a first sign-off run, so only the second run's
-# verdict counts. Release 1.3's top is rebuilt the same way, and from release 1.3.1 the ECO'd top is the one that is
-# signed off and handed.
-.PHONY: signoff signoff-antenna signoff-prd signoff-eco2 signoff-reference
+# verdict counts.
+.PHONY: signoff signoff-antenna signoff-prd signoff-reference
 signoff:
 	failed=""; \
-	for target in signoff-antenna signoff-prd signoff-eco2 signoff-reference handoff own-checks; do \
+	for target in signoff-antenna signoff-prd signoff-reference handoff own-checks; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
@@ -182,17 +134,12 @@ signoff-antenna:
 	$(MAKE) flow-eco-antenna
 	signoff run signoff/ginan_antenna.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Release 1.3's routed top, from its first sign-off run's parasitics
 signoff-prd:
 	$(MAKE) flow-eco-prd
 	-signoff run signoff/ginan_prd.toml --only timing,layout -j $(THREADS)
 	$(MAKE) eco-parasitics-prd
 	$(MAKE) flow-eco-prd
-
-# The metal-only ECO of release 1.3.1 on that top, against the patched RTL's netlist
-signoff-eco2:
-	$(MAKE) flow-eco2 eco2-synth eco2-cases
-	signoff run signoff/ginan_prd_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ginan_prd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-reference: check-mapping
 

@@ -1,3 +1,4 @@
+# Release 1.3.1 only: these constraints run at commit 96ea460 and are outside the build
 # Top level after the metal-only ECO of release 1.3.1, scan shift
 source constraints/ginan_prd_shift.sdc
 

@@ -245,45 +245,6 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
-# Metal-only ECO of release 1.3.1 on release 1.3's routed top. The stage starts only from the layout that release
-# 1.3 signed off, whose DEF checksum the ECO's folder records, and its list of used spares must be the committed one.
-ECO2_BUILD = $(FLOW_BUILD)/ginan_prd_eco2
-ECO2_SDC = constraints/ginan_prd_eco2_func.sdc
-ECO2_START = eco/release_1_3_top.sha256
-ECO2_SPARES = eco/ginan_prd_eco2_spares.txt
-
-$(ECO2_BUILD)/%: export DESIGN_NAME = ginan_prd
-$(ECO2_BUILD)/%: export RESULTS_DIR = $(ECO2_BUILD)
-$(ECO2_BUILD)/%: export SDC_FILE = $(ECO2_SDC)
-$(ECO2_BUILD)/%: export MACRO_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
-
-$(ECO2_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/final.odb
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef \
-	    $(TOP_BUILD)/final_fast.spef $(ECO2_SDC) $(TOP_SDC) $(ECO2_START) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd \
-	    $(FLOW_DIR)/ginan_prd_eco2 $(PARTITION_ROUTED_LIBS)
-
-$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/eco.sha256
-	cd $(TOP_BUILD) && sha256sum --check --strict $(abspath $(ECO2_START)) \
-	    || { echo "eco2: the top's final.def is not release 1.3's routed top"; exit 1; }
-	$(TOP_ROUTED_LIBS) ECO_START=$(TOP_BUILD)/final \
-	    $(call run_layout,$(FLOW_DIR)/ginan_prd_eco2/eco.tcl,$(ECO2_BUILD)/eco2.log)
-
-# The ECO's own list of what it used against the committed one, by kind and name
-$(ECO2_BUILD)/spares.checked: $(ECO2_BUILD)/final.odb $(ECO2_SPARES)
-	diff <(grep -v '^#' $(ECO2_SPARES) | awk 'NF {print $$1, $$2}') <(awk 'NF {print $$1, $$2}' $(ECO2_BUILD)/used_spares.txt) \
-	    || { echo "eco2: the ECO used other spares or nets than $(ECO2_SPARES) lists"; exit 1; }
-	touch $@
-
-$(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v: $(ECO2_BUILD)/final.odb ;
-
-$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/final.def $(ECO2_BUILD)/spares.checked $(PARTITION_BUILD)/final.gds \
-    $(FLOW_DIR)/common/gds.py
-	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
-
-.PHONY: flow-eco2
-flow-eco2: $(ECO2_BUILD)/final.gds
-
 # Views of the routed top for chip integration, one corner a session like the partition's. Their timing is that of
 # the parasitics that sign-off extracted of this very layout, so they need a sign-off run whose report holds the
 # final DEF's checksum, and the hand-off asks for them after sign-off. The stamp follows sign-off's parasitics.
@@ -316,24 +277,8 @@ $(TOP_VIEWS)/ginan_prd_%.lib: $(TOP_BUILD)/final.odb $(FLOW_DIR)/common/abstract
     $(TOP_VIEWS)/signoff.sha256
 	$(call top_view,$*,ginan_prd)
 
-ECO2_VIEWS = $(ECO2_BUILD)/views
-ECO2_VIEW_LIBS = $(foreach corner,slow typ fast,$(ECO2_VIEWS)/ginan_prd_$(corner).lib)
-
-$(ECO2_VIEWS)/signoff.sha256: FORCE $(ECO2_BUILD)/final.def
-	@$(call signoff_of_layout,ginan_prd_eco2,$(ECO2_BUILD)) || { echo "views: no sign-off run of this layout of ginan_prd_eco2"; exit 1; }
-	@$(STAMP) $@ $(call signoff_spefs,ginan_prd_eco2)
-
-$(ECO2_VIEWS)/ginan_prd_slow.lib $(ECO2_VIEWS)/ginan_prd.lef &: $(ECO2_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl \
-    $(PARTITION_ROUTED_LIBS) $(ECO2_VIEWS)/signoff.sha256
-	$(call top_view,slow,ginan_prd_eco2)
-
-$(ECO2_VIEWS)/ginan_prd_%.lib: $(ECO2_BUILD)/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS) \
-    $(ECO2_VIEWS)/signoff.sha256
-	$(call top_view,$*,ginan_prd_eco2)
-
 # A top's slow model from the flow's own extraction, which the views check must reject
-$(TOP_BUILD)/views_flow/ginan_prd_slow.lib $(ECO2_BUILD)/views_flow/ginan_prd_slow.lib: %/views_flow/ginan_prd_slow.lib: \
-    %/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
+$(TOP_BUILD)/views_flow/ginan_prd_slow.lib: %/views_flow/ginan_prd_slow.lib: %/final.odb $(FLOW_DIR)/common/abstract.tcl $(PARTITION_ROUTED_LIBS)
 	mkdir -p $(@D)
 	CORNER=slow ABSTRACT_STAGE=final VIEWS_DIR=$(@D) VIEW_SPEF=$*/final.spef \
 	    LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
@@ -342,12 +287,9 @@ $(TOP_BUILD)/views_flow/ginan_prd_slow.lib $(ECO2_BUILD)/views_flow/ginan_prd_sl
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode. The SPEF is the
 # flow's own extraction, and sign-off's extraction per corner joins it once a sign-off run has read that layout.
 HANDOFF = build/handoff
-# From release 1.3.1 the top is handed from its ECO's database, with the ECO's constraints.
-HANDOFF_TOP = $(ECO2_BUILD)
-HANDOFF_TOP_VIEWS = $(ECO2_VIEWS)
-HANDOFF_TOP_VIEW_LIBS = $(ECO2_VIEW_LIBS)
-HANDOFF_TOP_RUN = ginan_prd_eco2
-HANDOFF_TOP_SDC = ginan_prd_eco2
+HANDOFF_TOP = $(TOP_BUILD)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+HANDOFF_TOP_RUN = ginan_prd
 
 # One level: level, layout folder, views folder, sign-off run
 define handoff_level
@@ -366,17 +308,17 @@ endef
 define clock_insertion
 	test -f $(HANDOFF)/ginan_prd/ginan_prd_$(2).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
 	CORNER=$(1) LIB_FILES="$(FLOW_LIBS_$(1)) $(PARTITION_ROUTED)/ginan_antenna_$(1).lib" \
-	    TOP_NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF)/ginan_prd/ginan_prd_$(2).spef SDC=constraints/$(HANDOFF_TOP_SDC)_func.sdc \
+	    TOP_NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF)/ginan_prd/ginan_prd_$(2).spef SDC=constraints/ginan_prd_func.sdc \
 	    $(STA) -no_splash -exit scripts/clock_insertion.tcl | tee $(HANDOFF)/ginan_prd/clock_insertion_$(1).txt
 endef
 
 # SDC of one level and corner in both modes, with the port delays as numbers at the clock arrival of sign-off's
-# run on the handed layout: level, corner, sign-off corner, layout folder, sign-off run, the partition's handed
-# Liberty, then the stem of the constraints if it is not the level's
+# run on the handed layout: level, corner, sign-off corner, layout folder, sign-off run, then the partition's
+# handed Liberty
 define handoff_sdc
 	test -f $(HANDOFF)/$(1)/$(1)_$(3).spef || { echo "handoff: no sign-off parasitics of this layout"; exit 1; }
 	for mode in func shift; do \
-	    TOP=$(1) CORNER=$(2) SDC=constraints/$(or $(7),$(1))_$$mode.sdc OUTPUT=$(HANDOFF)/$(1)/$(1)_$${mode}_$(2).sdc \
+	    TOP=$(1) CORNER=$(2) SDC=constraints/$(1)_$$mode.sdc OUTPUT=$(HANDOFF)/$(1)/$(1)_$${mode}_$(2).sdc \
 	        LAYOUT=$$(sha256sum < $(4)/final.def | cut -c1-64) LIB_FILES="$(FLOW_LIBS_$(2)) $(6)" \
 	        NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	        SIGNOFF_SDC=$(SIGNOFF_BUILD)/$(5)/timing/$$mode/$(3)/effective.sdc \
@@ -388,15 +330,15 @@ define handoff_sdcs
 	$(call handoff_sdc,ginan_antenna,slow,slow_1p08V_125C,$(PARTITION_BUILD),ginan_antenna)
 	$(call handoff_sdc,ginan_antenna,typ,typ_1p20V_25C,$(PARTITION_BUILD),ginan_antenna)
 	$(call handoff_sdc,ginan_antenna,fast,fast_1p32V_m40C,$(PARTITION_BUILD),ginan_antenna)
-	$(call handoff_sdc,ginan_prd,slow,slow_1p08V_125C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_slow.lib,$(HANDOFF_TOP_SDC))
-	$(call handoff_sdc,ginan_prd,typ,typ_1p20V_25C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_typ.lib,$(HANDOFF_TOP_SDC))
-	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib,$(HANDOFF_TOP_SDC))
+	$(call handoff_sdc,ginan_prd,slow,slow_1p08V_125C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_slow.lib)
+	$(call handoff_sdc,ginan_prd,typ,typ_1p20V_25C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_typ.lib)
+	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
 endef
 
 # The manifest holds each level's LEF to the outline and pins of release 1.1's
 .PHONY: handoff
 handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
-         $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(HANDOFF_TOP_VIEW_LIBS)
+         $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
 	$(call handoff_level,ginan_antenna,$(PARTITION_BUILD),$(PARTITION_ROUTED),ginan_antenna)
 	$(call handoff_level,ginan_prd,$(HANDOFF_TOP),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_RUN))
 	$(handoff_sdcs)
@@ -404,7 +346,7 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) \
-	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd=$(HANDOFF_TOP_RUN)
+	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)
@@ -433,13 +375,6 @@ PICTURE_SPARE_WIDTH_ginan_prd = 500
 $(FLOW_PICTURES)/%_spares.png: $(FLOW_BUILD)/%/final.def scripts/spare_picture.py $(PARTITION_LEF)
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $< $(addprefix --lef ,$(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)) \
 	    --margin $(PICTURE_SPARE_MARGIN_$*) --width $(PICTURE_SPARE_WIDTH_$*) --output $@
-
-# Region of release 1.3.1's ECO on the top, with the nets whose connections it changed and the spares it used
-$(FLOW_PICTURES)/ginan_prd_eco2_region.png: $(ECO2_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO2_SPARES) \
-    scripts/eco_picture.py $(PARTITION_LEF)
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO2_BUILD)/final.def $(TOP_BUILD)/final.def \
-	    $(addprefix --lef ,$(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)) --spares $(ECO2_SPARES) \
-	    --margin 10 --width 500 --output $@
 
 .PHONY: flow-outline flow-floorplan flow-place flow-abstract flow-pictures flow-check
 flow-outline: $(OUTLINE)
@@ -482,8 +417,7 @@ flow-route: flow-route-antenna flow-route-prd
 flow-final: flow-final-antenna flow-final-prd
 flow-eco: flow-eco-antenna flow-eco-prd
 flow-route-pictures: $(FLOW_PICTURES)/ginan_antenna_route.png $(FLOW_PICTURES)/ginan_prd_route.png \
-                     $(FLOW_PICTURES)/ginan_antenna_spares.png $(FLOW_PICTURES)/ginan_prd_spares.png \
-                     $(FLOW_PICTURES)/ginan_prd_eco2_region.png
+                     $(FLOW_PICTURES)/ginan_antenna_spares.png $(FLOW_PICTURES)/ginan_prd_spares.png
 
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
 flow-check: $(PARTITION_BUILD)/2_place.def $(TOP_BUILD)/2_place.def

@@ -11,8 +11,8 @@ from pathlib import Path
 LOGS = Path("build/ci/logs")
 
 
-def function_check(level, threads, checks="lock,design,bench,coverage,mutants"):
-    return ["signoff", "run", f"signoff/{level}.toml", "--only", checks,
+def function_check(level, threads):
+    return ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,coverage,mutants",
             "-j", str(threads), "--out", f"build/ci/function-{level}"]
 
 
@@ -22,11 +22,9 @@ def groups(threads):
     return [
         [("lock", ["signoff", "lock"]),
          ("model", ["make", "model-test"]),
-         ("cases", ["make", "cases"]),
-         ("eco2-cases", ["make", "eco2-cases"])],
+         ("cases", ["make", "cases"])],
         [("function-prd", function_check("ginan_prd", half)),
-         ("function-antenna", function_check("ginan_antenna", half)),
-         ("function-eco2", function_check("ginan_prd_eco2", 1, "design,bench"))],
+         ("function-antenna", function_check("ginan_antenna", half))],
         [("synthesis", ["make", "synth-antenna", "synth-prd", f"THREADS={threads}"])],
         [("placement", ["make", "flow-place", f"THREADS={threads}"])],
         [("floorplan", ["make", "flow-check", f"THREADS={threads}"])],

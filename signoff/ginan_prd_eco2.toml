@@ -1,3 +1,4 @@
+# Release 1.3.1 only: this configuration runs at commit 96ea460 and is outside the build
 include = "signoff/ginan_prd_eco2.limits.toml"
 design = "designs/ginan_prd_eco2.json"
 patience = 3

@@ -1,3 +1,4 @@
+# Release 1.3.1 only: this stage runs at commit 96ea460 and is outside the build
 # Metal-only ECO of release 1.3.1 on release 1.3's routed top: end report bit 38 becomes the refused-arm flag
 #
 # The patched scheduler has one register more, arm_refused_seen, and the report queue's push word takes
