@@ -151,7 +151,7 @@ OWN_CHECKS := flow-check check-mapping check-scan check-reset check-flat-timing 
 OWN_CHECKS_BAD := flow-check-bad flow-constraints-bad check-scan-bad check-reset-bad check-flat-timing-bad \
                   check-gated-flops-bad check-current-density-bad check-idle-power-bad power-breakdown-bad \
                   check-sky130-bad check-root-gates-bad check-supply-pins-bad check-handoff-sdc-bad check-views-bad \
-                  check-spares-bad
+                  check-spares-bad handoff-manifest-bad
 
 .PHONY: own-checks
 own-checks:

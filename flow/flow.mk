@@ -335,7 +335,14 @@ define handoff_sdcs
 	$(call handoff_sdc,ginan_prd,fast,fast_1p32V_m40C,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(HANDOFF)/ginan_antenna/ginan_antenna_fast.lib)
 endef
 
-# The manifest holds each level's LEF to the outline and pins of release 1.1's
+# The manifest holds the top's LEF to the outline and pins of release 1.1's. The partition keeps release 1.1's
+# outline, its die in the proposed outline for RTL freeze (specification, Floorplan), but has gained control pins
+# since, so its LEF is held to that outline alone and its pins are listed.
+MANIFEST_LEF_PINS = runs/release_1_1_lef_pins.txt
+MANIFEST_OUTLINES = ginan_antenna=1717.44x899.64
+manifest = $(PYTHON) scripts/handoff_manifest.py --handoff $(1) --signoff $(SIGNOFF_BUILD) --lef-pins $(MANIFEST_LEF_PINS) \
+	$(addprefix --outline ,$(MANIFEST_OUTLINES)) $(2)
+
 .PHONY: handoff
 handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PARTITION_ROUTED_LIBS) \
          $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS)/ginan_prd.lef $(TOP_VIEW_LIBS)
@@ -345,8 +352,27 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
 	$(call clock_insertion,slow,slow_1p08V_125C)
 	$(call clock_insertion,fast,fast_1p32V_m40C)
 	for level in ginan_antenna ginan_prd; do (cd $(HANDOFF)/$$level && sha256sum * > SHA256SUMS); done
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(SIGNOFF_BUILD) \
-	    --lef-pins runs/release_1_1_lef_pins.txt ginan_antenna ginan_prd
+	$(call manifest,$(HANDOFF),ginan_antenna ginan_prd)
+
+# The manifest's bad inputs, copies of the handed LEFs: the top's with the first shape of ring_clk moved 2 um east,
+# and the partition's 0.48 um wider. Each must stop the manifest.
+MANIFEST_BAD = build/checks/manifest_bad
+.PHONY: handoff-manifest-bad
+handoff-manifest-bad:
+	test -f $(HANDOFF)/MANIFEST || { echo "handoff-manifest-bad: no hand-off views in $(HANDOFF)"; exit 1; }
+	rm -rf $(MANIFEST_BAD)
+	mkdir -p $(MANIFEST_BAD)/pins/ginan_prd $(MANIFEST_BAD)/outline/ginan_antenna
+	awk '/^  PIN ring_clk$$/ { pin = 1 } pin && !done && $$1 == "RECT" { $$2 += 2; $$4 += 2; $$0 = "        " $$0; done = 1 } \
+	    /^  END ring_clk$$/ { pin = 0 } 1' $(HANDOFF)/ginan_prd/ginan_prd.lef > $(MANIFEST_BAD)/pins/ginan_prd/ginan_prd.lef
+	! cmp -s $(HANDOFF)/ginan_prd/ginan_prd.lef $(MANIFEST_BAD)/pins/ginan_prd/ginan_prd.lef
+	! $(call manifest,$(MANIFEST_BAD)/pins,ginan_prd) > $(MANIFEST_BAD)/pins.log 2>&1
+	grep '^manifest: the outline or pins of ginan_prd.lef differ from ' $(MANIFEST_BAD)/pins.log
+	awk '$$1 == "SIZE" && !done { $$2 += 0.48; $$0 = "  " $$0; done = 1 } 1' $(HANDOFF)/ginan_antenna/ginan_antenna.lef \
+	    > $(MANIFEST_BAD)/outline/ginan_antenna/ginan_antenna.lef
+	! cmp -s $(HANDOFF)/ginan_antenna/ginan_antenna.lef $(MANIFEST_BAD)/outline/ginan_antenna/ginan_antenna.lef
+	! $(call manifest,$(MANIFEST_BAD)/outline,ginan_antenna) > $(MANIFEST_BAD)/outline.log 2>&1
+	grep '^manifest: the outline of ginan_antenna.lef is ' $(MANIFEST_BAD)/outline.log
+	@echo "the manifest stopped on the moved top pin and the wider partition, as it must"
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 $(FLOW_PICTURES)/%_place.png: $(FLOW_BUILD)/%/2_place.def $(FLOW_DIR)/common/picture.tcl $(PARTITION_LEF)

@@ -77,14 +77,46 @@ def lef_pins_line(level, handoff, earlier, source):
     now = lef_pins(handoff / level / f"{level}.lef", level)
     if now != earlier[level]:
         sys.exit(f"manifest: the outline or pins of {level}.lef differ from {source}")
-    return f"{level}/{level}.lef has the outline and the {now[0]} pins that {source} gives"
+    return [f"{level}/{level}.lef has the outline and the {now[0]} pins that {source} gives"]
+
+
+# A LEF's outline in um and its pin names, in the order of the LEF
+def lef_outline(path):
+    outline = None
+    pins = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            if len(words) < 4 or words[2] != "BY":
+                sys.exit(f"manifest: unparsed SIZE line in {path}: {line.strip()}")
+            outline = (float(words[1]), float(words[3]))
+        elif words[:1] == ["PIN"] and len(words) == 2:
+            pins.append(words[1])
+    if outline is None or not pins:
+        sys.exit(f"manifest: no outline or no pins in {path}")
+    return outline, pins
+
+
+# A level that has gained ports since the earlier release keeps its outline alone. Its pins are listed, and not
+# compared, since the new pins take places that the earlier ones held.
+def outline_lines(level, handoff, kept):
+    (width, height), pins = lef_outline(handoff / level / f"{level}.lef")
+    if abs(width - kept[0]) > 0.0005 or abs(height - kept[1]) > 0.0005:
+        sys.exit(f"manifest: the outline of {level}.lef is {width:g} x {height:g} um, not the {kept[0]:g} x {kept[1]:g} um "
+                 "of the earlier release that it must keep")
+    return [f"{level}/{level}.lef has the outline {width:g} x {height:g} um that it keeps from the earlier release; its "
+            f"{len(pins)} pins are not compared, since the level has gained ports, and are listed below",
+            f"{level}/{level}.lef pins: {' '.join(pins)}"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff", default="build/signoff")
-    parser.add_argument("--lef-pins", type=Path, help="outline and pins of an earlier release, which every level keeps")
+    parser.add_argument("--lef-pins", type=Path,
+                        help="outline and pins of an earlier release, which every level keeps but those of --outline")
+    parser.add_argument("--outline", action="append", default=[], metavar="LEVEL=WIDTHxHEIGHT",
+                        help="a level that keeps only the earlier release's outline, in um, and whose pins are listed")
     parser.add_argument("--write-lef-pins", type=Path, help="write the handed levels' outline and pins to this file")
     parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL=RUN, the sign-off run of the handed layout")
     arguments = parser.parse_args()
@@ -107,6 +139,15 @@ def main():
         print("\n".join(lines))
         return
     earlier = read_lef_pins(arguments.lef_pins) if arguments.lef_pins else {}
+    outlines = {}
+    for item in arguments.outline:
+        level, _, size = item.partition("=")
+        try:
+            outlines[level] = tuple(float(value) for value in size.split("x"))
+        except ValueError:
+            outlines[level] = ()
+        if len(outlines[level]) != 2:
+            sys.exit(f"manifest: --outline {item} is not LEVEL=WIDTHxHEIGHT")
 
     changed = git("status", "--porcelain", "--untracked-files=no")
     lines = ["Ginan-PRD hand-off views",
@@ -121,8 +162,10 @@ def main():
         if not files:
             sys.exit(f"manifest: no views in {folder}")
         lines.append(f"{level}: {verdict(level, run, handoff, signoff)}")
-        if arguments.lef_pins:
-            lines.append(lef_pins_line(level, handoff, earlier, arguments.lef_pins))
+        if level in outlines:
+            lines += outline_lines(level, handoff, outlines[level])
+        elif arguments.lef_pins:
+            lines += lef_pins_line(level, handoff, earlier, arguments.lef_pins)
         for path in files:
             lines.append(f"{sha256(path)}  {path.stat().st_size:>12}  {path.relative_to(handoff)}")
         lines.append("")
