@@ -22,13 +22,14 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv)) $(RTL_UNITS)
 SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-# Top level under the own checks, with its sign-off run and views, and the sky130 cases that they compare
+# Top level under the own checks, with its sign-off run and views, and the sky130 cases that they compare. A case
+# that is listed must have its folder in tests/cases, or the comparison fails.
 CHECK_TOP ?= $(BUILD)/flow/ginan_prd
 CHECK_TOP_RUN ?= $(notdir $(CHECK_TOP))
 CHECK_TOP_VIEWS ?= $(CHECK_TOP)/views
 CHECK_TREE ?= .
 CHECK_SKY130 ?= $(BUILD)/synth/sky130/synth.v
-CHECK_SKY130_CASES ?= collisions late_error
+CHECK_SKY130_CASES ?= collisions late_error refused_arm start_faults
 
 include tools/tools.mk
 -include flow/flow.mk

@@ -8,8 +8,6 @@ import re
 import sys
 import tomllib
 
-from spare_cells import LayoutError, read_used
-
 # Placed utilization may exceed the starting figure by what placement's repairs add, and fall short by rounding
 PLACED_BELOW = 0.02
 PLACED_ABOVE = 0.08
@@ -152,9 +150,8 @@ class Def:
 
 
 class Check:
-    def __init__(self, block, placed, start, lefs, outline=None, used=()):
+    def __init__(self, block, placed, start, lefs, outline=None):
         self.block = block
-        self.used = set(used)
         self.failures = []
         root = pathlib.Path(__file__).resolve().parent.parent
         outline = outline or pathlib.Path(placed).parent.parent / "outline.tcl"
@@ -364,19 +361,16 @@ class Check:
                         f"chain {scan_in} ends on {last}, no synchronizer's first stage")
         self.expect(len(ports) == len(set(ports)) and len(ports) > 0, f"{len(ports)} chains as set")
 
-        # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied. A used
-        # spare flop is never set apart.
+        # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied
         set_apart = set()
         for flop in sorted(flops - stitched):
-            if SPARE_FLOP.match(flop) and flop not in self.used:
+            if SPARE_FLOP.match(flop):
                 reason = self.untied_spare(flop)
                 if reason is None:
                     set_apart.add(flop)
                 else:
                     print(f"      {flop} is named as a spare flop but not set apart: {reason}")
         print(f"set apart {len(set_apart)} spare flops (spare_*, on their group's ties)")
-        for flop in sorted(self.used & flops):
-            print(f"      used spare flop {flop} {'in a chain' if flop in stitched else 'on no chain'}")
         missing = flops - stitched - set_apart
         example = f", such as {min(missing)}" if missing else ""
         self.expect(not missing, f"every scan flop in a chain but the spares set apart ({len(missing)} not{example}, "
@@ -564,16 +558,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--outline", help="the frozen outline's settings, by default outline.tcl in the folder above "
                                            "the placed DEF's")
-    parser.add_argument("--used", metavar="LIST", help="an ECO's list of used spares, whose flops must be in a chain")
     parser.add_argument("--bypass", metavar="DEF",
                         help="write a copy of the placed DEF in which the first chain bypasses its middle flop, "
                              "and check nothing")
     args = parser.parse_args()
-    try:
-        used = read_used(args.used)[0] if args.used else ()
-    except (OSError, LayoutError) as error:
-        sys.exit(f"check_floorplan: {error}")
-    check = Check(args.block, args.placed, args.start, args.lef, args.outline, used)
+    check = Check(args.block, args.placed, args.start, args.lef, args.outline)
     if args.bypass:
         check.write_bypass(args.bypass)
         sys.exit(0)

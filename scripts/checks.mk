@@ -20,24 +20,11 @@ STATIC_CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/
 .PHONY: check-flat-timing check-flat-timing-bad flat-timing-levels
 .PHONY: check-gated-flops check-gated-flops-bad check-current-density check-current-density-bad
 
-# An ECO'd top comes with its list of used spares, which the checks that set spares apart read. The top's constraints
-# are the ECO's own where it has them.
-CHECK_USED_SPARES ?= $(if $(filter ginan_prd,$(CHECK_TOP_RUN)),,eco/$(CHECK_TOP_RUN)_spares.txt)
-CHECK_TOP_SDC ?= $(if $(wildcard constraints/$(CHECK_TOP_RUN)_func.sdc),$(CHECK_TOP_RUN),ginan_prd)
-used_spares = $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES))
-
 # Bad inputs of the clock checks: a copy of a netlist whose first functional flop has its clock on a given net, or open
 # where the net is empty, with exactly one line changed
 moved_clock = TIE=$(1) perl -0pe 's/(sg13g2_sdfrbpq_1 +(?!\\?spare_)[^;]*?\.CLK\()[^()]*(\))/$$1$$ENV{TIE}$$2/ \
 	or die "no functional flop\n"' $(2) > $(3); test "$$(diff $(2) $(3) | grep -c '^>')" -eq 1
 spare_tie = $$(grep -o -m 1 '\bspare_g[0-9]*_low\b' $(1)) || { echo "no spare tie in $(1)"; exit 1; }
-
-# The first used spare flop of the list, and a copy of a netlist with that flop's every input back on its group's low
-# tie, as a used flop that the ECO left unconnected would look
-used_flop = $$(awk '$$1 == "cell" && $$2 ~ /^spare_g[0-9]+_flop[0-9]+$$/ { print $$2; exit }' $(CHECK_USED_SPARES))
-retied_flop = FLOP=$(1) perl -0pe 's{(\bsg13g2_sdfrbpq_1 +$$ENV{FLOP} +\()([^;]*)}{my ($$head, $$pins) = ($$1, $$2); \
-	(my $$tie = $$ENV{FLOP}) =~ s/_flop\d+$$/_low/; $$pins =~ s/\.(CLK|RESET_B|SCD|D|SCE)\([^()]*\)/.$$1($$tie)/g; \
-	$$head . $$pins}e or die "no flop $$ENV{FLOP}\n"' $(2) > $(3); ! cmp -s $(2) $(3)
 
 # Flat timing
 # Sign-off's parasitics are taken only from a run that read this very layout, whose DEF checksum its report holds
@@ -49,7 +36,7 @@ define flat_session
 MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=ginan_prd BLOCK_INSTANCES="$(CHECK_BLOCKS)" \
 	STATIC_PORTS="$(CHECK_STATIC_PORTS)" LIB_FILES="$(CHECK_LIBS_$(2))" \
 	TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
-	TOP_SIGNOFF=$(call signoff_for,$(CHECK_TOP_RUN),$(CHECK_TOP)) USED_SPARES=$(CHECK_USED_SPARES) \
+	TOP_SIGNOFF=$(call signoff_for,$(CHECK_TOP_RUN),$(CHECK_TOP)) \
 	BLOCK_NETLIST=$(CHECK_PARTITION)/final.v BLOCK_SPEF=$(CHECK_PARTITION)/final.spef \
 	BLOCK_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION)) $(5) \
 	$(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
@@ -59,7 +46,7 @@ endef
 flat_log = $(STATIC_CHECKS_BUILD)/flat_timing/$(1)_$(2).log
 define flat_run
 status=0; start=$$SECONDS; \
-$(call flat_session,$(1),$(2),constraints/$(CHECK_TOP_SDC)_$(1).sdc,$(STATIC_CHECKS_BUILD)/flat_timing) || status=1; \
+$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(STATIC_CHECKS_BUILD)/flat_timing) || status=1; \
 grep -E '^(ginan|FAIL|flat_timing)' $(call flat_log,$(1),$(2)) || status=1; \
 if grep -q -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); then \
     grep -m 5 -E '^Warning 16[0-9][0-9]' $(call flat_log,$(1),$(2)); status=1; fi; \
@@ -75,12 +62,10 @@ check-flat-timing:
 	@failed=0; $(call flat_runs,flat_run) exit $$failed
 
 # Bad inputs: the core clock at half its period, a missing partition SPEF, and the top's first functional flop with
-# its clock on a spare group's low tie, whose unclocked pin only a spare flop may have. With a list of used spares, the
-# first used spare flop with its inputs back on their tie, which must not be set apart.
+# its clock on a spare group's low tie, whose unclocked pin only a spare flop may have
 check-flat-timing-bad: no_spef = BLOCK_SPEF=$(STATIC_CHECKS_BUILD)/flat_timing_bad/missing.spef \
 	BLOCK_SIGNOFF=$(STATIC_CHECKS_BUILD)/flat_timing_bad
 check-flat-timing-bad: tied_clock = TOP_NETLIST=$(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied.v
-check-flat-timing-bad: retied = TOP_NETLIST=$(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied.v
 check-flat-timing-bad:
 	rm -rf $(STATIC_CHECKS_BUILD)/flat_timing_bad
 	mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad
@@ -100,31 +85,19 @@ check-flat-timing-bad:
 	grep -E '^(ginan|FAIL)' $(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied/func_slow.log
 	grep -q -E "^FAIL: check_setup: unclocked register/latch pin [^ ]+/CLK, not a spare flop on its group's ties \(not named" \
 	    $(STATIC_CHECKS_BUILD)/flat_timing_bad/clock_tied/func_slow.log
-	$(if $(CHECK_USED_SPARES),$(flat_timing_used_bad))
-	@echo "check-flat-timing failed on all $(if $(CHECK_USED_SPARES),four,three) bad inputs, as it must"
-
-define flat_timing_used_bad
-flop=$(used_flop); test -n "$$flop"; \
-$(call retied_flop,$$flop,$(CHECK_TOP)/final.v,$(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied.v)
-mkdir -p $(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied
-! $(call flat_session,func,slow,constraints/$(CHECK_TOP_SDC)_func.sdc,$(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied,\
-    $(retied))
-grep -E '^(ginan|FAIL)' $(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied/func_slow.log
-grep -q -E "^FAIL: check_setup: unclocked register/latch pin $(used_flop)/CLK, not a spare flop on its group's ties \
-\(a used spare of " $(STATIC_CHECKS_BUILD)/flat_timing_bad/used_retied/func_slow.log
-endef
+	@echo "check-flat-timing failed on all three bad inputs, as it must"
 
 # Each level alone, for comparison with the flat figures: the partition on its own constraints, and the top on
 # the routed partition's timing views. These sessions report and judge nothing.
-flat_level_alone = TOP=ginan_antenna BLOCK_INSTANCES= USED_SPARES= TOP_NETLIST=$(CHECK_PARTITION)/final.v \
+flat_level_alone = TOP=ginan_antenna BLOCK_INSTANCES= TOP_NETLIST=$(CHECK_PARTITION)/final.v \
 	TOP_SPEF=$(CHECK_PARTITION)/final.spef TOP_SIGNOFF=$(call signoff_for,ginan_antenna,$(CHECK_PARTITION))
 flat_top_alone = BLOCK_INSTANCES= LIB_FILES="$(CHECK_LIBS_$(1)) $(CHECK_PARTITION)/routed/ginan_antenna_$(1).lib"
 flat_levels = $(STATIC_CHECKS_BUILD)/flat_timing_levels
 define flat_level_run
 $(call flat_session,$(1),$(2),constraints/ginan_antenna_$(1).sdc,$(flat_levels)/ginan_antenna,$(flat_level_alone)) \
     || true; \
-$(call flat_session,$(1),$(2),constraints/$(CHECK_TOP_SDC)_$(1).sdc,$(flat_levels)/ginan_prd,\
-    $(call flat_top_alone,$(2))) || true; \
+$(call flat_session,$(1),$(2),constraints/ginan_prd_$(1).sdc,$(flat_levels)/ginan_prd,$(call flat_top_alone,$(2))) \
+    || true; \
 grep -h -E '^(ginan|FAIL)' $(flat_levels)/*/$(1)_$(2).log || true;
 endef
 
@@ -135,14 +108,13 @@ flat-timing-levels:
 
 # Share of flops behind a clock gate, of the whole chip and of each level alone
 check-gated-flops:
-	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 --each-level $(used_spares) \
+	$(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --ungated 8 --each-level \
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(CHECK_TOP)/final.v
 
 # Bad inputs: the partition with its root clock gate and the transform's gate below it bypassed, and the top with
 # its datapath gate bypassed. The top's twin must fail on the top's own share, which binds each level alone. Then the
 # partition's first functional flop with its clock on a spare group's low tie, and with its clock open: only spare
-# flops are set apart, so both must fail as untraced. With a list of used spares, the top's first used spare flop with
-# its inputs back on their tie, which is counted and must fail as untraced too.
+# flops are set apart, so both must fail as untraced.
 gated_flops_bad = $(STATIC_CHECKS_BUILD)/gated_flops_bad
 gated_flops_bypass = perl -0pe 's/(\\$(1)\.u_cell\s+\([^;]*?\.CLK\(([^()]*)\),\s*\.GCLK\()([^()]*)\)\);/$$1)); assign $$3 = $$2;/s \
 	or die "no gate $(1)\n"' $(2) > $(3)
@@ -156,7 +128,7 @@ check-gated-flops-bad:
 	    ginan_antenna=$(gated_flops_bad)/root_bypassed.v | tee $(gated_flops_bad)/partition.txt
 	grep -q 'below the least share' $(gated_flops_bad)/partition.txt
 	$(call gated_flops_bypass,u_datapath_gate,$(CHECK_TOP)/final.v,$(gated_flops_bad)/datapath_bypassed.v)
-	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --each-level $(used_spares) \
+	! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) --each-level \
 	    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(gated_flops_bad)/datapath_bypassed.v \
 	    | tee $(gated_flops_bad)/top.txt
 	grep '^FAIL ginan_prd: .*, which binds each level alone' $(gated_flops_bad)/top.txt
@@ -169,23 +141,10 @@ check-gated-flops-bad:
 	! $(call gated_flops_one,$(gated_flops_bad)/clock_open.v) | tee $(gated_flops_bad)/clock_open.txt
 	grep -q '^ *1 clocked from constant, without a clock gate' $(gated_flops_bad)/clock_open.txt
 	grep '^FAIL ginan_antenna: untraced clock pins' $(gated_flops_bad)/clock_open.txt
-	$(if $(CHECK_USED_SPARES),$(gated_flops_used_bad))
-	@echo "check-gated-flops failed on both bypassed gates and all cut clocks, as it must"
+	@echo "check-gated-flops failed on both bypassed gates and both cut clocks, as it must"
 
-define gated_flops_used_bad
-flop=$(used_flop); test -n "$$flop"; \
-$(call retied_flop,$$flop,$(CHECK_TOP)/final.v,$(gated_flops_bad)/used_retied.v)
-! $(PYTHON) scripts/gated_flops.py $(addprefix --lib ,$(CHECK_LIBS_slow)) $(used_spares) \
-    ginan_antenna=$(CHECK_PARTITION)/final.v ginan_prd=$(gated_flops_bad)/used_retied.v \
-    | tee $(gated_flops_bad)/used_retied.txt
-grep -q -E "^    counted [0-9]+ used spare flops of .* as functional flops: (.*, )?$(used_flop)(,|$$)" \
-    $(gated_flops_bad)/used_retied.txt
-grep -q '^ *1 clocked from cell sg13g2_tielo, without a clock gate' $(gated_flops_bad)/used_retied.txt
-grep '^FAIL ginan_prd: untraced clock pins' $(gated_flops_bad)/used_retied.txt
-endef
-
-# Floorplan and scan targets of the top under the own checks, on its final layout: the flow's own check reads the
-# placed layouts, which an ECO'd top does not have
+# Floorplan and scan targets of the top under the own checks, on its final layout, where the flow's own check reads
+# the placed layouts. Fillers and the wiring of routed nets are passed over.
 FLOORPLAN_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef) \
                  $(CHECK_PARTITION)/ginan_antenna.lef
 floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
@@ -193,19 +152,17 @@ floorplan_check = $(PYTHON) scripts/check_floorplan.py $(1) $(2) $(addprefix --l
 
 .PHONY: check-floorplan
 check-floorplan:
-	$(call floorplan_check,ginan_prd,$(CHECK_TOP)/final.def,$(used_spares))
+	$(call floorplan_check,ginan_prd,$(CHECK_TOP)/final.def)
 
-# Floorplan check's bad input: each level with its first chain bypassing the middle flop, which then shifts into
-# itself. The chains stay whole, so only the chain count may show the functional flop that is off its chain. The top
-# is the placed layout of the flow's own, and the final layout of an ECO'd one.
+# Floorplan check's bad input: each placed level with its first chain bypassing the middle flop, which then shifts
+# into itself. The chains stay whole, so only the chain count may show the functional flop that is off its chain.
 FLOORPLAN_BAD = $(STATIC_CHECKS_BUILD)/floorplan_bad
-floorplan_layout_ginan_antenna = $(CHECK_PARTITION)/2_place.def
-floorplan_layout_ginan_prd = $(CHECK_TOP)/$(if $(filter ginan_prd,$(CHECK_TOP_RUN)),2_place,final).def
+floorplan_level_ginan_antenna = $(CHECK_PARTITION)
+floorplan_level_ginan_prd = $(CHECK_TOP)
 define floorplan_bad
-$(call floorplan_check,$(1),$(floorplan_layout_$(1)),--bypass $(FLOORPLAN_BAD)/$(1).def) \
+$(call floorplan_check,$(1),$(floorplan_level_$(1))/2_place.def,--bypass $(FLOORPLAN_BAD)/$(1).def) \
     | tee $(FLOORPLAN_BAD)/$(1)_bypass.txt
-! $(call floorplan_check,$(1),$(FLOORPLAN_BAD)/$(1).def,$(if $(filter ginan_prd,$(1)),$(used_spares))) \
-    > $(FLOORPLAN_BAD)/$(1).txt
+! $(call floorplan_check,$(1),$(FLOORPLAN_BAD)/$(1).def) > $(FLOORPLAN_BAD)/$(1).txt
 grep -E '^(set apart|strip:|FAIL|$(1):)' $(FLOORPLAN_BAD)/$(1).txt
 grep -F "FAIL  every scan flop in a chain but the spares set apart (1 not, such as \
     $$(sed -n 's/^chain .* bypasses \(.*\), which shifts into itself, written to .*/\1/p' $(FLOORPLAN_BAD)/$(1)_bypass.txt)," \
@@ -424,11 +381,11 @@ check-views-bad: $(VIEWS_FLOW_LIB) $(VIEWS_DIR)/ginan_prd.lef
 SPARES_BUILD = $(STATIC_CHECKS_BUILD)/spares
 SPARE_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
 SPARE_PARTITION_LEF = $(CHECK_PARTITION)/routed/ginan_antenna.lef
-spare_cells = $(PYTHON) scripts/spare_cells.py $(addprefix --lef ,$(SPARE_LEFS) $(2)) $(3) $(1)
+spare_cells = $(PYTHON) scripts/spare_cells.py $(addprefix --lef ,$(SPARE_LEFS) $(2)) $(1)
 
-# One level: layout, extra LEF, log, options. The log must end in the check's own verdict.
+# One level: layout, extra LEF, log. The log must end in the check's own verdict.
 define spare_run
-$(call spare_cells,$(1),$(2),$(4)) > $(3) 2>&1 || status=1; \
+$(call spare_cells,$(1),$(2)) > $(3) 2>&1 || status=1; \
 grep -v -E '^(group g[0-9]+ complete|  )' $(3) || true; \
 tail -n 1 $(3) | grep -q '^SPARE CELLS PASS ' || status=1;
 endef
@@ -438,14 +395,13 @@ check-spares:
 	mkdir -p $(SPARES_BUILD)
 	@status=0; \
 	$(call spare_run,$(CHECK_PARTITION)/final.def,,$(SPARES_BUILD)/ginan_antenna.log) \
-	$(call spare_run,$(CHECK_TOP)/final.def,$(SPARE_PARTITION_LEF),$(SPARES_BUILD)/ginan_prd.log,$(used_spares)) \
+	$(call spare_run,$(CHECK_TOP)/final.def,$(SPARE_PARTITION_LEF),$(SPARES_BUILD)/ginan_prd.log) \
 	exit $$status
 
 # Bad inputs, each from a good layout: a spare NAND's output joined to the partition's first functional net, the
 # top with its strip's groups removed (components, tie nets and group members), and one spare NAND input of the
 # partition taken off its tie net. Then the top with one scan-enable load moved from one buffer's net to another's
-# that has 7, which must stand at 8 loads with no row in a list. With a list of used spares, the top against two
-# changed copies of it: the first used spare left out, and a row for a spare that is still on its ties.
+# that has 7, which must stand at 8 loads.
 spares_bad = $(STATIC_CHECKS_BUILD)/spares_bad
 define spares_strip_removal
 perl -0777 -p \
@@ -477,8 +433,7 @@ check-spares-bad:
 	grep -E '^FAIL: (spare output|functional net)' $(spares_bad)/output_used.log
 	tail -n 1 $(spares_bad)/output_used.log | grep '^SPARE CELLS FAIL '
 	$(call spares_strip_removal,$(CHECK_TOP)/final.def,$(spares_bad)/strip_removed.def)
-	! $(call spare_cells,$(spares_bad)/strip_removed.def,$(SPARE_PARTITION_LEF),$(used_spares)) \
-	    > $(spares_bad)/strip_removed.log 2>&1
+	! $(call spare_cells,$(spares_bad)/strip_removed.def,$(SPARE_PARTITION_LEF)) > $(spares_bad)/strip_removed.log 2>&1
 	grep -E '^FAIL: (distance|the strip)' $(spares_bad)/strip_removed.log
 	grep -q -E '^FAIL: distance [0-9.]+ um from .* is over 250 um$$' $(spares_bad)/strip_removed.log
 	tail -n 1 $(spares_bad)/strip_removed.log | grep '^SPARE CELLS FAIL '
@@ -488,12 +443,10 @@ check-spares-bad:
 	grep -E '^FAIL: spare input spare_g[0-9]+_nand0 A is on no net$$' $(spares_bad)/input_floating.log
 	tail -n 1 $(spares_bad)/input_floating.log | grep '^SPARE CELLS FAIL '
 	$(call spares_eight_loads,$(CHECK_TOP)/final.def,$(spares_bad)/eight_loads.def)
-	! $(call spare_cells,$(spares_bad)/eight_loads.def,$(SPARE_PARTITION_LEF),$(used_spares)) \
-	    > $(spares_bad)/eight_loads.log 2>&1
+	! $(call spare_cells,$(spares_bad)/eight_loads.def,$(SPARE_PARTITION_LEF)) > $(spares_bad)/eight_loads.log 2>&1
 	grep -E '^FAIL: 1 nets drive 8 loads or more' $(spares_bad)/eight_loads.log
 	tail -n 1 $(spares_bad)/eight_loads.log | grep '^SPARE CELLS FAIL '
-	$(if $(CHECK_USED_SPARES),$(spares_list_bad))
-	@echo "check-spares failed on all $(if $(CHECK_USED_SPARES),six,four) bad inputs, as it must"
+	@echo "check-spares failed on all four bad inputs, as it must"
 
 # The scan-enable nets of the layout's buffers carry SCE pins alone, so every pin moved is a load
 define spares_eight_loads
@@ -514,20 +467,13 @@ perl -0777 -p \
     $(1) > $(2)
 endef
 
-# One copy of the list of used spares: name, then the command that writes it, which must change the list
-define spares_list_copy
-$(2) > $(spares_bad)/$(1).txt; ! cmp -s $(CHECK_USED_SPARES) $(spares_bad)/$(1).txt
-! $(call spare_cells,$(CHECK_TOP)/final.def,$(SPARE_PARTITION_LEF),--used $(spares_bad)/$(1).txt) \
-    > $(spares_bad)/$(1).log 2>&1
-tail -n 1 $(spares_bad)/$(1).log | grep '^SPARE CELLS FAIL '
-endef
+# Cases of the sky130 comparison
+# Every listed case must have its folder, or the comparison fails ahead of its first simulation.
+.PHONY: sky130-cases
+sky130-cases:
+	@test -n "$(GATE_CASES)" || { echo "check-sky130: no case listed"; exit 1; }
+	@missing=""; \
+	for case in $(GATE_CASES); do test -d $(GATE_CASES_DIR)/$$case || missing="$$missing $$case"; done; \
+	test -z "$$missing" || { echo "check-sky130: no folder in $(GATE_CASES_DIR) for the listed case$$missing"; exit 1; }
 
-define spares_list_bad
-$(call spares_list_copy,cell_missing,awk '$$1 == "cell" && !done { done = 1; next } 1' $(CHECK_USED_SPARES))
-grep -E '^FAIL: spare spare_g[0-9]+_[a-z]+[0-9]+ is used but not in the list of used spares$$' \
-    $(spares_bad)/cell_missing.log
-$(call spares_list_copy,cell_unused,awk 'NR == FNR { if ($$1 == "cell") listed[$$2] = 1; print; next } \
-    /^ *- spare_g[0-9]+_(inv|buf|nand|nor|aoi|oai|mux|xor|flop)[0-9]+ / && !($$2 in listed) \
-    { print "cell " $$2 " never used"; exit }' $(CHECK_USED_SPARES) $(CHECK_TOP)/final.def)
-grep -E "^FAIL: listed spare spare_g[0-9]+_[a-z]+[0-9]+ is still on its group's ties$$" $(spares_bad)/cell_unused.log
-endef
+$(GATE)/stream/sources.sha256 check-sky130 check-sky130-bad: sky130-cases

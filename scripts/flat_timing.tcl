@@ -133,28 +133,8 @@ if {$unannotated > 0} {
   lappend failures "$unannotated loaded drivers without full parasitics"
 }
 
-# Cells of an ECO's list of used spares, which are never set apart
-set used_spares {}
-if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
-  set number 0
-  foreach line [split [read_file [need $::env(USED_SPARES)]] "\n"] {
-    incr number
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^\s*(cell|net)\s+(\S+)\s+\S} $line - kind name]} {
-      lappend failures "$::env(USED_SPARES):$number: not a cell or net row with its reason"
-    } elseif {$kind eq "cell"} {
-      lappend used_spares $name
-    }
-  }
-}
-
 # Why a flop named as a spare is not set apart, or nothing when its every input is on its own group's low tie
 proc untied_spare {cell} {
-  if {[get_full_name $cell] in $::used_spares} {
-    return "a used spare of $::env(USED_SPARES)"
-  }
   if {![regexp {^spare_(g\d+)_flop\d+$} [get_name $cell] - group]} {
     return "not named spare_<group>_flop<n>"
   }
@@ -251,15 +231,6 @@ dict for {kind count} $announced {
 }
 set spare_line [format "%s %s %s: set apart %d spare flops (spare_*, on their group's ties), %s" $top $mode $corner \
                   [dict size $spare_flops] [join [lmap {kind count} $spare_pins { string cat "$count ${kind}s" }] " and "]]
-if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
-  set used_flops [lsearch -all -inline -regexp $used_spares {_flop\d+$}]
-  foreach name $used_flops {
-    if {![llength [get_cells -quiet $name]]} {
-      lappend failures "used spare $name of $::env(USED_SPARES) is not in the netlist"
-    }
-  }
-  append spare_line ", timed [llength $used_flops] used spare flops as functional ones"
-}
 puts $out $spare_line
 
 # Slack

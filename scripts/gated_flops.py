@@ -7,8 +7,6 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from spare_cells import LayoutError, read_used
-
 
 SPARE_FLOP = re.compile(r"spare_(g\d+)_flop\d+$")
 
@@ -451,11 +449,10 @@ class Design:
         return None
 
 
-def count_flops(design, top, hierarchical, used=()):
+def count_flops(design, top, hierarchical):
     """Flop count, sources of their clocks, gated count, unknown cells; the top's own flops only unless hierarchical.
 
-    Spare flops whose every input is on their own group's low tie are set apart, in neither count. The top's used
-    spares are counted as functional flops, whatever their inputs."""
+    Spare flops whose every input is on their own group's low tie are set apart, in neither count."""
     flops = 0
     gated = 0
     sources = Counter()
@@ -464,7 +461,6 @@ def count_flops(design, top, hierarchical, used=()):
     ungated = Counter()
     set_apart = 0
     untied = {}
-    counted_used = []
 
     def walk(stack):
         nonlocal flops, gated, set_apart
@@ -483,9 +479,7 @@ def count_flops(design, top, hierarchical, used=()):
             if not cell.flop:
                 continue
             path = [name for _, name in stack[1:]] + [name]
-            if len(stack) == 1 and name.lstrip("\\") in used:
-                counted_used.append(name.lstrip("\\"))
-            elif SPARE_FLOP.match(name.lstrip("\\")):
+            if SPARE_FLOP.match(name.lstrip("\\")):
                 reason = design.untied_spare(module, name, cell, pins)
                 if reason is None:
                     set_apart += 1
@@ -501,7 +495,7 @@ def count_flops(design, top, hierarchical, used=()):
                 ungated[unit(path)] += 1
 
     walk([(design.modules[top], top)])
-    return flops, gated, sources, unknown, blocks, ungated, set_apart, untied, counted_used
+    return flops, gated, sources, unknown, blocks, ungated, set_apart, untied
 
 
 def unit(path):
@@ -517,12 +511,10 @@ def main():
     parser.add_argument("--target", type=float, default=90.0, help="least share in percent")
     parser.add_argument("--each-level", action="store_true", help="hold each level alone to the least share too")
     parser.add_argument("--ungated", type=int, default=0, metavar="N", help="list the N units with most ungated flops")
-    parser.add_argument("--used", metavar="LIST", help="an ECO's list of used spares, cells of the last level")
     parser.add_argument("level", nargs="+", help="MODULE=NETLIST, the partition first and the top last")
     arguments = parser.parse_args()
 
     try:
-        used = set(read_used(arguments.used)[0]) if arguments.used else set()
         cells = read_liberty(arguments.lib)
         modules = {}
         levels = []
@@ -535,7 +527,7 @@ def main():
                 raise ParseError(f"module {top} is not in {path}")
             levels.append(top)
         design = Design(cells, modules)
-    except (ParseError, LayoutError, OSError) as error:
+    except ParseError as error:
         print(f"gated_flops: {error}")
         return 1
 
@@ -557,20 +549,13 @@ def main():
     failures = []
     print(f"{'level':<34} {'flops':>7} {'gated':>7} {'share':>7}")
     for top, hierarchical, reason in runs:
-        listed = used if top == levels[-1] else set()
-        flops, gated, sources, unknown, blocks, ungated, set_apart, untied, counted_used = count_flops(
-            design, top, hierarchical, listed)
+        flops, gated, sources, unknown, blocks, ungated, set_apart, untied = count_flops(design, top, hierarchical)
         label = top + (" with its blocks" if hierarchical else "")
         share = 100.0 * gated / flops if flops else 0.0
         print(f"{label:<34} {flops:>7} {gated:>7} {share:>6.1f}%")
         print(f"    set apart {set_apart} spare flops (spare_*, on their group's ties), neither gated nor ungated")
-        if arguments.used and top == levels[-1]:
-            print(f"    counted {len(counted_used)} used spare flops of {arguments.used} as functional flops"
-                  + (f": {', '.join(sorted(counted_used))}" if counted_used else ""))
-            if untied:
-                failures.append(f"{label}: spare flops off their ties that {arguments.used} does not list")
-        for name, why in sorted(untied.items()):
-            print(f"    {name} is named as a spare flop but not set apart: {why}")
+        for name, reason in sorted(untied.items()):
+            print(f"    {name} is named as a spare flop but not set apart: {reason}")
         for (source, behind_gate), number in sorted(sources.items()):
             print(f"    {number:>7} clocked from {source}, {'through' if behind_gate else 'without'} a clock gate")
         if arguments.ungated:

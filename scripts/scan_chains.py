@@ -6,8 +6,6 @@ import json
 import re
 import sys
 
-from spare_cells import LayoutError, read_used
-
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S")
 CONSTANT = re.compile(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_?]+)$")
 DIRECTIONS = ("input", "output", "inout")
@@ -512,8 +510,6 @@ def main():
     parser.add_argument("--chain-clock", action="append", default=[], metavar="CHAIN=CLOCK")
     parser.add_argument("--include", help="SystemVerilog include for the shift testbench")
     parser.add_argument("--json", help="chains, lengths and flops")
-    parser.add_argument("--used", metavar="LIST", help="an ECO's list of used spares, cells of the top, whose flops "
-                                                       "must be on a chain")
     parser.add_argument("--cut", nargs=2, metavar=("CHAIN", "NETLIST"),
                         help="write a copy of the first netlist with CHAIN cut at its middle flop")
     parser.add_argument("--bypass", nargs=2, metavar=("CHAIN", "NETLIST"),
@@ -522,10 +518,6 @@ def main():
                         help="write a copy of the first netlist with the first spare flop's D on its group's high tie")
     args = parser.parse_args()
 
-    try:
-        used = set(read_used(args.used)[0]) if args.used else set()
-    except (OSError, LayoutError) as error:
-        sys.exit(f"scan_chains: {error}")
     design = Design(args.netlists, args.model, args.top)
     tracer = Tracer(design)
     top = design.modules[args.top]
@@ -567,15 +559,14 @@ def main():
                 faults.append(f"chain {index}: {name} is on two chains")
             on_chain.add(name)
 
-    # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied. A used spare
-    # flop is never set apart.
+    # Spare flops are on no chain until an ECO uses them, and are set apart while their inputs are tied
     scan_flops = tracer.scan_flops()
     every_flop = [tracer.path(frames, instance) for frames, instance in scan_flops]
     set_apart = []
     untied = {}
     for frames, instance in scan_flops:
         name = tracer.path(frames, instance)
-        if not SPARE_FLOP.match(instance.name.lstrip("\\")) or name in on_chain or name in used:
+        if not SPARE_FLOP.match(instance.name.lstrip("\\")) or name in on_chain:
             continue
         reason = tracer.untied_spare(frames, instance)
         if reason is None:
@@ -595,11 +586,6 @@ def main():
     print(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops on chains, "
           f"{len(every_flop)} scan flops in the netlist")
     print(f"set apart {len(set_apart)} spare flops (spare_*, on their group's ties)")
-    for name in sorted(used & set(every_flop)):
-        place = [(chain["chain"], chain["flops"].index(name), chain["length"])
-                 for chain in chains if name in chain["flops"]]
-        print(f"used spare flop {name}: "
-              + (f"chain {place[0][0]}, flop {place[0][1] + 1} of {place[0][2]}" if place else "on no chain"))
 
     if args.json:
         with open(args.json, "w") as report:

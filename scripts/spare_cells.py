@@ -47,23 +47,6 @@ class LayoutError(Exception):
     pass
 
 
-def read_used(path):
-    """Cells and nets of an ECO's list of used spares, each with its reason: 'cell NAME reason' or 'net NAME reason'."""
-    used = {"cell": {}, "net": {}}
-    with open(path) as source:
-        for number, line in enumerate(source, 1):
-            words = line.split(None, 2)
-            if not words or words[0].startswith("#"):
-                continue
-            if len(words) < 3 or words[0] not in used:
-                raise LayoutError(f"{path}:{number}: not a cell or net row with its reason: {line.strip()}")
-            kind, name, reason = words
-            if name in used[kind]:
-                raise LayoutError(f"{path}:{number}: {kind} {name} is listed twice")
-            used[kind][name] = reason.strip()
-    return used["cell"], used["net"]
-
-
 def unescape(name):
     return name.replace("\\", "")
 
@@ -274,7 +257,7 @@ class Layout:
 
 
 class Check:
-    def __init__(self, layout, macros, partition, used=None):
+    def __init__(self, layout, macros, partition):
         self.layout = layout
         self.macros = macros
         self.level = layout.design or layout.path
@@ -292,8 +275,6 @@ class Check:
         for net, connections in layout.nets.items():
             for connection in connections:
                 self.pin_nets.setdefault(connection, []).append(net)
-        self.listed = used is not None
-        self.used_cells, self.used_nets = used or ({}, {})
 
     def fail(self, message):
         print(f"FAIL: {message}")
@@ -324,24 +305,17 @@ class Check:
         groups = self.groups()
         if not self.spares:
             self.fail("no spare cells")
-        if self.listed:
-            self.check_list(groups)
         complete = {group: members for group, members in groups.items() if self.is_complete(group, members)}
         boxes = {group: self.group_box(members) for group, members in complete.items()}
         self.regions(boxes)
         share = self.share()
         distance = self.distance(boxes)
-        if self.listed:
-            self.free_distances(groups)
         self.connections(groups)
         loaded = self.loaded_nets(groups)
 
         figures = (f"{len(complete)} complete groups of {len(groups)}, {len(self.spares)} spare cells, "
                    f"share {100 * share:.2f}%, distance "
                    f"{'none' if distance is None else f'{distance:.1f} um'}, {loaded} nets at {LOAD_LIMIT} loads or more")
-        if self.listed:
-            figures += (f", {len(self.used_cells)} used spares and {len(self.used_nets)} listed nets at "
-                        f"{LOAD_LIMIT} loads")
         if self.failures:
             count = len(self.failures)
             print(f"SPARE CELLS FAIL {self.level}: {count} failure{'s' if count > 1 else ''}; {figures}")
@@ -368,22 +342,6 @@ class Check:
               + ", ".join(f"{kind} {kinds[kind]}" for kind in GROUP)
               + "".join(f", {kind} {count} (no such kind)" for kind, count in sorted(kinds.items()) if kind not in GROUP))
         return groups
-
-    # The list of used spares must name spare cells and nets of this layout
-    def check_list(self, groups):
-        members = {name: kind for cells in groups.values() for (kind, _), name in cells.items()}
-        for name, reason in sorted(self.used_cells.items()):
-            if name not in members:
-                self.fail(f"listed spare {name} is no spare cell of this layout")
-            elif members[name] not in GROUP or GROUP[members[name]][2] is None:
-                self.fail(f"listed spare {name} is not a logic cell or flop of a group")
-            else:
-                print(f"used spare {name} ({self.layout.components[name]['master']}): {reason}")
-        for name, reason in sorted(self.used_nets.items()):
-            if name not in self.layout.nets:
-                self.fail(f"listed net {name} is not in the layout")
-            else:
-                print(f"listed net {name}: {reason}")
 
     def is_complete(self, group, members):
         faults = []
@@ -489,49 +447,6 @@ class Check:
                       f"{MAX_DISTANCE:.0f} um")
         return worst
 
-    # Farthest cell centre from a free spare of each kind, measured as the distance figure above. A kind's spares
-    # lie inside their group's box, so groups are tried from the nearest box on until no nearer spare can follow.
-    def free_distances(self, groups):
-        kinds = [kind for kind, (_, _, side) in GROUP.items() if side is not None]
-        group_boxes = {}
-        free = collections.defaultdict(list)
-        totals = collections.Counter()
-        for group, members in groups.items():
-            placed = {key: name for key, name in members.items() if self.layout.components[name]["status"] is not None}
-            if placed:
-                group_boxes[group] = self.group_box(placed)
-            for (kind, _), name in placed.items():
-                totals[kind] += 1
-                if kind in kinds and name not in self.used_cells:
-                    free[(group, kind)].append(self.box(name))
-
-        def gap(x, y, box):
-            return max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3])
-
-        worst = {kind: (-1.0, None) for kind in kinds}
-        for name in sorted(self.cells - self.fillers - self.spares):
-            if self.layout.components[name]["status"] is None:
-                continue
-            x0, y0, x1, y1 = self.box(name)
-            x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            order = sorted((gap(x, y, box), group) for group, box in group_boxes.items())
-            for kind in kinds:
-                nearest = None
-                for bound, group in order:
-                    if nearest is not None and bound >= nearest:
-                        break
-                    for box in free.get((group, kind), ()):
-                        here = gap(x, y, box)
-                        if nearest is None or here < nearest:
-                            nearest = here
-                if nearest is not None and nearest > worst[kind][0]:
-                    worst[kind] = (nearest, name)
-        for kind in kinds:
-            count = sum(len(boxes) for (_, owner), boxes in free.items() if owner == kind)
-            farthest, cell = worst[kind]
-            print(f"free {kind}: {count} of {totals[kind]}, "
-                  + (f"farthest cell {farthest:.1f} um from one ({cell})" if cell else "none left"))
-
     # Ties, unloaded outputs and nets that touch a spare
     def connections(self, groups):
         ties = {}
@@ -551,9 +466,6 @@ class Check:
         for group, members in sorted(groups.items()):
             for (kind, _), name in sorted(members.items()):
                 if kind not in GROUP:
-                    continue
-                if name in self.used_cells:
-                    self.used_spare(name, kind, group, ties, tie_nets)
                     continue
                 side = GROUP[kind][2]
                 expected = ties[(group, side)] if side else None
@@ -590,17 +502,13 @@ class Check:
                         flops_off_chain += 1
                     if name in self.layout.scan_names:
                         self.fail(f"spare flop {name} is in the layout's scan chains")
-                if pin_faults and self.listed:
-                    self.fail(f"spare {name} is used but not in the list of used spares")
-        free = "free " if self.listed else ""
-        print(f"{free}spare inputs {inputs}: {tied} on their group's own tie")
-        print(f"{free}spare outputs {outputs}: {outputs - loaded} unconnected or on a net of their own")
-        print(f"{free}spare flops {flops}: CLK and RESET_B on their group's low tie {flops_tied}, "
+        print(f"spare inputs {inputs}: {tied} on their group's own tie")
+        print(f"spare outputs {outputs}: {outputs - loaded} unconnected or on a net of their own")
+        print(f"spare flops {flops}: CLK and RESET_B on their group's low tie {flops_tied}, "
               f"on no scan chain {flops_off_chain}")
 
-        # Every net that reaches a free spare must be its own group's tie or its own unloaded output. A used spare's
-        # inputs may stay on either tie of its own group.
-        touching = reaching = 0
+        # Every net that reaches a spare must be its own group's tie or its own unloaded output
+        touching = 0
         for net, connections in sorted(self.layout.nets.items()):
             spare_pins = [c for c in connections if c[0].startswith("spare_")]
             if not spare_pins:
@@ -610,7 +518,7 @@ class Check:
                 tie_cell, tie_pin = TIES[side]
                 allowed = {(f"spare_{group}_{tie_cell}0", tie_pin)}
                 for (kind, _), name in groups[group].items():
-                    if kind in GROUP and (GROUP[kind][2] == side or name in self.used_cells):
+                    if kind in GROUP and GROUP[kind][2] == side:
                         allowed.update((name, pin) for pin, direction in self.master(name)["pins"].items()
                                        if direction == "INPUT")
                 strangers = [c for c in connections if c not in allowed]
@@ -619,46 +527,12 @@ class Check:
                     self.fail(f"tie net {net} also reaches {', '.join(' '.join(c) for c in strangers[:5])}"
                               + (f" and {len(strangers) - 5} more" if len(strangers) > 5 else ""))
             elif len(connections) > 1:
-                free_pins = [c for c in spare_pins if c[0] not in self.used_cells]
-                if not free_pins:
-                    reaching += 1
-                    continue
                 touching += 1
                 self.fail(f"functional net {net} touches spare pins "
-                          f"{', '.join(' '.join(c) for c in free_pins[:5])}")
-        print(f"functional nets that touch a {free}spare: {touching}"
-              + (f", that reach used spares: {reaching}" if self.listed else ""))
+                          f"{', '.join(' '.join(c) for c in spare_pins[:5])}")
+        print(f"functional nets that touch a spare: {touching}")
 
-    # A listed spare has some input off its ties and drives a load. Its other inputs may stay on either tie of its
-    # own group. A used flop whose clock or reset stayed on its tie would be held.
-    def used_spare(self, name, kind, group, ties, tie_nets):
-        own = {ties[(group, side)] for side in TIES} - {None}
-        moved = []
-        loads = 0
-        for pin, direction in sorted(self.master(name)["pins"].items()):
-            net = self.net_of(name, pin)
-            if direction == "OUTPUT":
-                loads += len([c for c in self.layout.nets[net] if c != (name, pin)]) if net else 0
-            elif direction != "INPUT":
-                continue
-            elif net is None:
-                self.fail(f"spare input {name} {pin} is on no net")
-            elif net in tie_nets and net not in own:
-                owner, owner_side = tie_nets[net]
-                self.fail(f"spare input {name} {pin} is on {net}, the {owner_side} tie of group {owner}")
-            elif net not in own:
-                moved.append(pin)
-        if not moved:
-            self.fail(f"listed spare {name} is still on its group's ties")
-        if not loads:
-            self.fail(f"listed spare {name} drives nothing")
-        held = [pin for pin in FLOP_CONTROLS if pin not in moved] if kind == "flop" else []
-        if held:
-            self.fail(f"used spare flop {name} has {' and '.join(held)} still on a tie")
-        print(f"used spare {name}: {' '.join(moved) or 'no input'} off its ties, driving {loads} "
-              f"pin{'s' if loads != 1 else ''}")
-
-    # Nets at the library's load limit, but for the spares' own ties and the nets that the list names at the limit
+    # Nets at the library's load limit, but for the spares' own ties
     def loaded_nets(self, groups):
         exempt = set()
         for group, members in groups.items():
@@ -666,7 +540,6 @@ class Check:
                 name = members.get((kind, 0))
                 exempt.update(self.pin_nets.get((name, pin), []) if name else [])
         loaded = []
-        load_counts = {}
         counted = largest = 0
         for net, connections in self.layout.nets.items():
             if self.layout.uses[net] in ("POWER", "GROUND") or net in exempt:
@@ -690,26 +563,17 @@ class Check:
                                       f"{self.layout.components[component]['master']} lacks")
                 sinks += direction == "INPUT"
             largest = max(largest, sinks)
-            load_counts[net] = sinks
             if sinks >= LOAD_LIMIT:
                 loaded.append((sinks, net))
         loaded.sort(key=lambda item: (-item[0], item[1]))
-        unlisted = [(sinks, net) for sinks, net in loaded if sinks != LOAD_LIMIT or net not in self.used_nets]
         print(f"nets at {LOAD_LIMIT} loads or more: {len(loaded)} of {counted} counted "
-              f"({len(exempt)} spare tie nets exempt), largest load count {largest}, bar 0"
-              + (f" but for the listed nets at {LOAD_LIMIT}" if self.listed else ""))
+              f"({len(exempt)} spare tie nets exempt), largest load count {largest}, bar 0")
         for sinks, net in loaded[:LISTED_NETS]:
-            print(f"  {net}: {sinks} loads" + (", listed" if net in self.used_nets else ""))
+            print(f"  {net}: {sinks} loads")
         if len(loaded) > LISTED_NETS:
             print(f"  and {len(loaded) - LISTED_NETS} more")
-        for net in sorted(self.used_nets):
-            if net in load_counts and load_counts[net] != LOAD_LIMIT:
-                self.fail(f"listed net {net} has {load_counts[net]} loads, not {LOAD_LIMIT}")
-            elif net in self.layout.nets and net not in load_counts:
-                self.fail(f"listed net {net} is a spare tie or supply net")
-        if unlisted:
-            self.fail(f"{len(unlisted)} nets drive {LOAD_LIMIT} loads or more"
-                      + (f" and are not listed, such as {unlisted[0][1]}" if self.listed else ""))
+        if loaded:
+            self.fail(f"{len(loaded)} nets drive {LOAD_LIMIT} loads or more")
         return len(loaded)
 
 
@@ -718,17 +582,14 @@ def main():
     parser.add_argument("layout", help="the level's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell, SRAM or partition LEF")
     parser.add_argument("--partition", default="ginan_antenna", help="master of the top's partitions")
-    parser.add_argument("--used", metavar="LIST", help="an ECO's list of used spares and of the nets it brings to "
-                                                       f"{LOAD_LIMIT} loads")
     args = parser.parse_args()
     try:
-        used = read_used(args.used) if args.used else None
         macros = read_lef(args.lef)
         layout = Layout(args.layout)
-        passed = Check(layout, macros, args.partition, used).run()
+        passed = Check(layout, macros, args.partition).run()
     except (OSError, LayoutError) as error:
         print(f"FAIL: {error}")
-        print(f"SPARE CELLS FAIL {args.layout}: the layout, a LEF or the list of used spares could not be read")
+        print(f"SPARE CELLS FAIL {args.layout}: the layout or a LEF could not be read")
         return 1
     return 0 if passed else 1
 
