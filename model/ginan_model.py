@@ -305,9 +305,9 @@ def detection_report(repetition, slot, b, statistic):
     return (DETECTION_KIND << 46) | (repetition << 42) | (slot << 38) | (b << 30) | statistic
 
 
-def end_report(repetitions, timeout, input_error, dropped, detections, occasion):
+def end_report(repetitions, timeout, input_error, dropped, detections, occasion, arm_refused=False):
     return ((END_KIND << 46) | (repetitions << 42) | (int(timeout) << 41)
-            | (int(input_error) << 40) | (int(dropped) << 39)
+            | (int(input_error) << 40) | (int(dropped) << 39) | (int(arm_refused) << 38)
             | (min(detections, 255) << 30) | (occasion & 0xFFFF))
 
 
@@ -319,7 +319,8 @@ def decode_report(word):
                 "statistic": word & ((1 << 30) - 1)}
     return {"kind": "end", "repetitions": (word >> 42) & 0xF,
             "timeout": (word >> 41) & 1, "input_error": (word >> 40) & 1,
-            "dropped": (word >> 39) & 1, "detections": (word >> 30) & 0xFF,
+            "dropped": (word >> 39) & 1, "arm_refused": (word >> 38) & 1,
+            "detections": (word >> 30) & 0xFF,
             "occasion": word & 0xFFFF}
 
 
@@ -518,6 +519,7 @@ class GinanPrd:
         self.repetition_roots = 0
         self.occasion_number = 0
         self.armed = None
+        self.arm_refused = False
         self.trace = []
         self.stream_log = []
 
@@ -565,11 +567,23 @@ class GinanPrd:
         return "error", 0
 
     def arm(self):
+        """Accepts or refuses an arm.
+
+        An occasion runs from its accepted arm until its end report is
+        queued, so an arm in the cycle of that push is refused too and counts
+        in the end report, and an arm one cycle later is accepted. An arm
+        refused for its configuration alone counts nowhere but in STATUS.
+        """
         configuration = Configuration.from_registers(self.registers)
-        if self.armed is not None or configuration.arm_refusal():
+        if self.armed is not None:
+            self.status |= STATUS_ARM_REFUSED
+            self.arm_refused = True
+            return False
+        if configuration.arm_refusal():
             self.status |= STATUS_ARM_REFUSED
             return False
         self.armed = configuration
+        self.arm_refused = False
         self.occasion_number = (self.occasion_number + 1) & 0xFFFF
         self.root_interval = 0
         self.repetition_roots = 0
@@ -577,7 +591,7 @@ class GinanPrd:
 
     # occasion
 
-    def run(self, stream, consumer_ready=True, late_repetitions=0):
+    def run(self, stream, consumer_ready=True, late_repetitions=0, at_push=None):
         """Feeds stream repetitions to the armed occasion.
 
         stream is a list of repetitions, each a list of four Burst, sent one
@@ -598,6 +612,9 @@ class GinanPrd:
         many stream repetitions after the last processed one arrive before
         that stop, since it hangs on cycles the model leaves out. They count
         for input errors only, and later ones are ignored.
+
+        at_push, if given, is called in the cycle in which the end report is
+        queued, while the occasion still runs, for example with an arm.
         """
         configuration = self.armed
         if configuration is None:
@@ -705,8 +722,10 @@ class GinanPrd:
 
         # a stream that ends early runs into the timeout
         timeout = timeout or processed < configuration.repetitions
+        if at_push is not None:
+            at_push()
         reports.append(end_report(processed, timeout, input_error, dropped,
-                                  detections, self.occasion_number))
+                                  detections, self.occasion_number, self.arm_refused))
         if input_error:
             self.status |= STATUS_INPUT_ERROR
         if dropped:

@@ -333,3 +333,99 @@ def test_partition_stream_follows_the_noise_table():
             noise_sum, k == 0)
         assert repetition[1] == (noise_sum, wrap_power, powers)
         assert wrap_power == powers[255]
+
+
+# Refused arms in the end report
+
+def short_armed_model():
+    model = g.GinanPrd()
+    for address, value in g.Configuration(roots=1, repetitions=1).register_writes():
+        model.write(address, value)
+    assert model.arm()
+    return model
+
+
+def short_stream():
+    return g.make_stream([], 1, 24, 81)
+
+
+def test_end_report_flags_an_arm_during_its_occasion():
+    quiet = short_armed_model()
+    plain = quiet.run(short_stream())
+    assert g.decode_report(plain[-1])["arm_refused"] == 0
+    assert quiet.read(g.ADDRESS_STATUS) == ("done", 0)
+
+    model = short_armed_model()
+    assert not model.arm()
+    assert not model.arm()
+    flagged = model.run(short_stream())
+    assert flagged[:-1] == plain[:-1]
+    assert flagged[-1] == plain[-1] | (1 << 38)
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)
+
+
+def test_clearing_status_during_the_occasion_keeps_the_flag():
+    model = short_armed_model()
+    assert not model.arm()
+    model.write(g.ADDRESS_STATUS, g.STATUS_ARM_REFUSED)
+    end = g.decode_report(model.run(short_stream())[-1])
+    assert end["arm_refused"] == 1
+    assert model.read(g.ADDRESS_STATUS) == ("done", 0)
+
+
+def test_arm_in_the_push_cycle_is_flagged_and_the_next_is_accepted():
+    model = short_armed_model()
+    outcomes = []
+    end = g.decode_report(model.run(short_stream(), at_push=lambda: outcomes.append(model.arm()))[-1])
+    assert outcomes == [False]
+    assert end["arm_refused"] == 1
+    assert end["occasion"] == 1
+
+    assert model.arm()
+    end = g.decode_report(model.run(short_stream())[-1])
+    assert end["arm_refused"] == 0
+    assert end["occasion"] == 2
+
+
+def test_accepted_arm_clears_the_flag():
+    model = short_armed_model()
+    assert not model.arm()
+    assert g.decode_report(model.run(short_stream())[-1])["arm_refused"] == 1
+    assert model.arm()
+    assert g.decode_report(model.run(short_stream())[-1])["arm_refused"] == 0
+
+
+def test_core_reset_clears_the_flag():
+    model = short_armed_model()
+    assert not model.arm()
+    model.core_reset()
+    assert not model.arm_refused
+    assert model.read(g.ADDRESS_STATUS) == ("done", 0)
+    for address, value in g.Configuration(roots=1, repetitions=1).register_writes():
+        model.write(address, value)
+    assert model.arm()
+    end = g.decode_report(model.run(short_stream())[-1])
+    assert end["arm_refused"] == 0
+    assert end["occasion"] == 1
+
+
+def test_out_of_range_arm_counts_only_during_an_occasion():
+    model = g.GinanPrd()
+    for address, value in g.Configuration(roots=1, repetitions=1).register_writes():
+        model.write(address, value)
+    model.write(g.ADDRESS_ROOTS, 0)
+    assert not model.arm()
+    assert not model.arm_refused
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)
+    model.write(g.ADDRESS_ROOTS, 1)
+    assert model.arm()
+    assert g.decode_report(model.run(short_stream())[-1])["arm_refused"] == 0
+
+    model.write(g.ADDRESS_STATUS, g.STATUS_ARM_REFUSED)
+    assert model.arm()
+    model.write(g.ADDRESS_ROOTS, 0)
+    assert not model.arm()
+    model.write(g.ADDRESS_ROOTS, 1)
+    end = g.decode_report(model.run(short_stream())[-1])
+    assert end["arm_refused"] == 1
+    assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)

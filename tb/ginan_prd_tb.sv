@@ -256,9 +256,13 @@ module ginan_prd_tb;
     arm_refused_expected = 1'b0;
   endtask
 
+  // Bit 38 is 1 when some arm was refused because the occasion was running. These runs arm during an occasion:
+  // two_occasions, registers (timeout occasion 1), end_window_held (occasion 17), end_window_arm (every lead
+  // from PUSH_ARM_LEAD up) and end_window_refusals.
   function automatic logic [47:0] end_report_word(input int repetitions, input bit timeout, input bit input_error,
-                                                   input bit dropped, input int detections, input int occasion);
-    return {2'b10, 4'(repetitions), timeout, input_error, dropped, 1'b0, 8'(detections), 14'h0, 16'(occasion)};
+                                                   input bit dropped, input bit arm_refused, input int detections,
+                                                   input int occasion);
+    return {2'b10, 4'(repetitions), timeout, input_error, dropped, arm_refused, 8'(detections), 14'h0, 16'(occasion)};
   endfunction
 
   // Report port
@@ -276,6 +280,7 @@ module ginan_prd_tb;
   bit          ready_run_value = 1'b0;
   longint      ready_pulse_cycle = 0;
   longint      arrival_cycle [REPORT_LINES];
+  int          arm_refused_reports = 0;
   bit          core_reset_at_posedge = 1'b0;
   bit          power_on_done = 1'b0;
 
@@ -346,6 +351,8 @@ module ginan_prd_tb;
       wanted = expected_reports.pop_front();
       if (word !== wanted) begin
         fail($sformatf("report %0d: expected %012h, got %012h at cycle %0d", report_index, wanted, word, core_cycle));
+      end else if (wanted[47:46] == 2'b10 && wanted[38]) begin
+        arm_refused_reports++;
       end
     end
     report_index++;
@@ -396,6 +403,19 @@ module ginan_prd_tb;
   task automatic expect_reports(input logic [47:0] words [$]);
     expected_reports = words;
     report_index = 0;
+  endtask
+
+  // The cases written before release 1.4 are locked and keep bit 38 of their end reports at 0. A run that
+  // writes an arm which the running occasion refuses sets the bit in that occasion's end report, the first
+  // end report still expected, since RUNNING was read as 1 after the arm.
+  task automatic expect_refusal_in_end_report();
+    foreach (expected_reports[index]) begin
+      if (expected_reports[index][47:46] == 2'b10) begin
+        expected_reports[index][38] = 1'b1;
+        return;
+      end
+    end
+    fail("bench: an arm was refused, but no end report is expected");
   endtask
 
   task automatic wait_for_reports(input longint cycles);
@@ -1599,7 +1619,7 @@ module ginan_prd_tb;
         words.push_back(case_reports[index]);
       end
     end
-    third_end = end_report_word(int'(case_end[45:42]), case_end[41], case_end[40], lost > 0, kept, 3);
+    third_end = end_report_word(int'(case_end[45:42]), case_end[41], case_end[40], lost > 0, 1'b0, kept, 3);
     words.push_back(third_end);
     words[case_reports.size() - 1][15:0] = 16'd2;
     expect_reports(words);
@@ -1672,6 +1692,7 @@ module ginan_prd_tb;
         register_write(REGISTER_CONTROL, 32'h1);
         check_register(REGISTER_STATUS, 32'h3, "arm during the first occasion");
         arm_refused_expected = 1'b1;
+        expect_refusal_in_end_report();
 
         phase = "waiting for the first end report";
         while (report_index < first_count) begin
@@ -1915,7 +1936,7 @@ module ginan_prd_tb;
     logic [47:0] words [$];
     int          count;
     longint      complete_cycle;
-    words.push_back(end_report_word(repetitions, 1'b0, !clean, 1'b0, 0, occasion));
+    words.push_back(end_report_word(repetitions, 1'b0, !clean, 1'b0, 1'b0, 0, occasion));
     expect_reports(words);
     arm_occasion();
     complete_cycle = 0;
@@ -1938,7 +1959,7 @@ module ginan_prd_tb;
     wait_for_reports(20000);
     end_delay = last_report_cycle - complete_cycle;
     quiet_period(100);
-    check_after_occasion(end_report_word(repetitions, 1'b0, !clean, 1'b0, 0, occasion));
+    check_after_occasion(end_report_word(repetitions, 1'b0, !clean, 1'b0, 1'b0, 0, occasion));
   endtask
 
   // Antenna 0 alone restarts after eleven subcarriers, while the others complete the first repetition.
@@ -1946,7 +1967,7 @@ module ginan_prd_tb;
   task automatic short_start_occasion(input int occasion);
     logic [47:0] words [$];
     int          count;
-    words.push_back(end_report_word(2, 1'b0, 1'b1, 1'b0, 0, occasion));
+    words.push_back(end_report_word(2, 1'b0, 1'b1, 1'b0, 1'b0, 0, occasion));
     expect_reports(words);
     arm_occasion();
     for (int repetition = 0; repetition < 2; repetition++) begin
@@ -1976,7 +1997,7 @@ module ginan_prd_tb;
     logic [47:0] words [$];
     int          cycles;
     cycles = int'(shadow[REGISTER_SYMBOL_CYCLES][12:0]);
-    words.push_back(end_report_word(0, 1'b1, with_errors, 1'b0, 0, occasion));
+    words.push_back(end_report_word(0, 1'b1, with_errors, 1'b0, with_errors, 0, occasion));
     expect_reports(words);
     arm_cycle = core_cycle;
     arm_occasion();
@@ -2003,7 +2024,7 @@ module ginan_prd_tb;
       register_write(REGISTER_STATUS, 32'h2);
       arm_refused_expected = 1'b0;
     end
-    check_after_occasion(end_report_word(0, 1'b1, with_errors, 1'b0, 0, occasion));
+    check_after_occasion(end_report_word(0, 1'b1, with_errors, 1'b0, with_errors, 0, occasion));
     check_register(REGISTER_ROOT_INTERVAL, 32'h0, "ROOT_INTERVAL after an occasion with no repetition");
     check_register(REGISTER_REPETITION_ROOTS, 32'h0, "REPETITION_ROOTS after an occasion with no repetition");
   endtask
@@ -2245,6 +2266,10 @@ module ginan_prd_tb;
   // leads of the arms in end_window_arm, in cycles before the end report
   localparam int ARM_LEAD_MOST = 14;
 
+  // Lead of the arm that is decided in the cycle of the end report's push, which is refused and must show in
+  // that report, as measured on release 1.3. An arm one cycle later is accepted.
+  localparam int PUSH_ARM_LEAD = 6;
+
   // rise of rpt_valid, for runs that hold rpt_ready low
   longint rpt_rise_cycle = 0;
   logic   rpt_valid_before = 1'b0;
@@ -2350,7 +2375,7 @@ module ginan_prd_tb;
     int          idle_reads;
     bit          flagged;
     flagged = lead != NEVER && lead >= CAPTURE_STOP_LEAD;
-    end_word = end_report_word(1, timeout, flagged, 1'b0, 0, occasion);
+    end_word = end_report_word(1, timeout, flagged, 1'b0, 1'b0, 0, occasion);
     words.push_back(end_word);
     expect_reports(words);
     if (arm) begin
@@ -2467,8 +2492,10 @@ module ginan_prd_tb;
   endtask
 
   // Occasion on a full queue. Its end report waits while errors keep arriving, from the first cycle after the
-  // stop, and one error comes on the last cycle taken when with_error is set. One pop lets the end report in.
-  task automatic held_occasion_on_full_queue(input int occasion, input bit with_error, input bit release_all);
+  // stop, and one error comes on the last cycle taken when with_error is set, and an arm while it waits when
+  // with_arm is set. One pop lets the end report in.
+  task automatic held_occasion_on_full_queue(input int occasion, input bit with_error, input bit with_arm,
+                                             input bit release_all);
     logic [31:0] status;
     longint      first;
     longint      rise;
@@ -2479,13 +2506,17 @@ module ginan_prd_tb;
     first = core_cycle + 20;
     rise = first + 138 + SHORT_END_DELAY;
     fork
-      short_stream(first, rise + 1500, with_error ? rise - CAPTURE_STOP_LEAD : NEVER, occasion % 4,
-                   rise - CAPTURE_STOP_LEAD + 1, rise + 1500);
+      short_stream(first, rise + 1800, with_error ? rise - CAPTURE_STOP_LEAD : NEVER, occasion % 4,
+                   rise - CAPTURE_STOP_LEAD + 1, rise + 1800);
       begin
         wait_for_cycle(rise + 300);
         register_read(REGISTER_STATUS, status);
         if (status !== {29'h0, with_error, 2'b01}) begin
           fail($sformatf("STATUS reads %h while the end report of occasion %0d waits", status, occasion));
+        end
+        if (with_arm) begin
+          register_write(REGISTER_CONTROL, 32'h1);
+          check_register(REGISTER_STATUS, {29'h0, with_error, 2'b11}, "arm while the end report waits");
         end
         if (release_all) begin
           ready_mode = READY_RANDOM;
@@ -2501,12 +2532,12 @@ module ginan_prd_tb;
         while (status[0] === 1'b1 && core_cycle < limit) begin
           register_read(REGISTER_STATUS, status);
         end
-        if (status !== {29'h0, with_error, 2'b00}) begin
+        if (status !== {29'h0, with_error, with_arm, 1'b0}) begin
           fail($sformatf("STATUS reads %h after occasion %0d left the full queue", status, occasion));
         end
         register_write(REGISTER_STATUS, STICKY_BITS);
         check_register(REGISTER_STATUS, 32'h0, "STATUS cleared while errors arrive after the end report");
-        if (core_cycle > rise + 1400) begin
+        if (core_cycle > rise + 1700) begin
           fail("bench: the errors stopped before the checks after the end report");
         end
       end
@@ -2514,13 +2545,14 @@ module ginan_prd_tb;
   endtask
 
   // Sixteen clean occasions with rpt_ready low fill the queue with their end reports. Two more follow, whose
-  // end reports wait: one with an error on the last cycle taken and one with errors only after the stop.
+  // end reports wait: one with an error on the last cycle taken and an arm, and one with errors only after the
+  // stop.
   task automatic run_end_window_held();
     logic [47:0] words [$];
     ready_mode = READY_LOW;
     configure_short(1);
     for (int occasion = 1; occasion <= 18; occasion++) begin
-      words.push_back(end_report_word(1, 1'b0, occasion == 17, 1'b0, 0, occasion));
+      words.push_back(end_report_word(1, 1'b0, occasion == 17, 1'b0, occasion == 17, 0, occasion));
     end
     expect_reports(words);
     for (int occasion = 1; occasion <= 16; occasion++) begin
@@ -2530,7 +2562,7 @@ module ginan_prd_tb;
       fail($sformatf("with rpt_ready low, rpt_valid is %b and %0d reports were taken", rpt_valid, report_index));
     end
     for (int occasion = 17; occasion <= 18; occasion++) begin
-      held_occasion_on_full_queue(occasion, occasion == 17, occasion == 18);
+      held_occasion_on_full_queue(occasion, occasion == 17, occasion == 17, occasion == 18);
       if (occasion == 17 && report_index != 1) begin
         fail($sformatf("%0d reports taken after one pop", report_index));
       end
@@ -2540,10 +2572,32 @@ module ginan_prd_tb;
     checks_completed = errors == 0;
   endtask
 
+  // Arms during the occasion ahead of the end-window arm, the second one refused for its configuration too.
+  // STATUS.ARM_REFUSED is cleared at once, which must leave the end report's flag set.
+  localparam int EARLY_ARM_NONE = 0;
+  localparam int EARLY_ARM = 1;
+  localparam int EARLY_ARM_OUT_OF_RANGE = 2;
+
+  task automatic arm_during_occasion(input int kind);
+    phase = kind == EARLY_ARM_OUT_OF_RANGE ? "arm during the occasion with ROOTS = 0" : "arm during the occasion";
+    if (kind == EARLY_ARM_OUT_OF_RANGE) begin
+      register_write(REGISTER_ROOTS, 32'd0);
+    end
+    register_write(REGISTER_CONTROL, 32'h1);
+    check_register(REGISTER_STATUS, 32'h3, phase);
+    if (kind == EARLY_ARM_OUT_OF_RANGE) begin
+      register_write(REGISTER_ROOTS, 32'd1);
+    end
+    register_write(REGISTER_STATUS, 32'h2);
+    check_register(REGISTER_STATUS, 32'h1, "ARM_REFUSED cleared during the occasion");
+  endtask
+
   // An arm whose eighth byte is taken on a ring edge lead cycles before the end report of the running short
-  // occasion. The ring edge lies over 1.5 ns from every rising edge of clk, so that the arm crosses to the
-  // core in a known cycle.
-  task automatic arm_before_end_report(input int occasion, input int lead, input longint end_delay, output bit accepted);
+  // occasion, after an early arm of the given kind. The ring edge lies over 1.5 ns from every rising edge of
+  // clk, so that the arm crosses to the core in a known cycle. A negative lead sends no arm at the end, and
+  // the end report then rises PUSH_ARM_LEAD cycles after that ring edge.
+  task automatic arm_before_end_report(input int occasion, input int lead, input int early_arm, input longint end_delay,
+                                       output bit accepted);
     logic [47:0] words [$];
     logic [31:0] status;
     logic [7:0]  frame_status;
@@ -2555,7 +2609,9 @@ module ginan_prd_tb;
     longint      frame_first;
     realtime     gap;
     bit          placed;
-    words.push_back(end_report_word(1, 1'b0, 1'b0, 1'b0, 0, occasion));
+    bit          flagged;
+    flagged = early_arm != EARLY_ARM_NONE || lead >= PUSH_ARM_LEAD;
+    words.push_back(end_report_word(1, 1'b0, 1'b0, 1'b0, flagged, 0, occasion));
     expect_reports(words);
     phase = $sformatf("arm %0d cycles before the end report of occasion %0d", lead, occasion);
     @(negedge ring_clk);
@@ -2570,21 +2626,30 @@ module ginan_prd_tb;
         edge_number++;
       end
     end
-    rise = core_edge + lead;
+    rise = core_edge + (lead >= 0 ? lead : PUSH_ARM_LEAD);
     first = rise - end_delay - 138;
     fork
       short_stream(first, rise + 8, NEVER, 0, NEVER, NEVER);
       begin
-        while (ring_edge < edge_number - 9) begin
-          @(negedge ring_clk);
+        if (early_arm != EARLY_ARM_NONE) begin
+          arm_during_occasion(early_arm);
+          if (ring_edge >= edge_number - 9) begin
+            fail($sformatf("bench: the early arm of occasion %0d ended on ring edge %0d, after the end-window arm's start", occasion, ring_edge));
+          end
+          phase = $sformatf("arm %0d cycles before the end report of occasion %0d", lead, occasion);
         end
-        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_CONTROL, 32'h1, 8, frame_first);
-        ring_collect(frame_first, frame_status, data);
-        if (frame_first + 7 != edge_number) begin
-          fail($sformatf("bench: the arm's eighth byte came on ring edge %0d, planned %0d", frame_first + 7, edge_number));
-        end
-        if (frame_status !== STATUS_DONE) begin
-          fail($sformatf("arm %0d cycles before the end report answered status %h", lead, frame_status));
+        if (lead >= 0) begin
+          while (ring_edge < edge_number - 9) begin
+            @(negedge ring_clk);
+          end
+          ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_CONTROL, 32'h1, 8, frame_first);
+          ring_collect(frame_first, frame_status, data);
+          if (frame_first + 7 != edge_number) begin
+            fail($sformatf("bench: the arm's eighth byte came on ring edge %0d, planned %0d", frame_first + 7, edge_number));
+          end
+          if (frame_status !== STATUS_DONE) begin
+            fail($sformatf("arm %0d cycles before the end report answered status %h", lead, frame_status));
+          end
         end
       end
     join
@@ -2594,7 +2659,11 @@ module ginan_prd_tb;
     end
     register_read(REGISTER_STATUS, status);
     accepted = status[0] === 1'b1;
-    if (accepted) begin
+    if (lead < 0) begin
+      if (status !== 32'h0) begin
+        fail($sformatf("STATUS reads %h after occasion %0d, which had no arm at its end", status, occasion));
+      end
+    end else if (accepted) begin
       if (status !== 32'h1) begin
         fail($sformatf("STATUS reads %h after the arm %0d cycles before the end report was accepted", status, lead));
       end
@@ -2606,12 +2675,19 @@ module ginan_prd_tb;
       check_register(REGISTER_REPETITION_ROOTS, 32'h1, "REPETITION_ROOTS after a refused arm");
       register_write(REGISTER_STATUS, 32'h2);
     end
+
+    // the flag against the arm's outcome as STATUS shows it
+    if (early_arm == EARLY_ARM_NONE && lead >= 0 && last_report_word[38] !== !accepted) begin
+      fail($sformatf("end report of occasion %0d has bit 38 at %b, and the arm %0d cycles before it was %s",
+                     occasion, last_report_word[38], lead, accepted ? "accepted" : "refused"));
+    end
   endtask
 
   // Arms at every lead from the cycle of the end report's rise up to ARM_LEAD_MOST cycles before it. The
-  // outcome must turn once, from accepted to refused, where RUNNING falls. The refused leads just above that
-  // are the arms that arrive in the end window. An accepted arm starts the occasion of the next lead, and the
-  // last lead's arm is refused, so no occasion is left running.
+  // outcome must turn once, from accepted to refused, where RUNNING falls, and each end report's bit 38 must
+  // say whether its arm was refused. The refused leads just above the turn are the arms that arrive in the
+  // end window, the lowest one in the push cycle itself. An accepted arm starts the occasion of the next lead,
+  // and the last lead's arm is refused, so no occasion is left running.
   task automatic run_end_window_arm();
     longint end_delay;
     bit     accepted [ARM_LEAD_MOST + 1];
@@ -2630,7 +2706,7 @@ module ginan_prd_tb;
         check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
         arm_occasion();
       end
-      arm_before_end_report(occasion, lead, end_delay, accepted[lead]);
+      arm_before_end_report(occasion, lead, EARLY_ARM_NONE, end_delay, accepted[lead]);
       running_occasion = accepted[lead];
       occasion++;
     end
@@ -2655,7 +2731,75 @@ module ginan_prd_tb;
       if (first_refused + CAPTURE_STOP_LEAD + 1 > ARM_LEAD_MOST || first_refused < 3) begin
         fail($sformatf("bench: the arms turn at lead %0d, too near the end of the sweep", first_refused));
       end
+      if (first_refused != PUSH_ARM_LEAD) begin
+        fail($sformatf("the arms turn at lead %0d, but the arm in the push cycle has lead %0d", first_refused, PUSH_ARM_LEAD));
+      end
     end
+    checks_completed = errors == 0;
+  endtask
+
+  // Refusals that the sweep leaves out, each counted in its own occasion's end report or in none. An arm
+  // refused early, then the first arm after the push, whose occasion follows back to back and ends with the
+  // flag at 0. An arm refused while idle for its configuration, which no end report counts, and one refused
+  // during an occasion with the configuration out of range, which counts. Last an arm refused early and a core
+  // reset of the shortest length while the repetition is processed, released under an arm on the first ring
+  // edge served, whose occasion ends on the timeout with the flag at 0.
+  task automatic run_end_window_refusals();
+    longint      end_delay;
+    bit          accepted;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic [47:0] words [$];
+    longint      first;
+    ready_mode = READY_ALWAYS;
+    configure_short(1);
+    end_delay = SHORT_END_DELAY;
+
+    check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
+    arm_occasion();
+    arm_before_end_report(1, PUSH_ARM_LEAD - 1, EARLY_ARM, end_delay, accepted);
+    if (!accepted) begin
+      fail($sformatf("the arm %0d cycles before the end report, one cycle after the push, was refused", PUSH_ARM_LEAD - 1));
+      return;
+    end
+    arm_before_end_report(2, -1, EARLY_ARM_NONE, end_delay, accepted);
+
+    phase = "arm refused while idle with ROOTS = 0";
+    register_write(REGISTER_ROOTS, 32'd0);
+    expect_arm_refused("ROOTS = 0, no occasion running");
+    register_write(REGISTER_ROOTS, 32'd1);
+    arm_occasion();
+    arm_before_end_report(3, -1, EARLY_ARM_NONE, end_delay, accepted);
+    arm_occasion();
+    arm_before_end_report(4, -1, EARLY_ARM_OUT_OF_RANGE, end_delay, accepted);
+
+    expect_reports(words);
+    arm_occasion();
+    first = core_cycle + 20;
+    fork
+      short_stream(first, first + 139, NEVER, 0, NEVER, NEVER);
+      begin
+        arm_during_occasion(EARLY_ARM);
+        phase = "core reset after a refused arm, released under an arm";
+        release_under_frame(3, COMMAND_WRITE, REGISTER_CONTROL, 32'h1, status, data);
+        $display("core reset left %0d cycles after the 139th subcarrier of the occasion it cut", release_cycle - (first + 138));
+        if (release_cycle > first + 138 + SHORT_END_DELAY - 100) begin
+          fail("bench: the core reset came too near the end report of the occasion it cuts");
+        end
+      end
+    join
+    shadow_reset();
+    symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES]);
+    if (report_index != 0) begin
+      fail($sformatf("%0d reports left from the occasion cut by the core reset", report_index));
+    end
+    check_register(REGISTER_STATUS, 32'h1, "the arm on the first ring edge served after the core reset");
+    words.push_back(end_report_word(0, 1'b1, 1'b0, 1'b0, 1'b0, 0, 1));
+    expect_reports(words);
+    phase = "waiting for the timeout after the core reset";
+    wait_for_reports(longint'(3 * symbol_cycles + 2000));
+    quiet_period(20);
+    check_after_occasion(words[0]);
     checks_completed = errors == 0;
   endtask
 
@@ -2765,7 +2909,7 @@ module ginan_prd_tb;
     realtime     pulse_time;
     realtime     candidate;
     bit          placed;
-    end_word = end_report_word(1, 1'b0, 1'b1, 1'b0, 0, occasion);
+    end_word = end_report_word(1, 1'b0, 1'b1, 1'b0, 1'b0, 0, occasion);
     words.push_back(end_word);
     expect_reports(words);
     check_register(REGISTER_STATUS, 32'h0, "STATUS before the occasion");
@@ -2849,9 +2993,10 @@ module ginan_prd_tb;
 
   // The end window runs start from a core reset each, so that their occasions are numbered from 1. They run
   // alone, all together (+test=end_window), or after any other run (+end_window).
-  localparam int END_WINDOW_RUNS = 6;
+  localparam int END_WINDOW_RUNS = 7;
   string end_window_names [END_WINDOW_RUNS] = '{"end_window_errors", "end_window_held", "end_window_timeout",
-                                                "end_window_arm", "end_window_core_reset", "end_window_ring_reset"};
+                                                "end_window_arm", "end_window_core_reset", "end_window_ring_reset",
+                                                "end_window_refusals"};
   bit                       end_window_test = 1'b0;
   bit [END_WINDOW_RUNS-1:0] end_window_selected = '0;
   bit                       main_completed = 1'b0;
@@ -2878,7 +3023,8 @@ module ginan_prd_tb;
           1:       run_end_window_held();
           3:       run_end_window_arm();
           4:       run_end_window_core_reset();
-          default: run_end_window_ring_reset();
+          5:       run_end_window_ring_reset();
+          default: run_end_window_refusals();
         endcase
         completed = completed && checks_completed;
       end
@@ -2961,6 +3107,10 @@ module ginan_prd_tb;
       checks_completed = checks_completed && main_completed;
     end
     report_reset_lengths();
+    // Only a run with the end-window runs prints the count, so that sign-off takes it from the run of the sweep.
+    if (end_window_selected != 0) begin
+      $display("FIGURE arm_refused_reports %0d", arm_refused_reports);
+    end
     if (errors == 0 && checks_completed) begin
       $display("BENCH PASS");
     end else begin

@@ -15,6 +15,7 @@ module stream_bench;
   localparam int REGISTER_LINES = 256;
   localparam int STREAM_WORDS = 65536;
   localparam int STREAM_REPETITIONS = 16;
+  localparam int ARMS = 4;
 
   // Design under test
   logic        clk = 1'b0;
@@ -106,6 +107,9 @@ module stream_bench;
   int     errors = 0;
   longint first_symbol_cycle = -1;
   bit     end_seen = 1'b0;
+  int     stream_repetition = -1;
+  int     stream_cycle = 0;
+  int     arms_written = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -163,6 +167,8 @@ module stream_bench;
   logic [19:0] stream_words [STREAM_WORDS];
   int          stream_control [STREAM_REPETITIONS][4];
   logic [15:0] stream_offsets [STREAM_REPETITIONS];
+  logic [23:0] arm_points [ARMS];
+  int          arm_count = 0;
   int          repetitions = 0;
   int          symbol_cycles = 4608;
 
@@ -195,6 +201,7 @@ module stream_bench;
       end
     end
     load_offsets();
+    load_arms();
   endtask
 
   // A case may start a repetition later in its symbol, one line of offsets.hex per repetition of the stream.
@@ -218,6 +225,26 @@ module stream_bench;
         repetitions = 0;
         return;
       end
+    end
+  endtask
+
+  // A case may write arms while its occasion runs, one line of arms.hex per arm.
+  task automatic load_arms();
+    int descriptor;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      arm_points[arm] = '1;
+    end
+    descriptor = $fopen({case_folder, "/arms.hex"}, "r");
+    if (descriptor == 0) begin
+      return;
+    end
+    $fclose(descriptor);
+    $readmemh({case_folder, "/arms.hex"}, arm_points);
+    while (arm_count < ARMS && arm_points[arm_count] !== '1) begin
+      arm_count++;
+    end
+    if (arm_count == 0) begin
+      fail($sformatf("%s/arms.hex holds no arm", case_folder));
     end
   endtask
 
@@ -259,6 +286,8 @@ module stream_bench;
       if (repetition == 0 && cycle == 0) begin
         first_symbol_cycle = core_cycle;
       end
+      stream_repetition = repetition;
+      stream_cycle = cycle;
       position = cycle - offset;
       for (int antenna = 0; antenna < 4; antenna++) begin
         ant_valid[antenna] = position >= 0 && position < count[antenna];
@@ -270,6 +299,29 @@ module stream_bench;
     ant_valid = '0;
     ant_start = '0;
     ant_data = '{default: '0};
+  endtask
+
+  // Arms of arms.hex, each from its cycle of the stream, which the running occasion must refuse. The wait samples
+  // the stream's position on the rising edge because send_symbol moves it on the falling one.
+  task automatic write_arms();
+    logic [7:0]  status;
+    logic [31:0] data;
+    for (int arm = 0; arm < arm_count; arm++) begin
+      while (stream_repetition < int'(arm_points[arm][23:16])
+             || (stream_repetition == int'(arm_points[arm][23:16]) && stream_cycle < int'(arm_points[arm][15:0]))) begin
+        @(posedge clk);
+      end
+      ring_access(COMMAND_WRITE, REGISTER_CONTROL, 32'h1, status, data);
+      if (status !== STATUS_DONE) begin
+        fail($sformatf("arm %0d during the occasion answered status %h", arm, status));
+      end
+      ring_access(COMMAND_READ, REGISTER_STATUS, 32'h0, status, data);
+      if (status !== STATUS_DONE || data[1:0] !== 2'b11) begin
+        fail($sformatf("STATUS reads %h with status %h after arm %0d during the occasion, RUNNING and ARM_REFUSED expected",
+                       data, status, arm));
+      end
+      arms_written++;
+    end
   endtask
 
   // Each reset is pulsed twice, so that its synchronizer is low whatever state it started in.
@@ -322,6 +374,11 @@ module stream_bench;
       fail($sformatf("STATUS reads %h with status %h after the arm", data, status));
     end
 
+    if (arm_count > 0) begin
+      fork
+        write_arms();
+      join_none
+    end
     for (int repetition = 0; repetition < repetitions; repetition++) begin
       send_symbol(repetition);
     end
@@ -331,6 +388,9 @@ module stream_bench;
       @(negedge clk);
     end
     repeat (1000) @(negedge clk);
+    if (arms_written != arm_count) begin
+      fail($sformatf("%0d of the %0d arms of arms.hex were written during the stream", arms_written, arm_count));
+    end
     if (end_seen) begin
       $fdisplay(report_file, "end %0d", core_cycle - first_symbol_cycle);
     end else begin

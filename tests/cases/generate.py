@@ -23,6 +23,7 @@ class Case:
     expected: list = None
     expected_registers: list = None
     offsets: list = None
+    arms: list = None
     summary: str = ""
 
 
@@ -61,6 +62,8 @@ def case_files(case):
         files["expected_registers.hex"] = register_lines(case.expected_registers)
     if case.offsets is not None:
         files["offsets.hex"] = [f"{offset:04X}" for offset in case.offsets]
+    if case.arms is not None:
+        files["arms.hex"] = [f"{repetition:02X}{cycle:04X}" for repetition, cycle in case.arms]
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
@@ -124,7 +127,7 @@ def armed_run(configuration, stream, late_repetitions=0):
 
 
 def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
-                    edit=None, with_registers=False):
+                    edit=None, with_registers=False, arm_during=False):
     stream = g.make_stream(users, repetitions, sigma, seed)
     if edit:
         edit(stream)
@@ -133,6 +136,8 @@ def single_occasion(name, configuration, users, repetitions, seed, sigma=16,
     for address, value in writes:
         model.write(address, value)
     assert model.arm(), name
+    if arm_during:
+        assert not model.arm(), name
     reports = model.run(stream)
     found = detections_by_user(reports, users, name)
     case = Case(name, [writes], stream, reports,
@@ -270,6 +275,9 @@ def two_occasions():
              + [g.User(u.root, u.shift, u.delay, u.snr_db, (6, 7)) for u in second])
     stream = g.make_stream(users, 8, 16, seed=801)
 
+    # The case was written before the end report had its refused-arm flag, and its files are locked, so the
+    # model runs it without the arm that the testbench writes during the first occasion. The testbench sets
+    # bit 38 of the first end report for that arm itself.
     model = g.GinanPrd()
     first_writes = g.Configuration(repetitions=4).register_writes()
     for address, value in first_writes:
@@ -350,6 +358,29 @@ def late_error():
                 offsets=[0, 0, LATE_ERROR_OFFSET])
     case.summary = (f"{count_detections(reports)} detections, accepted at {found}, "
                     f"140th subcarrier of antenna 1 in cycle {LATE_ERROR_OFFSET + g.SUBCARRIERS} of symbol 2")
+    return case
+
+
+# Stream repetition and cycle of its symbol at which the stream bench starts the arm that the occasion refuses
+REFUSED_ARM_POINT = (1, 0)
+
+
+def refused_arm():
+    # The stream bench writes a second arm in mid-occasion, which is refused and sets bit 38 of the end report.
+    # The same occasion without it must give the same reports with bit 38 at 0.
+    users = [in_window(0, 2, 21.4, 3.0), in_window(1, 1, 9.3, 0.0),
+             in_window(2, 3, 27.8, 6.0), in_window(3, 0, 4.6, 0.0)]
+    settings = g.Configuration(roots=4, repetitions=3)
+    case, model, found = single_occasion("refused_arm", settings, users, 3, seed=1301, arm_during=True)
+    _, _, unflagged = armed_run(settings, case.stream)
+    end = g.decode_report(case.expected[-1])
+    assert all(found), found
+    assert end["repetitions"] == 3 and end["timeout"] == 0 and end["arm_refused"] == 1, end
+    assert unflagged == case.expected[:-1] + [case.expected[-1] & ~(1 << 38)]
+    repetition, cycle = REFUSED_ARM_POINT
+    assert 0 < repetition < model.trace[-1].stream_index and cycle < settings.symbol_cycles
+    case.arms = [REFUSED_ARM_POINT]
+    case.summary += f", arm refused from cycle {cycle} of stream repetition {repetition}"
     return case
 
 
@@ -450,7 +481,7 @@ def registers():
 
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
-         registers]
+         refused_arm, registers]
 
 
 def main():
