@@ -224,7 +224,7 @@ The testbench's reset runs use exactly these times, and the four-state reset sim
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
      - ``rpt_valid`` is low from the assertion of ``rst_n`` until the first report of the next occasion. ``rpt_ready`` is ignored in reset.
    * - ``ring_in_*``, ``ring_out_*``
-     - A frame whose first byte is sampled at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises is forwarded and served. The tail of a frame that began during the reset is dropped.
+     - A frame whose first byte is sampled at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises is forwarded and served. The tail of a frame that began during the reset is dropped. Its bytes leave with ``ring_out_frame`` and ``ring_out_data`` at 0.
    * - Register access over the ring
      - Decided on the frame's eighth byte. Answered Busy while the core is in reset and until its ready flag has passed the ring node's synchronizer, two to three ``ring_clk`` cycles after the core's release, so a frame that starts in the first ``ring_clk`` cycle after the release is served.
 
@@ -377,7 +377,7 @@ From release 1.3.1 the top's views are those of the ECO'd top, with the verdict 
    * - ``<level>.gds``
      - Layout for the chip's GDS merge
      - KLayout from the final DEF, with the cell and SRAM layouts. The top's holds the partition's GDS.
-     - Sign-off drc and lvs at each level. The top's runs take the partition and the list SRAM as black boxes, and leave out the kit's extra DRC rules and density, which the partition's own run covers.
+     - Sign-off drc and lvs at each level. The top's runs take the partition and the list SRAM as black boxes and leave out the kit's extra DRC rules. The partition's runs include them for the partition, but a release run leaves them out at both levels. The handed partition, byte for byte release 1.3's, passed them in the run of commit 9f5b8f8. Density is checked at neither level and is left to the chip's fill and density check.
    * - ``<level>.lef``
      - Abstract for the chip's floorplan and routing
      - Abstract of the final database, every used layer obstructed over the whole outline

@@ -48,7 +48,7 @@ All core ports are sampled or driven on the rising edge of ``clk``, the ring por
      - out
      - 1
      - ``clk``
-     - Report present
+     - Report present. ``rpt_valid`` and ``rpt_data`` hold until the report is taken, except in a core reset.
    * - ``rpt_ready``
      - in
      - 1
@@ -113,6 +113,7 @@ All core ports are sampled or driven on the rising edge of ``clk``, the ring por
 The antenna streams have no back-pressure.
 A subcarrier is taken whenever ``ant<a>_valid`` is high, at most one per cycle per antenna.
 Every antenna must assert ``ant<a>_start`` with the first subcarrier of each repetition, and the four streams are expected in lockstep.
+Their starts of one repetition may come up to 255 cycles after the first of them.
 Subcarriers are numbered 0 to 138 in order of arrival after the start.
 
 Port timing in functional mode is counted from the mean clock arrival at the registers.
@@ -205,7 +206,8 @@ An end report is sent once at the end of each occasion, after every detection re
      - Occasion number, 1 for the first accepted arm after a core reset, wrapping
 
 The report queue holds 16 words.
-One entry is kept for the end report, so a detection report that finds 15 or more entries occupied is dropped, counted in ``DROPPED`` and flagged in ``STATUS`` and in the end report.
+One entry is kept for the end report, so a detection report that finds 15 or more entries occupied, counted before a pop in the same cycle, is dropped.
+A dropped report is counted in ``DROPPED`` and flagged in ``STATUS`` and in the end report.
 The end report is never dropped: the occasion stays running until it is queued.
 
 Register ring
@@ -214,6 +216,7 @@ Register ring
 The ring carries frames of eight bytes.
 ``ring_in_frame`` is high on each of the eight bytes, which follow on consecutive ``ring_clk`` cycles.
 Every byte that enters a node leaves it exactly 12 ``ring_clk`` cycles later, with its frame bit.
+A byte sampled on edge n is driven from edge n + 11, so the next node samples it on edge n + 12.
 A node changes only bytes 3 to 7 of a frame addressed to it.
 
 .. list-table:: Frame
@@ -248,7 +251,7 @@ A node changes only bytes 3 to 7 of a frame addressed to it.
    * - ``8'h02``
      - Busy: the core is in reset or has only just left it (see "Resets"), or the access did not complete within the frame. Nothing was written, and a read returns 0 in bytes 3 to 6.
    * - ``8'h03``
-     - Error: unknown command or unmapped address. Nothing was written, and a read returns 0 in bytes 3 to 6. A write to a read-only register is Done and has no effect.
+     - Error: unknown command or unmapped address. Nothing was written, and a read returns 0 in bytes 3 to 6. A frame with an unknown command leaves bytes 3 to 6 unchanged. A write to a read-only register is Done and has no effect.
 
 A frame whose strobe falls before its eighth byte is forwarded unchanged and not served.
 Bytes after the eighth, while the strobe stays high, are forwarded unchanged.
@@ -268,6 +271,7 @@ The reset values are those after a core reset, and a ring reset changes no regis
 The configuration registers (``ROOTS`` to ``ENTRY_FACTOR``, ``ROOT_i``, ``ACCEPT_k`` and ``DROP_k``) store whatever is written to their field bits, at any time, and read it back at once.
 An arm checks ``ROOTS``, ``REPETITIONS``, ``WINDOWS``, ``NCS`` and ``SYMBOL_CYCLES`` (see "Arming"), and nothing checks the others.
 An accepted arm copies the configuration, so writes during an occasion apply to the next one.
+A write takes effect on the fourth rising edge of ``clk`` after the ``ring_clk`` edge that samples its frame's eighth byte, or the fifth where that ``ring_clk`` edge falls within a setup time of a ``clk`` edge.
 The clock gates of release 1.2 change nothing that is seen at the ports or in the registers, so a write still takes effect at the ``clk`` edge on which the core answers it, and ``STATUS`` changes in the same cycles as in release 1.1.
 
 .. list-table::
@@ -350,7 +354,7 @@ The clock gates of release 1.2 change nothing that is seen at the ports or in th
      - RW
      - u = i + 1, v = u\ :sup:`-1` mod 139
      - [7:0] root index u, 1 to 138, kept for software and not used by the hardware. [15:8] its inverse v = u\ :sup:`-1` mod 139, 1 to 138, which alone selects the root of slot i.
-     - None. The next accepted arm copies v. An arm checks neither field, and a v outside 1 to 138 gives no Zadoff-Chu root.
+     - None. The next accepted arm copies v. An arm checks neither field. A v outside 1 to 138 gives no Zadoff-Chu root, and that slot's reports are then undefined.
    * - ``8'h20`` + k - 1
      - ``ACCEPT_k`` (k = 1 to 12)
      - RW
@@ -509,21 +513,22 @@ With the report queue empty, the last subcarrier that they take is the one sampl
 Every input error on a subcarrier that they take sets the end report's flag, and ``STATUS.INPUT_ERROR`` is set no later than the edge on which ``STATUS.RUNNING`` falls.
 Later subcarriers are ignored without an error, as before the first start, so no input error is flagged between an end report and the next accepted arm.
 When the end report waits for a free queue entry, the partitions have already stopped, and subcarriers that arrive while it waits are ignored.
-The end report's latency is the same as in release 1.0.1.
 
 Release 1.0.1 (commit 9fa5a0e) behaves differently here.
 Its partitions take subcarriers until the end report is queued, and an input error on a subcarrier that arrives in the last six cycles before that sets only ``STATUS.INPUT_ERROR``, not the end report's flag.
 The bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
 Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
-The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the previous one opens the next repetition in the other half.
+The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the start that opened the current repetition opens the next repetition in the other half.
 Every antenna writes a repetition into the half in which the top opened it, so the four antennas always switch halves together.
 An antenna's first start in a repetition, whether it opened the repetition or came up to 255 cycles later, is written, and its 139 subcarriers complete that antenna's share.
 Opening a repetition in a half discards every antenna's data of the earlier repetition there.
-A repetition is processed when all four antennas have completed it, or 64 cycles after the first antenna completed it, whichever comes first.
+A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first.
+If a repetition is ready while the one before is still being processed, it is processed after the one before.
 An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
+With the report queue empty and each repetition processed as soon as it is ready, ``rpt_valid`` rises with the end report 256 x ``ROOTS`` + 569 cycles after the edge on which the last repetition is ready (the edge that samples its last antenna's 139th subcarrier, or the edge 63 cycles after the one that samples the first antenna's, if that is earlier), and with a detection report of slot s at most 256 x s + 819 cycles after the edge on which its repetition is ready.
 Once the last repetition is being processed, or the occasion has timed out, starts open no repetition and are not written.
 
 A fault on an antenna's starts costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
@@ -544,7 +549,7 @@ A fault on an antenna's starts costs that antenna only the repetitions that it t
    * - Start before the arm takes effect
      - Zero to the repetition that that start began, even where another antenna's later start opens it as repetition 1, and no input error. Its own data from its next start on.
 
-If no repetition starts processing within 3 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
+If no repetition starts processing within 3 x ``SYMBOL_CYCLES`` cycles of the arm or of the previous repetition's processing start, the occasion ends with the timeout flag set in the end report and in ``STATUS``.
 Its survivors are then discarded without a decision.
 
 Resets
@@ -565,6 +570,8 @@ Resets
 
 The core leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises, and the ring node on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 From that edge on, transfers are taken normally, so a subcarrier, or a frame after a ring reset, in the first cycle after the release is served.
+The tail of a frame that began during a ring reset is dropped.
+Its bytes leave with ``ring_out_frame`` and ``ring_out_data`` at 0.
 After a core reset the ring node learns through a synchronizer that the core is ready again.
 A frame for Ginan-PRD whose eighth byte arrives on the first or second rising edge of ``ring_clk`` after the core leaves reset is answered Busy, and one whose eighth byte arrives on the third edge or later is served.
 Where a ``ring_clk`` edge comes within a setup time of the core's release edge, the synchronizer can take one edge more.
@@ -601,7 +608,7 @@ Concurrent requests
      - Dropped and counted, see "Reports".
    * - Report queue
      - A push and a pop in the same cycle
-     - Both take place.
+     - Both take place. A detection report is still dropped if it finds 15 or more entries occupied, counted before the pop in the same cycle.
    * - ``CONTROL.ARM``
      - An arm while an occasion runs
      - Refused and flagged in ``STATUS`` and in bit 38 of this occasion's end report. The running occasion is not affected.
