@@ -496,7 +496,6 @@ Known limitations
 
 From the specification:
 
-- An antenna that loses a start (rather than a subcarrier) writes its following repetitions into the opposite half from the other antennas until the next arm. Those repetitions are incomplete or discarded and are flagged as input errors, so that antenna contributes nothing for the rest of the occasion.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 For integration, note also that the top's LEF and Liberty models are compared only with the block's own GDS and timing, by no level above the block, and that power was measured at the typical corner only.

@@ -4,7 +4,7 @@ Ginan-PRD interface
 Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
 This page specifies what is seen at the ports and in the registers.
 The arithmetic behind the reports is in the specification (section "Arithmetic").
-It describes release 1.3.1. Releases 1.1 to 1.3 behave at their ports and registers exactly as it does, except that they send 0 in bit 38 of the end report (see "Refused arms in the end report"). Release 1.0.1 differs also at the end of an occasion, as "Repetitions and errors" states.
+It describes release 1.4. Releases 1.1 to 1.3.1 behave at their ports and registers as it does, except that each antenna switches its buffer half at its own starts, so that after a fault on an antenna's starts that antenna can feed its data of another repetition (see "Repetitions and errors"), and releases 1.1 to 1.3 send 0 in bit 38 of the end report (see "Refused arms in the end report"). Release 1.0.1 differs also at the end of an occasion, as "Repetitions and errors" states.
 
 Top-level ports
 ---------------

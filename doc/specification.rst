@@ -780,7 +780,7 @@ One free load
 From release 1.3 every net other than a spare tie drives at most 7 loads, one less than the kit's Liberty limit of 8, because a metal-only ECO that taps a net adds a load and can add no buffer.
 The clock tree's leaf clusters have at most 7 sinks, and fanout repair holds signal nets, the resets and scan enable to 7, which the constraints set as the maximum fanout.
 Sign-off's electrical check holds fanout to 7 as well, since both levels' configurations set ``timing.max_fanout`` to 7.
-The ECO of release 1.3.1 uses up the free load of the nets that it brings to 8, so its own configuration allows 8, and the spare check still holds every other net to 7.
+A metal-only ECO uses up the free load of the nets that it brings to 8, so its own configuration allows 8, and the spare check still holds every other net to 7.
 The spare tie nets are constant and under dont_touch, and are exempt.
 The rule adds buffers, so power is checked again against release 1.2's goals.
 
@@ -833,23 +833,19 @@ Its twin ``make check-spares-bad`` passes only when the check fails on three bad
    * - Fanout
      - No net other than a spare tie with 8 loads
 
-Metal-only ECO of release 1.3.1
--------------------------------
+Refused-arm flag
+----------------
 
 The host learns that an occasion has ended from its end report, and it usually arms the next occasion before that report arrives.
-An arm written while an occasion runs is refused, and up to release 1.3 its only trace is ``STATUS.ARM_REFUSED``, which gathers the refusals of every occasion since it was last cleared and costs a ring read to see.
-Release 1.3.1 turns end report bit 38, reserved and 0 until then, into the flag ``arm_refused``, which is 1 when some arm was refused because this occasion was running.
-The host can then arm again as soon as it sees the bit.
-The change is made as a metal-only ECO on release 1.3's routed top, which rewires spare cells only, as it would be on a chip whose base masks are made.
-Release 1.3's ``rtl/``, ``tb/`` and ``tests/cases/`` stay as they are, so make still rebuilds release 1.3 and its routed database.
-The RTL change and the matching changes to the model and the testbench are patches in ``eco/``, which make applies to a copy of the sources (``build/eco2/tree``).
-
-Function
-~~~~~~~~
+An arm written while an occasion runs is refused, and ``STATUS.ARM_REFUSED`` gathers the refusals of every occasion since it was last cleared and costs a ring read to see.
+End report bit 38 is therefore the flag ``arm_refused``, which is 1 when some arm was refused because this occasion was running, so the host can arm again as soon as it sees the bit.
+Release 1.3.1 added the flag to release 1.3's routed top as a metal-only ECO on five spare cells.
+Its RTL and testbench patches (``eco/``), layout stage (``flow/ginan_prd_eco2/``), constraints and sign-off configuration (``ginan_prd_eco2``) stay in the tree, outside the build and CI, and run at commit 96ea460, and the run record "ECO 2: refused arms in the end report" lists the spares and nets that it used.
+From release 1.4 the flag is part of the RTL, and both levels are laid out again.
 
 An arm is decided in the cycle in which ``arm_pending``, the arm request registered once, is high.
 It is accepted (``arm_accept``) when ``running`` is low and the configuration is valid, and refused otherwise.
-The scheduler gains one register, ``arm_refused_seen``, on the counter clock with the occasion's other flags.
+The scheduler keeps the flag in one register, ``arm_refused_seen``, on the counter clock with the occasion's other flags.
 An accepted arm clears it, ``arm_pending & running`` sets it, and the core reset clears it.
 The counter gate's enable, ``running | arm_accept``, is high in every cycle in which the register can be set or cleared, and the gate's stability assertion holds the register with the others while no occasion runs or is accepted.
 
@@ -862,10 +858,7 @@ The end report takes the register together with the refusal of the cycle itself,
 An arm pending in the push cycle is therefore refused, and it is counted in the word that the queue takes on that edge.
 An arm pending one cycle later finds ``running`` low, is accepted if the configuration is valid, and clears the register, so its occasion starts with the flag at 0 even when the push cycle set it.
 Every arm refused during an occasion thus reaches that occasion's end report, and none falls between two end reports.
-Loading the flag into ``end_word`` instead, with the rest of the word one cycle before the push, would miss an arm refused in the push cycle and would need a second register, which the ECO's one spare flop can't match.
-``end_word[38]`` therefore stays a constant 0.
-Nothing reads it any more, and the patched scheduler marks ``end_word`` with a ``keep`` attribute so that synthesis still builds that register, which the routed top keeps in place.
-The patched synthesis then has exactly one register more than release 1.3's (4,483 against 4,482), and the two netlists pair register by register.
+``end_word[38]`` stays 0 and is not read.
 
 .. list-table:: Refused arms and bit 38
    :header-rows: 1
@@ -894,81 +887,8 @@ The patched synthesis then has exactly one register more than release 1.3's (4,4
 
 An arm refused while an occasion runs counts whatever its configuration, and ``STATUS.ARM_REFUSED`` still records every refusal.
 A core reset clears the register with the rest of the occasion, which then sends no end report.
-Detection reports, the registers, ``STATUS`` and every port are unchanged, and releases up to 1.3 send 0 in bit 38.
+Releases up to 1.3 send 0 in bit 38.
 The interface description gives these cases as the host sees them ("Refused arms in the end report").
-
-Spares
-~~~~~~
-
-The ECO stage reads release 1.3's routed top, rebuilt by make from unchanged scripts and shown to be release 1.3's by its checksum, and maps the patched RTL's function onto spares by hand.
-Every cell, place, filler, port, pin and the outline are kept, and so are the top two metals with their vias (TopVia1, TopMetal1, TopVia2 and TopMetal2), which carry the top's grid.
-Wires change on Metal1 to Metal5 only.
-The clock tree keeps its cells and places, and its one added sink is the exception in sign-off's [frozen] table.
-
-The function takes five spares of one group:
-
-- A spare flop (``sg13g2_sdfrbpq_1``) from the group nearest the scheduler holds ``arm_refused_seen``. Its ``CLK`` is on the nearest leaf of the scheduler's counter clock, its ``RESET_B`` on the scheduler's core reset net and its ``SCE`` on the scan-enable net, and its ``SCD`` and ``Q`` are stitched into the chain that passes nearest.
-- A spare ``sg13g2_a21oi_1`` gives NOT(``arm_refused``) = NOT((``arm_pending`` AND ``running``) OR ``arm_refused_seen``), with ``arm_pending`` and ``running`` on ``A1`` and ``A2`` and the flop's ``Q`` on ``B1``.
-- A spare inverter (``sg13g2_inv_2``) gives ``arm_refused``.
-- The group's buffer (``sg13g2_buf_4``) drives ``arm_refused`` to the report queue. Synthesis built the push word's bit 38 (``end_push ? end_word[38] : detection_word[38]``) as an a22oi, which the ECO finds by query, and the buffer's output replaces the ``end_word[38]`` register's output on that gate, so no mux is needed. The scheduler's arm registers lie near y = 2,330 um in the column and the queue's select near y = 955 um, so this net is about 1.4 mm long, and the buffer keeps its slew low.
-- A spare ``sg13g2_nor2_1`` gives the flop's next state, NOT(``arm_accept`` OR NOT ``arm_refused``), which is NOT ``arm_accept`` AND ``arm_refused``.
-
-The ``end_word[38]`` register keeps its place and is left without that load.
-The inputs of a used spare leave their tie nets, and the spares that the ECO does not use stay as they were.
-
-Each tap takes the load that release 1.3 left free on every net, so a tapped net that had 7 loads now has 8, the library's limit.
-Where another net with at most 6 loads carries the same signal within reach, the ECO taps that one.
-Each net that the ECO brings to 8 loads would be named in the table below with its reason. The ECO of release 1.3.1 brought none to 8: the nets that it taps had 4 to 6 loads, and the fullest of them, the scan-enable net ``net2495``, now has 7.
-A hold miss on the new scan link or on the flag's paths is mended with spare buffers or inverter pairs, never with a new cell.
-
-.. list-table:: Spares and nets of the ECO of release 1.3.1 (group ``spare_g12``, 41.6 um from ``u_scheduler.arm_pending``)
-   :header-rows: 1
-   :widths: 22 16 62
-
-   * - Instance
-     - Cell
-     - Pins
-   * - ``spare_g12_flop0``
-     - ``sg13g2_sdfrbpq_1``
-     - ``D`` from the nor2, ``CLK`` on ``clknet_leaf_3__00587_`` (counter clock leaf, 6 loads), ``RESET_B`` on ``net3000`` (core reset, 6 loads), ``SCE`` on ``net2495`` (scan enable, 7 loads), ``SCD`` from ``u_thresholds.entry_held[1]``, ``Q`` on the new net ``u_scheduler.arm_refused_seen``, which also feeds ``SCD`` of ``u_scheduler.occ_ncs[6]``
-   * - ``spare_g12_aoi0``
-     - ``sg13g2_a21oi_1``
-     - ``A1`` on ``u_scheduler.arm_pending`` (5 loads), ``A2`` on ``net926`` (a buffered ``running``, 5 loads), ``B1`` on the flag, ``Y`` on the new net ``eco2_arm_refused_n``
-   * - ``spare_g12_inv0``
-     - ``sg13g2_inv_2``
-     - ``A`` on ``eco2_arm_refused_n``, ``Y`` on the new net ``eco2_arm_refused``
-   * - ``spare_g12_buf0``
-     - ``sg13g2_buf_4``
-     - ``A`` on ``eco2_arm_refused``, ``X`` on the new net ``eco2_end_arm_refused``, which replaces ``u_scheduler.end_word[38]`` on ``B1`` of the push word's select ``_19719_``
-   * - ``spare_g12_nor0``
-     - ``sg13g2_nor2_1``
-     - ``A`` on ``_05196_`` (the accepted arm, 6 loads), ``B`` on ``eco2_arm_refused_n``, ``Y`` on the new net ``eco2_arm_refused_next``
-
-The scan chain that passed from ``u_thresholds.entry_held[1]`` to ``u_scheduler.occ_ncs[6]`` now passes through the spare flop, so it is one flop longer.
-
-Sign-off
-~~~~~~~~
-
-The ECO'd top is signed off as ``ginan_prd_eco2``, whose locked limits are the top's, and from release 1.3.1 it is the top that is handed over, with release 1.1's outline and pins.
-Its configuration adds to the top's:
-
-- a [frozen] table that starts from release 1.3's routed top and keeps the ports, pins and pin order, the outline, placement, base layers and clock tree, and the top two metals with their vias,
-- ``timing.max_fanout`` at the library's 8, since a tap may take a net's free load, with mode constraints that read release 1.3's and raise the maximum fanout to 8,
-- goals of 0 for ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, and a goal for ``nets_rerouted`` at the figure below,
-- a bench figure, the patched testbench's count of end reports checked with the flag set,
-- a fault that runs release 1.3's RTL against the patched testbench, which must fail it.
-
-Equivalence compares the ECO'd netlist with the synthesis of the patched RTL.
-The sky130 reference is synthesized from the patched RTL and compared with the ECO'd routed netlist.
-Timing must close at both corners in both modes, flat timing included, and any slack lost against release 1.3 is reported with its path.
-Release 1.2's power goals still hold.
-The scan check traces the chain that the flop makes one longer, and the gated-flops share counts the flop behind the counter gate.
-The spare check accepts exactly the spares of the table above as used, holds every other spare to the rules of "Spare cells" and every net outside the table to 7 loads, and reports for each kind how far the farthest cell now lies from a free spare.
-
-The ECO stage takes about 20 seconds and rewires 15 nets: the five new ones above and ten whose pins changed (the six tapped nets, the scan link that now feeds the spare flop, ``u_scheduler.end_word[38]``, which lost the select, and the group's two ties).
-The router moved no other net, and every new wire lies on Metal1 to Metal5.
-The top's setup slack at the slow corner went from 0.183 to 0.185 ns and its hold slack at the fast corner stayed at 0.108 ns.
-The flag's own paths keep 1.94 ns of setup into the queue's bit 38 entries and 0.18 ns of hold on the new scan link (run record of the ECO).
 
 Known limitations
 -----------------
