@@ -453,45 +453,145 @@ class Configuration:
 
 # Antenna streams
 
+START_SPACING = 256
+GATHER_CYCLES = 64
+ROOT_CYCLES = 256
+
+# The model takes a repetition's first root to start in the cycle in which
+# the repetition goes ahead, and the design starts it a few cycles later. A
+# subcarrier that completes an antenna this close to a root start may or may
+# not reach that root, so the model refuses to decide.
+ROOT_START_MARGIN = 8
+
+
 @dataclass
 class Burst:
-    """What one antenna sends for one repetition of the stream."""
+    """What one antenna sends in one symbol of the stream.
+
+    Subcarrier n goes out in cycle cycles[n] of the symbol, or in cycle n
+    when cycles is None. The first subcarrier carries the start when start is
+    set, and starts, when given, lists every subcarrier that carries one.
+    """
     start: bool
     samples: np.ndarray  # (count, 2) of (I, Q)
+    cycles: tuple = None
+    starts: tuple = None
+
+    def events(self, symbol_cycles):
+        """(cycle of the symbol, start, sample) of each subcarrier."""
+        count = len(self.samples)
+        cycles = list(range(count)) if self.cycles is None else [int(c) for c in self.cycles]
+        starts = {0} if self.start else set()
+        if self.starts is not None:
+            starts = {int(n) for n in self.starts}
+        if len(cycles) != count:
+            raise ValueError("a burst needs one cycle for each subcarrier")
+        if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
+            raise ValueError("an antenna sends one subcarrier a cycle, in order")
+        if count and (cycles[0] < 0 or cycles[-1] >= symbol_cycles):
+            raise ValueError("a burst leaves its symbol")
+        if not starts <= set(range(count)) or (0 in starts) != self.start:
+            raise ValueError("a start needs a subcarrier, and the first one's must match start")
+        return [(cycles[n], n in starts, self.samples[n]) for n in range(count)]
+
+
+@dataclass
+class OpenedRepetition:
+    """A repetition that a start opened in one half of every subcarrier buffer."""
+    half: int
+    opened: int
+    samples: list = field(default_factory=lambda: [[] for _ in range(ANTENNAS)])
+    sources: list = field(default_factory=lambda: [None] * ANTENNAS)
+    complete: list = field(default_factory=lambda: [None] * ANTENNAS)
+    processing: int = None
+
+    def waiting(self):
+        return self.processing is None and any(c is not None for c in self.complete)
+
+    def ready_cycle(self):
+        """Cycle in which it goes ahead, at the latest, from the completions so far."""
+        cycles = [c for c in self.complete if c is not None]
+        if len(cycles) == ANTENNAS and max(cycles) <= min(cycles) + GATHER_CYCLES:
+            return max(cycles)
+        return min(cycles) + GATHER_CYCLES
 
 
 class Capture:
-    """Capture state of one antenna's subcarrier buffer since the arm."""
+    """The four subcarrier buffers and the scheduler's count of starts, from the arm on.
 
-    def __init__(self):
-        self.count = None
-        self.samples = []
-        self.out_of_step = False
+    The first start after the arm opens a repetition in half 0, and a start
+    at least START_SPACING cycles after the start that opened the newest
+    repetition opens the next one in the other half. Each antenna writes its
+    first start of the newest repetition and the subcarriers after it into
+    that repetition. Opening a repetition ends every write into an earlier
+    one.
+    """
 
-    def take(self, burst):
-        """Returns (complete samples or None, input error)."""
-        error = False
-        if burst.start:
-            if self.count is not None and self.count < SUBCARRIERS:
-                error = True
-            self.count = 0
-            self.samples = []
-        elif len(burst.samples) and self.count is not None:
-            # A lost start keeps writing the old repetition and leaves the
-            # antenna in the other half until the next arm.
-            self.out_of_step = True
-        for sample in burst.samples:
-            if self.count is None:
+    def __init__(self, roots):
+        self.roots = roots
+        self.half = 1
+        self.newest = None
+        self.repetitions = []
+        self.started = [False] * ANTENNAS
+        self.count = [0] * ANTENNAS
+        self.target = [None] * ANTENNAS
+        self.writing = True
+
+    def stop_writing(self):
+        # Later starts are not written, and a write already going on goes on.
+        self.writing = False
+
+    def open(self, cycle):
+        self.half ^= 1
+        for earlier in self.repetitions:
+            if earlier.half != self.half:
                 continue
-            if self.count < SUBCARRIERS:
-                self.samples.append(sample)
-                self.count += 1
-            else:
+            if earlier.waiting():
+                raise ValueError(f"cycle {cycle}: a repetition opens in the half of one that waits to go ahead")
+            if (earlier.processing is not None
+                    and cycle <= earlier.processing + self.roots * ROOT_CYCLES + ROOT_START_MARGIN):
+                raise ValueError(f"cycle {cycle}: a repetition opens in the half whose roots still run")
+        self.newest = OpenedRepetition(self.half, cycle)
+        self.repetitions.append(self.newest)
+        self.target = [None] * ANTENNAS
+
+    def take(self, cycle, stream_index, events):
+        """Events of one cycle, (antenna, start, sample) each. Returns the input error."""
+        error = False
+        starting = [antenna for antenna, start, _ in events if start]
+        if starting:
+            error = any(self.started[a] and self.count[a] < SUBCARRIERS for a in starting)
+            if self.writing and (self.newest is None or cycle - self.newest.opened >= START_SPACING):
+                self.open(cycle)
+            for antenna in starting:
+                self.started[antenna] = True
+                self.count[antenna] = 0
+                self.target[antenna] = None
+                if self.writing and self.newest.sources[antenna] is None:
+                    self.newest.sources[antenna] = stream_index
+                    self.target[antenna] = self.newest
+
+        for antenna, _, sample in events:
+            if not self.started[antenna]:
+                continue
+            self.count[antenna] += 1
+            if self.count[antenna] > SUBCARRIERS:
                 error = True
-        complete = burst.start and self.count == SUBCARRIERS and not self.out_of_step
-        if self.out_of_step:
-            error = error or len(burst.samples) > 0
-        return (np.array(self.samples, dtype=np.int64) if complete else None), error
+                continue
+            repetition = self.target[antenna]
+            if repetition is not None:
+                repetition.samples[antenna].append(sample)
+                if self.count[antenna] == SUBCARRIERS:
+                    repetition.complete[antenna] = cycle
+                    self.target[antenna] = None
+        return error
+
+    def next_ready(self, busy_until):
+        """The oldest repetition that waits to go ahead, with the cycle in which it does."""
+        for repetition in self.repetitions:
+            if repetition.waiting():
+                return repetition, max(repetition.ready_cycle(), busy_until)
+        return None, None
 
 
 # Detector
@@ -503,6 +603,8 @@ class RepetitionTrace:
     entering: int
     decisions: dict
     list_after: list
+    sources: list = None
+    first_roots: list = None
 
 
 class GinanPrd:
@@ -591,20 +693,29 @@ class GinanPrd:
 
     # occasion
 
-    def run(self, stream, consumer_ready=True, late_repetitions=0, at_push=None):
+    def run(self, stream, consumer_ready=True, late_repetitions=0, at_push=None, arm_cycle=None):
         """Feeds stream repetitions to the armed occasion.
 
         stream is a list of repetitions, each a list of four Burst, sent one
-        every SYMBOL_CYCLES from within one SYMBOL_CYCLES after the arm. A
-        repetition in which some antenna starts opens a repetition of the
-        occasion, and one that no antenna completes is skipped. The occasion
-        ends when it has processed REPETITIONS of them, or on the timeout when
-        the stream ends first or a processing start would come four or more
-        repetitions after the previous one. One exactly three repetitions
-        after falls in the symbol of the timeout and raises ValueError. With
+        every SYMBOL_CYCLES from within one SYMBOL_CYCLES after the arm, so
+        that stream repetition i fills cycles i x SYMBOL_CYCLES onwards. The
+        starts open repetitions of the occasion as Capture describes, and a
+        repetition goes ahead when all four antennas have completed it, or
+        GATHER_CYCLES after the first one did. An antenna that has not
+        completed it when a root starts contributes zero to that root, and a
+        repetition that no antenna completes is skipped. The occasion ends
+        when it has processed REPETITIONS of them, or on the timeout when the
+        stream ends first or a processing start would come four or more
+        symbols after the previous one. One exactly three symbols after falls
+        in the symbol of the timeout and raises ValueError. With
         consumer_ready False nobody takes reports, and the queue keeps what
         fits. Returns the reports in queue order. Without an arm the stream
         is ignored.
+
+        arm_cycle is the cycle of the stream from which the arm has taken
+        effect. What an antenna sends before it is ignored without an error,
+        and so are its subcarriers after it up to its first start. Without
+        it, the arm takes effect before the stream.
 
         The partitions take subcarriers until the last root has drained, a
         few cycles before the end report is queued, and every input error
@@ -622,7 +733,8 @@ class GinanPrd:
 
         slots = range(configuration.roots)
         inverses = [configuration.root_inverses[s] for s in slots]
-        captures = [Capture() for _ in range(ANTENNAS)]
+        symbol_cycles = configuration.symbol_cycles
+        capture = Capture(configuration.roots)
         noise_table = np.zeros((ANTENNAS, configuration.roots), dtype=np.int64)
         survivors = []
         reports = []
@@ -631,50 +743,76 @@ class GinanPrd:
         input_error = False
         processed = 0
         timeout = False
+        busy_until = -1
         self.trace = []
         self.stream_log = []
 
         # The arm comes at most one symbol before the stream's first
-        # repetition, so its timeout falls as that of a processing start one
-        # repetition earlier.
-        last_processing = -1
+        # repetition, or within the symbol of arm_cycle, so its timeout
+        # falls as that of a processing start in that symbol.
+        last_processing = -1 if arm_cycle is None else arm_cycle // symbol_cycles
 
-        for index, repetition in enumerate(stream):
-            if processed == configuration.repetitions:
-                if index > last_processing + late_repetitions:
-                    break
-                for antenna, burst in enumerate(repetition):
-                    _, error = captures[antenna].take(burst)
-                    input_error = input_error or error
-                continue
+        going = []
+
+        def go_ahead(repetition, cycle):
+            nonlocal processed, last_processing, busy_until, timeout
+            index = cycle // symbol_cycles
             if index - last_processing > TIMEOUT_REPETITIONS:
                 timeout = True
-                break
-
-            # capture
-            complete = []
-            for antenna, burst in enumerate(repetition):
-                samples, error = captures[antenna].take(burst)
-                input_error = input_error or error
-                complete.append(samples)
-            if all(samples is None for samples in complete):
-                continue
-
-            # A repetition that completes exactly three symbols after the
+                return
+            # A repetition that goes ahead exactly three symbols after the
             # previous processing start meets the timeout in the same
             # symbol, and the outcome hangs on cycles the model leaves out.
             if index - last_processing == TIMEOUT_REPETITIONS:
                 raise ValueError(f"stream repetition {index} completes at the timeout")
+            repetition.processing = cycle
             last_processing = index
+            busy_until = cycle + configuration.roots * ROOT_CYCLES
             processed += 1
-            k = processed
+            if processed == configuration.repetitions:
+                capture.stop_writing()
+            going.append((repetition, cycle, index, processed))
+
+        def decide_before(cycle):
+            """Decides the repetitions whose last root has started before the cycle, or all without one.
+
+            An antenna can complete a repetition after it went ahead and
+            still reach its later roots, so the roots are summed only once
+            the last one has started.
+            """
+            while going and (cycle is None or going[0][1] + (configuration.roots - 1) * ROOT_CYCLES
+                             + ROOT_START_MARGIN < cycle):
+                decide_repetition(*going.pop(0))
+
+        def decide_repetition(repetition, cycle, index, k):
+            nonlocal survivors, detections, dropped
+
+            # first root each antenna contributes to
+            first_roots = []
+            for antenna in range(ANTENNAS):
+                completed = repetition.complete[antenna]
+                first = configuration.roots
+                if completed is not None:
+                    for slot in slots:
+                        root_start = cycle + slot * ROOT_CYCLES
+                        if root_start < completed <= root_start + ROOT_START_MARGIN:
+                            raise ValueError(f"antenna {antenna} completes at cycle {completed}, "
+                                             f"at the start of root {slot} in cycle {root_start}")
+                        if completed <= root_start:
+                            first = slot
+                            break
+                first_roots.append(first)
             last = k == configuration.repetitions
 
             # partitions
             powers = np.zeros((ANTENNAS, configuration.roots, BINS), dtype=np.int64)
             for antenna in range(ANTENNAS):
-                antenna_powers, _, noises = correlate(complete[antenna], inverses,
-                                                      configuration.noise_clip)
+                samples = None
+                if first_roots[antenna] < configuration.roots:
+                    samples = np.array(repetition.samples[antenna], dtype=np.int64)
+                antenna_powers, _, noises = correlate(samples, inverses, configuration.noise_clip)
+                antenna_powers[:first_roots[antenna]] = 0
+                noises = [0 if slot < first_roots[antenna] else noises[slot] for slot in slots]
                 powers[antenna] = antenna_powers
                 if k == 1:
                     noise_table[antenna] = noises
@@ -718,7 +856,50 @@ class GinanPrd:
                     elif outcome == KEEP:
                         next_list.append((slot, b, statistic))
             survivors = next_list
-            self.trace.append(RepetitionTrace(k, index, entering, decisions, list(survivors)))
+            sources = [repetition.sources[a] if first_roots[a] < configuration.roots else None
+                       for a in range(ANTENNAS)]
+            self.trace.append(RepetitionTrace(k, index, entering, decisions, list(survivors),
+                                              sources, first_roots))
+
+        def go_ahead_before(cycle):
+            """Every repetition that goes ahead before the cycle, or all of them without one."""
+            while processed < configuration.repetitions and not timeout:
+                repetition, ready = capture.next_ready(busy_until)
+                if repetition is None or (cycle is not None and ready >= cycle):
+                    return
+                go_ahead(repetition, ready)
+
+        for index, repetition in enumerate(stream):
+            symbol_start = index * symbol_cycles
+            if processed == configuration.repetitions:
+                if index > last_processing + late_repetitions:
+                    break
+            else:
+                go_ahead_before(symbol_start)
+                if not timeout and index - last_processing > TIMEOUT_REPETITIONS:
+                    timeout = True
+                if timeout:
+                    break
+
+            # capture, cycle by cycle
+            events = {}
+            for antenna, burst in enumerate(repetition):
+                for cycle, start, sample in burst.events(symbol_cycles):
+                    cycle += symbol_start
+                    if arm_cycle is None or cycle >= arm_cycle:
+                        events.setdefault(cycle, []).append((antenna, start, sample))
+            for cycle in sorted(events):
+                go_ahead_before(cycle)
+                if timeout:
+                    break
+                decide_before(cycle)
+                input_error = capture.take(cycle, index, events[cycle]) or input_error
+                go_ahead_before(cycle + 1)
+            if timeout:
+                break
+        else:
+            go_ahead_before(None)
+        decide_before(None)
 
         # a stream that ends early runs into the timeout
         timeout = timeout or processed < configuration.repetitions

@@ -429,3 +429,179 @@ def test_out_of_range_arm_counts_only_during_an_occasion():
     end = g.decode_report(model.run(short_stream())[-1])
     assert end["arm_refused"] == 1
     assert model.read(g.ADDRESS_STATUS) == ("done", g.STATUS_ARM_REFUSED)
+
+
+# Starts and buffer halves
+
+FAULTS = g.Configuration(roots=1, repetitions=5, windows=16, ncs=8, symbol_cycles=1024, noise_clip=0,
+                         entry_factor=0, accept=[0xFFFF] * 4 + [0] * 8, drop=[0] * 12)
+
+
+def spread(first, span=180, count=139):
+    return tuple(first + n * (span - 1) // 138 for n in range(count))
+
+
+def fault_stream(antenna, first=200, repetitions=5, seed=91, span=180):
+    """The antenna carries a preamble that moves by 19 samples a repetition, the others noise."""
+    generator = np.random.default_rng(seed)
+    stream = []
+    for r in range(1, repetitions + 1):
+        bursts = []
+        for a in range(4):
+            if a == antenna:
+                samples = g.quantize(300 * g.preamble_spectrum(1, 0, 10 + 19 * r))
+                bursts.append(g.Burst(True, samples, spread(first, span)))
+            else:
+                samples = g.quantize(40 * (generator.standard_normal(139) + 1j * generator.standard_normal(139)))
+                bursts.append(g.Burst(True, samples, spread(200)))
+        stream.append(bursts)
+    return stream
+
+
+def fault_run(stream, configuration=FAULTS, arm_cycle=None):
+    model = g.GinanPrd()
+    for address, value in configuration.register_writes():
+        model.write(address, value)
+    assert model.arm()
+    reports = model.run(stream, arm_cycle=arm_cycle)
+    return model, g.decode_report(reports[-1]), reports
+
+
+def sources(model):
+    return [trace.sources for trace in model.trace]
+
+
+def own_except(antenna, repetition, repetitions=5):
+    rows = [[r] * 4 for r in range(repetitions)]
+    rows[repetition][antenna] = None
+    return rows
+
+
+def test_untimed_and_timed_bursts_agree():
+    stream = fault_stream(2)
+    untimed = [[g.Burst(True, burst.samples) for burst in repetition] for repetition in stream]
+    assert fault_run(stream)[2] == fault_run(untimed)[2]
+
+
+@pytest.mark.parametrize("antenna, lead", [(0, 0), (1, 0), (2, 60), (3, -60)])
+def test_lost_start_costs_the_antenna_that_repetition_only(antenna, lead):
+    stream = fault_stream(antenna, 200 - lead)
+    burst = stream[1][antenna]
+    stream[1][antenna] = g.Burst(False, burst.samples, burst.cycles)
+    model, end, _ = fault_run(stream)
+    assert sources(model) == own_except(antenna, 1)
+    assert end["repetitions"] == 5 and end["input_error"] == 1 and end["timeout"] == 0
+
+
+def test_missed_repetition_is_no_error():
+    stream = fault_stream(1)
+    stream[1][1] = g.Burst(False, np.zeros((0, 2), dtype=np.int64), ())
+    model, end, _ = fault_run(stream)
+    assert sources(model) == own_except(1, 1)
+    assert end["input_error"] == 0
+
+
+def test_second_start_before_the_139th_leaves_the_repetition_incomplete():
+    stream = fault_stream(3)
+    burst = stream[1][3]
+    stream[1][3] = g.Burst(True, burst.samples, burst.cycles, (0, 60))
+    model, end, _ = fault_run(stream)
+    assert sources(model) == own_except(3, 1)
+    assert end["input_error"] == 1
+
+
+def test_second_start_after_the_139th_keeps_what_was_written():
+    stream = fault_stream(0)
+    burst = stream[1][0]
+    extra = np.zeros((5, 2), dtype=np.int64)
+    cycles = burst.cycles + tuple(range(burst.cycles[-1] + 1, burst.cycles[-1] + 6))
+    stream[1][0] = g.Burst(True, np.vstack([burst.samples, extra]), cycles, (0, 141))
+    model, end, _ = fault_run(stream)
+    assert sources(model) == own_except(0, 1)[:1] + [[1] * 4] + own_except(0, 1)[2:]
+    assert end["input_error"] == 1
+    assert cycles[141] - cycles[0] < g.START_SPACING
+
+
+def test_stray_start_opens_a_repetition_that_is_skipped():
+    stream = fault_stream(2)
+    burst = stream[1][2]
+    stray = burst.cycles[0] + 400
+    stream[1][2] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]), burst.cycles + (stray,), (0, 139))
+    model, end, reports = fault_run(stream)
+    assert sources(model) == [[r] * 4 for r in range(5)]
+    assert [trace.stream_index for trace in model.trace] == [0, 1, 2, 3, 4]
+    assert end["input_error"] == 1
+    assert reports[:-1] == fault_run(fault_stream(2))[2][:-1]
+
+
+@pytest.mark.parametrize("ahead, span, arm_after", [(4, 180, 1), (4, 180, 4), (100, 280, 27)])
+def test_start_before_the_arm_costs_its_repetition(ahead, span, arm_after):
+    stream = fault_stream(1, 200 - ahead)
+    stream = [[g.Burst(True, b.samples, spread(200 - ahead, span) if a == 1 else b.cycles)
+               for a, b in enumerate(repetition)] for repetition in stream]
+    configuration = g.Configuration(**{**FAULTS.__dict__, "repetitions": 4,
+                                       "accept": [0xFFFF] * 3 + [0] * 9})
+    model, end, reports = fault_run(stream, configuration, arm_cycle=200 - ahead + arm_after)
+    assert sources(model) == own_except(1, 0, 4)
+    assert end["repetitions"] == 4 and end["input_error"] == 0 and end["timeout"] == 0
+
+    # the arm before every start gives antenna 1 its first repetition
+    model, _, armed_early = fault_run(stream, configuration, arm_cycle=0)
+    assert sources(model) == [[r] * 4 for r in range(4)]
+    assert armed_early != reports
+
+
+def test_arm_after_every_start_of_a_repetition_skips_it():
+    stream = fault_stream(0)
+    model, end, _ = fault_run(stream, arm_cycle=400)
+    assert [trace.stream_index for trace in model.trace] == [1, 2, 3, 4]
+    assert end["repetitions"] == 4 and end["timeout"] == 1 and end["input_error"] == 0
+
+
+@pytest.mark.parametrize("behind, contributes", [(60, True), (64, True), (80, False)])
+def test_late_antenna_within_the_gathering_cycles(behind, contributes):
+    stream = fault_stream(3, 200 + behind)
+    model, end, _ = fault_run(stream)
+    assert all(row[3] == (r if contributes else None) for r, row in enumerate(sources(model)))
+    assert end["input_error"] == 0
+
+
+def test_completion_at_a_root_start_is_left_open():
+    # The others complete in cycle 379, the repetition goes ahead in 443 and its second root starts in 699.
+    configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 2})
+    fault_run(fault_stream(3, 420, span=279), configuration)
+    with pytest.raises(ValueError):
+        fault_run(fault_stream(3, 420, span=283), configuration)
+
+
+def test_later_root_takes_an_antenna_that_completed_late():
+    configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 2})
+    model, _, _ = fault_run(fault_stream(3, 200 + 100), configuration)
+    assert all(trace.first_roots == [0, 0, 0, 1] for trace in model.trace)
+    assert all(row == [r] * 4 for r, row in enumerate(sources(model)))
+
+
+@pytest.mark.parametrize("late_repetitions, flagged", [(0, 0), (1, 1)])
+def test_starts_after_the_last_repetition_are_counted_but_not_written(late_repetitions, flagged):
+    configuration = g.Configuration(**{**FAULTS.__dict__, "repetitions": 2,
+                                       "accept": [0xFFFF, 0] + [0] * 10})
+    stream = fault_stream(0)
+    burst = stream[2][1]
+    stream[2][1] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]),
+                           burst.cycles + (burst.cycles[-1] + 1,))
+    model = g.GinanPrd()
+    for address, value in configuration.register_writes():
+        model.write(address, value)
+    model.arm()
+    end = g.decode_report(model.run(stream, late_repetitions=late_repetitions)[-1])
+    assert end["repetitions"] == 2 and end["input_error"] == flagged
+    assert sources(model) == [[0] * 4, [1] * 4]
+
+
+def test_burst_timing_is_checked():
+    samples = np.zeros((3, 2), dtype=np.int64)
+    for burst in (g.Burst(True, samples, (0, 0, 1)), g.Burst(True, samples, (0, 1, 1024)),
+                  g.Burst(True, samples, (0, 1)), g.Burst(False, samples, None, (0,)),
+                  g.Burst(True, np.zeros((0, 2), dtype=np.int64))):
+        with pytest.raises(ValueError):
+            burst.events(1024)
