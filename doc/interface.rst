@@ -523,13 +523,14 @@ The top counts repetitions by their starts: the first start seen on any antenna 
 Every antenna writes a repetition into the half in which the top opened it, so the four antennas always switch halves together.
 An antenna's first start in a repetition, whether it opened the repetition or came up to 255 cycles later, is written, and its 139 subcarriers complete that antenna's share.
 Opening a repetition in a half discards every antenna's data of the earlier repetition there.
+An antenna whose subcarriers are still arriving when the next repetition opens in the other half goes on writing them, and its share stays incomplete only if a repetition reopens its own half before its 139th subcarrier.
 A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first.
 If a repetition is ready while the one before is still being processed, it is processed after the one before.
 An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
 With the report queue empty and each repetition processed as soon as it is ready, ``rpt_valid`` rises with the end report 256 x ``ROOTS`` + 569 cycles after the edge on which the last repetition is ready (the edge that samples its last antenna's 139th subcarrier, or the edge 63 cycles after the one that samples the first antenna's, if that is earlier), and with a detection report of slot s at most 256 x s + 819 cycles after the edge on which its repetition is ready.
-Once the last repetition is being processed, or the occasion has timed out, starts open no repetition and are not written.
+Once the last repetition is being processed, or the occasion has timed out, starts open no repetition, but an antenna's first start up to 255 cycles after the start that opened the current repetition is still written.
 
 A fault on an antenna's starts costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
 
@@ -545,7 +546,7 @@ A fault on an antenna's starts costs that antenna only the repetitions that it t
    * - Second start less than 256 cycles after the start that opened the repetition
      - The second start is not written, and nor are the subcarriers after it up to the antenna's next start. What the antenna wrote before it stays, so it contributes zero if the second start came before its 139th subcarrier (an input error) and its own data otherwise.
    * - Stray start at least 256 cycles after the start that opened the repetition
-     - The stray start opens a repetition of its own, which is skipped if no antenna completes it. The next start of the stream then opens the next repetition in the other half, and every antenna contributes its own data to it. Antenna a's start there is an input error, because its stray repetition was left incomplete.
+     - The stray start opens a repetition of its own, which is skipped if no antenna completes it. The next start of the stream then opens the next repetition in the other half, and every antenna contributes its own data to it. Antenna a's start there is an input error, because its stray repetition was left incomplete. If the stream's next start comes less than 256 cycles after the stray start, it joins the stray's repetition instead: antenna a's start there is a second start, so antenna a contributes zero to that repetition, and the other antennas their own data.
    * - Start before the arm takes effect
      - Zero to the repetition that that start began, even where another antenna's later start opens it as repetition 1, and no input error. Its own data from its next start on.
 

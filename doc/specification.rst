@@ -196,7 +196,7 @@ Timing at the partition ports
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
 - ``ctl_write_half`` is the half of the repetition that is open at the top. It changes only when the scheduler opens a repetition, and an arm sets it to 1, so that repetition 1 opens in half 0.
 - ``ctl_write_start`` is high two cycles after ``ant_valid`` and ``ant_start`` were high together at the partition's ports if the scheduler writes that start, which is then the antenna's first start in the repetition that ``ctl_write_half`` names in the same cycle. A start for which it stays low is not written.
-- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a written start is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th, written or not.
+- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a written start is taken, unless a repetition has since reopened that start's half. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th, written or not.
 
 The head beat of one root can fall in the same cycle as the last bin of the previous root, which is why it has its own valid.
 
@@ -207,8 +207,9 @@ One single-port 256x64 RAM holds two halves of 128 words, two subcarriers a word
 The buffer writes each repetition into the half in which the scheduler opened it, so the halves of the four partitions switch together.
 It takes a start and counts its subcarriers at once, for the input errors, but writes them only once ``ctl_write_start`` says that the start is written, two cycles later.
 That is also the earliest cycle of the start's first word write, which takes its half and enable from the ports directly.
-A change of ``ctl_write_half`` is a new repetition: it clears the complete flag of the half that it names and ends any write that is still going into an earlier repetition.
-A half's complete flag is set by the 139th subcarrier of a written start, unless a repetition opened up to that subcarrier's cycle, which the flag waits two cycles to see.
+A change of ``ctl_write_half`` is a new repetition: it clears the complete flag of the half that it names and ends a write that is still going into that half.
+A write into the other half goes on, so a late antenna still completes the previous repetition.
+A half's complete flag is set by the 139th subcarrier of a written start, unless a repetition reopened that half up to that subcarrier's cycle, which the flag waits two cycles to see.
 Writes take the port first.
 Reads, one word per two subcarriers of the root, are prefetched into a queue, so a burst of one subcarrier per cycle never stalls a root.
 ``ctl_buffer_select`` names the half that the root reads, and the complete flag of that half is sampled at the root start.
@@ -274,9 +275,11 @@ The scheduler follows the rules in the interface description ("Arming", "Repetit
 It counts repetitions by the starts seen at the top's antenna input registers, as the interface description says, and sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` set to the half of the repetition being processed.
 Each start is decided in the cycle in which it reaches the scheduler.
 A start that opens a repetition switches ``ctl_write_half``, and the scheduler writes it and every other antenna's first start in that repetition (``ctl_write_start``).
-A second start of one antenna in the same repetition is not written, and no start is written once the last repetition has begun or the occasion has timed out.
+A second start of one antenna in the same repetition is not written.
+Once the last repetition has begun or the occasion has timed out, starts open no repetition, and an antenna's first start up to 255 cycles after the opening start is still written.
 Every partition therefore holds a repetition in the half that the scheduler reads for it, and a skipped repetition leaves the halves of later ones right.
 The readiness of each half sees the same decisions three cycles later, because a repetition's ready pulse can reach the scheduler two cycles after the next start of the same antenna.
+In that frame a ready pulse and the start events of the same cycle at the antenna ports line up, so the scheduler drops the pulse of an antenna whose half reopened after its start by the buffer's own rule.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
 The scheduler also keeps the flag of arms refused during the occasion, which the report queue puts into bit 38 of the end report.

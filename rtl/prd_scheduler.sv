@@ -169,6 +169,7 @@ module prd_scheduler
   logic [2:0]      open_delay;
   logic            arm_echo;
   logic            start_gate;
+  logic [3:0]      start_seen;
   logic [3:0]      start_counted;
   logic            open_now;
   logic [3:0]      joined;
@@ -178,16 +179,19 @@ module prd_scheduler
   logic            start_event;
   logic            open_half;
   logic [3:0]      antenna_half;
+  logic [3:0]      antenna_current;
 
   // A start reaches the partitions one register after us, and they take it once their copy of ctl_arm,
-  // two registers behind ours, has fallen, so we listen from the second cycle after ctl_arm.
-  assign start_gate = accepting & ~ctl_arm & ~arm_echo;
-  assign start_counted = repetition_start & {4{start_gate}};
+  // two registers behind ours, has fallen, so we listen from the second cycle after ctl_arm until the
+  // capture enable falls. Once the occasion stops accepting repetitions a start opens none.
+  assign start_gate = running & ctl_capture_enable & ~ctl_arm & ~arm_echo;
+  assign start_seen = repetition_start & {4{start_gate}};
+  assign start_counted = start_seen & {4{accepting}};
 
   // Each start is decided as it arrives, so that the partitions know its half before they write its first word.
-  // Only an antenna's first start in the open repetition is written.
+  // Only an antenna's first start in the open repetition is written, also after the last repetition has begun.
   assign open_now = (|start_counted) & (start_age >= START_SPACING);
-  assign write_start_now = start_counted & ({4{open_now}} | ~joined);
+  assign write_start_now = open_now ? start_counted : (start_seen & ~joined & {4{start_age < START_SPACING}});
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +203,7 @@ module prd_scheduler
       ctl_write_half <= 1'b1;
       ctl_write_start <= '0;
     end else begin
-      joined <= open_now ? start_counted : (joined | start_counted);
+      joined <= open_now ? start_counted : (joined | start_seen);
       ctl_write_start <= write_start_now;
       if (open_now) begin
         ctl_write_half <= ~ctl_write_half;
@@ -219,6 +223,7 @@ module prd_scheduler
       arm_echo <= 1'b0;
       open_half <= 1'b1;
       antenna_half <= 4'hF;
+      antenna_current <= '0;
     end else begin
       start_delay <= {start_delay[1:0], start_counted};
       open_delay <= {open_delay[1:0], open_now};
@@ -227,6 +232,7 @@ module prd_scheduler
       if (arm_accept) begin
         open_half <= 1'b1;
         antenna_half <= 4'hF;
+        antenna_current <= '0;
       end else begin
         if (start_event) begin
           open_half <= ~open_half;
@@ -235,6 +241,9 @@ module prd_scheduler
         for (int a = 0; a < 4; a++) begin
           if (start_now[a]) begin
             antenna_half[a] <= start_event ? ~open_half : open_half;
+            antenna_current[a] <= 1'b1;
+          end else if (start_event && antenna_half[a] == ~open_half) begin
+            antenna_current[a] <= 1'b0;
           end
         end
       end
@@ -256,7 +265,10 @@ module prd_scheduler
 
   // Readiness per buffer half. A ready pulse counts for the repetition in the half that its antenna
   // last started, so a slow antenna still completes the previous repetition after another antenna has
-  // opened the next one. A start event reopens its half, abandoning whatever was left there. A half left open
+  // opened the next one. A start event reopens its half, abandoning whatever was left there, and a ready pulse
+  // of an antenna whose half was reopened after its start no longer counts, as its buffer no longer takes
+  // that share as complete. The pulse and the start events are both three cycles behind the top's antenna
+  // input registers here, as the buffer's rule is two cycles behind its own. A half left open
   // at the end of an occasion goes on taking ready pulses and counting its window, so the halves stay on the
   // free-running clock.
   logic [1:0][3:0] half_seen;
@@ -271,7 +283,8 @@ module prd_scheduler
   logic            pending_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign half_arrival[h] = repetition_ready & ((h == 1) ? antenna_half : ~antenna_half) & {4{~half_closed[h]}};
+    assign half_arrival[h] = repetition_ready & antenna_current & ((h == 1) ? antenna_half : ~antenna_half)
+                           & {4{~half_closed[h]}};
     assign half_reopen[h] = start_event & (open_half != 1'(h));
     assign half_full[h] = accepting & ~half_closed[h] & ~half_reopen[h]
                         & ((&(half_seen[h] | half_arrival[h])) | (half_count[h] == READY_WINDOW));
@@ -552,8 +565,9 @@ module prd_scheduler
                    !running && !(arm_pending && configuration_valid)
                    |=> $stable({ending, timed_out, dropped_seen, detections, occasion_number, repetitions_begun,
                                 repetitions_done, settle_count, ctl_capture_enable, ctl_clock_enable, end_word,
-                                arm_refused_seen, open_half, antenna_half, joined, ctl_write_half, pending, pending_half,
-                                issue_half, slot, timeout_count, ctl_root_slot, ctl_root_inverse, ctl_first_repetition,
+                                arm_refused_seen, open_half, antenna_half, antenna_current, joined, ctl_write_half,
+                                pending, pending_half, issue_half, slot, timeout_count, ctl_root_slot, ctl_root_inverse,
+                                ctl_first_repetition,
                                 ctl_buffer_select, root_repetition, root_last, root_last_repetition}))
     else $error("occasion counters changed with no occasion running or accepted");
 

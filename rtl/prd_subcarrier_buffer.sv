@@ -84,20 +84,23 @@ module prd_subcarrier_buffer #(
   // Halves. The scheduler's verdict on a start taken in cycle t arrives in t + 2, the cycle in which the start's
   // first word is written at the earliest, so that word takes its half and enable from the verdict directly.
   // write_half changes only when the scheduler opens a repetition, which discards the data of the one before in
-  // that half and ends any write still going into an earlier repetition. An antenna's share of a repetition is
-  // complete only if its 139th subcarrier arrived before the next repetition opened; openings are seen two cycles
-  // after the subcarriers of the same cycle, so the complete flag waits for them.
+  // that half. A late antenna goes on writing its share while the other half opens, but a write still going into
+  // the half that reopens ends there, and its share stays incomplete if its 139th subcarrier did not come before
+  // the reopening. Openings are seen two cycles after the subcarriers of the same cycle, so the complete flag waits
+  // for them. The scheduler drops that antenna's ready pulse by the same rule.
   logic [1:0]  start_pending;
   logic        writing;
   logic        word_written;
   logic        last_write_half;
   logic        opened;
+  logic        reopened;
   logic        start_half;
   logic        word_half;
   logic [1:0]  complete_pending;
   logic [1:0]  complete;
 
   assign opened = (write_half != last_write_half);
+  assign reopened = opened && (write_half == start_half);
   assign word_written = start_pending[1] ? write_start : writing;
   assign word_half = start_pending[1] ? write_half : start_half;
   assign repetition_ready = take_last && writing;
@@ -124,7 +127,7 @@ module prd_subcarrier_buffer #(
         writing <= 1'b0;
       end else if (start_pending[1]) begin
         writing <= write_start;
-      end else if (opened) begin
+      end else if (reopened) begin
         writing <= 1'b0;
       end
 
@@ -132,8 +135,8 @@ module prd_subcarrier_buffer #(
         start_half <= write_half;
       end
 
-      complete_pending <= {complete_pending[0] && !opened, take_last && writing && !opened};
-      if (complete_pending[1] && !opened) begin
+      complete_pending <= {complete_pending[0] && !reopened, take_last && writing && !reopened};
+      if (complete_pending[1] && !reopened) begin
         complete[start_half] <= 1'b1;
       end
       if (opened) begin
@@ -266,6 +269,10 @@ module prd_subcarrier_buffer #(
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) take_pair |=> write_request && capture_fresh)
     else $error("subcarrier buffer lost a write");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   take_pair && writing && (start_pending == 2'b00) && !reopened |=> write_now)
+    else $error("subcarrier buffer dropped a word of a written start");
 
   assert property (@(posedge read_clk) disable iff (!rst_n) subcarrier_due |-> (queue_level != 3'd0))
     else $error("prefetch queue empty when the stream needs a subcarrier");
