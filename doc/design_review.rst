@@ -285,3 +285,36 @@ A normal occasion, refusals in mid-occasion, in the settling cycles and while th
      - low
      - Every expected end word is built with the model's flag, and every run that arms during an occasion is named. Later occasions check that an accepted arm clears the flag.
      - The patched testbench on the patched RTL (``make eco2-bench``) and on the ECO'd routed netlist; the fault run of release 1.3's RTL against the patched testbench, which must fail
+
+Release 1.4's repair of the buffer halves, in which every antenna writes a repetition into the half that the scheduler opened it in, was reviewed by working starts through the register stages from the top's antenna input registers to the partitions' buffers, cycle by cycle, which gave cases W1 to W4.
+The arm boundary, starts of several antennas in one cycle, the 255 and 256 cycle boundary, two starts of one antenna in consecutive cycles, the readiness delay, the end of an occasion, a core reset, the clock gates and test mode gave no failing case.
+Repetitions that open faster than they are processed were not worked through, and behave as before the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - Antenna 3 starts 40 cycles after the others, with its 139 subcarriers spread over the symbol. The other antennas open the next repetition at T + 4608, two cycles before antenna 3's 139th subcarrier, and the first form of the repair ends every write that is still going on at an opening, so antenna 3 contributes zero to every repetition from a skew of 34 cycles on, with no error flagged. One stray start likewise cost all four antennas a repetition.
+     - high
+     - An opening ends only a write into the half that it reopens, and blocks only that write's complete flag.
+     - ``start_faults`` (skewed antenna with spread subcarriers, stray start while the other antennas are still writing)
+   * - W2
+     - All antennas take one subcarrier every other cycle, and a stray start on antenna 0 opens a repetition two cycles before the others' 139th subcarrier. Their ready pulses reach the scheduler while their buffers refuse the complete flag, so a repetition that no buffer holds as complete is processed and counted.
+     - medium
+     - The scheduler drops a ready pulse of an antenna whose half reopened after its start, in the frame three cycles behind the antenna input registers, where the pulse and the start events of the same port cycle line up, so its rule is the buffer's.
+     - ``start_faults`` (stray start near the 139th subcarrier)
+   * - W3
+     - Antenna 3 starts 255 cycles after the others in the last repetition, which the 64-cycle window has already begun, so its start was not written and it contributed zero to every root of that repetition, unlike any other repetition.
+     - low
+     - First starts up to 255 cycles after the opening start are written after the last repetition has begun, and only openings stop.
+     - ``start_faults`` (late antenna in the last repetition)
+   * - W4
+     - A stray start comes less than 256 cycles before the stream's next start, which then joins the stray's repetition, so antenna 0's real start is a second start and is not written. The interface's row for the stray start said that every antenna contributes its own data to the next repetition.
+     - low
+     - The interface's row gives this case.
+     - Interface description, "Repetitions and errors"
