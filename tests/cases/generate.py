@@ -24,10 +24,19 @@ class Case:
     expected_registers: list = None
     offsets: list = None
     arms: list = None
+    arm_leads: list = None
     summary: str = ""
 
 
 # File formats
+
+def case_registers(case):
+    """Registers after every group of writes of the case."""
+    registers = g.reset_registers()
+    for group in case.register_groups or []:
+        registers.update(group)
+    return registers
+
 
 def register_lines(pairs):
     return [f"{address:02X}{value:08X}" for address, value in pairs] + [TERMINATOR]
@@ -40,6 +49,15 @@ def stream_lines(stream):
             lines.append(f"{(int(burst.start) << 8) | len(burst.samples):05X}")
             for i, q in burst.samples:
                 lines.append(f"{((int(i) & 0x3FF) << 10) | (int(q) & 0x3FF):05X}")
+    return lines
+
+
+def cycle_lines(stream, symbol_cycles):
+    lines = []
+    for repetition in stream:
+        for burst in repetition:
+            for cycle, start, _ in burst.events(symbol_cycles):
+                lines.append(f"{(int(start) << 16) | cycle:05X}")
     return lines
 
 
@@ -56,6 +74,8 @@ def case_files(case):
         files["registers.hex"] = lines
     if case.stream is not None:
         files["stream.hex"] = stream_lines(case.stream)
+        if any(burst.cycles is not None or burst.starts is not None for repetition in case.stream for burst in repetition):
+            files["cycles.hex"] = cycle_lines(case.stream, g.Configuration.from_registers(case_registers(case)).symbol_cycles)
     if case.expected is not None:
         files["expected.hex"] = expected_lines(case.expected)
     if case.expected_registers is not None:
@@ -64,6 +84,8 @@ def case_files(case):
         files["offsets.hex"] = [f"{offset:04X}" for offset in case.offsets]
     if case.arms is not None:
         files["arms.hex"] = [f"{repetition:02X}{cycle:04X}" for repetition, cycle in case.arms]
+    if case.arm_leads is not None:
+        files["arm_leads.hex"] = [f"{lead & 0xFFFF:04X}" for lead in case.arm_leads]
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
@@ -472,6 +494,233 @@ def rotation_ties():
     return case
 
 
+# Start faults
+#
+# Every occasion has one root, sixteen windows of eight samples, no noise clip and entry factor 0. The accept
+# factor is 0xFFFF in every repetition but the last, where it is 0, and every drop factor is 0, so every peak of
+# repetition 1 survives to the last repetition and is reported there with a statistic that shows what each
+# repetition added. The stream repeats every 1024 cycles, and a repetition's 139 subcarriers are spread over
+# 180 cycles from cycle FAULT_FIRST of its symbol.
+FAULT_FIRST = 200
+FAULT_SPAN = 180
+FAULT_REPETITIONS = 5
+FAULT_ROOT = 1
+NO_SAMPLES = np.zeros((0, 2), dtype=np.int64)
+
+# Rising edges of clk from the last one before the ring edge that takes an arm's eighth byte to the one on which
+# the arm is decided, with the ring edge at least 1.5 ns from every rising edge. The testbench's end-window arm
+# sweep measures it as the lead of the arm refused in the push cycle. A start sampled at the ports up to the
+# edge after the decision is a start before the arm, and one sampled on the second edge after it or later comes
+# after the arm.
+ARM_DECISION_EDGES = 6
+
+
+@dataclass
+class Occasion:
+    configuration: g.Configuration
+    stream: list
+    arm_cycle: int  # None when the arm takes effect before the stream
+    sources: list  # stream repetition that each antenna contributes to each processed repetition
+
+
+def fault_settings(repetitions=FAULT_REPETITIONS):
+    accept = [0xFFFF] * (repetitions - 1) + [0] + list(g.DEFAULT_ACCEPT[repetitions:])
+    return g.Configuration(roots=1, repetitions=repetitions, windows=16, ncs=8, symbol_cycles=1024,
+                           noise_clip=0, entry_factor=0, accept=accept, drop=[0] * g.MAX_REPETITIONS)
+
+
+def spread(first, span=FAULT_SPAN):
+    return tuple(first + n * (span - 1) // (g.SUBCARRIERS - 1) for n in range(g.SUBCARRIERS))
+
+
+def preamble(amplitude, delay):
+    return g.quantize(amplitude * g.preamble_spectrum(FAULT_ROOT, 0, delay))
+
+
+def noise(generator, count=g.SUBCARRIERS, sigma=40.0):
+    return g.quantize(sigma * (generator.standard_normal(count) + 1j * generator.standard_normal(count)))
+
+
+def one_user_stream(antenna, generator, first=FAULT_FIRST, span=FAULT_SPAN):
+    """The antenna carries a preamble at amplitude 300 whose delay grows by 19 samples a repetition, from its
+    own first cycle and over its own span, and the others noise of rms 40 in I and in Q from cycle FAULT_FIRST."""
+    stream = []
+    for repetition in range(1, FAULT_REPETITIONS + 1):
+        bursts = [g.Burst(True, noise(generator), spread(FAULT_FIRST)) for _ in range(g.ANTENNAS)]
+        bursts[antenna] = g.Burst(True, preamble(300, 10 + 19 * repetition), spread(first, span))
+        stream.append(bursts)
+    return stream
+
+
+def every_user_stream(generator):
+    """Every antenna carries a preamble at amplitude 200, with a delay of its own that grows by seven samples a
+    repetition, and noise of rms 40. Without the noise a preamble adds next to nothing away from its own peak,
+    and an antenna's share would not show at every survivor."""
+    stream = []
+    for repetition in range(1, FAULT_REPETITIONS + 1):
+        bursts = []
+        for antenna in range(g.ANTENNAS):
+            received = 200 * g.preamble_spectrum(FAULT_ROOT, 0, 5 + 7 * repetition + 40 * antenna)
+            received = received + 40.0 * (generator.standard_normal(g.SUBCARRIERS)
+                                          + 1j * generator.standard_normal(g.SUBCARRIERS))
+            bursts.append(g.Burst(True, g.quantize(received), spread(FAULT_FIRST)))
+        stream.append(bursts)
+    return stream
+
+
+def lose_start(burst, generator):
+    return g.Burst(False, burst.samples, burst.cycles)
+
+
+def miss_repetition(burst, generator):
+    return g.Burst(False, NO_SAMPLES, ())
+
+
+def start_again(burst, generator):
+    # with the 61st subcarrier, less than 256 cycles after the first start
+    return g.Burst(True, burst.samples, burst.cycles, (0, 60))
+
+
+def add_stray_start(burst, generator):
+    # one subcarrier with a start, 400 cycles after the repetition's first
+    return g.Burst(True, np.vstack([burst.samples, noise(generator, 1)]), burst.cycles + (burst.cycles[0] + 400,),
+                   (0, g.SUBCARRIERS))
+
+
+def own_data(repetitions=FAULT_REPETITIONS):
+    return [[index] * g.ANTENNAS for index in range(repetitions)]
+
+
+def without(sources, antenna, repetition):
+    changed = [list(row) for row in sources]
+    changed[repetition][antenna] = None
+    return changed
+
+
+def silenced(stream, antenna, repetition):
+    """The stream with zeros in place of the antenna's subcarriers of one repetition."""
+    changed = [list(row) for row in stream]
+    burst = changed[repetition][antenna]
+    changed[repetition][antenna] = g.Burst(burst.start, np.zeros_like(burst.samples), burst.cycles, burst.starts)
+    return changed
+
+
+def occasion_reports(model, occasion):
+    target = g.reset_registers()
+    target.update(occasion.configuration.register_writes())
+    writes = [(address, value) for address, value in sorted(target.items()) if model.registers[address] != value]
+    for address, value in writes:
+        model.write(address, value)
+    assert model.arm()
+    reports = model.run(occasion.stream, arm_cycle=occasion.arm_cycle)
+    model.write(g.ADDRESS_STATUS, g.STATUS_INPUT_ERROR | g.STATUS_TIMEOUT)
+    return writes, reports
+
+
+def fault_occasions(name, occasions, arm_leads=None):
+    """A folder of occasions, each armed after its group of writes and fed its own repetitions of the stream.
+    Each occasion must process all its repetitions, every antenna must contribute what the occasion lists, and
+    the reports must show the share of every antenna that contributes to a repetition: they change when its
+    subcarriers of that repetition are zeros."""
+    model = g.GinanPrd()
+    groups, stream, reports = [], [], []
+    for number, occasion in enumerate(occasions):
+        writes, words = occasion_reports(model, occasion)
+        end = g.decode_report(words[-1])
+        assert end["repetitions"] == occasion.configuration.repetitions and not end["timeout"], (name, end)
+        found = [trace.sources for trace in model.trace]
+        assert found == occasion.sources, (name, number, found, occasion.sources)
+        assert all(first in (0, occasion.configuration.roots) for trace in model.trace for first in trace.first_roots)
+        for repetition, sources in enumerate(occasion.sources):
+            for antenna, source in enumerate(sources):
+                if source is not None:
+                    quiet = Occasion(occasion.configuration, silenced(occasion.stream, antenna, source),
+                                     occasion.arm_cycle, occasion.sources)
+                    _, changed = occasion_reports(g.GinanPrd(), quiet)
+                    assert changed[:-1] != words[:-1], (name, number, repetition, antenna)
+        groups.append(writes)
+        stream += occasion.stream
+        assert end["occasion"] == number + 1
+        reports += words
+    assert len({len(occasion.stream) for occasion in occasions}) == 1 and len(groups) <= 8, name
+    case = Case(name, groups, stream, reports, arm_leads=arm_leads)
+    flags = [g.decode_report(word)["input_error"] for word in reports if word >> 46 == g.END_KIND]
+    case.summary = f"{len(groups)} occasions, {count_detections(reports)} detections, input error flags {flags}"
+    return case
+
+
+def one_fault(name, fault, antennas, leads, seed):
+    """Antenna a of each occasion has the fault in its repetition 2 (stream repetition 1), leads cycles ahead of
+    the others, and must contribute zero to that repetition and its own data to every other."""
+    generator = np.random.default_rng(seed)
+    occasions = []
+    for antenna, lead in zip(antennas, leads):
+        stream = one_user_stream(antenna, generator, FAULT_FIRST - lead)
+        stream[1][antenna] = fault(stream[1][antenna], generator)
+        occasions.append(Occasion(fault_settings(), stream, None, without(own_data(), antenna, 1)))
+    return fault_occasions(name, occasions)
+
+
+def lost_start():
+    # in step with the others, then 60 cycles ahead of them and 60 behind
+    return one_fault("lost_start", lose_start, [0, 1, 2, 3, 1, 3, 0, 2], [0, 0, 0, 0, 60, 60, -60, -60], 1401)
+
+
+def missed_repetition():
+    return one_fault("missed_repetition", miss_repetition, [0, 1, 2, 3], [0] * 4, 1501)
+
+
+def second_start():
+    return one_fault("second_start", start_again, [0, 1, 2, 3], [0] * 4, 1601)
+
+
+def stray_start():
+    generator = np.random.default_rng(1701)
+    occasions = []
+    for antenna in range(g.ANTENNAS):
+        stream = every_user_stream(generator)
+        stream[1][antenna] = add_stray_start(stream[1][antenna], generator)
+        occasions.append(Occasion(fault_settings(), stream, None, own_data()))
+    return fault_occasions("stray_start", occasions)
+
+
+def early_start():
+    # Antenna a starts every repetition ahead of the others, and the arm takes effect between its start of the
+    # first repetition and theirs. The arm lead is the time from the ring edge that takes the arm's eighth byte
+    # to the edge that samples a's first start, in whole cycles, rounded down. With a 4 cycles ahead the lead is
+    # 3 to 6 cycles, and with a 100 cycles ahead and its subcarriers spread over 280 cycles the eighth byte comes
+    # 20 cycles after a's start. The first four occasions run four repetitions, and the stream's fifth comes
+    # after their end report.
+    generator = np.random.default_rng(1801)
+    occasions, leads = [], []
+    for antenna, ahead, span, arm_lead, repetitions in [(0, 4, 180, 3, 4), (1, 4, 180, 4, 4), (2, 4, 180, 5, 4),
+                                                        (3, 4, 180, 6, 4), (1, 100, 280, -21, 5),
+                                                        (2, 100, 280, -21, 5)]:
+        first = FAULT_FIRST - ahead
+        stream = one_user_stream(antenna, generator, first, span)
+        # a's start is sampled on edge E + arm_lead + 1, where E is the last edge before the ring edge
+        arm_cycle = first - (arm_lead + 1) + ARM_DECISION_EDGES + 2
+        assert first < arm_cycle <= FAULT_FIRST
+        occasions.append(Occasion(fault_settings(repetitions), stream, arm_cycle,
+                                  without(own_data(repetitions), antenna, 0)))
+        leads.append(arm_lead)
+    return fault_occasions("early_start", occasions, leads)
+
+
+def start_faults():
+    # One occasion for the gate-level comparison: antenna 1 loses the start of repetition 2, antenna 0 misses
+    # repetition 3 and antenna 2 starts it again with its 61st subcarrier, and antenna 3 sends a stray start 400
+    # cycles after the start of repetition 4.
+    generator = np.random.default_rng(1901)
+    stream = every_user_stream(generator)
+    stream[1][1] = lose_start(stream[1][1], generator)
+    stream[2][0] = miss_repetition(stream[2][0], generator)
+    stream[2][2] = start_again(stream[2][2], generator)
+    stream[3][3] = add_stray_start(stream[3][3], generator)
+    sources = without(without(without(own_data(), 1, 1), 0, 2), 2, 2)
+    return fault_occasions("start_faults", [Occasion(fault_settings(), stream, None, sources)])
+
+
 def registers():
     model = g.GinanPrd()
     values = [(address, model.read(address)[1]) for address in g.READABLE_ADDRESSES]
@@ -481,7 +730,8 @@ def registers():
 
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
-         refused_arm, registers]
+         refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, start_faults,
+         registers]
 
 
 def main():
