@@ -454,7 +454,7 @@ class Configuration:
 # Antenna streams
 
 START_SPACING = 256
-GATHER_CYCLES = 64
+GATHER_CYCLES = 63
 ROOT_CYCLES = 256
 
 # The model takes a repetition's first root to start in the cycle in which
@@ -469,7 +469,8 @@ class Burst:
     """What one antenna sends in one symbol of the stream.
 
     Subcarrier n goes out in cycle cycles[n] of the symbol, or in cycle n
-    when cycles is None. The first subcarrier carries the start when start is
+    when cycles is None, and a late antenna's last subcarriers may run into
+    the next symbol. The first subcarrier carries the start when start is
     set, and starts, when given, lists every subcarrier that carries one.
     """
     start: bool
@@ -488,8 +489,8 @@ class Burst:
             raise ValueError("a burst needs one cycle for each subcarrier")
         if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
             raise ValueError("an antenna sends one subcarrier a cycle, in order")
-        if count and (cycles[0] < 0 or cycles[-1] >= symbol_cycles):
-            raise ValueError("a burst leaves its symbol")
+        if count and cycles[0] < 0:
+            raise ValueError("a burst starts before its symbol")
         if not starts <= set(range(count)) or (0 in starts) != self.start:
             raise ValueError("a start needs a subcarrier, and the first one's must match start")
         return [(cycles[n], n in starts, self.samples[n]) for n in range(count)]
@@ -522,9 +523,10 @@ class Capture:
     The first start after the arm opens a repetition in half 0, and a start
     at least START_SPACING cycles after the start that opened the newest
     repetition opens the next one in the other half. Each antenna writes its
-    first start of the newest repetition and the subcarriers after it into
-    that repetition. Opening a repetition ends every write into an earlier
-    one.
+    first start within START_SPACING cycles of that opening start, and the
+    subcarriers after it, into the newest repetition. Opening a repetition
+    ends a write into the half that it reopens, and a write into the other
+    half goes on.
     """
 
     def __init__(self, roots):
@@ -535,11 +537,12 @@ class Capture:
         self.started = [False] * ANTENNAS
         self.count = [0] * ANTENNAS
         self.target = [None] * ANTENNAS
-        self.writing = True
+        self.opening = True
 
-    def stop_writing(self):
-        # Later starts are not written, and a write already going on goes on.
-        self.writing = False
+    def stop_opening(self):
+        # Once the last repetition goes ahead, starts open no repetition, and
+        # a first start that joins the newest one is still written.
+        self.opening = False
 
     def open(self, cycle):
         self.half ^= 1
@@ -553,25 +556,27 @@ class Capture:
                 raise ValueError(f"cycle {cycle}: a repetition opens in the half whose roots still run")
         self.newest = OpenedRepetition(self.half, cycle)
         self.repetitions.append(self.newest)
-        self.target = [None] * ANTENNAS
+        self.target = [None if target is not None and target.half == self.half else target
+                       for target in self.target]
 
-    def take(self, cycle, stream_index, events):
-        """Events of one cycle, (antenna, start, sample) each. Returns the input error."""
+    def take(self, cycle, events):
+        """Events of one cycle, (antenna, start, sample, stream repetition) each. Returns the input error."""
         error = False
-        starting = [antenna for antenna, start, _ in events if start]
+        starting = [(antenna, index) for antenna, start, _, index in events if start]
         if starting:
-            error = any(self.started[a] and self.count[a] < SUBCARRIERS for a in starting)
-            if self.writing and (self.newest is None or cycle - self.newest.opened >= START_SPACING):
+            error = any(self.started[a] and self.count[a] < SUBCARRIERS for a, _ in starting)
+            if self.opening and (self.newest is None or cycle - self.newest.opened >= START_SPACING):
                 self.open(cycle)
-            for antenna in starting:
+            for antenna, stream_index in starting:
                 self.started[antenna] = True
                 self.count[antenna] = 0
                 self.target[antenna] = None
-                if self.writing and self.newest.sources[antenna] is None:
+                if (self.newest is not None and cycle - self.newest.opened < START_SPACING
+                        and self.newest.sources[antenna] is None):
                     self.newest.sources[antenna] = stream_index
                     self.target[antenna] = self.newest
 
-        for antenna, _, sample in events:
+        for antenna, _, sample, _ in events:
             if not self.started[antenna]:
                 continue
             self.count[antenna] += 1
@@ -770,7 +775,7 @@ class GinanPrd:
             busy_until = cycle + configuration.roots * ROOT_CYCLES
             processed += 1
             if processed == configuration.repetitions:
-                capture.stop_writing()
+                capture.stop_opening()
             going.append((repetition, cycle, index, processed))
 
         def decide_before(cycle):
@@ -869,31 +874,42 @@ class GinanPrd:
                     return
                 go_ahead(repetition, ready)
 
+        # every subcarrier in time order, with the stream repetition that it belongs to
+        events = {}
+        last_sent = [-1] * ANTENNAS
         for index, repetition in enumerate(stream):
-            symbol_start = index * symbol_cycles
-            if processed == configuration.repetitions:
-                if index > last_processing + late_repetitions:
-                    break
-            else:
-                go_ahead_before(symbol_start)
+            for antenna, burst in enumerate(repetition):
+                for cycle, start, sample in burst.events(symbol_cycles):
+                    cycle += index * symbol_cycles
+                    if cycle <= last_sent[antenna]:
+                        raise ValueError(f"antenna {antenna} sends a second subcarrier in cycle {cycle}")
+                    last_sent[antenna] = cycle
+                    if arm_cycle is None or cycle >= arm_cycle:
+                        events.setdefault(cycle, []).append((antenna, start, sample, index))
+        symbols = max([len(stream)] + [cycle // symbol_cycles + 1 for cycle in events])
+        by_symbol = [[] for _ in range(symbols)]
+        for cycle in sorted(events):
+            by_symbol[cycle // symbol_cycles].append(cycle)
+
+        for index in range(symbols):
+            if processed < configuration.repetitions:
+                go_ahead_before(index * symbol_cycles)
                 if not timeout and index - last_processing > TIMEOUT_REPETITIONS:
                     timeout = True
                 if timeout:
                     break
 
-            # capture, cycle by cycle
-            events = {}
-            for antenna, burst in enumerate(repetition):
-                for cycle, start, sample in burst.events(symbol_cycles):
-                    cycle += symbol_start
-                    if arm_cycle is None or cycle >= arm_cycle:
-                        events.setdefault(cycle, []).append((antenna, start, sample))
-            for cycle in sorted(events):
+            # capture, cycle by cycle, and after the last repetition only the
+            # stream repetitions that come before the partitions stop
+            for cycle in by_symbol[index]:
                 go_ahead_before(cycle)
                 if timeout:
                     break
                 decide_before(cycle)
-                input_error = capture.take(cycle, index, events[cycle]) or input_error
+                taken = events[cycle]
+                if processed == configuration.repetitions:
+                    taken = [event for event in taken if event[3] <= last_processing + late_repetitions]
+                input_error = capture.take(cycle, taken) or input_error
                 go_ahead_before(cycle + 1)
             if timeout:
                 break

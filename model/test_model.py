@@ -558,12 +558,41 @@ def test_arm_after_every_start_of_a_repetition_skips_it():
     assert end["repetitions"] == 4 and end["timeout"] == 1 and end["input_error"] == 0
 
 
-@pytest.mark.parametrize("behind, contributes", [(60, True), (64, True), (80, False)])
+@pytest.mark.parametrize("behind, contributes", [(60, True), (63, True), (64, None), (80, False)])
 def test_late_antenna_within_the_gathering_cycles(behind, contributes):
     stream = fault_stream(3, 200 + behind)
+    if contributes is None:
+        # one cycle after the repetition went ahead, at the start of its root
+        with pytest.raises(ValueError):
+            fault_run(stream)
+        return
     model, end, _ = fault_run(stream)
     assert all(row[3] == (r if contributes else None) for r, row in enumerate(sources(model)))
     assert end["input_error"] == 0
+
+
+def test_stray_start_leaves_a_late_write_in_the_other_half():
+    # Antenna 3 starts 250 cycles after the others with its subcarriers over 300 cycles, and antenna 0 sends
+    # a stray start 400 cycles after the start of repetition 2, which opens the other half while antenna 3
+    # still writes. Antenna 3 completes in cycle 749 of each symbol, after the first two roots have started.
+    configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 3})
+    stream = fault_stream(3, 450, span=300)
+    burst = stream[1][0]
+    stream[1][0] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]), burst.cycles + (600,), (0, 139))
+    model, end, _ = fault_run(stream, configuration)
+    assert sources(model) == [[r] * 4 for r in range(5)]
+    assert [trace.first_roots for trace in model.trace] == [[0, 0, 0, 2]] * 5
+    assert end["input_error"] == 1
+
+
+def test_first_start_joins_the_last_repetition_after_it_went_ahead():
+    # Antenna 2 starts 250 cycles after the others, so the last repetition goes ahead without it, and its
+    # second root takes it.
+    configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 2, "repetitions": 2,
+                                       "accept": [0xFFFF, 0] + [0] * 10})
+    model, _, _ = fault_run(fault_stream(2, 450, span=139), configuration)
+    assert [trace.first_roots for trace in model.trace] == [[0, 0, 1, 0], [0, 0, 1, 0]]
+    assert sources(model) == [[0] * 4, [1] * 4]
 
 
 def test_completion_at_a_root_start_is_left_open():
@@ -600,8 +629,15 @@ def test_starts_after_the_last_repetition_are_counted_but_not_written(late_repet
 
 def test_burst_timing_is_checked():
     samples = np.zeros((3, 2), dtype=np.int64)
-    for burst in (g.Burst(True, samples, (0, 0, 1)), g.Burst(True, samples, (0, 1, 1024)),
+    for burst in (g.Burst(True, samples, (0, 0, 1)), g.Burst(True, samples, (-1, 1, 2)),
                   g.Burst(True, samples, (0, 1)), g.Burst(False, samples, None, (0,)),
                   g.Burst(True, np.zeros((0, 2), dtype=np.int64))):
         with pytest.raises(ValueError):
             burst.events(1024)
+
+
+def test_subcarriers_of_two_repetitions_must_not_overlap():
+    fault_run(fault_stream(1, 200, span=1024))
+    stream = fault_stream(1, 200, span=1025)
+    with pytest.raises(ValueError):
+        fault_run(stream)
