@@ -521,11 +521,12 @@ class Occasion:
     stream: list
     arm_cycle: int  # None when the arm takes effect before the stream
     sources: list  # stream repetition that each antenna contributes to each processed repetition
+    first_roots: list = None  # first root slot of each antenna's share, 0 for every share without it
 
 
-def fault_settings(repetitions=FAULT_REPETITIONS):
+def fault_settings(repetitions=FAULT_REPETITIONS, roots=1):
     accept = [0xFFFF] * (repetitions - 1) + [0] + list(g.DEFAULT_ACCEPT[repetitions:])
-    return g.Configuration(roots=1, repetitions=repetitions, windows=16, ncs=8, symbol_cycles=1024,
+    return g.Configuration(roots=roots, repetitions=repetitions, windows=16, ncs=8, symbol_cycles=1024,
                            noise_clip=0, entry_factor=0, accept=accept, drop=[0] * g.MAX_REPETITIONS)
 
 
@@ -552,10 +553,12 @@ def one_user_stream(antenna, generator, first=FAULT_FIRST, span=FAULT_SPAN):
     return stream
 
 
-def every_user_stream(generator):
+def every_user_stream(generator, timing=None):
     """Every antenna carries a preamble at amplitude 200, with a delay of its own that grows by seven samples a
-    repetition, and noise of rms 40. Without the noise a preamble adds next to nothing away from its own peak,
-    and an antenna's share would not show at every survivor."""
+    repetition, and noise of rms 40 in I and in Q. Without the noise a preamble adds next to nothing away from
+    its own peak, and an antenna's share would not show at every survivor. timing gives each antenna's first
+    cycle and span, FAULT_FIRST and FAULT_SPAN by default."""
+    timing = timing or [(FAULT_FIRST, FAULT_SPAN)] * g.ANTENNAS
     stream = []
     for repetition in range(1, FAULT_REPETITIONS + 1):
         bursts = []
@@ -563,7 +566,7 @@ def every_user_stream(generator):
             received = 200 * g.preamble_spectrum(FAULT_ROOT, 0, 5 + 7 * repetition + 40 * antenna)
             received = received + 40.0 * (generator.standard_normal(g.SUBCARRIERS)
                                           + 1j * generator.standard_normal(g.SUBCARRIERS))
-            bursts.append(g.Burst(True, g.quantize(received), spread(FAULT_FIRST)))
+            bursts.append(g.Burst(True, g.quantize(received), spread(*timing[antenna])))
         stream.append(bursts)
     return stream
 
@@ -630,7 +633,10 @@ def fault_occasions(name, occasions, arm_leads=None):
         assert end["repetitions"] == occasion.configuration.repetitions and not end["timeout"], (name, end)
         found = [trace.sources for trace in model.trace]
         assert found == occasion.sources, (name, number, found, occasion.sources)
-        assert all(first in (0, occasion.configuration.roots) for trace in model.trace for first in trace.first_roots)
+        first_roots = occasion.first_roots or [[0] * g.ANTENNAS for _ in occasion.sources]
+        found = [[first if source is not None else 0 for first, source in zip(trace.first_roots, trace.sources)]
+                 for trace in model.trace]
+        assert found == first_roots, (name, number, found, first_roots)
         for repetition, sources in enumerate(occasion.sources):
             for antenna, source in enumerate(sources):
                 if source is not None:
@@ -707,6 +713,41 @@ def early_start():
     return fault_occasions("early_start", occasions, leads)
 
 
+def late_writes():
+    # Shares that are still being written when a repetition opens, or whose start comes late.
+    # 1. Antenna 3 starts 40 cycles after the others with its subcarriers spread over 990 cycles, so the others
+    #    open the next repetition five cycles before its 139th subcarrier. It goes on writing in its half and
+    #    reaches the third root of its repetition.
+    # 2. Antenna 1 sends a stray start on its own subcarrier in cycle 400 of repetition 2 while every antenna is
+    #    still writing, with the subcarriers spread over 560 cycles. The others complete repetition 2.
+    # 3. The subcarriers come every other cycle, and antenna 2's 138th of repetition 3 carries a stray start,
+    #    two cycles before the others' 139th, which still complete the repetition.
+    # 4. Antenna 0 starts 255 cycles after the others with its subcarriers back to back, and reaches the second
+    #    root of every repetition, the last one's included.
+    generator = np.random.default_rng(2001)
+    occasions = []
+
+    stream = every_user_stream(generator, [(FAULT_FIRST, 560)] * 3 + [(FAULT_FIRST + 40, 990)])
+    assert FAULT_FIRST + 40 + 989 == fault_settings().symbol_cycles + FAULT_FIRST + 5
+    occasions.append(Occasion(fault_settings(roots=3), stream, None, own_data(), [[0, 0, 0, 2]] * FAULT_REPETITIONS))
+
+    stream = every_user_stream(generator, [(FAULT_FIRST, 560)] * g.ANTENNAS)
+    burst = stream[1][1]
+    stray = min(range(g.SUBCARRIERS), key=lambda n: abs(burst.cycles[n] - FAULT_FIRST - 400))
+    stream[1][1] = g.Burst(True, burst.samples, burst.cycles, (0, stray))
+    occasions.append(Occasion(fault_settings(), stream, None, without(own_data(), 1, 1)))
+
+    stream = every_user_stream(generator, [(FAULT_FIRST, 277)] * g.ANTENNAS)
+    burst = stream[2][2]
+    assert burst.cycles[137] - burst.cycles[0] >= g.START_SPACING and burst.cycles[138] - burst.cycles[137] == 2
+    stream[2][2] = g.Burst(True, burst.samples, burst.cycles, (0, 137))
+    occasions.append(Occasion(fault_settings(), stream, None, without(own_data(), 2, 2)))
+
+    stream = every_user_stream(generator, [(FAULT_FIRST + 255, g.SUBCARRIERS)] + [(FAULT_FIRST, FAULT_SPAN)] * 3)
+    occasions.append(Occasion(fault_settings(roots=2), stream, None, own_data(), [[1, 0, 0, 0]] * FAULT_REPETITIONS))
+    return fault_occasions("late_writes", occasions)
+
+
 def start_faults():
     # One occasion for the gate-level comparison: antenna 1 loses the start of repetition 2, antenna 0 misses
     # repetition 3 and antenna 2 starts it again with its 61st subcarrier, and antenna 3 sends a stray start 400
@@ -730,8 +771,8 @@ def registers():
 
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
-         refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, start_faults,
-         registers]
+         refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
+         start_faults, registers]
 
 
 def main():
