@@ -660,6 +660,11 @@ module ginan_prd_tb;
   int          stream_control [STREAM_REPETITIONS][4];
   bit          has_expected_registers = 1'b0;
   bit          no_reports_expected = 1'b0;
+  logic [19:0] cycle_lines [STREAM_WORDS];
+  int          cycle_first [STREAM_REPETITIONS][4];
+  bit          has_cycles = 1'b0;
+  logic [19:0] arm_leads [8];
+  int          arm_lead_count = 0;
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -765,6 +770,54 @@ module ginan_prd_tb;
     end
   endtask
 
+  // Lines {start, cycle[15:0]}, one for each subcarrier of stream.hex in the same order
+  task automatic load_cycles(input string path);
+    int line;
+    int count;
+    for (int index = 0; index < STREAM_WORDS; index++) begin
+      cycle_lines[index] = '1;
+    end
+    $readmemh(path, cycle_lines);
+    line = 0;
+    for (int repetition = 0; repetition < stream_repetitions; repetition++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        cycle_first[repetition][antenna] = line;
+        count = int'(stream_words[stream_control[repetition][antenna]][7:0]);
+        for (int index = 0; index < count; index++) begin
+          if (cycle_lines[line + index] === '1 || cycle_lines[line + index][19:17] != 0
+              || (index > 0 && cycle_lines[line + index][15:0] <= cycle_lines[line + index - 1][15:0])) begin
+            fail($sformatf("%s: line %0d is no cycle after the one before (repetition %0d, antenna %0d)", path, line + index,
+                           repetition, antenna));
+            return;
+          end
+        end
+        if (count > 0 && cycle_lines[line][16] !== stream_words[stream_control[repetition][antenna]][8]) begin
+          fail($sformatf("%s: the start of repetition %0d, antenna %0d differs from stream.hex", path, repetition, antenna));
+          return;
+        end
+        line += count;
+      end
+    end
+    if (cycle_lines[line] !== '1) begin
+      fail($sformatf("%s has more lines than stream.hex has subcarriers", path));
+      return;
+    end
+    has_cycles = 1'b1;
+  endtask
+
+  // One line for each occasion, cycles[15:0] signed. The lines are read into wider words, so that an unread
+  // word keeps its top bits set.
+  task automatic load_arm_leads(input string path);
+    for (int index = 0; index < 8; index++) begin
+      arm_leads[index] = '1;
+    end
+    $readmemh(path, arm_leads);
+    arm_lead_count = 0;
+    while (arm_lead_count < 8 && arm_leads[arm_lead_count][19:16] == 4'h0) begin
+      arm_lead_count++;
+    end
+  endtask
+
   // The model's files for one case; each file that the run needs must be there.
   task automatic load_case(input string name, input bit needs_stream, input bit needs_expected, input bit needs_expected_registers);
     load_case_files(name, 1'b1, needs_stream, needs_expected, needs_expected_registers);
@@ -794,6 +847,14 @@ module ginan_prd_tb;
       load_expected({folder, "expected.hex"});
     end else if (needs_expected) begin
       fail({"missing case file ", folder, "expected.hex"});
+    end
+    has_cycles = 1'b0;
+    if (file_exists({folder, "cycles.hex"}) && stream_repetitions > 0) begin
+      load_cycles({folder, "cycles.hex"});
+    end
+    arm_lead_count = 0;
+    if (file_exists({folder, "arm_leads.hex"})) begin
+      load_arm_leads({folder, "arm_leads.hex"});
     end
     if (file_exists({folder, "expected_registers.hex"})) begin
       load_register_lines({folder, "expected_registers.hex"}, expected_register_count, 1'b1);
@@ -949,6 +1010,9 @@ module ginan_prd_tb;
   endfunction
 
   task automatic stream_case(input int first, input int count);
+    if (has_cycles) begin
+      fail("bench: the case gives each subcarrier its cycle, which stream_case does not follow");
+    end
     for (int repetition = first; repetition < first + count; repetition++) begin
       if (repetition == stream_hold_before) begin
         stream_waiting = 1'b1;
@@ -1866,6 +1930,229 @@ module ginan_prd_tb;
     check_after_occasion(case_reports[case_reports.size() - 1]);
     run_next_case("threshold_edge", 2);
     run_next_case("rotation_ties", 3);
+    checks_completed = errors == 0;
+  endtask
+
+  // Start faults
+
+  function automatic int subcarriers_of(input int repetition, input int antenna);
+    return int'(stream_words[stream_control[repetition][antenna]][7:0]);
+  endfunction
+
+  // Repetitions of a case with cycles.hex, one every symbol_cycles from the cycle sampled on edge first_edge.
+  // Each subcarrier goes out in its own cycle of its repetition's symbol, with its own start, and a late
+  // antenna's last subcarriers may run into the next symbol.
+  task automatic stream_timed(input int first, input int count, input longint first_edge);
+    int repetition [4];
+    int next [4];
+    int line;
+    int planned;
+    int last;
+    last = count * symbol_cycles - 1;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      repetition[antenna] = first;
+      next[antenna] = 0;
+      for (int index = first; index < first + count; index++) begin
+        if (subcarriers_of(index, antenna) > 0) begin
+          line = cycle_first[index][antenna] + subcarriers_of(index, antenna) - 1;
+          planned = (index - first) * symbol_cycles + int'(cycle_lines[line][15:0]);
+          last = planned > last ? planned : last;
+        end
+      end
+    end
+    @(negedge clk);
+    if (core_cycle + 1 > first_edge) begin
+      fail($sformatf("bench: the stream planned for edge %0d starts on edge %0d", first_edge, core_cycle + 1));
+    end
+    while (core_cycle + 1 < first_edge) begin
+      @(negedge clk);
+    end
+    for (int cycle = 0; cycle <= last; cycle++) begin
+      if (cycle > 0) begin
+        @(negedge clk);
+      end
+      if (cycle % symbol_cycles == 0 && cycle / symbol_cycles < count) begin
+        phase = $sformatf("streaming repetition %0d of %0d", first + cycle / symbol_cycles + 1, stream_repetitions);
+        if (symbols_started < STREAM_REPETITIONS * 4) begin
+          symbol_start[symbols_started] = core_cycle;
+          symbols_started++;
+        end
+      end
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        while (repetition[antenna] < first + count && next[antenna] >= subcarriers_of(repetition[antenna], antenna)) begin
+          repetition[antenna]++;
+          next[antenna] = 0;
+        end
+        planned = last + 1;
+        if (repetition[antenna] < first + count) begin
+          line = cycle_first[repetition[antenna]][antenna] + next[antenna];
+          planned = (repetition[antenna] - first) * symbol_cycles + int'(cycle_lines[line][15:0]);
+        end
+        if (planned < cycle) begin
+          fail($sformatf("bench: antenna %0d has two subcarriers for cycle %0d of the stream", antenna, planned));
+          next[antenna]++;
+        end
+        if (planned == cycle) begin
+          ant_valid[antenna] = 1'b1;
+          ant_start[antenna] = cycle_lines[line][16];
+          ant_data[antenna] = stream_words[stream_control[repetition[antenna]][antenna] + 1 + next[antenna]];
+          next[antenna]++;
+        end else begin
+          ant_valid[antenna] = 1'b0;
+          ant_start[antenna] = junk_when_idle ? 1'($urandom) : 1'b0;
+          if (junk_when_idle) begin
+            ant_data[antenna] = 20'($urandom);
+          end
+        end
+      end
+    end
+    @(negedge clk);
+    drive_antennas_idle();
+  endtask
+
+  // An arm whose eighth byte is taken on a ring edge lead to lead + 1 cycles before the occasion's first start,
+  // which is sampled on rising edge E + lead + 1 of clk, where E is the last rising edge before that ring edge.
+  // The ring edge lies over 1.5 ns from every rising edge of clk. A negative lead puts the arm after the start.
+  task automatic arm_in_stream(input int first, input int count, input int lead);
+    logic [7:0]  frame_status;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      edge_number;
+    longint      core_edge;
+    longint      first_edge;
+    longint      frame_first;
+    int          earliest;
+    int          start_cycle;
+    realtime     gap;
+    bit          placed;
+    earliest = symbol_cycles;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      start_cycle = int'(cycle_lines[cycle_first[first][antenna]][15:0]);
+      if (stream_words[stream_control[first][antenna]][8] && start_cycle < earliest) begin
+        earliest = start_cycle;
+      end
+    end
+    if (earliest == symbol_cycles) begin
+      fail("bench: the occasion's first repetition has no start");
+      return;
+    end
+    phase = $sformatf("arm %0d cycles before the first start", lead);
+    @(negedge ring_clk);
+    edge_number = ring_edge + 12 + longint'($ceil((earliest + 40) * core_period / RING_PERIOD_NS));
+    placed = 1'b0;
+    while (!placed) begin
+      core_edge = core_edge_before(ring_edge_at(edge_number));
+      gap = ring_edge_at(edge_number) - core_edge_at(core_edge);
+      if (gap >= 1.5 && gap <= core_period - 1.5) begin
+        placed = 1'b1;
+      end else begin
+        edge_number++;
+      end
+    end
+    first_edge = core_edge + lead + 1 - earliest;
+    occasion_roots = int'(shadow[REGISTER_ROOTS][4:0]);
+    $display("arm's eighth byte on ring edge %0d, %0.2f ns after clk edge %0d, first start sampled on edge %0d",
+             edge_number, gap, core_edge, first_edge + earliest);
+    fork
+      stream_timed(first, count, first_edge);
+      begin
+        while (ring_edge < edge_number - 9) begin
+          @(negedge ring_clk);
+        end
+        ring_drive_frame(NODE_ADDRESS, COMMAND_WRITE, REGISTER_CONTROL, 32'h1, 8, frame_first);
+        ring_collect(frame_first, frame_status, data);
+        if (frame_first + 7 != edge_number) begin
+          fail($sformatf("bench: the arm's eighth byte came on ring edge %0d, planned %0d", frame_first + 7, edge_number));
+        end
+        if (frame_status !== STATUS_DONE) begin
+          fail($sformatf("arm %0d cycles before the first start answered status %h", lead, frame_status));
+        end
+        register_read(REGISTER_STATUS, status);
+        if (status !== 32'h1) begin
+          fail($sformatf("STATUS reads %h after the arm %0d cycles before the first start", status, lead));
+        end
+      end
+    join
+  endtask
+
+  // Occasions of a case with cycles.hex, each after its own group of writes and with its share of the stream.
+  // With arm_leads.hex each arm is placed against its occasion's first start, otherwise it comes first.
+  task automatic play_timed_case(input string name);
+    int          per_occasion;
+    int          end_index;
+    longint      limit;
+    logic [47:0] end_word;
+    int          errors_before;
+    errors_before = errors;
+    load_case(name, 1'b1, 1'b1, 1'b0);
+    if (errors != errors_before) begin
+      return;
+    end
+    if (!has_cycles || register_groups == 0 || stream_repetitions % register_groups != 0
+        || (arm_lead_count != 0 && arm_lead_count != register_groups)) begin
+      fail($sformatf("%s: %0d groups of writes, %0d repetitions and %0d arm leads do not make occasions with cycles",
+                     name, register_groups, stream_repetitions, arm_lead_count));
+      return;
+    end
+    per_occasion = stream_repetitions / register_groups;
+    expect_reports(case_reports);
+    ready_mode = READY_MOSTLY;
+    end_index = -1;
+    for (int occasion = 0; occasion < register_groups; occasion++) begin
+      phase = $sformatf("writing the registers of %s, occasion %0d", name, occasion + 1);
+      write_register_group(occasion);
+      end_index++;
+      while (end_index < case_reports.size() && case_reports[end_index][47:46] != 2'b10) begin
+        end_index++;
+      end
+      if (end_index >= case_reports.size()) begin
+        fail($sformatf("%s: expected.hex holds no end report for occasion %0d", name, occasion + 1));
+        return;
+      end
+      end_word = case_reports[end_index];
+      if (arm_lead_count > 0) begin
+        arm_in_stream(occasion * per_occasion, per_occasion, int'($signed(arm_leads[occasion][15:0])));
+      end else begin
+        arm_occasion();
+        stream_timed(occasion * per_occasion, per_occasion, core_cycle + 20);
+      end
+      phase = $sformatf("waiting for the end report of %s, occasion %0d", name, occasion + 1);
+      limit = core_cycle + 3 * symbol_cycles + 4000;
+      while (report_index <= end_index && core_cycle < limit) begin
+        @(negedge clk);
+      end
+      if (report_index <= end_index) begin
+        fail($sformatf("%s, occasion %0d: %0d reports missing, the next expected is report %0d, %012h", name,
+                       occasion + 1, end_index + 1 - report_index, report_index, case_reports[report_index]));
+        return;
+      end
+      quiet_period(100);
+      check_after_occasion(end_word);
+      $display("%s, occasion %0d: %0d errors so far", name, occasion + 1, errors);
+    end
+    if (expected_reports.size() != 0) begin
+      fail($sformatf("%s: %0d expected reports left after its occasions", name, expected_reports.size()));
+    end
+  endtask
+
+  // Lost, second and stray starts, missed repetitions, starts before the arm and late shares, each case from a
+  // core reset so that its occasions are numbered from 1. They run alone (+test=start_faults) or after any other
+  // run (+start_faults), since the bench keeps to twelve runs.
+  localparam int START_FAULT_CASES = 7;
+  bit start_faults_after = 1'b0;
+  string start_fault_cases [START_FAULT_CASES] = '{"lost_start", "missed_repetition", "second_start", "stray_start",
+                                                   "early_start", "late_writes", "start_faults"};
+
+  task automatic run_start_faults();
+    for (int index = 0; index < START_FAULT_CASES; index++) begin
+      phase = {"core reset before ", start_fault_cases[index]};
+      @(negedge clk);
+      pulse_core_reset();
+      quiet_period(40);
+      shadow_reset();
+      symbol_cycles = int'(shadow[REGISTER_SYMBOL_CYCLES]);
+      play_timed_case(start_fault_cases[index]);
+    end
     checks_completed = errors == 0;
   endtask
 
@@ -3076,10 +3363,15 @@ module ginan_prd_tb;
       "predecessor":       watchdog_cycles = 90000;
       "errors":            watchdog_cycles = 120000;
       "registers":         watchdog_cycles = 300000;
+      "start_faults":      watchdog_cycles = 400000;
       "core_reset":        watchdog_cycles = 60000 + 8000 * (reset_sweep > 0 ? reset_sweep : reset_offsets.size());
       default:             watchdog_cycles = end_window_test ? 0 : 100000;
     endcase
     watchdog_cycles += 70000 * $countones(end_window_selected);
+    start_faults_after = test_name != "start_faults" && $test$plusargs("start_faults");
+    if (start_faults_after) begin
+      watchdog_cycles += 400000;
+    end
     start_watchdog();
     power_on_reset();
     case (test_name)
@@ -3095,6 +3387,7 @@ module ginan_prd_tb;
       "predecessor":       run_case("predecessor", 0);
       "errors":            run_errors();
       "registers":         run_registers();
+      "start_faults":      run_start_faults();
       default: begin
         if (!end_window_test) begin
           fail({"unknown test ", test_name});
@@ -3104,6 +3397,11 @@ module ginan_prd_tb;
     if (end_window_selected != 0) begin
       main_completed = end_window_test || checks_completed;
       run_end_window(end_window_selected);
+      checks_completed = checks_completed && main_completed;
+    end
+    if (start_faults_after) begin
+      main_completed = checks_completed;
+      run_start_faults();
       checks_completed = checks_completed && main_completed;
     end
     report_reset_lengths();

@@ -167,6 +167,9 @@ module stream_bench;
   logic [19:0] stream_words [STREAM_WORDS];
   int          stream_control [STREAM_REPETITIONS][4];
   logic [15:0] stream_offsets [STREAM_REPETITIONS];
+  logic [19:0] cycle_lines [STREAM_WORDS];
+  int          cycle_first [STREAM_REPETITIONS][4];
+  bit          has_cycles = 1'b0;
   logic [23:0] arm_points [ARMS];
   int          arm_count = 0;
   int          repetitions = 0;
@@ -201,7 +204,53 @@ module stream_bench;
       end
     end
     load_offsets();
+    load_cycles();
     load_arms();
+  endtask
+
+  // A case may give every subcarrier its cycle of the symbol and its start, one line of cycles.hex each.
+  task automatic load_cycles();
+    int descriptor;
+    int line;
+    int count;
+    descriptor = $fopen({case_folder, "/cycles.hex"}, "r");
+    if (descriptor == 0) begin
+      return;
+    end
+    $fclose(descriptor);
+    for (int index = 0; index < STREAM_WORDS; index++) begin
+      cycle_lines[index] = '1;
+    end
+    $readmemh({case_folder, "/cycles.hex"}, cycle_lines);
+    line = 0;
+    for (int repetition = 0; repetition < repetitions; repetition++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        cycle_first[repetition][antenna] = line;
+        count = int'(stream_words[stream_control[repetition][antenna]][7:0]);
+        for (int index = 0; index < count; index++) begin
+          if (cycle_lines[line + index] === '1 || cycle_lines[line + index][19:17] != 0
+              || (index > 0 && cycle_lines[line + index][15:0] <= cycle_lines[line + index - 1][15:0])) begin
+            fail($sformatf("%s/cycles.hex: line %0d is no cycle after the one before", case_folder, line + index));
+            repetitions = 0;
+            return;
+          end
+        end
+        line += count;
+      end
+    end
+    if (cycle_lines[line] !== '1) begin
+      fail($sformatf("%s/cycles.hex has more lines than stream.hex has subcarriers", case_folder));
+      repetitions = 0;
+      return;
+    end
+    for (int repetition = 0; repetition < repetitions; repetition++) begin
+      if (stream_offsets[repetition] != 0) begin
+        fail($sformatf("%s holds both offsets.hex and cycles.hex", case_folder));
+        repetitions = 0;
+        return;
+      end
+    end
+    has_cycles = 1'b1;
   endtask
 
   // A case may start a repetition later in its symbol, one line of offsets.hex per repetition of the stream.
@@ -269,13 +318,17 @@ module stream_bench;
     end
   endtask
 
-  // Subcarriers back to back from the repetition's offset in its symbol, all four antennas in lockstep
+  // Subcarriers back to back from the repetition's offset in its symbol, all four antennas in lockstep, or each
+  // in its cycle of cycles.hex
   task automatic send_symbol(input int repetition);
     int count [4];
+    int next [4];
     int offset;
     int position;
+    int line;
     offset = int'(stream_offsets[repetition]);
     for (int antenna = 0; antenna < 4; antenna++) begin
+      next[antenna] = 0;
       count[antenna] = int'(stream_words[stream_control[repetition][antenna]][7:0]);
       if (offset + count[antenna] > symbol_cycles) begin
         fail($sformatf("repetition %0d of antenna %0d does not fit its symbol from offset %0d", repetition, antenna, offset));
@@ -290,9 +343,22 @@ module stream_bench;
       stream_cycle = cycle;
       position = cycle - offset;
       for (int antenna = 0; antenna < 4; antenna++) begin
-        ant_valid[antenna] = position >= 0 && position < count[antenna];
-        ant_start[antenna] = position == 0 && stream_words[stream_control[repetition][antenna]][8];
-        ant_data[antenna] = ant_valid[antenna] ? stream_words[stream_control[repetition][antenna] + 1 + position] : 20'h0;
+        if (has_cycles) begin
+          line = cycle_first[repetition][antenna] + next[antenna];
+          ant_valid[antenna] = next[antenna] < count[antenna] && int'(cycle_lines[line][15:0]) == cycle;
+          ant_start[antenna] = ant_valid[antenna] && cycle_lines[line][16];
+          ant_data[antenna] = ant_valid[antenna] ? stream_words[stream_control[repetition][antenna] + 1 + next[antenna]] : 20'h0;
+          next[antenna] += int'(ant_valid[antenna]);
+        end else begin
+          ant_valid[antenna] = position >= 0 && position < count[antenna];
+          ant_start[antenna] = position == 0 && stream_words[stream_control[repetition][antenna]][8];
+          ant_data[antenna] = ant_valid[antenna] ? stream_words[stream_control[repetition][antenna] + 1 + position] : 20'h0;
+        end
+      end
+    end
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (has_cycles && next[antenna] != count[antenna]) begin
+        fail($sformatf("repetition %0d of antenna %0d has subcarriers beyond its symbol", repetition, antenna));
       end
     end
     @(negedge clk);
