@@ -45,7 +45,7 @@
     "seconds": 3,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +start_faults",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=collisions",
@@ -54,7 +54,7 @@
       "+test=single_repetition",
       "+test=two_occasions",
       "+test=predecessor",
-      "+test=errors",
+      "+test=errors +end_window",
       "+test=registers"
     ]
   },
