@@ -1,7 +1,7 @@
 ECO 2: refused arms in the end report
 =====================================
 
-Release 1.3.1 makes end report bit 38 the flag ``arm_refused`` (specification, "Metal-only ECO of release 1.3.1").
+Release 1.3.1 makes end report bit 38 the flag ``arm_refused`` (specification, "Refused-arm flag").
 It is the first functional change after release 1.3, and it is made as it would be on a chip whose base masks are made: a metal-only ECO on release 1.3's routed top that rewires spare cells and adds, moves or resizes nothing.
 Release 1.3's sources, flow and constraint scripts are unchanged, so make rebuilds its routed top, and the ECO stage starts only from a ``final.def`` with release 1.3's checksum (``eco/release_1_3_top.sha256``, ``4d5f64c7…`` in ``release_1_3.rst``).
 
