@@ -10,13 +10,14 @@ What the ports and registers do is specified in the interface description, and t
 Release 1.3 is release 1.2's RTL, with the clock gates of the specification's "Clock gating", and behaves at its ports as release 1.1.
 Its outline and pins are release 1.1's, as the hand-off manifest checks. Its layouts hold spare groups for metal-only ECOs and keep one load free on every net (see Metal-only ECOs), so placement, clock trees and routing are new, and the clock insertion delays and port delays below changed.
 
-Release 1.3.1 adds one function, bit 38 of the end report, which says that an arm was refused while the occasion ran (see Arming the next occasion).
-It is made as a metal-only ECO on release 1.3's routed top (specification, "Metal-only ECO of release 1.3.1"), which keeps every cell, place, filler, port and pin, the outline and the top two metals.
-From release 1.3.1 the handed top is this ECO'd top, signed off as ``ginan_prd_eco2`` and built in ``build/flow/ginan_prd_eco2``, and the handed partition is release 1.3's.
+Release 1.3.1 added one function, bit 38 of the end report, which says that an arm was refused while the occasion ran (see Arming the next occasion), as a metal-only ECO on release 1.3's routed top.
+Release 1.4 carries that flag in its RTL and repairs the antennas' buffer halves, so that a fault on one antenna's starts costs that antenna only the repetitions that it touches (interface description, "Repetitions and errors").
+Both levels are laid out again, and the handed top is ``ginan_prd``, built in ``build/flow/ginan_prd``.
+The top keeps release 1.1's outline and pins. The partition keeps its outline and gains two control pins, ``ctl_write_half`` and ``ctl_write_start``, which the top drives.
 
 Each figure below names the run that gave it.
 Unless a figure names another run, the clock figures come from ``make release`` on commit f3409d7 (release 1.3), the power figures from the sign-off and own checks of commit 9f5b8f8, whose layouts are release 1.3's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
-The ECO'd top adds one clock sink and one scan flop to release 1.3's layout, and its own figures are in the specification's section on the ECO.
+Release 1.4's layouts are new, so its clock insertion and port delays differ from these, and its handed SDCs and timing views carry its own.
 
 Outline and pins
 ----------------
@@ -240,7 +241,7 @@ Every such refusal is counted in exactly one end report, that of the occasion th
 The interface description ("Refused arms in the end report") gives the edges cycle by cycle.
 
 An arm refused for an out-of-range configuration while no occasion runs is not counted in bit 38 and shows only in ``STATUS.ARM_REFUSED``, which still gathers every refusal.
-Releases up to 1.3 send 0 in bit 38, and release 1.3.1's ``ID`` register reads as theirs, so software that relies on the bit must know from the chip which release it holds.
+Releases up to 1.3 send 0 in bit 38, and the ``ID`` register of releases 1.3.1 and 1.4 reads as theirs, so software that relies on the bit must know from the chip which release it holds.
 
 Port budgets
 ------------
@@ -332,8 +333,7 @@ No chain inverts its data.
      - 1 through the ring node and its reset synchronizer
      - 191
 
-In release 1.3 the chains hold all 26,094 flops of the block.
-In the ECO'd top of release 1.3.1 the ECO's flop joins the top's core chain that passes nearest it, which is then one flop longer, so the chains hold 26,095 flops, and the tester's patterns must follow that chain's new length.
+In release 1.3 the chains hold all 26,094 flops of the block, and a metal-only ECO that scans a spare flop makes one chain one flop longer, as release 1.3.1's did. Release 1.4's chains are stitched anew, and the scan check reports their lengths.
 The scan simulation shifts each chain with the other clock stopped and gets every pattern back after exactly its length.
 It runs without cell delays, so shift timing rests on the shift constraints alone, and capture is neither simulated nor constrained.
 
@@ -365,7 +365,6 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels in ``build/handoff/ginan_prd/`` and ``build/handoff/ginan_antenna/``, with a ``SHA256SUMS`` file in each.
 ``build/handoff/MANIFEST`` gives the commit that built them, each level's sign-off verdict on the very GDS that is handed over, and the checksums of the whole set.
-From release 1.3.1 the top's views are those of the ECO'd top, with the verdict of ``ginan_prd_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +421,7 @@ Each file is plain SDC, with one command a line and only literal arguments: opti
 It holds no Tcl variable, loop or expression and sources no file, so a reader that takes SDC commands alone can read it.
 The files use ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``, ``set_timing_derate``, ``set_case_analysis``, ``set_driving_cell``, ``set_load``, ``set_max_fanout``, ``set_input_delay``, ``set_output_delay``, ``set_max_delay`` and ``set_false_path``, with the queries ``get_ports``, ``get_clocks``, ``all_inputs``, ``all_outputs``, ``all_clocks`` and ``current_design``.
 They set no units, which come from the kit's Liberty (ns and pF).
-From release 1.3.1 the top's files set a max fanout of 8, the library's limit, because the ECO's mode constraints read release 1.3's and raise it from 7, for the nets that the ECO brought to 8 loads.
-Every other net of the top still drives at most 7 loads, which the spare check holds, and the partition's files keep 7.
+Both levels' files set a max fanout of 7, one below the library's limit, which keeps a load free for a metal-only ECO. Release 1.3.1's ECO'd top set 8 for the nets that its ECO brought to the limit.
 At the top each group of core scan ports is named bit by bit, so those four lines are up to 291 characters long.
 The first line of each file names the generator, the constraints file and the checksum of the layout's ``final.def``.
 In sta, read the SDC before the SPEF, because a port load set after the parasitics is timed wrongly until they are read again.
@@ -482,7 +480,7 @@ Once its clock is connected, the flop is no longer set apart by the project's ch
 Release 1.3.1
 ~~~~~~~~~~~~~
 
-The first metal-only ECO, release 1.3.1's refused-arm flag, uses spares of the group nearest the scheduler, which the specification lists with their roles and the ECO's figures ("Metal-only ECO of release 1.3.1").
+The first metal-only ECO, release 1.3.1's refused-arm flag, used spares of the group nearest the scheduler, which the run record "ECO 2: refused arms in the end report" lists with their roles and the ECO's figures.
 It showed the following for later ECOs.
 
 - The RTL change is written for the spares. The flag is one register, for one spare flop, and it is taken at the report queue's push word rather than loaded into the end word, which would have needed a second register. Equivalence compares the ECO'd netlist with the patched RTL's synthesis, so the patch must add no register that the ECO does not build one for one.
