@@ -445,7 +445,7 @@ Writing 1 to ``CONTROL.ARM`` arms an occasion unless one of these holds, in whic
 An accepted arm copies the configuration, clears the partitions' capture state, clears ``ROOT_INTERVAL`` and ``REPETITION_ROOTS`` and sets ``STATUS.RUNNING``.
 It keeps the sticky bits of ``STATUS`` and the count in ``DROPPED``, whereas the flags and counts of the end report start afresh with every occasion.
 The arm is accepted or refused within three cycles of ``clk`` after the write, before the ring node can hand the core another access, so a read of ``STATUS`` in any later frame shows the outcome.
-Only a repetition whose ``ant<a>_start`` arrives after the arm is used.
+Only a repetition whose ``ant<a>_start`` arrives after the arm is used, that is, whose start the antenna ports sample on the second rising edge of ``clk`` after the edge on which ``STATUS.RUNNING`` rises, or later.
 
 Refused arms in the end report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
