@@ -86,8 +86,7 @@ $(GATE)/sky130/copied: $(GATE)/sky130/inputs.sha256
 # Idle and full-load activity
 # The testbench's idle run streams three symbols with nothing armed, and the window takes the last two. In the
 # workload run the partitions work on repetition k during symbol k + 1, so symbols 2 to 5 are at full load. The
-# runs start in the project's root, below which release 1.3's testbench reads its cases; the patched one reads them
-# beside its own source, which is named from the root.
+# runs start in the project's root, below which the testbench reads its cases.
 GATE_ACTIVITY_SOURCES = $(addprefix $(GATE_TREE)/,rtl/common/ginan_pkg.sv tb/ginan_prd_tb.sv tb/gate/activity_bench.sv)
 GATE_WINDOW_idle := +activity_symbol=1 +activity_symbols=2
 GATE_WINDOW_workload := +activity_symbol=2 +activity_symbols=4

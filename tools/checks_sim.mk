@@ -131,8 +131,7 @@ check-reset-bad:
 
 # Root clock gates of the partitions against the occasion and its roots, in the testbench on the RTL of the design
 # that the top was built from. Each run is given with the least number of occasions that it must show, because the
-# idle run arms nothing. The runs start in the project's root, below which release 1.3's testbench reads its cases;
-# the patched one reads them beside its own source, which is named from the root.
+# idle run arms nothing. The runs start in the project's root, below which the testbench reads its cases.
 ROOT_GATE_BUILD = $(CHECKS_BUILD)/root_gates
 ROOT_GATE_TREE ?= $(CHECK_TREE)
 ROOT_GATE_RTL = $(ROOT_GATE_TREE)/$(RTL_PKG) \
