@@ -284,7 +284,7 @@ A normal occasion, refusals in mid-occasion, in the settling cycles and while th
      - The ``registers`` run arms during its timeout occasion and builds its expected end word with bit 38 at 0, so a testbench patched only in ``two_occasions`` and the end-window arms fails on the correct ECO'd netlist.
      - low
      - Every expected end word is built with the model's flag, and every run that arms during an occasion is named. Later occasions check that an accepted arm clears the flag.
-     - The patched testbench on the patched RTL (``make eco2-bench``) and on the ECO'd routed netlist; the fault run of release 1.3's RTL against the patched testbench, which must fail
+     - At commit 96ea460: the patched testbench on the patched RTL (``make eco2-bench``) and on the ECO'd routed netlist, and the fault run of release 1.3's RTL against the patched testbench, which must fail. From release 1.4 every run of the testbench sets bit 38 for the arms that it writes during an occasion
 
 Release 1.4's repair of the buffer halves, in which every antenna writes a repetition into the half that the scheduler opened it in, was reviewed by working starts through the register stages from the top's antenna input registers to the partitions' buffers, cycle by cycle, which gave cases W1 to W4.
 The arm boundary, starts of several antennas in one cycle, the 255 and 256 cycle boundary, two starts of one antenna in consecutive cycles, the readiness delay, the end of an occasion, a core reset, the clock gates and test mode gave no failing case.
