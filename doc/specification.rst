@@ -896,6 +896,8 @@ The interface description gives these cases as the host sees them ("Refused arms
 Known limitations
 -----------------
 
+- An antenna that loses subcarriers of one repetition and then the start of the next goes on writing the next repetition's first subcarriers into the earlier share, which can then complete with them, because they can't be told from a late antenna's subcarriers. Later roots of the earlier repetition then read them.
+- Two halves hold two repetitions, so a repetition that opens in a half whose repetition is still being processed replaces that data for the roots that follow. With one repetition a symbol this can't happen, but stray starts with many roots can cause it.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 Partition port budgets
