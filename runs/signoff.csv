@@ -19,9 +19,16 @@ ginan_antenna,setup_slack_ns,0.849559
 ginan_antenna,synth_cells,33545
 ginan_antenna,timed_endpoints,23300
 ginan_antenna,wire_length_um,1.37168e+06
+ginan_prd,bench_arm_refused_reports,12
 ginan_prd,bench_core_reset_longest_ns,94.042
 ginan_prd,bench_core_reset_shortest_ns,94.042
-ginan_prd,bench_core_resets,23
+ginan_prd,bench_core_resets,7
+ginan_prd,bench_end_window_arm_lead,6
+ginan_prd,bench_end_window_arms_refused,4
+ginan_prd,bench_end_window_end_delay,825
+ginan_prd,bench_end_window_errors,8
+ginan_prd,bench_end_window_k,5
+ginan_prd,bench_end_window_timeout_delay,1548
 ginan_prd,bench_repetition_roots,16
 ginan_prd,bench_ring_reset_longest_ns,1
 ginan_prd,bench_ring_reset_shortest_ns,1
