@@ -355,13 +355,16 @@ handoff: $(PARTITION_BUILD)/final.gds $(PARTITION_ROUTED)/ginan_antenna.lef $(PA
 	$(call manifest,$(HANDOFF),ginan_antenna ginan_prd)
 
 # The manifest's bad inputs, copies of the handed LEFs: the top's with the first shape of ring_clk moved 2 um east,
-# and the partition's 0.48 um wider. Each must stop the manifest.
+# and the partition's 0.48 um wider, each beside its handed GDS, whose verdict the manifest reads first. Each must stop
+# the manifest.
 MANIFEST_BAD = build/checks/manifest_bad
 .PHONY: handoff-manifest-bad
 handoff-manifest-bad:
 	test -f $(HANDOFF)/MANIFEST || { echo "handoff-manifest-bad: no hand-off views in $(HANDOFF)"; exit 1; }
 	rm -rf $(MANIFEST_BAD)
 	mkdir -p $(MANIFEST_BAD)/pins/ginan_prd $(MANIFEST_BAD)/outline/ginan_antenna
+	ln -s $(abspath $(HANDOFF))/ginan_prd/ginan_prd.gds $(MANIFEST_BAD)/pins/ginan_prd/ginan_prd.gds
+	ln -s $(abspath $(HANDOFF))/ginan_antenna/ginan_antenna.gds $(MANIFEST_BAD)/outline/ginan_antenna/ginan_antenna.gds
 	awk '/^  PIN ring_clk$$/ { pin = 1 } pin && !done && $$1 == "RECT" { $$2 += 2; $$4 += 2; $$0 = "        " $$0; done = 1 } \
 	    /^  END ring_clk$$/ { pin = 0 } 1' $(HANDOFF)/ginan_prd/ginan_prd.lef > $(MANIFEST_BAD)/pins/ginan_prd/ginan_prd.lef
 	! cmp -s $(HANDOFF)/ginan_prd/ginan_prd.lef $(MANIFEST_BAD)/pins/ginan_prd/ginan_prd.lef
