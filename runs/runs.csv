@@ -49,3 +49,7 @@ release_1_3,ginan_prd,"6_eco, sign-off --release",0.183,0.00,0.108,0,0,491623,f3
 eco2_trial,ginan_prd_eco2,"eco2 stage, flow extraction",0.184,0.00,0.108,0,0,491623,1dcb31a
 release_1_3_1,ginan_antenna,"6_eco, sign-off --release",0.850,0.00,0.091,0,0,672242,ed3a5d8
 release_1_3_1,ginan_prd_eco2,"eco2, sign-off --release",0.185,0.00,0.108,0,0,491623,ed3a5d8
+buffer_halves_first,ginan_prd,"6_eco, flow extraction",0.111,0.00,0.082,0,0,492098,cc51b67
+buffer_halves_second,ginan_prd,"6_eco, flow extraction",0.367,0.00,0.071,0,0,488140,1ad9abb
+release_1_4,ginan_antenna,"6_eco, sign-off --release",0.775,0.00,0.093,0,0,675120,beea3bb
+release_1_4,ginan_prd,"6_eco, sign-off --release (record failed, then passed on the same layout)",0.367,0.00,0.071,0,0,488140,beea3bb
