@@ -24,6 +24,7 @@ module ginan_antenna (
   input  logic [7:0]  ctl_root_inverse,
   input  logic        ctl_first_repetition,
   input  logic        ctl_buffer_select,
+  input  logic        ctl_share_valid,
   input  logic        ctl_write_half,
   input  logic        ctl_write_start,
   input  logic [7:0]  ctl_noise_clip,
@@ -56,6 +57,7 @@ module ginan_antenna (
   logic [7:0]  root_inverse_q;
   logic        first_repetition_q;
   logic        buffer_select_q;
+  logic        share_valid_q;
   logic        write_half_q;
   logic        write_start_q;
   logic [7:0]  noise_clip_q;
@@ -88,6 +90,7 @@ module ginan_antenna (
     root_inverse_q <= ctl_root_inverse;
     first_repetition_q <= ctl_first_repetition;
     buffer_select_q <= ctl_buffer_select;
+    share_valid_q <= ctl_share_valid;
     noise_clip_q <= ctl_noise_clip;
   end
 
@@ -314,6 +317,7 @@ module ginan_antenna (
     .root_start      (root_start_q),
     .root_cycle      (root_cycle),
     .buffer_select   (buffer_select_q),
+    .share_valid     (share_valid_q),
     .stream_first    (stream_first),
     .stream_data     (stream_data)
   );

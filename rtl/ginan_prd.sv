@@ -92,6 +92,7 @@ module ginan_prd (
   logic [7:0]        ctl_root_inverse;
   logic              ctl_first_repetition;
   logic              ctl_buffer_select;
+  logic [3:0]        ctl_share_valid;
   logic              ctl_write_half;
   logic [3:0]        ctl_write_start;
   logic [7:0]        ctl_noise_clip;
@@ -115,6 +116,7 @@ module ginan_prd (
   logic [3:0][7:0]   part_root_inverse;
   logic [3:0]        part_first_repetition;
   logic [3:0]        part_buffer_select;
+  logic [3:0]        part_share_valid;
   logic [3:0]        part_write_half;
   logic [3:0]        part_write_start;
   logic [3:0][7:0]   part_noise_clip;
@@ -258,6 +260,7 @@ module ginan_prd (
       part_root_inverse[a] <= ctl_root_inverse;
       part_first_repetition[a] <= ctl_first_repetition;
       part_buffer_select[a] <= ctl_buffer_select;
+      part_share_valid[a] <= ctl_share_valid[a];
       part_noise_clip[a] <= ctl_noise_clip;
       noise_sum[a] <= part_noise_sum[a];
       wrap_power[a] <= part_wrap_power[a];
@@ -278,6 +281,7 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[0]),
     .ctl_first_repetition(part_first_repetition[0]),
     .ctl_buffer_select   (part_buffer_select[0]),
+    .ctl_share_valid     (part_share_valid[0]),
     .ctl_write_half      (part_write_half[0]),
     .ctl_write_start     (part_write_start[0]),
     .ctl_noise_clip      (part_noise_clip[0]),
@@ -309,6 +313,7 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[1]),
     .ctl_first_repetition(part_first_repetition[1]),
     .ctl_buffer_select   (part_buffer_select[1]),
+    .ctl_share_valid     (part_share_valid[1]),
     .ctl_write_half      (part_write_half[1]),
     .ctl_write_start     (part_write_start[1]),
     .ctl_noise_clip      (part_noise_clip[1]),
@@ -340,6 +345,7 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[2]),
     .ctl_first_repetition(part_first_repetition[2]),
     .ctl_buffer_select   (part_buffer_select[2]),
+    .ctl_share_valid     (part_share_valid[2]),
     .ctl_write_half      (part_write_half[2]),
     .ctl_write_start     (part_write_start[2]),
     .ctl_noise_clip      (part_noise_clip[2]),
@@ -371,6 +377,7 @@ module ginan_prd (
     .ctl_root_inverse    (part_root_inverse[3]),
     .ctl_first_repetition(part_first_repetition[3]),
     .ctl_buffer_select   (part_buffer_select[3]),
+    .ctl_share_valid     (part_share_valid[3]),
     .ctl_write_half      (part_write_half[3]),
     .ctl_write_start     (part_write_start[3]),
     .ctl_noise_clip      (part_noise_clip[3]),
@@ -480,6 +487,7 @@ module ginan_prd (
     .ctl_root_inverse    (ctl_root_inverse),
     .ctl_first_repetition(ctl_first_repetition),
     .ctl_buffer_select   (ctl_buffer_select),
+    .ctl_share_valid     (ctl_share_valid),
     .ctl_write_half      (ctl_write_half),
     .ctl_write_start     (ctl_write_start),
     .ctl_noise_clip      (ctl_noise_clip),

@@ -1,9 +1,9 @@
 // Runs one occasion from an accepted arm to its end report. An arm is checked against the configuration
-// and copies it. Antenna starts open repetitions in alternating buffer halves, and the partitions write each
-// antenna's first start of the open repetition into its half. Each repetition that some antenna completes
-// is issued as ROOTS root starts, 256 cycles apart, reading its own half. The
-// occasion ends after REPETITIONS repetitions or on the repetition timeout, once the datapath has decided
-// the last root and the end report has a queue entry.
+// and copies it. Antenna starts open repetitions in the buffer halves, and the partitions write each
+// antenna's first start of the open repetition into its half. We keep every antenna's share state, so each
+// repetition that some antenna completes is issued as ROOTS root starts, 256 cycles apart, reading its own half
+// with a flag per antenna for a complete share. The occasion ends after REPETITIONS repetitions or on the
+// repetition timeout, once the datapath has decided the last root and the end report has a queue entry.
 module prd_scheduler
   import ginan_pkg::*;
 (
@@ -42,6 +42,7 @@ module prd_scheduler
   output logic [7:0]         ctl_root_inverse,
   output logic               ctl_first_repetition,
   output logic               ctl_buffer_select,
+  output logic [3:0]         ctl_share_valid,
   output logic               ctl_write_half,
   output logic [3:0]         ctl_write_start,
   output logic [7:0]         ctl_noise_clip,
@@ -165,21 +166,25 @@ module prd_scheduler
   assign accepting = running & ~ending;
 
   // start events
-  logic [2:0][3:0] start_delay;
   logic [2:0]      open_delay;
   logic            arm_echo;
   logic            start_gate;
   logic [3:0]      start_seen;
   logic [3:0]      start_counted;
+  logic            open_try;
   logic            open_now;
+  logic            open_reuse;
+  logic [1:0]      half_busy;
+  logic [3:0]      share_half;
+  logic [3:0]      share_live;
+  logic [3:0]      share_held;
+  logic [1:0][3:0] share_complete;
+  logic [3:0]      newest_live;
+  logic            newest_shared;
   logic [3:0]      joined;
   logic [3:0]      write_start_now;
-  logic [3:0]      start_now;
   logic [8:0]      start_age;
   logic            start_event;
-  logic            open_half;
-  logic [3:0]      antenna_half;
-  logic [3:0]      antenna_current;
 
   // A start reaches the partitions one register after us, and they take it once their copy of ctl_arm,
   // two registers behind ours, has fallen, so we listen from the second cycle after ctl_arm until the
@@ -190,7 +195,14 @@ module prd_scheduler
 
   // Each start is decided as it arrives, so that the partitions know its half before they write its first word.
   // Only an antenna's first start in the open repetition is written, also after the last repetition has begun.
-  assign open_now = (|start_counted) & (start_age >= START_SPACING);
+  // An opening never takes a half whose repetition waits or is being processed. It takes the newest repetition's
+  // half instead when no more than one antenna is still writing there, as after a stray start, and otherwise the
+  // start opens nothing and is not written.
+  assign newest_live = share_live & ~(share_half ^ {4{ctl_write_half}});
+  assign newest_shared = |(newest_live & (newest_live - 4'd1));
+  assign open_try = (|start_counted) & (start_age >= START_SPACING);
+  assign open_reuse = half_busy[~ctl_write_half];
+  assign open_now = open_try & ~(open_reuse & (half_busy[ctl_write_half] | newest_shared));
   assign write_start_now = open_now ? start_counted : (start_seen & ~joined & {4{start_age < START_SPACING}});
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
@@ -205,47 +217,8 @@ module prd_scheduler
     end else begin
       joined <= open_now ? start_counted : (joined | start_seen);
       ctl_write_start <= write_start_now;
-      if (open_now) begin
+      if (open_now && !open_reuse) begin
         ctl_write_half <= ~ctl_write_half;
-      end
-    end
-  end
-
-  // The readiness below sees each start three cycles late, because a repetition's ready pulse can reach us two
-  // cycles after the next start of the same antenna.
-  assign start_now = start_delay[2];
-  assign start_event = open_delay[2];
-
-  always_ff @(posedge counter_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_delay <= '0;
-      open_delay <= '0;
-      arm_echo <= 1'b0;
-      open_half <= 1'b1;
-      antenna_half <= 4'hF;
-      antenna_current <= '0;
-    end else begin
-      start_delay <= {start_delay[1:0], start_counted};
-      open_delay <= {open_delay[1:0], open_now};
-      arm_echo <= ctl_arm;
-
-      if (arm_accept) begin
-        open_half <= 1'b1;
-        antenna_half <= 4'hF;
-        antenna_current <= '0;
-      end else begin
-        if (start_event) begin
-          open_half <= ~open_half;
-        end
-
-        for (int a = 0; a < 4; a++) begin
-          if (start_now[a]) begin
-            antenna_half[a] <= start_event ? ~open_half : open_half;
-            antenna_current[a] <= 1'b1;
-          end else if (start_event && antenna_half[a] == ~open_half) begin
-            antenna_current[a] <= 1'b0;
-          end
-        end
       end
     end
   end
@@ -263,31 +236,138 @@ module prd_scheduler
     end
   end
 
-  // Readiness per buffer half. A ready pulse counts for the repetition in the half that its antenna
-  // last started, so a slow antenna still completes the previous repetition after another antenna has
-  // opened the next one. A start event reopens its half, abandoning whatever was left there, and a ready pulse
-  // of an antenna whose half was reopened after its start no longer counts, as its buffer no longer takes
-  // that share as complete. The pulse and the start events are both three cycles behind the top's antenna
-  // input registers here, as the buffer's rule is two cycles behind its own. A half left open
-  // at the end of an occasion goes on taking ready pulses and counting its window, so the halves stay on the
-  // free-running clock.
+  // Shares. Everything below runs three cycles behind the top's antenna input registers, in step with the
+  // partitions' ready pulses and input errors, and sees each start, its verdict and the half that it was
+  // written to in that frame.
+  logic [2:0][3:0] seen_delay;
+  logic [1:0][3:0] written_delay;
+  logic [1:0]      half_delay;
+  logic [3:0]      seen_now;
+  logic [3:0]      written_now;
+  logic            frame_half;
+  logic [8:0]      frame_age;
+  logic            join_window;
+
+  assign seen_now = seen_delay[2];
+  assign written_now = written_delay[1];
+  assign frame_half = half_delay[1];
+  assign start_event = open_delay[2];
+  assign join_window = start_event | (frame_age < START_SPACING);
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_delay <= '0;
+      written_delay <= '0;
+      half_delay <= '1;
+      open_delay <= '0;
+      arm_echo <= 1'b0;
+      frame_age <= START_SPACING;
+    end else begin
+      seen_delay <= {seen_delay[1:0], start_seen};
+      written_delay <= {written_delay[0], ctl_write_start};
+      half_delay <= {half_delay[0], ctl_write_half};
+      open_delay <= {open_delay[1:0], open_now};
+      arm_echo <= ctl_arm;
+
+      if (arm_accept) begin
+        frame_age <= START_SPACING;
+      end else if (start_event) begin
+        frame_age <= 9'd1;
+      end else if (frame_age != START_SPACING) begin
+        frame_age <= frame_age + 9'd1;
+      end
+    end
+  end
+
+  // A share is written from its start's verdict until the next start of that antenna, and an opening of its half
+  // discards it. A share whose 139th subcarrier comes up to 255 cycles after the next repetition opened is held,
+  // because after a lost start the next repetition's first subcarrier completes it. It counts at the antenna's
+  // next start, and a subcarrier without a start, which a lost start leaves behind, discards it.
+  logic [3:0]      share_reopen;
+  logic [3:0]      share_ready;
+  logic [3:0]      share_hold;
+  logic [3:0]      share_done;
+  logic [3:0]      share_extra;
+  logic [3:0]      share_commit;
+  logic [3:0]      share_arrival;
+
+  assign share_reopen = {4{start_event}} & ~(share_half ^ {4{frame_half}});
+  assign share_ready = repetition_ready & share_live & ~share_reopen;
+  assign share_hold = share_ready & (share_half ^ {4{frame_half}}) & {4{join_window}};
+  assign share_done = share_ready & ~share_hold;
+  assign share_extra = input_error & ~seen_now;
+  assign share_commit = share_held & seen_now & ~share_reopen;
+  assign share_arrival = share_done | share_commit;
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_half <= '1;
+      share_live <= '0;
+      share_held <= '0;
+      share_complete <= '0;
+    end else if (arm_accept) begin
+      share_half <= '1;
+      share_live <= '0;
+      share_held <= '0;
+      share_complete <= '0;
+    end else begin
+      for (int a = 0; a < 4; a++) begin
+        if (seen_now[a]) begin
+          share_live[a] <= written_now[a];
+        end else if (share_ready[a] || share_reopen[a]) begin
+          share_live[a] <= 1'b0;
+        end
+
+        if (seen_now[a] && written_now[a]) begin
+          share_half[a] <= frame_half;
+        end
+
+        if (share_hold[a]) begin
+          share_held[a] <= 1'b1;
+        end else if (seen_now[a] || share_extra[a] || share_reopen[a]) begin
+          share_held[a] <= 1'b0;
+        end
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        if (start_event && frame_half == 1'(h)) begin
+          share_complete[h] <= '0;
+        end else begin
+          share_complete[h] <= share_complete[h] | (share_arrival & ((h == 1) ? share_half : ~share_half));
+        end
+      end
+    end
+  end
+
+  // Readiness per buffer half. A share counts for the repetition in its own half when it completes, so a slow
+  // antenna still completes the previous repetition after another antenna has opened the next one. An opening
+  // starts its half afresh. A half left open at the end of an occasion goes on taking shares and counting its
+  // window, so the halves stay on the free-running clock.
   logic [1:0][3:0] half_seen;
   logic [1:0][5:0] half_count;
   logic [1:0]      half_closed;
   logic [1:0][3:0] half_arrival;
   logic [1:0]      half_reopen;
   logic [1:0]      half_full;
+  logic [1:0]      half_waiting;
   logic            declare;
   logic            declare_half;
   logic            pending;
   logic            pending_half;
+  logic            draining;
+  logic            draining_half;
+  logic            issuing;
+  logic            issue_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign half_arrival[h] = repetition_ready & antenna_current & ((h == 1) ? antenna_half : ~antenna_half)
-                           & {4{~half_closed[h]}};
-    assign half_reopen[h] = start_event & (open_half != 1'(h));
+    assign half_arrival[h] = share_arrival & ((h == 1) ? share_half : ~share_half) & {4{~half_closed[h]}};
+    assign half_reopen[h] = start_event & (frame_half == 1'(h));
     assign half_full[h] = accepting & ~half_closed[h] & ~half_reopen[h]
                         & ((&(half_seen[h] | half_arrival[h])) | (half_count[h] == READY_WINDOW));
+    assign half_waiting[h] = ~half_closed[h]
+                           & (|(half_seen[h] | half_arrival[h] | (share_held & ((h == 1) ? share_half : ~share_half))));
+    assign half_busy[h] = half_waiting[h] | (pending & pending_half == 1'(h)) | (issuing & issue_half == 1'(h))
+                        | (draining & draining_half == 1'(h));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -316,7 +396,7 @@ module prd_scheduler
 
   // the older half goes first, the other is declared in the next cycle
   assign declare = |half_full;
-  assign declare_half = half_full[~open_half] ? ~open_half : open_half;
+  assign declare_half = half_full[~frame_half] ? ~frame_half : frame_half;
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -333,8 +413,6 @@ module prd_scheduler
   end
 
   // root issue
-  logic       issuing;
-  logic       issue_half;
   logic [3:0] slot;
   logic [8:0] root_timer;
   logic       root_start_now;
@@ -348,6 +426,8 @@ module prd_scheduler
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_half <= 1'b0;
+      draining <= 1'b0;
+      draining_half <= 1'b0;
       slot <= '0;
       root_timer <= '0;
     end else begin
@@ -358,6 +438,16 @@ module prd_scheduler
       end else if (root_start_now) begin
         issuing <= ~slot_last;
         slot <= slot + 4'd1;
+      end
+
+      // The last root still reads its half until the timer runs out.
+      if (arm_accept) begin
+        draining <= 1'b0;
+      end else if (root_start_now && slot_last) begin
+        draining <= 1'b1;
+        draining_half <= issue_half;
+      end else if (root_timer == 9'd1) begin
+        draining <= 1'b0;
       end
 
       // The sequential test swaps its lists between repetitions, so the first root of the next repetition
@@ -379,6 +469,7 @@ module prd_scheduler
       ctl_root_inverse <= '0;
       ctl_first_repetition <= 1'b0;
       ctl_buffer_select <= 1'b0;
+      ctl_share_valid <= '0;
       root_repetition <= '0;
       root_last <= 1'b0;
       root_last_repetition <= 1'b0;
@@ -389,6 +480,7 @@ module prd_scheduler
         ctl_root_inverse <= occ_root_inverse[slot];
         ctl_first_repetition <= (repetitions_begun == 4'd1);
         ctl_buffer_select <= issue_half;
+        ctl_share_valid <= share_complete[issue_half];
         root_repetition <= repetitions_begun;
         root_last <= slot_last;
         root_last_repetition <= (repetitions_begun == occ_repetitions);
@@ -558,17 +650,17 @@ module prd_scheduler
                    running || (arm_pending && configuration_valid))
     else $error("occasion counters clocked with no occasion running or accepted");
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-                   !running |-> (start_delay == '0) && (open_delay == '0) && (ctl_write_start == '0) && !arm_echo
+                   !running |-> (seen_delay == '0) && (written_delay == '0) && (open_delay == '0) && (ctl_write_start == '0) && !arm_echo
                                 && !issuing && (root_timer == 9'd0) && !ctl_root_start && !timeout_event && !end_push)
     else $error("occasion counters not at rest with no occasion running");
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                    !running && !(arm_pending && configuration_valid)
                    |=> $stable({ending, timed_out, dropped_seen, detections, occasion_number, repetitions_begun,
                                 repetitions_done, settle_count, ctl_capture_enable, ctl_clock_enable, end_word,
-                                arm_refused_seen, open_half, antenna_half, antenna_current, joined, ctl_write_half,
-                                pending, pending_half, issue_half, slot, timeout_count, ctl_root_slot, ctl_root_inverse,
-                                ctl_first_repetition,
-                                ctl_buffer_select, root_repetition, root_last, root_last_repetition}))
+                                arm_refused_seen, half_delay, frame_age, share_half, share_live, share_held, share_complete,
+                                joined, ctl_write_half, pending, pending_half, issue_half, draining, draining_half, slot,
+                                timeout_count, ctl_root_slot, ctl_root_inverse, ctl_first_repetition, ctl_buffer_select,
+                                ctl_share_valid, root_repetition, root_last, root_last_repetition}))
     else $error("occasion counters changed with no occasion running or accepted");
 
 endmodule

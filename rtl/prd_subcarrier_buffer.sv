@@ -1,9 +1,10 @@
 // Subcarrier buffer of one antenna, two halves of one single-port RAM with two subcarriers a word.
 // The write side runs on the capture clock and always takes the port first. It writes a repetition
 // into the half that the scheduler opened it in, once the scheduler's verdict on its start arrives
-// two cycles later. A root reads its half through a four-word prefetch queue and streams the 139
-// subcarriers at a fixed offset from its start, so write bursts never delay a root. The stream then
-// stays at zero while the read clock stops until the next root.
+// two cycles later, and goes on until the antenna's next start. A root reads its half through a
+// four-word prefetch queue and streams the 139 subcarriers at a fixed offset from its start, so write
+// bursts never delay a root. The scheduler says with each root whether this antenna's share counts,
+// and the stream stays at zero when it doesn't and while the read clock stops until the next root.
 module prd_subcarrier_buffer #(
   parameter int STREAM_OFFSET = 6
 ) (
@@ -25,6 +26,7 @@ module prd_subcarrier_buffer #(
   input  logic        root_start,
   input  logic [9:0]  root_cycle,
   input  logic        buffer_select,
+  input  logic        share_valid,
   output logic        stream_first,
   output logic [19:0] stream_data
 );
@@ -83,24 +85,12 @@ module prd_subcarrier_buffer #(
 
   // Halves. The scheduler's verdict on a start taken in cycle t arrives in t + 2, the cycle in which the start's
   // first word is written at the earliest, so that word takes its half and enable from the verdict directly.
-  // write_half changes only when the scheduler opens a repetition, which discards the data of the one before in
-  // that half. A late antenna goes on writing its share while the other half opens, but a write still going into
-  // the half that reopens ends there, and its share stays incomplete if its 139th subcarrier did not come before
-  // the reopening. Openings are seen two cycles after the subcarriers of the same cycle, so the complete flag waits
-  // for them. The scheduler drops that antenna's ready pulse by the same rule.
   logic [1:0]  start_pending;
   logic        writing;
   logic        word_written;
-  logic        last_write_half;
-  logic        opened;
-  logic        reopened;
   logic        start_half;
   logic        word_half;
-  logic [1:0]  complete_pending;
-  logic [1:0]  complete;
 
-  assign opened = (write_half != last_write_half);
-  assign reopened = opened && (write_half == start_half);
   assign word_written = start_pending[1] ? write_start : writing;
   assign word_half = start_pending[1] ? write_half : start_half;
   assign repetition_ready = take_last && writing;
@@ -109,38 +99,21 @@ module prd_subcarrier_buffer #(
     if (!rst_n) begin
       start_pending <= '0;
       writing <= 1'b0;
-      last_write_half <= 1'b1;
       start_half <= 1'b0;
-      complete_pending <= '0;
-      complete <= '0;
     end else if (arm) begin
       start_pending <= '0;
       writing <= 1'b0;
-      last_write_half <= 1'b1;
-      complete_pending <= '0;
-      complete <= '0;
     end else begin
       start_pending <= {start_pending[0], take_start};
-      last_write_half <= write_half;
 
       if (take_start) begin
         writing <= 1'b0;
       end else if (start_pending[1]) begin
         writing <= write_start;
-      end else if (reopened) begin
-        writing <= 1'b0;
       end
 
       if (start_pending[1] && write_start) begin
         start_half <= write_half;
-      end
-
-      complete_pending <= {complete_pending[0] && !reopened, take_last && writing && !reopened};
-      if (complete_pending[1] && !reopened) begin
-        complete[start_half] <= 1'b1;
-      end
-      if (opened) begin
-        complete[write_half] <= 1'b0;
       end
     end
   end
@@ -245,7 +218,7 @@ module prd_subcarrier_buffer #(
   always_ff @(posedge read_clk) begin
     if (root_start) begin
       read_half <= buffer_select;
-      zero_fill <= !complete[buffer_select];
+      zero_fill <= !share_valid;
     end
     if (issued_2) begin
       queue[queue_write_pointer] <= ram_read_data[39:0];
@@ -271,7 +244,7 @@ module prd_subcarrier_buffer #(
     else $error("subcarrier buffer lost a write");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   take_pair && writing && (start_pending == 2'b00) && !reopened |=> write_now)
+                   take_pair && writing && (start_pending == 2'b00) |=> write_now)
     else $error("subcarrier buffer dropped a word of a written start");
 
   assert property (@(posedge read_clk) disable iff (!rst_n) subcarrier_due |-> (queue_level != 3'd0))
