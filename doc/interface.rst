@@ -4,7 +4,7 @@ Ginan-PRD interface
 Ginan-PRD receives the subcarriers of four antennas from the front-end FFT, correlates each repetition of a PRACH occasion with up to sixteen Zadoff-Chu roots and sends one report for each accepted preamble and one at the end of each occasion.
 This page specifies what is seen at the ports and in the registers.
 The arithmetic behind the reports is in the specification (section "Arithmetic").
-It describes release 1.4. Releases 1.1 to 1.3.1 behave at their ports and registers as it does, except that each antenna switches its buffer half at its own starts, so that after a fault on an antenna's starts that antenna can feed its data of another repetition (see "Repetitions and errors"), and releases 1.1 to 1.3 send 0 in bit 38 of the end report (see "Refused arms in the end report"). Release 1.0.1 differs also at the end of an occasion, as "Repetitions and errors" states.
+It describes release 1.5. Release 1.4 behaves at its ports and registers as it does, except that a share completed up to 255 cycles after the next opening counts at once, and an opening can take a half whose repetition waits or is being processed (see "Repetitions and errors"). Releases 1.1 to 1.3.1 differ also in that each antenna switches its buffer half at its own starts, so that after a fault on an antenna's starts that antenna can feed its data of another repetition, and releases 1.1 to 1.3 send 0 in bit 38 of the end report (see "Refused arms in the end report"). Release 1.0.1 differs also at the end of an occasion, as "Repetitions and errors" states.
 
 Top-level ports
 ---------------
@@ -519,20 +519,35 @@ Its partitions take subcarriers until the end report is queued, and an input err
 The bit can then rise up to five cycles after ``STATUS.RUNNING`` has fallen.
 Subcarriers that arrive after the arm but before the first start are ignored without an error.
 
-The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the start that opened the current repetition opens the next repetition in the other half.
+The top counts repetitions by their starts: the first start seen on any antenna after the arm opens repetition 1 in half 0, and a start on any antenna at least 256 cycles after the start that opened the newest repetition opens the next repetition, normally in the other half.
 Every antenna writes a repetition into the half in which the top opened it, so the four antennas always switch halves together.
 An antenna's first start in a repetition, whether it opened the repetition or came up to 255 cycles later, is written, and its 139 subcarriers complete that antenna's share.
-Opening a repetition in a half discards every antenna's data of the earlier repetition there.
-An antenna whose subcarriers are still arriving when the next repetition opens in the other half goes on writing them, and its share stays incomplete only if a repetition reopens its own half before its 139th subcarrier.
+Opening a repetition in a half discards every antenna's share of the earlier repetition there.
+An antenna whose subcarriers are still arriving when the next repetition opens in the other half goes on writing them, and its share completes as follows.
+
+- If its 139th subcarrier is sampled 256 or more cycles after the edge that sampled the opening start, the share completes at once.
+- If it is sampled on that edge or up to 255 cycles after it, the share is held, because after a lost start the next repetition's first subcarrier completes a share one subcarrier short in just this way.
+  A held share completes on the edge that samples the antenna's next start, unless that start opens a repetition in the share's own half.
+  It is discarded if a subcarrier without a start is sampled first (after a lost start, the next repetition's second subcarrier), or if a repetition reopens its half first.
+
 A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first.
 If a repetition is ready while the one before is still being processed, it is processed after the one before.
-An antenna whose repetition is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
+An antenna whose share is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
-With the report queue empty and each repetition processed as soon as it is ready, ``rpt_valid`` rises with the end report 256 x ``ROOTS`` + 569 cycles after the edge on which the last repetition is ready (the edge that samples its last antenna's 139th subcarrier, or the edge 63 cycles after the one that samples the first antenna's, if that is earlier), and with a detection report of slot s at most 256 x s + 819 cycles after the edge on which its repetition is ready.
-Once the last repetition is being processed, or the occasion has timed out, starts open no repetition, but an antenna's first start up to 255 cycles after the start that opened the current repetition is still written.
+With the report queue empty and each repetition processed as soon as it is ready, ``rpt_valid`` rises with the end report 256 x ``ROOTS`` + 568 + ``PEAKS_PER_WINDOW`` cycles after the edge on which the last repetition is ready (569 in this build, with one peak per window), and a detection report of slot s at most 256 x s + 819 cycles after the edge on which its repetition is ready.
+The edge on which a repetition is ready is the one that samples its last antenna's 139th subcarrier (or the start that completes a held share), or the edge 63 cycles after the one that completes the first antenna's share, if that is earlier.
+Once the last repetition is being processed, or the occasion has timed out, starts open no repetition, but an antenna's first start up to 255 cycles after the start that opened the newest repetition is still written.
 
-A fault on an antenna's starts costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
+Two halves hold at most two repetitions, so an opening never takes a half whose repetition is waiting or being processed.
+A repetition is waiting from the edge 3 cycles after the first of its shares completes or is held until it starts processing, and it is processed from then until 256 x ``ROOTS`` + 20 cycles after the edge on which it is ready.
+A repetition that waits for the one before starts its first root 272 cycles after that one's last root, and keeps its half until 271 cycles after its own last root.
+When a start would open a repetition in a half that is taken, the repetition opens in the newest repetition's half instead, which discards the newest, as after a stray start.
+This happens only if the newest repetition is not taken itself and at most one antenna is still writing its share there (its start was written, and neither its 139th subcarrier nor another start of it came, counted up to 4 cycles before the opening edge).
+Otherwise the start opens nothing and is not written, and the next start 256 or more cycles after the newest opening tries again.
+
+A fault on an antenna's starts or subcarriers costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
+Where the ports can't tell a fault from a late antenna, the antenna contributes zero, with the one exception in the table's second row.
 
 .. list-table::
    :header-rows: 1
@@ -541,12 +556,14 @@ A fault on an antenna's starts costs that antenna only the repetitions that it t
      - What antenna a contributes
    * - Lost start: a repetition arrives with ``ant<a>_start`` low on its first subcarrier
      - Zero to that repetition, whose subcarriers are input errors (beyond the 139th of the previous one). Its own data from its next start on.
+   * - Lost subcarriers of one repetition, then a lost start
+     - Zero to both repetitions. The next repetition's first subcarrier arrives on or after the edge of the opening start and is held as the 139th, and its second subcarrier discards the share. An antenna that runs ahead of the others can send that first subcarrier before the opening, and it then completes the earlier share, which the ports can't tell from a late 139th subcarrier. Its own data from its next start on.
    * - Missed repetition: no subcarriers at all
      - Zero to that repetition, with no input error. Its own data from its next start on.
    * - Second start less than 256 cycles after the start that opened the repetition
      - The second start is not written, and nor are the subcarriers after it up to the antenna's next start. What the antenna wrote before it stays, so it contributes zero if the second start came before its 139th subcarrier (an input error) and its own data otherwise.
    * - Stray start at least 256 cycles after the start that opened the repetition
-     - The stray start opens a repetition of its own, which is skipped if no antenna completes it. The next start of the stream then opens the next repetition in the other half, and every antenna contributes its own data to it. Antenna a's start there is an input error, because its stray repetition was left incomplete. If the stream's next start comes less than 256 cycles after the stray start, it joins the stray's repetition instead: antenna a's start there is a second start, so antenna a contributes zero to that repetition, and the other antennas their own data.
+     - The stray start opens a repetition of its own in the other half if that half is free, which is skipped if no antenna completes it. The next start of the stream then opens the next repetition in the other half, or, while the stray's repetition is the newest and the half of the one before is still waiting or being processed, in the stray's half. Every antenna contributes its own data to both of those repetitions, and antenna a's start there is an input error, because its stray repetition was left incomplete. Shares of the repetition before that complete up to 255 cycles after the stray start are held and count from their antennas' next starts. If the other half is still taken and two or more antennas are still writing the newest repetition, the stray start opens nothing and only antenna a's share of the newest repetition is lost. If the stream's next start comes less than 256 cycles after the stray start, it joins the stray's repetition instead: antenna a's start there is a second start, so antenna a contributes zero to that repetition, and the other antennas their own data.
    * - Start before the arm takes effect
      - Zero to the repetition that that start began, even where another antenna's later start opens it as repetition 1, and no input error. Its own data from its next start on.
 

@@ -170,7 +170,7 @@ Ports
      - ``ant_valid``, ``ant_start``, ``ant_data[19:0]``
      - The antenna stream, registered at the top's port and again at the partition's
    * - control
-     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_write_half``, ``ctl_write_start``, ``ctl_noise_clip[7:0]``
+     - ``ctl_clock_enable``, ``ctl_capture_enable``, ``ctl_arm``, ``ctl_root_start``, ``ctl_root_slot[3:0]``, ``ctl_root_inverse[7:0]``, ``ctl_first_repetition``, ``ctl_buffer_select``, ``ctl_share_valid``, ``ctl_write_half``, ``ctl_write_start``, ``ctl_noise_clip[7:0]``
      - From the scheduler
    * - status
      - ``sts_repetition_ready``, ``sts_input_error``
@@ -190,13 +190,14 @@ Every port but the clock, the reset and the test pins is registered inside the p
 Timing at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_inverse``, ``ctl_first_repetition`` and ``ctl_buffer_select`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
+- ``ctl_root_start`` is a one-cycle pulse with ``ctl_root_slot``, ``ctl_root_inverse``, ``ctl_first_repetition``, ``ctl_buffer_select`` and ``ctl_share_valid`` valid in the same cycle. Root starts are at least 256 cycles apart, and the first root of a repetition comes at least 272 cycles after the last root of the previous one, which gives the sequential test time to swap its lists.
 - ``ctl_clock_enable`` opens the partition's root clock gate. It must be high from one cycle before a root start until the root's last bin has left the partition, ``PARTITION_LATENCY`` + 256 cycles after the start.
-- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count, halves, complete flags). It also opens the root gate, the write side's gate and the gates of the buffer's read side and the transform for its own cycle, and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
+- ``ctl_capture_enable`` opens the subcarrier buffer's write side. ``ctl_arm`` is a one-cycle pulse that clears the capture state (count and halves). It also opens the root gate, the write side's gate and the gates of the buffer's read side and the transform for its own cycle, and clears the root pipeline, so a root cut short by an earlier occasion is never replayed. A root start in the same cycle as ``ctl_arm`` is not taken.
 - For a root started in cycle t, ``head_valid`` is high in cycle t + ``PARTITION_LATENCY`` - 1 and ``bin_valid`` in cycles t + ``PARTITION_LATENCY`` to t + ``PARTITION_LATENCY`` + 255, with ``bin_first`` in the first of them. ``PARTITION_LATENCY`` is fixed in ``rtl/common/ginan_pkg.sv``.
 - ``ctl_write_half`` is the half of the repetition that is open at the top. It changes only when the scheduler opens a repetition, and an arm sets it to 1, so that repetition 1 opens in half 0.
 - ``ctl_write_start`` is high two cycles after ``ant_valid`` and ``ant_start`` were high together at the partition's ports if the scheduler writes that start, which is then the antenna's first start in the repetition that ``ctl_write_half`` names in the same cycle. A start for which it stays low is not written.
-- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a written start is taken, unless a repetition has since reopened that start's half. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th, written or not.
+- ``ctl_share_valid`` is high with a root start when the scheduler counts this antenna's share of the repetition in the half that ``ctl_buffer_select`` names as complete. When it is low, the root streams zeros from this partition.
+- ``sts_repetition_ready`` pulses in the cycle after the 139th subcarrier of a written start is taken. ``sts_input_error`` pulses on a 140th subcarrier or on a start before the 139th, written or not.
 
 The head beat of one root can fall in the same cycle as the last bin of the previous root, which is why it has its own valid.
 
@@ -207,12 +208,12 @@ One single-port 256x64 RAM holds two halves of 128 words, two subcarriers a word
 The buffer writes each repetition into the half in which the scheduler opened it, so the halves of the four partitions switch together.
 It takes a start and counts its subcarriers at once, for the input errors, but writes them only once ``ctl_write_start`` says that the start is written, two cycles later.
 That is also the earliest cycle of the start's first word write, which takes its half and enable from the ports directly.
-A change of ``ctl_write_half`` is a new repetition: it clears the complete flag of the half that it names and ends a write that is still going into that half.
-A write into the other half goes on, so a late antenna still completes the previous repetition.
-A half's complete flag is set by the 139th subcarrier of a written start, unless a repetition reopened that half up to that subcarrier's cycle, which the flag waits two cycles to see.
+A write goes on until the antenna's next start, whatever the other antennas do, so a late antenna still completes the previous repetition.
+Whether a share counts is decided by the scheduler alone, which sees every antenna's starts and ready pulses.
+A stale write into a half that another antenna has reopened is harmless, because the antenna's own share of the new repetition starts from word 0 at its own start and counts only once it has written all 139 subcarriers.
 Writes take the port first.
 Reads, one word per two subcarriers of the root, are prefetched into a queue, so a burst of one subcarrier per cycle never stalls a root.
-``ctl_buffer_select`` names the half that the root reads, and the complete flag of that half is sampled at the root start.
+``ctl_buffer_select`` names the half that the root reads, and ``ctl_share_valid`` is sampled at the root start.
 
 Inverse transform
 ~~~~~~~~~~~~~~~~~
@@ -274,12 +275,16 @@ Occasion scheduler
 The scheduler follows the rules in the interface description ("Arming", "Repetitions and errors").
 It counts repetitions by the starts seen at the top's antenna input registers, as the interface description says, and sends ``ctl_root_start`` every 256 cycles for slots 0 to ``ROOTS`` - 1, with ``ctl_buffer_select`` set to the half of the repetition being processed.
 Each start is decided in the cycle in which it reaches the scheduler.
-A start that opens a repetition switches ``ctl_write_half``, and the scheduler writes it and every other antenna's first start in that repetition (``ctl_write_start``).
+A start that opens a repetition normally switches ``ctl_write_half``, and the scheduler writes it and every other antenna's first start in that repetition (``ctl_write_start``).
+An opening never takes a half whose repetition waits or is being processed (the interface description gives the bounds), and it then takes the newest repetition's half again or, when several antennas are still writing there, opens nothing.
 A second start of one antenna in the same repetition is not written.
 Once the last repetition has begun or the occasion has timed out, starts open no repetition, and an antenna's first start up to 255 cycles after the opening start is still written.
 Every partition therefore holds a repetition in the half that the scheduler reads for it, and a skipped repetition leaves the halves of later ones right.
-The readiness of each half sees the same decisions three cycles later, because a repetition's ready pulse can reach the scheduler two cycles after the next start of the same antenna.
-In that frame a ready pulse and the start events of the same cycle at the antenna ports line up, so the scheduler drops the pulse of an antenna whose half reopened after its start by the buffer's own rule.
+The scheduler keeps the state of every antenna's share (its half, whether it is being written, held or complete) three cycles behind the decisions, because a share's ready pulse can reach the scheduler two cycles after the next start of the same antenna.
+In that frame a ready pulse, an input error and the start events of the same cycle at the antenna ports line up.
+An opening of a share's half discards it, a ready pulse up to 255 cycles after the next opening holds it, and the antenna's next start or an input error without a start settles a held share.
+Each root start carries the complete flags of the half that it reads as ``ctl_share_valid``, one per partition, and the readiness of each half counts the same completions.
+While a half's repetition is being processed, the half stays taken until 271 cycles after its last root start, so that the root's reads end before a new repetition writes there.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
 The scheduler also keeps the flag of arms refused during the occasion, which the report queue puts into bit 38 of the end report.
@@ -896,8 +901,7 @@ The interface description gives these cases as the host sees them ("Refused arms
 Known limitations
 -----------------
 
-- An antenna that loses subcarriers of one repetition and then the start of the next goes on writing the next repetition's first subcarriers into the earlier share, which can then complete with them, because they can't be told from a late antenna's subcarriers. Later roots of the earlier repetition then read them.
-- Two halves hold two repetitions, so a repetition that opens in a half whose repetition is still being processed replaces that data for the roots that follow. With one repetition a symbol this can't happen, but stray starts with many roots can cause it.
+- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 Partition port budgets
