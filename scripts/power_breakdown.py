@@ -22,8 +22,7 @@ UNITS = {
     "ginan_antenna": [
         ("spare cells", r"spare_g\d+_"),
         ("subcarrier buffer, write side", r"u_subcarrier_buffer\.(started|count|even_sample|write_request|write_word|"
-                                          r"write_data|capture_fresh|start_pending|writing|last_write_half|start_half|"
-                                          r"complete_pending|complete)\b"),
+                                          r"write_data|capture_fresh|start_pending|writing|start_half)\b"),
         ("subcarrier buffer, read side", r"u_subcarrier_buffer\.(reading|read_half|zero_fill|read_word|issued_1|"
                                          r"issued_2|root_cycle|queue\w*|stream_first|stream_data)\b"),
         ("subcarrier SRAM", r"u_subcarrier_buffer\.u_subcarrier_ram\."),
