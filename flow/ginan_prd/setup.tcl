@@ -70,8 +70,9 @@ set reset_delay_cell sg13g2_dlygate4sd2_1
 # The column's long vertical buses and the channels into the antenna strip need the lower layers more than
 # the partition does, so the top cuts their capacity less. With 0.2 on Metal2, the top built from the RTL with
 # release 1.1's fix left one vertical Metal2 edge one track over, beside the partition control registers in the
-# column, where the router still had free tracks.
-set layer_adjustments {Metal2 0.15 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# column, where the router still had free tracks. With 0.15, release 1.5's scheduler left one vertical edge one
+# track over (16 on 15) beside the configuration copy.
+set layer_adjustments {Metal2 0.1 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 # The global router gets more rounds against overflow than it takes by default on a crowded die
 set congestion_iterations 100
 set route_threads 8
