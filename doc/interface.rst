@@ -527,23 +527,25 @@ An antenna whose subcarriers are still arriving when the next repetition opens i
 
 - If its 139th subcarrier is sampled 256 or more cycles after the edge that sampled the opening start, the share completes at once.
 - If it is sampled on that edge or up to 255 cycles after it, the share is held, because after a lost start the next repetition's first subcarrier completes a share one subcarrier short in just this way.
-  A held share completes on the edge that samples the antenna's next start, unless that start opens a repetition in the share's own half.
+  A held share completes on the edge that samples the antenna's next start, unless that start opens a repetition in the share's own half, or else on the edge 256 cycles after the opening.
   It is discarded if a subcarrier without a start is sampled first (after a lost start, the next repetition's second subcarrier), or if a repetition reopens its half first.
 
-A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first.
+A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first, but never while one of its shares is held.
 If a repetition is ready while the one before is still being processed, it is processed after the one before.
 An antenna whose share is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
 With the report queue empty and each repetition processed as soon as it is ready, ``rpt_valid`` rises with the end report 256 x ``ROOTS`` + 568 + ``PEAKS_PER_WINDOW`` cycles after the edge on which the last repetition is ready (569 in this build, with one peak per window), and a detection report of slot s at most 256 x s + 819 cycles after the edge on which its repetition is ready.
-The edge on which a repetition is ready is the one that samples its last antenna's 139th subcarrier (or the start that completes a held share), or the edge 63 cycles after the one that completes the first antenna's share, if that is earlier.
+The edge on which a repetition is ready is the one that completes its last antenna's share, or the edge 63 cycles after the one that completes the first antenna's share if that is earlier and no share is held then.
 Once the last repetition is being processed, or the occasion has timed out, starts open no repetition, but an antenna's first start up to 255 cycles after the start that opened the newest repetition is still written.
 
-Two halves hold at most two repetitions, so an opening never takes a half whose repetition is waiting or being processed.
-A repetition is waiting from the edge 3 cycles after the first of its shares completes or is held until it starts processing, and it is processed from then until 256 x ``ROOTS`` + 20 cycles after the edge on which it is ready.
-A repetition that waits for the one before starts its first root 272 cycles after that one's last root, and keeps its half until 271 cycles after its own last root.
-When a start would open a repetition in a half that is taken, the repetition opens in the newest repetition's half instead, which discards the newest, as after a stray start.
-This happens only if the newest repetition is not taken itself and at most one antenna is still writing its share there (its start was written, and neither its 139th subcarrier nor another start of it came, counted up to 4 cycles before the opening edge).
+Two halves hold at most two repetitions, so an opening never takes a half that is in use.
+A half is in use while one of its shares is still being written, while its repetition is waiting, from the edge 3 cycles after the first of its shares completes or is held until it starts processing, and while it is processed.
+A share is still being written from the edge 4 cycles after its start until the edge 3 cycles after its 139th subcarrier or the antenna's next start, and this counts for the older half only up to ``SYMBOL_CYCLES`` + 255 cycles after that half opened.
+A repetition that is processed as soon as it is ready starts root k on the edge 256 x k + 5 cycles after the edge on which it is ready, and its half is in use up to the edge 160 cycles after its last root starts.
+A repetition that waits for the one before starts its first root 272 cycles after that one's last root.
+When a start would open a repetition in the other half while that half is in use, the repetition opens in the newest repetition's half instead, which discards the newest, as after a stray start.
+This happens only if the newest repetition is neither waiting nor being processed, and at most one antenna is still writing its share there.
 Otherwise the start opens nothing and is not written, and the next start 256 or more cycles after the newest opening tries again.
 
 A fault on an antenna's starts or subcarriers costs that antenna only the repetitions that it touches, and the antenna contributes its own data to every other one.
@@ -555,7 +557,7 @@ Where the ports can't tell a fault from a late antenna, the antenna contributes 
    * - Fault on antenna a
      - What antenna a contributes
    * - Lost start: a repetition arrives with ``ant<a>_start`` low on its first subcarrier
-     - Zero to that repetition, whose subcarriers are input errors (beyond the 139th of the previous one). Its own data from its next start on.
+     - Zero to that repetition, whose subcarriers are input errors (beyond the 139th of the previous one). A late antenna whose 139th subcarrier of the previous repetition came after the next repetition opened has that share held, and the first subcarrier without a start discards it, so the antenna contributes zero to the previous repetition too. Its own data from its next start on.
    * - Lost subcarriers of one repetition, then a lost start
      - Zero to both repetitions. The next repetition's first subcarrier arrives on or after the edge of the opening start and is held as the 139th, and its second subcarrier discards the share. An antenna that runs ahead of the others can send that first subcarrier before the opening, and it then completes the earlier share, which the ports can't tell from a late 139th subcarrier. Its own data from its next start on.
    * - Missed repetition: no subcarriers at all

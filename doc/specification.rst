@@ -282,9 +282,10 @@ Once the last repetition has begun or the occasion has timed out, starts open no
 Every partition therefore holds a repetition in the half that the scheduler reads for it, and a skipped repetition leaves the halves of later ones right.
 The scheduler keeps the state of every antenna's share (its half, whether it is being written, held or complete) three cycles behind the decisions, because a share's ready pulse can reach the scheduler two cycles after the next start of the same antenna.
 In that frame a ready pulse, an input error and the start events of the same cycle at the antenna ports line up.
-An opening of a share's half discards it, a ready pulse up to 255 cycles after the next opening holds it, and the antenna's next start or an input error without a start settles a held share.
+An opening of a share's half discards it, and a ready pulse up to 255 cycles after the next opening holds it. The antenna's next start, an input error without a start or the end of those 255 cycles settles a held share, and the readiness window of its half stays open until then.
 Each root start carries the complete flags of the half that it reads as ``ctl_share_valid``, one per partition, and the readiness of each half counts the same completions.
-While a half's repetition is being processed, the half stays taken until 271 cycles after its last root start, so that the root's reads end before a new repetition writes there.
+While a half's repetition is being processed, the half stays in use until 160 cycles after its last root start, which covers that root's reads of the buffer (up to 148 cycles after the scheduler starts it), so that no new repetition writes there before they end.
+The older half is also in use while one of its shares is still being written, up to a symbol and 256 cycles after it opened, so that a stray start between the openings doesn't cost the other antennas a repetition whose last subcarriers are still on their way.
 It keeps every partition's clock enable high from the first root of a repetition until the last root of the occasion has drained, and each partition's enable is registered on the ungated clock beside that partition's gate.
 The end report is queued after the last decision, and ``STATUS.RUNNING`` falls when it is queued.
 The scheduler also keeps the flag of arms refused during the occasion, which the report queue puts into bit 38 of the end report.
@@ -901,7 +902,7 @@ The interface description gives these cases as the host sees them ("Refused arms
 Known limitations
 -----------------
 
-- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier.
+- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier. For the same reason a late antenna that loses a start also loses the repetition before, whose share it completed after the next opening.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 Partition port budgets

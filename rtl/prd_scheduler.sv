@@ -62,6 +62,7 @@ module prd_scheduler
   localparam logic [5:0] READY_WINDOW = 6'd63;
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
   localparam logic [8:0] START_SPACING = 9'd256;
+  localparam logic [8:0] DRAIN_END = 9'd112;
 
   // arm check
   logic [12:0] window_span;
@@ -119,12 +120,14 @@ module prd_scheduler
   // occasion copy
   // Only an accepted arm opens the copy's clock, so a refused arm leaves the copy of a running occasion as it is.
   logic [4:0]        occ_roots;
+  logic [12:0]       occ_symbol_cycles;
   logic [14:0]       occ_timeout_cycles;
   logic [15:0][7:0]  occ_root_inverse;
 
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       occ_roots <= '0;
+      occ_symbol_cycles <= '0;
       occ_repetitions <= '0;
       occ_windows <= '0;
       occ_ncs <= '0;
@@ -136,6 +139,7 @@ module prd_scheduler
       ctl_noise_clip <= '0;
     end else begin
       occ_roots <= cfg_roots;
+      occ_symbol_cycles <= cfg_symbol_cycles;
       occ_repetitions <= cfg_repetitions;
       occ_windows <= cfg_windows;
       occ_ncs <= cfg_ncs;
@@ -181,6 +185,10 @@ module prd_scheduler
   logic [1:0][3:0] share_complete;
   logic [3:0]      newest_live;
   logic            newest_shared;
+  logic [13:0]     newest_age;
+  logic [13:0]     older_age;
+  logic            older_recent;
+  logic            older_taken;
   logic [3:0]      joined;
   logic [3:0]      write_start_now;
   logic [8:0]      start_age;
@@ -195,13 +203,16 @@ module prd_scheduler
 
   // Each start is decided as it arrives, so that the partitions know its half before they write its first word.
   // Only an antenna's first start in the open repetition is written, also after the last repetition has begun.
-  // An opening never takes a half whose repetition waits or is being processed. It takes the newest repetition's
-  // half instead when no more than one antenna is still writing there, as after a stray start, and otherwise the
-  // start opens nothing and is not written.
+  // An opening never takes a half whose repetition waits or is being processed, nor the older half while a share
+  // there is still being written up to a symbol and 256 cycles after that half opened. It takes the newest
+  // repetition's half instead when no more than one antenna is still writing there, as after a stray start, and
+  // otherwise the start opens nothing and is not written.
   assign newest_live = share_live & ~(share_half ^ {4{ctl_write_half}});
   assign newest_shared = |(newest_live & (newest_live - 4'd1));
+  assign older_recent = older_age < ({1'b0, occ_symbol_cycles} + 14'd256);
+  assign older_taken = half_busy[~ctl_write_half] | (older_recent & (|(share_live & (share_half ^ {4{ctl_write_half}}))));
   assign open_try = (|start_counted) & (start_age >= START_SPACING);
-  assign open_reuse = half_busy[~ctl_write_half];
+  assign open_reuse = older_taken;
   assign open_now = open_try & ~(open_reuse & (half_busy[ctl_write_half] | newest_shared));
   assign write_start_now = open_now ? start_counted : (start_seen & ~joined & {4{start_age < START_SPACING}});
 
@@ -227,12 +238,30 @@ module prd_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_age <= START_SPACING;
+      newest_age <= '1;
+      older_age <= '1;
     end else if (arm_accept) begin
       start_age <= START_SPACING;
-    end else if (open_now) begin
-      start_age <= 9'd1;
-    end else if (start_age != START_SPACING) begin
-      start_age <= start_age + 9'd1;
+      newest_age <= '1;
+      older_age <= '1;
+    end else begin
+      if (open_now) begin
+        start_age <= 9'd1;
+      end else if (start_age != START_SPACING) begin
+        start_age <= start_age + 9'd1;
+      end
+
+      if (open_now) begin
+        newest_age <= 14'd1;
+      end else if (newest_age != '1) begin
+        newest_age <= newest_age + 14'd1;
+      end
+
+      if (open_now && !open_reuse) begin
+        older_age <= (newest_age == '1) ? newest_age : newest_age + 14'd1;
+      end else if (older_age != '1) begin
+        older_age <= older_age + 14'd1;
+      end
     end
   end
 
@@ -282,7 +311,8 @@ module prd_scheduler
   // A share is written from its start's verdict until the next start of that antenna, and an opening of its half
   // discards it. A share whose 139th subcarrier comes up to 255 cycles after the next repetition opened is held,
   // because after a lost start the next repetition's first subcarrier completes it. It counts at the antenna's
-  // next start, and a subcarrier without a start, which a lost start leaves behind, discards it.
+  // next start or when those 255 cycles are over, and a subcarrier without a start, which a lost start leaves
+  // behind, discards it.
   logic [3:0]      share_reopen;
   logic [3:0]      share_ready;
   logic [3:0]      share_hold;
@@ -296,7 +326,7 @@ module prd_scheduler
   assign share_hold = share_ready & (share_half ^ {4{frame_half}}) & {4{join_window}};
   assign share_done = share_ready & ~share_hold;
   assign share_extra = input_error & ~seen_now;
-  assign share_commit = share_held & seen_now & ~share_reopen;
+  assign share_commit = share_held & (seen_now | {4{~join_window}}) & ~share_extra & ~share_reopen;
   assign share_arrival = share_done | share_commit;
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
@@ -324,7 +354,7 @@ module prd_scheduler
 
         if (share_hold[a]) begin
           share_held[a] <= 1'b1;
-        end else if (seen_now[a] || share_extra[a] || share_reopen[a]) begin
+        end else if (seen_now[a] || !join_window || share_extra[a] || share_reopen[a]) begin
           share_held[a] <= 1'b0;
         end
       end
@@ -341,8 +371,9 @@ module prd_scheduler
 
   // Readiness per buffer half. A share counts for the repetition in its own half when it completes, so a slow
   // antenna still completes the previous repetition after another antenna has opened the next one. An opening
-  // starts its half afresh. A half left open at the end of an occasion goes on taking shares and counting its
-  // window, so the halves stay on the free-running clock.
+  // starts its half afresh, and the 63-cycle window does not close a half while one of its shares is held. A half
+  // left open at the end of an occasion goes on taking shares and counting its window, so the halves stay on the
+  // free-running clock.
   logic [1:0][3:0] half_seen;
   logic [1:0][5:0] half_count;
   logic [1:0]      half_closed;
@@ -350,6 +381,7 @@ module prd_scheduler
   logic [1:0]      half_reopen;
   logic [1:0]      half_full;
   logic [1:0]      half_waiting;
+  logic [1:0]      half_holding;
   logic            declare;
   logic            declare_half;
   logic            pending;
@@ -362,10 +394,10 @@ module prd_scheduler
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign half_arrival[h] = share_arrival & ((h == 1) ? share_half : ~share_half) & {4{~half_closed[h]}};
     assign half_reopen[h] = start_event & (frame_half == 1'(h));
+    assign half_holding[h] = |((share_held | share_hold) & ((h == 1) ? share_half : ~share_half));
     assign half_full[h] = accepting & ~half_closed[h] & ~half_reopen[h]
-                        & ((&(half_seen[h] | half_arrival[h])) | (half_count[h] == READY_WINDOW));
-    assign half_waiting[h] = ~half_closed[h]
-                           & (|(half_seen[h] | half_arrival[h] | (share_held & ((h == 1) ? share_half : ~share_half))));
+                        & ((&(half_seen[h] | half_arrival[h])) | ((half_count[h] == READY_WINDOW) & ~half_holding[h]));
+    assign half_waiting[h] = ~half_closed[h] & ((|(half_seen[h] | half_arrival[h])) | half_holding[h]);
     assign half_busy[h] = half_waiting[h] | (pending & pending_half == 1'(h)) | (issuing & issue_half == 1'(h))
                         | (draining & draining_half == 1'(h));
 
@@ -440,13 +472,13 @@ module prd_scheduler
         slot <= slot + 4'd1;
       end
 
-      // The last root still reads its half until the timer runs out.
+      // The last root reads its half up to 148 cycles after its start here
       if (arm_accept) begin
         draining <= 1'b0;
       end else if (root_start_now && slot_last) begin
         draining <= 1'b1;
         draining_half <= issue_half;
-      end else if (root_timer == 9'd1) begin
+      end else if (root_timer == DRAIN_END) begin
         draining <= 1'b0;
       end
 
@@ -641,7 +673,7 @@ module prd_scheduler
     else $error("occasion copy clocked without an accepted arm");
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                    !(arm_pending && !running && configuration_valid)
-                   |=> $stable({occ_roots, occ_repetitions, occ_windows, occ_ncs, occ_timeout_cycles, occ_entry_factor,
+                   |=> $stable({occ_roots, occ_symbol_cycles, occ_repetitions, occ_windows, occ_ncs, occ_timeout_cycles, occ_entry_factor,
                                 occ_root_inverse, occ_accept_factor, occ_drop_factor, ctl_noise_clip}))
     else $error("occasion copy changed without an accepted arm");
 
