@@ -494,7 +494,7 @@ Known limitations
 
 From the specification:
 
-- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier.
+- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier. For the same reason a late antenna that loses a start also loses the repetition before, whose share it completed after the next opening, and after lost subcarriers and a lost start the earlier share counts when the next repetition's second subcarrier comes more than 255 cycles after the opening.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 For integration, note also that the top's LEF and Liberty models are compared only with the block's own GDS and timing, by no level above the block, and that power was measured at the typical corner only.

@@ -531,7 +531,7 @@ An antenna whose subcarriers are still arriving when the next repetition opens i
   It is discarded if a subcarrier without a start is sampled first (after a lost start, the next repetition's second subcarrier), or if a repetition reopens its half first.
 
 A repetition is processed when all four antennas have completed it, or 63 cycles after the first antenna completed it, whichever comes first, but never while one of its shares is held.
-If a repetition is ready while the one before is still being processed, it is processed after the one before.
+Repetitions are processed in the order in which they opened. A repetition that is ready while the one before is still waiting or being processed is processed after it.
 An antenna whose share is not complete at the start of a root contributes zero to that root, so a lost subcarrier costs only that antenna's share of that repetition.
 A repetition that no antenna completes is skipped and not counted.
 Processed repetitions are numbered k = 1, 2 and so on, and each takes one root every 256 cycles.
@@ -559,7 +559,7 @@ Where the ports can't tell a fault from a late antenna, the antenna contributes 
    * - Lost start: a repetition arrives with ``ant<a>_start`` low on its first subcarrier
      - Zero to that repetition, whose subcarriers are input errors (beyond the 139th of the previous one). A late antenna whose 139th subcarrier of the previous repetition came after the next repetition opened has that share held, and the first subcarrier without a start discards it, so the antenna contributes zero to the previous repetition too. Its own data from its next start on.
    * - Lost subcarriers of one repetition, then a lost start
-     - Zero to both repetitions. The next repetition's first subcarrier arrives on or after the edge of the opening start and is held as the 139th, and its second subcarrier discards the share. An antenna that runs ahead of the others can send that first subcarrier before the opening, and it then completes the earlier share, which the ports can't tell from a late 139th subcarrier. Its own data from its next start on.
+     - Zero to both repetitions. The next repetition's first subcarrier arrives on or after the edge of the opening start and is held as the 139th, and its second subcarrier discards the share if it comes up to 255 cycles after the opening. A later second subcarrier finds the share already counted. An antenna that runs ahead of the others can send that first subcarrier before the opening, and it then completes the earlier share, which the ports can't tell from a late 139th subcarrier. Its own data from its next start on.
    * - Missed repetition: no subcarriers at all
      - Zero to that repetition, with no input error. Its own data from its next start on.
    * - Second start less than 256 cycles after the start that opened the repetition

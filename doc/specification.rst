@@ -902,7 +902,7 @@ The interface description gives these cases as the host sees them ("Refused arms
 Known limitations
 -----------------
 
-- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier. For the same reason a late antenna that loses a start also loses the repetition before, whose share it completed after the next opening.
+- An antenna that runs ahead of the others and loses a start completes its earlier share with the next repetition's first subcarrier if that subcarrier arrives before the next repetition opens. The ports can't tell it from a late 139th subcarrier. For the same reason a late antenna that loses a start also loses the repetition before, whose share it completed after the next opening, and after lost subcarriers and a lost start the earlier share counts when the next repetition's second subcarrier comes more than 255 cycles after the opening.
 - Clipped bins are left out of the noise sum rather than replaced, which lowers the floor by up to the share of clipped bins (a few in 256 for one strong user).
 
 Partition port budgets

@@ -426,8 +426,9 @@ module prd_scheduler
     end
   end
 
-  // the older half goes first, the other is declared in the next cycle
-  assign declare = |half_full;
+  // The older half goes first, and the newer one waits while the older is still waiting, so that a held share
+  // that keeps the older repetition open never lets the newer one overtake it.
+  assign declare = half_full[~frame_half] | (half_full[frame_half] & ~half_waiting[~frame_half]);
   assign declare_half = half_full[~frame_half] ? ~frame_half : frame_half;
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
