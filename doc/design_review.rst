@@ -318,3 +318,52 @@ Repetitions that open faster than they are processed were not worked through, an
      - low
      - The interface's row gives this case.
      - Interface description, "Repetitions and errors"
+
+Release 1.5 keeps every antenna's share state in the scheduler, holds a share that completes shortly after the next opening, and never opens a repetition in a half that is in use.
+It mends two cases that release 1.4 left: a lost subcarrier followed by a lost start, whose next repetition's first subcarrier completed the earlier share, and a stray start with several roots, after which the stream's next start reopened the half whose repetition was still being processed.
+Two rounds of review worked concrete streams through the documents and the RTL, each confirmed in simulation with the testbench against a stream in which the faulty antenna's data is simply left out, which gave cases W5 to W11.
+The end-report and detection latencies, the arm boundary, core resets and second starts near the arm were not worked through again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W5
+     - A stray start on antenna 0 in the middle of repetition R, while the other antennas send their 139th subcarrier of R one or two cycles before the stream's next start, or 30 cycles after it when they run 100 cycles late. The first form counted a half as in use only from 3 cycles after its first share completed, so the stream's start opened the next repetition in R's half and R was lost on every antenna.
+     - high
+     - The older half is also in use while one of its shares is still being written, up to ``SYMBOL_CYCLES`` + 255 cycles after it opened. The stream's start then reuses the stray's half, and R's late shares are held and count from their antennas' next starts.
+     - ``start_faults``, stray-start occasions with both timings
+   * - W6
+     - A stream with no fault, antenna 0 on time and antennas 1 to 3 running 100 cycles late, with their 139th subcarrier 30 cycles after the next opening. The first form held their shares until their next starts, while the 63-cycle window had already sent the repetition ahead, so they contributed zero to its first root, and to all of it with one root. Release 1.4 counted them.
+     - high
+     - The window never closes a half while one of its shares is held, and a held share also counts 256 cycles after the opening. A processed half is free 160 cycles after its last root starts instead of 271, which covers the root's reads and keeps a repetition that waited for a held share within the symbol.
+     - ``start_faults``, fault-free occasion with three late antennas
+   * - W7
+     - An antenna 40 cycles behind, whose 139th subcarrier comes after the next opening, loses that repetition's start. Its held share is discarded by the first subcarrier without a start, so it loses the previous repetition too, which the lost-start row did not say.
+     - medium
+     - The ports can't tell this from a lost 139th subcarrier followed by a lost start, so the antenna contributes zero. The interface's lost-start row and the known limitations give the case.
+     - ``start_faults``, lost start of a late antenna
+   * - W8
+     - With 16 roots at 4,352 cycles a symbol, antenna 0 leads by 255 cycles and sends a stray start. In the first form the interrupted repetition kept its half 22 cycles into the next symbol, so antenna 0's next start opened nothing.
+     - medium
+     - The shorter hold of a processed half (W6) leaves the half free before the next symbol.
+     - Review simulation at 16 roots
+   * - W9
+     - A share held by a late antenna keeps repetition k waiting, while the next repetition's subcarriers all come within 180 cycles and its window closes first. The newer repetition went ahead of k, and with k the occasion's last repetition k was never processed, also on a fault-free stream.
+     - high
+     - The newer half is declared only while the older one is not waiting, so repetitions go ahead in the order in which they opened.
+     - ``start_faults``, held share followed by a compact repetition
+   * - W10
+     - An antenna loses a subcarrier of one repetition and the start of the next, whose second subcarrier comes 259 cycles after the opening. The held share counts 256 cycles after the opening, with 138 subcarriers and the next repetition's first one.
+     - medium
+     - Two faults and a sparse repetition. A held share must count at some point when its antenna falls silent (a missed repetition after a late share), and the interface and the known limitations give the bound.
+     - Interface description, "Repetitions and errors"
+   * - W11
+     - With 16 roots at 4,352 cycles a symbol and no fault, a held share and two antennas running 250 cycles late let the next repetition overtake the held one (W9), so the held one's half was still being processed at the stream's next start, which opened nothing while two antennas were writing the newest half.
+     - high
+     - W9's fix. The late antennas then contribute zero only to the roots that start before their shares complete, as the interface gives.
+     - Review simulation at 16 roots
