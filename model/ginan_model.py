@@ -463,6 +463,18 @@ ROOT_CYCLES = 256
 # not reach that root, so the model refuses to decide.
 ROOT_START_MARGIN = 8
 
+# Root timing of the design
+ROOT_DELAY = 5
+WAITED_ROOT_GAP = 272
+RELEASE_CYCLES = 271
+
+# Edges before an opening on which a share counts as complete, held or still
+# being written, and the band around those bounds and the end of a half's
+# processing in which the model refuses to decide.
+WAITING_EDGES = 3
+WRITING_EDGES = 4
+SHARE_MARGIN = 2
+
 
 @dataclass
 class Burst:
@@ -498,16 +510,30 @@ class Burst:
 
 @dataclass
 class OpenedRepetition:
-    """A repetition that a start opened in one half of every subcarrier buffer."""
+    """A repetition that a start opened in one half of every subcarrier buffer.
+
+    Each antenna's share records the cycle of its written start, the cycle in
+    which its 139th subcarrier or its next start ended the write, the cycle in
+    which it was held and the one in which that hold ended, and the cycle in
+    which it completed.
+    """
     half: int
     opened: int
     samples: list = field(default_factory=lambda: [[] for _ in range(ANTENNAS)])
     sources: list = field(default_factory=lambda: [None] * ANTENNAS)
     complete: list = field(default_factory=lambda: [None] * ANTENNAS)
+    written: list = field(default_factory=lambda: [None] * ANTENNAS)
+    ended: list = field(default_factory=lambda: [None] * ANTENNAS)
+    held: list = field(default_factory=lambda: [None] * ANTENNAS)
+    hold_ended: list = field(default_factory=lambda: [None] * ANTENNAS)
+    next_opened: int = None
     processing: int = None
+    first_root: int = None
+    discarded: bool = False
 
     def waiting(self):
-        return self.processing is None and any(c is not None for c in self.complete)
+        return (not self.discarded and self.processing is None
+                and any(c is not None for c in self.complete))
 
     def ready_cycle(self):
         """Cycle in which it goes ahead, at the latest, from the completions so far."""
@@ -516,27 +542,48 @@ class OpenedRepetition:
             return max(cycles)
         return min(cycles) + GATHER_CYCLES
 
+    def marked(self, cycle):
+        """Whether some share is complete or held in the cycle."""
+        if any(c is not None and c <= cycle for c in self.complete):
+            return True
+        return any(h is not None and h <= cycle and (e is None or e > cycle)
+                   for h, e in zip(self.held, self.hold_ended))
+
+    def writers(self, cycle):
+        """Antennas whose written start has not yet been ended by their 139th subcarrier or next start."""
+        return sum(1 for w, e in zip(self.written, self.ended)
+                   if w is not None and w <= cycle and (e is None or e > cycle))
+
+    def release(self, roots):
+        """Last cycle in which the half is kept for the roots."""
+        return self.first_root + (roots - 1) * ROOT_CYCLES + RELEASE_CYCLES
+
 
 class Capture:
     """The four subcarrier buffers and the scheduler's count of starts, from the arm on.
 
     The first start after the arm opens a repetition in half 0, and a start
     at least START_SPACING cycles after the start that opened the newest
-    repetition opens the next one in the other half. Each antenna writes its
+    repetition opens the next one, in the other half unless that half is
+    taken, then in the newest one's half, or nowhere. Each antenna writes its
     first start within START_SPACING cycles of that opening start, and the
     subcarriers after it, into the newest repetition. Opening a repetition
-    ends a write into the half that it reopens, and a write into the other
-    half goes on.
+    ends every share in the half that it reopens, and a write into the other
+    half goes on. A share whose 139th subcarrier comes less than
+    START_SPACING cycles after the next opening is held until the antenna's
+    next start.
     """
 
     def __init__(self, roots):
         self.roots = roots
-        self.half = 1
+        self.halves = [None, None]
         self.newest = None
         self.repetitions = []
         self.started = [False] * ANTENNAS
         self.count = [0] * ANTENNAS
         self.target = [None] * ANTENNAS
+        self.writing = [None] * ANTENNAS
+        self.holding = [None] * ANTENNAS
         self.opening = True
 
     def stop_opening(self):
@@ -544,20 +591,55 @@ class Capture:
         # a first start that joins the newest one is still written.
         self.opening = False
 
+    def taken(self, repetition, cycle, waiting_edges, release_shift):
+        if repetition is None or repetition.discarded:
+            return False
+        if repetition.processing is not None:
+            return cycle <= repetition.release(self.roots) + release_shift
+        return repetition.marked(cycle - waiting_edges)
+
+    def placement(self, cycle, waiting_edges=WAITING_EDGES, writing_edges=WRITING_EDGES, release_shift=0):
+        """Half in which a start in the cycle opens a repetition, or None."""
+        newest = self.newest
+        if not self.taken(self.halves[newest.half ^ 1], cycle, waiting_edges, release_shift):
+            return newest.half ^ 1
+        if (self.taken(newest, cycle, waiting_edges, release_shift)
+                or newest.writers(cycle - writing_edges) > 1):
+            return None
+        return newest.half
+
     def open(self, cycle):
-        self.half ^= 1
-        for earlier in self.repetitions:
-            if earlier.half != self.half:
-                continue
-            if earlier.waiting():
-                raise ValueError(f"cycle {cycle}: a repetition opens in the half of one that waits to go ahead")
-            if (earlier.processing is not None
-                    and cycle <= earlier.processing + self.roots * ROOT_CYCLES + ROOT_START_MARGIN):
-                raise ValueError(f"cycle {cycle}: a repetition opens in the half whose roots still run")
-        self.newest = OpenedRepetition(self.half, cycle)
+        half = 0
+        if self.newest is not None:
+            half = self.placement(cycle)
+            for variant in ((WAITING_EDGES - SHARE_MARGIN, WRITING_EDGES, 0),
+                            (WAITING_EDGES + SHARE_MARGIN, WRITING_EDGES, 0),
+                            (WAITING_EDGES, WRITING_EDGES - SHARE_MARGIN, 0),
+                            (WAITING_EDGES, WRITING_EDGES + SHARE_MARGIN, 0),
+                            (WAITING_EDGES, WRITING_EDGES, -SHARE_MARGIN),
+                            (WAITING_EDGES, WRITING_EDGES, SHARE_MARGIN)):
+                if self.placement(cycle, *variant) != half:
+                    raise ValueError(f"cycle {cycle}: where a start opens a repetition hangs on a few cycles")
+            if half is None:
+                return
+            self.newest.next_opened = cycle
+        if self.halves[half] is not None:
+            self.halves[half].discarded = True
+        self.newest = OpenedRepetition(half, cycle)
+        self.halves[half] = self.newest
         self.repetitions.append(self.newest)
-        self.target = [None if target is not None and target.half == self.half else target
-                       for target in self.target]
+        for antenna in range(ANTENNAS):
+            if self.target[antenna] is not None and self.target[antenna].discarded:
+                self.target[antenna] = None
+            held = self.holding[antenna]
+            if held is not None and held.discarded:
+                held.hold_ended[antenna] = cycle
+                self.holding[antenna] = None
+
+    def end_write(self, antenna, cycle):
+        if self.writing[antenna] is not None:
+            self.writing[antenna].ended[antenna] = cycle
+            self.writing[antenna] = None
 
     def take(self, cycle, events):
         """Events of one cycle, (antenna, start, sample, stream repetition) each. Returns the input error."""
@@ -568,27 +650,45 @@ class Capture:
             if self.opening and (self.newest is None or cycle - self.newest.opened >= START_SPACING):
                 self.open(cycle)
             for antenna, stream_index in starting:
+                self.end_write(antenna, cycle)
+                held = self.holding[antenna]
+                if held is not None:
+                    held.hold_ended[antenna] = cycle
+                    held.complete[antenna] = cycle
+                    self.holding[antenna] = None
                 self.started[antenna] = True
                 self.count[antenna] = 0
                 self.target[antenna] = None
                 if (self.newest is not None and cycle - self.newest.opened < START_SPACING
                         and self.newest.sources[antenna] is None):
                     self.newest.sources[antenna] = stream_index
+                    self.newest.written[antenna] = cycle
                     self.target[antenna] = self.newest
+                    self.writing[antenna] = self.newest
 
-        for antenna, _, sample, _ in events:
+        for antenna, start, sample, _ in events:
             if not self.started[antenna]:
                 continue
+            held = self.holding[antenna]
+            if held is not None and not start:
+                held.hold_ended[antenna] = cycle
+                self.holding[antenna] = None
             self.count[antenna] += 1
             if self.count[antenna] > SUBCARRIERS:
                 error = True
                 continue
+            if self.count[antenna] == SUBCARRIERS:
+                self.end_write(antenna, cycle)
             repetition = self.target[antenna]
             if repetition is not None:
                 repetition.samples[antenna].append(sample)
                 if self.count[antenna] == SUBCARRIERS:
-                    repetition.complete[antenna] = cycle
                     self.target[antenna] = None
+                    if repetition is not self.newest and cycle - repetition.next_opened < START_SPACING:
+                        repetition.held[antenna] = cycle
+                        self.holding[antenna] = repetition
+                    else:
+                        repetition.complete[antenna] = cycle
         return error
 
     def next_ready(self, busy_until):
@@ -749,6 +849,7 @@ class GinanPrd:
         processed = 0
         timeout = False
         busy_until = -1
+        last_root = None
         self.trace = []
         self.stream_log = []
 
@@ -760,7 +861,7 @@ class GinanPrd:
         going = []
 
         def go_ahead(repetition, cycle):
-            nonlocal processed, last_processing, busy_until, timeout
+            nonlocal processed, last_processing, busy_until, timeout, last_root
             index = cycle // symbol_cycles
             if index - last_processing > TIMEOUT_REPETITIONS:
                 timeout = True
@@ -773,6 +874,12 @@ class GinanPrd:
             repetition.processing = cycle
             last_processing = index
             busy_until = cycle + configuration.roots * ROOT_CYCLES
+
+            # A repetition that waited for the one before starts its roots a little later in the design.
+            repetition.first_root = repetition.ready_cycle() + ROOT_DELAY
+            if last_root is not None:
+                repetition.first_root = max(repetition.first_root, last_root + WAITED_ROOT_GAP)
+            last_root = repetition.first_root + (configuration.roots - 1) * ROOT_CYCLES
             processed += 1
             if processed == configuration.repetitions:
                 capture.stop_opening()
@@ -785,8 +892,8 @@ class GinanPrd:
             still reach its later roots, so the roots are summed only once
             the last one has started.
             """
-            while going and (cycle is None or going[0][1] + (configuration.roots - 1) * ROOT_CYCLES
-                             + ROOT_START_MARGIN < cycle):
+            while going and (cycle is None or going[0][0].first_root + (configuration.roots - 1) * ROOT_CYCLES
+                             + ROOT_START_MARGIN - ROOT_DELAY < cycle):
                 decide_repetition(*going.pop(0))
 
         def decide_repetition(repetition, cycle, index, k):
@@ -800,7 +907,8 @@ class GinanPrd:
                 if completed is not None:
                     for slot in slots:
                         root_start = cycle + slot * ROOT_CYCLES
-                        if root_start < completed <= root_start + ROOT_START_MARGIN:
+                        band_end = repetition.first_root + slot * ROOT_CYCLES + ROOT_START_MARGIN - ROOT_DELAY
+                        if root_start < completed <= band_end:
                             raise ValueError(f"antenna {antenna} completes at cycle {completed}, "
                                              f"at the start of root {slot} in cycle {root_start}")
                         if completed <= root_start:

@@ -571,17 +571,19 @@ def test_late_antenna_within_the_gathering_cycles(behind, contributes):
     assert end["input_error"] == 0
 
 
-def test_stray_start_leaves_a_late_write_in_the_other_half():
+def test_stray_start_holds_a_late_share_until_its_next_start():
     # Antenna 3 starts 250 cycles after the others with its subcarriers over 300 cycles, and antenna 0 sends
     # a stray start 400 cycles after the start of repetition 2, which opens the other half while antenna 3
-    # still writes. Antenna 3 completes in cycle 749 of each symbol, after the first two roots have started.
+    # still writes. Antenna 3's 139th subcarrier of repetition 2 comes 149 cycles after that opening, so its
+    # share is held until its next start, after the last root. In every other repetition it completes in cycle
+    # 749 of its symbol, after the first two roots have started.
     configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 3})
     stream = fault_stream(3, 450, span=300)
     burst = stream[1][0]
     stream[1][0] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]), burst.cycles + (600,), (0, 139))
     model, end, _ = fault_run(stream, configuration)
-    assert sources(model) == [[r] * 4 for r in range(5)]
-    assert [trace.first_roots for trace in model.trace] == [[0, 0, 0, 2]] * 5
+    assert sources(model) == own_except(3, 1)
+    assert [trace.first_roots for trace in model.trace] == [[0, 0, 0, 2], [0, 0, 0, 3]] + [[0, 0, 0, 2]] * 3
     assert end["input_error"] == 1
 
 
@@ -641,3 +643,144 @@ def test_subcarriers_of_two_repetitions_must_not_overlap():
     stream = fault_stream(1, 200, span=1025)
     with pytest.raises(ValueError):
         fault_run(stream)
+
+
+# Held shares and openings of release 1.5
+
+HELD = g.Configuration(**{**FAULTS.__dict__, "roots": 3, "repetitions": 4, "accept": [0xFFFF] * 3 + [0] * 9})
+
+
+def held_stream(timing, seed=93):
+    """Every antenna a carries a preamble of slot (a mod 3)'s root and noise, with its first subcarrier and its
+    139th in the cycles that timing gives."""
+    generator = np.random.default_rng(seed)
+    stream = []
+    for r in range(1, 5):
+        bursts = []
+        for a, (first, last) in enumerate(timing):
+            received = 200 * g.preamble_spectrum(a % 3 + 1, 0, 5 + 7 * r + 40 * a)
+            received = received + 40 * (generator.standard_normal(139) + 1j * generator.standard_normal(139))
+            bursts.append(g.Burst(True, g.quantize(received), spread(first, last - first + 1)))
+        stream.append(bursts)
+    return stream
+
+
+def test_lost_subcarrier_then_lost_start_is_held_and_discarded():
+    # Antenna 1's first subcarrier of repetition 3 comes without a start on the edge that opens repetition 3,
+    # as the 139th of its share of repetition 2, which is held and then discarded by the next subcarrier.
+    stream = held_stream([(200, 760)] * 4)
+    burst = stream[1][1]
+    stream[1][1] = g.Burst(True, burst.samples[:138], burst.cycles[:138])
+    stream[2][1] = g.Burst(False, stream[2][1].samples, stream[2][1].cycles)
+    model, end, _ = fault_run(stream, HELD)
+    assert sources(model) == [[0, 0, 0, 0], [1, None, 1, 1], [2, None, 2, 2], [3, 3, 3, 3]]
+    assert end["repetitions"] == 4 and end["input_error"] == 1 and end["timeout"] == 0
+
+
+def test_held_share_completes_at_the_next_start():
+    # Antenna 0 starts 200 cycles after the others and its 139th subcarrier comes five cycles after the next
+    # opening, after the second root has started. Held, it completes with its next start, before the third.
+    stream = held_stream([(400, 1229)] + [(200, 936)] * 3)
+    model, end, _ = fault_run(stream, HELD)
+    assert sources(model) == [[r] * 4 for r in range(4)]
+    assert [trace.first_roots[0] for trace in model.trace] == [2, 2, 2, 1]
+    assert end["input_error"] == 0
+
+    # a subcarrier without a start before that next start discards the share
+    burst = stream[1][0]
+    stream[1][0] = g.Burst(False, np.vstack([burst.samples[:1], burst.samples]), (300,) + burst.cycles)
+    model, end, _ = fault_run(stream, HELD)
+    assert [row[0] for row in sources(model)] == [None, None, 2, 3]
+    assert end["input_error"] == 1
+
+
+def test_stray_start_reuses_the_newest_half_while_the_other_is_processed():
+    # Antenna 2's stray start 700 cycles into repetition 2 opens a repetition in the half of repetition 1. The
+    # start of repetition 3 comes while repetition 2's roots run, so it reopens the stray repetition's half.
+    stream = held_stream([(200, 800)] * 4)
+    burst = stream[1][2]
+    stream[1][2] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]), burst.cycles + (900,), (0, 139))
+    model, end, _ = fault_run(stream, HELD)
+    assert sources(model) == [[r] * 4 for r in range(4)]
+    assert [trace.first_roots for trace in model.trace] == [[0] * 4] * 4
+    assert end["input_error"] == 1
+
+
+def stray_in_repetition_2(subcarrier, antenna=1):
+    """The stream with a start on the antenna's given subcarrier of repetition 2, and the cycle of that start."""
+    stream = held_stream([(200, 800)] * 4)
+    burst = stream[1][antenna]
+    stream[1][antenna] = g.Burst(True, burst.samples, burst.cycles, (0, subcarrier))
+    return stream, 1024 + burst.cycles[subcarrier]
+
+
+def test_stray_start_opens_nothing_while_several_antennas_write():
+    # Repetition 1 keeps its half until cycle 1588, and every antenna still writes repetition 2.
+    stream, cycle = stray_in_repetition_2(69)
+    assert cycle == 1524
+    model, end, _ = fault_run(stream, HELD)
+    assert sources(model) == [[0] * 4, [1, None, 1, 1], [2] * 4, [3] * 4]
+    assert end["repetitions"] == 4 and end["input_error"] == 1
+
+
+@pytest.mark.parametrize("subcarrier, cycle", [(83, 1584), (84, 1589), (85, 1593)])
+def test_stray_start_at_the_end_of_processing(subcarrier, cycle):
+    # Within two cycles of 1588, the last cycle in which repetition 1 keeps its half, the outcome is left open.
+    # Before it the stray start opens nothing, and after it it opens a repetition that is skipped.
+    stream, found = stray_in_repetition_2(subcarrier)
+    assert found == cycle
+    if abs(cycle - 1588) <= g.SHARE_MARGIN:
+        with pytest.raises(ValueError):
+            fault_run(stream, HELD)
+        return
+    model, _, _ = fault_run(stream, HELD)
+    assert sources(model) == [[0] * 4, [1, None, 1, 1], [2] * 4, [3] * 4]
+
+
+def capture_events(capture, events):
+    """Feeds (cycle, antenna, start) events to a capture, one subcarrier of zeros each."""
+    error = False
+    by_cycle = {}
+    for cycle, antenna, start in events:
+        by_cycle.setdefault(cycle, []).append((antenna, start, np.zeros(2, dtype=np.int64), 0))
+    for cycle in sorted(by_cycle):
+        error = capture.take(cycle, by_cycle[cycle]) or error
+    return error
+
+
+def subcarriers(antenna, first, count, start=True):
+    return [(first + n, antenna, start and n == 0) for n in range(count)]
+
+
+@pytest.mark.parametrize("second, outcome", [(540, 1), (553, None), (530, 1)])
+def test_reuse_counts_the_antennas_still_writing(second, outcome):
+    # Repetition A in half 0 is complete and waits. Antennas 0 and 1 open and join B in half 1, antenna 1 starts
+    # again on the given cycle, which ends its write, and antenna 2's start on cycle 557 finds antenna 0 alone
+    # still writing B unless that second start came within a few cycles of the bound.
+    capture = g.Capture(1)
+    events = [event for a in range(4) for event in subcarriers(a, 0, 139)]
+    events += subcarriers(0, 300, 100) + subcarriers(1, 310, 100)
+    events += [(second, 1, True), (557, 2, True)]
+    if outcome is None:
+        with pytest.raises(ValueError):
+            capture_events(capture, events)
+        return
+    capture_events(capture, events)
+    assert [r.half for r in capture.repetitions] == [0, 1, outcome]
+    assert capture.repetitions[1].discarded and not capture.repetitions[0].discarded
+
+
+@pytest.mark.parametrize("last, outcome", [(540, 1), (553, None), (562, 0)])
+def test_held_or_complete_share_keeps_its_half(last, outcome):
+    # Antenna 0 writes repetition A in half 0 and its 139th subcarrier comes on the given cycle, after B opened
+    # in half 1 on cycle 300. Antenna 2's start on cycle 557 then reuses B's half while A holds a share, and
+    # takes A's half when it does not.
+    capture = g.Capture(1)
+    events = [(n * (last // 138) if n < 138 else last, 0, n == 0) for n in range(139)]
+    events += subcarriers(1, 300, 100) + [(557, 2, True)]
+    if outcome is None:
+        with pytest.raises(ValueError):
+            capture_events(capture, events)
+        return
+    capture_events(capture, events)
+    assert [r.half for r in capture.repetitions] == [0, 1, outcome]
