@@ -762,6 +762,116 @@ def start_faults():
     return fault_occasions("start_faults", [Occasion(fault_settings(), stream, None, sources)])
 
 
+
+# Held shares and refused openings
+#
+# Three roots and four repetitions, with each repetition's 139th subcarrier span cycles after its start, so
+# that the shares end near the next opening or while the roots of the repetition before still run.
+HELD_ROOTS = 3
+HELD_REPETITIONS = 4
+
+
+def held_settings():
+    return fault_settings(HELD_REPETITIONS, HELD_ROOTS)
+
+
+def timed_span(span):
+    """spread's span argument for a 139th subcarrier span cycles after the first."""
+    return span + 1
+
+
+def slot_user_stream(antenna, generator, span, slot=2):
+    """Antenna a carries a preamble of slot's root at amplitude 300 whose delay grows by 19 samples a
+    repetition, and the others noise of rms 40, every antenna with its 139th subcarrier span cycles after its
+    first."""
+    stream = []
+    for repetition in range(1, HELD_REPETITIONS + 1):
+        bursts = [g.Burst(True, noise(generator), spread(FAULT_FIRST, timed_span(span))) for _ in range(g.ANTENNAS)]
+        samples = g.quantize(300 * g.preamble_spectrum(slot + 1, 0, 10 + 19 * repetition))
+        bursts[antenna] = g.Burst(True, samples, spread(FAULT_FIRST, timed_span(span)))
+        stream.append(bursts)
+    return stream
+
+
+def every_slot_stream(generator, timing):
+    """Every antenna a carries a preamble of slot (a mod 3)'s root at amplitude 200 with a delay of
+    5 + 7r + 40a samples, and noise of rms 40. timing gives each antenna's first cycle and the cycles from it
+    to its 139th subcarrier."""
+    stream = []
+    for repetition in range(1, HELD_REPETITIONS + 1):
+        bursts = []
+        for antenna, (first, span) in enumerate(timing):
+            received = 200 * g.preamble_spectrum(antenna % HELD_ROOTS + 1, 0, 5 + 7 * repetition + 40 * antenna)
+            received = received + 40.0 * (generator.standard_normal(g.SUBCARRIERS)
+                                          + 1j * generator.standard_normal(g.SUBCARRIERS))
+            bursts.append(g.Burst(True, g.quantize(received), spread(first, timed_span(span))))
+        stream.append(bursts)
+    return stream
+
+
+def nearest_subcarrier(burst, cycle):
+    return min(range(len(burst.cycles)), key=lambda n: abs(burst.cycles[n] - cycle))
+
+
+def held_shares():
+    # 1. Antenna a sends only 138 subcarriers of repetition 2 and its first subcarrier of repetition 3 without a
+    #    start. That subcarrier is its 139th, sampled on the edge that opens repetition 3, so the share of
+    #    repetition 2 is held, and the next subcarrier, without a start, discards it. Antenna a contributes
+    #    zero to repetitions 2 and 3, with the input error flag.
+    # 2. Antenna a starts 200 cycles after the others, whose 139th subcarrier comes 736 cycles after their
+    #    start, and its own 139th comes five cycles after the next opening, so its share is held and completes
+    #    with its next start, after the second root has started and before the third. In the last repetition
+    #    no repetition opens after it, and its share completes at once, before the second root.
+    generator = np.random.default_rng(2101)
+    occasions = []
+    for antenna in range(g.ANTENNAS):
+        stream = slot_user_stream(antenna, generator, 560)
+        burst = stream[1][antenna]
+        stream[1][antenna] = g.Burst(True, burst.samples[:g.SUBCARRIERS - 1], burst.cycles[:g.SUBCARRIERS - 1])
+        stream[2][antenna] = lose_start(stream[2][antenna], generator)
+        sources = without(without(own_data(HELD_REPETITIONS), antenna, 1), antenna, 2)
+        occasions.append(Occasion(held_settings(), stream, None, sources))
+
+    late = FAULT_FIRST + 200
+    late_span = fault_settings().symbol_cycles + FAULT_FIRST + 5 - late
+    for antenna in range(g.ANTENNAS):
+        timing = [(FAULT_FIRST, 736)] * g.ANTENNAS
+        timing[antenna] = (late, late_span)
+        stream = every_slot_stream(generator, timing)
+        first_roots = [[0] * g.ANTENNAS for _ in range(HELD_REPETITIONS)]
+        for row in first_roots:
+            row[antenna] = 2
+        first_roots[-1][antenna] = 1
+        occasions.append(Occasion(held_settings(), stream, None, own_data(HELD_REPETITIONS), first_roots))
+    return fault_occasions("held_shares", occasions)
+
+
+def stray_roots():
+    # 1. Every antenna completes repetition 2 600 cycles after its start, and antenna s sends one more
+    #    subcarrier with a start 700 cycles after it, which opens a repetition in the half of repetition 1.
+    #    The stream's start of repetition 3 comes 324 cycles later, while the roots of repetition 2 still run,
+    #    so it opens in the stray repetition's half, where only antenna s is still writing. Every antenna
+    #    contributes its own data to every repetition, and antenna s's next start is an input error.
+    # 2. Antenna s's subcarrier 300 cycles after the start of repetition 2 carries a start while the roots of
+    #    repetition 1 still run and every antenna still writes repetition 2, so the start opens nothing. Only
+    #    antenna s loses its share of repetition 2, with the input error flag.
+    generator = np.random.default_rng(2201)
+    occasions = []
+    for antenna in range(g.ANTENNAS):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS)
+        burst = stream[1][antenna]
+        stream[1][antenna] = g.Burst(True, np.vstack([burst.samples, noise(generator, 1)]),
+                                     burst.cycles + (burst.cycles[0] + 700,), (0, g.SUBCARRIERS))
+        occasions.append(Occasion(held_settings(), stream, None, own_data(HELD_REPETITIONS)))
+
+    for antenna in range(g.ANTENNAS):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS)
+        burst = stream[1][antenna]
+        stray = nearest_subcarrier(burst, FAULT_FIRST + 300)
+        stream[1][antenna] = g.Burst(True, burst.samples, burst.cycles, (0, stray))
+        occasions.append(Occasion(held_settings(), stream, None, without(own_data(HELD_REPETITIONS), antenna, 1)))
+    return fault_occasions("stray_roots", occasions)
+
 def registers():
     model = g.GinanPrd()
     values = [(address, model.read(address)[1]) for address in g.READABLE_ADDRESSES]
@@ -772,7 +882,7 @@ def registers():
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
          refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
-         start_faults, registers]
+         start_faults, held_shares, stray_roots, registers]
 
 
 def main():
