@@ -793,12 +793,12 @@ def slot_user_stream(antenna, generator, span, slot=2):
     return stream
 
 
-def every_slot_stream(generator, timing):
+def every_slot_stream(generator, timing, repetitions=HELD_REPETITIONS):
     """Every antenna a carries a preamble of slot (a mod 3)'s root at amplitude 200 with a delay of
     5 + 7r + 40a samples, and noise of rms 40. timing gives each antenna's first cycle and the cycles from it
     to its 139th subcarrier."""
     stream = []
-    for repetition in range(1, HELD_REPETITIONS + 1):
+    for repetition in range(1, repetitions + 1):
         bursts = []
         for antenna, (first, span) in enumerate(timing):
             received = 200 * g.preamble_spectrum(antenna % HELD_ROOTS + 1, 0, 5 + 7 * repetition + 40 * antenna)
@@ -872,6 +872,91 @@ def stray_roots():
         occasions.append(Occasion(held_settings(), stream, None, without(own_data(HELD_REPETITIONS), antenna, 1)))
     return fault_occasions("stray_roots", occasions)
 
+
+def start_on(stream, antenna, repetition, cycle):
+    """Moves the antenna's subcarrier nearest the cycle of its symbol onto it and gives it a start."""
+    burst = stream[repetition][antenna]
+    n = nearest_subcarrier(burst, cycle)
+    cycles = burst.cycles[:n] + (cycle,) + burst.cycles[n + 1:]
+    starts = (0, n) if n else (0,)
+    stream[repetition][antenna] = g.Burst(True, burst.samples, cycles, starts)
+
+
+def add_starts(stream, antenna, repetition, cycles, generator):
+    """Adds one subcarrier with a start in each of the cycles, after the antenna's others."""
+    burst = stream[repetition][antenna]
+    count = len(burst.samples)
+    stream[repetition][antenna] = g.Burst(True, np.vstack([burst.samples, noise(generator, len(cycles))]),
+                                          burst.cycles + tuple(cycles),
+                                          (0,) + tuple(range(count, count + len(cycles))))
+
+
+def opening_bounds():
+    # Outcomes a few cycles either side of the bounds of the held share and of the openings, each outside the
+    # band in which the model refuses. Five repetitions are sent for four, so that an occasion that loses one
+    # still processes four, and the fifth of the others arrives while their last repetition is processed.
+    # Repetition 1 keeps its half until cycle 1588 (cycle 564 of symbol 1) in the first four occasions.
+    # 1. Antennas 1 and 2 send a start on cycle 1585, while every antenna writes repetition 2, which opens
+    #    nothing. Both lose repetition 2.
+    # 2. The same on cycle 1591 opens a repetition in the half of repetition 1 with both still writing it, so
+    #    the start of repetition 3 opens nothing, and the stream's repetitions 4 and 5 are processed as 3 and 4.
+    # 3. Antenna 0 sends a stray start on cycle 1924, antenna 1 joins it on cycle 1974 and starts again on
+    #    cycle 2173, and antenna 2's start on cycle 2180 finds antenna 0 alone still writing, so it opens a
+    #    repetition in the stray repetition's half. Antenna 2's start of repetition 3 is then a second start,
+    #    so antenna 2 contributes zero to repetition 3.
+    # 4. The same with antenna 1's second start on cycle 2179, so that two antennas still write and antenna
+    #    2's start opens nothing. Repetition 3 then opens in the stray half with every antenna.
+    # 5. Antenna 0 starts 255 cycles after the others, and its 139th subcarrier comes on the edge that opens
+    #    the next repetition, so its share is held until its next start and it reaches the third root. In the
+    #    last repetition no start opens a repetition, and its share completes at once.
+    # 6. The same one cycle earlier completes at once, and antenna 0 reaches the second root.
+    # 7. Antenna 0 starts 200 cycles after the others with its 139th five cycles after the next opening, and
+    #    sends nothing in repetition 2. Its held share of repetition 1 completes only with its start of
+    #    repetition 3, after every root, so it contributes zero to repetitions 1 and 2.
+    # 8. Antenna 3 starts 250 cycles after the others and antenna 0's stray start 400 cycles into repetition
+    #    2 opens a repetition 149 cycles before antenna 3's 139th subcarrier, which is held until antenna 3's
+    #    next start, after the last root of repetition 2.
+    generator = np.random.default_rng(2301)
+    repetitions = HELD_REPETITIONS + 1
+    settings = held_settings()
+    own = own_data(repetitions)[:HELD_REPETITIONS]
+    occasions = []
+
+    for cycle in (1585, 1591):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS, repetitions)
+        for antenna in (1, 2):
+            start_on(stream, antenna, 1, cycle - settings.symbol_cycles)
+        sources = without(without(own, 1, 1), 2, 1)
+        if cycle == 1591:
+            sources = sources[:2] + own_data(repetitions)[3:]
+        occasions.append(Occasion(settings, stream, None, sources))
+
+    for again, sources in ((2173, without(own, 2, 2)), (2179, own)):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS, repetitions)
+        add_starts(stream, 0, 1, [900], generator)
+        add_starts(stream, 1, 1, [950, again - settings.symbol_cycles], generator)
+        add_starts(stream, 2, 1, [2180 - settings.symbol_cycles], generator)
+        occasions.append(Occasion(settings, stream, None, sources))
+
+    opening = settings.symbol_cycles + FAULT_FIRST
+    for last, root in ((opening, 2), (opening - 1, 1)):
+        late = FAULT_FIRST + g.START_SPACING - 1
+        stream = every_slot_stream(generator, [(late, last - late)] + [(FAULT_FIRST, 736)] * 3, repetitions)
+        first_roots = [[root, 0, 0, 0] for _ in range(HELD_REPETITIONS)]
+        first_roots[-1][0] = 1
+        occasions.append(Occasion(settings, stream, None, own, first_roots))
+
+    stream = every_slot_stream(generator, [(FAULT_FIRST + 200, 829)] + [(FAULT_FIRST, 736)] * 3, repetitions)
+    stream[1][0] = g.Burst(False, NO_SAMPLES, ())
+    first_roots = [[0, 0, 0, 0], [0, 0, 0, 0], [2, 0, 0, 0], [1, 0, 0, 0]]
+    occasions.append(Occasion(settings, stream, None, without(without(own, 0, 0), 0, 1), first_roots))
+
+    stream = every_slot_stream(generator, [(FAULT_FIRST, 179)] * 3 + [(FAULT_FIRST + 250, 299)], repetitions)
+    add_starts(stream, 0, 1, [FAULT_FIRST + 400], generator)
+    first_roots = [[0, 0, 0, 2], [0, 0, 0, 0], [0, 0, 0, 2], [0, 0, 0, 2]]
+    occasions.append(Occasion(settings, stream, None, without(own, 3, 1), first_roots))
+    return fault_occasions("opening_bounds", occasions)
+
 def registers():
     model = g.GinanPrd()
     values = [(address, model.read(address)[1]) for address in g.READABLE_ADDRESSES]
@@ -882,7 +967,7 @@ def registers():
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
          refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
-         start_faults, held_shares, stray_roots, registers]
+         start_faults, held_shares, stray_roots, opening_bounds, registers]
 
 
 def main():
