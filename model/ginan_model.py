@@ -466,14 +466,38 @@ ROOT_START_MARGIN = 8
 # Root timing of the design
 ROOT_DELAY = 5
 WAITED_ROOT_GAP = 272
-RELEASE_CYCLES = 271
+RELEASE_CYCLES = 160
 
-# Edges before an opening on which a share counts as complete, held or still
-# being written, and the band around those bounds and the end of a half's
-# processing in which the model refuses to decide.
-WAITING_EDGES = 3
+# A half is in use from SETTLED_EDGES after its first share completes or is
+# held, and, for the older half, while a share is written, from WRITING_EDGES
+# after its start up to SETTLED_EDGES after its 139th subcarrier or next
+# start, so that a share's 139th hands the half from the one bound to the
+# other on the same edge. The model refuses to decide within SHARE_MARGIN
+# cycles of these bounds, of the end of a half's processing and of the end of
+# the older half's writing, and where a hold begins that close to a
+# repetition going ahead or a held share's last edge.
+SETTLED_EDGES = 3
 WRITING_EDGES = 4
 SHARE_MARGIN = 2
+
+
+@dataclass(frozen=True)
+class Bounds:
+    settled: int = SETTLED_EDGES
+    writing: int = WRITING_EDGES
+    release: int = 0
+    older_writing: int = 0
+    discarded_holds: bool = True
+
+    @classmethod
+    def variants(cls):
+        """The bounds moved by SHARE_MARGIN each way, one at a time."""
+        found = [cls(discarded_holds=False)]
+        for name, value in (("settled", SETTLED_EDGES), ("writing", WRITING_EDGES), ("release", 0),
+                            ("older_writing", 0)):
+            for shift in (-SHARE_MARGIN, SHARE_MARGIN):
+                found.append(cls(**{name: value + shift}))
+        return found
 
 
 @dataclass
@@ -531,28 +555,51 @@ class OpenedRepetition:
     first_root: int = None
     discarded: bool = False
 
-    def waiting(self):
+    def holding(self):
+        return any(h is not None and e is None for h, e in zip(self.held, self.hold_ended))
+
+    def pending(self):
+        """Whether it has not gone ahead and a share is complete or held."""
         return (not self.discarded and self.processing is None
-                and any(c is not None for c in self.complete))
+                and (self.holding() or any(c is not None for c in self.complete)))
 
     def ready_cycle(self):
-        """Cycle in which it goes ahead, at the latest, from the completions so far."""
-        cycles = [c for c in self.complete if c is not None]
-        if len(cycles) == ANTENNAS and max(cycles) <= min(cycles) + GATHER_CYCLES:
-            return max(cycles)
-        return min(cycles) + GATHER_CYCLES
+        """Cycle in which it goes ahead, at the latest, from the shares settled so far.
 
-    def marked(self, cycle):
-        """Whether some share is complete or held in the cycle."""
+        None while a share is held or none is complete. The repetition never
+        goes ahead while a share is held, and then does when the last hold
+        ends.
+        """
+        cycles = [c for c in self.complete if c is not None]
+        if self.holding() or not cycles:
+            return None
+        holds = [(h, e) for h, e in zip(self.held, self.hold_ended) if h is not None]
+        ready = min(cycles) + GATHER_CYCLES
+        if len(cycles) == ANTENNAS and max(cycles) <= ready:
+            ready = max(cycles)
+        candidates = [ready]
+        while True:
+            covering = [e for h, e in holds if h <= ready < e]
+            if not covering:
+                break
+            ready = max(covering)
+            candidates.append(ready)
+        for h, e in holds:
+            if any(abs(h - c) <= SHARE_MARGIN for c in candidates if c != e):
+                raise ValueError(f"a share held in cycle {h} decides whether its repetition goes ahead")
+        return ready
+
+    def marked(self, cycle, discarded_holds=True):
+        """Whether some share has completed or been held by the cycle."""
         if any(c is not None and c <= cycle for c in self.complete):
             return True
-        return any(h is not None and h <= cycle and (e is None or e > cycle)
+        return any(h is not None and h <= cycle and (discarded_holds or e is None or e > cycle)
                    for h, e in zip(self.held, self.hold_ended))
 
-    def writers(self, cycle):
-        """Antennas whose written start has not yet been ended by their 139th subcarrier or next start."""
+    def writers(self, cycle, bounds):
+        """Antennas that count as still writing their share in the cycle."""
         return sum(1 for w, e in zip(self.written, self.ended)
-                   if w is not None and w <= cycle and (e is None or e > cycle))
+                   if w is not None and w + bounds.writing <= cycle and (e is None or cycle <= e + bounds.settled))
 
     def release(self, roots):
         """Last cycle in which the half is kept for the roots."""
@@ -564,18 +611,19 @@ class Capture:
 
     The first start after the arm opens a repetition in half 0, and a start
     at least START_SPACING cycles after the start that opened the newest
-    repetition opens the next one, in the other half unless that half is
-    taken, then in the newest one's half, or nowhere. Each antenna writes its
+    repetition opens the next one, in the other half unless that half is in
+    use, then in the newest one's half, or nowhere. Each antenna writes its
     first start within START_SPACING cycles of that opening start, and the
     subcarriers after it, into the newest repetition. Opening a repetition
     ends every share in the half that it reopens, and a write into the other
     half goes on. A share whose 139th subcarrier comes less than
     START_SPACING cycles after the next opening is held until the antenna's
-    next start.
+    next start, or until START_SPACING cycles after that opening.
     """
 
-    def __init__(self, roots):
+    def __init__(self, roots, symbol_cycles):
         self.roots = roots
+        self.symbol_cycles = symbol_cycles
         self.halves = [None, None]
         self.newest = None
         self.repetitions = []
@@ -584,6 +632,7 @@ class Capture:
         self.target = [None] * ANTENNAS
         self.writing = [None] * ANTENNAS
         self.holding = [None] * ANTENNAS
+        self.ran_out = [None] * ANTENNAS
         self.opening = True
 
     def stop_opening(self):
@@ -591,20 +640,24 @@ class Capture:
         # a first start that joins the newest one is still written.
         self.opening = False
 
-    def taken(self, repetition, cycle, waiting_edges, release_shift):
+    def in_use(self, repetition, cycle, bounds, older):
         if repetition is None or repetition.discarded:
             return False
         if repetition.processing is not None:
-            return cycle <= repetition.release(self.roots) + release_shift
-        return repetition.marked(cycle - waiting_edges)
+            if cycle <= repetition.release(self.roots) + bounds.release:
+                return True
+        elif repetition.marked(cycle - bounds.settled, bounds.discarded_holds):
+            return True
+        # the older half also while a share is written, for at most a symbol and START_SPACING cycles
+        return (older and cycle - repetition.opened < self.symbol_cycles + START_SPACING + bounds.older_writing
+                and repetition.writers(cycle, bounds) > 0)
 
-    def placement(self, cycle, waiting_edges=WAITING_EDGES, writing_edges=WRITING_EDGES, release_shift=0):
+    def placement(self, cycle, bounds=Bounds()):
         """Half in which a start in the cycle opens a repetition, or None."""
         newest = self.newest
-        if not self.taken(self.halves[newest.half ^ 1], cycle, waiting_edges, release_shift):
+        if not self.in_use(self.halves[newest.half ^ 1], cycle, bounds, older=True):
             return newest.half ^ 1
-        if (self.taken(newest, cycle, waiting_edges, release_shift)
-                or newest.writers(cycle - writing_edges) > 1):
+        if self.in_use(newest, cycle, bounds, older=False) or newest.writers(cycle, bounds) > 1:
             return None
         return newest.half
 
@@ -612,14 +665,8 @@ class Capture:
         half = 0
         if self.newest is not None:
             half = self.placement(cycle)
-            for variant in ((WAITING_EDGES - SHARE_MARGIN, WRITING_EDGES, 0),
-                            (WAITING_EDGES + SHARE_MARGIN, WRITING_EDGES, 0),
-                            (WAITING_EDGES, WRITING_EDGES - SHARE_MARGIN, 0),
-                            (WAITING_EDGES, WRITING_EDGES + SHARE_MARGIN, 0),
-                            (WAITING_EDGES, WRITING_EDGES, -SHARE_MARGIN),
-                            (WAITING_EDGES, WRITING_EDGES, SHARE_MARGIN)):
-                if self.placement(cycle, *variant) != half:
-                    raise ValueError(f"cycle {cycle}: where a start opens a repetition hangs on a few cycles")
+            if any(self.placement(cycle, bounds) != half for bounds in Bounds.variants()):
+                raise ValueError(f"cycle {cycle}: where a start opens a repetition hangs on a few cycles")
             if half is None:
                 return
             self.newest.next_opened = cycle
@@ -633,8 +680,27 @@ class Capture:
                 self.target[antenna] = None
             held = self.holding[antenna]
             if held is not None and held.discarded:
-                held.hold_ended[antenna] = cycle
-                self.holding[antenna] = None
+                if abs(cycle - self.hold_limit(held)) <= SHARE_MARGIN:
+                    raise ValueError(f"cycle {cycle}: a held share's half reopens as its hold runs out")
+                self.end_hold(antenna, cycle, complete=False)
+
+    @staticmethod
+    def hold_limit(repetition):
+        return repetition.next_opened + START_SPACING
+
+    def end_hold(self, antenna, cycle, complete):
+        repetition = self.holding[antenna]
+        repetition.hold_ended[antenna] = cycle
+        if complete:
+            repetition.complete[antenna] = cycle
+        self.holding[antenna] = None
+
+    def settle(self, cycle):
+        """Completes every held share whose hold runs out before the cycle."""
+        for antenna, repetition in enumerate(self.holding):
+            if repetition is not None and (cycle is None or self.hold_limit(repetition) < cycle):
+                self.end_hold(antenna, self.hold_limit(repetition), complete=True)
+                self.ran_out[antenna] = repetition.hold_ended[antenna]
 
     def end_write(self, antenna, cycle):
         if self.writing[antenna] is not None:
@@ -643,6 +709,7 @@ class Capture:
 
     def take(self, cycle, events):
         """Events of one cycle, (antenna, start, sample, stream repetition) each. Returns the input error."""
+        self.settle(cycle)
         error = False
         starting = [(antenna, index) for antenna, start, _, index in events if start]
         if starting:
@@ -651,11 +718,8 @@ class Capture:
                 self.open(cycle)
             for antenna, stream_index in starting:
                 self.end_write(antenna, cycle)
-                held = self.holding[antenna]
-                if held is not None:
-                    held.hold_ended[antenna] = cycle
-                    held.complete[antenna] = cycle
-                    self.holding[antenna] = None
+                if self.holding[antenna] is not None:
+                    self.end_hold(antenna, cycle, complete=True)
                 self.started[antenna] = True
                 self.count[antenna] = 0
                 self.target[antenna] = None
@@ -669,10 +733,13 @@ class Capture:
         for antenna, start, sample, _ in events:
             if not self.started[antenna]:
                 continue
+            # a subcarrier without a start discards a held share, unless the hold runs out first
             held = self.holding[antenna]
+            limit = self.hold_limit(held) if held is not None else self.ran_out[antenna]
+            if not start and limit is not None and abs(cycle - limit) <= SHARE_MARGIN:
+                raise ValueError(f"cycle {cycle}: antenna {antenna} sends a subcarrier as its hold runs out")
             if held is not None and not start:
-                held.hold_ended[antenna] = cycle
-                self.holding[antenna] = None
+                self.end_hold(antenna, cycle, complete=False)
             self.count[antenna] += 1
             if self.count[antenna] > SUBCARRIERS:
                 error = True
@@ -685,18 +752,33 @@ class Capture:
                 if self.count[antenna] == SUBCARRIERS:
                     self.target[antenna] = None
                     if repetition is not self.newest and cycle - repetition.next_opened < START_SPACING:
+                        if repetition.processing is not None and cycle <= repetition.processing + SHARE_MARGIN:
+                            raise ValueError(f"cycle {cycle}: antenna {antenna}'s share is held "
+                                             f"as its repetition goes ahead")
                         repetition.held[antenna] = cycle
                         self.holding[antenna] = repetition
                     else:
                         repetition.complete[antenna] = cycle
+        self.settle(cycle + 1)
         return error
 
     def next_ready(self, busy_until):
-        """The oldest repetition that waits to go ahead, with the cycle in which it does."""
-        for repetition in self.repetitions:
-            if repetition.waiting():
-                return repetition, max(repetition.ready_cycle(), busy_until)
-        return None, None
+        """The oldest repetition that waits to go ahead, with the cycle in which it does.
+
+        The cycle is None while one of its shares is held. A later repetition
+        that is ready first leaves the order open.
+        """
+        waiting = [repetition for repetition in self.repetitions if repetition.pending()]
+        if not waiting:
+            return None, None
+        ready = waiting[0].ready_cycle()
+        if ready is None:
+            return waiting[0], None
+        for later in waiting[1:]:
+            other = later.ready_cycle()
+            if other is not None and other <= ready + SHARE_MARGIN:
+                raise ValueError(f"a repetition is ready in cycle {other}, before the one opened before it")
+        return waiting[0], max(ready, busy_until)
 
 
 # Detector
@@ -729,6 +811,7 @@ class GinanPrd:
         self.arm_refused = False
         self.trace = []
         self.stream_log = []
+        self.capture = None
 
     # register access
 
@@ -806,7 +889,8 @@ class GinanPrd:
         that stream repetition i fills cycles i x SYMBOL_CYCLES onwards. The
         starts open repetitions of the occasion as Capture describes, and a
         repetition goes ahead when all four antennas have completed it, or
-        GATHER_CYCLES after the first one did. An antenna that has not
+        GATHER_CYCLES after the first one did, but never while one of its
+        shares is held. An antenna that has not
         completed it when a root starts contributes zero to that root, and a
         repetition that no antenna completes is skipped. The occasion ends
         when it has processed REPETITIONS of them, or on the timeout when the
@@ -839,7 +923,8 @@ class GinanPrd:
         slots = range(configuration.roots)
         inverses = [configuration.root_inverses[s] for s in slots]
         symbol_cycles = configuration.symbol_cycles
-        capture = Capture(configuration.roots)
+        capture = Capture(configuration.roots, symbol_cycles)
+        self.capture = capture
         noise_table = np.zeros((ANTENNAS, configuration.roots), dtype=np.int64)
         survivors = []
         reports = []
@@ -976,9 +1061,10 @@ class GinanPrd:
 
         def go_ahead_before(cycle):
             """Every repetition that goes ahead before the cycle, or all of them without one."""
+            capture.settle(cycle)
             while processed < configuration.repetitions and not timeout:
                 repetition, ready = capture.next_ready(busy_until)
-                if repetition is None or (cycle is not None and ready >= cycle):
+                if repetition is None or ready is None or (cycle is not None and ready >= cycle):
                     return
                 go_ahead(repetition, ready)
 

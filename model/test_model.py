@@ -571,19 +571,19 @@ def test_late_antenna_within_the_gathering_cycles(behind, contributes):
     assert end["input_error"] == 0
 
 
-def test_stray_start_holds_a_late_share_until_its_next_start():
+def test_stray_start_holds_a_late_share_until_its_hold_runs_out():
     # Antenna 3 starts 250 cycles after the others with its subcarriers over 300 cycles, and antenna 0 sends
     # a stray start 400 cycles after the start of repetition 2, which opens the other half while antenna 3
     # still writes. Antenna 3's 139th subcarrier of repetition 2 comes 149 cycles after that opening, so its
-    # share is held until its next start, after the last root. In every other repetition it completes in cycle
-    # 749 of its symbol, after the first two roots have started.
+    # share is held, and it completes 256 cycles after the opening, before the third root. In every
+    # repetition it completes in cycle 749 of its symbol or later, after the first two roots have started.
     configuration = g.Configuration(**{**FAULTS.__dict__, "roots": 3})
     stream = fault_stream(3, 450, span=300)
     burst = stream[1][0]
     stream[1][0] = g.Burst(True, np.vstack([burst.samples, burst.samples[:1]]), burst.cycles + (600,), (0, 139))
     model, end, _ = fault_run(stream, configuration)
-    assert sources(model) == own_except(3, 1)
-    assert [trace.first_roots for trace in model.trace] == [[0, 0, 0, 2], [0, 0, 0, 3]] + [[0, 0, 0, 2]] * 3
+    assert sources(model) == [[r] * 4 for r in range(5)]
+    assert [trace.first_roots for trace in model.trace] == [[0, 0, 0, 2]] * 5
     assert end["input_error"] == 1
 
 
@@ -707,34 +707,36 @@ def test_stray_start_reuses_the_newest_half_while_the_other_is_processed():
 
 
 def stray_in_repetition_2(subcarrier, antenna=1):
-    """The stream with a start on the antenna's given subcarrier of repetition 2, and the cycle of that start."""
-    stream = held_stream([(200, 800)] * 4)
+    """The stream with a start on the antenna's given subcarrier of repetition 2, and the cycle of that start.
+    Repetition 1 is ready in cycle 1150, its last root starts in 1667 and it keeps its half until 1827."""
+    stream = held_stream([(200, 1150)] * 4)
     burst = stream[1][antenna]
     stream[1][antenna] = g.Burst(True, burst.samples, burst.cycles, (0, subcarrier))
     return stream, 1024 + burst.cycles[subcarrier]
 
 
 def test_stray_start_opens_nothing_while_several_antennas_write():
-    # Repetition 1 keeps its half until cycle 1588, and every antenna still writes repetition 2.
-    stream, cycle = stray_in_repetition_2(69)
-    assert cycle == 1524
+    # Every antenna still writes repetition 2 on cycle 1526.
+    stream, cycle = stray_in_repetition_2(44)
+    assert cycle == 1526
     model, end, _ = fault_run(stream, HELD)
     assert sources(model) == [[0] * 4, [1, None, 1, 1], [2] * 4, [3] * 4]
     assert end["repetitions"] == 4 and end["input_error"] == 1
 
 
-@pytest.mark.parametrize("subcarrier, cycle", [(83, 1584), (84, 1589), (85, 1593)])
+@pytest.mark.parametrize("subcarrier, cycle", [(87, 1822), (88, 1829), (89, 1836)])
 def test_stray_start_at_the_end_of_processing(subcarrier, cycle):
-    # Within two cycles of 1588, the last cycle in which repetition 1 keeps its half, the outcome is left open.
-    # Before it the stray start opens nothing, and after it it opens a repetition that is skipped.
+    # Within two cycles of 1827 the outcome is left open. Before it the stray start opens nothing, and after
+    # it it opens a repetition that is skipped.
     stream, found = stray_in_repetition_2(subcarrier)
     assert found == cycle
-    if abs(cycle - 1588) <= g.SHARE_MARGIN:
+    if abs(cycle - 1827) <= g.SHARE_MARGIN:
         with pytest.raises(ValueError):
             fault_run(stream, HELD)
         return
     model, _, _ = fault_run(stream, HELD)
     assert sources(model) == [[0] * 4, [1, None, 1, 1], [2] * 4, [3] * 4]
+    assert len(model.trace) == 4
 
 
 def capture_events(capture, events):
@@ -757,7 +759,7 @@ def test_reuse_counts_the_antennas_still_writing(second, outcome):
     # Repetition A in half 0 is complete and waits. Antennas 0 and 1 open and join B in half 1, antenna 1 starts
     # again on the given cycle, which ends its write, and antenna 2's start on cycle 557 finds antenna 0 alone
     # still writing B unless that second start came within a few cycles of the bound.
-    capture = g.Capture(1)
+    capture = g.Capture(1, 1024)
     events = [event for a in range(4) for event in subcarriers(a, 0, 139)]
     events += subcarriers(0, 300, 100) + subcarriers(1, 310, 100)
     events += [(second, 1, True), (557, 2, True)]
@@ -770,12 +772,15 @@ def test_reuse_counts_the_antennas_still_writing(second, outcome):
     assert capture.repetitions[1].discarded and not capture.repetitions[0].discarded
 
 
-@pytest.mark.parametrize("last, outcome", [(540, 1), (553, None), (562, 0)])
-def test_held_or_complete_share_keeps_its_half(last, outcome):
+@pytest.mark.parametrize("last, symbol_cycles, outcome", [(540, 1024, 1), (553, 1024, 1), (562, 1024, 1),
+                                                          (562, 256, 0), (562, 302, None)])
+def test_held_or_written_share_keeps_its_half(last, symbol_cycles, outcome):
     # Antenna 0 writes repetition A in half 0 and its 139th subcarrier comes on the given cycle, after B opened
-    # in half 1 on cycle 300. Antenna 2's start on cycle 557 then reuses B's half while A holds a share, and
-    # takes A's half when it does not.
-    capture = g.Capture(1)
+    # in half 1 on cycle 300. Antenna 2's start on cycle 557 then reuses B's half while A holds a share or
+    # antenna 0 still writes it, and takes A's half once a symbol and 255 cycles have passed since A opened.
+    # A share held on cycle 553 keeps the half in use without a gap, since antenna 0 counts as writing up to
+    # the edge on which the held share starts to count.
+    capture = g.Capture(1, symbol_cycles)
     events = [(n * (last // 138) if n < 138 else last, 0, n == 0) for n in range(139)]
     events += subcarriers(1, 300, 100) + [(557, 2, True)]
     if outcome is None:
@@ -784,3 +789,83 @@ def test_held_or_complete_share_keeps_its_half(last, outcome):
         return
     capture_events(capture, events)
     assert [r.half for r in capture.repetitions] == [0, 1, outcome]
+
+
+def test_held_share_counts_when_its_hold_runs_out():
+    # Antenna 0's 139th subcarrier comes five cycles after the next opening and it sends nothing in repetition
+    # 2, so its held share completes on cycle 1480, 256 cycles after that opening, before the third root.
+    stream = held_stream([(400, 1229)] + [(200, 936)] * 3)
+    stream[1][0] = g.Burst(False, np.zeros((0, 2), dtype=np.int64), ())
+    model, end, _ = fault_run(stream, HELD)
+    assert model.capture.repetitions[0].complete[0] == 1480
+    assert sources(model) == [[0] * 4, [None, 1, 1, 1], [2] * 4, [3] * 4]
+    assert [trace.first_roots[0] for trace in model.trace] == [2, 3, 2, 1]
+    assert end["input_error"] == 0
+
+
+@pytest.mark.parametrize("offset, counts", [(-3, False), (-2, None), (2, None), (3, True)])
+def test_subcarrier_without_a_start_near_the_end_of_a_hold(offset, counts):
+    # Antenna 3's share of repetition 1 is held from cycle 1254, and its first subcarrier of repetition 2
+    # comes without a start near cycle 1480, where the hold runs out. Before it the share is discarded, after
+    # it the share has counted, and repetition 1 waits for either.
+    stream = held_stream([(200, 1222)] * 3 + [(240, 1254)])
+    burst = stream[1][3]
+    first = 456 + offset
+    stream[1][3] = g.Burst(False, burst.samples, spread(first, 1254 - first))
+    if counts is None:
+        with pytest.raises(ValueError):
+            fault_run(stream, HELD)
+        return
+    model, end, _ = fault_run(stream, HELD)
+    assert model.capture.repetitions[0].processing == (1480 if counts else 1480 + offset)
+    assert [row[3] for row in sources(model)] == [0 if counts else None, None, 2, 3]
+    assert end["input_error"] == 1
+
+
+def test_repetition_waits_for_its_held_shares():
+    # Antenna 0 completes two cycles before it opens the next repetition, and antennas 1 to 3 start 100 cycles
+    # later and send their 139th subcarrier 30 cycles after that opening. Their held shares complete with their
+    # next starts, 102 cycles after antenna 0's, and every repetition waits for them.
+    stream = fault_stream(0, 200, repetitions=5, span=1023)
+    for repetition in stream:
+        for a in (1, 2, 3):
+            repetition[a] = g.Burst(True, repetition[a].samples, spread(300, 955))
+    model, end, _ = fault_run(stream)
+    # no repetition opens after the last, whose shares complete at once
+    assert [r.processing for r in model.capture.repetitions] == [1324, 2348, 3372, 4396, 5350]
+    assert sources(model) == [[r] * 4 for r in range(5)]
+    assert end["input_error"] == 0
+
+
+@pytest.mark.parametrize("last, held", [(1225, None), (1229, True)])
+def test_share_held_as_its_repetition_goes_ahead(last, held):
+    # The others complete on cycle 1161, so repetition 1 goes ahead on 1224, the edge that opens repetition 2.
+    # Antenna 0's share held one cycle later leaves it open whether the repetition waits for it.
+    stream = held_stream([(455, last)] + [(200, 1161)] * 3)
+    stream[3][0] = g.Burst(True, stream[3][0].samples, spread(455, 846))
+    if held is None:
+        with pytest.raises(ValueError):
+            fault_run(stream, HELD)
+        return
+    model, _, _ = fault_run(stream, HELD)
+    assert model.capture.repetitions[0].processing == 1224
+    assert model.capture.repetitions[0].held[0] == last
+
+
+@pytest.mark.parametrize("last", [1222, 1223])
+def test_older_half_stays_in_use_while_its_shares_are_written(last):
+    # Antenna 0's stray start on cycle 1624 opens a repetition in the half of repetition 1. The others' 139th
+    # subcarrier of repetition 2 comes one or two cycles before antenna 0 starts repetition 3, which reopens
+    # the stray half, so that repetition 2 keeps every antenna but antenna 0.
+    stream = fault_stream(1, 200, repetitions=5, span=last - 199)
+    for repetition in stream:
+        for a in (0, 2, 3):
+            repetition[a] = g.Burst(True, repetition[a].samples, spread(200, last - 199))
+    burst = stream[1][0]
+    n = min(range(139), key=lambda i: abs(burst.cycles[i] - 600))
+    stream[1][0] = g.Burst(True, burst.samples, burst.cycles[:n] + (600,) + burst.cycles[n + 1:], (0, n))
+    model, end, _ = fault_run(stream)
+    assert [(r.half, r.opened) for r in model.capture.repetitions[:4]] == [(0, 200), (1, 1224), (0, 1624),
+                                                                            (0, 2248)]
+    assert sources(model) == own_except(0, 1)
+    assert end["input_error"] == 1
