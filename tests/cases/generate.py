@@ -553,14 +553,14 @@ def one_user_stream(antenna, generator, first=FAULT_FIRST, span=FAULT_SPAN):
     return stream
 
 
-def every_user_stream(generator, timing=None):
+def every_user_stream(generator, timing=None, repetitions=FAULT_REPETITIONS):
     """Every antenna carries a preamble at amplitude 200, with a delay of its own that grows by seven samples a
     repetition, and noise of rms 40 in I and in Q. Without the noise a preamble adds next to nothing away from
     its own peak, and an antenna's share would not show at every survivor. timing gives each antenna's first
     cycle and span, FAULT_FIRST and FAULT_SPAN by default."""
     timing = timing or [(FAULT_FIRST, FAULT_SPAN)] * g.ANTENNAS
     stream = []
-    for repetition in range(1, FAULT_REPETITIONS + 1):
+    for repetition in range(1, repetitions + 1):
         bursts = []
         for antenna in range(g.ANTENNAS):
             received = 200 * g.preamble_spectrum(FAULT_ROOT, 0, 5 + 7 * repetition + 40 * antenna)
@@ -852,9 +852,10 @@ def stray_roots():
     #    The stream's start of repetition 3 comes 324 cycles later, while the roots of repetition 2 still run,
     #    so it opens in the stray repetition's half, where only antenna s is still writing. Every antenna
     #    contributes its own data to every repetition, and antenna s's next start is an input error.
-    # 2. Antenna s's subcarrier 300 cycles after the start of repetition 2 carries a start while the roots of
-    #    repetition 1 still run and every antenna still writes repetition 2, so the start opens nothing. Only
-    #    antenna s loses its share of repetition 2, with the input error flag.
+    # 2. With the 139th subcarrier 700 cycles after the start, antenna s's subcarrier 300 cycles after the
+    #    start of repetition 2 carries a start while repetition 1 keeps its half for its roots, up to cycle 553
+    #    of the symbol, and every antenna still writes repetition 2, so the start opens nothing. Only antenna s
+    #    loses its share of repetition 2, with the input error flag.
     generator = np.random.default_rng(2201)
     occasions = []
     for antenna in range(g.ANTENNAS):
@@ -865,7 +866,7 @@ def stray_roots():
         occasions.append(Occasion(held_settings(), stream, None, own_data(HELD_REPETITIONS)))
 
     for antenna in range(g.ANTENNAS):
-        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS)
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 700)] * g.ANTENNAS)
         burst = stream[1][antenna]
         stray = nearest_subcarrier(burst, FAULT_FIRST + 300)
         stream[1][antenna] = g.Burst(True, burst.samples, burst.cycles, (0, stray))
@@ -895,10 +896,10 @@ def opening_bounds():
     # Outcomes a few cycles either side of the bounds of the held share and of the openings, each outside the
     # band in which the model refuses. Five repetitions are sent for four, so that an occasion that loses one
     # still processes four, and the fifth of the others arrives while their last repetition is processed.
-    # Repetition 1 keeps its half until cycle 1588 (cycle 564 of symbol 1) in the first four occasions.
-    # 1. Antennas 1 and 2 send a start on cycle 1585, while every antenna writes repetition 2, which opens
-    #    nothing. Both lose repetition 2.
-    # 2. The same on cycle 1591 opens a repetition in the half of repetition 1 with both still writing it, so
+    # 1. With the 139th subcarrier 700 cycles after the start, repetition 1 keeps its half until cycle 1577
+    #    (cycle 553 of symbol 1). Antennas 1 and 2 send a start on cycle 1574, while every antenna writes
+    #    repetition 2, which opens nothing. Both lose repetition 2.
+    # 2. The same on cycle 1580 opens a repetition in the half of repetition 1 with both still writing it, so
     #    the start of repetition 3 opens nothing, and the stream's repetitions 4 and 5 are processed as 3 and 4.
     # 3. Antenna 0 sends a stray start on cycle 1924, antenna 1 joins it on cycle 1974 and starts again on
     #    cycle 2173, and antenna 2's start on cycle 2180 finds antenna 0 alone still writing, so it opens a
@@ -911,23 +912,23 @@ def opening_bounds():
     #    last repetition no start opens a repetition, and its share completes at once.
     # 6. The same one cycle earlier completes at once, and antenna 0 reaches the second root.
     # 7. Antenna 0 starts 200 cycles after the others with its 139th five cycles after the next opening, and
-    #    sends nothing in repetition 2. Its held share of repetition 1 completes only with its start of
-    #    repetition 3, after every root, so it contributes zero to repetitions 1 and 2.
+    #    sends nothing in repetition 2. Its held share of repetition 1 completes 256 cycles after that opening,
+    #    before the third root, and it contributes zero to repetition 2.
     # 8. Antenna 3 starts 250 cycles after the others and antenna 0's stray start 400 cycles into repetition
-    #    2 opens a repetition 149 cycles before antenna 3's 139th subcarrier, which is held until antenna 3's
-    #    next start, after the last root of repetition 2.
+    #    2 opens a repetition 149 cycles before antenna 3's 139th subcarrier, which is held and completes 256
+    #    cycles after the stray start, before the third root of repetition 2.
     generator = np.random.default_rng(2301)
     repetitions = HELD_REPETITIONS + 1
     settings = held_settings()
     own = own_data(repetitions)[:HELD_REPETITIONS]
     occasions = []
 
-    for cycle in (1585, 1591):
-        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS, repetitions)
+    for cycle in (1574, 1580):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 700)] * g.ANTENNAS, repetitions)
         for antenna in (1, 2):
             start_on(stream, antenna, 1, cycle - settings.symbol_cycles)
         sources = without(without(own, 1, 1), 2, 1)
-        if cycle == 1591:
+        if cycle == 1580:
             sources = sources[:2] + own_data(repetitions)[3:]
         occasions.append(Occasion(settings, stream, None, sources))
 
@@ -948,14 +949,63 @@ def opening_bounds():
 
     stream = every_slot_stream(generator, [(FAULT_FIRST + 200, 829)] + [(FAULT_FIRST, 736)] * 3, repetitions)
     stream[1][0] = g.Burst(False, NO_SAMPLES, ())
-    first_roots = [[0, 0, 0, 0], [0, 0, 0, 0], [2, 0, 0, 0], [1, 0, 0, 0]]
-    occasions.append(Occasion(settings, stream, None, without(without(own, 0, 0), 0, 1), first_roots))
+    first_roots = [[2, 0, 0, 0], [0, 0, 0, 0], [2, 0, 0, 0], [1, 0, 0, 0]]
+    occasions.append(Occasion(settings, stream, None, without(own, 0, 1), first_roots))
 
     stream = every_slot_stream(generator, [(FAULT_FIRST, 179)] * 3 + [(FAULT_FIRST + 250, 299)], repetitions)
     add_starts(stream, 0, 1, [FAULT_FIRST + 400], generator)
-    first_roots = [[0, 0, 0, 2], [0, 0, 0, 0], [0, 0, 0, 2], [0, 0, 0, 2]]
-    occasions.append(Occasion(settings, stream, None, without(own, 3, 1), first_roots))
+    occasions.append(Occasion(settings, stream, None, own, [[0, 0, 0, 2]] * HELD_REPETITIONS))
     return fault_occasions("opening_bounds", occasions)
+
+
+def late_antennas():
+    # One root and five repetitions, with six sent, and the next repetition opened on cycle 200 of each symbol.
+    # 1. Every antenna's 139th subcarrier comes 2 cycles before the stream's next start, and antenna 0 sends a
+    #    stray start near cycle 600 of repetition 2, which opens a repetition in the half of repetition 1.
+    #    Repetition 2's half stays in use while the other antennas write it, so the next start opens its
+    #    repetition in the stray half, and only antenna 0 loses repetition 2.
+    # 2. The same with the 139th subcarrier one cycle before the next start.
+    # 3. The same with antennas 1 to 3 starting 100 cycles late and their 139th 30 cycles after the next start.
+    # 4. No fault, antenna 0 with its 139th 2 cycles before the next opening and antennas 1 to 3 starting 100
+    #    cycles late with their 139th 30 cycles after it. Their shares are held until their next starts, and
+    #    each repetition waits for them, so every antenna contributes to every repetition.
+    # 5. Antenna 3 starts 40 cycles late with its 139th 30 cycles after the next opening and loses its start of
+    #    repetition 3. Its held share of repetition 2 is discarded by its first subcarrier of repetition 3, so
+    #    it contributes zero to both.
+    # 6. Antenna 3 as in 5 loses its start of repetition 2, and its first subcarrier of it comes 3 cycles
+    #    before its held share of repetition 1 would count, 256 cycles after the opening. It contributes zero
+    #    to repetitions 1 and 2.
+    # 7. The same 3 cycles after that edge: the held share counts and repetition 1 waits for it.
+    generator = np.random.default_rng(2401)
+    repetitions = FAULT_REPETITIONS + 1
+    settings = fault_settings()
+    symbol = settings.symbol_cycles
+    own = own_data(repetitions)[:FAULT_REPETITIONS]
+    occasions = []
+
+    for timing in ([(FAULT_FIRST, symbol - 2)] * g.ANTENNAS, [(FAULT_FIRST, symbol - 1)] * g.ANTENNAS,
+                   [(FAULT_FIRST, symbol - 2)] + [(FAULT_FIRST + 100, symbol - 70)] * 3):
+        stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+        start_on(stream, 0, 1, FAULT_FIRST + 400)
+        occasions.append(Occasion(settings, stream, None, without(own, 0, 1)))
+
+    timing = [(FAULT_FIRST, symbol - 2)] + [(FAULT_FIRST + 100, symbol - 70)] * 3
+    stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+    occasions.append(Occasion(settings, stream, None, own))
+
+    timing = [(FAULT_FIRST, symbol - 2)] * 3 + [(FAULT_FIRST + 40, symbol - 10)]
+    stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+    stream[2][3] = lose_start(stream[2][3], generator)
+    occasions.append(Occasion(settings, stream, None, without(without(own, 3, 1), 3, 2)))
+
+    for offset, sources in ((-3, without(without(own, 3, 0), 3, 1)), (3, without(own, 3, 1))):
+        stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+        burst = stream[1][3]
+        first = FAULT_FIRST + g.START_SPACING + offset
+        stream[1][3] = g.Burst(False, burst.samples, spread(first, FAULT_FIRST + 40 + symbol - 10 - first))
+        occasions.append(Occasion(settings, stream, None, sources))
+    return fault_occasions("late_antennas", occasions)
+
 
 def registers():
     model = g.GinanPrd()
@@ -967,7 +1017,7 @@ def registers():
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
          refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
-         start_faults, held_shares, stray_roots, opening_bounds, registers]
+         start_faults, held_shares, stray_roots, opening_bounds, late_antennas, registers]
 
 
 def main():
