@@ -2138,11 +2138,11 @@ module ginan_prd_tb;
   // Lost, second and stray starts, missed repetitions, starts before the arm and late shares, each case from a
   // core reset so that its occasions are numbered from 1. They run alone (+test=start_faults) or after any other
   // run (+start_faults), since the bench keeps to twelve runs.
-  localparam int START_FAULT_CASES = 10;
+  localparam int START_FAULT_CASES = 11;
   bit start_faults_after = 1'b0;
   string start_fault_cases [START_FAULT_CASES] = '{"lost_start", "missed_repetition", "second_start", "stray_start",
                                                    "early_start", "late_writes", "start_faults", "held_shares",
-                                                   "stray_roots", "opening_bounds"};
+                                                   "stray_roots", "opening_bounds", "late_antennas"};
 
   task automatic run_start_faults();
     for (int index = 0; index < START_FAULT_CASES; index++) begin
@@ -3364,14 +3364,14 @@ module ginan_prd_tb;
       "predecessor":       watchdog_cycles = 90000;
       "errors":            watchdog_cycles = 120000;
       "registers":         watchdog_cycles = 300000;
-      "start_faults":      watchdog_cycles = 600000;
+      "start_faults":      watchdog_cycles = 700000;
       "core_reset":        watchdog_cycles = 60000 + 8000 * (reset_sweep > 0 ? reset_sweep : reset_offsets.size());
       default:             watchdog_cycles = end_window_test ? 0 : 100000;
     endcase
     watchdog_cycles += 70000 * $countones(end_window_selected);
     start_faults_after = test_name != "start_faults" && $test$plusargs("start_faults");
     if (start_faults_after) begin
-      watchdog_cycles += 600000;
+      watchdog_cycles += 700000;
     end
     start_watchdog();
     power_on_reset();
