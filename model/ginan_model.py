@@ -463,6 +463,42 @@ ROOT_CYCLES = 256
 # not reach that root, so the model refuses to decide.
 ROOT_START_MARGIN = 8
 
+# Root timing of the design
+ROOT_DELAY = 5
+WAITED_ROOT_GAP = 272
+RELEASE_CYCLES = 160
+
+# A half is in use from SETTLED_EDGES after its first share completes or is
+# held, and, for the older half, while a share is written, from WRITING_EDGES
+# after its start up to SETTLED_EDGES after its 139th subcarrier or next
+# start, so that a share's 139th hands the half from the one bound to the
+# other on the same edge. The model refuses to decide within SHARE_MARGIN
+# cycles of these bounds, of the end of a half's processing and of the end of
+# the older half's writing, and where a hold begins that close to a
+# repetition going ahead or a held share's last edge.
+SETTLED_EDGES = 3
+WRITING_EDGES = 4
+SHARE_MARGIN = 2
+
+
+@dataclass(frozen=True)
+class Bounds:
+    settled: int = SETTLED_EDGES
+    writing: int = WRITING_EDGES
+    release: int = 0
+    older_writing: int = 0
+    discarded_holds: bool = True
+
+    @classmethod
+    def variants(cls):
+        """The bounds moved by SHARE_MARGIN each way, one at a time."""
+        found = [cls(discarded_holds=False)]
+        for name, value in (("settled", SETTLED_EDGES), ("writing", WRITING_EDGES), ("release", 0),
+                            ("older_writing", 0)):
+            for shift in (-SHARE_MARGIN, SHARE_MARGIN):
+                found.append(cls(**{name: value + shift}))
+        return found
+
 
 @dataclass
 class Burst:
@@ -498,23 +534,76 @@ class Burst:
 
 @dataclass
 class OpenedRepetition:
-    """A repetition that a start opened in one half of every subcarrier buffer."""
+    """A repetition that a start opened in one half of every subcarrier buffer.
+
+    Each antenna's share records the cycle of its written start, the cycle in
+    which its 139th subcarrier or its next start ended the write, the cycle in
+    which it was held and the one in which that hold ended, and the cycle in
+    which it completed.
+    """
     half: int
     opened: int
     samples: list = field(default_factory=lambda: [[] for _ in range(ANTENNAS)])
     sources: list = field(default_factory=lambda: [None] * ANTENNAS)
     complete: list = field(default_factory=lambda: [None] * ANTENNAS)
+    written: list = field(default_factory=lambda: [None] * ANTENNAS)
+    ended: list = field(default_factory=lambda: [None] * ANTENNAS)
+    held: list = field(default_factory=lambda: [None] * ANTENNAS)
+    hold_ended: list = field(default_factory=lambda: [None] * ANTENNAS)
+    next_opened: int = None
     processing: int = None
+    first_root: int = None
+    discarded: bool = False
 
-    def waiting(self):
-        return self.processing is None and any(c is not None for c in self.complete)
+    def holding(self):
+        return any(h is not None and e is None for h, e in zip(self.held, self.hold_ended))
+
+    def pending(self):
+        """Whether it has not gone ahead and a share is complete or held."""
+        return (not self.discarded and self.processing is None
+                and (self.holding() or any(c is not None for c in self.complete)))
 
     def ready_cycle(self):
-        """Cycle in which it goes ahead, at the latest, from the completions so far."""
+        """Cycle in which it goes ahead, at the latest, from the shares settled so far.
+
+        None while a share is held or none is complete. The repetition never
+        goes ahead while a share is held, and then does when the last hold
+        ends.
+        """
         cycles = [c for c in self.complete if c is not None]
-        if len(cycles) == ANTENNAS and max(cycles) <= min(cycles) + GATHER_CYCLES:
-            return max(cycles)
-        return min(cycles) + GATHER_CYCLES
+        if self.holding() or not cycles:
+            return None
+        holds = [(h, e) for h, e in zip(self.held, self.hold_ended) if h is not None]
+        ready = min(cycles) + GATHER_CYCLES
+        if len(cycles) == ANTENNAS and max(cycles) <= ready:
+            ready = max(cycles)
+        candidates = [ready]
+        while True:
+            covering = [e for h, e in holds if h <= ready < e]
+            if not covering:
+                break
+            ready = max(covering)
+            candidates.append(ready)
+        for h, e in holds:
+            if any(abs(h - c) <= SHARE_MARGIN for c in candidates if c != e):
+                raise ValueError(f"a share held in cycle {h} decides whether its repetition goes ahead")
+        return ready
+
+    def marked(self, cycle, discarded_holds=True):
+        """Whether some share has completed or been held by the cycle."""
+        if any(c is not None and c <= cycle for c in self.complete):
+            return True
+        return any(h is not None and h <= cycle and (discarded_holds or e is None or e > cycle)
+                   for h, e in zip(self.held, self.hold_ended))
+
+    def writers(self, cycle, bounds):
+        """Antennas that count as still writing their share in the cycle."""
+        return sum(1 for w, e in zip(self.written, self.ended)
+                   if w is not None and w + bounds.writing <= cycle and (e is None or cycle <= e + bounds.settled))
+
+    def release(self, roots):
+        """Last cycle in which the half is kept for the roots."""
+        return self.first_root + (roots - 1) * ROOT_CYCLES + RELEASE_CYCLES
 
 
 class Capture:
@@ -522,21 +611,28 @@ class Capture:
 
     The first start after the arm opens a repetition in half 0, and a start
     at least START_SPACING cycles after the start that opened the newest
-    repetition opens the next one in the other half. Each antenna writes its
+    repetition opens the next one, in the other half unless that half is in
+    use, then in the newest one's half, or nowhere. Each antenna writes its
     first start within START_SPACING cycles of that opening start, and the
     subcarriers after it, into the newest repetition. Opening a repetition
-    ends a write into the half that it reopens, and a write into the other
-    half goes on.
+    ends every share in the half that it reopens, and a write into the other
+    half goes on. A share whose 139th subcarrier comes less than
+    START_SPACING cycles after the next opening is held until the antenna's
+    next start, or until START_SPACING cycles after that opening.
     """
 
-    def __init__(self, roots):
+    def __init__(self, roots, symbol_cycles):
         self.roots = roots
-        self.half = 1
+        self.symbol_cycles = symbol_cycles
+        self.halves = [None, None]
         self.newest = None
         self.repetitions = []
         self.started = [False] * ANTENNAS
         self.count = [0] * ANTENNAS
         self.target = [None] * ANTENNAS
+        self.writing = [None] * ANTENNAS
+        self.holding = [None] * ANTENNAS
+        self.ran_out = [None] * ANTENNAS
         self.opening = True
 
     def stop_opening(self):
@@ -544,23 +640,76 @@ class Capture:
         # a first start that joins the newest one is still written.
         self.opening = False
 
+    def in_use(self, repetition, cycle, bounds, older):
+        if repetition is None or repetition.discarded:
+            return False
+        if repetition.processing is not None:
+            if cycle <= repetition.release(self.roots) + bounds.release:
+                return True
+        elif repetition.marked(cycle - bounds.settled, bounds.discarded_holds):
+            return True
+        # the older half also while a share is written, for at most a symbol and START_SPACING cycles
+        return (older and cycle - repetition.opened < self.symbol_cycles + START_SPACING + bounds.older_writing
+                and repetition.writers(cycle, bounds) > 0)
+
+    def placement(self, cycle, bounds=Bounds()):
+        """Half in which a start in the cycle opens a repetition, or None."""
+        newest = self.newest
+        if not self.in_use(self.halves[newest.half ^ 1], cycle, bounds, older=True):
+            return newest.half ^ 1
+        if self.in_use(newest, cycle, bounds, older=False) or newest.writers(cycle, bounds) > 1:
+            return None
+        return newest.half
+
     def open(self, cycle):
-        self.half ^= 1
-        for earlier in self.repetitions:
-            if earlier.half != self.half:
-                continue
-            if earlier.waiting():
-                raise ValueError(f"cycle {cycle}: a repetition opens in the half of one that waits to go ahead")
-            if (earlier.processing is not None
-                    and cycle <= earlier.processing + self.roots * ROOT_CYCLES + ROOT_START_MARGIN):
-                raise ValueError(f"cycle {cycle}: a repetition opens in the half whose roots still run")
-        self.newest = OpenedRepetition(self.half, cycle)
+        half = 0
+        if self.newest is not None:
+            half = self.placement(cycle)
+            if any(self.placement(cycle, bounds) != half for bounds in Bounds.variants()):
+                raise ValueError(f"cycle {cycle}: where a start opens a repetition hangs on a few cycles")
+            if half is None:
+                return
+            self.newest.next_opened = cycle
+        if self.halves[half] is not None:
+            self.halves[half].discarded = True
+        self.newest = OpenedRepetition(half, cycle)
+        self.halves[half] = self.newest
         self.repetitions.append(self.newest)
-        self.target = [None if target is not None and target.half == self.half else target
-                       for target in self.target]
+        for antenna in range(ANTENNAS):
+            if self.target[antenna] is not None and self.target[antenna].discarded:
+                self.target[antenna] = None
+            held = self.holding[antenna]
+            if held is not None and held.discarded:
+                if abs(cycle - self.hold_limit(held)) <= SHARE_MARGIN:
+                    raise ValueError(f"cycle {cycle}: a held share's half reopens as its hold runs out")
+                self.end_hold(antenna, cycle, complete=False)
+
+    @staticmethod
+    def hold_limit(repetition):
+        return repetition.next_opened + START_SPACING
+
+    def end_hold(self, antenna, cycle, complete):
+        repetition = self.holding[antenna]
+        repetition.hold_ended[antenna] = cycle
+        if complete:
+            repetition.complete[antenna] = cycle
+        self.holding[antenna] = None
+
+    def settle(self, cycle):
+        """Completes every held share whose hold runs out before the cycle."""
+        for antenna, repetition in enumerate(self.holding):
+            if repetition is not None and (cycle is None or self.hold_limit(repetition) < cycle):
+                self.end_hold(antenna, self.hold_limit(repetition), complete=True)
+                self.ran_out[antenna] = repetition.hold_ended[antenna]
+
+    def end_write(self, antenna, cycle):
+        if self.writing[antenna] is not None:
+            self.writing[antenna].ended[antenna] = cycle
+            self.writing[antenna] = None
 
     def take(self, cycle, events):
         """Events of one cycle, (antenna, start, sample, stream repetition) each. Returns the input error."""
+        self.settle(cycle)
         error = False
         starting = [(antenna, index) for antenna, start, _, index in events if start]
         if starting:
@@ -568,35 +717,68 @@ class Capture:
             if self.opening and (self.newest is None or cycle - self.newest.opened >= START_SPACING):
                 self.open(cycle)
             for antenna, stream_index in starting:
+                self.end_write(antenna, cycle)
+                if self.holding[antenna] is not None:
+                    self.end_hold(antenna, cycle, complete=True)
                 self.started[antenna] = True
                 self.count[antenna] = 0
                 self.target[antenna] = None
                 if (self.newest is not None and cycle - self.newest.opened < START_SPACING
                         and self.newest.sources[antenna] is None):
                     self.newest.sources[antenna] = stream_index
+                    self.newest.written[antenna] = cycle
                     self.target[antenna] = self.newest
+                    self.writing[antenna] = self.newest
 
-        for antenna, _, sample, _ in events:
+        for antenna, start, sample, _ in events:
             if not self.started[antenna]:
                 continue
+            # a subcarrier without a start discards a held share, unless the hold runs out first
+            held = self.holding[antenna]
+            limit = self.hold_limit(held) if held is not None else self.ran_out[antenna]
+            if not start and limit is not None and abs(cycle - limit) <= SHARE_MARGIN:
+                raise ValueError(f"cycle {cycle}: antenna {antenna} sends a subcarrier as its hold runs out")
+            if held is not None and not start:
+                self.end_hold(antenna, cycle, complete=False)
             self.count[antenna] += 1
             if self.count[antenna] > SUBCARRIERS:
                 error = True
                 continue
+            if self.count[antenna] == SUBCARRIERS:
+                self.end_write(antenna, cycle)
             repetition = self.target[antenna]
             if repetition is not None:
                 repetition.samples[antenna].append(sample)
                 if self.count[antenna] == SUBCARRIERS:
-                    repetition.complete[antenna] = cycle
                     self.target[antenna] = None
+                    if repetition is not self.newest and cycle - repetition.next_opened < START_SPACING:
+                        if repetition.processing is not None and cycle <= repetition.processing + SHARE_MARGIN:
+                            raise ValueError(f"cycle {cycle}: antenna {antenna}'s share is held "
+                                             f"as its repetition goes ahead")
+                        repetition.held[antenna] = cycle
+                        self.holding[antenna] = repetition
+                    else:
+                        repetition.complete[antenna] = cycle
+        self.settle(cycle + 1)
         return error
 
     def next_ready(self, busy_until):
-        """The oldest repetition that waits to go ahead, with the cycle in which it does."""
-        for repetition in self.repetitions:
-            if repetition.waiting():
-                return repetition, max(repetition.ready_cycle(), busy_until)
-        return None, None
+        """The oldest repetition that waits to go ahead, with the cycle in which it does.
+
+        The cycle is None while one of its shares is held. A later repetition
+        that is ready first leaves the order open.
+        """
+        waiting = [repetition for repetition in self.repetitions if repetition.pending()]
+        if not waiting:
+            return None, None
+        ready = waiting[0].ready_cycle()
+        if ready is None:
+            return waiting[0], None
+        for later in waiting[1:]:
+            other = later.ready_cycle()
+            if other is not None and other <= ready + SHARE_MARGIN:
+                raise ValueError(f"a repetition is ready in cycle {other}, before the one opened before it")
+        return waiting[0], max(ready, busy_until)
 
 
 # Detector
@@ -629,6 +811,7 @@ class GinanPrd:
         self.arm_refused = False
         self.trace = []
         self.stream_log = []
+        self.capture = None
 
     # register access
 
@@ -706,7 +889,8 @@ class GinanPrd:
         that stream repetition i fills cycles i x SYMBOL_CYCLES onwards. The
         starts open repetitions of the occasion as Capture describes, and a
         repetition goes ahead when all four antennas have completed it, or
-        GATHER_CYCLES after the first one did. An antenna that has not
+        GATHER_CYCLES after the first one did, but never while one of its
+        shares is held. An antenna that has not
         completed it when a root starts contributes zero to that root, and a
         repetition that no antenna completes is skipped. The occasion ends
         when it has processed REPETITIONS of them, or on the timeout when the
@@ -739,7 +923,8 @@ class GinanPrd:
         slots = range(configuration.roots)
         inverses = [configuration.root_inverses[s] for s in slots]
         symbol_cycles = configuration.symbol_cycles
-        capture = Capture(configuration.roots)
+        capture = Capture(configuration.roots, symbol_cycles)
+        self.capture = capture
         noise_table = np.zeros((ANTENNAS, configuration.roots), dtype=np.int64)
         survivors = []
         reports = []
@@ -749,6 +934,7 @@ class GinanPrd:
         processed = 0
         timeout = False
         busy_until = -1
+        last_root = None
         self.trace = []
         self.stream_log = []
 
@@ -760,7 +946,7 @@ class GinanPrd:
         going = []
 
         def go_ahead(repetition, cycle):
-            nonlocal processed, last_processing, busy_until, timeout
+            nonlocal processed, last_processing, busy_until, timeout, last_root
             index = cycle // symbol_cycles
             if index - last_processing > TIMEOUT_REPETITIONS:
                 timeout = True
@@ -773,6 +959,12 @@ class GinanPrd:
             repetition.processing = cycle
             last_processing = index
             busy_until = cycle + configuration.roots * ROOT_CYCLES
+
+            # A repetition that waited for the one before starts its roots a little later in the design.
+            repetition.first_root = repetition.ready_cycle() + ROOT_DELAY
+            if last_root is not None:
+                repetition.first_root = max(repetition.first_root, last_root + WAITED_ROOT_GAP)
+            last_root = repetition.first_root + (configuration.roots - 1) * ROOT_CYCLES
             processed += 1
             if processed == configuration.repetitions:
                 capture.stop_opening()
@@ -785,8 +977,8 @@ class GinanPrd:
             still reach its later roots, so the roots are summed only once
             the last one has started.
             """
-            while going and (cycle is None or going[0][1] + (configuration.roots - 1) * ROOT_CYCLES
-                             + ROOT_START_MARGIN < cycle):
+            while going and (cycle is None or going[0][0].first_root + (configuration.roots - 1) * ROOT_CYCLES
+                             + ROOT_START_MARGIN - ROOT_DELAY < cycle):
                 decide_repetition(*going.pop(0))
 
         def decide_repetition(repetition, cycle, index, k):
@@ -800,7 +992,8 @@ class GinanPrd:
                 if completed is not None:
                     for slot in slots:
                         root_start = cycle + slot * ROOT_CYCLES
-                        if root_start < completed <= root_start + ROOT_START_MARGIN:
+                        band_end = repetition.first_root + slot * ROOT_CYCLES + ROOT_START_MARGIN - ROOT_DELAY
+                        if root_start < completed <= band_end:
                             raise ValueError(f"antenna {antenna} completes at cycle {completed}, "
                                              f"at the start of root {slot} in cycle {root_start}")
                         if completed <= root_start:
@@ -868,9 +1061,10 @@ class GinanPrd:
 
         def go_ahead_before(cycle):
             """Every repetition that goes ahead before the cycle, or all of them without one."""
+            capture.settle(cycle)
             while processed < configuration.repetitions and not timeout:
                 repetition, ready = capture.next_ready(busy_until)
-                if repetition is None or (cycle is not None and ready >= cycle):
+                if repetition is None or ready is None or (cycle is not None and ready >= cycle):
                     return
                 go_ahead(repetition, ready)
 

@@ -553,14 +553,14 @@ def one_user_stream(antenna, generator, first=FAULT_FIRST, span=FAULT_SPAN):
     return stream
 
 
-def every_user_stream(generator, timing=None):
+def every_user_stream(generator, timing=None, repetitions=FAULT_REPETITIONS):
     """Every antenna carries a preamble at amplitude 200, with a delay of its own that grows by seven samples a
     repetition, and noise of rms 40 in I and in Q. Without the noise a preamble adds next to nothing away from
     its own peak, and an antenna's share would not show at every survivor. timing gives each antenna's first
     cycle and span, FAULT_FIRST and FAULT_SPAN by default."""
     timing = timing or [(FAULT_FIRST, FAULT_SPAN)] * g.ANTENNAS
     stream = []
-    for repetition in range(1, FAULT_REPETITIONS + 1):
+    for repetition in range(1, repetitions + 1):
         bursts = []
         for antenna in range(g.ANTENNAS):
             received = 200 * g.preamble_spectrum(FAULT_ROOT, 0, 5 + 7 * repetition + 40 * antenna)
@@ -762,6 +762,251 @@ def start_faults():
     return fault_occasions("start_faults", [Occasion(fault_settings(), stream, None, sources)])
 
 
+
+# Held shares and refused openings
+#
+# Three roots and four repetitions, with each repetition's 139th subcarrier span cycles after its start, so
+# that the shares end near the next opening or while the roots of the repetition before still run.
+HELD_ROOTS = 3
+HELD_REPETITIONS = 4
+
+
+def held_settings():
+    return fault_settings(HELD_REPETITIONS, HELD_ROOTS)
+
+
+def timed_span(span):
+    """spread's span argument for a 139th subcarrier span cycles after the first."""
+    return span + 1
+
+
+def slot_user_stream(antenna, generator, span, slot=2):
+    """Antenna a carries a preamble of slot's root at amplitude 300 whose delay grows by 19 samples a
+    repetition, and the others noise of rms 40, every antenna with its 139th subcarrier span cycles after its
+    first."""
+    stream = []
+    for repetition in range(1, HELD_REPETITIONS + 1):
+        bursts = [g.Burst(True, noise(generator), spread(FAULT_FIRST, timed_span(span))) for _ in range(g.ANTENNAS)]
+        samples = g.quantize(300 * g.preamble_spectrum(slot + 1, 0, 10 + 19 * repetition))
+        bursts[antenna] = g.Burst(True, samples, spread(FAULT_FIRST, timed_span(span)))
+        stream.append(bursts)
+    return stream
+
+
+def every_slot_stream(generator, timing, repetitions=HELD_REPETITIONS):
+    """Every antenna a carries a preamble of slot (a mod 3)'s root at amplitude 200 with a delay of
+    5 + 7r + 40a samples, and noise of rms 40. timing gives each antenna's first cycle and the cycles from it
+    to its 139th subcarrier."""
+    stream = []
+    for repetition in range(1, repetitions + 1):
+        bursts = []
+        for antenna, (first, span) in enumerate(timing):
+            received = 200 * g.preamble_spectrum(antenna % HELD_ROOTS + 1, 0, 5 + 7 * repetition + 40 * antenna)
+            received = received + 40.0 * (generator.standard_normal(g.SUBCARRIERS)
+                                          + 1j * generator.standard_normal(g.SUBCARRIERS))
+            bursts.append(g.Burst(True, g.quantize(received), spread(first, timed_span(span))))
+        stream.append(bursts)
+    return stream
+
+
+def nearest_subcarrier(burst, cycle):
+    return min(range(len(burst.cycles)), key=lambda n: abs(burst.cycles[n] - cycle))
+
+
+def held_shares():
+    # 1. Antenna a sends only 138 subcarriers of repetition 2 and its first subcarrier of repetition 3 without a
+    #    start. That subcarrier is its 139th, sampled on the edge that opens repetition 3, so the share of
+    #    repetition 2 is held, and the next subcarrier, without a start, discards it. Antenna a contributes
+    #    zero to repetitions 2 and 3, with the input error flag.
+    # 2. Antenna a starts 200 cycles after the others, whose 139th subcarrier comes 736 cycles after their
+    #    start, and its own 139th comes five cycles after the next opening, so its share is held and completes
+    #    with its next start, after the second root has started and before the third. In the last repetition
+    #    no repetition opens after it, and its share completes at once, before the second root.
+    generator = np.random.default_rng(2101)
+    occasions = []
+    for antenna in range(g.ANTENNAS):
+        stream = slot_user_stream(antenna, generator, 560)
+        burst = stream[1][antenna]
+        stream[1][antenna] = g.Burst(True, burst.samples[:g.SUBCARRIERS - 1], burst.cycles[:g.SUBCARRIERS - 1])
+        stream[2][antenna] = lose_start(stream[2][antenna], generator)
+        sources = without(without(own_data(HELD_REPETITIONS), antenna, 1), antenna, 2)
+        occasions.append(Occasion(held_settings(), stream, None, sources))
+
+    late = FAULT_FIRST + 200
+    late_span = fault_settings().symbol_cycles + FAULT_FIRST + 5 - late
+    for antenna in range(g.ANTENNAS):
+        timing = [(FAULT_FIRST, 736)] * g.ANTENNAS
+        timing[antenna] = (late, late_span)
+        stream = every_slot_stream(generator, timing)
+        first_roots = [[0] * g.ANTENNAS for _ in range(HELD_REPETITIONS)]
+        for row in first_roots:
+            row[antenna] = 2
+        first_roots[-1][antenna] = 1
+        occasions.append(Occasion(held_settings(), stream, None, own_data(HELD_REPETITIONS), first_roots))
+    return fault_occasions("held_shares", occasions)
+
+
+def stray_roots():
+    # 1. Every antenna completes repetition 2 600 cycles after its start, and antenna s sends one more
+    #    subcarrier with a start 700 cycles after it, which opens a repetition in the half of repetition 1.
+    #    The stream's start of repetition 3 comes 324 cycles later, while the roots of repetition 2 still run,
+    #    so it opens in the stray repetition's half, where only antenna s is still writing. Every antenna
+    #    contributes its own data to every repetition, and antenna s's next start is an input error.
+    # 2. With the 139th subcarrier 700 cycles after the start, antenna s's subcarrier 300 cycles after the
+    #    start of repetition 2 carries a start while repetition 1 keeps its half for its roots, up to cycle 553
+    #    of the symbol, and every antenna still writes repetition 2, so the start opens nothing. Only antenna s
+    #    loses its share of repetition 2, with the input error flag.
+    generator = np.random.default_rng(2201)
+    occasions = []
+    for antenna in range(g.ANTENNAS):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS)
+        burst = stream[1][antenna]
+        stream[1][antenna] = g.Burst(True, np.vstack([burst.samples, noise(generator, 1)]),
+                                     burst.cycles + (burst.cycles[0] + 700,), (0, g.SUBCARRIERS))
+        occasions.append(Occasion(held_settings(), stream, None, own_data(HELD_REPETITIONS)))
+
+    for antenna in range(g.ANTENNAS):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 700)] * g.ANTENNAS)
+        burst = stream[1][antenna]
+        stray = nearest_subcarrier(burst, FAULT_FIRST + 300)
+        stream[1][antenna] = g.Burst(True, burst.samples, burst.cycles, (0, stray))
+        occasions.append(Occasion(held_settings(), stream, None, without(own_data(HELD_REPETITIONS), antenna, 1)))
+    return fault_occasions("stray_roots", occasions)
+
+
+def start_on(stream, antenna, repetition, cycle):
+    """Moves the antenna's subcarrier nearest the cycle of its symbol onto it and gives it a start."""
+    burst = stream[repetition][antenna]
+    n = nearest_subcarrier(burst, cycle)
+    cycles = burst.cycles[:n] + (cycle,) + burst.cycles[n + 1:]
+    starts = (0, n) if n else (0,)
+    stream[repetition][antenna] = g.Burst(True, burst.samples, cycles, starts)
+
+
+def add_starts(stream, antenna, repetition, cycles, generator):
+    """Adds one subcarrier with a start in each of the cycles, after the antenna's others."""
+    burst = stream[repetition][antenna]
+    count = len(burst.samples)
+    stream[repetition][antenna] = g.Burst(True, np.vstack([burst.samples, noise(generator, len(cycles))]),
+                                          burst.cycles + tuple(cycles),
+                                          (0,) + tuple(range(count, count + len(cycles))))
+
+
+def opening_bounds():
+    # Outcomes a few cycles either side of the bounds of the held share and of the openings, each outside the
+    # band in which the model refuses. Five repetitions are sent for four, so that an occasion that loses one
+    # still processes four, and the fifth of the others arrives while their last repetition is processed.
+    # 1. With the 139th subcarrier 700 cycles after the start, repetition 1 keeps its half until cycle 1577
+    #    (cycle 553 of symbol 1). Antennas 1 and 2 send a start on cycle 1574, while every antenna writes
+    #    repetition 2, which opens nothing. Both lose repetition 2.
+    # 2. The same on cycle 1580 opens a repetition in the half of repetition 1 with both still writing it, so
+    #    the start of repetition 3 opens nothing, and the stream's repetitions 4 and 5 are processed as 3 and 4.
+    # 3. Antenna 0 sends a stray start on cycle 1924, antenna 1 joins it on cycle 1974 and starts again on
+    #    cycle 2173, and antenna 2's start on cycle 2180 finds antenna 0 alone still writing, so it opens a
+    #    repetition in the stray repetition's half. Antenna 2's start of repetition 3 is then a second start,
+    #    so antenna 2 contributes zero to repetition 3.
+    # 4. The same with antenna 1's second start on cycle 2179, so that two antennas still write and antenna
+    #    2's start opens nothing. Repetition 3 then opens in the stray half with every antenna.
+    # 5. Antenna 0 starts 255 cycles after the others, and its 139th subcarrier comes on the edge that opens
+    #    the next repetition, so its share is held until its next start and it reaches the third root. In the
+    #    last repetition no start opens a repetition, and its share completes at once.
+    # 6. The same one cycle earlier completes at once, and antenna 0 reaches the second root.
+    # 7. Antenna 0 starts 200 cycles after the others with its 139th five cycles after the next opening, and
+    #    sends nothing in repetition 2. Its held share of repetition 1 completes 256 cycles after that opening,
+    #    before the third root, and it contributes zero to repetition 2.
+    # 8. Antenna 3 starts 250 cycles after the others and antenna 0's stray start 400 cycles into repetition
+    #    2 opens a repetition 149 cycles before antenna 3's 139th subcarrier, which is held and completes 256
+    #    cycles after the stray start, before the third root of repetition 2.
+    generator = np.random.default_rng(2301)
+    repetitions = HELD_REPETITIONS + 1
+    settings = held_settings()
+    own = own_data(repetitions)[:HELD_REPETITIONS]
+    occasions = []
+
+    for cycle in (1574, 1580):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 700)] * g.ANTENNAS, repetitions)
+        for antenna in (1, 2):
+            start_on(stream, antenna, 1, cycle - settings.symbol_cycles)
+        sources = without(without(own, 1, 1), 2, 1)
+        if cycle == 1580:
+            sources = sources[:2] + own_data(repetitions)[3:]
+        occasions.append(Occasion(settings, stream, None, sources))
+
+    for again, sources in ((2173, without(own, 2, 2)), (2179, own)):
+        stream = every_slot_stream(generator, [(FAULT_FIRST, 600)] * g.ANTENNAS, repetitions)
+        add_starts(stream, 0, 1, [900], generator)
+        add_starts(stream, 1, 1, [950, again - settings.symbol_cycles], generator)
+        add_starts(stream, 2, 1, [2180 - settings.symbol_cycles], generator)
+        occasions.append(Occasion(settings, stream, None, sources))
+
+    opening = settings.symbol_cycles + FAULT_FIRST
+    for last, root in ((opening, 2), (opening - 1, 1)):
+        late = FAULT_FIRST + g.START_SPACING - 1
+        stream = every_slot_stream(generator, [(late, last - late)] + [(FAULT_FIRST, 736)] * 3, repetitions)
+        first_roots = [[root, 0, 0, 0] for _ in range(HELD_REPETITIONS)]
+        first_roots[-1][0] = 1
+        occasions.append(Occasion(settings, stream, None, own, first_roots))
+
+    stream = every_slot_stream(generator, [(FAULT_FIRST + 200, 829)] + [(FAULT_FIRST, 736)] * 3, repetitions)
+    stream[1][0] = g.Burst(False, NO_SAMPLES, ())
+    first_roots = [[2, 0, 0, 0], [0, 0, 0, 0], [2, 0, 0, 0], [1, 0, 0, 0]]
+    occasions.append(Occasion(settings, stream, None, without(own, 0, 1), first_roots))
+
+    stream = every_slot_stream(generator, [(FAULT_FIRST, 179)] * 3 + [(FAULT_FIRST + 250, 299)], repetitions)
+    add_starts(stream, 0, 1, [FAULT_FIRST + 400], generator)
+    occasions.append(Occasion(settings, stream, None, own, [[0, 0, 0, 2]] * HELD_REPETITIONS))
+    return fault_occasions("opening_bounds", occasions)
+
+
+def late_antennas():
+    # One root and five repetitions, with six sent, and the next repetition opened on cycle 200 of each symbol.
+    # 1. Every antenna's 139th subcarrier comes 2 cycles before the stream's next start, and antenna 0 sends a
+    #    stray start near cycle 600 of repetition 2, which opens a repetition in the half of repetition 1.
+    #    Repetition 2's half stays in use while the other antennas write it, so the next start opens its
+    #    repetition in the stray half, and only antenna 0 loses repetition 2.
+    # 2. The same with the 139th subcarrier one cycle before the next start.
+    # 3. The same with antennas 1 to 3 starting 100 cycles late and their 139th 30 cycles after the next start.
+    # 4. No fault, antenna 0 with its 139th 2 cycles before the next opening and antennas 1 to 3 starting 100
+    #    cycles late with their 139th 30 cycles after it. Their shares are held until their next starts, and
+    #    each repetition waits for them, so every antenna contributes to every repetition.
+    # 5. Antenna 3 starts 40 cycles late with its 139th 30 cycles after the next opening and loses its start of
+    #    repetition 3. Its held share of repetition 2 is discarded by its first subcarrier of repetition 3, so
+    #    it contributes zero to both.
+    # 6. Antenna 3 as in 5 loses its start of repetition 2, and its first subcarrier of it comes 3 cycles
+    #    before its held share of repetition 1 would count, 256 cycles after the opening. It contributes zero
+    #    to repetitions 1 and 2.
+    # 7. The same 3 cycles after that edge: the held share counts and repetition 1 waits for it.
+    generator = np.random.default_rng(2401)
+    repetitions = FAULT_REPETITIONS + 1
+    settings = fault_settings()
+    symbol = settings.symbol_cycles
+    own = own_data(repetitions)[:FAULT_REPETITIONS]
+    occasions = []
+
+    for timing in ([(FAULT_FIRST, symbol - 2)] * g.ANTENNAS, [(FAULT_FIRST, symbol - 1)] * g.ANTENNAS,
+                   [(FAULT_FIRST, symbol - 2)] + [(FAULT_FIRST + 100, symbol - 70)] * 3):
+        stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+        start_on(stream, 0, 1, FAULT_FIRST + 400)
+        occasions.append(Occasion(settings, stream, None, without(own, 0, 1)))
+
+    timing = [(FAULT_FIRST, symbol - 2)] + [(FAULT_FIRST + 100, symbol - 70)] * 3
+    stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+    occasions.append(Occasion(settings, stream, None, own))
+
+    timing = [(FAULT_FIRST, symbol - 2)] * 3 + [(FAULT_FIRST + 40, symbol - 10)]
+    stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+    stream[2][3] = lose_start(stream[2][3], generator)
+    occasions.append(Occasion(settings, stream, None, without(without(own, 3, 1), 3, 2)))
+
+    for offset, sources in ((-3, without(without(own, 3, 0), 3, 1)), (3, without(own, 3, 1))):
+        stream = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], repetitions)
+        burst = stream[1][3]
+        first = FAULT_FIRST + g.START_SPACING + offset
+        stream[1][3] = g.Burst(False, burst.samples, spread(first, FAULT_FIRST + 40 + symbol - 10 - first))
+        occasions.append(Occasion(settings, stream, None, sources))
+    return fault_occasions("late_antennas", occasions)
+
+
 def registers():
     model = g.GinanPrd()
     values = [(address, model.read(address)[1]) for address in g.READABLE_ADDRESSES]
@@ -772,7 +1017,7 @@ def registers():
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
          refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
-         start_faults, registers]
+         start_faults, held_shares, stray_roots, opening_bounds, late_antennas, registers]
 
 
 def main():
