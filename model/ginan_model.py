@@ -487,12 +487,11 @@ class Bounds:
     writing: int = WRITING_EDGES
     release: int = 0
     older_writing: int = 0
-    discarded_holds: bool = True
 
     @classmethod
     def variants(cls):
         """The bounds moved by SHARE_MARGIN each way, one at a time."""
-        found = [cls(discarded_holds=False)]
+        found = []
         for name, value in (("settled", SETTLED_EDGES), ("writing", WRITING_EDGES), ("release", 0),
                             ("older_writing", 0)):
             for shift in (-SHARE_MARGIN, SHARE_MARGIN):
@@ -589,12 +588,19 @@ class OpenedRepetition:
                 raise ValueError(f"a share held in cycle {h} decides whether its repetition goes ahead")
         return ready
 
-    def marked(self, cycle, discarded_holds=True):
-        """Whether some share has completed or been held by the cycle."""
+    def marked(self, cycle):
+        """Whether some share has completed by the cycle, or is held in it."""
         if any(c is not None and c <= cycle for c in self.complete):
             return True
-        return any(h is not None and h <= cycle and (discarded_holds or e is None or e > cycle)
+        return any(h is not None and h <= cycle and (e is None or e > cycle)
                    for h, e in zip(self.held, self.hold_ended))
+
+    def stopped_waiting(self):
+        """Last cycle in which a discarded hold ended, for a repetition that never went ahead, or None."""
+        if self.processing is not None:
+            return None
+        return max((e for h, e, c in zip(self.held, self.hold_ended, self.complete)
+                    if h is not None and e is not None and c is None), default=None)
 
     def writers(self, cycle, bounds):
         """Antennas that count as still writing their share in the cycle."""
@@ -646,7 +652,7 @@ class Capture:
         if repetition.processing is not None:
             if cycle <= repetition.release(self.roots) + bounds.release:
                 return True
-        elif repetition.marked(cycle - bounds.settled, bounds.discarded_holds):
+        elif repetition.marked(cycle - bounds.settled):
             return True
         # the older half also while a share is written, for at most a symbol and START_SPACING cycles
         return (older and cycle - repetition.opened < self.symbol_cycles + START_SPACING + bounds.older_writing
@@ -762,11 +768,13 @@ class Capture:
         self.settle(cycle + 1)
         return error
 
-    def next_ready(self, busy_until):
-        """The oldest repetition that waits to go ahead, with the cycle in which it does.
+    def next_ready(self):
+        """The oldest repetition that waits to go ahead, with the cycle in which it is ready.
 
-        The cycle is None while one of its shares is held. A later repetition
-        that is ready first leaves the order open.
+        The cycle is None while one of its shares is held. Repetitions go
+        ahead in the order in which they opened, so a later one that is ready
+        first waits for the earlier one, and for an earlier one that stopped
+        waiting when its only held share was discarded.
         """
         waiting = [repetition for repetition in self.repetitions if repetition.pending()]
         if not waiting:
@@ -774,11 +782,9 @@ class Capture:
         ready = waiting[0].ready_cycle()
         if ready is None:
             return waiting[0], None
-        for later in waiting[1:]:
-            other = later.ready_cycle()
-            if other is not None and other <= ready + SHARE_MARGIN:
-                raise ValueError(f"a repetition is ready in cycle {other}, before the one opened before it")
-        return waiting[0], max(ready, busy_until)
+        earlier = self.repetitions[:self.repetitions.index(waiting[0])]
+        stops = [cycle for cycle in (r.stopped_waiting() for r in earlier) if cycle is not None]
+        return waiting[0], max([ready] + stops)
 
 
 # Detector
@@ -945,7 +951,7 @@ class GinanPrd:
 
         going = []
 
-        def go_ahead(repetition, cycle):
+        def go_ahead(repetition, ready, cycle):
             nonlocal processed, last_processing, busy_until, timeout, last_root
             index = cycle // symbol_cycles
             if index - last_processing > TIMEOUT_REPETITIONS:
@@ -961,7 +967,7 @@ class GinanPrd:
             busy_until = cycle + configuration.roots * ROOT_CYCLES
 
             # A repetition that waited for the one before starts its roots a little later in the design.
-            repetition.first_root = repetition.ready_cycle() + ROOT_DELAY
+            repetition.first_root = ready + ROOT_DELAY
             if last_root is not None:
                 repetition.first_root = max(repetition.first_root, last_root + WAITED_ROOT_GAP)
             last_root = repetition.first_root + (configuration.roots - 1) * ROOT_CYCLES
@@ -1063,10 +1069,10 @@ class GinanPrd:
             """Every repetition that goes ahead before the cycle, or all of them without one."""
             capture.settle(cycle)
             while processed < configuration.repetitions and not timeout:
-                repetition, ready = capture.next_ready(busy_until)
-                if repetition is None or ready is None or (cycle is not None and ready >= cycle):
+                repetition, ready = capture.next_ready()
+                if repetition is None or ready is None or (cycle is not None and max(ready, busy_until) >= cycle):
                     return
-                go_ahead(repetition, ready)
+                go_ahead(repetition, ready, max(ready, busy_until))
 
         # every subcarrier in time order, with the stream repetition that it belongs to
         events = {}

@@ -869,3 +869,53 @@ def test_older_half_stays_in_use_while_its_shares_are_written(last):
                                                                             (0, 2248)]
     assert sources(model) == own_except(0, 1)
     assert end["input_error"] == 1
+
+
+# Repetitions in the order in which they opened
+
+def overtaken_stream(repetitions):
+    """Repetition 5 waits for antenna 3's share, held from cycle 5360, while repetition 6 is ready in 5521."""
+    stream = fault_stream(0, 200, repetitions=repetitions)
+    for a in range(3):
+        stream[4][a] = g.Burst(True, stream[4][a].samples, spread(200, 1019))
+        stream[5][a] = g.Burst(True, stream[5][a].samples, spread(200, 139))
+    stream[4][3] = g.Burst(True, stream[4][3].samples, spread(400, 865))
+    stream[5][3] = g.Burst(True, stream[5][3].samples, spread(450))
+    return stream
+
+
+@pytest.mark.parametrize("missed, ready", [(False, 5570), (True, 5576)])
+def test_later_repetition_waits_for_the_held_one(missed, ready):
+    # Antenna 3's held share counts with its next start, or 256 cycles after the opening when that repetition
+    # misses it, and repetition 5 goes ahead then, as the last of the occasion.
+    stream = overtaken_stream(6)
+    if missed:
+        stream[5][3] = g.Burst(False, np.zeros((0, 2), dtype=np.int64), ())
+    model, end, _ = fault_run(stream)
+    assert [r.processing for r in model.capture.repetitions[4:]] == [ready, None]
+    assert sources(model) == [[r] * 4 for r in range(5)]
+    assert end["repetitions"] == 5 and end["timeout"] == 0
+
+    # with six repetitions the sixth queues behind it
+    configuration = g.Configuration(**{**FAULTS.__dict__, "repetitions": 6, "accept": [0xFFFF] * 5 + [0] * 7})
+    model, end, _ = fault_run(stream, configuration)
+    first_roots = [r.first_root for r in model.capture.repetitions[4:]]
+    assert first_roots == [ready + g.ROOT_DELAY, ready + g.ROOT_DELAY + g.WAITED_ROOT_GAP]
+    assert sources(model) == [[r] * 4 for r in range(5)] + [[5, 5, 5, None if missed else 5]]
+
+
+def test_discarded_hold_ends_the_wait():
+    # Antenna 0 alone writes repetition A in half 0, and its share is held on cycle 305, after repetition B
+    # opened in half 1 on cycle 300. Its subcarrier without a start on cycle 520 discards the share, so A no
+    # longer waits: B, ready in 501, goes ahead then, and antenna 3's start on 600 takes A's half.
+    capture = g.Capture(1, 1024)
+    events = subcarriers(0, 0, 138) + [(305, 0, False), (520, 0, False)]
+    events += subcarriers(1, 300, 139) + subcarriers(2, 300, 139)
+    assert capture_events(capture, events)
+    first, second = capture.repetitions
+    assert first.held[0] == 305 and first.complete[0] is None and not first.pending()
+    assert capture.next_ready() == (second, 520)
+
+    capture_events(capture, [(600, 3, True)])
+    assert [r.half for r in capture.repetitions] == [0, 1, 0]
+    assert first.discarded and not second.discarded
