@@ -2,7 +2,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -976,6 +976,10 @@ def late_antennas():
     #    before its held share of repetition 1 would count, 256 cycles after the opening. It contributes zero
     #    to repetitions 1 and 2.
     # 7. The same 3 cycles after that edge: the held share counts and repetition 1 waits for it.
+    # 8. In stream repetition 5, antennas 0 to 2 send their 139th subcarrier 6 cycles before the next opening,
+    #    and antenna 3 starts on cycle 400 and is held 40 cycles after it. Stream repetition 6 comes within 138
+    #    cycles on antennas 0 to 2, so its gathering cycles end before antenna 3's next start on cycle 450. The
+    #    held repetition still goes ahead first, as the fifth, with every antenna.
     generator = np.random.default_rng(2401)
     repetitions = FAULT_REPETITIONS + 1
     settings = fault_settings()
@@ -1004,7 +1008,59 @@ def late_antennas():
         first = FAULT_FIRST + g.START_SPACING + offset
         stream[1][3] = g.Burst(False, burst.samples, spread(first, FAULT_FIRST + 40 + symbol - 10 - first))
         occasions.append(Occasion(settings, stream, None, sources))
+
+    occasions.append(Occasion(settings, overtaken_stream(generator, repetitions), None, own))
     return fault_occasions("late_antennas", occasions)
+
+
+def overtaken_stream(generator, repetitions):
+    """A stream whose fifth repetition waits for antenna 3's held share while the sixth is ready first."""
+    symbol = fault_settings().symbol_cycles
+    stream = every_user_stream(generator, None, repetitions)
+    timing = [(FAULT_FIRST, symbol - 6)] * 3 + [(FAULT_FIRST + 200, symbol + 40 - 200)]
+    retimed = every_user_stream(generator, [(first, timed_span(span)) for first, span in timing], 2)
+    stream[4] = retimed[0]
+    for antenna in range(3):
+        burst = retimed[1][antenna]
+        stream[5][antenna] = g.Burst(True, burst.samples, spread(FAULT_FIRST, timed_span(g.SUBCARRIERS - 1)))
+    burst = stream[5][3]
+    stream[5][3] = g.Burst(True, burst.samples, spread(FAULT_FIRST + 250))
+    return stream
+
+
+LATE_ROOTS_CYCLES = 4352
+
+
+def late_roots():
+    # 1. Sixteen roots at the shortest symbol for them, seven repetitions and no fault. In stream repetition 5,
+    #    antennas 0, 2 and 3 send their 139th subcarrier 20 cycles before the next opening and antenna 1 starts
+    #    on cycle 400 and is held 40 cycles after it. In stream repetition 6, antennas 0 and 3 come within 138
+    #    cycles, and antennas 1 and 2 start on cycle 450 with their 139th held 100 cycles after the next
+    #    opening. Repetition 5 goes ahead first and leaves its half in time for the stream's seventh start.
+    #    Repetition 6 waits for it, and antennas 1 and 2 contribute from its first root after their next starts.
+    # 2. One root at 1024 cycles, as late_antennas' eighth occasion with antenna 3 missing stream repetition 6,
+    #    so that its held share counts 256 cycles after the opening.
+    generator = np.random.default_rng(2501)
+    repetitions = 7
+    settings = replace(fault_settings(repetitions, roots=16), symbol_cycles=LATE_ROOTS_CYCLES)
+    symbol = settings.symbol_cycles
+    stream = every_user_stream(generator, None, repetitions)
+    retimed = every_user_stream(generator, [(FAULT_FIRST, timed_span(symbol - 20))] * g.ANTENNAS, 3)
+    stream[4] = retimed[0]
+    stream[4][1] = g.Burst(True, stream[4][1].samples, spread(FAULT_FIRST + 200, timed_span(symbol + 40 - 200)))
+    late = spread(FAULT_FIRST + 250, timed_span(symbol + 100 - 250))
+    stream[5] = [g.Burst(True, burst.samples, late if antenna in (1, 2) else spread(FAULT_FIRST, timed_span(138)))
+                 for antenna, burst in enumerate(retimed[1])]
+    for antenna in (1, 2):
+        stream[6][antenna] = g.Burst(True, stream[6][antenna].samples, spread(FAULT_FIRST + 250))
+    first_roots = [[0] * g.ANTENNAS for _ in range(repetitions)]
+    first_roots[5] = [0, 1, 1, 0]
+    occasions = [Occasion(settings, stream, None, own_data(repetitions), first_roots)]
+
+    stream = overtaken_stream(generator, repetitions)
+    stream[5][3] = miss_repetition(stream[5][3], generator)
+    occasions.append(Occasion(fault_settings(), stream, None, own_data(repetitions)[:FAULT_REPETITIONS]))
+    return fault_occasions("late_roots", occasions)
 
 
 def registers():
@@ -1017,7 +1073,7 @@ def registers():
 CASES = [workload, idle, core_reset, ring_reset, collisions, list_full, backpressure,
          single_repetition, threshold_edge, rotation_ties, two_occasions, predecessor, errors, late_error,
          refused_arm, lost_start, missed_repetition, second_start, stray_start, early_start, late_writes,
-         start_faults, held_shares, stray_roots, opening_bounds, late_antennas, registers]
+         start_faults, held_shares, stray_roots, opening_bounds, late_antennas, late_roots, registers]
 
 
 def main():
