@@ -2138,11 +2138,11 @@ module ginan_prd_tb;
   // Lost, second and stray starts, missed repetitions, starts before the arm and late shares, each case from a
   // core reset so that its occasions are numbered from 1. They run alone (+test=start_faults) or after any other
   // run (+start_faults), since the bench keeps to twelve runs.
-  localparam int START_FAULT_CASES = 11;
+  localparam int START_FAULT_CASES = 12;
   bit start_faults_after = 1'b0;
   string start_fault_cases [START_FAULT_CASES] = '{"lost_start", "missed_repetition", "second_start", "stray_start",
                                                    "early_start", "late_writes", "start_faults", "held_shares",
-                                                   "stray_roots", "opening_bounds", "late_antennas"};
+                                                   "stray_roots", "opening_bounds", "late_antennas", "late_roots"};
 
   task automatic run_start_faults();
     for (int index = 0; index < START_FAULT_CASES; index++) begin
