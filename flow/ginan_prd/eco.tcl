@@ -46,9 +46,11 @@ if {[llength [get_cells -quiet core_reset_delay*]] == 0} {
     -buffer_name core_reset_delay -net_name core_reset_delayed
 }
 pull_strip_buffers
-fill_antenna_strip
+set moved [fill_antenna_strip]
 
+# Cells moved out of the strip are legalized with the new ones
 set locked [lock_cells $masters]
+unlock_cells $moved
 detailed_placement
 unlock_cells $locked
 check_placement -verbose

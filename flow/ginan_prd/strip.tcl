@@ -40,11 +40,8 @@ proc fill_antenna_strip {} {
   # column moves out to the column at the same height, where legalization settles it.
   set strangers {}
   foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-      lassign [$inst getLocation] x y
-      if {$x >= [$strip xMin] && $x < [$strip xMax] && $y >= [$strip yMin] && $y < [$strip yMax]} {
-        lappend strangers $inst
-      }
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && [inside_box $inst $strip]} {
+      lappend strangers $inst
     }
   }
   set joined 1
@@ -61,6 +58,25 @@ proc fill_antenna_strip {} {
     }
     set strangers $remaining
   }
+
+  # Timing repair can take a buffer of the strip over for nets of the column, such as the scan enable's tree, and the
+  # buffer then stays in the group far from what it serves. A member that no longer reaches the antenna ports over
+  # the nets of the group's cells leaves the group and the strip.
+  set serving [antenna_port_cells $group]
+  set left 0
+  foreach inst [$group getInsts] {
+    if {![string match spare_* [$inst getName]] && ![dict exists $serving [$inst getName]]} {
+      $group removeInst $inst
+      if {[inside_box $inst $strip]} {
+        lappend strangers $inst
+      }
+      incr left
+    }
+  }
+  if {$left > 0} {
+    utl::info FLW 46 "$left cells left the antenna strip's group, since they no longer serve the antenna ports."
+  }
+
   set column_x 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ginan_antenna"} {
@@ -75,6 +91,60 @@ proc fill_antenna_strip {} {
     utl::info FLW 45 "Moved [llength $strangers] cells that serve only the column out of the antenna strip."
   }
   utl::info FLW 40 "[llength [$group getInsts]] cells in the antenna strip."
+  return $strangers
+}
+
+proc inside_box {inst box} {
+  lassign [$inst getLocation] x y
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+# Names of the group's cells that reach an antenna port over nets of such cells, spare cells left out
+proc antenna_port_cells {group} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ant* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] 1
+    }
+  }
+  set pending {}
+  foreach inst [$group getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      lappend pending $inst
+    }
+  }
+  set serving {}
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set remaining {}
+    foreach inst $pending {
+      set inst_nets {}
+      set reached 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        lappend inst_nets [$net getName]
+        if {[dict exists $nets [$net getName]]} {
+          set reached 1
+        }
+      }
+      if {$reached} {
+        dict set serving [$inst getName] 1
+        foreach name $inst_nets {
+          dict set nets $name 1
+        }
+        set grown 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set pending $remaining
+  }
+  return $serving
 }
 
 proc shares_net_with_group {inst group} {
