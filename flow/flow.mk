@@ -198,23 +198,35 @@ $(PARTITION_ROUTED)/ginan_antenna_%.lib: $(PARTITION_BUILD)/final.odb $(FLOW_DIR
 	CORNER=$* ABSTRACT_STAGE=final VIEWS_DIR=$(@D) LIB_FILES="$(FLOW_LIBS_$*)" \
 	    $(call run_layout,$(FLOW_DIR)/common/abstract.tcl,$(@D)/abstract_$*.log)
 
+# Count and mean clock arrival of the routed partition's registers behind its clock pin, which the top's hold repair
+# reads to find the flat timing check's reference
+PARTITION_REGISTERS = $(PARTITION_ROUTED)/ginan_antenna_registers.txt
+$(PARTITION_REGISTERS): $(PARTITION_BUILD)/final.odb $(FLOW_DIR)/ginan_prd/partition_registers.tcl \
+    $(FLOW_DIR)/ginan_prd/reference.tcl
+	mkdir -p $(@D)
+	FAST_LIB_FILES="$(FLOW_LIBS_fast)" BLOCK_REGISTERS=$@ \
+	    $(call run_layout,$(FLOW_DIR)/ginan_prd/partition_registers.tcl,$(@D)/registers.log)
+
 # Top, with the routed partition's views
 TOP_ROUTED_LIBS = LIB_FILES="$(FLOW_LIBS_slow) $(PARTITION_ROUTED)/ginan_antenna_slow.lib" \
                   FAST_LIB_FILES="$(FLOW_LIBS_fast) $(PARTITION_ROUTED)/ginan_antenna_fast.lib"
 TOP_GDS = $(CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/cts.sha256: FORCE $(TOP_BUILD)/2_place.odb $(PARTITION_ROUTED_LIBS)
+$(TOP_BUILD)/cts.sha256: FORCE $(TOP_BUILD)/2_place.odb $(PARTITION_ROUTED_LIBS) $(PARTITION_REGISTERS)
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/2_place.odb $(TOP_SDC) $(PARTITION_ROUTED_LIBS) \
-	    $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
+	    $(PARTITION_REGISTERS) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
 
 $(TOP_BUILD)/3_cts.odb: $(TOP_BUILD)/cts.sha256
-	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/ginan_prd/cts.tcl,$(TOP_BUILD)/3_cts.log)
+	$(TOP_ROUTED_LIBS) BLOCK_REGISTERS=$(PARTITION_REGISTERS) \
+	    $(call run_layout,$(FLOW_DIR)/ginan_prd/cts.tcl,$(TOP_BUILD)/3_cts.log)
 
-$(TOP_BUILD)/route.sha256: FORCE $(TOP_BUILD)/3_cts.odb
-	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
+$(TOP_BUILD)/route.sha256: FORCE $(TOP_BUILD)/3_cts.odb $(PARTITION_REGISTERS)
+	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(PARTITION_REGISTERS) \
+	    $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd
 
 $(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/route.sha256
-	$(TOP_ROUTED_LIBS) $(call run_layout,$(FLOW_DIR)/ginan_prd/route.tcl,$(TOP_BUILD)/4_route.log)
+	$(TOP_ROUTED_LIBS) BLOCK_REGISTERS=$(PARTITION_REGISTERS) \
+	    $(call run_layout,$(FLOW_DIR)/ginan_prd/route.tcl,$(TOP_BUILD)/4_route.log)
 
 $(TOP_BUILD)/final.sha256: FORCE $(TOP_BUILD)/4_route.odb
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/4_route.odb $(TOP_SDC) $(FLOW_DIR)/common
@@ -228,12 +240,12 @@ $(TOP_BUILD)/5_final.def: $(TOP_BUILD)/5_final.odb ;
 $(TOP_BUILD)/5_final.gds: $(TOP_BUILD)/5_final.def $(PARTITION_BUILD)/final.gds $(FLOW_DIR)/common/gds.py
 	$(call stream_gds,$<,$(SRAM_LEFS) $(PARTITION_LEF),$(TOP_GDS))
 
-$(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/5_final.odb
+$(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/5_final.odb $(PARTITION_REGISTERS)
 	@$(STAMP) $@ --word "$(FLOW_TOOL_VERSION)" $(TOP_BUILD)/5_final.odb $(TOP_SDC) $(FLOW_DIR)/common $(FLOW_DIR)/ginan_prd \
-	    $(wildcard $(TOP_ECO_INPUT)/parasitics/*.spef $(TOP_ECO_INPUT)/start.odb)
+	    $(PARTITION_REGISTERS) $(wildcard $(TOP_ECO_INPUT)/parasitics/*.spef $(TOP_ECO_INPUT)/start.odb)
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.sha256
-	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(TOP_ECO_INPUT) \
+	$(TOP_ROUTED_LIBS) SIGNOFF_DIR=$(TOP_ECO_INPUT) BLOCK_REGISTERS=$(PARTITION_REGISTERS) \
 	    $(call run_layout,$(FLOW_DIR)/ginan_prd/eco.tcl,$(TOP_BUILD)/6_eco.log)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/place.tcl
 source $::env(FLOW_DIR)/common/finish.tcl
 source $::env(FLOW_DIR)/ginan_prd/setup.tcl
 source $::env(FLOW_DIR)/ginan_prd/strip.tcl
+source $::env(FLOW_DIR)/ginan_prd/reference.tcl
 
 load_stage 2_place
 load_constraints
@@ -27,6 +28,7 @@ report_corners "Tree"
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup
+add_flat_reference $::env(BLOCK_REGISTERS)
 # Shift paths get hold repair too, so the scan enable and the test mode are let go for it
 unset_case_analysis [get_ports [list $scan_enable $test_mode]]
 repair_timing -hold -hold_margin $hold_margin

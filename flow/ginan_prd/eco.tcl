@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/place.tcl
 source $::env(FLOW_DIR)/common/finish.tcl
 source $::env(FLOW_DIR)/ginan_prd/setup.tcl
 source $::env(FLOW_DIR)/ginan_prd/strip.tcl
+source $::env(FLOW_DIR)/ginan_prd/reference.tcl
 
 # A round on sign-off's parasitics starts from the layout that sign-off read, which eco-parasitics-* copies beside
 # them, so that every net is timed on its own parasitics. The first round starts from the flow's final database.
@@ -25,6 +26,7 @@ set connections [net_connections]
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+add_flat_reference $::env(BLOCK_REGISTERS)
 # Shift paths get hold repair too, so the scan enable and the test mode are let go for it
 unset_case_analysis [get_ports [list $scan_enable $test_mode]]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/place.tcl
 source $::env(FLOW_DIR)/common/finish.tcl
 source $::env(FLOW_DIR)/ginan_prd/setup.tcl
 source $::env(FLOW_DIR)/ginan_prd/strip.tcl
+source $::env(FLOW_DIR)/ginan_prd/reference.tcl
 
 load_stage 3_cts
 load_tree_constraints
@@ -29,6 +30,7 @@ delay_strip_clock_trees $tree_buffer clk slow $strip_clock_tolerance
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $route_setup_margin
+add_flat_reference $::env(BLOCK_REGISTERS)
 # Shift paths get hold repair too, so the scan enable and the test mode are let go for it
 unset_case_analysis [get_ports [list $scan_enable $test_mode]]
 repair_timing -hold -hold_margin $hold_margin

@@ -64,7 +64,9 @@ set design_margin 15
 # nets keep some setup in hand.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-set reset_delay_cell sg13g2_dlygate4sd2_1
+# The flat timing check counts rst_n in shift mode from the mean over every register, the partitions' included,
+# which came 0.37 ns ahead of the top's own, and missed removal by 0.025 ns behind sg13g2_dlygate4sd2_1
+set reset_delay_cell sg13g2_dlygate4sd3_1
 
 # Global and detailed routing
 # The column's long vertical buses and the channels into the antenna strip need the lower layers more than
