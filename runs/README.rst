@@ -70,5 +70,7 @@ Each run that decided something has a short record here.
      - Release 1.3.1's metal-only ECO on release 1.3's routed top: the spares used, the nets rerouted, the frozen check, figures before and after
    * - ``release_1_3_1.rst``
      - Release 1.3.1: ``make release`` from a clean checkout, the partition and the ECO'd top signed off with the release bars
+   * - ``flat_hold_strip.rst``
+     - Hold repair of the top against the flat timing check's reference, and cells that leave the antenna strip's group once they no longer serve it
 
 The pictures ``ginan_antenna_place.png`` and ``ginan_prd_place.png`` show the placed levels, and ``ginan_antenna_route.png`` and ``ginan_prd_route.png`` the routed ones, drawn from their DEFs by ``make flow-pictures flow-route-pictures``; ``ginan_antenna_spares.png`` and ``ginan_prd_spares.png`` mark the spare groups of the routed levels, and ``ginan_prd_eco2_region.png`` shows the region of release 1.3.1's ECO.

@@ -53,3 +53,4 @@ buffer_halves_first,ginan_prd,"6_eco, flow extraction",0.111,0.00,0.082,0,0,4920
 buffer_halves_second,ginan_prd,"6_eco, flow extraction",0.367,0.00,0.071,0,0,488140,1ad9abb
 release_1_4,ginan_antenna,"6_eco, sign-off --release",0.775,0.00,0.093,0,0,675120,beea3bb
 release_1_4,ginan_prd,"6_eco, sign-off --release (record failed, then passed on the same layout)",0.367,0.00,0.071,0,0,488140,beea3bb
+flat_hold_strip,ginan_prd,"6_eco, sign-off (record failed on wire length only)",0.250,0.00,0.078,0,0,489099,48f1479
