@@ -22,7 +22,7 @@ ginan_antenna,wire_length_um,1.37168e+06
 ginan_prd,bench_arm_refused_reports,12
 ginan_prd,bench_core_reset_longest_ns,94.042
 ginan_prd,bench_core_reset_shortest_ns,94.042
-ginan_prd,bench_core_resets,7
+ginan_prd,bench_core_resets,12
 ginan_prd,bench_end_window_arm_lead,6
 ginan_prd,bench_end_window_arms_refused,4
 ginan_prd,bench_end_window_end_delay,825
