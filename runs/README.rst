@@ -70,6 +70,12 @@ Each run that decided something has a short record here.
      - Release 1.3.1's metal-only ECO on release 1.3's routed top: the spares used, the nets rerouted, the frozen check, figures before and after
    * - ``release_1_3_1.rst``
      - Release 1.3.1: ``make release`` from a clean checkout, the partition and the ECO'd top signed off with the release bars
+   * - ``buffer_halves.rst``
+     - Release 1.4: every antenna writes a repetition into the half in which the top opened it
+   * - ``release_1_4.rst``
+     - Release 1.4: ``make release`` from a clean checkout, the top's record renewed and its sign-off run again on the same layout
+   * - ``held_shares.rst``
+     - Release 1.5: held shares, halves in use and repetitions in order, with the review's cases as tests
    * - ``flat_hold_strip.rst``
      - Hold repair of the top against the flat timing check's reference, and cells that leave the antenna strip's group once they no longer serve it
 
