@@ -54,3 +54,7 @@ buffer_halves_second,ginan_prd,"6_eco, flow extraction",0.367,0.00,0.071,0,0,488
 release_1_4,ginan_antenna,"6_eco, sign-off --release",0.775,0.00,0.093,0,0,675120,beea3bb
 release_1_4,ginan_prd,"6_eco, sign-off --release (record failed, then passed on the same layout)",0.367,0.00,0.071,0,0,488140,beea3bb
 flat_hold_strip,ginan_prd,"6_eco, sign-off (record failed on wire length only)",0.250,0.00,0.078,0,0,489099,48f1479
+held_shares_first,ginan_prd,"4_route, stopped on global-route overflow",0.072,0.00,0.100,1,not routed,485628,e862649
+held_shares_first,ginan_prd,"6_eco, flow extraction",0.390,0.00,0.084,0,0,497017,8593fc3
+held_shares_second,ginan_prd,"6_eco, flow extraction",0.149,0.00,0.083,0,0,498218,6bcd328
+held_shares_third,ginan_prd,"6_eco, flow extraction",0.201,0.00,0.085,0,0,503697,df58247
