@@ -336,17 +336,17 @@ The end-report and detection latencies, the arm boundary, core resets and second
      - A stray start on antenna 0 in the middle of repetition R, while the other antennas send their 139th subcarrier of R one or two cycles before the stream's next start, or 30 cycles after it when they run 100 cycles late. The first form counted a half as in use only from 3 cycles after its first share completed, so the stream's start opened the next repetition in R's half and R was lost on every antenna.
      - high
      - The older half is also in use while one of its shares is still being written, up to ``SYMBOL_CYCLES`` + 255 cycles after it opened. The stream's start then reuses the stray's half, and R's late shares are held and count from their antennas' next starts.
-     - ``start_faults``, stray-start occasions with both timings
+     - ``start_faults``, ``late_antennas`` occasions 1 to 3
    * - W6
      - A stream with no fault, antenna 0 on time and antennas 1 to 3 running 100 cycles late, with their 139th subcarrier 30 cycles after the next opening. The first form held their shares until their next starts, while the 63-cycle window had already sent the repetition ahead, so they contributed zero to its first root, and to all of it with one root. Release 1.4 counted them.
      - high
      - The window never closes a half while one of its shares is held, and a held share also counts 256 cycles after the opening. A processed half is free 160 cycles after its last root starts instead of 271, which covers the root's reads and keeps a repetition that waited for a held share within the symbol.
-     - ``start_faults``, fault-free occasion with three late antennas
+     - ``start_faults``, ``late_antennas`` occasion 4, and ``opening_bounds`` for the 160 cycles
    * - W7
      - An antenna 40 cycles behind, whose 139th subcarrier comes after the next opening, loses that repetition's start. Its held share is discarded by the first subcarrier without a start, so it loses the previous repetition too, which the lost-start row did not say.
      - medium
      - The ports can't tell this from a lost 139th subcarrier followed by a lost start, so the antenna contributes zero. The interface's lost-start row and the known limitations give the case.
-     - ``start_faults``, lost start of a late antenna
+     - ``start_faults``, ``late_antennas`` occasion 5
    * - W8
      - With 16 roots at 4,352 cycles a symbol, antenna 0 leads by 255 cycles and sends a stray start. In the first form the interrupted repetition kept its half 22 cycles into the next symbol, so antenna 0's next start opened nothing.
      - medium
@@ -356,14 +356,14 @@ The end-report and detection latencies, the arm boundary, core resets and second
      - A share held by a late antenna keeps repetition k waiting, while the next repetition's subcarriers all come within 180 cycles and its window closes first. The newer repetition went ahead of k, and with k the occasion's last repetition k was never processed, also on a fault-free stream.
      - high
      - The newer half is declared only while the older one is not waiting, so repetitions go ahead in the order in which they opened.
-     - ``start_faults``, held share followed by a compact repetition
+     - ``start_faults``, ``late_antennas`` occasion 8 and ``late_roots`` occasion 2 (the late antenna misses the next repetition)
    * - W10
      - An antenna loses a subcarrier of one repetition and the start of the next, whose second subcarrier comes 259 cycles after the opening. The held share counts 256 cycles after the opening, with 138 subcarriers and the next repetition's first one.
      - medium
      - Two faults and a sparse repetition. A held share must count at some point when its antenna falls silent (a missed repetition after a late share), and the interface and the known limitations give the bound.
-     - Interface description, "Repetitions and errors"
+     - ``start_faults``, ``late_antennas`` occasions 6 and 7 (the second subcarrier 3 cycles before and after the edge on which the held share counts)
    * - W11
      - With 16 roots at 4,352 cycles a symbol and no fault, a held share and two antennas running 250 cycles late let the next repetition overtake the held one (W9), so the held one's half was still being processed at the stream's next start, which opened nothing while two antennas were writing the newest half.
      - high
-     - W9's fix. The late antennas then contribute zero only to the roots that start before their shares complete, as the interface gives.
-     - Review simulation at 16 roots
+     - W9's fix. The late antennas then contribute zero only to the roots that start before their shares complete, as the interface gives (from the second root here).
+     - ``start_faults``, ``late_roots`` occasion 1
