@@ -18,7 +18,7 @@ ginan_antenna,power_mw,65.6617
 ginan_antenna,setup_slack_ns,0.849559
 ginan_antenna,synth_cells,33545
 ginan_antenna,timed_endpoints,23300
-ginan_antenna,wire_length_um,1.37168e+06
+ginan_antenna,wire_length_um,1.39986e+06
 ginan_prd,bench_arm_refused_reports,12
 ginan_prd,bench_core_reset_longest_ns,94.042
 ginan_prd,bench_core_reset_shortest_ns,94.042
