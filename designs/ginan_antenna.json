@@ -61,7 +61,7 @@
     "seconds": 3,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +start_faults",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=collisions",
@@ -70,7 +70,7 @@
       "+test=single_repetition",
       "+test=two_occasions",
       "+test=predecessor",
-      "+test=errors",
+      "+test=errors +end_window",
       "+test=registers"
     ]
   },

@@ -1,7 +1,14 @@
 name,figure,value
+ginan_antenna,bench_arm_refused_reports,12
 ginan_antenna,bench_core_reset_longest_ns,94.042
 ginan_antenna,bench_core_reset_shortest_ns,94.042
-ginan_antenna,bench_core_resets,23
+ginan_antenna,bench_core_resets,12
+ginan_antenna,bench_end_window_arm_lead,6
+ginan_antenna,bench_end_window_arms_refused,4
+ginan_antenna,bench_end_window_end_delay,825
+ginan_antenna,bench_end_window_errors,8
+ginan_antenna,bench_end_window_k,5
+ginan_antenna,bench_end_window_timeout_delay,1548
 ginan_antenna,bench_repetition_roots,16
 ginan_antenna,bench_ring_reset_longest_ns,1
 ginan_antenna,bench_ring_reset_shortest_ns,1
