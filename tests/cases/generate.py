@@ -655,16 +655,20 @@ def fault_occasions(name, occasions, arm_leads=None):
     return case
 
 
-def one_fault(name, fault, antennas, leads, seed):
+def faulted_occasions(fault, antennas, leads, generator):
     """Antenna a of each occasion has the fault in its repetition 2 (stream repetition 1), leads cycles ahead of
     the others, and must contribute zero to that repetition and its own data to every other."""
-    generator = np.random.default_rng(seed)
     occasions = []
     for antenna, lead in zip(antennas, leads):
         stream = one_user_stream(antenna, generator, FAULT_FIRST - lead)
         stream[1][antenna] = fault(stream[1][antenna], generator)
         occasions.append(Occasion(fault_settings(), stream, None, without(own_data(), antenna, 1)))
-    return fault_occasions(name, occasions)
+    return occasions
+
+
+def one_fault(name, fault, antennas, leads, seed):
+    generator = np.random.default_rng(seed)
+    return fault_occasions(name, faulted_occasions(fault, antennas, leads, generator))
 
 
 def lost_start():
@@ -676,8 +680,26 @@ def missed_repetition():
     return one_fault("missed_repetition", miss_repetition, [0, 1, 2, 3], [0] * 4, 1501)
 
 
+def unwritten_tail(burst, first, span, after, generator, sigma):
+    """The burst's 139 subcarriers from cycle first over span cycles, then a start and more subcarriers of noise
+    in the cycles after, which must not be written."""
+    return g.Burst(True, np.vstack([burst.samples, noise(generator, len(after), sigma)]),
+                   spread(first, span) + tuple(after), (0, g.SUBCARRIERS))
+
+
 def second_start():
-    return one_fault("second_start", start_again, [0, 1, 2, 3], [0] * 4, 1601)
+    # The first four occasions start again with the 61st subcarrier. In the last four, antenna a sends its
+    # subcarriers of repetition 2 back to back from cycle 200 and starts again in cycle 339, 139 cycles after
+    # the opening, with 40 more subcarriers up to cycle 378. The others' 139th comes in cycle 379, and the roots
+    # read a's share later still, so a contributes its own data only if none of the 40 is written.
+    generator = np.random.default_rng(1601)
+    occasions = faulted_occasions(start_again, [0, 1, 2, 3], [0] * 4, generator)
+    for antenna in range(g.ANTENNAS):
+        stream = one_user_stream(antenna, generator)
+        stream[1][antenna] = unwritten_tail(stream[1][antenna], FAULT_FIRST, g.SUBCARRIERS, range(339, 379), generator,
+                                            300.0)
+        occasions.append(Occasion(fault_settings(), stream, None, own_data()))
+    return fault_occasions("second_start", occasions)
 
 
 def stray_start():
@@ -687,6 +709,18 @@ def stray_start():
         stream = every_user_stream(generator)
         stream[1][antenna] = add_stray_start(stream[1][antenna], generator)
         occasions.append(Occasion(fault_settings(), stream, None, own_data()))
+
+    # Three roots with every 139th subcarrier 700 cycles after the start, so repetition 1 keeps its half up to
+    # cycle 553 of symbol 1. In repetition 2 antenna 1 sends its subcarriers back to back from cycle 200 and
+    # the others complete in cycle 580, and the repetition waits for repetition 1 from cycle 401. Antenna 1's
+    # start in cycle 476 opens nothing, since both halves are taken, and its 40 subcarriers from there must not
+    # be written over its waiting share.
+    stream = every_user_stream(generator, [(FAULT_FIRST, timed_span(700))] * g.ANTENNAS)
+    timing = [(FAULT_FIRST, timed_span(380))] * g.ANTENNAS
+    timing[1] = (FAULT_FIRST, g.SUBCARRIERS)
+    stream[1] = every_user_stream(generator, timing, 1)[0]
+    stream[1][1] = unwritten_tail(stream[1][1], FAULT_FIRST, g.SUBCARRIERS, range(476, 516), generator, 200.0)
+    occasions.append(Occasion(fault_settings(roots=HELD_ROOTS), stream, None, own_data()))
     return fault_occasions("stray_start", occasions)
 
 
