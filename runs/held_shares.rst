@@ -39,6 +39,11 @@ Tests
 
 The testbench's ``start_faults`` run plays twelve case folders, the five new ones after release 1.4's seven: ``held_shares`` (case 1 on each antenna, and a late antenna whose held share counts at its next start), ``stray_roots`` (case 2 on each antenna, and a stray start that opens nothing while every antenna writes), ``opening_bounds`` (a held share or an opening a few cycles either side of each bound), ``late_antennas`` (the review's stray starts, late antennas on a fault-free stream, a late antenna's lost start, and a held repetition that the next one must not overtake) and ``late_roots`` (sixteen roots at 4,352 cycles a symbol).
 Every report is checked against the reference model, which follows the interface's rules and refuses to decide within two cycles of a bound.
+``second_start`` and ``stray_start`` gained occasions in which an antenna's start comes after its 139th subcarrier, or opens nothing while both halves are taken, and its later subcarriers must stay out of its unread share.
+
+Up to release 1.4 the partition's sign-off description ran neither the start faults nor the end window, so the partition's mutant check never met them and left two mutants of the buffer's write enable alive (the enable held high after a start that is not written).
+The partition's bench now runs ``+test=idle +start_faults`` and ``+test=errors +end_window`` as the top's does, and the check catches both (``signoff run signoff/ginan_antenna.toml --only lock,design,bench,coverage,mutants``: 5 passed, six survivors left, none in the buffer's write side).
+The new occasions fail with either mutation applied by hand (first wrong word ``second_start`` report 68: ``expected 5401c0001ebe, got 5401c0002d7f``).
 
 .. list-table:: ``start_faults`` run on each form of the RTL
    :header-rows: 1
