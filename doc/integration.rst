@@ -12,12 +12,13 @@ Its outline and pins are release 1.1's, as the hand-off manifest checks. Its lay
 
 Release 1.3.1 added one function, bit 38 of the end report, which says that an arm was refused while the occasion ran (see Arming the next occasion), as a metal-only ECO on release 1.3's routed top.
 Release 1.4 carries that flag in its RTL and repairs the antennas' buffer halves, so that a fault on one antenna's starts costs that antenna only the repetitions that it touches (interface description, "Repetitions and errors").
+Release 1.5 mends two cases that release 1.4 left in the buffer halves, a lost subcarrier followed by a lost start and a stray start with several roots, so that the scheduler keeps every antenna's share state and sends each partition a share flag with every root.
 Both levels are laid out again, and the handed top is ``ginan_prd``, built in ``build/flow/ginan_prd``.
-The top keeps release 1.1's outline and pins. The partition keeps its outline and gains two control pins, ``ctl_write_half`` and ``ctl_write_start``, which the top drives.
+The top keeps release 1.1's outline and pins. The partition keeps its outline and has three control pins that release 1.3 did not have, ``ctl_write_half``, ``ctl_write_start`` and ``ctl_share_valid``, which the top drives.
 
 Each figure below names the run that gave it.
-Unless a figure names another run, the clock figures come from ``make release`` on commit f3409d7 (release 1.3), the power figures from the sign-off and own checks of commit 9f5b8f8, whose layouts are release 1.3's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
-Release 1.4's layouts are new, so its clock insertion and port delays differ from these, and its handed SDCs and timing views carry its own.
+Unless a figure names another run, the clock figures come from ``make release`` on commit f7ce816 (release 1.5), the power figures from the sign-off and own checks of commit 9f5b8f8, whose layouts are release 1.3's, and the other figures from the run of release 1.0.1 (``make release`` on commit 9fa5a0e); they change a little with every rebuild.
+The handed SDCs and timing views carry the port delays of the handed layout.
 
 Outline and pins
 ----------------
@@ -142,48 +143,48 @@ The last ``clk`` row adds each partition's own tree, from the clock tree delays 
      - Fast max
      - Fast mean
    * - ``clk``
-     - 4,291 registers of the top
-     - 2.149
-     - 2.452
-     - 2.345
-     - 0.894
-     - 1.011
-     - 0.948
+     - 4,396 registers of the top
+     - 2.161
+     - 2.382
+     - 2.306
+     - 0.881
+     - 0.978
+     - 0.927
    * - ``clk``
      - 2 list SRAM clock pins
-     - 2.210
-     - 2.381
-     - 2.296
-     - 0.912
-     - 0.951
-     - 0.932
+     - 2.289
+     - 2.378
+     - 2.334
+     - 0.906
+     - 0.950
+     - 0.928
    * - ``clk``
      - 4 partition clock pins
-     - 0.537
-     - 0.546
-     - 0.541
-     - 0.220
-     - 0.224
-     - 0.222
+     - 0.481
+     - 0.506
+     - 0.493
+     - 0.184
+     - 0.208
+     - 0.194
    * - ``clk``
      - every register, the partitions' included
-     - 1.979
-     - 2.452
+     - 1.973
+     - 2.382
      -
-     - 0.837
-     - 1.011
+     - 0.808
+     - 0.978
      -
    * - ``ring_clk``
      - 191 registers of the ring domain
-     - 0.406
-     - 0.418
-     - 0.413
-     - 0.169
-     - 0.181
-     - 0.177
+     - 0.544
+     - 0.558
+     - 0.551
+     - 0.232
+     - 0.237
+     - 0.235
 
 Every port is registered in the top, never in a partition, so at the ports the chip meets only the registers of the first and the last row.
-The port budgets below count from the mean arrival at the top's registers, 2.345 ns after the ``clk`` pin at the slow corner and 0.948 ns at the fast one (0.413 and 0.177 ns for ``ring_clk``).
+The port budgets below count from the mean arrival at the top's registers, 2.306 ns after the ``clk`` pin at the slow corner and 0.927 ns at the fast one (0.551 and 0.235 ns for ``ring_clk``).
 The chip should bring ``clk`` to the block's pin that much earlier than to the chip registers that drive or take the block's ports.
 
 The Liberty models of the block carry the same insertion delay as minimum and maximum clock tree path tables on ``clk`` and ``ring_clk``, for the chip's clock tree to balance against, and their timing arcs already count from the clock pins with the insertion delay included.
@@ -333,7 +334,7 @@ No chain inverts its data.
      - 1 through the ring node and its reset synchronizer
      - 191
 
-In release 1.3 the chains hold all 26,094 flops of the block, and a metal-only ECO that scans a spare flop makes one chain one flop longer, as release 1.3.1's did. Release 1.4's chains are stitched anew, and the scan check reports their lengths.
+In release 1.3 the chains hold all 26,094 flops of the block, and a metal-only ECO that scans a spare flop makes one chain one flop longer, as release 1.3.1's did. The chains of releases 1.4 and 1.5 are stitched anew, and the scan check reports their lengths.
 The scan simulation shifts each chain with the other clock stopped and gets every pattern back after exactly its length.
 It runs without cell delays, so shift timing rests on the shift constraints alone, and capture is neither simulated nor constrained.
 

@@ -41,20 +41,20 @@ ginan_prd,bench_ring_reset_longest_ns,1
 ginan_prd,bench_ring_reset_shortest_ns,1
 ginan_prd,bench_ring_resets,3
 ginan_prd,bench_root_cycles,256
-ginan_prd,cell_area_um2,491623
+ginan_prd,cell_area_um2,501640
 ginan_prd,core_area_um2,7.42053e+06
 ginan_prd,die_area_um2,7.4429e+06
 ginan_prd,die_aspect,1.80628
 ginan_prd,excepted_endpoints,3264
 ginan_prd,exceptions,16
-ginan_prd,hold_slack_ns,0.070981
+ginan_prd,hold_slack_ns,0.089148
 ginan_prd,max_delays_ns,32.2338
 ginan_prd,period_ns,7.2338
-ginan_prd,power_mw,279.89
-ginan_prd,setup_slack_ns,0.36728
-ginan_prd,synth_cells,19621
-ginan_prd,timed_endpoints,23996
-ginan_prd,wire_length_um,1.95557e+06
+ginan_prd,power_mw,280.622
+ginan_prd,setup_slack_ns,0.331589
+ginan_prd,synth_cells,20032
+ginan_prd,timed_endpoints,24652
+ginan_prd,wire_length_um,1.90921e+06
 ginan_prd_eco1,bench_core_reset_longest_ns,94.042
 ginan_prd_eco1,bench_core_reset_shortest_ns,94.042
 ginan_prd_eco1,bench_core_resets,23
