@@ -377,7 +377,7 @@ Hand-off views
    * - ``<level>.gds``
      - Layout for the chip's GDS merge
      - KLayout from the final DEF, with the cell and SRAM layouts. The top's holds the partition's GDS.
-     - Sign-off drc and lvs at each level. The top's runs take the partition and the list SRAM as black boxes and leave out the kit's extra DRC rules. The partition's runs include them for the partition, but a release run leaves them out at both levels. The handed partition, byte for byte release 1.3's, passed them in the run of commit 9f5b8f8. Density is checked at neither level and is left to the chip's fill and density check.
+     - Sign-off drc and lvs at each level. The top's runs take the partition and the list SRAM as black boxes and leave out the kit's extra DRC rules. The partition's runs include them for the partition, but a release run leaves them out at both levels. The handed partition of release 1.5 passed them in a run of the drc check alone without the release bars, on the layout of the release run of commit f7ce816. Density is checked at neither level and is left to the chip's fill and density check.
    * - ``<level>.lef``
      - Abstract for the chip's floorplan and routing
      - Abstract of the final database, every used layer obstructed over the whole outline
