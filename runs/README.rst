@@ -76,6 +76,8 @@ Each run that decided something has a short record here.
      - Release 1.4: ``make release`` from a clean checkout, the top's record renewed and its sign-off run again on the same layout
    * - ``held_shares.rst``
      - Release 1.5: held shares, halves in use and repetitions in order, with the review's cases as tests
+   * - ``release_1_5.rst``
+     - Release 1.5: ``make release`` from a clean checkout, the record renewed from its build, and both levels' sign-off runs with the release bars on the same layouts
    * - ``flat_hold_strip.rst``
      - Hold repair of the top against the flat timing check's reference, and cells that leave the antenna strip's group once they no longer serve it
 

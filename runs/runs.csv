@@ -58,3 +58,5 @@ held_shares_first,ginan_prd,"4_route, stopped on global-route overflow",0.072,0.
 held_shares_first,ginan_prd,"6_eco, flow extraction",0.390,0.00,0.084,0,0,497017,8593fc3
 held_shares_second,ginan_prd,"6_eco, flow extraction",0.149,0.00,0.083,0,0,498218,6bcd328
 held_shares_third,ginan_prd,"6_eco, flow extraction",0.201,0.00,0.085,0,0,503697,df58247
+release_1_5,ginan_antenna,"6_eco, sign-off --release (record failed, then passed on the same layout)",0.760,0.00,0.096,0,0,672250,f7ce816
+release_1_5,ginan_prd,"6_eco, sign-off --release (record and levels failed, then passed on the same layout)",0.332,0.00,0.089,0,0,501640,f7ce816
