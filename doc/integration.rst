@@ -242,7 +242,7 @@ Every such refusal is counted in exactly one end report, that of the occasion th
 The interface description ("Refused arms in the end report") gives the edges cycle by cycle.
 
 An arm refused for an out-of-range configuration while no occasion runs is not counted in bit 38 and shows only in ``STATUS.ARM_REFUSED``, which still gathers every refusal.
-Releases up to 1.3 send 0 in bit 38, and the ``ID`` register of releases 1.3.1 and 1.4 reads as theirs, so software that relies on the bit must know from the chip which release it holds.
+Releases up to 1.3 send 0 in bit 38, and the ``ID`` register of releases 1.3.1, 1.4 and 1.5 reads as theirs, so software that relies on the bit must know from the chip which release it holds.
 
 Port budgets
 ------------
